@@ -1,0 +1,625 @@
+Contagem-FMA interface
+======================
+
+Contagem-FMA takes host stores into 256 mapped windows on a 512-bit AXI4
+slave port and turns them into requests for the NIC fabric. Partial stores to
+one 64-byte line are merged first, and every closed line, get or atomic leaves
+as one 640-bit flit on a credit channel. Each request gets exactly one
+response, which the engine counts per window, and a read on the host port is a
+sync that returns once its window has drained. Software sets up each window
+through an AXI4-Lite port.
+
+This document gives what is seen at the ports and registers, fully enough
+to verify from. The internal design is in the plan (``doc/plan.rst``). Where
+the two differ, this document decides for anything visible at a port.
+
+Ports
+-----
+
+Every output is driven straight from a flop and every input goes straight
+into one. No output depends on an input in the same cycle, so a ready or a
+credit never follows a valid combinationally. The block has 2,174 pins.
+
+Clocks, resets and test (north edge, 70 pins).
+
+=================  ===  ====  ===================================================
+Port               Dir  Bits  Use
+=================  ===  ====  ===================================================
+``clk``            in   1     core clock, 0.952 ns
+``cfg_clk``        in   1     configuration clock, ``clk`` divided by two
+``rst_n``          in   1     core reset, active low
+``cfg_rst_n``      in   1     configuration reset, active low
+``test_mode``      in   1     0 in function, 1 in scan test (bypasses the reset synchronizers)
+``scan_en``        in   1     scan shift enable, 0 in function
+``scan_in``        in   32    scan chain inputs
+``scan_out``       out  32    scan chain outputs
+=================  ===  ====  ===================================================
+
+Host write address (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``host_awvalid``   in   1
+``host_awready``   out  1
+``host_awid``      in   8     returned on ``host_bid``
+``host_awaddr``    in   28    aperture address
+``host_awlen``     in   8     beats less one
+``host_awsize``    in   3     bytes a beat, 2^size
+``host_awburst``   in   2     0 FIXED, 1 INCR, 2 WRAP, 3 reserved
+=================  ===  ====  ======================================
+
+Host write data (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``host_wvalid``    in   1
+``host_wready``    out  1
+``host_wdata``     in   512   byte b of the line on bits 8b+7:8b
+``host_wstrb``     in   64    bit b strobes byte b
+``host_wlast``     in   1     ignored, the engine counts beats from AWLEN
+=================  ===  ====  ======================================
+
+Host write response (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``host_bvalid``    out  1
+``host_bready``    in   1
+``host_bid``       out  8
+``host_bresp``     out  2     0 OKAY or 2 SLVERR
+=================  ===  ====  ======================================
+
+Host read address (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``host_arvalid``   in   1
+``host_arready``   out  1
+``host_arid``      in   8     returned on ``host_rid``
+``host_araddr``    in   28    bits 27:20 name the window to sync
+``host_arlen``     in   8     must be 0, ignored
+``host_arsize``    in   3     ignored
+``host_arburst``   in   2     ignored
+=================  ===  ====  ======================================
+
+Host read data (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``host_rvalid``    out  1
+``host_rready``    in   1
+``host_rid``       out  8
+``host_rdata``     out  512   bits 15:0 sync result, the rest 0
+``host_rresp``     out  2     always 0 (OKAY)
+``host_rlast``     out  1     always 1
+=================  ===  ====  ======================================
+
+Request channel to the fabric (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``req_valid``      out  1     high for one cycle per flit
+``req_flit``       out  640   header on bits 127:0, payload above
+``req_credit``     in   1     one credit per cycle it is high
+=================  ===  ====  ======================================
+
+Response channel from the fabric (south edge).
+
+=================  ===  ====  ======================================
+Port               Dir  Bits  Use
+=================  ===  ====  ======================================
+``rsp_valid``      in   1     high for one cycle per flit
+``rsp_flit``       in   128   bits 11:0 used, the rest ignored
+``rsp_credit``     out  1     one credit per cycle it is high
+=================  ===  ====  ======================================
+
+Configuration, AXI4-Lite on ``cfg_clk`` (north edge, 114 pins).
+
+====================  ===  ====  ======================================
+Port                  Dir  Bits  Use
+====================  ===  ====  ======================================
+``cfg_axi_awvalid``   in   1
+``cfg_axi_awready``   out  1
+``cfg_axi_awaddr``    in   16    byte address
+``cfg_axi_wvalid``    in   1
+``cfg_axi_wready``    out  1
+``cfg_axi_wdata``     in   32
+``cfg_axi_wstrb``     in   4
+``cfg_axi_bvalid``    out  1
+``cfg_axi_bready``    in   1
+``cfg_axi_bresp``     out  2     0 OKAY or 2 SLVERR
+``cfg_axi_arvalid``   in   1
+``cfg_axi_arready``   out  1
+``cfg_axi_araddr``    in   16    byte address
+``cfg_axi_rvalid``    out  1
+``cfg_axi_rready``    in   1
+``cfg_axi_rdata``     out  32
+``cfg_axi_rresp``     out  2     0 OKAY or 2 SLVERR
+====================  ===  ====  ======================================
+
+The pin counts are 642 for the write channels, 576 for the read channels, 642
+for the request channel and 130 for the response channel. The AXI4 signals
+that a slave may leave out (lock, cache, prot, qos, region and user) are not
+ports. ``scan_in`` is not read and ``scan_out`` is 0 until the scan chains are
+stitched in the layout.
+
+Host address map
+----------------
+
+The host address is a 256 MiB aperture split into 256 windows of 1 MiB.
+
+=======  ============================================================
+Bits     Meaning
+=======  ============================================================
+27:20    window
+19:6     line index in the window (14 bits)
+5:0      byte in the line, not used (the strobes place the bytes)
+=======  ============================================================
+
+The 512-bit data bus is one line wide, so byte lane b of a beat is byte b of
+the line that the beat address selects. For example, a 4-byte store at
+``0x0340_0108`` is a beat in window 0x34, line 4, with ``host_wstrb`` bits
+11:8 set.
+
+Writes
+------
+
+Every beat is one store. INCR beat i goes to the line of
+``awaddr + i * 2^awsize``, with the address of every beat after the first
+aligned down to the transfer size. FIXED beats all go to the line of
+``awaddr``. ``host_awsize`` may be 0 to 6. WRAP and reserved bursts are taken
+beat by beat and dropped. A beat whose strobes are all zero is looked up but
+stores nothing. It neither opens nor merges nor closes a line, because an
+empty put carries nothing and an unstrobed get or atomic has no return address.
+
+A beat is dropped when its window is disabled (enable bit 0, or operation 3).
+A window is disabled after ``rst_n`` until its descriptor is written again.
+
+Each burst gets one B response, in AW order, once its last beat has been
+looked up. ``host_bresp`` is SLVERR when the burst type was WRAP or reserved
+or when any of its beats was dropped for a disabled window, and OKAY
+otherwise. Writes are posted, so B never waits for a request to leave. W beats
+may arrive ahead of their AW. ``host_wlast`` is not checked.
+
+In steady state the engine accepts one W beat and one AW every cycle. It takes
+fewer while it closes several lines of one window (one cycle a line), while a
+sync or descriptor write takes its slot in the ingress, and whenever the
+request path backs up into the buffer.
+
+Syncs
+-----
+
+Every AR is one sync of window ``araddr[27:20]`` and gets exactly one R beat
+with ``host_rlast`` 1, ``host_rresp`` OKAY and ``host_rid`` equal to its ARID.
+The bridge must send ARLEN 0, and the engine returns one beat whatever ARLEN
+says. A sync works the same way whether its window is enabled or not.
+
+A sync closes the open lines of its window and follows them and any parked
+requests of the window down the drain queue. When it reaches the packet
+builder it records N, the number of requests of the window that have issued
+since the counters were last cleared, modulo 2^16. The sync finishes once the
+window's completion count reaches N. ``host_rdata[15:0]`` returns N, which
+equals the completion count at that moment.
+
+After recording N the window is held. Its next request, and so every later
+one, issues only once the window's completion count has reached N. Without
+this hold an acknowledgement of a later put could be counted in place of an
+earlier put's, and the sync could return with that earlier put still in
+flight.
+
+Up to 8 syncs can be outstanding. ``host_arready`` is 0 while all 8 are in
+use. R beats return in the order their ARs were accepted, for all IDs together
+(which meets the AXI4 rule for one ID), so a sync that has finished waits
+behind every older one.
+
+A sync covers at least every beat of its window whose burst had its B
+response sent before the sync's AR handshake. Whether a beat still inside the
+engine at that handshake is covered is free.
+
+A testbench can check a sync on window w that returns N as follows, where a
+counted response is one that was not dropped:
+
+* every request of w made from a covered beat is among the first N requests
+  of w since the counters were cleared,
+* N responses of w had been counted before ``host_rvalid`` rose for the sync,
+* request N + 1 of w left only after N responses of w had been counted.
+
+Descriptor
+----------
+
+Each window has a 64-bit control word (in ``u_desc_ctrl``) and a 128-bit
+address word (in ``u_desc_addr``). Both are written through the
+configuration registers.
+
+Control word.
+
+=======  ==================  ============================================================
+Bits     Field               Values
+=======  ==================  ============================================================
+0        enable              1 enables the window
+2:1      operation           0 put, 1 get, 2 atomic, 3 reserved (window disabled)
+4:3      ordering            0 relaxed, 1 ordered, 2 fenced, 3 reserved (acts as fenced)
+6:5      atomic function     0 fetch-add, 1 swap, 2 compare-swap, 3 reserved (sent as fetch-add)
+7        signal enable       final revision only, ignored in the base
+21:8     signal line index   final revision only, line index of the signal line
+63:22    reserved            write 0
+=======  ==================  ============================================================
+
+Address word.
+
+=======  ==================  ============================================================
+Bits     Field               Values
+=======  ==================  ============================================================
+11:0     destination node    fabric node of the window's target
+19:12    memory handle       remote region registered at that node
+37:20    base line offset    first line of the window in the region, in 64-byte lines
+45:38    counter index       final revision only, remote completion counter
+49:46    counter increment   final revision only, added to that counter
+127:50   reserved            write 0
+=======  ==================  ============================================================
+
+The signal fields act only in a put window. In a get or atomic window they
+are ignored.
+
+Request flit
+------------
+
+``req_flit[127:0]`` is the header and ``req_flit[639:128]`` the payload. We
+fitted the header to 128 bits by giving each field the smallest width that
+covers the engine's own resources, so the final revision's counter fields fit
+in bits that the base leaves reserved.
+
+=======  ==================  ===================================================================
+Bits     Field               Content and reason for the width
+=======  ==================  ===================================================================
+3:0      opcode              1 put, 2 get, 4 fetch-add, 5 swap, 6 compare-swap, and in the final
+                             revision 9 put with signal. Four bits leave room for later operations.
+4        adaptive            1 for a relaxed window, 0 for ordered and fenced (minimal in-order
+                             routing)
+5        epoch               the reset epoch, echoed in the response. One bit tells the current
+                             epoch from the one before.
+13:6     reference           window for a put, tag for a get or atomic. Both are 256, so 8 bits.
+25:14    destination node    from the address word. 12 bits reach 4,096 nodes.
+33:26    memory handle       from the address word. 8 bits give one handle per window.
+51:34    remote line offset  (base line offset + line index) mod 2^18. 18 bits of 64-byte lines
+                             reach 16 MiB, so a 1 MiB window can be placed anywhere in it.
+63:52    reserved            0 in the base revision. Final revision, put with signal: 59:52
+                             counter index (256 counters, one per window), 63:60 increment (0 to
+                             15). Other requests keep 0 here.
+127:64   operation field     put: byte mask, bit b set when byte b of the line is valid. Get or
+                             atomic: local return address, the store's bytes 7:0.
+=======  ==================  ===================================================================
+
+The payload carries byte b of the line on ``req_flit[128 + 8b + 7 : 128 + 8b]``.
+In a put, bytes that are not valid are zero. A get or atomic sends the store's
+whole beat, with bytes that were not strobed set to zero, and the same applies
+to its return address in bits 127:64.
+
+Every field of a request comes from one descriptor, the one in force when the
+request's first store was looked up.
+
+Request credits
+---------------
+
+The engine sends flits and the fabric hands out credits. After ``rst_n`` the
+engine holds no credit. Every cycle with ``req_credit`` high gives it one, and
+every flit uses one. Each cycle with ``req_valid`` high carries one flit,
+and only with a credit in hand. The credit counter is 6 bits, so the fabric
+must never have more than 63 credits given and not used.
+
+The engine counts credits from the end of its synchronized core reset,
+including during the counter sweep. The fabric must not raise ``req_credit``
+before the fourth ``clk`` edge after ``rst_n`` rises, because a credit in the
+synchronizer's cycles would be lost.
+
+Responses and response credits
+------------------------------
+
+=======  ==========  ==============================================================
+Bits     Field       Content
+=======  ==========  ==============================================================
+0        kind        0 put acknowledgement, 1 get or atomic response
+1        epoch       the epoch of the request
+9:2      reference   window for a put, tag for a get or atomic
+11:10    status      0 OK. Anything else is counted in REMOTE_ERRORS and the request
+                     still completes.
+127:12   ignored
+=======  ==========  ==============================================================
+
+The engine has a response buffer of 8 entries. After ``rst_n`` and the
+counter sweep it raises ``rsp_credit`` for 8 cycles in a row, and after that
+for one cycle each time it frees an entry. The fabric may send one response
+(one cycle with ``rsp_valid`` high) for each credit it holds. A response sent
+without a credit is a protocol error and its outcome is undefined.
+
+A response is dropped when its epoch differs from the current epoch, or when
+it is a get or atomic response whose tag is free. A dropped response adds one
+to DROPPED, changes no other count and is not counted in REMOTE_ERRORS. Every
+other response adds one to its window's completion count, and a get or atomic
+response also frees its tag and takes its window from the tag table. Every
+response frees its buffer entry and returns a credit, dropped or not.
+
+The engine does not check a put acknowledgement against the puts it has
+outstanding, so the fabric must send exactly one response per request.
+
+Tags and counts
+---------------
+
+There are 256 tags for gets and atomics together. A tag is taken when its
+request issues and is free again once its response has been counted. Which
+free tag is taken is free. While every tag is in use a get or atomic waits at
+the packet builder, and every request behind it waits too.
+
+Issue and completion counts are 16 bits per window and are compared modulo
+2^16. The engine-wide count of outstanding requests (OUTSTANDING) stops issue
+at 32,767, which keeps every window below 2^15 outstanding and makes the
+modular compare exact.
+
+Write combining
+---------------
+
+A put store hits an open line when its window and line index match, and its
+strobed bytes are merged in. Where two stores to one line overlap, the later
+store's bytes win. A store that misses takes a free buffer line. When all
+``OPEN_LINES`` open lines are in use, the least recently written one closes
+first. ``OPEN_LINES`` is a parameter of the RTL (planned 32) and the testbench
+reads it from there.
+
+An open line closes when:
+
+* a store fills all 64 of its bytes,
+* no store has touched it for between T and 2T cycles, where T is
+  CONTROL[15:0] (T = 0 turns idle closing off),
+* it is the least recently written line and another store needs room,
+* a sync, a get, an atomic or a descriptor write of its window arrives,
+* in an ordered or fenced window, a store to any other line of the window
+  arrives (see below),
+* in the final revision, its window's signal line is about to close.
+
+A get or atomic store takes a buffer line of its own and closes at once, behind
+any open lines of its window, which it closes first.
+
+The engine holds 128 buffer lines. Open lines, closed lines waiting to leave
+and parked lines all hold one. With none free, stores wait and
+``host_wready`` falls.
+
+Ordering
+--------
+
+Requests of one window leave the request port in the order they closed.
+Requests of different windows may leave in any order. The ordering mode
+decides how lines of a window close and when a request may issue.
+
+Relaxed
+  A window may have several open lines, and they close in any order. The
+  header allows adaptive routing.
+
+Ordered
+  A put merges only into the youngest open line of its window. Any other
+  store closes the window's open lines, oldest first, and then allocates. So
+  an ordered window has at most one open line and its puts leave in store
+  order. The header asks for minimal in-order routing.
+
+Fenced
+  As ordered, and a request issues only once every earlier request of its
+  window has been acknowledged. A request that must wait is parked and does
+  not hold up other windows.
+
+A window held by a sync (see Syncs) acts as fenced for its next request.
+
+In the final revision, a put to the window's signal line is sent with opcode
+9 and the counter fields, whatever the ordering mode. Every other open line
+of the window closes before the signal line, and the signal put issues only
+once every earlier request of its window has been acknowledged.
+
+For a testbench model of a relaxed window, each put carries a set of stores
+to one line. For an ordered or fenced window, each put carries a run of
+consecutive stores of the window to one line. In every mode, puts to one line
+of one window leave in store order, and every strobed byte leaves in exactly
+one put.
+
+Parking
+-------
+
+Up to 16 windows can have requests waiting at once. A request that may have to
+wait (fenced window, held window or final-revision signal line) reserves a
+parking entry as it reaches the head of the drain queue, before it reads its
+data. Later requests, syncs and descriptor writes of a window that has an
+entry join that window's list. While no entry is free, the queue head waits,
+but parked windows still wake and issue, so the engine never deadlocks on
+parking. A request that reserved an entry and then finds it can issue gives
+the entry back.
+
+Full-line latency and rate
+--------------------------
+
+A full-line put (one beat with all 64 strobes set) to a line that is not open,
+in an enabled relaxed window with no other open line in that window, with
+credits in hand and no other traffic, raises ``req_valid`` at most 12 cycles
+after its W handshake. Count from the ``clk`` edge that completes the W
+handshake (with the AW accepted at that edge or before) to the edge at which
+``req_valid`` is first sampled high for it. The design takes 8.
+
+With enough credits and responses, the engine accepts one write beat a cycle
+and sends one request a cycle, with signaling enabled in the final revision.
+
+Configuration registers
+-----------------------
+
+The AXI4-Lite slave handles one write and one read at a time. Addresses are
+byte addresses of 32-bit registers, and address bits 1:0 are ignored. On RW
+registers ``cfg_axi_wstrb`` is honored per byte.
+
+=======  =================  ======  ==========  ================================================
+Address  Name               Access  Reset       Content
+=======  =================  ======  ==========  ================================================
+0x0000   ID                 RO      see below   0x464D4101 in the base revision, 0x464D4102 in
+                                                the final
+0x0004   CONTROL            RW      0x00000040  [15:0] idle close time T in cycles
+0x0008   STATUS             RO      none        [0] descriptor write busy, [1] core in reset or
+                                                counter sweep, [2] reset epoch
+0x000C   DROPPED            RO/WC   none        [15:0] dropped responses, saturating
+0x0010   OUTSTANDING        RO      none        [15:0] requests issued and not yet completed,
+                                                engine-wide
+0x0014   REMOTE_ERRORS      RO/WC   none        [15:0] responses with nonzero status, saturating
+0x0020   DESC_WINDOW        RW      0           [7:0] window of the next descriptor write
+0x0024   DESC_CTRL_LO       RW      0           control word [31:0]
+0x0028   DESC_CTRL_HI       RW      0           control word [63:32]
+0x0030   DESC_ADDR_0        RW      0           address word [31:0]
+0x0034   DESC_ADDR_1        RW      0           address word [63:32]
+0x0038   DESC_ADDR_2        RW      0           address word [95:64]
+0x003C   DESC_ADDR_3        RW      0           address word [127:96]
+0x0040   DESC_COMMIT        WO      none        any write starts the descriptor write
+=======  =================  ======  ==========  ================================================
+
+STATUS, DROPPED, OUTSTANDING and REMOTE_ERRORS show core state, so
+``cfg_rst_n`` does not change them (see Resets). Unused register bits read 0.
+RO/WC registers are cleared by any write, whatever
+its data and strobes, and a read accepted after that write's B response
+returns the cleared count plus any counts since. STATUS reads 0x2 or 0x6 while
+the core is in reset or sweeping, and 0x0 or 0x4 once it runs.
+
+Responses:
+
+* A read of an address not in the table returns 0 with SLVERR, and a write
+  to one is ignored with SLVERR.
+* A write to ID, STATUS or OUTSTANDING is ignored with SLVERR, so that
+  software sees the mistake.
+* A read of DESC_COMMIT returns 0 with OKAY.
+* While a descriptor write is busy, writes to DESC_WINDOW, DESC_CTRL_*,
+  DESC_ADDR_* and DESC_COMMIT are ignored with SLVERR. The staging registers
+  hold still while busy, because the core reads them directly.
+
+A descriptor write goes like this. Software fills the staging registers and
+writes DESC_COMMIT. The write enters the ingress in the window's order with
+the stores, writes the control word, closes the window's open lines, follows
+them (and any parked requests of the window) down the drain queue, and then
+writes the address word. The B response to DESC_COMMIT is held until both
+words are written. A new idle time in CONTROL applies from its B response on.
+A line already idle across the write closes under either value.
+
+Reset epoch
+-----------
+
+The engine keeps a one-bit epoch, sends it in every header and compares it
+with every response. The epoch changes on the first ``clk`` cycle of every
+core reset, so responses to requests sent before an ``rst_n`` alone are
+recognized and dropped. In any cycle in which both the core and the
+configuration domain are in reset, the epoch is cleared to 0. STATUS[2] reads
+the current epoch.
+
+One bit cannot tell an epoch from the one two resets back. Responses from
+before a reset must therefore be delivered or lost before the next core reset
+ends, and a reset of both domains is allowed only with no response of the
+engine in the fabric (as at power-up).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. No port accepts a transfer while the logic
+behind it is in reset or in the counter sweep.
+
+``rst_n`` alone resets the core:
+
+* Open lines, closed lines, parked requests, outstanding syncs, pending B
+  responses, tags, the request credits and the response buffer are lost.
+  The host bridge and the fabric ports share ``rst_n``, so neither expects
+  them back.
+* The enable map is cleared, so every window is disabled until its
+  descriptor is written again. The descriptor macros keep their contents.
+* The epoch changes.
+* DROPPED, REMOTE_ERRORS and OUTSTANDING are cleared. Stale responses
+  that arrive after the reset are then counted in DROPPED.
+* After release, a 64-cycle sweep clears every issue and completion count.
+  While the core is in reset or sweeping, ``host_awready``, ``host_wready``
+  and ``host_arready`` are 0, ``host_bvalid``, ``host_rvalid`` and
+  ``req_valid`` are 0, ``rsp_credit`` is not raised, and STATUS[1] reads 1.
+  The host ready signals rise at most 80 ``clk`` cycles after ``rst_n``
+  rises, and the 8 response credits follow.
+* The configuration port keeps working. A DESC_COMMIT written during the
+  reset or sweep is carried out after the sweep, and its B response waits for
+  it. A descriptor write that the core had started when ``rst_n`` came is
+  redone from the start after the sweep.
+
+``cfg_rst_n`` alone resets the configuration domain:
+
+* The AXI4-Lite port accepts nothing until its synchronizer releases, two
+  ``cfg_clk`` edges after ``cfg_rst_n`` rises. Its ready signals rise at most
+  4 ``cfg_clk`` cycles after ``cfg_rst_n`` rises. A transaction in progress
+  is lost.
+* CONTROL returns to 64 and the staging registers to 0.
+* Traffic on the host, request and response ports goes on without a break.
+  The counts, the epoch and the descriptors are kept.
+* A descriptor write that the core had started completes, but it may write
+  the window's address word from the cleared staging registers. That
+  window's descriptor must be written again after the reset.
+
+Both resets together reset the whole block, and the epoch becomes 0. This
+is the power-up reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Back-to-back stores to one line
+     - They merge. The line allocated by the first store is open to the
+       second in the next cycle, and the later store's bytes win.
+   * - A store and an idle close of its line in the same cycle
+     - Free. The store either merges before the close or finds the line
+       closed and takes a new one. No byte is lost.
+   * - A store and a flush of its line (sync, get, atomic, descriptor write)
+     - A store ahead of the flush merges and leaves in the flushed line. A
+       store behind it takes a new line.
+   * - A descriptor write and traffic to its window
+     - Each request uses the old descriptor or the new one, never a mix. Once
+       a request of the window uses the new one, every later one does. Beats
+       whose B came before the DESC_COMMIT handshake use the old one, and
+       beats accepted after its B response use the new one. Requests on the
+       old descriptor may still be waiting for credit when that B is sent.
+   * - A descriptor write and a parked request of its window
+     - The write joins the parked list and writes the address word only after
+       the parked requests have issued.
+   * - A sync and a parked request of its window
+     - The sync joins the parked list and records N only after the parked
+       requests have issued, so N counts them.
+   * - Two syncs with one ID
+     - R beats in acceptance order, as for all syncs.
+   * - A sync, then a later put whose acknowledgement would come first
+     - Cannot happen. The later put issues only once the window's completion
+       count has reached the sync's N.
+   * - A store to an older open line in an ordered or fenced window
+     - There is no older open line. A store to another line closes the
+       window's open line first, so store order holds.
+   * - The signal line and other open lines of its window (final revision)
+     - The other lines close first, oldest first, then the signal line, which
+       issues once every earlier request of the window has completed.
+   * - A response and a parked request's completion read in the same cycle
+     - No completion is missed. The parked request issues once the count
+       reaches its target, whichever of the two came first.
+   * - The seventeenth window that must park
+     - The queue head waits for a free entry. Parked windows still wake and
+       issue, which frees entries.
+   * - A configuration access during a core reset
+     - Accepted. A DESC_COMMIT is carried out after the sweep.
+   * - A configuration access during a configuration reset
+     - Not accepted, the ready signals are low.
+   * - A response with a stale epoch or a free tag
+     - Dropped, counted in DROPPED, and its credit is returned.
+   * - A get or atomic while every tag is in use
+     - It waits at the packet builder with every request behind it.
+   * - 32,767 requests outstanding
+     - Issue stops until a response is counted.
+   * - No request credit
+     - Requests wait, the buffer lines fill up, then stores wait.
