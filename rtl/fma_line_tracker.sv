@@ -1,0 +1,446 @@
+// Open-line tracker, stage I2 of the write pipeline.
+// Every put beat is compared in one cycle against the window and line index of every
+// open line. A hit merges into its line, and a miss takes a free buffer line and an
+// entry, closing the least recently written line when all entries are in use. Lines
+// also close when full, when idle, and when a sync, descriptor write, get or atomic of
+// their window flushes them, one line a cycle while the item waits in I2.
+
+module fma_line_tracker
+  import fma_pkg::*;
+#(
+  parameter int OPEN_LINES = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [15:0]  cfg_idle_cycles,
+
+  // I2 register
+  input  logic         i2_valid,
+  input  logic [2:0]   i2_kind,
+  input  logic [7:0]   i2_window,
+  input  logic [13:0]  i2_index,
+  input  logic [1:0]   i2_order,
+  input  logic [1:0]   i2_atomic,
+  input  logic [2:0]   i2_slot,
+  input  logic         i2_full,
+  input  logic [511:0] i2_data,
+  input  logic [63:0]  i2_strobe,
+  output logic         i2_accept,
+
+  // lines given back by the drain
+  input  logic         free_valid,
+  input  logic [6:0]   free_line,
+
+  // I3 buffer write
+  output logic         wcb_write_valid,
+  output logic [6:0]   wcb_write_line,
+  output logic         wcb_write_alloc,
+  output logic [511:0] wcb_write_data,
+  output logic [63:0]  wcb_write_strobe,
+
+  // I3 queue push
+  output logic         queue_push_valid,
+  output logic [2:0]   queue_push_kind,
+  output logic [7:0]   queue_push_window,
+  output logic [6:0]   queue_push_line,
+  output logic [13:0]  queue_push_index,
+  output logic [1:0]   queue_push_order,
+  output logic [1:0]   queue_push_atomic,
+  output logic [2:0]   queue_push_slot
+);
+
+  localparam int LINES = OPEN_LINES;
+  localparam int PAIRS = LINES * (LINES - 1) / 2;
+  localparam logic [1:0] AGE_EXPIRED = 2'd2;
+
+  // lowest set bit, log-depth prefix
+  function automatic logic [LINES-1:0] lowest_entry(input logic [LINES-1:0] vector);
+    logic [LINES-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < LINES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [BUFFER_LINES-1:0] lowest_line(input logic [BUFFER_LINES-1:0] vector);
+    logic [BUFFER_LINES-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < BUFFER_LINES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
+
+  // position of the pair (first, second), first < second, in the age matrix
+  function automatic int pair_index(input int first, input int second);
+    return first * (2 * LINES - first - 1) / 2 + second - first - 1;
+  endfunction
+
+  // open-line entries
+  logic [LINES-1:0] open_valid;
+  logic [7:0]       open_window [LINES];
+  logic [13:0]      open_index [LINES];
+  logic [6:0]       open_buffer [LINES];
+  logic [1:0]       open_order [LINES];
+  logic [63:0]      open_mask [LINES];
+  logic [1:0]       open_age [LINES];
+
+  // Bit pair_index(i, j) is set when entry i was written before entry j. Every write
+  // makes its entry the youngest, so the matrix stays a total order from reset on.
+  logic [PAIRS-1:0] written_before;
+
+  // free buffer lines
+  logic [BUFFER_LINES-1:0] free_map;
+  logic                    spare_valid;
+  logic [6:0]              spare_line;
+  logic                    returned_valid;
+  logic [6:0]              returned_line;
+
+  // idle close
+  logic [15:0]      idle_count;
+  logic             idle_tick;
+  logic [LINES-1:0] idle_pick;
+  logic             idle_stall;
+
+  // match against every entry
+
+  logic [LINES-1:0] window_match;
+  logic [LINES-1:0] line_hit;
+  logic [LINES-1:0] line_fills;
+  logic [LINES-1:0] expired;
+
+  always_comb begin
+    for (int e = 0; e < LINES; e++) begin
+      window_match[e] = open_valid[e] && open_window[e] == i2_window;
+      line_hit[e] = open_valid[e] && open_window[e] == i2_window && open_index[e] == i2_index;
+      line_fills[e] = &(open_mask[e] | i2_strobe);
+      expired[e] = open_valid[e] && open_age[e] == AGE_EXPIRED;
+    end
+  end
+
+  // victim, free entry and first window line
+
+  logic [LINES-1:0] victim;
+  logic [LINES-1:0] first_free;
+  logic [LINES-1:0] window_first;
+  logic             any_free;
+  logic             any_window;
+  logic             any_hit;
+  logic             hit_fills;
+
+  always_comb begin
+    for (int e = 0; e < LINES; e++) begin
+      victim[e] = 1'b1;
+      for (int other = 0; other < LINES; other++) begin
+        if (other < e) begin
+          victim[e] = victim[e] && !written_before[pair_index(other, e)];
+        end else if (other > e) begin
+          victim[e] = victim[e] && written_before[pair_index(e, other)];
+        end
+      end
+    end
+  end
+
+  assign first_free = lowest_entry(~open_valid);
+  assign window_first = lowest_entry(window_match);
+  assign any_free = !(&open_valid);
+  assign any_window = |window_match;
+  assign any_hit = |line_hit;
+  assign hit_fills = |(line_hit & line_fills);
+
+  // decision
+
+  logic is_put;
+  logic is_operand;
+  logic keeps_order;
+  logic put_miss;
+  logic ordered_miss;
+  logic plain_miss;
+  logic go;
+  logic flush_first;
+  logic flushing;
+  logic merging;
+  logic merge_closes;
+  logic reusing;
+  logic opening;
+  logic evicting;
+  logic new_push;
+  logic takes_spare;
+  logic writes_buffer;
+
+  assign is_put = i2_kind == QK_PUT;
+  assign is_operand = i2_kind == QK_GET || i2_kind == QK_ATOMIC;
+  assign keeps_order = i2_order != ORDER_RELAXED;
+  assign put_miss = is_put && !any_hit;
+  assign ordered_miss = put_miss && keeps_order && any_window;
+  assign plain_miss = put_miss && !ordered_miss;
+
+  // Every item waits while no buffer line is free, merges included, so that the
+  // stall comes from a flop.
+  assign go = i2_valid && !idle_stall && spare_valid;
+
+  // Markers, gets and atomics flush their window first. In an ordered window a full
+  // line that misses closes the window's line first, and goes itself next cycle.
+  assign flush_first = any_window && (!is_put || (ordered_miss && i2_full));
+
+  assign i2_accept = go && !flush_first;
+  assign flushing = go && flush_first;
+  assign merging = i2_accept && is_put && any_hit;
+  assign merge_closes = merging && hit_fills;
+  assign reusing = i2_accept && ordered_miss;
+  assign opening = i2_accept && plain_miss && !i2_full;
+  assign evicting = opening && !any_free;
+  assign new_push = i2_accept && (!is_put || (plain_miss && i2_full));
+  assign takes_spare = i2_accept && (is_operand || put_miss);
+  assign writes_buffer = i2_accept && (is_put || is_operand);
+
+  // entry vectors
+
+  logic [LINES-1:0] early_pick;
+  logic [LINES-1:0] late_pick;
+  logic [LINES-1:0] close_vector;
+  logic [LINES-1:0] alloc_vector;
+  logic [LINES-1:0] merge_vector;
+  logic [LINES-1:0] write_vector;
+  logic             closes_early;
+  logic             closes_late;
+  logic             entry_push;
+
+  // Idle closes and evictions pick from flops, the rest from the match.
+  assign early_pick = idle_stall ? (idle_pick & expired) : victim;
+  assign late_pick = (is_put && any_hit) ? line_hit : window_first;
+  assign closes_early = idle_stall || evicting;
+  assign closes_late = flushing || merge_closes || reusing;
+  assign entry_push = closes_late || evicting || (idle_stall && |(idle_pick & expired));
+
+  always_comb begin
+    close_vector = '0;
+    if (closes_early) begin
+      close_vector = early_pick;
+    end else if (closes_late) begin
+      close_vector = late_pick;
+    end
+  end
+
+  always_comb begin
+    alloc_vector = '0;
+    if (reusing) begin
+      alloc_vector = window_first;
+    end else if (opening) begin
+      alloc_vector = any_free ? first_free : victim;
+    end
+  end
+
+  assign merge_vector = (merging && !hit_fills) ? line_hit : '0;
+  assign write_vector = alloc_vector | merge_vector;
+
+  // fields of the closing entry
+
+  logic [6:0]  early_buffer;
+  logic [13:0] early_index;
+  logic [7:0]  early_window;
+  logic [1:0]  early_order;
+  logic [6:0]  late_buffer;
+  logic [13:0] late_index;
+
+  always_comb begin
+    early_buffer = '0;
+    early_index = '0;
+    early_window = '0;
+    early_order = '0;
+    late_buffer = '0;
+    late_index = '0;
+    for (int e = 0; e < LINES; e++) begin
+      early_buffer = early_buffer | (early_pick[e] ? open_buffer[e] : '0);
+      early_index = early_index | (early_pick[e] ? open_index[e] : '0);
+      early_window = early_window | (early_pick[e] ? open_window[e] : '0);
+      early_order = early_order | (early_pick[e] ? open_order[e] : '0);
+      late_buffer = late_buffer | (late_pick[e] ? open_buffer[e] : '0);
+      late_index = late_index | (late_pick[e] ? open_index[e] : '0);
+    end
+  end
+
+  // entry state
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= '0;
+    end else begin
+      open_valid <= (open_valid & ~close_vector) | alloc_vector;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES; e++) begin
+      if (alloc_vector[e]) begin
+        open_window[e] <= i2_window;
+        open_index[e] <= i2_index;
+        open_buffer[e] <= spare_line;
+        open_order[e] <= i2_order;
+        open_mask[e] <= i2_strobe;
+      end else if (merge_vector[e]) begin
+        open_mask[e] <= open_mask[e] | i2_strobe;
+      end
+      if (write_vector[e]) begin
+        open_age[e] <= '0;
+      end else if (idle_tick && open_valid[e] && open_age[e] != AGE_EXPIRED) begin
+        open_age[e] <= open_age[e] + 2'd1;
+      end
+    end
+  end
+
+  // age matrix
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_before <= '0;
+    end else begin
+      for (int first = 0; first < LINES; first++) begin
+        for (int second = first + 1; second < LINES; second++) begin
+          if (write_vector[first]) begin
+            written_before[pair_index(first, second)] <= 1'b0;
+          end else if (write_vector[second]) begin
+            written_before[pair_index(first, second)] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // free list
+
+  logic [BUFFER_LINES-1:0] free_pool;
+  logic [BUFFER_LINES-1:0] pool_first;
+  logic [6:0]              pool_first_line;
+  logic                    refill_spare;
+
+  always_comb begin
+    free_pool = free_map;
+    if (returned_valid) begin
+      free_pool[returned_line] = 1'b1;
+    end
+  end
+
+  assign pool_first = lowest_line(free_pool);
+  assign refill_spare = !spare_valid || takes_spare;
+
+  always_comb begin
+    pool_first_line = '0;
+    for (int line = 0; line < BUFFER_LINES; line++) begin
+      pool_first_line = pool_first_line | (pool_first[line] ? 7'(line) : 7'd0);
+    end
+  end
+
+  // The drain's returns are registered first, so they reach the spare a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_valid <= 1'b0;
+    end else begin
+      returned_valid <= free_valid;
+    end
+    returned_line <= free_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      spare_valid <= 1'b0;
+    end else if (refill_spare) begin
+      free_map <= free_pool & ~pool_first;
+      spare_valid <= |free_pool;
+    end else begin
+      free_map <= free_pool;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_spare) begin
+      spare_line <= pool_first_line;
+    end
+  end
+
+  // Idle tick. An entry expires on the second tick without a write, so it closes
+  // between one and two idle periods after its last store.
+
+  logic [16:0] idle_count_next;
+
+  assign idle_count_next = {1'b0, idle_count} + 17'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cfg_idle_cycles == '0) begin
+      idle_count <= '0;
+      idle_tick <= 1'b0;
+    end else if (idle_count_next >= {1'b0, cfg_idle_cycles}) begin
+      idle_count <= '0;
+      idle_tick <= 1'b1;
+    end else begin
+      idle_count <= idle_count_next[15:0];
+      idle_tick <= 1'b0;
+    end
+  end
+
+  // The idle close is picked a cycle ahead and holds I2 for one cycle. The entry
+  // being closed now is left out so that it is not picked twice.
+  logic [LINES-1:0] idle_pick_next;
+
+  assign idle_pick_next = lowest_entry(expired & ~(idle_stall ? idle_pick : '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_pick <= '0;
+      idle_stall <= 1'b0;
+    end else begin
+      idle_pick <= idle_pick_next;
+      idle_stall <= |idle_pick_next;
+    end
+  end
+
+  // I3 register
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_push_valid <= 1'b0;
+      wcb_write_valid <= 1'b0;
+    end else begin
+      queue_push_valid <= entry_push || new_push;
+      wcb_write_valid <= writes_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_push_kind <= entry_push ? QK_PUT : i2_kind;
+    queue_push_window <= closes_early ? early_window : i2_window;
+    queue_push_order <= closes_early ? early_order : i2_order;
+    queue_push_atomic <= i2_atomic;
+    queue_push_slot <= i2_slot;
+    if (closes_early) begin
+      queue_push_line <= early_buffer;
+      queue_push_index <= early_index;
+    end else if (entry_push) begin
+      queue_push_line <= late_buffer;
+      queue_push_index <= late_index;
+    end else begin
+      queue_push_line <= spare_line;
+      queue_push_index <= i2_index;
+    end
+    wcb_write_line <= merging ? late_buffer : spare_line;
+    wcb_write_alloc <= !merging;
+  end
+
+  logic write_clock;
+
+  fma_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (writes_buffer),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    wcb_write_data <= i2_data;
+    wcb_write_strobe <= i2_strobe;
+  end
+
+endmodule
