@@ -1,0 +1,489 @@
+Contagem-FMA design plan
+========================
+
+Contagem-FMA is the fast memory access engine of the NIC. Host cores store
+into 256 mapped windows through a 512-bit AXI4 slave port, and the engine
+turns those stores into requests for the NIC fabric. It looks up each
+window's descriptor, merges partial stores into 64-byte lines, and sends
+every closed line, get or atomic as one 640-bit flit on a credit channel.
+Responses come back on a 128-bit channel and are counted per window, and a
+read on the host port is a sync that returns once its window has drained.
+
+The engine takes one host write beat and sends one request every cycle at
+1.05 GHz on ASAP7. It is one flat block of about 46,000 placed instances
+and fifteen SRAM macros. What the ports and registers do is specified in
+``doc/interface.rst``. This document covers how the engine is built and laid
+out, and why its sizes are what they are.
+
+Names
+-----
+
+================================  ====================================================
+Item                              Name
+================================  ====================================================
+Top module                        ``contagem_fma``
+Sign-off variants                 ``base`` and ``final``
+Clocks                            ``clk`` (core, 0.952 ns), ``cfg_clk`` (1.904 ns)
+Resets                            ``rst_n`` (core), ``cfg_rst_n`` (configuration)
+Modes                             ``func`` and ``shift``
+Port prefixes                     ``host_``, ``req_``, ``rsp_``, ``cfg_axi_``, ``scan_``
+Sizing parameter                  ``OPEN_LINES``, planned 32, accepted 16 to 40
+================================  ====================================================
+
+Units
+-----
+
+=======================  ======================  ===============================================
+Module                   Instance                Job
+=======================  ======================  ===============================================
+``fma_host_ingress``     ``u_host_ingress``      AW and W skid registers, beat addresses, B
+                                                 responses, syncs on the read channel, taking
+                                                 descriptor writes into the beat stream
+``fma_window_lookup``    ``u_window_lookup``     window decode, control-word read and write,
+                                                 enable map
+``fma_line_tracker``     ``u_line_tracker``      open-line match and allocate, valid masks, close
+                                                 decisions, free buffer lines
+``fma_wcb``              ``u_wcb``               the nine buffer macros, lane masks, drain reads
+``fma_drain_queue``      ``u_drain_queue``       in-order queue of closed lines, gets, atomics,
+                                                 sync markers and descriptor writes
+``fma_packet_builder``   ``u_packet_builder``    address-word read and write, header, ordering
+                                                 check, parking, tags, request credits, flit
+                                                 register
+``fma_response``         ``u_response``          response buffer and credits, tag table, epoch,
+                                                 completion updates, waking parked requests and
+                                                 syncs
+``fma_counters``         ``u_counters``          the two counter macros, their read-modify-write
+                                                 pipelines, the sweep after reset
+``fma_cfg``              ``u_cfg``               AXI4-Lite slave and registers on ``cfg_clk``
+``fma_reset_sync``       ``u_reset_sync_core``,  reset synchronizers
+                         ``u_reset_sync_cfg``
+=======================  ======================  ===============================================
+
+Macros, clock gates and synchronizers sit behind the wrappers
+``fma_sram_sp``, ``fma_sram_tp``, ``fma_clock_gate`` and ``fma_reset_sync``.
+Inside each memory wrapper the macro instance is ``u_macro``.
+
+Pipeline
+--------
+
+A write beat goes through eight stages from the port to the request flit.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+I0     AW and W skid registers, beat address
+I1     window decode and control-word read, read data registered beside the
+       line tracker
+I2     open-line match and allocate, close decision
+I3     masked write into the buffer lanes and the valid macro, a closed line
+       enters the drain queue
+D1     queue head (or a woken parked request), buffer read and address-word
+       read
+D2     read data registered beside the macros
+P1     header, ordering check (issue or park), tag, issue count, credit
+P2     flit register drives ``req_valid``
+=====  ===================================================================
+
+A full-line write therefore reaches ``req_valid`` 8 cycles after its W
+handshake, against the limit of 12. We keep the four spare cycles for
+repeater stages on the 576-bit drain and the 640-bit flit, in case the
+floorplan needs them. None may go into I2.
+
+The match and allocate at I2 must finish in one cycle. Back-to-back stores to
+one line must merge, so a store has to see the line that the store right
+before it allocated. The control word is read at I1 and registered beside
+the tracker, so I2 starts from flops (see Timing).
+
+Memories
+--------
+
+Every macro reads one cycle after its address. Its clock-to-output is 218 ps
+in the kit's typical view, and we add 10% (240 ps) because there is no slow
+view, so every figure that rests on it is an estimate. No unit relies on
+reading an address in the cycle it is written, and each read-modify-write
+pipeline forwards its own recent writes instead.
+
+==========================  ==================  =====  ===========  ============================  ==================  ==================
+Instance                    Macro               Count  Size (um)    Contents                      Read by             Written by
+==========================  ==================  =====  ===========  ============================  ==================  ==================
+``u_desc_ctrl``             fakeram_256x64      1      16.72 x 42   control words                 window lookup       window lookup
+``u_desc_addr``             fakeram_256x128     1      16.72 x 84   address words                 packet builder      packet builder
+``u_wcb_data_0`` .. ``_7``  fakeregfile_128x64  8      8.36 x 33.6  line data, one 8-byte lane    drain (D1)          ingress (I3)
+                                                                    each
+``u_wcb_valid``             fakeregfile_128x64  1      8.36 x 33.6  byte valids of each line      drain (D1)          ingress (I3)
+``u_tag_table_0``, ``_1``   fakeregfile_128x64  2      8.36 x 33.6  window of each get or atomic  response path       packet builder
+                                                                    tag, one tag a word
+``u_issue_count``           fakeregfile_64x64   1      8.36 x 28    four 16-bit issue counts a    packet builder      packet builder,
+                                                                    word                                              sweep
+``u_complete_count``        fakeregfile_64x64   1      8.36 x 28    four 16-bit completion        response path       response path,
+                                                                    counts a word                                     sweep
+==========================  ==================  =====  ===========  ============================  ==================  ==================
+
+The sizes come from the platform's LEF files. Eleven 128x64 macros take
+3,090 um2, the two 64x64 take 468, the 256x64 takes 702 and the 256x128
+takes 1,404, so the fifteen macros take 5,665 um2.
+
+The descriptor is split by reader. The ingress side reads only the control
+word (once per beat) and the packet builder only the address word (once per
+request), so each single-port macro serves one read a cycle. A descriptor
+write enters the ingress like a beat and travels in the window's order. It
+writes the control word at I1, so beats behind it read the new word, and it
+closes the window's open lines at I2. It then follows those lines down the
+drain queue (and joins the window's parked list, if there is one) and writes
+the whole address word at D1. Each request thus takes its control fields at
+its first store and its address word at D1, both from the same descriptor.
+
+A new line overwrites its byte valids with the mask as data and all ones as
+write mask, and a merge writes all ones as data with the strobes as write
+mask. No buffer line ever needs clearing. The open lines also keep their
+64-bit valid masks in flops, so I2 sees a full line at once.
+
+Write combining
+---------------
+
+The tracker holds ``OPEN_LINES`` open lines, each with its window, line
+index, buffer line, valid mask, ordering mode and idle age. At I2 a put store
+is compared with every open line. A hit merges, and a miss takes a buffer
+line from the free map of 128 and, when every open line is in use, closes the
+least recently written one to make room. A get or atomic takes a buffer line
+of its own and closes at once.
+
+In ordered and fenced windows a put merges only into the window's youngest
+open line, and any other store closes the window's open line before it
+allocates. Merging into an older line would let a later store leave ahead of
+an earlier one. In the final revision every other open line of a window
+closes before its signal line does. Where one store closes several lines
+(a flush of a relaxed window, or a signal line), the tracker closes one line
+a cycle and the ingress waits.
+
+Each open line costs roughly 100 flops and 150 other cells (estimate), which
+is why ``OPEN_LINES`` is the main size knob (see Area).
+
+Ordering, parking and syncs
+---------------------------
+
+At P1 the packet builder decides whether a request issues. Relaxed and
+ordered requests issue at once. A request must wait when it is fenced, when a
+sync holds its window, or when it is a final-revision signal put. It then
+waits until its window's completion count reaches the issue count that it
+read, which is its target.
+
+Such a request reserves a parking entry at the queue head, before D1. There
+are 16 entries, one per waiting window, each with its target and a list of
+the window's later buffer lines (head and tail pointers into a 128-entry
+next-line array in flops). A request that must wait parks in its entry and
+reads the completion count once, by taking one cycle from the response path,
+which is credit-buffered and loses nothing by it. After that the entry is
+woken by the completion updates of its window. Later requests, syncs and
+descriptor writes of a window that has an entry join its list at the queue
+head, so one window's backlog never blocks another. A woken window's head goes
+back through D1 ahead of the queue and reads its data and address word
+again. A request that reserved an entry and can issue after all gives it
+back.
+
+The reservation at the queue head is what keeps parking free of deadlock.
+Without it, a seventeenth window could reach P1 with no entry left, stop the
+pipeline, and keep the parked windows from ever being woken through D1. The
+queue stalls only while no entry is free or no buffer line is free.
+
+A sync enters the drain queue as a marker behind its window's lines. At P1,
+after any parked requests of the window, it records the window's issue count
+and reads the completion count once. It then sets the window's hold flag,
+which makes the window's next request wait as a fenced one would. The sync
+slot finishes when the completion count reaches the record, and the ingress
+returns R beats in acceptance order. There are eight sync slots.
+
+Tags and counters
+-----------------
+
+The 256 tags are allocated at P1 from a free map in flops. The tag table
+entry (window and valid) is written at P1 and read by the response path,
+which frees the tag. The counters are 16 bits, four to a 64-bit word, so the
+256 windows fill the 64 words of each counter macro. The issue counts are
+read and written by the packet builder and the completion counts by the
+response path, each in a read-modify-write pipeline that forwards its own
+recent writes. An engine-wide count of outstanding requests in flops stops
+issue at 32,767, so no window's count can wrap past its target.
+
+After the core reset releases, a 64-cycle sweep writes zero into every word
+of both counter macros, one word a cycle.
+
+Clocks and resets
+-----------------
+
+Both clocks come from the NIC's clock controller. ``cfg_clk`` is ``clk``
+divided by two outside the block, with rising edges aligned, and the
+AXI4-Lite port gets it at the boundary. The constraints create both clocks at
+their ports and time them together, without clock groups.
+
+Signals between the domains are launched from a flop and captured in a flop,
+with little or no logic between, and timed at the next ``clk`` edge. No
+synchronizer is needed because the clocks are related. A signal from ``clk``
+to ``cfg_clk`` is held for two ``clk`` cycles or carried as a toggle, because
+``cfg_clk`` samples only every other ``clk`` edge. The descriptor write
+handshake uses toggles (``desc_start_toggle`` and ``desc_done_toggle``), and
+the staging registers hold still while the write is busy, so the core reads
+them directly. The ``cfg_clk`` tree must match the insertion delay of ``clk``
+at the transfer registers within 30 ps.
+
+The toggles are cleared while the configuration domain is in reset. While
+the core is in reset, the ingress loads its copy of the start toggle from the
+done toggle, so a descriptor write cut by ``rst_n`` is redone after the sweep.
+The done toggle takes the value that the ingress took, not the live start
+toggle, so a write left over from a configuration reset never completes a
+later one. The ingress takes a new descriptor write only when none is in
+flight.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. Everything behind it resets synchronously,
+so every other flop can be a scan flop. ``test_mode`` bypasses the
+synchronizers, so scan controls the resets directly. ``rst_n`` is shared with
+the host bridge and the fabric ports, so both ends of each credit channel
+reset together. Responses still in the network do not, which is why the
+headers carry the reset epoch. The epoch changes on the first cycle of every
+core reset, and is cleared only while both domains are in reset. What each
+reset alone does at the ports is given in the interface specification.
+
+Test
+----
+
+The block has full scan. Every flop apart from the synchronizers' is an
+ASAP7 SDFH scan flop, which has no asynchronous reset. There are 32 chains,
+30 on ``clk`` and 2 on ``cfg_clk`` (chains 0 and 1), stitched by placement
+after global placement. They shift at 100 MHz in mode ``shift``.
+
+The chain length follows from the flop count. The base revision has about
+16,000 flops and the final about 8% more, 17,300 (estimates). Taking out
+roughly 400 configuration flops for the two ``cfg_clk`` chains leaves about
+16,900 for 30 chains, so chains are at most about 570 flops long and a full
+load takes about 5.7 us. All 32 pairs of scan ports are present in the base
+revision, because the pins cannot move for the final one.
+
+Registers with an enable sit behind integrated clock gates
+(``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the wide
+pipeline registers are gated by their valid.
+
+Floorplan
+---------
+
+Utilization here is standard-cell area, with taps and buffers and without
+fill, over the core area less the macros' area. The core is sized for 44% in
+the base revision.
+
+======================================  ==========  =====================================
+Quantity                                Figure      Basis
+======================================  ==========  =====================================
+Macro area                              5,665 um2   platform LEF files
+Scan flops                              5,900 um2   16,000 flops, SDFHx1 is 0.3645 um2
+Standard-cell area                      8,400 um2   estimate
+Area for cells at 44%                   19,100 um2  8,400 / 0.44
+Core area                               24,800 um2  5,665 + 19,100
+Core, 3:2 with the long edge south      193 x 129   sqrt(24,800 x 1.5) = 193 um wide
+Final revision utilization              47.5%       8% more logic adds 672 um2, 3.5 points
+======================================  ==========  =====================================
+
+Counting the macros would size the core differently, and then 8% more logic
+would add only about 2 points. We use the reading without macros, under
+which the final revision's rise is the 3.5 points that the outline must
+absorb. The core of about 193 by 129 um is provisional. It is set from the
+placed base revision at RTL freeze, and the final revision keeps it.
+
+Pins
+~~~~
+
+The block has 2,174 pins. The 1,990 host, request and response pins are on
+the south edge and the 184 configuration, clock, reset and test pins on the
+north edge.
+
+South pins follow the neighbours' order from west to east: the host
+bridge's read channel, write address, write data and write response, then the
+fabric's request channel and response channel. Within each channel the valid
+comes first, then the ready or credit, then the other signals in the order of
+the port tables in the interface specification, each bus from bit 0 upward.
+Written out, from the west:
+
+#. ``host_arvalid``, ``host_arready``, ``host_arid[0..7]``,
+   ``host_araddr[0..27]``, ``host_arlen[0..7]``, ``host_arsize[0..2]``,
+   ``host_arburst[0..1]`` (51 pins)
+#. ``host_rvalid``, ``host_rready``, ``host_rid[0..7]``,
+   ``host_rdata[0..511]``, ``host_rresp[0..1]``, ``host_rlast`` (525)
+#. ``host_awvalid``, ``host_awready``, ``host_awid[0..7]``,
+   ``host_awaddr[0..27]``, ``host_awlen[0..7]``, ``host_awsize[0..2]``,
+   ``host_awburst[0..1]`` (51)
+#. ``host_wvalid``, ``host_wready``, ``host_wdata[0..511]``,
+   ``host_wstrb[0..63]``, ``host_wlast`` (579)
+#. ``host_bvalid``, ``host_bready``, ``host_bid[0..7]``,
+   ``host_bresp[0..1]`` (12)
+#. ``req_valid``, ``req_credit``, ``req_flit[0..639]`` (642)
+#. ``rsp_valid``, ``rsp_credit``, ``rsp_flit[0..127]`` (130)
+
+At one pin every two M5 tracks the 1,990 pins would need 191 um of the 193,
+with a single free track between pins, which is too dense for the router to
+reach them on one layer. So the pins sit on a 0.096 um pitch, centered on the
+edge, and alternate between layers. Pin
+k (counting from 0 at the west) is on M5 when k is even and on M7 when k is
+odd. Pins of one layer are then 0.192 um apart, which is four M5 tracks or
+three M7 tracks, and 0.192 um is on both track grids.
+
+North pins sit on M5, spread evenly over the edge, in this order from the
+west:
+
+#. ``cfg_axi_*`` in the order of the interface table, each bus from bit 0
+   upward (114 pins)
+#. ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n``, ``test_mode``,
+   ``scan_en`` (6)
+#. ``scan_in[i]``, ``scan_out[i]`` for i from 0 to 31 (64)
+
+Chains 0 and 1 are the ``cfg_clk`` chains, so their ports are the ones
+nearest the configuration logic. The two clock pins sit side by side, which
+helps match the two trees.
+
+Placement
+~~~~~~~~~
+
+Every wide bus meets in one strip along the south edge, and the fifteen
+macros cannot all sit against it. The floorplan follows the data flow:
+
+* South band, about 35 um deep. Port registers right behind their pins, the
+  ingress under the host pins, the packet builder and response path under the
+  fabric pins. No macro goes here.
+* Buffer row, just north of the band. The nine 128x64 buffer macros side by
+  side in lane order from west to east (``u_wcb_data_0`` to ``_7``, then
+  ``u_wcb_valid``). Write lanes come up from the ``host_wdata`` pins and the
+  drain goes down to the flit register, and both run in lane order, so no
+  lane crosses another.
+* The macros of the row are mirrored in pairs, MY then R0, so that the pin
+  edges of a pair face one channel and their backs face the next pair. The
+  kit's macros have their pins on the west edge in R0.
+* ``u_desc_ctrl`` on the west edge, just north of the band, mirrored (MY) so
+  its pins face east toward the line tracker, which sits between the ingress
+  and the buffer row.
+* ``u_desc_addr`` against the east edge in the north-east, in R0, so its pins
+  face west toward the packet builder.
+* The tag and counter macros along the north edge, west of ``u_desc_addr``,
+  paired in the same way as the buffer row.
+* The configuration logic under its north pins.
+
+Macros use R0 or MY only and sit on the placement grid (0.054 by 0.27 um
+sites). Channels that face macro pins must be at least 14 um wide, because
+narrower rows beside a macro get no tap cells. That also gives room for the
+pin escapes of two 128x64 macros (about 420 signals) in one channel. Backs of
+paired macros face each other with a halo and no rows between. The nine
+macros of 8.36 um, five pin channels of 14 um and four back gaps of about
+2 um take about 153 um of the 193, which leaves room for ``u_desc_ctrl`` and
+its channel west of the row. The macros' clock pins join the register clock tree, not a tree of their
+own.
+
+Power grid
+----------
+
+The rails are on M1 and M2 and the straps on M5 and M6, over the core and
+over the macros, whose supply pins are M4 stripes. A mesh on M8 and M9 feeds
+the straps, and the block's supply pins are M9 stripes. Signals stay on M1 to
+M7.
+
+Static drop must stay within 2% of the supply on each rail. The analysis
+uses the macro powers of the specification: 3 mW for each two-port macro (13
+of them, 39 mW), 4 mW for the 256x64 and 6 mW for the 256x128, 49 mW of
+macro power in all. Standard-cell power comes from the sustained workload's
+activity.
+
+In a hierarchy the drop limit is shared between the levels, because the drop
+in the chip's grid down to our M9 pins adds to ours. We design the block's
+grid for 1% and sign it off against the 2% limit, which leaves the other 1%
+to the chip grid. The integration notes pass that share on.
+
+Timing
+------
+
+The one-cycle match at I2 is the tightest path.
+
+=============================  ======
+Item                           ps
+=============================  ======
+Clock period                   952
+Setup uncertainty              -30
+On-chip variation, 5%          -45
+Flop clock-to-output           -80
+Setup                          -25
+Clock skew                     -30
+Left for logic and wire        742
+=============================  ======
+
+So about 740 ps are left for the 22-bit compare against every open line,
+the priority and allocate, and the close decision. The path starts from
+flops, not from the descriptor macro, whose 240 ps clock-to-output would
+not fit.
+
+Every port is registered at the boundary, and the port delays leave the
+rest of the cycle inside.
+
+====================================  =========  ==========  ===============
+Interface                             Clock      Port delay  Left inside
+====================================  =========  ==========  ===============
+Host AXI4, all channels               clk        380 ps      572 ps
+Request channel and ``req_credit``    clk        430 ps      522 ps
+Response channel and ``rsp_credit``   clk        380 ps      572 ps
+AXI4-Lite                             cfg_clk    950 ps      954 ps
+Every port in scan shift              shift      2.5 ns      7.5 ns
+====================================  =========  ==========  ===============
+
+An output also loses its register's clock insertion delay from what is left
+inside. The minimum input delay is 0, so an input register whose clock
+arrives late needs that much data delay for hold at the fast corner. With
+about 800 registered inputs on the south edge, we keep the tree short in the
+south band and expect hold buffers there.
+
+Standard cells are LVT by default. SLVT may be used on critical paths for at
+most 32% of cells. Flops and the clock tree are LVT.
+
+Area and size
+-------------
+
+We expect about 46,000 placed instances in the base revision and 50,000 in
+the final. Tree, hold and repair buffers add an estimated 6,000 to 10,000
+after synthesis, so synthesis should give roughly 36,000 to 40,000 cells
+(estimates).
+
+Of the 16,000 flops, most sit in the 512- and 640-bit port and pipeline
+registers, the open lines and the drain queue. The drain queue must hold
+every buffer line, every sync slot and one descriptor write at once (137
+entries). If every field of a request travels in the queue, that is about 40
+bits an entry and some 5,500 flops, a third of the estimate, so its entries
+should stay narrow.
+
+``OPEN_LINES`` is planned at 32 and may go from 16 to 40. It is set from the
+first placed count and checked again after the clock tree. Fewer lines merge
+fewer scattered stores but still take one write a cycle. If it ends at
+either end of the range, the planned size is corrected instead.
+
+Revisions
+---------
+
+The base revision signs off first. The final revision adds remote completion
+signaling, about 8% more logic. A put to a window's signal line carries a
+remote counter index and increment in header bits that the base leaves
+reserved, and issues only once every earlier request of its window has been
+acknowledged. Marking one line per window, rather than every put, lets bulk
+puts flow freely and only the signaling put wait. The wait counts every
+earlier request of the window, which is stricter than every earlier put and
+needs no third counter.
+
+The final revision is a patch set in ``eco/`` that make applies to a copy of
+the frozen RTL and testbench. It is laid out from the base's floorplan
+database with the same die, pins, macros and grid, by the same scripts, and
+signed off as variant ``final`` with its outline and pins held to the base.
+
+Verification
+------------
+
+The interface specification and a Python reference model come first. Two
+Murphi models check the window protocol before its RTL is written, one of
+the messages and one of the I2 to P2 pipeline with its tables, forwarding and
+parking. The self-checking testbench is written from the interface
+specification by an engineer who did not write the RTL. Its runs and the
+flow checks that cover each review finding are listed in
+``doc/design_review.rst``.
+
+No figure in this document has been measured yet. Every count, area and
+delay above is an estimate until the first placement run replaces it.
