@@ -1,0 +1,150 @@
+Contagem-FMA design review
+==========================
+
+The plan was reviewed before any design work by engineers who had no part in
+it. They worked concrete cases through it and reported only faults they could
+show with a failing case. Every finding below was fixed in the plan and the
+interface specification. A second review of the revised plan found the three
+R2 cases. Findings of the protocol models and of the tests are added as new
+rows.
+
+Bench runs are named by their plusargs (``test=sync``). The protocol models
+are the message model and the pipeline model, run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Fenced window. Put A issues and put B parks. A sync of the window
+       records the issue count 1 and returns on A's acknowledgement while B
+       has not issued.
+     - high
+     - A sync marker joins its window's parked list and records the issue
+       count only after the parked requests have issued.
+     - ``test=sync``, message model
+   * - DR-2
+     - Credit stall with lines of window 9 queued. A descriptor write naming
+       a new node takes effect at once, and the queued and open lines leave
+       with the new node.
+     - high
+     - The descriptor write travels in the window's order. Control word at
+       I1, flush at I2, address word at D1, behind any parked requests. The
+       AXI4-Lite B response waits for both words.
+     - ``test=descriptor``
+   * - DR-3
+     - Ordered window. Partial line A stays open, full line B closes at once
+       and issues first, so the window's requests leave out of store order.
+     - high
+     - In ordered and fenced windows and for a signal line, a closing line
+       closes the older open lines of its window first.
+     - ``test=ordered``, pipeline model
+   * - DR-4
+     - The fence needs the completion count at P1, but its read port belongs
+       to the response path. With every put marked, two reads per request
+       halve the throughput.
+     - high
+     - The descriptor marks one signal line per window. A waiting request
+       keeps its issue count as target, reads the completion count once in a
+       stolen response cycle and is then woken by completion updates.
+     - ``test=workload`` on the final revision (at least 1.0 writes a cycle),
+       pipeline model
+   * - DR-5
+     - Twenty lines of one marked window fill the 16 parking entries, and the
+       queue stops behind them with every other window.
+     - medium
+     - One parking entry per waiting window, with a list of that window's
+       later buffer lines.
+     - ``test=fence`` (fenced backlog beside full-rate traffic)
+   * - DR-6
+     - Two syncs with one ARID. The first waits on a busy window, the second's
+       window is idle and returns first, and the host takes it as the first's
+       reply.
+     - high
+     - Syncs return in acceptance order, for all IDs together.
+     - ``test=sync``
+   * - DR-7
+     - ``rst_n`` alone in mid-traffic. A put acknowledgement from before the
+       reset raises a cleared completion count and a later sync returns
+       early. A stale get response frees a reused tag.
+     - medium
+     - A reset epoch bit that survives ``rst_n`` alone goes out in every
+       header and comes back in every response. Old-epoch and free-tag
+       responses are dropped and counted.
+     - ``test=reset_core``
+   * - DR-8
+     - About 40 test pins give 17 chains of 941 flops, against chains of at
+       most 600, and the pins freeze at the base while the final revision
+       adds about 8% flops.
+     - high
+     - 32 chains, 30 on ``clk`` and 2 on ``cfg_clk``, with every scan port
+       present in the base revision.
+     - scan shift simulation on both revisions, floorplan and scan check
+   * - DR-9
+     - The one-cycle match budget left out the launch delay (240 ps from the
+       macro or 80 ps from a flop), and ``u_desc_ctrl`` sat far from the
+       tracker with its pins facing away.
+     - high
+     - The control word is registered beside the tracker at the end of I1,
+       the budget is about 740 ps, and ``u_desc_ctrl`` sits on the west edge
+       mirrored toward the tracker.
+     - first placement run record (I2 paths at the slow corner)
+   * - DR-10
+     - 128 header bits less the mask, opcode, routing and reference leave
+       about 53 bits for node, handle, offset and the final revision's
+       counter fields, and the plan gave no layout.
+     - high
+     - A fixed header layout with a reason for each width, and 12 bits
+       reserved for the counter index and increment.
+     - every bench run checks every header field against the reference
+       model, ``test=workload`` on the final revision
+   * - DR-11
+     - The placed count is budgeted, but ``OPEN_LINES`` was to be set at
+       synthesis, and tree, hold and repair buffers add 6,000 to 10,000
+       instances.
+     - medium
+     - ``OPEN_LINES`` is set from the first placed count and checked after
+       the clock tree. If it ends at either end of its range, the planned
+       size is corrected.
+     - first placement run record
+   * - DR-12
+     - 8% more logic raises utilization by 2.1 points if the macros are
+       counted, against the four points expected, so the outline would freeze
+       on an ambiguous figure.
+     - medium
+     - Utilization is standard-cell area over core area less macros, which
+       gives 3.5 points for 8%. The core becomes about 193 by 129 um.
+     - floorplan and scan check, in CI and at RTL freeze, and the final
+       revision's run record
+   * - R2-1
+     - A sync records the issue count and returns when the completion count
+       reaches it. An acknowledgement of a put issued after the sync can
+       arrive before that of an earlier put and stand in for it, so the sync
+       returns with the earlier put unacknowledged.
+     - high
+     - After a sync records its count, the window's later requests are held
+       until the completion count reaches the record.
+     - ``test=sync``, message model
+   * - R2-2
+     - Merging a store into an older open line of its window sends it ahead
+       of stores in younger lines, which breaks store order, and lets a
+       signal put overtake its data.
+     - high
+     - In ordered and fenced windows a store merges only into the window's
+       youngest open line. Every other open line of a window closes before
+       its signal line.
+     - ``test=ordered`` on both revisions, pipeline model
+   * - R2-3
+     - Sixteen windows are parked and a request of a seventeenth reaches P1
+       needing to park. It stops the pipeline, and the parked windows can
+       never be woken back through D1, so the engine deadlocks.
+     - high
+     - A request that may have to park reserves a parking entry at the queue
+       head, before D1. While none is free the head waits, and woken parked
+       requests still pass.
+     - ``test=fence``, pipeline model
