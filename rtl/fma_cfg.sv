@@ -1,8 +1,8 @@
 // AXI4-Lite configuration slave on cfg_clk. Each channel takes one transfer at a time
 // into registers, and every ready and valid comes from a flop, gated off while the cfg
-// domain is in reset. The descriptor staging registers are read by the clk domain
-// directly, so they are frozen from DESC_COMMIT until the core hands back the start
-// toggle on desc_done_toggle, and the commit's write response waits for that.
+// domain is in reset. The clk domain reads the descriptor staging registers directly,
+// so they are frozen from DESC_COMMIT until the core hands back the start toggle on
+// desc_done_toggle, and the commit's write response waits for that.
 
 module fma_cfg (
   input  logic         cfg_clk,
@@ -12,7 +12,7 @@ module fma_cfg (
   // AXI4-Lite slave
   input  logic         cfg_axi_awvalid,
   output logic         cfg_axi_awready,
-  input  logic [15:0]  cfg_axi_awaddr,
+  input  logic [15:2]  cfg_axi_awaddr,
   input  logic         cfg_axi_wvalid,
   output logic         cfg_axi_wready,
   input  logic [31:0]  cfg_axi_wdata,
@@ -22,7 +22,7 @@ module fma_cfg (
   output logic [1:0]   cfg_axi_bresp,
   input  logic         cfg_axi_arvalid,
   output logic         cfg_axi_arready,
-  input  logic [15:0]  cfg_axi_araddr,
+  input  logic [15:2]  cfg_axi_araddr,
   output logic         cfg_axi_rvalid,
   input  logic         cfg_axi_rready,
   output logic [31:0]  cfg_axi_rdata,
@@ -119,7 +119,6 @@ module fma_cfg (
   logic        aw_held;
   logic        w_held;
   logic [13:0] write_word;
-  logic        write_misaligned;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        aw_take;
@@ -161,8 +160,7 @@ module fma_cfg (
 
   always_ff @(posedge cfg_clk) begin
     if (aw_take) begin
-      write_word <= cfg_axi_awaddr[15:2];
-      write_misaligned <= cfg_axi_awaddr[1:0] != 2'd0;
+      write_word <= cfg_axi_awaddr;
     end
   end
 
@@ -201,9 +199,9 @@ module fma_cfg (
     endcase
   end
 
-  // Read-only and unknown addresses, misaligned addresses and descriptor writes while one is busy
-  // are ignored with SLVERR.
-  assign write_error = write_misaligned || !write_known || (is_staging && desc_busy);
+  // Read-only and unknown addresses, and descriptor writes while one is busy, are ignored
+  // with SLVERR.
+  assign write_error = !write_known || (is_staging && desc_busy);
   assign write_apply = write_go && !write_error;
   assign write_control = write_apply && write_word == WORD_CONTROL;
   assign write_staging = write_apply && is_staging && write_word != WORD_DESC_COMMIT;
@@ -268,14 +266,10 @@ module fma_cfg (
 
   // descriptor staging
 
-  // A cfg reset that finds a descriptor write inside the core leaves the staging
-  // registers as they are until the core has written both words.
-  logic clear_staging;
-
-  assign clear_staging = !cfg_reset_n && (!desc_busy || !core_reset_n);
-
+  // A cfg reset clears the staging registers even under a descriptor write that the core
+  // has started, so that write may take a cleared address word.
   always_ff @(posedge cfg_clk) begin
-    if (clear_staging) begin
+    if (!cfg_reset_n) begin
       desc_window <= '0;
       desc_ctrl <= '0;
       desc_addr <= '0;
@@ -319,7 +313,6 @@ module fma_cfg (
   logic        arready_reg;
   logic        ar_held;
   logic [13:0] read_word;
-  logic        read_misaligned;
   logic        ar_take;
   logic        read_go;
   logic        ar_held_next;
@@ -354,8 +347,7 @@ module fma_cfg (
 
   always_ff @(posedge cfg_clk) begin
     if (ar_take) begin
-      read_word <= cfg_axi_araddr[15:2];
-      read_misaligned <= cfg_axi_araddr[1:0] != 2'd0;
+      read_word <= cfg_axi_araddr;
     end
   end
 
@@ -388,8 +380,8 @@ module fma_cfg (
 
   always_ff @(posedge cfg_clk) begin
     if (read_go) begin
-      rdata_reg <= read_misaligned ? '0 : read_value;
-      rresp_reg <= (read_error || read_misaligned) ? RESP_SLVERR : RESP_OKAY;
+      rdata_reg <= read_value;
+      rresp_reg <= read_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
