@@ -557,9 +557,12 @@ behind it is in reset or in the counter sweep.
 * CONTROL returns to 64 and the staging registers to 0.
 * Traffic on the host, request and response ports goes on without a break.
   The counts, the epoch and the descriptors are kept.
-* A descriptor write that the core had started completes, but it may write
-  the window's address word from the cleared staging registers. That
-  window's descriptor must be written again after the reset.
+* A descriptor write that was busy when ``cfg_rst_n`` came is still carried
+  out by the core, but from staging registers that the reset may have
+  cleared. If the core had not yet taken it, it writes zeros to window 0
+  (which disables that window). If it had, the committed window may get a
+  cleared address word. Software must write both descriptors again after
+  the reset.
 
 Both resets together reset the whole block, and the epoch becomes 0. This
 is the power-up reset.

@@ -226,13 +226,11 @@ the staging registers hold still while the write is busy, so the core reads
 them directly. The ``cfg_clk`` tree must match the insertion delay of ``clk``
 at the transfer registers within 30 ps.
 
-The toggles are cleared while the configuration domain is in reset. While
-the core is in reset, the ingress loads its copy of the start toggle from the
-done toggle, so a descriptor write cut by ``rst_n`` is redone after the sweep.
-The done toggle takes the value that the ingress took, not the live start
-toggle, so a write left over from a configuration reset never completes a
-later one. The ingress takes a new descriptor write only when none is in
-flight.
+The toggles are cleared only while both domains are in reset. A
+configuration reset alone keeps them, so the core never sees a toggle change
+that no commit made. While the core alone is in reset, the ingress loads its
+copy of the start toggle from the done toggle, so a descriptor write cut by
+``rst_n`` is taken again after the sweep.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. Everything behind it resets synchronously,
