@@ -16,9 +16,11 @@ the two differ, this document decides for anything visible at a port.
 Ports
 -----
 
-Every output is driven straight from a flop and every input goes straight
-into one. No output depends on an input in the same cycle, so a ready or a
-credit never follows a valid combinationally. The block has 2,174 pins.
+Every output is driven straight from a flop or is a constant
+(``host_rdata[511:16]``, ``host_rresp`` and ``host_rlast``), and every input
+that the engine reads goes straight into a flop. No output depends on an
+input in the same cycle, so a ready or a credit never follows a valid
+combinationally. The block has 2,174 pins.
 
 Clocks, resets and test (north edge, 70 pins).
 
@@ -353,7 +355,7 @@ Tags and counts
 
 There are 256 tags for gets and atomics together. A tag is taken when its
 request issues and is free again once its response has been counted. Which
-free tag is taken is free. While every tag is in use a get or atomic waits at
+free tag is taken is not specified. While every tag is in use a get or atomic waits at
 the packet builder, and every request behind it waits too.
 
 Issue and completion counts are 16 bits per window and are compared modulo
@@ -421,8 +423,8 @@ once every earlier request of its window has been acknowledged.
 For a testbench model of a relaxed window, each put carries a set of stores
 to one line. For an ordered or fenced window, each put carries a run of
 consecutive stores of the window to one line. In every mode, puts to one line
-of one window leave in store order, and every strobed byte leaves in exactly
-one put.
+of one window leave in store order, and every strobed byte of a store leaves
+in exactly one put unless a later store in the same put overwrote it.
 
 Parking
 -------
@@ -459,7 +461,7 @@ registers ``cfg_axi_wstrb`` is honored per byte.
 =======  =================  ======  ==========  ================================================
 Address  Name               Access  Reset       Content
 =======  =================  ======  ==========  ================================================
-0x0000   ID                 RO      see below   0x464D4101 in the base revision, 0x464D4102 in
+0x0000   ID                 RO      constant    0x464D4101 in the base revision, 0x464D4102 in
                                                 the final
 0x0004   CONTROL            RW      0x00000040  [15:0] idle close time T in cycles
 0x0008   STATUS             RO      none        [0] descriptor write busy, [1] core in reset or
