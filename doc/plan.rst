@@ -183,8 +183,8 @@ back.
 
 The reservation at the queue head is what keeps parking free of deadlock.
 Without it, a seventeenth window could reach P1 with no entry left, stop the
-pipeline, and keep the parked windows from ever being woken through D1. The
-queue stalls only while no entry is free or no buffer line is free.
+pipeline, and keep the parked windows from ever being woken through D1. Parking
+stalls the queue only while no entry is free.
 
 A sync enters the drain queue as a marker behind its window's lines. At P1,
 after any parked requests of the window, it records the window's issue count
