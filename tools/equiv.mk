@@ -1,0 +1,47 @@
+# Equivalence of a netlist with the RTL by eqcheck, against a reference written by gatesyn
+
+EQCHECK ?= eqcheck
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_LIBS ?= $(LIBERTY_SS)
+EQUIV_WALL_S ?= 900
+EQUIV_IGNORED_CELLS ?=
+
+$(STAMPS)/equiv: FORCE
+	@$(STAMP) $@ --words "$$($(EQCHECK) --version) $$($(GATESYN) --version) $(EQUIV_LIBS) $(EQUIV_NETLIST)" \
+	    tools/equiv.mk scripts/remove_ports.py $(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES)
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with everything it reads one level below. Scan outputs are stitched only in layout, so
+# they leave both designs, and the scan controls are held low.
+$(EQUIV_DIR)/equivalent: $(STAMPS)/equiv
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 scripts/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(TOP) --port scan_out
+	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; fi
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  if [ -n "$(EQUIV_IGNORED_CELLS)" ]; then echo "ignored_cells: [$$(printf "'%s', " $(EQUIV_IGNORED_CELLS) | sed 's/, $$//')]"; fi; \
+	  if [ -d $(EQUIV_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.out 2>&1; status=$$?; \
+	    tail -n 3 run.out; \
+	    if [ $$status -ne 0 ]; then echo "equivalence check failed with exit $$status"; exit 1; fi
+	touch $@
