@@ -1,0 +1,85 @@
+# Contagem-FMA build entry point
+
+VARIANT ?= base
+BUILD := build/$(VARIANT)
+TOP := contagem_fma
+THREADS ?= 4
+
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+# A stage depends on a stamp that changes only with the content of its inputs, so that a
+# checkout or a copy that merely touches files redoes nothing.
+STAMPS := $(BUILD)/stamps
+STAMP := python3 scripts/stamp.py
+
+# ASAP7 views at the slow corner
+# Flops, clock gates and buffers are LVT. LOGIC_VTS may add SLVT for logic gates alone.
+# The macros come last because the first Liberty file sets the units.
+MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+LOGIC_VTS ?= LVT
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+VT_LEF_TAG_LVT := L
+VT_LEF_TAG_SLVT := SL
+VT_LEF_TAG_RVT := R
+CELL_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $(foreach vt,$(LOGIC_VTS),$(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIBERTY_SS := $(CELL_LIBS) $(MACRO_LIBS)
+LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(sort $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(foreach vt,$(LOGIC_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_LEF_TAG_$(vt))_1x_220121a.lef)) \
+    $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv early check-design model ci-flow FORCE
+
+all: synth
+
+include tools/synth.mk tools/equiv.mk
+-include tools/pnr.mk tools/bench.mk flow/stages.mk
+
+# The place-and-route stages name their own netlist and DEF for the checks below.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EARLY_DEF ?= $(BUILD)/place/$(TOP).def
+CI_PLACE_TARGET ?= place
+FLOORPLAN_CHECK_TARGET ?= check-floorplan
+
+# synthesis
+synth: $(SYNTH_NETLIST) $(BUILD)/synth/units.txt
+
+$(BUILD)/synth/units.txt: $(SYNTH_NETLIST) scripts/netlist_report.tcl
+	LIBS="$(LIBERTY_SS)" NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) REPORT=$@ \
+	    sta -no_init -exit scripts/netlist_report.tcl > $(BUILD)/synth/paths.txt 2>&1
+	cat $@
+
+# equivalence of the last netlist with the RTL
+equiv: $(BUILD)/equiv/equivalent
+
+# constraints and taps, on the placed DEF once there is one
+early: $(SYNTH_NETLIST)
+	input=$(EARLY_DEF); [ -f $$input ] || input=$(SYNTH_NETLIST); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --out $(BUILD)/signoff/early --early $$input
+
+check-design:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --out $(BUILD)/signoff/design --only lock,design,bench
+
+model:
+	$(MAKE) -C model model
+
+# Each step is its own make call so that the checks see the files of the step before.
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) $(CI_PLACE_TARGET)
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+
+FORCE:
