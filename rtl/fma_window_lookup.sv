@@ -185,8 +185,8 @@ module fma_window_lookup
   assign is_beat = i1_kind == QK_PUT;
   assign beat_error = i1_bad || !i1_enabled || operation == OP_RESERVED;
 
-  // A put beat without strobes changes nothing, so it goes no further.
-  assign beat_empty = operation == OP_PUT && !i1_strobe_any;
+  // A beat without strobes stores nothing and goes no further, but it is no error.
+  assign beat_empty = !i1_strobe_any;
   assign forward = !is_beat || (!beat_error && !beat_empty);
 
   always_comb begin
