@@ -89,7 +89,10 @@ module fma_line_tracker
 
   // Bit pair_index(i, j) is set when entry i was written before entry j. Every write
   // makes its entry the youngest, so the matrix stays a total order from reset on.
+  // The matrix takes each write a cycle late, from last_write, to keep the match off
+  // its 500 flops.
   logic [PAIRS-1:0] written_before;
+  logic [LINES-1:0] last_write;
 
   // free buffer lines
   logic [BUFFER_LINES-1:0] free_map;
@@ -130,14 +133,15 @@ module fma_line_tracker
   logic             any_hit;
   logic             hit_fills;
 
+  // The entry written last cycle is younger than all others whatever the matrix says.
   always_comb begin
     for (int e = 0; e < LINES; e++) begin
-      victim[e] = 1'b1;
+      victim[e] = !last_write[e];
       for (int other = 0; other < LINES; other++) begin
         if (other < e) begin
-          victim[e] = victim[e] && !written_before[pair_index(other, e)];
+          victim[e] = victim[e] && (!written_before[pair_index(other, e)] || last_write[other]);
         end else if (other > e) begin
-          victim[e] = victim[e] && written_before[pair_index(e, other)];
+          victim[e] = victim[e] && (written_before[pair_index(e, other)] || last_write[other]);
         end
       end
     end
@@ -207,13 +211,17 @@ module fma_line_tracker
   logic             closes_early;
   logic             closes_late;
   logic             entry_push;
+  logic             early_fields;
 
-  // Idle closes and evictions pick from flops, the rest from the match.
+  // Idle closes and evictions pick from flops, the rest from the match. The push
+  // fields take the shape of the item instead of the accept, which comes later and
+  // adds nothing where a push happens.
   assign early_pick = idle_stall ? (idle_pick & expired) : victim;
   assign late_pick = (is_put && any_hit) ? line_hit : window_first;
   assign closes_early = idle_stall || evicting;
   assign closes_late = flushing || merge_closes || reusing;
   assign entry_push = closes_late || evicting || (idle_stall && |(idle_pick & expired));
+  assign early_fields = idle_stall || (plain_miss && !i2_full && !any_free);
 
   always_comb begin
     close_vector = '0;
@@ -242,23 +250,26 @@ module fma_line_tracker
   logic [13:0] early_index;
   logic [7:0]  early_window;
   logic [1:0]  early_order;
-  logic [6:0]  late_buffer;
-  logic [13:0] late_index;
+  logic [6:0]  hit_buffer;
+  logic [6:0]  first_buffer;
+  logic [13:0] first_index;
 
   always_comb begin
     early_buffer = '0;
     early_index = '0;
     early_window = '0;
     early_order = '0;
-    late_buffer = '0;
-    late_index = '0;
+    hit_buffer = '0;
+    first_buffer = '0;
+    first_index = '0;
     for (int e = 0; e < LINES; e++) begin
       early_buffer = early_buffer | (early_pick[e] ? open_buffer[e] : '0);
       early_index = early_index | (early_pick[e] ? open_index[e] : '0);
       early_window = early_window | (early_pick[e] ? open_window[e] : '0);
       early_order = early_order | (early_pick[e] ? open_order[e] : '0);
-      late_buffer = late_buffer | (late_pick[e] ? open_buffer[e] : '0);
-      late_index = late_index | (late_pick[e] ? open_index[e] : '0);
+      hit_buffer = hit_buffer | (line_hit[e] ? open_buffer[e] : '0);
+      first_buffer = first_buffer | (window_first[e] ? open_buffer[e] : '0);
+      first_index = first_index | (window_first[e] ? open_index[e] : '0);
     end
   end
 
@@ -272,17 +283,51 @@ module fma_line_tracker
     end
   end
 
+  // Each entry loads its fields and its mask through clock gates of its own.
+  for (genvar entry = 0; entry < LINES; entry++) begin : g_entry
+    logic        field_clock;
+    logic        mask_clock;
+    logic [7:0]  window;
+    logic [13:0] index;
+    logic [6:0]  buffer;
+    logic [1:0]  order;
+    logic [63:0] mask;
+
+    fma_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (alloc_vector[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock)
+    );
+
+    fma_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (write_vector[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      window <= i2_window;
+      index <= i2_index;
+      buffer <= spare_line;
+      order <= i2_order;
+    end
+
+    // An enabled entry that hits merges, any other enabled entry is allocated.
+    always_ff @(posedge mask_clock) begin
+      mask <= i2_strobe | (line_hit[entry] ? mask : '0);
+    end
+
+    assign open_window[entry] = window;
+    assign open_index[entry] = index;
+    assign open_buffer[entry] = buffer;
+    assign open_order[entry] = order;
+    assign open_mask[entry] = mask;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < LINES; e++) begin
-      if (alloc_vector[e]) begin
-        open_window[e] <= i2_window;
-        open_index[e] <= i2_index;
-        open_buffer[e] <= spare_line;
-        open_order[e] <= i2_order;
-        open_mask[e] <= i2_strobe;
-      end else if (merge_vector[e]) begin
-        open_mask[e] <= open_mask[e] | i2_strobe;
-      end
       if (write_vector[e]) begin
         open_age[e] <= '0;
       end else if (idle_tick && open_valid[e] && open_age[e] != AGE_EXPIRED) begin
@@ -295,13 +340,15 @@ module fma_line_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      last_write <= '0;
       written_before <= '0;
     end else begin
+      last_write <= write_vector;
       for (int first = 0; first < LINES; first++) begin
         for (int second = first + 1; second < LINES; second++) begin
-          if (write_vector[first]) begin
+          if (last_write[first]) begin
             written_before[pair_index(first, second)] <= 1'b0;
-          end else if (write_vector[second]) begin
+          end else if (last_write[second]) begin
             written_before[pair_index(first, second)] <= 1'b1;
           end
         end
@@ -411,21 +458,24 @@ module fma_line_tracker
 
   always_ff @(posedge clk) begin
     queue_push_kind <= entry_push ? QK_PUT : i2_kind;
-    queue_push_window <= closes_early ? early_window : i2_window;
-    queue_push_order <= closes_early ? early_order : i2_order;
+    queue_push_window <= early_fields ? early_window : i2_window;
+    queue_push_order <= early_fields ? early_order : i2_order;
     queue_push_atomic <= i2_atomic;
     queue_push_slot <= i2_slot;
-    if (closes_early) begin
+    if (early_fields) begin
       queue_push_line <= early_buffer;
       queue_push_index <= early_index;
+    end else if (merge_closes) begin
+      queue_push_line <= hit_buffer;
+      queue_push_index <= i2_index;
     end else if (entry_push) begin
-      queue_push_line <= late_buffer;
-      queue_push_index <= late_index;
+      queue_push_line <= first_buffer;
+      queue_push_index <= first_index;
     end else begin
       queue_push_line <= spare_line;
       queue_push_index <= i2_index;
     end
-    wcb_write_line <= merging ? late_buffer : spare_line;
+    wcb_write_line <= merging ? hit_buffer : spare_line;
     wcb_write_alloc <= !merging;
   end
 
