@@ -139,7 +139,8 @@ module fma_host_ingress
   logic       take_sync;
   logic       take_beat;
 
-  assign desc_pending = rst_n && !core_busy && desc_start_toggle != desc_copy;
+  // A commit is taken once its predecessor is done and neither domain is in reset.
+  assign desc_pending = rst_n && !core_busy && !cfg_in_reset && desc_start_toggle != desc_copy && desc_done_toggle == desc_copy;
   assign beat_last = aw_left[aw_head] == '0;
   assign beat_ready = aw_held[aw_head] && w_held[w_head] && (!beat_last || response_reserved < 3'(RESPONSE_SLOTS));
   assign sync_ready = ar_held[ar_head];
