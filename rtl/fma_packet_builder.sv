@@ -1,0 +1,758 @@
+// Packet builder, stages D1 to P2. D1 takes a woken parked request ahead of the drain queue head
+// and reads its buffer line, address word and issue count, D2 registers the read data, P1 builds
+// the header and either issues or parks, and P2 is the flit register. A request that must wait
+// for its window to drain parks in one of 16 entries, one per window, and every later item of
+// that window joins the entry's list until it is woken by the window's completion updates.
+module fma_packet_builder
+  import fma_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         core_busy,
+  input  logic         cfg_in_reset,
+
+  // drain queue head
+  input  logic         q_head_valid,
+  input  logic [2:0]   q_head_kind,
+  input  logic [7:0]   q_head_window,
+  input  logic [6:0]   q_head_line,
+  input  logic [13:0]  q_head_index,
+  input  logic [1:0]   q_head_order,
+  input  logic [1:0]   q_head_atomic,
+  input  logic         q_head_signal,
+  input  logic [2:0]   q_head_slot,
+  output logic         q_pop,
+
+  // to the front end
+  output logic         free_valid,
+  output logic [6:0]   free_line,
+  output logic         sync_done_valid,
+  output logic [2:0]   sync_done_slot,
+  output logic [15:0]  sync_done_count,
+
+  // buffer read port
+  output logic         wcb_read_enable,
+  output logic [6:0]   wcb_read_line,
+  input  logic [511:0] wcb_read_data,
+  input  logic [63:0]  wcb_read_valid,
+
+  // configuration
+  input  logic [127:0] desc_addr,
+  input  logic         desc_start_toggle,
+  output logic         desc_done_toggle,
+  output logic [15:0]  stat_outstanding,
+  input  logic         stat_epoch,
+
+  // request channel
+  output logic         req_valid,
+  output logic [639:0] req_flit,
+  input  logic         req_credit,
+
+  // tags
+  input  logic         tag_free_valid,
+  input  logic [7:0]   tag_free,
+  output logic         tag_alloc_valid,
+  output logic [7:0]   tag_alloc_tag,
+  output logic [7:0]   tag_alloc_window,
+
+  // counters
+  output logic         issue_read_enable,
+  output logic [5:0]   issue_read_address,
+  output logic         issue_capture,
+  output logic [7:0]   issue_window,
+  output logic         issue_increment,
+  input  logic [15:0]  issue_count,
+  output logic         complete_read_valid,
+  output logic [7:0]   complete_read_window,
+  input  logic         complete_update_valid,
+  input  logic [7:0]   complete_update_window,
+  input  logic [15:0]  complete_update_count,
+  input  logic         complete_update_increment
+);
+
+  // List nodes are the buffer lines, then one node per sync slot and one for the descriptor write.
+  localparam int NODES = BUFFER_LINES + SYNC_SLOTS + 1;
+  localparam logic [7:0] NODE_SYNC = 8'(BUFFER_LINES);
+  localparam logic [7:0] NODE_DESC = 8'(BUFFER_LINES + SYNC_SLOTS);
+  localparam int ENTRY_BITS = $clog2(PARK_ENTRIES);
+
+  localparam logic [1:0] ENTRY_FREE = 2'd0;
+  localparam logic [1:0] ENTRY_RESERVED = 2'd1;
+  localparam logic [1:0] ENTRY_PARKED = 2'd2;
+
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_WAITING = 2'd1;
+  localparam logic [1:0] SLOT_FINISHED = 2'd2;
+
+  function automatic logic is_request(input logic [2:0] kind);
+    return kind == QK_PUT || kind == QK_GET || kind == QK_ATOMIC;
+  endfunction
+
+  // parking entries
+  logic [1:0]            entry_state [PARK_ENTRIES];
+  logic [7:0]            entry_window [PARK_ENTRIES];
+  logic [7:0]            entry_head [PARK_ENTRIES];
+  logic [7:0]            entry_tail [PARK_ENTRIES];
+  logic [15:0]           entry_target [PARK_ENTRIES];
+  logic [15:0]           entry_completion [PARK_ENTRIES];
+  logic [2:0]            entry_flag_slot [PARK_ENTRIES];
+  logic [PARK_ENTRIES-1:0] entry_empty;
+  logic [PARK_ENTRIES-1:0] entry_head_wait;
+  logic [PARK_ENTRIES-1:0] entry_flag;
+  logic [PARK_ENTRIES-1:0] entry_known;
+  logic [PARK_ENTRIES-1:0] entry_in_flight;
+
+  // list links and the attributes of buffered lines
+  logic [7:0]  node_next [NODES];
+  logic [NODES-1:0] node_next_wait;
+  logic [1:0]  line_kind [BUFFER_LINES];
+  logic [13:0] line_index [BUFFER_LINES];
+  logic [1:0]  line_order [BUFFER_LINES];
+  logic [1:0]  line_atomic [BUFFER_LINES];
+  logic [BUFFER_LINES-1:0] line_signal;
+
+  // sync slots
+  logic [1:0]  slot_state [SYNC_SLOTS];
+  logic [7:0]  slot_window [SYNC_SLOTS];
+  logic [15:0] slot_record [SYNC_SLOTS];
+  logic [15:0] slot_completion [SYNC_SLOTS];
+  logic [SYNC_SLOTS-1:0] slot_known;
+  logic [SYNC_SLOTS-1:0] slot_waiting;
+
+  // stage registers
+  logic                  wake_valid;
+  logic [ENTRY_BITS-1:0] wake_entry;
+  logic [6:0]            wake_node;
+  logic [7:0]            wake_window;
+  logic [2:0]            wake_kind;
+  logic [13:0]           wake_index;
+  logic [1:0]            wake_order;
+  logic [1:0]            wake_atomic;
+  logic                  wake_signal;
+
+  logic                  d2_valid;
+  logic [2:0]            d2_kind;
+  logic [7:0]            d2_window;
+  logic [6:0]            d2_line;
+  logic [13:0]           d2_index;
+  logic [1:0]            d2_order;
+  logic [1:0]            d2_atomic;
+  logic                  d2_signal;
+  logic [2:0]            d2_slot;
+  logic [ENTRY_BITS-1:0] d2_entry;
+  logic                  d2_replayed;
+  logic                  d2_reserved;
+
+  logic                  p1_valid;
+  logic [2:0]            p1_kind;
+  logic [7:0]            p1_window;
+  logic [6:0]            p1_line;
+  logic [13:0]           p1_index;
+  logic [1:0]            p1_order;
+  logic [1:0]            p1_atomic;
+  logic                  p1_signal;
+  logic [2:0]            p1_slot;
+  logic [ENTRY_BITS-1:0] p1_entry;
+  logic                  p1_replayed;
+  logic                  p1_reserved;
+
+  // slot status seen by the ordering checks
+  always_comb begin
+    for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
+      slot_waiting[slot] = slot_state[slot] == SLOT_WAITING;
+    end
+  end
+
+  // queue head: join a parked window, or reserve an entry, or go straight to D1
+  logic [PARK_ENTRIES-1:0] q_entry_match;
+  logic                    q_hit;
+  logic [ENTRY_BITS-1:0]   q_hit_entry;
+  logic                    q_flagged;
+  logic                    q_sync_ahead;
+  logic                    q_may_park;
+  logic                    q_wait;
+  logic [7:0]              q_node;
+  logic                    free_entry_valid;
+  logic [ENTRY_BITS-1:0]   free_entry;
+  logic                    q_join;
+  logic                    q_launch;
+  logic                    q_reserve;
+  logic                    p1_hold;
+  logic                    wake_launch;
+
+  always_comb begin
+    q_hit_entry = '0;
+    free_entry = '0;
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
+      q_entry_match[entry] = entry_state[entry] != ENTRY_FREE && entry_window[entry] == q_head_window;
+      if (q_entry_match[entry]) begin
+        q_hit_entry = ENTRY_BITS'(entry);
+      end
+      if (entry_state[entry] == ENTRY_FREE) begin
+        free_entry = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    free_entry_valid = 1'b0;
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      free_entry_valid = free_entry_valid || entry_state[entry] == ENTRY_FREE;
+    end
+  end
+
+  always_comb begin
+    q_flagged = 1'b0;
+    for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
+      q_flagged = q_flagged || (slot_waiting[slot] && slot_window[slot] == q_head_window);
+    end
+  end
+
+  // A sync still in D2 or P1 flags its window only once it reaches a slot, so a request
+  // behind it must already count as one that may park.
+  assign q_sync_ahead = (d2_valid && d2_kind == QK_SYNC && d2_window == q_head_window)
+                     || (p1_valid && p1_kind == QK_SYNC && p1_window == q_head_window);
+
+  assign q_hit = |q_entry_match;
+  assign q_wait = is_request(q_head_kind) && (q_head_order[1] || q_head_signal);
+  assign q_may_park = is_request(q_head_kind) && (q_head_order[1] || q_head_signal || q_flagged || q_sync_ahead);
+
+  always_comb begin
+    if (q_head_kind == QK_SYNC) begin
+      q_node = NODE_SYNC + {5'd0, q_head_slot};
+    end else if (q_head_kind == QK_DESC) begin
+      q_node = NODE_DESC;
+    end else begin
+      q_node = {1'b0, q_head_line};
+    end
+  end
+
+  assign wake_launch = wake_valid && !p1_hold;
+  assign q_join = q_head_valid && !core_busy && q_hit;
+  assign q_launch = q_head_valid && !core_busy && !q_hit && !wake_launch && !p1_hold && (!q_may_park || free_entry_valid);
+  assign q_reserve = q_launch && q_may_park;
+  assign q_pop = q_join || q_launch;
+
+  // line attributes, written as the line leaves the queue
+  always_ff @(posedge clk) begin
+    if (q_pop && is_request(q_head_kind)) begin
+      line_kind[q_head_line] <= q_head_kind[1:0];
+      line_index[q_head_line] <= q_head_index;
+      line_order[q_head_line] <= q_head_order;
+      line_atomic[q_head_line] <= q_head_atomic;
+      line_signal[q_head_line] <= q_head_signal;
+    end
+  end
+
+  // wake: pick one parked entry whose head may go
+  logic [PARK_ENTRIES-1:0] entry_eligible;
+  logic                    wake_load;
+  logic [ENTRY_BITS-1:0]   wake_pick;
+  logic [7:0]              wake_pick_node;
+  logic [6:0]              wake_pick_line;
+
+  always_comb begin
+    wake_pick = '0;
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
+      entry_eligible[entry] = entry_state[entry] == ENTRY_PARKED
+                           && entry_known[entry]
+                           && !entry_empty[entry]
+                           && !entry_in_flight[entry]
+                           && (!(entry_head_wait[entry] || (entry_flag[entry] && slot_waiting[entry_flag_slot[entry]]))
+                               || entry_completion[entry] == entry_target[entry]);
+      if (entry_eligible[entry]) begin
+        wake_pick = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  assign wake_load = (!wake_valid || wake_launch) && |entry_eligible;
+  assign wake_pick_node = entry_head[wake_pick];
+  assign wake_pick_line = wake_pick_node[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_valid <= 1'b0;
+    end else if (wake_load) begin
+      wake_valid <= 1'b1;
+    end else if (wake_launch) begin
+      wake_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake_load) begin
+      wake_entry <= wake_pick;
+      wake_node <= wake_pick_line;
+      wake_window <= entry_window[wake_pick];
+      wake_index <= line_index[wake_pick_line];
+      wake_order <= line_order[wake_pick_line];
+      wake_atomic <= line_atomic[wake_pick_line];
+      wake_signal <= line_signal[wake_pick_line];
+      if (wake_pick_node == NODE_DESC) begin
+        wake_kind <= QK_DESC;
+      end else if (wake_pick_node[7]) begin
+        wake_kind <= QK_SYNC;
+      end else begin
+        wake_kind <= {1'b0, line_kind[wake_pick_line]};
+      end
+    end
+  end
+
+  // D1
+  logic                  d1_valid;
+  logic [2:0]            d1_kind;
+  logic [7:0]            d1_window;
+  logic [6:0]            d1_line;
+  logic [13:0]           d1_index;
+  logic [1:0]            d1_order;
+  logic [1:0]            d1_atomic;
+  logic                  d1_signal;
+  logic [2:0]            d1_slot;
+  logic [ENTRY_BITS-1:0] d1_entry;
+  logic                  d1_desc_write;
+
+  assign d1_valid = wake_launch || q_launch;
+  assign d1_kind = wake_launch ? wake_kind : q_head_kind;
+  assign d1_window = wake_launch ? wake_window : q_head_window;
+  assign d1_line = wake_launch ? wake_node : q_head_line;
+  assign d1_index = wake_launch ? wake_index : q_head_index;
+  assign d1_order = wake_launch ? wake_order : q_head_order;
+  assign d1_atomic = wake_launch ? wake_atomic : q_head_atomic;
+  assign d1_signal = wake_launch ? wake_signal : q_head_signal;
+  assign d1_slot = wake_launch ? wake_node[2:0] : q_head_slot;
+  assign d1_entry = wake_launch ? wake_entry : free_entry;
+  assign d1_desc_write = d1_valid && d1_kind == QK_DESC;
+
+  // While P1 holds, D2 reads its own line and words again, because the macros keep read data
+  // for one cycle only.
+  logic [7:0] read_window;
+
+  assign read_window = p1_hold ? d2_window : d1_window;
+  assign wcb_read_enable = p1_hold ? d2_valid && is_request(d2_kind) : d1_valid && is_request(d1_kind);
+  assign wcb_read_line = p1_hold ? d2_line : d1_line;
+  assign issue_read_enable = p1_hold ? d2_valid : d1_valid;
+  assign issue_read_address = read_window[7:2];
+
+  logic         desc_enable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] desc_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign desc_enable = p1_hold ? d2_valid && is_request(d2_kind) : d1_valid && (is_request(d1_kind) || d1_kind == QK_DESC);
+
+  fma_sram_sp #(
+    .DEPTH (WINDOWS),
+    .WIDTH (128)
+  ) u_desc_addr (
+    .clk        (clk),
+    .enable     (desc_enable),
+    .write      (d1_desc_write),
+    .address    (read_window),
+    .write_data (desc_addr),
+    .read_data  (desc_read_data)
+  );
+
+  // The done toggle has no core reset, so a write finished before rst_n is never reported
+  // twice. It follows the start toggle while the configuration side is in reset.
+  always_ff @(posedge clk) begin
+    if (cfg_in_reset || d1_desc_write) begin
+      desc_done_toggle <= desc_start_toggle;
+    end
+  end
+
+  // D1 to D2 to P1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2_valid <= 1'b0;
+      p1_valid <= 1'b0;
+    end else if (!p1_hold) begin
+      d2_valid <= d1_valid;
+      p1_valid <= d2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!p1_hold) begin
+      d2_kind <= d1_kind;
+      d2_window <= d1_window;
+      d2_line <= d1_line;
+      d2_index <= d1_index;
+      d2_order <= d1_order;
+      d2_atomic <= d1_atomic;
+      d2_signal <= d1_signal;
+      d2_slot <= d1_slot;
+      d2_entry <= d1_entry;
+      d2_replayed <= wake_launch;
+      d2_reserved <= q_reserve;
+      p1_kind <= d2_kind;
+      p1_window <= d2_window;
+      p1_line <= d2_line;
+      p1_index <= d2_index;
+      p1_order <= d2_order;
+      p1_atomic <= d2_atomic;
+      p1_signal <= d2_signal;
+      p1_slot <= d2_slot;
+      p1_entry <= d2_entry;
+      p1_replayed <= d2_replayed;
+      p1_reserved <= d2_reserved;
+    end
+  end
+
+  // D2 capture of the read data
+  logic         capture_enable;
+  logic         capture_clk;
+  logic [511:0] p1_data;
+  logic [63:0]  p1_byte_valid;
+  logic [11:0]  p1_node;
+  logic [7:0]   p1_handle;
+  logic [17:0]  p1_base;
+
+  assign capture_enable = !p1_hold && d2_valid && is_request(d2_kind);
+  assign issue_capture = !p1_hold && d2_valid;
+
+  fma_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    p1_data <= wcb_read_data;
+    p1_byte_valid <= wcb_read_valid;
+    p1_node <= desc_read_data[ADDR_NODE_LSB +: 12];
+    p1_handle <= desc_read_data[ADDR_HANDLE_LSB +: 8];
+    p1_base <= desc_read_data[ADDR_BASE_LSB +: 18];
+  end
+
+  // P1 resources
+  logic [5:0]  credit_count;
+  logic        credit_in;
+  logic [15:0] outstanding;
+  logic        p1_is_request;
+  logic        p1_is_get_atomic;
+
+  assign p1_is_request = is_request(p1_kind);
+  assign p1_is_get_atomic = p1_kind == QK_GET || p1_kind == QK_ATOMIC;
+  assign p1_hold = p1_valid && p1_is_request
+                && (credit_count == 6'd0 || outstanding >= 16'(OUTSTANDING_LIMIT) || (p1_is_get_atomic && !tag_free_valid));
+
+  // P1 ordering check
+  logic p1_flagged;
+  logic p1_fire;
+  logic p1_park;
+  logic p1_issue;
+  logic p1_sync;
+  logic p1_pop;
+  logic p1_release;
+  logic p1_entry_stays;
+
+  always_comb begin
+    p1_flagged = 1'b0;
+    for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
+      p1_flagged = p1_flagged || (slot_waiting[slot] && slot_window[slot] == p1_window);
+    end
+  end
+
+  assign p1_fire = p1_valid && !p1_hold;
+  assign p1_park = p1_fire && p1_reserved && (p1_order[1] || p1_signal || p1_flagged);
+  assign p1_issue = p1_fire && p1_is_request && !p1_park;
+  assign p1_sync = p1_fire && p1_kind == QK_SYNC;
+  assign p1_pop = p1_fire && p1_replayed;
+  assign p1_release = p1_fire && p1_reserved && !p1_park;
+
+  // Only a request that reserved an entry may park, so any other must find its window free
+  // to issue.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    p1_fire && p1_is_request && !p1_reserved && !p1_replayed |-> !(p1_order[1] || p1_signal || p1_flagged));
+
+  // list updates for this cycle
+  logic [PARK_ENTRIES-1:0] entry_insert;
+  logic [PARK_ENTRIES-1:0] entry_pop;
+  logic [PARK_ENTRIES-1:0] entry_append;
+  logic [PARK_ENTRIES-1:0] entry_release;
+  logic [PARK_ENTRIES-1:0] entry_single;
+  logic [7:0]              pop_head;
+  logic [7:0]              pop_next;
+  logic                    pop_next_wait;
+  logic [7:0]              insert_node;
+  logic                    insert_on_append;
+
+  always_comb begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      entry_insert[entry] = p1_park && p1_entry == ENTRY_BITS'(entry);
+      entry_pop[entry] = p1_pop && p1_entry == ENTRY_BITS'(entry);
+      entry_release[entry] = p1_release && p1_entry == ENTRY_BITS'(entry);
+      entry_append[entry] = q_join && q_hit_entry == ENTRY_BITS'(entry);
+      entry_single[entry] = !entry_empty[entry] && entry_head[entry] == entry_tail[entry];
+    end
+  end
+
+  assign pop_head = entry_head[p1_entry];
+  assign pop_next = node_next[pop_head];
+  assign pop_next_wait = node_next_wait[pop_head];
+  assign insert_node = {1'b0, p1_line};
+  assign insert_on_append = entry_empty[p1_entry] && q_join && q_hit_entry == p1_entry;
+  assign p1_entry_stays = !entry_empty[p1_entry] || (q_join && q_hit_entry == p1_entry);
+
+  // A parking request goes to the head of its list, ahead of anything that joined while it
+  // was in flight. A join links behind the tail unless the list is empty or just emptied.
+  logic append_links_tail;
+
+  assign append_links_tail = q_join
+                          && !entry_empty[q_hit_entry]
+                          && !(entry_pop[q_hit_entry] && entry_single[q_hit_entry]);
+
+  always_ff @(posedge clk) begin
+    if (p1_park) begin
+      node_next[insert_node] <= insert_on_append ? q_node : entry_head[p1_entry];
+      node_next_wait[insert_node] <= insert_on_append ? q_wait : entry_head_wait[p1_entry];
+    end
+    if (append_links_tail) begin
+      node_next[entry_tail[q_hit_entry]] <= q_node;
+      node_next_wait[entry_tail[q_hit_entry]] <= q_wait;
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+        entry_state[entry] <= ENTRY_FREE;
+      end
+      entry_in_flight <= '0;
+      entry_flag <= '0;
+    end else begin
+      for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+        if (entry_state[entry] != ENTRY_FREE && complete_update_valid && complete_update_window == entry_window[entry]) begin
+          entry_completion[entry] <= complete_update_count;
+          entry_known[entry] <= 1'b1;
+        end
+        if (entry_flag[entry] && !slot_waiting[entry_flag_slot[entry]]) begin
+          entry_flag[entry] <= 1'b0;
+        end
+
+        if (q_reserve && free_entry == ENTRY_BITS'(entry)) begin
+          entry_state[entry] <= ENTRY_RESERVED;
+          entry_window[entry] <= q_head_window;
+          entry_empty[entry] <= 1'b1;
+          entry_known[entry] <= 1'b0;
+          entry_in_flight[entry] <= 1'b1;
+          entry_flag[entry] <= 1'b0;
+          entry_head_wait[entry] <= 1'b0;
+        end
+
+        if (wake_load && wake_pick == ENTRY_BITS'(entry)) begin
+          entry_in_flight[entry] <= 1'b1;
+        end
+
+        if (entry_insert[entry]) begin
+          entry_state[entry] <= ENTRY_PARKED;
+          entry_target[entry] <= issue_count;
+          entry_in_flight[entry] <= 1'b0;
+          entry_head[entry] <= insert_node;
+          entry_head_wait[entry] <= 1'b1;
+          entry_empty[entry] <= 1'b0;
+          if (entry_append[entry]) begin
+            entry_tail[entry] <= q_node;
+          end else if (entry_empty[entry]) begin
+            entry_tail[entry] <= insert_node;
+          end
+        end else if (entry_release[entry]) begin
+          entry_state[entry] <= p1_entry_stays ? ENTRY_PARKED : ENTRY_FREE;
+          entry_target[entry] <= issue_count + 16'd1;
+          entry_in_flight[entry] <= 1'b0;
+          if (entry_append[entry]) begin
+            entry_tail[entry] <= q_node;
+            if (entry_empty[entry]) begin
+              entry_head[entry] <= q_node;
+              entry_head_wait[entry] <= q_wait;
+              entry_empty[entry] <= 1'b0;
+            end
+          end
+        end else if (entry_pop[entry]) begin
+          entry_in_flight[entry] <= 1'b0;
+          if (p1_issue) begin
+            entry_target[entry] <= issue_count + 16'd1;
+          end
+          if (p1_sync) begin
+            entry_flag[entry] <= 1'b1;
+            entry_flag_slot[entry] <= p1_slot;
+          end
+          if (entry_single[entry]) begin
+            if (entry_append[entry]) begin
+              entry_head[entry] <= q_node;
+              entry_tail[entry] <= q_node;
+              entry_head_wait[entry] <= q_wait;
+            end else begin
+              entry_state[entry] <= ENTRY_FREE;
+              entry_empty[entry] <= 1'b1;
+            end
+          end else begin
+            entry_head[entry] <= pop_next;
+            entry_head_wait[entry] <= pop_next_wait;
+            if (entry_append[entry]) begin
+              entry_tail[entry] <= q_node;
+            end
+          end
+        end else if (entry_append[entry]) begin
+          entry_tail[entry] <= q_node;
+          if (entry_empty[entry]) begin
+            entry_head[entry] <= q_node;
+            entry_head_wait[entry] <= q_wait;
+            entry_empty[entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // sync slots
+  logic [SYNC_SLOTS-1:0] slot_finished;
+  logic [2:0]            report_slot;
+
+  always_comb begin
+    report_slot = '0;
+    for (int slot = SYNC_SLOTS - 1; slot >= 0; slot--) begin
+      slot_finished[slot] = slot_state[slot] == SLOT_FINISHED;
+      if (slot_finished[slot]) begin
+        report_slot = 3'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
+        slot_state[slot] <= SLOT_FREE;
+      end
+      sync_done_valid <= 1'b0;
+    end else begin
+      sync_done_valid <= |slot_finished;
+      for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
+        if (slot_state[slot] == SLOT_WAITING && complete_update_valid && complete_update_window == slot_window[slot]) begin
+          slot_completion[slot] <= complete_update_count;
+          slot_known[slot] <= 1'b1;
+        end
+        if (slot_state[slot] == SLOT_WAITING && slot_known[slot] && slot_completion[slot] == slot_record[slot]) begin
+          slot_state[slot] <= SLOT_FINISHED;
+        end
+        if (slot_finished[slot] && report_slot == 3'(slot)) begin
+          slot_state[slot] <= SLOT_FREE;
+        end
+        if (p1_sync && p1_slot == 3'(slot)) begin
+          slot_state[slot] <= SLOT_WAITING;
+          slot_window[slot] <= p1_window;
+          slot_record[slot] <= issue_count;
+          slot_known[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sync_done_slot <= report_slot;
+    sync_done_count <= slot_record[report_slot];
+  end
+
+  // completion read for a new waiter, one cycle taken from the response path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_read_valid <= 1'b0;
+    end else begin
+      complete_read_valid <= p1_park || (p1_release && p1_entry_stays) || p1_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    complete_read_window <= p1_window;
+  end
+
+  // credits, outstanding count, freed lines
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit_count <= '0;
+      outstanding <= '0;
+      free_valid <= 1'b0;
+    end else begin
+      credit_in <= req_credit;
+      credit_count <= credit_count + {5'd0, credit_in} - {5'd0, p1_issue};
+      outstanding <= outstanding + {15'd0, p1_issue} - {15'd0, complete_update_valid && complete_update_increment};
+      free_valid <= p1_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_line <= p1_line;
+  end
+
+  assign stat_outstanding = outstanding;
+  assign issue_window = p1_window;
+  assign issue_increment = p1_issue;
+  assign tag_alloc_valid = p1_issue && p1_is_get_atomic;
+  assign tag_alloc_tag = tag_free;
+  assign tag_alloc_window = p1_window;
+
+  // header and payload
+  logic [3:0]   opcode;
+  logic [511:0] payload;
+  logic [127:0] header;
+
+  always_comb begin
+    case (p1_kind)
+      QK_GET: opcode = HDR_GET;
+      QK_ATOMIC: begin
+        case (p1_atomic)
+          2'd1: opcode = HDR_SWAP;
+          2'd2: opcode = HDR_COMPARE_SWAP;
+          default: opcode = HDR_FETCH_ADD;
+        endcase
+      end
+      default: opcode = HDR_PUT;
+    endcase
+  end
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      payload[byte_index*8 +: 8] = p1_byte_valid[byte_index] ? p1_data[byte_index*8 +: 8] : 8'd0;
+    end
+  end
+
+  always_comb begin
+    header = '0;
+    header[HDR_OPCODE_LSB +: 4] = opcode;
+    header[HDR_ADAPTIVE] = p1_order == ORDER_RELAXED;
+    header[HDR_EPOCH] = stat_epoch;
+    header[HDR_REFERENCE_LSB +: 8] = p1_is_get_atomic ? tag_free : p1_window;
+    header[HDR_NODE_LSB +: 12] = p1_node;
+    header[HDR_HANDLE_LSB +: 8] = p1_handle;
+    header[HDR_OFFSET_LSB +: 18] = p1_base + {4'd0, p1_index};
+    header[HDR_OPERATION_LSB +: 64] = p1_kind == QK_PUT ? p1_byte_valid : payload[63:0];
+  end
+
+  // P2 flit register
+  logic flit_clk;
+
+  fma_clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (p1_issue),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    req_flit <= {payload, header};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= p1_issue;
+    end
+  end
+
+endmodule
