@@ -30,6 +30,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The drain queue and the parking lists are arrays in flops by design, and larger than the
+# default limit on memories built from registers.
+set_memory_limit 65536
+
 # design
 set sources {}
 set channel [open $file_list]
