@@ -5,6 +5,7 @@ module fma_drain_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // I3 push
   input  logic        queue_push_valid,
@@ -33,14 +34,60 @@ module fma_drain_queue
   // (137 entries). The depth is rounded up to 144 behind the head register.
   localparam int DEPTH = 144;
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int WIDTH = 3 + 8 + 7 + 14 + 2 + 2;
+  localparam int WIDTH = 3 + 8 + 7 + 14 + 2;
 
-  // A sync has no buffer line, so its slot travels in the line field.
-  logic [6:0]       push_line_or_slot;
+  // Stored entry type, the kind and the atomic function in three bits
+  localparam logic [2:0] TYPE_PUT = 3'd0;
+  localparam logic [2:0] TYPE_GET = 3'd1;
+  localparam logic [2:0] TYPE_ATOMIC = 3'd2;
+  localparam logic [2:0] TYPE_SYNC = 3'd5;
+  localparam logic [2:0] TYPE_DESC = 3'd6;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [7:0]  window;
+    logic [6:0]  line;
+    logic [13:0] index;
+    logic [1:0]  order;
+    logic [1:0]  atomic;
+  } head_t;
+
+  function automatic logic [WIDTH-1:0] pack_entry(input logic [2:0] kind, input logic [7:0] window, input logic [6:0] line, input logic [2:0] slot, input logic [13:0] index, input logic [1:0] order, input logic [1:0] atomic);
+    logic [2:0] entry_type;
+    logic [6:0] line_or_slot;
+    case (kind)
+      QK_GET: entry_type = TYPE_GET;
+      QK_ATOMIC: entry_type = TYPE_ATOMIC + {1'b0, atomic};
+      QK_SYNC: entry_type = TYPE_SYNC;
+      QK_DESC: entry_type = TYPE_DESC;
+      default: entry_type = TYPE_PUT;
+    endcase
+    // a sync has no buffer line, so its slot travels in the line field
+    line_or_slot = (kind == QK_SYNC) ? {4'd0, slot} : line;
+    return {entry_type, window, line_or_slot, index, order};
+  endfunction
+
+  function automatic head_t unpack_entry(input logic [WIDTH-1:0] entry);
+    head_t head;
+    logic [2:0] entry_type;
+    {entry_type, head.window, head.line, head.index, head.order} = entry;
+    head.atomic = '0;
+    case (entry_type)
+      TYPE_GET: head.kind = QK_GET;
+      TYPE_SYNC: head.kind = QK_SYNC;
+      TYPE_DESC: head.kind = QK_DESC;
+      TYPE_PUT: head.kind = QK_PUT;
+      default: begin
+        head.kind = QK_ATOMIC;
+        head.atomic = 2'(entry_type - TYPE_ATOMIC);
+      end
+    endcase
+    return head;
+  endfunction
+
   logic [WIDTH-1:0] push_entry;
 
-  assign push_line_or_slot = (queue_push_kind == QK_SYNC) ? {4'd0, queue_push_slot} : queue_push_line;
-  assign push_entry = {queue_push_kind, queue_push_window, push_line_or_slot, queue_push_index, queue_push_order, queue_push_atomic};
+  assign push_entry = pack_entry(queue_push_kind, queue_push_window, queue_push_line, queue_push_slot, queue_push_index, queue_push_order, queue_push_atomic);
 
   // storage
 
@@ -78,15 +125,29 @@ module fma_drain_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      storage[write_pointer] <= push_entry;
+  // Every entry loads through its own clock gate, which saves a load mux on each of
+  // its flops.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic             slot_clock;
+    logic [WIDTH-1:0] entry;
+
+    fma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_push && write_pointer == POINTER_BITS'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      entry <= push_entry;
     end
+
+    assign storage[slot] = entry;
   end
 
   // head register
 
-  logic [WIDTH-1:0] head_entry;
+  head_t head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,14 +159,19 @@ module fma_drain_queue
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head_entry <= storage[read_pointer];
+      head <= unpack_entry(storage[read_pointer]);
     end else if (bypass) begin
-      head_entry <= push_entry;
+      head <= unpack_entry(push_entry);
     end
   end
 
-  assign {q_head_kind, q_head_window, q_head_line, q_head_index, q_head_order, q_head_atomic} = head_entry;
-  assign q_head_slot = q_head_line[2:0];
+  assign q_head_kind = head.kind;
+  assign q_head_window = head.window;
+  assign q_head_line = head.line;
+  assign q_head_index = head.index;
+  assign q_head_order = head.order;
+  assign q_head_atomic = head.atomic;
+  assign q_head_slot = head.line[2:0];
   assign q_head_signal = 1'b0;
 
 endmodule
