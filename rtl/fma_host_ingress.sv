@@ -389,18 +389,35 @@ module fma_host_ingress
 
   // write responses
 
+  // The lookup result is registered first, to keep the control-word macro and the
+  // lookup stage off the response logic.
+  logic       seen_valid;
+  logic       seen_last;
+  logic       seen_error;
+  logic [7:0] seen_id;
   logic       burst_error;
   logic       response_push;
   logic [1:0] response_code;
 
-  assign response_push = beat_done_valid && beat_done_last;
-  assign response_code = (burst_error || beat_done_error) ? RESP_SLVERR : RESP_OKAY;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_valid <= 1'b0;
+    end else begin
+      seen_valid <= beat_done_valid;
+    end
+    seen_last <= beat_done_last;
+    seen_error <= beat_done_error;
+    seen_id <= beat_done_id;
+  end
+
+  assign response_push = seen_valid && seen_last;
+  assign response_code = (burst_error || seen_error) ? RESP_SLVERR : RESP_OKAY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_error <= 1'b0;
-    end else if (beat_done_valid) begin
-      burst_error <= !beat_done_last && (burst_error || beat_done_error);
+    end else if (seen_valid) begin
+      burst_error <= !seen_last && (burst_error || seen_error);
     end
   end
 
@@ -438,7 +455,7 @@ module fma_host_ingress
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < RESPONSE_SLOTS; slot++) begin
       if (response_push && response_tail == 3'(slot)) begin
-        response_id[slot] <= beat_done_id;
+        response_id[slot] <= seen_id;
         response_resp[slot] <= response_code;
       end else if (b_accept && slot < RESPONSE_SLOTS - 1) begin
         response_id[slot] <= response_id[(slot + 1) % RESPONSE_SLOTS];

@@ -198,7 +198,9 @@ module fma_window_lookup
     end
   end
 
-  assign beat_done_valid = i1_valid && i1_advance && is_beat;
+  // A beat is reported once, in the cycle its control word arrives, whether or not
+  // I2 takes it then. Nothing behind it can pass it, so its write response may go.
+  assign beat_done_valid = i1_fresh && is_beat;
   assign beat_done_last = i1_last;
   assign beat_done_error = beat_error;
   assign beat_done_id = i1_id;
