@@ -1,0 +1,44 @@
+# Placement with repair, timed at the slow corner
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/checks.tcl
+
+set stage_dir $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+source $platform_dir/setRC.tcl
+read_constraints $::env(SDC)
+check_endpoints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Slew, load and long wires, scan_en's tree among them
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# Setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Reports
+estimate_parasitics -placement
+set report $stage_dir/timing.rpt
+report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v

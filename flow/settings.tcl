@@ -1,0 +1,77 @@
+# Layout settings of contagem_fma, by stage
+
+# Platform
+set design contagem_fma
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_corner SS
+set vt_tags {L SL}
+set site_name asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF*}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
+# Floorplan
+set core_width 193.0
+set core_height 128.8
+set core_margin 1.08
+set south_band 35.0
+set macro_halo 2.16
+set pin_channel 10.26
+set buffer_row_x 30.24
+set north_row_x 105.84
+set pin_length 0.5
+set corner_keepout 1.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers {M5 M7}
+
+# Neighbours' order, west to east
+set south_pin_order {
+  host_arvalid host_arready host_arid host_araddr host_arlen host_arsize host_arburst
+  host_rvalid host_rready host_rid host_rdata host_rresp host_rlast
+  host_awvalid host_awready host_awid host_awaddr host_awlen host_awsize host_awburst
+  host_wvalid host_wready host_wdata host_wstrb host_wlast
+  host_bvalid host_bready host_bid host_bresp
+  req_valid req_flit req_credit
+  rsp_valid rsp_flit rsp_credit
+}
+set north_pin_order {
+  scan_pairs:0-15
+  cfg_axi_awvalid cfg_axi_awready cfg_axi_awaddr cfg_axi_wvalid cfg_axi_wready cfg_axi_wdata
+  cfg_axi_wstrb cfg_axi_bvalid cfg_axi_bready cfg_axi_bresp cfg_axi_arvalid cfg_axi_arready
+  cfg_axi_araddr cfg_axi_rvalid cfg_axi_rready cfg_axi_rdata cfg_axi_rresp
+  clk cfg_clk rst_n cfg_rst_n test_mode scan_en
+  scan_pairs:16-31
+}
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set mesh_width 1.2
+set mesh_pitch 21.6
+set m6_m9_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set tap_distance 25
+
+# Global placement
+set place_density 0.60
+
+# Scan
+set scan_exclude *u_reset_sync*
+set clk_chains 30
+set cfg_chains 2
+set scan_bin_height 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Placement repair
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set report_paths 10
+
+# Picture
+set picture_width 800

@@ -1,0 +1,74 @@
+# Layout stages, each from the database of the stage before
+
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+SCAN_CHAINS := $(BUILD)/scan_stitch/scan_chains.tsv
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+
+.PHONY: $(LAYOUT_STAGES) check-floorplan check-floorplan-bad picture
+.PRECIOUS: $(STAMPS)/layout_% $(BUILD)/%/$(TOP).odb
+
+# Each stage is stamped with its own part of the settings, so that a change there restarts the
+# flow from that stage.
+SETTINGS_floorplan := Floorplan
+SETTINGS_pdn := Floorplan|Power grid
+SETTINGS_scan_swap := Scan
+SETTINGS_global_place := Global placement
+SETTINGS_scan_stitch := Scan
+SETTINGS_place := Placement repair
+INPUTS_floorplan := $(SYNTH_NETLIST)
+INPUTS_global_place := $(FUNC_SDC)
+INPUTS_scan_stitch := $(FUNC_SDC)
+INPUTS_place := $(FUNC_SDC)
+stage_settings = awk '/^\# (Platform|Floorplan|Power grid|Global placement|Scan|Placement repair)$$/ { on = /^\# (Platform|$(SETTINGS_$(1)))$$/ } on' flow/settings.tcl
+
+$(STAMPS)/layout_%: FORCE
+	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME) $$($(call stage_settings,$*))" \
+	    flow/$*.tcl $(FLOW_COMMON) $(INPUTS_$*)
+
+$(STAMPS)/layout_floorplan: $(SYNTH_NETLIST)
+
+PREVIOUS_pdn := floorplan
+PREVIOUS_scan_swap := pdn
+PREVIOUS_global_place := scan_swap
+PREVIOUS_scan_stitch := global_place
+PREVIOUS_place := scan_stitch
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/scan_swap/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/global_place/$(TOP).odb: $(BUILD)/scan_swap/$(TOP).odb
+$(BUILD)/scan_stitch/$(TOP).odb: $(BUILD)/global_place/$(TOP).odb
+$(BUILD)/place/$(TOP).odb: $(BUILD)/scan_stitch/$(TOP).odb
+
+$(BUILD)/%/$(TOP).odb: $(STAMPS)/layout_%
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) INPUT_DB=$(BUILD)/$(PREVIOUS_$*)/$(TOP).odb \
+	    $(PNR) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
+
+$(LAYOUT_STAGES): %: $(BUILD)/%/$(TOP).odb
+
+$(PLACED_NETLIST) $(PLACED_DEF) $(SCAN_CHAINS): $(BUILD)/place/$(TOP).odb
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	    --chains $(SCAN_CHAINS)
+	python3 scripts/utilization.py --netlist $(SYNTH_NETLIST) --def $(PLACED_DEF)
+	python3 scripts/vt_mix.py $(PLACED_DEF)
+
+# The same check must fail on a copy of the placed DEF with two pins swapped and a macro turned.
+check-floorplan-bad: $(PLACED_DEF)
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/floorplan_bad.py $(PLACED_DEF) $(BUILD)/check_bad/$(TOP).def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/check_bad/$(TOP).def --settings flow/settings.tcl \
+	    --chains $(SCAN_CHAINS) > $(BUILD)/check_bad/check.txt 2>&1
+	cat $(BUILD)/check_bad/check.txt
+	grep -q "pin order" $(BUILD)/check_bad/check.txt
+	grep -q "orientation" $(BUILD)/check_bad/check.txt
+
+picture: $(BUILD)/place/$(TOP).png
+
+$(BUILD)/place/$(TOP).png: $(PLACED_DEF) flow/picture.tcl
+	DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
