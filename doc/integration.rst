@@ -102,9 +102,9 @@ All 1,990 host, request and response pins are on the south edge, in the
 neighbours' order from west to east: the bridge's read channel, write
 address, write data and write response, then the fabric's request channel
 and response channel. The bridge should therefore sit to the south-west and
-the fabric port to the south-east. Pins alternate between M5 and M7 on a
-0.096 um pitch. The configuration, clock, reset and scan pins, 184 in all,
-are on the north edge on M5. The exact order down to the bit is in the
+the fabric port to the south-east. Pins are spread evenly along the edge and
+alternate between M5 and M7. The configuration, clock, reset and scan pins,
+184 in all, are on the north edge in the same way. The exact order down to the bit is in the
 plan's Pins section, and the final revision keeps every pin where the base
 put it.
 

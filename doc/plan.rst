@@ -247,7 +247,8 @@ Test
 
 The block has full scan. Every flop apart from the synchronizers' is an
 ASAP7 SDFH scan flop, which has no asynchronous reset. There are 32 chains,
-30 on ``clk`` and 2 on ``cfg_clk`` (chains 0 and 1), stitched by placement
+30 on ``clk`` (chains 0 to 29) and 2 on ``cfg_clk`` (chains 30 and 31),
+stitched by placement
 after global placement. They shift at 100 MHz in mode ``shift``.
 
 The chain length follows from the flop count. The base revision has about
@@ -295,10 +296,9 @@ north edge.
 
 South pins follow the neighbours' order from west to east: the host
 bridge's read channel, write address, write data and write response, then the
-fabric's request channel and response channel. Within each channel the valid
-comes first, then the ready or credit, then the other signals in the order of
-the port tables in the interface specification, each bus from bit 0 upward.
-Written out, from the west:
+fabric's request channel and response channel. Within each channel the
+signals follow the port tables of the interface specification, each bus from
+bit 0 upward. Written out, from the west:
 
 #. ``host_arvalid``, ``host_arready``, ``host_arid[0..7]``,
    ``host_araddr[0..27]``, ``host_arlen[0..7]``, ``host_arsize[0..2]``,
@@ -312,29 +312,27 @@ Written out, from the west:
    ``host_wstrb[0..63]``, ``host_wlast`` (579)
 #. ``host_bvalid``, ``host_bready``, ``host_bid[0..7]``,
    ``host_bresp[0..1]`` (12)
-#. ``req_valid``, ``req_credit``, ``req_flit[0..639]`` (642)
-#. ``rsp_valid``, ``rsp_credit``, ``rsp_flit[0..127]`` (130)
+#. ``req_valid``, ``req_flit[0..639]``, ``req_credit`` (642)
+#. ``rsp_valid``, ``rsp_flit[0..127]``, ``rsp_credit`` (130)
 
-At one pin every two M5 tracks the 1,990 pins would need 191 um of the 193,
-with a single free track between pins, which is too dense for the router to
-reach them on one layer. So the pins sit on a 0.096 um pitch, centered on the
-edge, and alternate between layers. Pin
-k (counting from 0 at the west) is on M5 when k is even and on M7 when k is
-odd. Pins of one layer are then 0.192 um apart, which is four M5 tracks or
-three M7 tracks, and 0.192 um is on both track grids.
+North pins follow the same rule, in this order from the west:
 
-North pins sit on M5, spread evenly over the edge, in this order from the
-west:
-
+#. ``scan_in[i]``, ``scan_out[i]`` for i from 0 to 15 (32 pins)
 #. ``cfg_axi_*`` in the order of the interface table, each bus from bit 0
-   upward (114 pins)
-#. ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n``, ``test_mode``,
+   upward (114)
+#. ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
    ``scan_en`` (6)
-#. ``scan_in[i]``, ``scan_out[i]`` for i from 0 to 31 (64)
+#. ``scan_in[i]``, ``scan_out[i]`` for i from 16 to 31 (32)
 
-Chains 0 and 1 are the ``cfg_clk`` chains, so their ports are the ones
-nearest the configuration logic. The two clock pins sit side by side, which
-helps match the two trees.
+The two clock pins sit side by side, which helps match the two trees.
+
+At one pin every two M5 tracks the 1,990 south pins would need 191 um of the
+193, with a single free track between pins, which is too dense for the
+router to reach them on one layer. So the pins of each edge are spread evenly
+between keep-outs of 1 um at the corners and alternate between layers. Pin k
+(counting from 0 at the west) is on M5 when k is even and on M7 when k is
+odd, snapped to a track of its layer. On the south edge pins of one layer
+then sit about 0.19 um apart, which is four M5 tracks or three M7 tracks.
 
 Placement
 ~~~~~~~~~
@@ -363,13 +361,16 @@ macros cannot all sit against it. The floorplan follows the data flow:
 * The configuration logic under its north pins.
 
 Macros use R0 or MY only and sit on the placement grid (0.054 by 0.27 um
-sites). Channels that face macro pins must be at least 14 um wide, because
-narrower rows beside a macro get no tap cells. That also gives room for the
-pin escapes of two 128x64 macros (about 420 signals) in one channel. Backs of
-paired macros face each other with a halo and no rows between. The nine
-macros of 8.36 um, five pin channels of 14 um and four back gaps of about
-2 um take about 153 um of the 193, which leaves room for ``u_desc_ctrl`` and
-its channel west of the row. The macros' clock pins join the register clock tree, not a tree of their
+sites), with a halo of 2.16 um. A channel that faces macro pins is about
+10 um wide and carries the escapes of up to two 128x64 macros (about 420
+signals). Placement keeps cells out of it softly, so repair and hold buffers
+can still go there. Rows in such a channel are too short for the regular tap
+pattern, so each short row gets a tap at its west end. Backs of paired
+macros face each other across one halo with no rows between. The nine
+macros of 8.36 um, five pin channels and four back gaps take about 135 um of
+the 193. The row starts about 30 um from the west edge, which leaves room for
+``u_desc_ctrl`` and its channel, and ends short of the channel of
+``u_desc_addr``. The macros' clock pins join the register clock tree, not a tree of their
 own.
 
 Power grid
