@@ -427,11 +427,13 @@ AXI4-Lite                             cfg_clk    950 ps      954 ps
 Every port in scan shift              shift      2.5 ns      7.5 ns
 ====================================  =========  ==========  ===============
 
-An output also loses its register's clock insertion delay from what is left
-inside. The minimum input delay is 0, so an input register whose clock
-arrives late needs that much data delay for hold at the fast corner. With
-about 800 registered inputs on the south edge, we keep the tree short in the
-south band and expect hold buffers there.
+Port delays are counted from the mean clock arrival at the registers, so
+the clock tree's insertion delay does not eat into the budgets, only the
+spread of arrivals around that mean. The minimum input delay is 0, so an
+input register whose clock arrives later than the mean needs that much data
+delay for hold at the fast corner. With about 800 registered inputs on the
+south edge, we keep the tree's spread small in the south band and expect
+some hold buffers there.
 
 Standard cells are LVT by default. SLVT may be used on critical paths for at
 most 32% of cells. Flops and the clock tree are LVT.
