@@ -145,6 +145,17 @@ module fma_drain_queue
     assign storage[slot] = entry;
   end
 
+  // The read is an AND-OR over the slots, so a pointer past the last slot reads zero
+  // in simulation and in the netlist alike.
+  logic [WIDTH-1:0] read_entry;
+
+  always_comb begin
+    read_entry = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      read_entry = read_entry | ((read_pointer == POINTER_BITS'(slot)) ? storage[slot] : '0);
+    end
+  end
+
   // head register
 
   head_t head;
@@ -159,7 +170,7 @@ module fma_drain_queue
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head <= unpack_entry(storage[read_pointer]);
+      head <= unpack_entry(read_entry);
     end else if (bypass) begin
       head <= unpack_entry(push_entry);
     end
