@@ -1,6 +1,6 @@
 // AXI4-Lite configuration slave on cfg_clk. Each channel takes one transfer at a time
-// into registers, and every ready and valid comes from a flop, gated off while the cfg
-// domain is in reset. The clk domain reads the descriptor staging registers directly,
+// into registers, and every ready and valid comes from a flop that the synchronous cfg
+// reset clears. The clk domain reads the descriptor staging registers directly,
 // so they are frozen from DESC_COMMIT until the core hands back the start toggle on
 // desc_done_toggle, and the commit's write response waits for that.
 
@@ -131,11 +131,9 @@ module fma_cfg (
   logic [1:0]  bresp_reg;
   logic        commit_wait;
 
-  // Ready and valid are forced low as soon as the reset synchronizer asserts, so that
-  // no transfer completes at the first edge of a reset.
-  assign cfg_axi_awready = awready_reg && cfg_reset_n;
-  assign cfg_axi_wready = wready_reg && cfg_reset_n;
-  assign cfg_axi_bvalid = bvalid_reg && cfg_reset_n;
+  assign cfg_axi_awready = awready_reg;
+  assign cfg_axi_wready = wready_reg;
+  assign cfg_axi_bvalid = bvalid_reg;
   assign cfg_axi_bresp = bresp_reg;
 
   assign aw_take = cfg_axi_awvalid && cfg_axi_awready;
@@ -320,8 +318,8 @@ module fma_cfg (
   logic [31:0] rdata_reg;
   logic [1:0]  rresp_reg;
 
-  assign cfg_axi_arready = arready_reg && cfg_reset_n;
-  assign cfg_axi_rvalid = rvalid_reg && cfg_reset_n;
+  assign cfg_axi_arready = arready_reg;
+  assign cfg_axi_rvalid = rvalid_reg;
   assign cfg_axi_rdata = rdata_reg;
   assign cfg_axi_rresp = rresp_reg;
 
