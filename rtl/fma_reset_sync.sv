@@ -20,7 +20,23 @@ module fma_reset_sync (
     end
   end
 
-  // In test mode the raw pin drives the reset, so that scan controls it directly.
-  assign reset_n_out = test_mode ? reset_n_in : second_n;
+  // test mode bypass
+  // In test mode the raw pin drives the reset, so that scan controls it directly. The mux is
+  // built from kit cells because synthesis otherwise adds a consensus term, whose raw-reset
+  // arc stays timed with test_mode held at 0 and lets the raw reset past the synchronizer.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n_in),
+    .B1 (test_mode_n),
+    .B2 (second_n),
+    .Y  (reset_n_out)
+  );
 
 endmodule
