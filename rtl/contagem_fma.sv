@@ -400,6 +400,7 @@ module contagem_fma #(
   fma_drain_queue u_drain_queue (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .queue_push_valid  (queue_push_valid),
     .queue_push_kind   (queue_push_kind),
     .queue_push_window (queue_push_window),
