@@ -39,6 +39,27 @@ report_tns -digits 1
 report_wns -digits 1
 report_design_area
 
+# Worst path into each unit, at its flops and macro inputs
+set units {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] && $unit ni $units} {
+    lappend units $unit
+  }
+}
+set unit_report [open $stage_dir/units.rpt w]
+puts $unit_report [format "%-20s %9s  %s" unit slack_ps "endpoint <- startpoint"]
+foreach unit [lsort $units] {
+  set ends [concat [get_pins -quiet "$unit.*/D"] [get_pins -quiet -filter "direction == input" "$unit.*.u_macro/*"]]
+  if {[llength $ends] == 0} {
+    continue
+  }
+  foreach path [find_timing_paths -path_delay max -to $ends -group_path_count 1] {
+    puts $unit_report [format "%-20s %9.1f  %s <- %s" $unit [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+}
+close $unit_report
+
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v

@@ -8,18 +8,18 @@ set vt_tags {L SL}
 set site_name asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DFF*_SL SDF*_SL DHL* DLL*}
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
 # Floorplan
-set core_width 193.0
-set core_height 128.8
+set core_width 210.0
+set core_height 140.0
 set core_margin 1.08
 set south_band 35.0
 set macro_halo 2.16
 set pin_channel 10.26
-set buffer_row_x 30.24
-set north_row_x 105.84
+set buffer_row_x 40.0
+set north_row_x 118.8
 set pin_length 0.5
 set corner_keepout 1.0
 set signal_layers M2-M7
