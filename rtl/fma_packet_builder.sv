@@ -56,6 +56,16 @@ module fma_packet_builder
   output logic [7:0]   tag_alloc_tag,
   output logic [7:0]   tag_alloc_window,
 
+  // line attributes kept in the spare bits of the tag tables
+  output logic         attr_write_valid,
+  output logic [6:0]   attr_write_line,
+  output logic [20:0]  attr_write_data,
+  output logic         attr_write_half,
+  output logic         attr_read_valid,
+  output logic [6:0]   attr_read_line,
+  output logic         attr_read_half,
+  input  logic [20:0]  attr_read_data,
+
   // counters
   output logic         issue_read_enable,
   output logic [5:0]   issue_read_address,
@@ -72,7 +82,6 @@ module fma_packet_builder
 );
 
   // List nodes are the buffer lines, then one node per sync slot and one for the descriptor write.
-  localparam int NODES = BUFFER_LINES + SYNC_SLOTS + 1;
   localparam logic [7:0] NODE_SYNC = 8'(BUFFER_LINES);
   localparam logic [7:0] NODE_DESC = 8'(BUFFER_LINES + SYNC_SLOTS);
   localparam int ENTRY_BITS = $clog2(PARK_ENTRIES);
@@ -95,32 +104,35 @@ module fma_packet_builder
   logic [7:0]            entry_head [PARK_ENTRIES];
   logic [7:0]            entry_tail [PARK_ENTRIES];
   logic [15:0]           entry_target [PARK_ENTRIES];
-  logic [15:0]           entry_completion [PARK_ENTRIES];
   logic [2:0]            entry_flag_slot [PARK_ENTRIES];
   logic [PARK_ENTRIES-1:0] entry_empty;
   logic [PARK_ENTRIES-1:0] entry_head_wait;
   logic [PARK_ENTRIES-1:0] entry_flag;
-  logic [PARK_ENTRIES-1:0] entry_known;
+  logic [PARK_ENTRIES-1:0] entry_ready;
   logic [PARK_ENTRIES-1:0] entry_in_flight;
 
-  // list links and the attributes of buffered lines
-  logic [7:0]  node_next [NODES];
-  logic [NODES-1:0] node_next_wait;
-  logic [1:0]  line_kind [BUFFER_LINES];
-  logic [13:0] line_index [BUFFER_LINES];
-  logic [1:0]  line_order [BUFFER_LINES];
-  logic [1:0]  line_atomic [BUFFER_LINES];
-  logic [BUFFER_LINES-1:0] line_signal;
+  // list links, and the tag table half that holds each line's attributes
+  logic [7:0]              line_next [BUFFER_LINES];
+  logic [BUFFER_LINES-1:0] line_next_wait;
+  logic [7:0]              sync_next [SYNC_SLOTS];
+  logic [SYNC_SLOTS-1:0]   sync_next_wait;
+  logic [7:0]              desc_next;
+  logic                    desc_next_wait;
+  logic [BUFFER_LINES-1:0] line_half;
 
   // sync slots
   logic [1:0]  slot_state [SYNC_SLOTS];
   logic [7:0]  slot_window [SYNC_SLOTS];
   logic [15:0] slot_record [SYNC_SLOTS];
-  logic [15:0] slot_completion [SYNC_SLOTS];
-  logic [SYNC_SLOTS-1:0] slot_known;
   logic [SYNC_SLOTS-1:0] slot_waiting;
 
   // stage registers
+  logic                  wake_select_valid;
+  logic [ENTRY_BITS-1:0] wake_select_entry;
+  logic                  wake_read_valid;
+  logic [ENTRY_BITS-1:0] wake_read_entry;
+  logic [7:0]            wake_read_node;
+  logic [7:0]            wake_read_window;
   logic                  wake_valid;
   logic [ENTRY_BITS-1:0] wake_entry;
   logic [6:0]            wake_node;
@@ -167,7 +179,6 @@ module fma_packet_builder
   // queue head: join a parked window, or reserve an entry, or go straight to D1
   logic [PARK_ENTRIES-1:0] q_entry_match;
   logic                    q_hit;
-  logic [ENTRY_BITS-1:0]   q_hit_entry;
   logic                    q_flagged;
   logic                    q_sync_ahead;
   logic                    q_may_park;
@@ -182,13 +193,9 @@ module fma_packet_builder
   logic                    wake_launch;
 
   always_comb begin
-    q_hit_entry = '0;
     free_entry = '0;
     for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
       q_entry_match[entry] = entry_state[entry] != ENTRY_FREE && entry_window[entry] == q_head_window;
-      if (q_entry_match[entry]) begin
-        q_hit_entry = ENTRY_BITS'(entry);
-      end
       if (entry_state[entry] == ENTRY_FREE) begin
         free_entry = ENTRY_BITS'(entry);
       end
@@ -234,68 +241,119 @@ module fma_packet_builder
   assign q_reserve = q_launch && q_may_park;
   assign q_pop = q_join || q_launch;
 
-  // line attributes, written as the line leaves the queue
+  // line attributes, written to the tag tables a cycle after the line leaves the queue
+  // The write takes the half whose write port the tag table write of that cycle leaves free.
+  logic attr_half_next;
+  logic alloc_valid_q;
+  logic [7:0] alloc_tag_q;
+
+  assign attr_half_next = tag_alloc_valid && !tag_alloc_tag[7];
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      attr_write_valid <= 1'b0;
+      alloc_valid_q <= 1'b0;
+    end else begin
+      attr_write_valid <= q_pop && is_request(q_head_kind);
+      alloc_valid_q <= tag_alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    attr_write_line <= q_head_line;
+    attr_write_data <= {q_head_signal, q_head_atomic, q_head_order, q_head_index, q_head_kind[1:0]};
+    attr_write_half <= attr_half_next;
+    alloc_tag_q <= tag_alloc_tag;
     if (q_pop && is_request(q_head_kind)) begin
-      line_kind[q_head_line] <= q_head_kind[1:0];
-      line_index[q_head_line] <= q_head_index;
-      line_order[q_head_line] <= q_head_order;
-      line_atomic[q_head_line] <= q_head_atomic;
-      line_signal[q_head_line] <= q_head_signal;
+      line_half[q_head_line] <= attr_half_next;
     end
   end
 
   // wake: pick one parked entry whose head may go
+  // The head's attributes come from the tag table, so a woken head takes a cycle to be picked,
+  // one to be read and one to be loaded. The read waits until the wake register is sure to be
+  // free, and while the table word it reads is being written, because that read returns
+  // unknown data.
   logic [PARK_ENTRIES-1:0] entry_eligible;
-  logic                    wake_load;
+  logic                    wake_pick_valid;
   logic [ENTRY_BITS-1:0]   wake_pick;
-  logic [7:0]              wake_pick_node;
-  logic [6:0]              wake_pick_line;
+  logic [7:0]              wake_select_node;
+  logic                    wake_clash;
+  logic                    wake_read_start;
 
   always_comb begin
     wake_pick = '0;
     for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
       entry_eligible[entry] = entry_state[entry] == ENTRY_PARKED
-                           && entry_known[entry]
                            && !entry_empty[entry]
                            && !entry_in_flight[entry]
-                           && (!(entry_head_wait[entry] || (entry_flag[entry] && slot_waiting[entry_flag_slot[entry]]))
-                               || entry_completion[entry] == entry_target[entry]);
+                           && (entry_ready[entry]
+                               || !(entry_head_wait[entry] || (entry_flag[entry] && slot_waiting[entry_flag_slot[entry]])));
       if (entry_eligible[entry]) begin
         wake_pick = ENTRY_BITS'(entry);
       end
     end
   end
 
-  assign wake_load = (!wake_valid || wake_launch) && |entry_eligible;
-  assign wake_pick_node = entry_head[wake_pick];
-  assign wake_pick_line = wake_pick_node[6:0];
+  assign wake_pick_valid = !wake_select_valid && |entry_eligible;
+  assign wake_select_node = entry_head[wake_select_entry];
+  assign wake_clash = !wake_select_node[7]
+                   && ((attr_write_valid && attr_write_line == wake_select_node[6:0])
+                       || (alloc_valid_q && alloc_tag_q == {line_half[wake_select_node[6:0]], wake_select_node[6:0]}));
+  assign wake_read_start = wake_select_valid && !wake_read_valid && (!wake_valid || wake_launch) && !wake_clash;
+  assign attr_read_valid = wake_read_start && !wake_select_node[7];
+  assign attr_read_line = wake_select_node[6:0];
+  assign attr_read_half = line_half[wake_select_node[6:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wake_select_valid <= 1'b0;
+      wake_read_valid <= 1'b0;
       wake_valid <= 1'b0;
-    end else if (wake_load) begin
-      wake_valid <= 1'b1;
-    end else if (wake_launch) begin
-      wake_valid <= 1'b0;
+    end else begin
+      if (wake_pick_valid) begin
+        wake_select_valid <= 1'b1;
+      end else if (wake_read_start) begin
+        wake_select_valid <= 1'b0;
+      end
+      wake_read_valid <= wake_read_start;
+      if (wake_read_valid) begin
+        wake_valid <= 1'b1;
+      end else if (wake_launch) begin
+        wake_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wake_load) begin
-      wake_entry <= wake_pick;
-      wake_node <= wake_pick_line;
-      wake_window <= entry_window[wake_pick];
-      wake_index <= line_index[wake_pick_line];
-      wake_order <= line_order[wake_pick_line];
-      wake_atomic <= line_atomic[wake_pick_line];
-      wake_signal <= line_signal[wake_pick_line];
-      if (wake_pick_node == NODE_DESC) begin
+    if (wake_pick_valid) begin
+      wake_select_entry <= wake_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake_read_start) begin
+      wake_read_entry <= wake_select_entry;
+      wake_read_node <= wake_select_node;
+      wake_read_window <= entry_window[wake_select_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake_read_valid) begin
+      wake_entry <= wake_read_entry;
+      wake_node <= wake_read_node[6:0];
+      wake_window <= wake_read_window;
+      wake_index <= attr_read_data[15:2];
+      wake_order <= attr_read_data[17:16];
+      wake_atomic <= attr_read_data[19:18];
+      wake_signal <= attr_read_data[20];
+      if (wake_read_node == NODE_DESC) begin
         wake_kind <= QK_DESC;
-      end else if (wake_pick_node[7]) begin
+      end else if (wake_read_node[7]) begin
         wake_kind <= QK_SYNC;
       end else begin
-        wake_kind <= {1'b0, line_kind[wake_pick_line]};
+        wake_kind <= {1'b0, attr_read_data[1:0]};
       end
     end
   end
@@ -485,34 +543,81 @@ module fma_packet_builder
       entry_insert[entry] = p1_park && p1_entry == ENTRY_BITS'(entry);
       entry_pop[entry] = p1_pop && p1_entry == ENTRY_BITS'(entry);
       entry_release[entry] = p1_release && p1_entry == ENTRY_BITS'(entry);
-      entry_append[entry] = q_join && q_hit_entry == ENTRY_BITS'(entry);
+      entry_append[entry] = q_join && q_entry_match[entry];
       entry_single[entry] = !entry_empty[entry] && entry_head[entry] == entry_tail[entry];
     end
   end
 
   assign pop_head = entry_head[p1_entry];
-  assign pop_next = node_next[pop_head];
-  assign pop_next_wait = node_next_wait[pop_head];
+  always_comb begin
+    if (link_valid && link_node == pop_head) begin
+      pop_next = link_next;
+      pop_next_wait = link_wait;
+    end else if (pop_head == NODE_DESC) begin
+      pop_next = desc_next;
+      pop_next_wait = desc_next_wait;
+    end else if (pop_head[7]) begin
+      pop_next = sync_next[pop_head[2:0]];
+      pop_next_wait = sync_next_wait[pop_head[2:0]];
+    end else begin
+      pop_next = line_next[pop_head[6:0]];
+      pop_next_wait = line_next_wait[pop_head[6:0]];
+    end
+  end
   assign insert_node = {1'b0, p1_line};
-  assign insert_on_append = entry_empty[p1_entry] && q_join && q_hit_entry == p1_entry;
-  assign p1_entry_stays = !entry_empty[p1_entry] || (q_join && q_hit_entry == p1_entry);
+  assign insert_on_append = entry_empty[p1_entry] && entry_append[p1_entry];
+  assign p1_entry_stays = !entry_empty[p1_entry] || entry_append[p1_entry];
 
   // A parking request goes to the head of its list, ahead of anything that joined while it
   // was in flight. A join links behind the tail unless the list is empty or just emptied.
-  logic append_links_tail;
+  // That link is written a cycle late to keep the queue head path short, and a pop of the old
+  // tail in that cycle takes the pending link instead of the array.
+  logic       append_links_tail;
+  logic [7:0] append_tail;
+  logic       link_valid;
+  logic [7:0] link_node;
+  logic [7:0] link_next;
+  logic       link_wait;
 
-  assign append_links_tail = q_join
-                          && !entry_empty[q_hit_entry]
-                          && !(entry_pop[q_hit_entry] && entry_single[q_hit_entry]);
+  always_comb begin
+    append_tail = '0;
+    append_links_tail = 1'b0;
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (entry_append[entry]) begin
+        append_tail = append_tail | entry_tail[entry];
+        append_links_tail = !entry_empty[entry] && !(entry_pop[entry] && entry_single[entry]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= append_links_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_node <= append_tail;
+    link_next <= q_node;
+    link_wait <= q_wait;
+  end
 
   always_ff @(posedge clk) begin
     if (p1_park) begin
-      node_next[insert_node] <= insert_on_append ? q_node : entry_head[p1_entry];
-      node_next_wait[insert_node] <= insert_on_append ? q_wait : entry_head_wait[p1_entry];
+      line_next[p1_line] <= insert_on_append ? q_node : entry_head[p1_entry];
+      line_next_wait[p1_line] <= insert_on_append ? q_wait : entry_head_wait[p1_entry];
     end
-    if (append_links_tail) begin
-      node_next[entry_tail[q_hit_entry]] <= q_node;
-      node_next_wait[entry_tail[q_hit_entry]] <= q_wait;
+    if (link_valid && link_node == NODE_DESC) begin
+      desc_next <= link_next;
+      desc_next_wait <= link_wait;
+    end else if (link_valid && link_node[7]) begin
+      sync_next[link_node[2:0]] <= link_next;
+      sync_next_wait[link_node[2:0]] <= link_wait;
+    end else if (link_valid) begin
+      line_next[link_node[6:0]] <= link_next;
+      line_next_wait[link_node[6:0]] <= link_wait;
     end
   end
 
@@ -526,9 +631,11 @@ module fma_packet_builder
       entry_flag <= '0;
     end else begin
       for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
-        if (entry_state[entry] != ENTRY_FREE && complete_update_valid && complete_update_window == entry_window[entry]) begin
-          entry_completion[entry] <= complete_update_count;
-          entry_known[entry] <= 1'b1;
+        if (entry_state[entry] == ENTRY_PARKED
+            && complete_update_valid
+            && complete_update_window == entry_window[entry]
+            && complete_update_count == entry_target[entry]) begin
+          entry_ready[entry] <= 1'b1;
         end
         if (entry_flag[entry] && !slot_waiting[entry_flag_slot[entry]]) begin
           entry_flag[entry] <= 1'b0;
@@ -538,19 +645,19 @@ module fma_packet_builder
           entry_state[entry] <= ENTRY_RESERVED;
           entry_window[entry] <= q_head_window;
           entry_empty[entry] <= 1'b1;
-          entry_known[entry] <= 1'b0;
           entry_in_flight[entry] <= 1'b1;
           entry_flag[entry] <= 1'b0;
           entry_head_wait[entry] <= 1'b0;
         end
 
-        if (wake_load && wake_pick == ENTRY_BITS'(entry)) begin
+        if (wake_pick_valid && wake_pick == ENTRY_BITS'(entry)) begin
           entry_in_flight[entry] <= 1'b1;
         end
 
         if (entry_insert[entry]) begin
           entry_state[entry] <= ENTRY_PARKED;
           entry_target[entry] <= issue_count;
+          entry_ready[entry] <= 1'b0;
           entry_in_flight[entry] <= 1'b0;
           entry_head[entry] <= insert_node;
           entry_head_wait[entry] <= 1'b1;
@@ -563,6 +670,7 @@ module fma_packet_builder
         end else if (entry_release[entry]) begin
           entry_state[entry] <= p1_entry_stays ? ENTRY_PARKED : ENTRY_FREE;
           entry_target[entry] <= issue_count + 16'd1;
+          entry_ready[entry] <= 1'b0;
           entry_in_flight[entry] <= 1'b0;
           if (entry_append[entry]) begin
             entry_tail[entry] <= q_node;
@@ -576,6 +684,7 @@ module fma_packet_builder
           entry_in_flight[entry] <= 1'b0;
           if (p1_issue) begin
             entry_target[entry] <= issue_count + 16'd1;
+            entry_ready[entry] <= 1'b0;
           end
           if (p1_sync) begin
             entry_flag[entry] <= 1'b1;
@@ -632,11 +741,10 @@ module fma_packet_builder
     end else begin
       sync_done_valid <= |slot_finished;
       for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
-        if (slot_state[slot] == SLOT_WAITING && complete_update_valid && complete_update_window == slot_window[slot]) begin
-          slot_completion[slot] <= complete_update_count;
-          slot_known[slot] <= 1'b1;
-        end
-        if (slot_state[slot] == SLOT_WAITING && slot_known[slot] && slot_completion[slot] == slot_record[slot]) begin
+        if (slot_state[slot] == SLOT_WAITING
+            && complete_update_valid
+            && complete_update_window == slot_window[slot]
+            && complete_update_count == slot_record[slot]) begin
           slot_state[slot] <= SLOT_FINISHED;
         end
         if (slot_finished[slot] && report_slot == 3'(slot)) begin
@@ -646,7 +754,6 @@ module fma_packet_builder
           slot_state[slot] <= SLOT_WAITING;
           slot_window[slot] <= p1_window;
           slot_record[slot] <= issue_count;
-          slot_known[slot] <= 1'b0;
         end
       end
     end

@@ -31,6 +31,16 @@ module fma_response
   output logic         tag_free_valid,
   output logic [7:0]   tag_free,
 
+  // line attributes for the packet builder
+  input  logic         attr_write_valid,
+  input  logic [6:0]   attr_write_line,
+  input  logic [20:0]  attr_write_data,
+  input  logic         attr_write_half,
+  input  logic         attr_read_valid,
+  input  logic [6:0]   attr_read_line,
+  input  logic         attr_read_half,
+  output logic [20:0]  attr_read_data,
+
   // completion counter operations
   input  logic         complete_read_valid,
   input  logic [7:0]   complete_read_window,
@@ -201,7 +211,12 @@ module fma_response
   assign head_reference = head[RSP_REFERENCE_LSB +: 8];
   assign head_status = head[RSP_STATUS_LSB +: 2];
 
-  assign buffer_pop = !complete_read_valid && buffer_count != 0 && !core_busy;
+  // A tag read of the word that takes an attribute write this cycle would return unknown data,
+  // so R1 waits a cycle.
+  logic attr_clash;
+
+  assign attr_clash = head_get && attr_write_valid && {attr_write_half, attr_write_line} == head_reference;
+  assign buffer_pop = !complete_read_valid && !attr_read_valid && !attr_clash && buffer_count != 0 && !core_busy;
   assign head_drop = buffer_pop && (head_epoch != stat_epoch || (head_get && !tag_busy[head_reference]));
   assign head_accept = buffer_pop && !head_drop;
   assign tag_release = head_accept && head_get;
@@ -240,24 +255,46 @@ module fma_response
   end
 
   // tag tables, tags 0 to 127 and 128 to 255
-  // Only the window is stored. Whether a tag is in use lives in the flop map, because the
-  // macros keep their contents through a reset.
+  // Bits 7:0 of a word hold the window of an outstanding tag. Whether the tag is in use lives in
+  // the flop map, because the macros keep their contents through a reset. Bits 28:8 at the
+  // address of a buffer line hold that line's attributes for the packet builder, which writes
+  // them only to a half that no tag write takes in the same cycle. An attribute read holds R1
+  // for a cycle so that the read ports never clash.
+  localparam logic [63:0] WINDOW_MASK = 64'h0000_0000_0000_00ff;
+  localparam logic [63:0] ATTR_MASK = 64'h0000_0000_1fff_ff00;
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] table_read_data [2];
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        table_write_low;
+  logic        table_write_high;
+  logic        attr_write_low;
+  logic        attr_write_high;
+  logic        attr_half_q;
+
+  assign table_write_low = table_write_valid && !table_write_tag[7];
+  assign table_write_high = table_write_valid && table_write_tag[7];
+  assign attr_write_low = attr_write_valid && !attr_write_half;
+  assign attr_write_high = attr_write_valid && attr_write_half;
+
+  always_ff @(posedge clk) begin
+    attr_half_q <= attr_read_half;
+  end
+
+  assign attr_read_data = table_read_data[attr_half_q][28:8];
 
   fma_sram_tp #(
     .DEPTH (128),
     .WIDTH (64)
   ) u_tag_table_0 (
     .clk           (clk),
-    .read_enable   (table_read && !head_reference[7]),
-    .read_address  (head_reference[6:0]),
+    .read_enable   ((table_read && !head_reference[7]) || (attr_read_valid && !attr_read_half)),
+    .read_address  (attr_read_valid ? attr_read_line : head_reference[6:0]),
     .read_data     (table_read_data[0]),
-    .write_enable  (table_write_valid && !table_write_tag[7]),
-    .write_address (table_write_tag[6:0]),
-    .write_data    ({56'd0, table_write_window}),
-    .write_mask    ({56'd0, 8'hff})
+    .write_enable  (table_write_low || attr_write_low),
+    .write_address (table_write_low ? table_write_tag[6:0] : attr_write_line),
+    .write_data    ({35'd0, attr_write_data, table_write_window}),
+    .write_mask    (table_write_low ? WINDOW_MASK : ATTR_MASK)
   );
 
   fma_sram_tp #(
@@ -265,13 +302,13 @@ module fma_response
     .WIDTH (64)
   ) u_tag_table_1 (
     .clk           (clk),
-    .read_enable   (table_read && head_reference[7]),
-    .read_address  (head_reference[6:0]),
+    .read_enable   ((table_read && head_reference[7]) || (attr_read_valid && attr_read_half)),
+    .read_address  (attr_read_valid ? attr_read_line : head_reference[6:0]),
     .read_data     (table_read_data[1]),
-    .write_enable  (table_write_valid && table_write_tag[7]),
-    .write_address (table_write_tag[6:0]),
-    .write_data    ({56'd0, table_write_window}),
-    .write_mask    ({56'd0, 8'hff})
+    .write_enable  (table_write_high || attr_write_high),
+    .write_address (table_write_high ? table_write_tag[6:0] : attr_write_line),
+    .write_data    ({35'd0, attr_write_data, table_write_window}),
+    .write_mask    (table_write_high ? WINDOW_MASK : ATTR_MASK)
   );
 
   // R2: window from the tag table, operation to the counters
