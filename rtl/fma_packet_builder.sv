@@ -413,9 +413,10 @@ module fma_packet_builder
   );
 
   // The done toggle has no core reset, so a write finished before rst_n is never reported
-  // twice. It follows the start toggle while the configuration side is in reset.
+  // twice. It follows the start toggle only while both domains are in reset, because a write
+  // taken before a configuration reset alone still finishes afterwards.
   always_ff @(posedge clk) begin
-    if (cfg_in_reset || d1_desc_write) begin
+    if ((cfg_in_reset && !rst_n) || d1_desc_write) begin
       desc_done_toggle <= desc_start_toggle;
     end
   end
