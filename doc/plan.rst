@@ -111,8 +111,10 @@ Instance                    Macro               Count  Size (um)    Contents    
 ``u_wcb_data_0`` .. ``_7``  fakeregfile_128x64  8      8.36 x 33.6  line data, one 8-byte lane    drain (D1)          ingress (I3)
                                                                     each
 ``u_wcb_valid``             fakeregfile_128x64  1      8.36 x 33.6  byte valids of each line      drain (D1)          ingress (I3)
-``u_tag_table_0``, ``_1``   fakeregfile_128x64  2      8.36 x 33.6  window of each get or atomic  response path       packet builder
-                                                                    tag, one tag a word
+``u_tag_table_0``, ``_1``   fakeregfile_128x64  2      8.36 x 33.6  window of each get or atomic  response path,      packet builder
+                                                                    tag, one tag a word, and in   packet builder
+                                                                    spare bits the attributes of
+                                                                    parked buffer lines
 ``u_issue_count``           fakeregfile_64x64   1      8.36 x 28    four 16-bit issue counts a    packet builder      packet builder,
                                                                     word                                              sweep
 ``u_complete_count``        fakeregfile_64x64   1      8.36 x 28    four 16-bit completion        response path       response path,
@@ -256,7 +258,10 @@ The chain length follows from the flop count. The base revision has about
 roughly 400 configuration flops for the two ``cfg_clk`` chains leaves about
 16,900 for 30 chains, so chains are at most about 570 flops long and a full
 load takes about 5.7 us. All 32 pairs of scan ports are present in the base
-revision, because the pins cannot move for the final one.
+revision, because the pins cannot move for the final one. The first
+placement already has about 17,700 flops and clock chains of 577, so the
+final revision's chains will be about 620 long unless the flop count comes
+down. Shift time is the only cost of that.
 
 Registers with an enable sit behind integrated clock gates
 (``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the wide
@@ -284,8 +289,11 @@ Final revision utilization              47.5%       8% more logic adds 672 um2, 
 Counting the macros would size the core differently, and then 8% more logic
 would add only about 2 points. We use the reading without macros, under
 which the final revision's rise is the 3.5 points that the outline must
-absorb. The core of about 193 by 129 um is provisional. It is set from the
-placed base revision at RTL freeze, and the final revision keeps it.
+absorb. The core of about 193 by 129 um was the starting point. The first
+placement of the base RTL came out larger than these estimates (see Area and
+size), and the core was enlarged to 210 by 140 um to hold 44%. The outline is
+set from the placed base revision at RTL freeze, and the final revision keeps
+it.
 
 Pins
 ~~~~
@@ -458,6 +466,13 @@ first placed count and checked again after the clock tree. Fewer lines merge
 fewer scattered stores but still take one write a cycle. If it ends at
 either end of the range, the planned size is corrected instead.
 
+The first placement of the base RTL, with ``OPEN_LINES`` at 32, came to
+about 57,000 placed cells and 17,700 flops, well above these estimates, at
+1.4% SLVT. That is why the core grew to 210 by 140 um. The line tracker
+alone holds about 4,500 flops at 32 lines, so ``OPEN_LINES`` is the first
+lever if the count is to come down. Current figures are kept in the run
+records in ``runs/``, not here.
+
 Revisions
 ---------
 
@@ -486,5 +501,5 @@ specification by an engineer who did not write the RTL. Its runs and the
 flow checks that cover each review finding are listed in
 ``doc/design_review.rst``.
 
-No figure in this document has been measured yet. Every count, area and
-delay above is an estimate until the first placement run replaces it.
+Apart from the first placement figures in Area and size, every count, area
+and delay in this document is an estimate.
