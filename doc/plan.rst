@@ -10,8 +10,8 @@ Responses come back on a 128-bit channel and are counted per window, and a
 read on the host port is a sync that returns once its window has drained.
 
 The engine takes one host write beat and sends one request every cycle at
-1.05 GHz on ASAP7. It is one flat block of about 46,000 placed instances
-and fifteen SRAM macros. What the ports and registers do is specified in
+1.05 GHz on ASAP7. It is one flat block, planned at about 46,000 placed
+instances, with fifteen SRAM macros. What the ports and registers do is specified in
 ``doc/interface.rst``. This document covers how the engine is built and laid
 out, and why its sizes are what they are.
 
