@@ -538,6 +538,10 @@ module fma_packet_builder
   logic                    pop_next_wait;
   logic [7:0]              insert_node;
   logic                    insert_on_append;
+  logic                    link_valid;
+  logic [7:0]              link_node;
+  logic [7:0]              link_next;
+  logic                    link_wait;
 
   always_comb begin
     for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
@@ -575,10 +579,6 @@ module fma_packet_builder
   // tail in that cycle takes the pending link instead of the array.
   logic       append_links_tail;
   logic [7:0] append_tail;
-  logic       link_valid;
-  logic [7:0] link_node;
-  logic [7:0] link_next;
-  logic       link_wait;
 
   always_comb begin
     append_tail = '0;

@@ -144,11 +144,19 @@ module fma_response
     tag_alloc_mask[tag_alloc_tag] = tag_alloc_valid;
   end
 
+  // The packet builder's hold decision uses tag_free_valid, so it comes from a flop that sees
+  // this cycle's allocation and release.
+  logic [TAGS-1:0] tag_busy_next;
+
+  assign tag_busy_next = (tag_busy | tag_alloc_mask) & ~tag_release_mask;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_busy <= '0;
+      tag_free_valid <= 1'b1;
     end else begin
-      tag_busy <= (tag_busy | tag_alloc_mask) & ~tag_release_mask;
+      tag_busy <= tag_busy_next;
+      tag_free_valid <= !(&tag_busy_next);
     end
   end
 
@@ -177,7 +185,6 @@ module fma_response
     end
   end
 
-  assign tag_free_valid = |group_free;
 
   // tag table write, one cycle after the allocation
   logic       table_write_valid;
