@@ -195,6 +195,13 @@ module contagem_fma #(
   logic         tag_alloc_valid;
   logic [7:0]   tag_alloc_tag;
   logic [7:0]   tag_alloc_window;
+  logic         attr_write_valid;
+  logic [6:0]   attr_write_line;
+  logic [20:0]  attr_write_data;
+  logic         attr_write_half;
+  logic         attr_read_valid;
+  logic [6:0]   attr_read_line;
+  logic         attr_read_half;
   logic         issue_read_enable;
   logic [5:0]   issue_read_address;
   logic         issue_capture;
@@ -209,6 +216,7 @@ module contagem_fma #(
   logic [15:0]  stat_remote_errors;
   logic         tag_free_valid;
   logic [7:0]   tag_free;
+  logic [20:0]  attr_read_data;
   logic         complete_op_valid;
   logic [7:0]   complete_op_window;
   logic         complete_op_increment;
@@ -461,6 +469,14 @@ module contagem_fma #(
     .tag_alloc_valid           (tag_alloc_valid),
     .tag_alloc_tag             (tag_alloc_tag),
     .tag_alloc_window          (tag_alloc_window),
+    .attr_write_valid          (attr_write_valid),
+    .attr_write_line           (attr_write_line),
+    .attr_write_data           (attr_write_data),
+    .attr_write_half           (attr_write_half),
+    .attr_read_valid           (attr_read_valid),
+    .attr_read_line            (attr_read_line),
+    .attr_read_half            (attr_read_half),
+    .attr_read_data            (attr_read_data),
     .issue_read_enable         (issue_read_enable),
     .issue_read_address        (issue_read_address),
     .issue_capture             (issue_capture),
@@ -493,6 +509,14 @@ module contagem_fma #(
     .tag_alloc_window          (tag_alloc_window),
     .tag_free_valid            (tag_free_valid),
     .tag_free                  (tag_free),
+    .attr_write_valid          (attr_write_valid),
+    .attr_write_line           (attr_write_line),
+    .attr_write_data           (attr_write_data),
+    .attr_write_half           (attr_write_half),
+    .attr_read_valid           (attr_read_valid),
+    .attr_read_line            (attr_read_line),
+    .attr_read_half            (attr_read_half),
+    .attr_read_data            (attr_read_data),
     .complete_read_valid       (complete_read_valid),
     .complete_read_window      (complete_read_window),
     .complete_op_valid         (complete_op_valid),
