@@ -129,6 +129,8 @@ module fma_packet_builder
   // stage registers
   logic                  wake_select_valid;
   logic [ENTRY_BITS-1:0] wake_select_entry;
+  logic [7:0]            wake_select_node;
+  logic                  wake_select_half;
   logic                  wake_read_valid;
   logic [ENTRY_BITS-1:0] wake_read_entry;
   logic [7:0]            wake_read_node;
@@ -277,7 +279,7 @@ module fma_packet_builder
   logic [PARK_ENTRIES-1:0] entry_eligible;
   logic                    wake_pick_valid;
   logic [ENTRY_BITS-1:0]   wake_pick;
-  logic [7:0]              wake_select_node;
+  logic [7:0]              wake_pick_node;
   logic                    wake_clash;
   logic                    wake_read_start;
 
@@ -296,14 +298,14 @@ module fma_packet_builder
   end
 
   assign wake_pick_valid = !wake_select_valid && |entry_eligible;
-  assign wake_select_node = entry_head[wake_select_entry];
+  assign wake_pick_node = entry_head[wake_pick];
   assign wake_clash = !wake_select_node[7]
                    && ((attr_write_valid && attr_write_line == wake_select_node[6:0])
-                       || (alloc_valid_q && alloc_tag_q == {line_half[wake_select_node[6:0]], wake_select_node[6:0]}));
+                       || (alloc_valid_q && alloc_tag_q == {wake_select_half, wake_select_node[6:0]}));
   assign wake_read_start = wake_select_valid && !wake_read_valid && (!wake_valid || wake_launch) && !wake_clash;
   assign attr_read_valid = wake_read_start && !wake_select_node[7];
   assign attr_read_line = wake_select_node[6:0];
-  assign attr_read_half = line_half[wake_select_node[6:0]];
+  assign attr_read_half = wake_select_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,6 +330,8 @@ module fma_packet_builder
   always_ff @(posedge clk) begin
     if (wake_pick_valid) begin
       wake_select_entry <= wake_pick;
+      wake_select_node <= wake_pick_node;
+      wake_select_half <= line_half[wake_pick_node[6:0]];
     end
   end
 
