@@ -67,24 +67,27 @@ foreach inst [$block getInsts] {
   lappend flops($port) [list $inst $x $y]
 }
 
-# Serpentine order: bands across the core, west to east in even bands and back in odd ones.
-proc serpentine {entries band} {
-  set ordered {}
-  set bands {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    lappend members([expr {int($y / $band)}]) $entry
-  }
-  foreach index [lsort -integer [array names members]] {
-    set row [lsort -integer -index 1 $members($index)]
-    if {$index % 2 == 1} {
-      set row [lreverse $row]
+# Chains run in columns of equal counts, west to east: down the west half of a column and back
+# up its east half, so that both ends lie under the north edge with the scan pins.
+proc column_chains {entries count} {
+  set entries [lsort -integer -index 1 $entries]
+  set total [llength $entries]
+  set chains {}
+  set start 0
+  for {set i 0} {$i < $count} {incr i} {
+    set end [expr {($total * ($i + 1)) / $count}]
+    set column [lrange $entries $start [expr {$end - 1}]]
+    set half [expr {[llength $column] / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+    set up [lsort -integer -index 2 [lrange $column $half end]]
+    set chain {}
+    foreach entry [concat $down $up] {
+      lappend chain [lindex $entry 0]
     }
-    foreach entry $row {
-      lappend ordered [lindex $entry 0]
-    }
+    lappend chains $chain
+    set start $end
   }
-  return $ordered
+  return $chains
 }
 
 proc port_net {name} {
@@ -126,7 +129,7 @@ proc remove_dead_net {net} {
     return
   }
   set inst [$driver getInst]
-  if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(TIE|BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
     return
   }
   set inputs {}
@@ -169,13 +172,7 @@ set chain_file [open $stage_dir/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tclock\tinstance"
 set chain 0
 foreach {clock count} [list clk $clk_chains cfg_clk $cfg_chains] {
-  set order [serpentine $flops($clock) [expr {round($scan_bin_height * $dbu)}]]
-  set total [llength $order]
-  set start 0
-  for {set i 0} {$i < $count} {incr i} {
-    set end [expr {($total * ($i + 1)) / $count}]
-    set members [lrange $order $start [expr {$end - 1}]]
-    set start $end
+  foreach members [column_chains $flops($clock) $count] {
     set previous [port_net "scan_in\[$chain\]"]
     set position 0
     foreach inst $members {
@@ -191,7 +188,103 @@ foreach {clock count} [list clk $clk_chains cfg_clk $cfg_chains] {
 }
 close $chain_file
 
+# scan_en tree
+# Global placement buffers scan_en as one long net, many levels deep. Its buffers go, and a
+# tree of clusters by location takes their place, with at most scan_enable_fanout loads a buffer.
+# The tree is marked dont_touch, or timing repair takes it apart for area.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set sinks {}
+set old_buffers {}
+set pending [list [list $scan_enable 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net inversions
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      lappend old_buffers $inst
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {^(INV|CKINV)} $master_name]}]]
+    } elseif {$inversions % 2 == 0} {
+      lappend sinks $iterm
+    } else {
+      error "[$inst getName] takes scan_en inverted"
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && $net ne $scan_enable} {
+    odb::dbNet_destroy $net
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+puts "scan_en: [llength $old_buffers] buffers removed, [llength $sinks] loads"
+
+# Splits the loads into columns by x and each column into clusters by y, and gives each
+# cluster a buffer at its centre. The buffers' inputs are the loads of the next level up.
+proc buffer_level {loads level} {
+  set count [llength $loads]
+  set clusters [expr {($count + $::scan_enable_fanout - 1) / $::scan_enable_fanout}]
+  set columns [expr {max(1, round(sqrt($clusters)))}]
+  set per_column [expr {($count + $columns - 1) / $columns}]
+  set entries {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend entries [list $iterm $x $y]
+  }
+  set entries [lsort -integer -index 1 $entries]
+  set inputs {}
+  set index 0
+  for {set start 0} {$start < $count} {incr start $per_column} {
+    set column [lsort -integer -index 2 [lrange $entries $start [expr {$start + $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $::scan_enable_fanout} {
+      set cluster [lrange $column $first [expr {$first + $::scan_enable_fanout - 1}]]
+      set name "scan_enable_l${level}_[incr index]"
+      set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_enable_buffer] $name]
+      set net [odb::dbNet_create $::block $name]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $cluster {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $buffer setPlacementStatus PLACED
+      set input [$buffer findITerm A]
+      $input connect $::scan_enable
+      lappend inputs $input
+    }
+  }
+  return $inputs
+}
+
+set loads $sinks
+set level 0
+while {[llength $loads] > $scan_enable_fanout} {
+  set loads [buffer_level $loads [incr level]]
+  puts "scan_en level $level: [llength $loads] buffers"
+}
+
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_l* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+$scan_enable setDoNotTouch 1
 source $platform_dir/setRC.tcl
 read_constraints $::env(SDC)
 check_endpoints

@@ -64,8 +64,9 @@ set place_density 0.60
 set scan_exclude *u_reset_sync*
 set clk_chains 30
 set cfg_chains 2
-set scan_bin_height 5.4
 set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
 
 # Placement repair
 set slew_margin 10

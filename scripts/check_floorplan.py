@@ -252,7 +252,7 @@ class Netlist:
             master = self.components[inst].master
             if not re.match(through, master):
                 return inst, pin, inversions
-            inversions += master.startswith("INV")
+            inversions += master.startswith(("INV", "CKINV"))
             net = self.net_of.get((inst, "CLK" if master.startswith("ICG") else "A"))
         return None
 
@@ -284,15 +284,15 @@ def check_chains(report, layout, masters, chains_path, settings):
             if not report.check(inst in flops, "scan chains", f"chain {chain} holds {inst}, which is no scan flop"):
                 continue
             report.check(exclude not in inst, "scan chains", f"chain {chain} holds the synchronizer flop {inst}")
-            clock = netlist.source(inst, "CLK", r"(BUF|INV|HB|ICG)")
+            clock = netlist.source(inst, "CLK", r"(BUF|HB|INV|CKINV|ICG)")
             report.check(clock == ("PIN", expected_clock, 0), "scan chains", f"{inst} in chain {chain} is clocked from {clock}")
-            origin = netlist.source(inst, "SI", r"(BUF|INV|HB)")
+            origin = netlist.source(inst, "SI", r"(BUF|HB|INV|CKINV)")
             origin = origin and origin[:2] + (origin[2] % 2,)
             expected_origin = (previous if previous[0] == "PIN" else (previous[0], "QN")) + (0,)
             report.check(origin == expected_origin, "scan chains", f"{inst} in chain {chain} shifts from {origin}, not {expected_origin}")
             previous = (inst, "QN")
         port = f"scan_out[{chain}]"
-        origin = netlist.source("PIN", port, r"(BUF|INV|HB)")
+        origin = netlist.source("PIN", port, r"(BUF|HB|INV|CKINV)")
         origin = origin and origin[:2] + (origin[2] % 2,)
         report.check(bool(members) and origin == (members[-1], "QN", 0), "scan chains",
                      f"{port} is driven from {origin}, not from the end of chain {chain}")
