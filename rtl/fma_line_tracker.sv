@@ -251,8 +251,10 @@ module fma_line_tracker
   logic [7:0]  early_window;
   logic [1:0]  early_order;
   logic [6:0]  hit_buffer;
+  logic [1:0]  hit_order;
   logic [6:0]  first_buffer;
   logic [13:0] first_index;
+  logic [1:0]  first_order;
 
   always_comb begin
     early_buffer = '0;
@@ -260,16 +262,20 @@ module fma_line_tracker
     early_window = '0;
     early_order = '0;
     hit_buffer = '0;
+    hit_order = '0;
     first_buffer = '0;
     first_index = '0;
+    first_order = '0;
     for (int e = 0; e < LINES; e++) begin
       early_buffer = early_buffer | (early_pick[e] ? open_buffer[e] : '0);
       early_index = early_index | (early_pick[e] ? open_index[e] : '0);
       early_window = early_window | (early_pick[e] ? open_window[e] : '0);
       early_order = early_order | (early_pick[e] ? open_order[e] : '0);
       hit_buffer = hit_buffer | (line_hit[e] ? open_buffer[e] : '0);
+      hit_order = hit_order | (line_hit[e] ? open_order[e] : '0);
       first_buffer = first_buffer | (window_first[e] ? open_buffer[e] : '0);
       first_index = first_index | (window_first[e] ? open_index[e] : '0);
+      first_order = first_order | (window_first[e] ? open_order[e] : '0);
     end
   end
 
@@ -458,22 +464,27 @@ module fma_line_tracker
 
   always_ff @(posedge clk) begin
     queue_push_kind <= entry_push ? QK_PUT : i2_kind;
+    // A closed line leaves with the ordering mode of its first store. Markers that
+    // flush it carry no mode of their own.
     queue_push_window <= early_fields ? early_window : i2_window;
-    queue_push_order <= early_fields ? early_order : i2_order;
     queue_push_atomic <= i2_atomic;
     queue_push_slot <= i2_slot;
     if (early_fields) begin
       queue_push_line <= early_buffer;
       queue_push_index <= early_index;
+      queue_push_order <= early_order;
     end else if (merge_closes) begin
       queue_push_line <= hit_buffer;
       queue_push_index <= i2_index;
+      queue_push_order <= hit_order;
     end else if (entry_push) begin
       queue_push_line <= first_buffer;
       queue_push_index <= first_index;
+      queue_push_order <= first_order;
     end else begin
       queue_push_line <= spare_line;
       queue_push_index <= i2_index;
+      queue_push_order <= i2_order;
     end
     wcb_write_line <= merging ? hit_buffer : spare_line;
     wcb_write_alloc <= !merging;

@@ -178,7 +178,9 @@ module fma_window_lookup
   logic       forward;
   logic [2:0] item_kind;
 
-  // reserved ordering is taken as fenced, reserved atomic function as fetch-add
+  // Reserved ordering is taken as fenced, a reserved atomic function as fetch-add.
+  // Syncs and descriptor writes read no control word and have no line, so they carry
+  // relaxed, fetch-add and index 0 instead of unknown values.
   assign operation = control_fields[1:0];
   assign order = (control_fields[3:2] == ORDER_RESERVED) ? ORDER_FENCED : control_fields[3:2];
   assign atomic = (control_fields[5:4] == ATOMIC_RESERVED) ? ATOMIC_FETCH_ADD : control_fields[5:4];
@@ -219,9 +221,9 @@ module fma_window_lookup
     if (i1_advance && i1_valid) begin
       i2_kind <= item_kind;
       i2_window <= i1_window;
-      i2_index <= i1_index;
-      i2_order <= order;
-      i2_atomic <= atomic;
+      i2_index <= is_beat ? i1_index : '0;
+      i2_order <= is_beat ? order : ORDER_RELAXED;
+      i2_atomic <= is_beat ? atomic : ATOMIC_FETCH_ADD;
       i2_slot <= i1_slot;
       i2_full <= i1_strobe_all;
     end
