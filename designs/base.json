@@ -19,26 +19,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "cfg_clk", "period_ns": 1.904, "target_ns": 1.904}
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.904,
+      "target_ns": 1.904
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "contagem_fma_tb",
-    "files": ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/macros/ICGx1_ASAP7_75t_L.sv", "tb/contagem_fma_tb.sv"],
+    "files": [
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/macros/ICGx1_ASAP7_75t_L.sv",
+      "tb/macros/INVx1_ASAP7_75t_L.sv",
+      "tb/macros/AO22x1_ASAP7_75t_L.sv",
+      "tb/contagem_fma_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=full_line_latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=sync",
+      "+test=fence",
+      "+test=ordered",
+      "+test=credits",
+      "+test=descriptor",
+      "+test=getatomic",
+      "+test=combining",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fma_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/contagem_fma.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/contagem_fma.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
