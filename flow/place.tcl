@@ -53,10 +53,9 @@ foreach unit [lsort $units] {
   if {[llength $ends] == 0} {
     continue
   }
-  foreach path [find_timing_paths -path_delay max -to $ends -group_path_count 1] {
-    puts $unit_report [format "%-20s %9.1f  %s <- %s" $unit [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-  }
+  set path [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1 -sort_by_slack] 0]
+  puts $unit_report [format "%-20s %9.1f  %s <- %s" $unit [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
 }
 close $unit_report
 

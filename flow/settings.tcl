@@ -75,4 +75,4 @@ set setup_margin 0
 set report_paths 10
 
 # Picture
-set picture_width 800
+set picture_width 1000

@@ -69,6 +69,9 @@ check-floorplan-bad: $(PLACED_DEF)
 
 picture: $(BUILD)/place/$(TOP).png
 
-$(BUILD)/place/$(TOP).png: $(PLACED_DEF) flow/picture.tcl
-	DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
+# The picture is drawn at twice its size, because cells under about a pixel are left out, and
+# then shrunk.
+$(BUILD)/place/$(TOP).png: $(PLACED_DEF) flow/picture.tcl scripts/shrink_picture.py
+	DEF=$(PLACED_DEF) IMAGE=$(BUILD)/place/$(TOP).large.png $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
+	python3 scripts/shrink_picture.py $(BUILD)/place/$(TOP).large.png $@
