@@ -1,12 +1,19 @@
 # Equivalence of a netlist with the RTL by eqcheck, against a reference written by gatesyn
 
 EQCHECK ?= eqcheck
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_LIBS ?= $(LIBERTY_SS)
+# Layout repair may add SLVT cells, so their views are read too.
+EQUIV_LIBS ?= $(LIBERTY_SS) $(filter-out $(LIBERTY_SS), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_211120.lib.gz))
 EQUIV_WALL_S ?= 900
 EQUIV_IGNORED_CELLS ?=
 
-$(STAMPS)/equiv: FORCE
+# The netlist is a prerequisite, so that a stale one is rebuilt before the reference is written
+# from the RTL of the moment.
+$(STAMPS)/equiv: $(EQUIV_NETLIST) FORCE
 	@$(STAMP) $@ --words "$$($(EQCHECK) --version) $$($(GATESYN) --version) $(EQUIV_LIBS) $(EQUIV_NETLIST)" \
 	    tools/equiv.mk scripts/remove_ports.py $(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES)
 
