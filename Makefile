@@ -46,9 +46,9 @@ all: synth
 include tools/synth.mk tools/equiv.mk
 -include tools/pnr.mk tools/bench.mk flow/stages.mk
 
-# The place-and-route stages name their own netlist and DEF for the checks below.
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EARLY_DEF ?= $(BUILD)/place/$(TOP).def
+# CI checks the last netlist and DEF of the layout stages, which name them.
+CI_EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(BUILD)/place/$(TOP).v)
+EARLY_DEF ?= $(or $(PLACED_DEF),$(BUILD)/place/$(TOP).def)
 CI_PLACE_TARGET ?= place
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
@@ -78,7 +78,7 @@ model:
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) $(CI_PLACE_TARGET)
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(CI_EQUIV_NETLIST)
 	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
