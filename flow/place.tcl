@@ -62,3 +62,7 @@ close $unit_report
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v
+
+# Congestion estimate, after the database is written so that routing starts afresh
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt

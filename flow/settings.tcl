@@ -73,6 +73,7 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0
 set report_paths 10
+set routing_adjustment 0.25
 
 # Picture
 set picture_width 1000

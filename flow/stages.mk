@@ -4,15 +4,15 @@ LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 SCAN_CHAINS := $(BUILD)/scan_stitch/scan_chains.tsv
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+FLOW_COMMON := flow/libraries.tcl flow/checks.tcl
 
 .PHONY: $(LAYOUT_STAGES) check-floorplan check-floorplan-bad picture
 .PRECIOUS: $(STAMPS)/layout_% $(BUILD)/%/$(TOP).odb
 
-# Each stage is stamped with its own part of the settings, so that a change there restarts the
-# flow from that stage.
+# Each stage is stamped with its own part of the settings, with those of the platform and the
+# floorplan, so that a change there restarts the flow from that stage.
 SETTINGS_floorplan := Floorplan
-SETTINGS_pdn := Floorplan|Power grid
+SETTINGS_pdn := Power grid
 SETTINGS_scan_swap := Scan
 SETTINGS_global_place := Global placement
 SETTINGS_scan_stitch := Scan
@@ -21,7 +21,7 @@ INPUTS_floorplan := $(SYNTH_NETLIST)
 INPUTS_global_place := $(FUNC_SDC)
 INPUTS_scan_stitch := $(FUNC_SDC)
 INPUTS_place := $(FUNC_SDC)
-stage_settings = awk '/^\# (Platform|Floorplan|Power grid|Global placement|Scan|Placement repair)$$/ { on = /^\# (Platform|$(SETTINGS_$(1)))$$/ } on' flow/settings.tcl
+stage_settings = awk '/^\# (Platform|Floorplan|Power grid|Global placement|Scan|Placement repair|Picture)$$/ { on = /^\# (Platform|Floorplan|$(SETTINGS_$(1)))$$/ } on' flow/settings.tcl
 
 $(STAMPS)/layout_%: FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME) $$($(call stage_settings,$*))" \

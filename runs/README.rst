@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one layout run of the base revision that decided something. The
+flow ran through placement with repair (``make place``), timed at the slow
+corner with ideal clocks, the func constraints, 5% OCV and 30 ps of setup
+uncertainty. Area is the standard-cell area with taps, and utilization is
+that area over the core less the macros. Overflow is that of the global
+routing estimate at the end of the placement stage, in tracks on gcell edges.
+Hold and DRC are judged only once the clock tree is built and the design is
+routed, so they stand as not run here. A WNS of 0 means that no endpoint
+fails, and the worst slack follows in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Core (um)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - `b1 <b1_grid_and_channels.rst>`_
+     - power grid, then placement (both failed)
+     - 193 x 129
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `p1 <p1_first_placement.rst>`_
+     - placement
+     - 193 x 129
+     - -147.0
+     - -672.3
+     - not run
+     - not run
+     - not run
+     - 10,423
+     - 54.3%
+   * - `p2 <p2_core_210x140.rst>`_
+     - placement
+     - 210 x 140
+     - 0 (+52.5)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,502
+     - 44.2%
+   * - `p3 <p3_scan_enable_tree.rst>`_
+     - placement
+     - 210 x 140
+     - 0 (+76.1)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,521
+     - 44.3%
+   * - `p4 <p4_base_placement.rst>`_
+     - placement
+     - 210 x 140
+     - 0 (+71.2)
+     - 0
+     - not run
+     - 2
+     - not run
+     - 10,521
+     - 44.3%
+
+.. image:: placement.png
+   :alt: placement of the base revision in run p4
