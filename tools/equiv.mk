@@ -9,7 +9,8 @@ EQUIV_LIBS ?= $(LIBERTY_SS) $(filter-out $(LIBERTY_SS), \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_211120.lib.gz))
 EQUIV_WALL_S ?= 900
-EQUIV_IGNORED_CELLS ?=
+# Tap cells have no function and no Liberty view.
+EQUIV_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_L
 
 # The netlist is a prerequisite, so that a stale one is rebuilt before the reference is written
 # from the RTL of the moment.
