@@ -67,10 +67,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $m6_m9_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Macro supply pins are M4 stripes under the M5 straps
+# Macro supply pins are M4 stripes. The macros draw 3 to 6 mW each through the M5 straps over
+# them, so these are denser than over the cells.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -59,6 +59,25 @@ foreach unit [lsort $units] {
 }
 close $unit_report
 
+# Static drop estimate at the slow corner, with the default activity and the macro powers of
+# the specification. The platform gives M8 and M9 no resistance, which stops the analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master_name]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master_name]
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+utl::teeFileBegin $stage_dir/drop.rpt
+report_power
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS
+}
+utl::teeFileEnd
+
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v

@@ -48,14 +48,17 @@ set north_pin_order {
 # Power grid
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
+set macro_strap_pitch 2.16
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set mesh_width 1.2
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set m6_m9_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set tap_distance 25
+set macro_power {fakeram_256x64 0.004 fakeram_256x128 0.006 fakeregfile_128x64 0.003 fakeregfile_64x64 0.003}
+set supply_voltage 0.63
 
 # Global placement
 set place_density 0.60

@@ -75,5 +75,16 @@ fails, and the worst slack follows in parentheses.
      - 10,521
      - 44.3%
 
+   * - `p5 <p5_power_grid.rst>`_
+     - placement
+     - 210 x 140
+     - 0 (+71.2)
+     - 0
+     - not run
+     - 4
+     - not run
+     - 10,521
+     - 44.3%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p4
