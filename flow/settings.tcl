@@ -12,6 +12,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DFF*_SL SD
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
 # Floorplan
+# The core holds the placed base revision at 44%, 3:2 with the long edge south. Margins and
+# halos are whole multiples of the row height, and a pin channel takes the escapes of two
+# facing macros and the hold buffers of their inputs.
 set core_width 210.0
 set core_height 140.0
 set core_margin 1.08
@@ -48,10 +51,15 @@ set north_pin_order {
 # Power grid
 set rail_width 0.018
 set m5_strap_width 0.12
+set m5_strap_spacing 0.072
 set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
 set macro_strap_pitch 2.16
+set macro_strap_offset 0.54
 set m6_strap_width 0.288
+set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
 set mesh_width 1.2
 set mesh_pitch 10.8
 set m6_m9_cut_pitch 0.078
