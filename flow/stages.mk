@@ -51,9 +51,13 @@ $(LAYOUT_STAGES): %: $(BUILD)/%/$(TOP).odb
 $(PLACED_NETLIST) $(PLACED_DEF) $(SCAN_CHAINS): $(BUILD)/place/$(TOP).odb
 
 # floorplan and scan targets of the placed design
+# The base revision sets the outline at 44%, and a later revision may fill it further.
+UTILIZATION_TARGET ?= 44
+UTILIZATION_TOLERANCE ?= 3
+
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
-	    --chains $(SCAN_CHAINS)
+	    --chains $(SCAN_CHAINS) --utilization $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
 	python3 scripts/utilization.py --netlist $(SYNTH_NETLIST) --def $(PLACED_DEF)
 	python3 scripts/vt_mix.py $(PLACED_DEF)
 
