@@ -397,7 +397,7 @@ module fma_host_ingress
   logic [7:0] seen_id;
   logic       burst_error;
   logic       response_push;
-  logic [1:0] response_code;
+  logic       response_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,7 +411,7 @@ module fma_host_ingress
   end
 
   assign response_push = seen_valid && seen_last;
-  assign response_code = (burst_error || seen_error) ? RESP_SLVERR : RESP_OKAY;
+  assign response_error = burst_error || seen_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -437,7 +437,7 @@ module fma_host_ingress
   logic [2:0] response_count_next;
   logic [2:0] response_tail;
   logic [7:0] response_id [RESPONSE_SLOTS];
-  logic [1:0] response_resp [RESPONSE_SLOTS];
+  logic       response_failed [RESPONSE_SLOTS];
 
   assign response_tail = response_count - {2'd0, b_accept};
   assign response_count_next = response_tail + {2'd0, response_push};
@@ -456,15 +456,16 @@ module fma_host_ingress
     for (int slot = 0; slot < RESPONSE_SLOTS; slot++) begin
       if (response_push && response_tail == 3'(slot)) begin
         response_id[slot] <= seen_id;
-        response_resp[slot] <= response_code;
+        response_failed[slot] <= response_error;
       end else if (b_accept && slot < RESPONSE_SLOTS - 1) begin
         response_id[slot] <= response_id[(slot + 1) % RESPONSE_SLOTS];
-        response_resp[slot] <= response_resp[(slot + 1) % RESPONSE_SLOTS];
+        response_failed[slot] <= response_failed[(slot + 1) % RESPONSE_SLOTS];
       end
     end
   end
 
   assign host_bid = response_id[0];
-  assign host_bresp = response_resp[0];
+  // Only SLVERR and OKAY are returned, so bresp[0] is a constant 0.
+  assign host_bresp = response_failed[0] ? RESP_SLVERR : RESP_OKAY;
 
 endmodule
