@@ -93,7 +93,7 @@ are the message model and the pipeline model, run by ``make model``.
      - The control word is registered beside the tracker at the end of I1,
        the budget is about 740 ps, and ``u_desc_ctrl`` sits on the west edge
        mirrored toward the tracker.
-     - first placement run record (I2 paths at the slow corner)
+     - run record p4, base revision placed (I2 paths at the slow corner)
    * - DR-10
      - 128 header bits less the mask, opcode, routing and reference leave
        about 53 bits for node, handle, offset and the final revision's
@@ -111,7 +111,7 @@ are the message model and the pipeline model, run by ``make model``.
      - ``OPEN_LINES`` is set from the first placed count and checked after
        the clock tree. If it ends at either end of its range, the planned
        size is corrected.
-     - first placement run record
+     - run records p1 and p2 (first placement, core resized)
    * - DR-12
      - 8% more logic raises utilization by 2.1 points if the macros are
        counted, against the four points expected, so the outline would freeze
@@ -119,8 +119,8 @@ are the message model and the pipeline model, run by ``make model``.
      - medium
      - Utilization is standard-cell area over core area less macros, which
        gives 3.5 points for 8%. The core becomes about 193 by 129 um.
-     - floorplan and scan check, in CI and at RTL freeze, and the final
-       revision's run record
+     - floorplan and scan check, in CI and at RTL freeze, run record p2,
+       and the final revision's run record
    * - R2-1
      - A sync records the issue count and returns when the completion count
        reaches it. An acknowledgement of a put issued after the sync can

@@ -387,7 +387,21 @@ Power grid
 The rails are on M1 and M2 and the straps on M5 and M6, over the core and
 over the macros, whose supply pins are M4 stripes. A mesh on M8 and M9 feeds
 the straps, and the block's supply pins are M9 stripes. Signals stay on M1 to
-M7.
+M7. M6 and M8 both run horizontally and never cross, so the M6 straps join
+the M9 stripes through a via stack over M7 and M8.
+
+The macros draw their current through the few M5 straps that cross them, so
+the grid is denser there. The straps and mesh are spaced as follows (the
+run record p5 shows how the drop set them):
+
+=========================  ==========
+Layer                      Pitch (um)
+=========================  ==========
+M5 straps over the cells   2.7
+M5 straps over the macros  2.16
+M6 straps                  5.4
+M8 and M9 mesh             10.8
+=========================  ==========
 
 Static drop must stay within 2% of the supply on each rail. The analysis
 uses the macro powers of the specification: 3 mW for each two-port macro (13
@@ -398,7 +412,9 @@ activity.
 In a hierarchy the drop limit is shared between the levels, because the drop
 in the chip's grid down to our M9 pins adds to ours. We design the block's
 grid for 1% and sign it off against the 2% limit, which leaves the other 1%
-to the chip grid. The integration notes pass that share on.
+to the chip grid. The integration notes pass that share on. The estimate at
+the end of placement, at the default activity rather than the workload's, is
+0.76% on VDD and 1.04% on VSS. It is not the sign-off figure.
 
 Timing
 ------
