@@ -259,7 +259,7 @@ roughly 400 configuration flops for the two ``cfg_clk`` chains leaves about
 16,900 for 30 chains, so chains are at most about 570 flops long and a full
 load takes about 5.7 us. All 32 pairs of scan ports are present in the base
 revision, because the pins cannot move for the final one. The first
-placement already has about 17,700 flops and clock chains of 577, so the
+placement already has about 17,700 flops and clock chains of about 578, so the
 final revision's chains will be about 620 long unless the flop count comes
 down. Shift time is the only cost of that.
 
