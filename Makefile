@@ -39,7 +39,7 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early check-design model ci-flow FORCE
+.PHONY: all synth equiv early check-design model ci ci-flow FORCE
 
 all: synth
 
@@ -73,6 +73,12 @@ check-design:
 
 model:
 	$(MAKE) -C model model
+
+# every landing
+ci:
+	python3 -m pytest -q model
+	$(MAKE) check-design
+	$(MAKE) ci-flow
 
 # Each step is its own make call so that the checks see the files of the step before.
 ci-flow:
