@@ -51,8 +51,17 @@ unbuffered, leaves 2 tracks of overflow on 2 gcell edges:
 
 The tightest spot is at the pins of ``u_complete_count`` in the north row,
 not in the south band, where the wide buses meet. The floorplan and scan
-check passed, SLVT took 3.2% of the cells, and the early sign-off run on the
-placed DEF passed its lock and tap checks.
+check passed, and SLVT took 3.2% of the cells. The early sign-off run on the
+placed DEF passed all that it runs, in about ten minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 22 s
+   PASS  exceptions   3 of 3 items passed, 561 s
+   PASS  constrained  19 of 19 items passed, 562 s
+   PASS  sdc          21 of 21 items passed, 564 s
+   SIGNOFF PARTIAL contagem_fma-base (not signed off): 5 passed; ...
 
 What was not run: hold (no clock tree), shift-mode timing, routing and DRC,
 and the power grid's drop analysis. The via spacing of the grid is judged
