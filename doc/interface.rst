@@ -17,10 +17,13 @@ Ports
 -----
 
 Every output is driven straight from a flop or is a constant
-(``host_rdata[511:16]``, ``host_rresp`` and ``host_rlast``), and every input
-that the engine reads goes straight into a flop. No output depends on an
-input in the same cycle, so a ready or a credit never follows a valid
-combinationally. The block has 2,174 pins.
+(``host_rdata[511:16]``, ``host_rresp`` and ``host_rlast``), and every data
+input that the engine reads goes straight into a flop. A valid or ready input
+may pass through the few gates that decide whether its skid register loads
+or its output register moves on, because a ready must act in its own cycle
+unless every channel gets a second output buffer. Such paths are held to the
+port budgets like any other. No output depends on an input in the same
+cycle, so a ready or a credit never follows a valid combinationally. The block has 2,174 pins.
 
 Clocks, resets and test (north edge, 70 pins).
 
