@@ -142,7 +142,7 @@ module fma_host_ingress
   // A commit is taken once its predecessor is done and neither domain is in reset.
   assign desc_pending = rst_n && !core_busy && !cfg_in_reset && desc_start_toggle != desc_copy && desc_done_toggle == desc_copy;
   assign beat_last = aw_left[aw_head] == '0;
-  assign beat_ready = aw_held[aw_head] && w_held[w_head] && (!beat_last || response_reserved < 3'(RESPONSE_SLOTS));
+  assign beat_ready = aw_held[aw_head] && w_held[w_head] && (!beat_last || response_reserved <= 3'(RESPONSE_SLOTS));
   assign sync_ready = ar_held[ar_head];
 
   assign i0_valid = desc_pending || sync_ready || beat_ready;
@@ -185,13 +185,18 @@ module fma_host_ingress
 
   // write address queue
 
+  // The handshakes on the valid inputs only select between results prepared from
+  // flops, to keep the logic between each input and its first flop short.
+  logic [1:0] aw_kept;
+
   always_comb begin
-    aw_held_next = aw_held;
+    aw_kept = aw_held;
+    if (take_beat && beat_last) begin
+      aw_kept[aw_head] = 1'b0;
+    end
+    aw_held_next = aw_kept;
     if (aw_accept) begin
       aw_held_next[aw_tail] = 1'b1;
-    end
-    if (take_beat && beat_last) begin
-      aw_held_next[aw_head] = 1'b0;
     end
   end
 
@@ -209,7 +214,7 @@ module fma_host_ingress
       if (take_beat && beat_last) begin
         aw_head <= !aw_head;
       end
-      host_awready <= !core_busy && !(&aw_held_next);
+      host_awready <= !core_busy && (aw_accept ? !(|aw_kept) : !(&aw_kept));
     end
   end
 
@@ -231,13 +236,16 @@ module fma_host_ingress
 
   // write data queue
 
+  logic [1:0] w_kept;
+
   always_comb begin
-    w_held_next = w_held;
+    w_kept = w_held;
+    if (take_beat) begin
+      w_kept[w_head] = 1'b0;
+    end
+    w_held_next = w_kept;
     if (w_accept) begin
       w_held_next[w_tail] = 1'b1;
-    end
-    if (take_beat) begin
-      w_held_next[w_head] = 1'b0;
     end
   end
 
@@ -255,7 +263,7 @@ module fma_host_ingress
       if (take_beat) begin
         w_head <= !w_head;
       end
-      host_wready <= !core_busy && !(&w_held_next);
+      host_wready <= !core_busy && (w_accept ? !(|w_kept) : !(&w_kept));
     end
   end
 
@@ -282,38 +290,50 @@ module fma_host_ingress
 
   // read address queue and sync count
 
-  logic [3:0] sync_count;
-  logic [3:0] sync_count_next;
+  logic [1:0] ar_kept;
+  logic [3:0] syncs_accepted;
+  logic [3:0] syncs_returned;
+  logic [3:0] syncs_open;
+  logic       ar_room_after_accept;
+  logic       ar_room;
 
   always_comb begin
-    ar_held_next = ar_held;
+    ar_kept = ar_held;
+    if (take_sync) begin
+      ar_kept[ar_head] = 1'b0;
+    end
+    ar_held_next = ar_kept;
     if (ar_accept) begin
       ar_held_next[ar_tail] = 1'b1;
     end
-    if (take_sync) begin
-      ar_held_next[ar_head] = 1'b0;
-    end
   end
 
-  assign sync_count_next = sync_count + {3'd0, ar_accept} - {3'd0, r_accept};
+  // Syncs accepted and not yet returned, never more than eight
+  assign syncs_open = syncs_accepted - syncs_returned;
+  assign ar_room_after_accept = !(|ar_kept) && (r_accept ? syncs_open < 4'(SYNC_SLOTS) : syncs_open < 4'(SYNC_SLOTS - 1));
+  assign ar_room = !(&ar_kept) && (r_accept || syncs_open < 4'(SYNC_SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_held <= '0;
       ar_head <= 1'b0;
       ar_tail <= 1'b0;
-      sync_count <= '0;
+      syncs_accepted <= '0;
+      syncs_returned <= '0;
       host_arready <= 1'b0;
     end else begin
       ar_held <= ar_held_next;
       if (ar_accept) begin
         ar_tail <= !ar_tail;
+        syncs_accepted <= syncs_accepted + 4'd1;
       end
       if (take_sync) begin
         ar_head <= !ar_head;
       end
-      sync_count <= sync_count_next;
-      host_arready <= !core_busy && !(&ar_held_next) && sync_count_next < 4'(SYNC_SLOTS);
+      if (r_accept) begin
+        syncs_returned <= syncs_returned + 4'd1;
+      end
+      host_arready <= !core_busy && (ar_accept ? ar_room_after_accept : ar_room);
     end
   end
 
@@ -421,51 +441,63 @@ module fma_host_ingress
     end
   end
 
-  // A last beat enters I1 only with a response entry reserved for its burst, so the
-  // response queue never overflows while host_bready is low.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_reserved <= '0;
-    end else begin
-      response_reserved <= response_reserved + {2'd0, take_beat && beat_last} - {2'd0, b_accept};
-    end
-  end
-
-  // Response queue. It shifts toward entry 0, which drives the port.
-
-  logic [2:0] response_count;
-  logic [2:0] response_count_next;
-  logic [2:0] response_tail;
+  // Write responses wait in a small queue behind the output register. A last beat
+  // enters I1 only with room reserved for its burst's response, so the queue never
+  // overflows while host_bready is low.
+  logic [2:0] bursts_taken;
+  logic [2:0] bursts_answered;
+  logic [2:0] response_write;
+  logic [2:0] response_read;
   logic [7:0] response_id [RESPONSE_SLOTS];
   logic       response_failed [RESPONSE_SLOTS];
+  logic       answer_failed;
+  logic       response_waiting;
+  logic       response_output_free;
+  logic       response_pop;
 
-  assign response_tail = response_count - {2'd0, b_accept};
-  assign response_count_next = response_tail + {2'd0, response_push};
+  assign response_reserved = bursts_taken - bursts_answered;
+  assign response_waiting = response_write != response_read;
+  assign response_output_free = !host_bvalid || host_bready;
+  assign response_pop = response_output_free && response_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_count <= '0;
+      bursts_taken <= '0;
+      bursts_answered <= '0;
+      response_write <= '0;
+      response_read <= '0;
       host_bvalid <= 1'b0;
     end else begin
-      response_count <= response_count_next;
-      host_bvalid <= response_count_next != '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < RESPONSE_SLOTS; slot++) begin
-      if (response_push && response_tail == 3'(slot)) begin
-        response_id[slot] <= seen_id;
-        response_failed[slot] <= response_error;
-      end else if (b_accept && slot < RESPONSE_SLOTS - 1) begin
-        response_id[slot] <= response_id[(slot + 1) % RESPONSE_SLOTS];
-        response_failed[slot] <= response_failed[(slot + 1) % RESPONSE_SLOTS];
+      if (take_beat && beat_last) begin
+        bursts_taken <= bursts_taken + 3'd1;
+      end
+      if (b_accept) begin
+        bursts_answered <= bursts_answered + 3'd1;
+      end
+      if (response_push) begin
+        response_write <= response_write + 3'd1;
+      end
+      if (response_pop) begin
+        response_read <= response_read + 3'd1;
+      end
+      if (response_output_free) begin
+        host_bvalid <= response_waiting;
       end
     end
   end
 
-  assign host_bid = response_id[0];
+  always_ff @(posedge clk) begin
+    if (response_push) begin
+      response_id[response_write[1:0]] <= seen_id;
+      response_failed[response_write[1:0]] <= response_error;
+    end
+    if (response_pop) begin
+      host_bid <= response_id[response_read[1:0]];
+      answer_failed <= response_failed[response_read[1:0]];
+    end
+  end
+
   // Only SLVERR and OKAY are returned, so bresp[0] is a constant 0.
-  assign host_bresp = response_failed[0] ? RESP_SLVERR : RESP_OKAY;
+  assign host_bresp = answer_failed ? RESP_SLVERR : RESP_OKAY;
 
 endmodule
