@@ -65,7 +65,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 runs parallel to M8, so the mesh joins the straps by stacks from M6 to M9. These and
 # the M8 to M9 vias need wider cut pitches than the defaults, which break the V6 and V8
-# spacing rules.
+# spacing rules. The M7 pads of the stacks take the width of the M9 stripes, and M7 may be
+# at most 0.64 um wide, which bounds the mesh width.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $m6_m9_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

@@ -60,7 +60,7 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
-set mesh_width 1.2
+set mesh_width 0.6
 set mesh_pitch 10.8
 set m6_m9_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114

@@ -86,5 +86,16 @@ fails, and the worst slack follows in parentheses.
      - 10,521
      - 44.3%
 
+   * - `p6 <p6_grid_drc.rst>`_
+     - placement
+     - 210 x 140
+     - 0 (+71.2)
+     - 0
+     - not run
+     - 4
+     - grid only, 0 beyond stock
+     - 10,521
+     - 44.3%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p4

@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-from layout_db import lef_paths, is_physical_only, read_def, read_lefs, read_settings
+from layout_db import is_physical_only, lef_paths, read_def, read_lefs, read_settings
 
 # Neighbours' order, west to east, each bus LSB first
 SOUTH_ORDER = """

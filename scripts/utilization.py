@@ -3,7 +3,7 @@
 
 import argparse
 
-from layout_db import lef_paths, is_physical_only, read_def, read_lefs, read_netlist, read_settings
+from layout_db import is_physical_only, lef_paths, read_def, read_lefs, read_netlist, read_settings
 
 
 def figures(instances, masters, core_area):
