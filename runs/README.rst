@@ -92,7 +92,7 @@ fails, and the worst slack follows in parentheses.
      - 0 (+71.2)
      - 0
      - not run
-     - 4
+     - 3
      - grid only, 0 beyond stock
      - 10,521
      - 44.3%
