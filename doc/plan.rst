@@ -391,8 +391,9 @@ M7. M6 and M8 both run horizontally and never cross, so the M6 straps join
 the M9 stripes through a via stack over M7 and M8.
 
 The macros draw their current through the few M5 straps that cross them, so
-the grid is denser there. The straps and mesh are spaced as follows (the
-run record p5 shows how the drop set them):
+the grid is denser there. The straps and mesh are spaced as follows (run
+record p5 shows how the drop set the pitches, and p6 how the design rules of
+the via stacks set the mesh width of 0.6 um):
 
 =========================  ==========
 Layer                      Pitch (um)
@@ -414,7 +415,7 @@ in the chip's grid down to our M9 pins adds to ours. We design the block's
 grid for 1% and sign it off against the 2% limit, which leaves the other 1%
 to the chip grid. The integration notes pass that share on. The estimate at
 the end of placement, at the default activity rather than the workload's, is
-0.76% on VDD and 1.04% on VSS. It is not the sign-off figure.
+about 1% on each rail (run records p5 and p6). It is not the sign-off figure.
 
 Timing
 ------
