@@ -12,7 +12,7 @@ check_endpoints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Slew, load and long wires, scan_en's tree among them
+# Slew, load and long wires
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
