@@ -24,7 +24,8 @@ $(STAMPS)/equiv: $(EQUIV_NETLIST) FORCE
 $(EQUIV_DIR)/equivalent: $(STAMPS)/equiv
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	@echo "gatesyn ref > $(EQUIV_DIR)/in/ref.v"
+	@$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 scripts/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(TOP) --port scan_out

@@ -10,7 +10,8 @@ $(STAMPS)/synth: FORCE
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	LIBERTY="$(LIBERTY_SS)" LEF="$(LEFS)" \
+	@echo "gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log"
+	@LIBERTY="$(LIBERTY_SS)" LEF="$(LEFS)" \
 	    $(GATESYN) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0126]|PROOF-001" $(SYNTH_DIR)/synth.log
+	@grep -E "FLOW-04[0126]|PROOF-001" $(SYNTH_DIR)/synth.log
