@@ -11,6 +11,7 @@ FUNC_SDC := constraints/$(TOP).func.sdc
 SHIFT_SDC := constraints/$(TOP).shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff
+SIGNOFF_VARIANT ?= $(VARIANT)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
@@ -56,9 +57,11 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 synth: $(SYNTH_NETLIST) $(BUILD)/synth/units.txt
 
 $(BUILD)/synth/units.txt: $(SYNTH_NETLIST) scripts/netlist_report.tcl
-	LIBS="$(LIBERTY_SS)" NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) REPORT=$@ \
-	    sta -no_init -exit scripts/netlist_report.tcl > $(BUILD)/synth/paths.txt 2>&1
-	cat $@
+	@echo "sta scripts/netlist_report.tcl > $@"
+	@LIBS="$(LIBERTY_SS)" NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) REPORT=$@ \
+	    sta -no_init -exit scripts/netlist_report.tcl > $(BUILD)/synth/paths.txt 2>&1 \
+	    || { tail -n 20 $(BUILD)/synth/paths.txt; exit 1; }
+	@cat $@
 
 # equivalence of the last netlist with the RTL
 equiv: $(BUILD)/equiv/equivalent
@@ -66,10 +69,10 @@ equiv: $(BUILD)/equiv/equivalent
 # constraints and taps, on the placed DEF once there is one
 early: $(SYNTH_NETLIST)
 	input=$(EARLY_DEF); [ -f $$input ] || input=$(SYNTH_NETLIST); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --out $(BUILD)/signoff/early --early $$input
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/early --early $$input
 
 check-design:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(THREADS) --out $(BUILD)/signoff/design --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/design --only lock,design,bench
 
 model:
 	$(MAKE) -C model model
