@@ -6,10 +6,6 @@ PLACED_DEF := $(BUILD)/place/$(TOP).def
 SCAN_CHAINS := $(BUILD)/scan_stitch/scan_chains.tsv
 FLOW_COMMON := flow/libraries.tcl flow/checks.tcl
 
-# The checks after the layout read its last netlist and DEF.
-EQUIV_NETLIST := $(PLACED_NETLIST)
-EARLY_DEF := $(PLACED_DEF)
-
 .PHONY: $(LAYOUT_STAGES) check-floorplan check-floorplan-bad picture
 .PRECIOUS: $(STAMPS)/layout_% $(BUILD)/%/$(TOP).odb
 
@@ -53,7 +49,6 @@ $(BUILD)/%/$(TOP).odb: $(STAMPS)/layout_%
 $(LAYOUT_STAGES): %: $(BUILD)/%/$(TOP).odb
 
 $(PLACED_NETLIST) $(PLACED_DEF) $(SCAN_CHAINS): $(BUILD)/place/$(TOP).odb
-$(STAMPS)/equiv: $(PLACED_NETLIST)
 
 # floorplan and scan targets of the placed design
 # The base revision sets the outline at 44%, and a later revision may fill it further.
