@@ -364,25 +364,30 @@ module fma_line_tracker
 
   // free list
 
-  logic [BUFFER_LINES-1:0] free_pool;
-  logic [BUFFER_LINES-1:0] pool_first;
-  logic [6:0]              pool_first_line;
+  // The spare is picked from the map alone, and a line just given back goes to the
+  // map, or straight to the spare when the map is empty. That keeps the return off
+  // the 128-bit pick.
+  logic [BUFFER_LINES-1:0] map_first;
+  logic [6:0]              map_first_line;
+  logic                    map_empty;
   logic                    refill_spare;
+  logic [BUFFER_LINES-1:0] returned_bit;
 
-  always_comb begin
-    free_pool = free_map;
-    if (returned_valid) begin
-      free_pool[returned_line] = 1'b1;
-    end
-  end
-
-  assign pool_first = lowest_line(free_pool);
+  assign map_first = lowest_line(free_map);
+  assign map_empty = !(|free_map);
   assign refill_spare = !spare_valid || takes_spare;
 
   always_comb begin
-    pool_first_line = '0;
+    map_first_line = '0;
     for (int line = 0; line < BUFFER_LINES; line++) begin
-      pool_first_line = pool_first_line | (pool_first[line] ? 7'(line) : 7'd0);
+      map_first_line = map_first_line | (map_first[line] ? 7'(line) : 7'd0);
+    end
+  end
+
+  always_comb begin
+    returned_bit = '0;
+    if (returned_valid) begin
+      returned_bit[returned_line] = 1'b1;
     end
   end
 
@@ -400,17 +405,19 @@ module fma_line_tracker
     if (!rst_n) begin
       free_map <= '1;
       spare_valid <= 1'b0;
+    end else if (refill_spare && !map_empty) begin
+      free_map <= (free_map & ~map_first) | returned_bit;
+      spare_valid <= 1'b1;
     end else if (refill_spare) begin
-      free_map <= free_pool & ~pool_first;
-      spare_valid <= |free_pool;
+      spare_valid <= returned_valid;
     end else begin
-      free_map <= free_pool;
+      free_map <= free_map | returned_bit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (refill_spare) begin
-      spare_line <= pool_first_line;
+      spare_line <= map_empty ? returned_line : map_first_line;
     end
   end
 
