@@ -119,7 +119,7 @@ module fma_counters
     .write_mask    ({64{1'b1}})
   );
 
-  // completion side, C1 read, C2 modify, C3 write and update
+  // completion side
   logic                 complete_c2_valid;
   logic [7:0]           complete_c2_window;
   logic                 complete_c2_increment;

@@ -56,7 +56,7 @@ module fma_packet_builder
   output logic [7:0]   tag_alloc_tag,
   output logic [7:0]   tag_alloc_window,
 
-  // line attributes kept in the spare bits of the tag tables
+  // line attributes in the tag tables
   output logic         attr_write_valid,
   output logic [6:0]   attr_write_line,
   output logic [20:0]  attr_write_data,
@@ -111,7 +111,7 @@ module fma_packet_builder
   logic [PARK_ENTRIES-1:0] entry_ready;
   logic [PARK_ENTRIES-1:0] entry_in_flight;
 
-  // list links, and the tag table half that holds each line's attributes
+  // list links and attribute halves
   logic [7:0]              line_next [BUFFER_LINES];
   logic [BUFFER_LINES-1:0] line_next_wait;
   logic [7:0]              sync_next [SYNC_SLOTS];
@@ -171,14 +171,16 @@ module fma_packet_builder
   logic                  p1_replayed;
   logic                  p1_reserved;
 
-  // slot status seen by the ordering checks
+  // waiting slots
   always_comb begin
     for (int slot = 0; slot < SYNC_SLOTS; slot++) begin
       slot_waiting[slot] = slot_state[slot] == SLOT_WAITING;
     end
   end
 
-  // queue head: join a parked window, or reserve an entry, or go straight to D1
+  // queue head
+  // The head joins its window's list if the window has an entry. Otherwise it goes to D1, and
+  // one that may have to wait reserves a free entry first.
   logic [PARK_ENTRIES-1:0] q_entry_match;
   logic                    q_hit;
   logic                    q_flagged;
@@ -243,8 +245,9 @@ module fma_packet_builder
   assign q_reserve = q_launch && q_may_park;
   assign q_pop = q_join || q_launch;
 
-  // line attributes, written to the tag tables a cycle after the line leaves the queue
-  // The write takes the half whose write port the tag table write of that cycle leaves free.
+  // line attributes
+  // They are written a cycle after the line leaves the queue, into the tag table half whose write
+  // port the tag write of that cycle leaves free.
   logic attr_half_next;
   logic alloc_valid_q;
   logic [7:0] alloc_tag_q;
@@ -271,7 +274,7 @@ module fma_packet_builder
     end
   end
 
-  // wake: pick one parked entry whose head may go
+  // wake
   // The head's attributes come from the tag table, so a woken head takes a cycle to be picked,
   // one to be read and one to be loaded. The read waits until the wake register is sure to be
   // free, and while the table word it reads is being written, because that read returns
@@ -531,7 +534,7 @@ module fma_packet_builder
   assert property (@(posedge clk) disable iff (!rst_n)
     p1_fire && p1_is_request && !p1_reserved && !p1_replayed |-> !(p1_order[1] || p1_signal || p1_flagged));
 
-  // list updates for this cycle
+  // list updates
   logic [PARK_ENTRIES-1:0] entry_insert;
   logic [PARK_ENTRIES-1:0] entry_pop;
   logic [PARK_ENTRIES-1:0] entry_append;
@@ -769,7 +772,7 @@ module fma_packet_builder
     sync_done_count <= slot_record[report_slot];
   end
 
-  // completion read for a new waiter, one cycle taken from the response path
+  // completion read for a new waiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete_read_valid <= 1'b0;
@@ -782,7 +785,7 @@ module fma_packet_builder
     complete_read_window <= p1_window;
   end
 
-  // credits, outstanding count, freed lines
+  // credits, outstanding, freed lines
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;

@@ -114,7 +114,7 @@ module fma_response
 
   assign head = buffer_data[buffer_read_pointer];
 
-  // credits, RSP_DEPTH after reset and sweep, then one per freed entry
+  // response credits
   logic [POINTER_BITS:0] credit_pending;
   logic                  credit_give;
 
@@ -160,7 +160,7 @@ module fma_response
     end
   end
 
-  // lowest free tag, in groups of 16
+  // lowest free tag
   logic [15:0] group_free;
   logic [3:0]  group_first [16];
 
@@ -186,7 +186,7 @@ module fma_response
   end
 
 
-  // tag table write, one cycle after the allocation
+  // tag table write
   logic       table_write_valid;
   logic [7:0] table_write_tag;
   logic [7:0] table_write_window;
@@ -204,7 +204,7 @@ module fma_response
     table_write_window <= tag_alloc_window;
   end
 
-  // R1: take a completion read or a buffered response
+  // R1 completion read or response
   logic       head_get;
   logic       head_epoch;
   logic [1:0] head_status;
@@ -261,7 +261,7 @@ module fma_response
     end
   end
 
-  // tag tables, tags 0 to 127 and 128 to 255
+  // tag tables
   // Bits 7:0 of a word hold the window of an outstanding tag. Whether the tag is in use lives in
   // the flop map, because the macros keep their contents through a reset. Bits 28:8 at the
   // address of a buffer line hold that line's attributes for the packet builder, which writes
@@ -318,7 +318,7 @@ module fma_response
     .write_mask    (table_write_high ? WINDOW_MASK : ATTR_MASK)
   );
 
-  // R2: window from the tag table, operation to the counters
+  // R2 counter operation
   logic [7:0] r2_op_window;
 
   always_comb begin
