@@ -188,14 +188,20 @@ module fma_response
 
   // tag table write
   logic       table_write_valid;
+  logic       table_write_low;
+  logic       table_write_high;
   logic [7:0] table_write_tag;
   logic [7:0] table_write_window;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_write_valid <= 1'b0;
+      table_write_low <= 1'b0;
+      table_write_high <= 1'b0;
     end else begin
       table_write_valid <= tag_alloc_valid;
+      table_write_low <= tag_alloc_valid && !tag_alloc_tag[7];
+      table_write_high <= tag_alloc_valid && tag_alloc_tag[7];
     end
   end
 
@@ -267,20 +273,13 @@ module fma_response
   // address of a buffer line hold that line's attributes for the packet builder, which writes
   // them only to a half that no tag write takes in the same cycle. An attribute read holds R1
   // for a cycle so that the read ports never clash.
-  localparam logic [63:0] WINDOW_MASK = 64'h0000_0000_0000_00ff;
-  localparam logic [63:0] ATTR_MASK = 64'h0000_0000_1fff_ff00;
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] table_read_data [2];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        table_write_low;
-  logic        table_write_high;
   logic        attr_write_low;
   logic        attr_write_high;
   logic        attr_half_q;
 
-  assign table_write_low = table_write_valid && !table_write_tag[7];
-  assign table_write_high = table_write_valid && table_write_tag[7];
   assign attr_write_low = attr_write_valid && !attr_write_half;
   assign attr_write_high = attr_write_valid && attr_write_half;
 
@@ -301,7 +300,7 @@ module fma_response
     .write_enable  (table_write_low || attr_write_low),
     .write_address (table_write_low ? table_write_tag[6:0] : attr_write_line),
     .write_data    ({35'd0, attr_write_data, table_write_window}),
-    .write_mask    (table_write_low ? WINDOW_MASK : ATTR_MASK)
+    .write_mask    ({35'd0, {21{!table_write_low}}, {8{table_write_low}}})
   );
 
   fma_sram_tp #(
@@ -315,7 +314,7 @@ module fma_response
     .write_enable  (table_write_high || attr_write_high),
     .write_address (table_write_high ? table_write_tag[6:0] : attr_write_line),
     .write_data    ({35'd0, attr_write_data, table_write_window}),
-    .write_mask    (table_write_high ? WINDOW_MASK : ATTR_MASK)
+    .write_mask    ({35'd0, {21{!table_write_high}}, {8{table_write_high}}})
   );
 
   // R2 counter operation
