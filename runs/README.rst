@@ -97,5 +97,16 @@ fails, and the worst slack follows in parentheses.
      - 10,521
      - 44.3%
 
+   * - `p7 <p7_floorplan_variations.rst>`_
+     - placement, six settings
+     - 210 x 140
+     - 0 (+60.2 to +94.3)
+     - 0
+     - not run
+     - 2 to 20
+     - not run
+     - 10,509 to 10,557
+     - 44.2 to 44.4%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p4
