@@ -6,8 +6,8 @@ set_thread_count $threads
 file mkdir $out_dir
 
 # libraries
-# The first Liberty file sets the units (ps, fF), so the make include lists the macros, whose
-# views are in ns and pF, last.
+# The first Liberty file sets the units (ps, fF), so the Makefile lists the macros, whose views
+# are in ns and pF, last.
 read_liberty {*}$env(LIBERTY)
 read_lef {*}$env(LEF)
 
