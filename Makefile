@@ -71,8 +71,10 @@ early: $(SYNTH_NETLIST)
 	input=$(EARLY_DEF); [ -f $$input ] || input=$(SYNTH_NETLIST); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/early --early $$input
 
+# Mutants join once the testbench passes, and coverage from the RTL freeze on.
+DESIGN_CHECKS ?= lock,design,bench
 check-design:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/design --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/design --only $(DESIGN_CHECKS)
 
 model:
 	$(MAKE) -C model model
