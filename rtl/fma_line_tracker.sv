@@ -88,9 +88,9 @@ module fma_line_tracker
   logic [1:0]       open_age [LINES];
 
   // Bit pair_index(i, j) is set when entry i was written before entry j. Every write
-  // makes its entry the youngest, so the matrix stays a total order from reset on.
-  // The matrix takes each write a cycle late, from last_write, to keep the match off
-  // its 500 flops.
+  // makes its entry the youngest, so the open entries stay in a total order. The
+  // matrix takes each write a cycle late, from last_write, to keep the match off its
+  // 500 flops.
   logic [PAIRS-1:0] written_before;
   logic [LINES-1:0] last_write;
 
@@ -347,16 +347,20 @@ module fma_line_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_write <= '0;
-      written_before <= '0;
     end else begin
       last_write <= write_vector;
-      for (int first = 0; first < LINES; first++) begin
-        for (int second = first + 1; second < LINES; second++) begin
-          if (last_write[first]) begin
-            written_before[pair_index(first, second)] <= 1'b0;
-          end else if (last_write[second]) begin
-            written_before[pair_index(first, second)] <= 1'b1;
-          end
+    end
+  end
+
+  // The matrix has no reset. The victim is used only while every entry is open, and
+  // by then every entry has been written since the reset, which sets all its pairs.
+  always_ff @(posedge clk) begin
+    for (int first = 0; first < LINES; first++) begin
+      for (int second = first + 1; second < LINES; second++) begin
+        if (last_write[first]) begin
+          written_before[pair_index(first, second)] <= 1'b0;
+        end else if (last_write[second]) begin
+          written_before[pair_index(first, second)] <= 1'b1;
         end
       end
     end
