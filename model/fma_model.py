@@ -313,7 +313,9 @@ class FmaModel:
     Host writes, syncs, descriptor writes and responses change the state at
     once. The back end moves one drain queue item or woken parked head per
     step(), and run() steps until nothing can move. Issued requests collect in
-    self.requests in issue order.
+    self.requests in issue order. Where the interface leaves a choice free
+    (which tag, which line of a relaxed window closes first) the model takes
+    the lowest tag and the oldest line, so compare those as sets.
     """
 
     def __init__(self, revision="base", open_lines=OPEN_LINES):
@@ -331,6 +333,8 @@ class FmaModel:
         self.core_in_reset = False
         self.cfg_in_reset = False
         self.requests = []
+        self.descriptor_in_core = False
+        self.desc_commit_pending = False
         self._reset_core_state()
         self._reset_cfg_state()
 
@@ -343,6 +347,8 @@ class FmaModel:
         self.desc_addr = 0
         self.desc_response_owed = False
         self.cfg_write_responses = []
+        if self.core_in_reset:
+            self.desc_commit_pending = False
 
     def _reset_core_state(self):
         self.window_enable = [False] * WINDOWS
@@ -362,13 +368,18 @@ class FmaModel:
         self.syncs = [None] * SYNC_SLOTS
         self.sync_order = deque()
         self.write_responses = []
-        self.descriptor_in_core = False
         self._write_sequence = 0
+
+        # a descriptor write cut by rst_n alone is taken again after the sweep
+        if self.cfg_in_reset:
+            self.desc_commit_pending = False
+        elif self.descriptor_in_core:
+            self.desc_commit_pending = True
+        self.descriptor_in_core = False
 
     @property
     def desc_busy(self):
-        # a descriptor write cut by cfg_rst_n alone still finishes in the core, without a B response
-        return self.desc_response_owed or self.descriptor_in_core
+        return self.desc_commit_pending or self.descriptor_in_core
 
     def set_rst_n(self, level):
         """Drive rst_n. The epoch toggles on every assertion of rst_n alone."""
@@ -379,11 +390,15 @@ class FmaModel:
         elif level and self.core_in_reset:
             # the counter sweep ends before any port opens
             self.core_in_reset = False
-            if self.desc_response_owed:
+            if self.desc_commit_pending:
                 self._start_descriptor()
 
     def set_cfg_rst_n(self, level):
-        """Drive cfg_rst_n. The core keeps running and the epoch is kept."""
+        """Drive cfg_rst_n. The core keeps running and the epoch is kept.
+
+        A descriptor write that is busy then is still carried out by the core,
+        from the cleared staging registers, and its B response is lost.
+        """
         if not level and not self.cfg_in_reset:
             self.cfg_in_reset = True
             if self.core_in_reset:
@@ -425,6 +440,7 @@ class FmaModel:
         return self.cfg_write(REG_DESC_COMMIT, 1)
 
     def _start_descriptor(self):
+        self.desc_commit_pending = False
         window = self.desc_window
         self.control_words[window] = self.desc_ctrl
         self.window_enable[window] = bool(self.desc_ctrl & 1)
@@ -461,6 +477,7 @@ class FmaModel:
             self.desc_addr = (self.desc_addr & ~(0xFFFFFFFF << shift)) | word << shift
         elif address == REG_DESC_COMMIT:
             self.desc_response_owed = True
+            self.desc_commit_pending = True
             if not self.core_in_reset:
                 self._start_descriptor()
             return None
@@ -468,7 +485,7 @@ class FmaModel:
             self.dropped = 0
         elif address == REG_REMOTE_ERRORS:
             self.remote_errors = 0
-        elif address not in (REG_ID, REG_STATUS, REG_OUTSTANDING):
+        else:
             return SLVERR
         return OKAY
 
@@ -527,6 +544,10 @@ class FmaModel:
         control = self.control(window)
         if not self.window_enable[window] or not control.usable:
             return False
+
+        # a beat without strobes is looked up and stores nothing
+        if strobe == 0:
+            return True
         if control.operation == OP_PUT:
             self._store_put(window, index, data, strobe, control)
         else:
@@ -534,9 +555,6 @@ class FmaModel:
         return True
 
     def _store_put(self, window, index, data, strobe, control):
-        # a beat without strobes changes nothing
-        if strobe == 0:
-            return
         signal = bool(control.signal) and control.signal_index == index
         hit = self._find_open(window, index)
 

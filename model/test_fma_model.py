@@ -184,8 +184,13 @@ def test_idle_close_off_when_control_is_zero(model):
 
 
 def test_beat_without_strobes_changes_nothing(model):
-    assert model.write_line(1, 7, pattern(4), 0) == OKAY
-    assert model.open_line_count() == 0
+    configure(model, 5, operation=OP_GET)
+    model.write_line(1, 7, pattern(4), 1)
+    assert model.write_line(1, 8, pattern(4), 0) == OKAY
+    assert model.write_line(5, 8, pattern(4), 0) == OKAY
+    assert model.write_line(200, 8, pattern(4), 0) == SLVERR
+    assert model.open_line_count() == 1
+    assert not model.queue
 
 
 def test_lru_close_picks_least_recently_written():
@@ -629,10 +634,32 @@ def test_descriptor_write_cut_by_cfg_reset_finishes_without_response(model):
     assert model.cfg_read(REG_STATUS)[0] & 1 == 0
 
 
+def test_commit_lost_when_both_resets_overlap(model):
+    model.set_rst_n(0)
+    model.write_descriptor(4, Control(1), Address(0x222, 4, 0))
+    model.reset_cfg()
+    assert model.cfg_read(REG_STATUS)[0] & 1 == 0
+    model.set_rst_n(1)
+    model.run()
+    assert model.address(4).node == node_of(4)
+    assert model.cfg_write_responses == []
+
+
+def test_commit_during_core_reset_runs_after_it(model):
+    model.set_rst_n(0)
+    assert model.write_descriptor(4, Control(1), Address(0x222, 4, 0)) is None
+    model.set_rst_n(1)
+    model.run()
+    assert model.cfg_write_responses == [OKAY]
+    assert model.window_enable[4] and model.address(4).node == 0x222
+
+
 def test_register_access_rules(model):
     assert model.cfg_read(REG_ID) == (0x464D4101, OKAY)
-    assert model.cfg_write(REG_ID, 0) == OKAY
+    assert model.cfg_write(REG_ID, 0) == SLVERR
+    assert model.cfg_write(REG_OUTSTANDING, 0) == SLVERR
     assert model.cfg_read(REG_ID) == (0x464D4101, OKAY)
+    assert model.cfg_read(REG_DESC_COMMIT) == (0, OKAY)
     assert model.cfg_read(0x0100) == (0, SLVERR)
     assert model.cfg_write(0x0100, 1) == SLVERR
     assert model.cfg_write(REG_CONTROL, 0x1234, strobe=0x2) == OKAY
