@@ -569,8 +569,9 @@ behind it is in reset or in the counter sweep.
   cleared address word. Software must write both descriptors again after
   the reset.
 
-Both resets together reset the whole block, and the epoch becomes 0. This
-is the power-up reset.
+Both resets together reset the whole block, and the epoch becomes 0. A
+descriptor write in progress is lost with its B response. This is the
+power-up reset.
 
 Where requests meet
 -------------------
