@@ -1,0 +1,3206 @@
+// Self-checking top-level testbench of contagem_fma
+
+module contagem_fma_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // limits and sizes from the interface specification
+  localparam int RSP_DEPTH = 8;
+  localparam int SYNC_SLOTS = 8;
+  localparam int TAGS = 256;
+  localparam int SWEEP_CYCLES = 64;
+  localparam int READY_LIMIT = 80;
+  localparam int CFG_READY_LIMIT = 4;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int CREDIT_LIMIT = 63;
+  localparam int OPEN_LINES_MIN = 16;
+  localparam int OPEN_LINES_MAX = 40;
+  localparam bit [31:0] ID_BASE = 32'h464D4101;
+
+  // register map
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_CONTROL = 16'h0004;
+  localparam bit [15:0] REG_STATUS = 16'h0008;
+  localparam bit [15:0] REG_DROPPED = 16'h000C;
+  localparam bit [15:0] REG_OUTSTANDING = 16'h0010;
+  localparam bit [15:0] REG_REMOTE_ERRORS = 16'h0014;
+  localparam bit [15:0] REG_DESC_WINDOW = 16'h0020;
+  localparam bit [15:0] REG_DESC_CTRL_LO = 16'h0024;
+  localparam bit [15:0] REG_DESC_CTRL_HI = 16'h0028;
+  localparam bit [15:0] REG_DESC_ADDR_0 = 16'h0030;
+  localparam bit [15:0] REG_DESC_ADDR_1 = 16'h0034;
+  localparam bit [15:0] REG_DESC_ADDR_2 = 16'h0038;
+  localparam bit [15:0] REG_DESC_ADDR_3 = 16'h003C;
+  localparam bit [15:0] REG_DESC_COMMIT = 16'h0040;
+
+  localparam bit [1:0] OKAY = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+
+  // descriptor and burst codes
+  localparam bit [1:0] OP_PUT = 2'd0;
+  localparam bit [1:0] OP_GET = 2'd1;
+  localparam bit [1:0] OP_ATOMIC = 2'd2;
+  localparam bit [1:0] OP_RESERVED = 2'd3;
+  localparam bit [1:0] RELAXED = 2'd0;
+  localparam bit [1:0] ORDERED = 2'd1;
+  localparam bit [1:0] FENCED = 2'd2;
+  localparam bit [1:0] ORDER_RESERVED = 2'd3;
+  localparam bit [1:0] BURST_FIXED = 2'd0;
+  localparam bit [1:0] BURST_INCR = 2'd1;
+  localparam bit [1:0] BURST_WRAP = 2'd2;
+  localparam bit [1:0] BURST_RESERVED = 2'd3;
+
+  // clocks, resets and test pins
+  logic clk;
+  logic cfg_clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+
+  // host write address
+  logic host_awvalid;
+  logic host_awready;
+  logic [7:0] host_awid;
+  logic [27:0] host_awaddr;
+  logic [7:0] host_awlen;
+  logic [2:0] host_awsize;
+  logic [1:0] host_awburst;
+
+  // host write data
+  logic host_wvalid;
+  logic host_wready;
+  logic [511:0] host_wdata;
+  logic [63:0] host_wstrb;
+  logic host_wlast;
+
+  // host write response
+  logic host_bvalid;
+  logic host_bready;
+  logic [7:0] host_bid;
+  logic [1:0] host_bresp;
+
+  // host read address
+  logic host_arvalid;
+  logic host_arready;
+  logic [7:0] host_arid;
+  logic [27:0] host_araddr;
+  logic [7:0] host_arlen;
+  logic [2:0] host_arsize;
+  logic [1:0] host_arburst;
+
+  // host read data
+  logic host_rvalid;
+  logic host_rready;
+  logic [7:0] host_rid;
+  logic [511:0] host_rdata;
+  logic [1:0] host_rresp;
+  logic host_rlast;
+
+  // request and response channels
+  logic req_valid;
+  logic [639:0] req_flit;
+  logic req_credit;
+  logic rsp_valid;
+  logic [127:0] rsp_flit;
+  logic rsp_credit;
+
+  // configuration
+  logic cfg_axi_awvalid;
+  logic cfg_axi_awready;
+  logic [15:0] cfg_axi_awaddr;
+  logic cfg_axi_wvalid;
+  logic cfg_axi_wready;
+  logic [31:0] cfg_axi_wdata;
+  logic [3:0] cfg_axi_wstrb;
+  logic cfg_axi_bvalid;
+  logic cfg_axi_bready;
+  logic [1:0] cfg_axi_bresp;
+  logic cfg_axi_arvalid;
+  logic cfg_axi_arready;
+  logic [15:0] cfg_axi_araddr;
+  logic cfg_axi_rvalid;
+  logic cfg_axi_rready;
+  logic [31:0] cfg_axi_rdata;
+  logic [1:0] cfg_axi_rresp;
+
+  contagem_fma dut (.*);
+
+  // run settings
+  real period_ns = 0.952;
+  string test_name = "";
+  int seed = 1;
+  int cycle = 0;
+  int cycle_limit = 20000;
+  bit checks_armed = 1'b0;
+  bit setup_done = 1'b0;
+
+  // Both clocks come from this one process, so cfg_clk rises on every other rising edge of clk.
+  initial begin
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5);
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      cycle = cycle + 1;
+      #(period_ns * 0.5);
+      clk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+
+  // Our own generator, so that every simulator draws the same stimulus from a seed.
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic bit [511:0] random_line();
+    bit [511:0] line;
+    for (int i = 0; i < 16; i++) begin
+      line[32 * i +: 32] = random32();
+    end
+    return line;
+  endfunction
+
+  function automatic bit [63:0] byte_range(int first, int count);
+    bit [63:0] mask;
+    mask = '0;
+    for (int b = first; b < first + count && b < 64; b++) begin
+      mask[b] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic bit [511:0] expand_strobe(bit [63:0] strobe);
+    bit [511:0] mask;
+    for (int b = 0; b < 64; b++) begin
+      mask[8 * b +: 8] = {8{strobe[b]}};
+    end
+    return mask;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Failure and progress
+  // ---------------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d test %s: %s", cycle, test_name, message);
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Descriptors, as the bench has written them
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    bit [7:0] window;
+    bit [63:0] ctrl;
+    bit [127:0] address;
+  } descriptor_t;
+
+  descriptor_t descriptors[$];
+  int window_version[256];
+  bit window_enabled[256];
+  bit window_committing[256];
+  int window_commit_version[256];
+  int window_last_version_used[256];
+  bit window_used[256];
+
+  function automatic bit [63:0] make_ctrl(bit [1:0] op, bit [1:0] order, bit [1:0] atomic);
+    return {57'd0, atomic, order, op, 1'b1};
+  endfunction
+
+  function automatic bit [127:0] make_address(bit [11:0] node, bit [7:0] handle, bit [17:0] base);
+    return {90'd0, base, handle, node};
+  endfunction
+
+  function automatic bit version_enabled(int version);
+    if (version < 0) begin
+      return 1'b0;
+    end
+    return descriptors[version].ctrl[0] && descriptors[version].ctrl[2:1] != OP_RESERVED;
+  endfunction
+
+  function automatic bit window_open(int window);
+    return window_enabled[window] && version_enabled(window_version[window]);
+  endfunction
+
+  function automatic bit [1:0] window_op(int window);
+    if (window_version[window] < 0) begin
+      return OP_RESERVED;
+    end
+    return descriptors[window_version[window]].ctrl[2:1];
+  endfunction
+
+  function automatic bit [1:0] version_order(int version);
+    return descriptors[version].ctrl[4:3];
+  endfunction
+
+  function automatic bit version_in_order(int version);
+    return descriptors[version].ctrl[4:3] != RELAXED;
+  endfunction
+
+  function automatic bit version_fenced(int version);
+    return descriptors[version].ctrl[4:3] == FENCED || descriptors[version].ctrl[4:3] == ORDER_RESERVED;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Host stores, bursts, requests and responses
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    bit [7:0] window;
+    bit [13:0] index;
+    bit [63:0] strobe;
+    bit [511:0] data;
+    bit expect_request;
+    bit is_put;
+    bit enabled_at_issue;
+    bit [1:0] op_at_issue;
+    int version;
+    int alt_version;
+    int burst;
+    int w_edge;
+    int request;
+    int session;
+  } store_t;
+
+  typedef struct {
+    bit [7:0] id;
+    bit [27:0] address;
+    bit [7:0] length;
+    bit [2:0] size;
+    bit [1:0] kind;
+    bit [1:0] response;
+    int first_store;
+    int beats_made;
+    int beats_sent;
+    int last_w_edge;
+    int b_edge;
+  } burst_t;
+
+  typedef struct {
+    bit [7:0] window;
+    bit is_get;
+    bit [7:0] tag;
+    int session;
+    int edge_seen;
+    int number;
+    int version;
+    bit acked;
+    int first_store;
+  } request_t;
+
+  typedef struct {
+    int request;
+    bit [127:0] flit;
+    int due;
+    bit held;
+    int session;
+  } response_t;
+
+  typedef struct {
+    bit [7:0] id;
+    bit [7:0] window;
+    int ar_edge;
+    int covered_store;
+    int issued_before;
+    int session;
+  } sync_t;
+
+  store_t stores[$];
+  burst_t bursts[$];
+  request_t requests[$];
+  response_t network[$];
+
+  int line_queue[int][$];
+  int window_order[256][$];
+  int window_cover[256][$];
+  int window_requests[256][$];
+  int window_ack_edges[256][$];
+  int window_hold_checks[256][$];
+  int request_stores[int][$];
+  int get_by_address[bit [63:0]];
+  bit tag_busy[256];
+  int outstanding_gets = 0;
+  int stores_inside = 0;
+
+  int session = 0;
+  bit epoch = 1'b0;
+  int expected_dropped = 0;
+  int expected_remote_errors = 0;
+  int stale_delivered = 0;
+  int counted_responses = 0;
+
+  // ---------------------------------------------------------------------------
+  // Host agent
+  // ---------------------------------------------------------------------------
+
+  int aw_pending[$];
+  int w_pending[$];
+  int b_pending[$];
+  bit aw_presenting = 1'b0;
+  int aw_burst = 0;
+  bit w_presenting = 1'b0;
+  int w_store = 0;
+  int aw_idle_percent = 0;
+  int w_idle_percent = 0;
+  int bready_percent = 100;
+  int rready_percent = 100;
+  int ar_idle_percent = 0;
+  int b_done_store = -1;
+  int building_burst = -1;
+  int w_handshakes = 0;
+
+  sync_t ar_pending[$];
+  sync_t syncs[$];
+  bit ar_presenting = 1'b0;
+  sync_t ar_current;
+  int syncs_returned = 0;
+  int r_rise_edge = 0;
+  bit r_was_valid = 1'b0;
+  bit r_was_taken = 1'b0;
+  int last_sync_count = 0;
+
+  // previous outputs for the AXI hold checks
+  bit b_waiting = 1'b0;
+  bit [7:0] b_seen_id;
+  bit [1:0] b_seen_resp;
+  bit r_waiting = 1'b0;
+  bit [7:0] r_seen_id;
+  bit [511:0] r_seen_data;
+
+  // ---------------------------------------------------------------------------
+  // Fabric model
+  // ---------------------------------------------------------------------------
+
+  int fabric_buffer[$];
+  int fabric_depth = 16;
+  int credits_to_return = 0;
+  int credits_withheld = 0;
+  int engine_credits = 0;
+  int fabric_drain_percent = 100;
+  int fabric_start_edge = 0;
+  int delay_min = 8;
+  int delay_max = 60;
+  int status_error_percent = 0;
+  bit hold_all = 1'b0;
+  bit hold_window[256];
+  int rsp_credits = 0;
+  int rsp_credit_pulses = 0;
+  int rsp_credit_first_edge = 0;
+  int rsp_credit_last_edge = 0;
+
+  // ---------------------------------------------------------------------------
+  // Configuration agent
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int tag;
+  } cfg_op_t;
+
+  cfg_op_t cfg_write_queue[$];
+  cfg_op_t cfg_read_queue[$];
+  cfg_op_t cfg_write_current;
+  cfg_op_t cfg_read_current;
+  bit cfg_write_active = 1'b0;
+  bit cfg_read_active = 1'b0;
+  bit cfg_aw_done = 1'b0;
+  bit cfg_w_done = 1'b0;
+  bit cfg_ar_done = 1'b0;
+  int cfg_next_tag = 1;
+  bit [31:0] cfg_result_data[int];
+  bit [1:0] cfg_result_resp[int];
+  int cfg_result_edge[int];
+  int cfg_bready_percent = 100;
+  int cfg_commit_edge = 0;
+  int cfg_commit_b_edge = 0;
+  int cfg_commit_window = 0;
+  bit cfg_commit_open = 1'b0;
+  bit cfg_b_waiting = 1'b0;
+  bit [1:0] cfg_b_seen_resp;
+  bit cfg_r_waiting = 1'b0;
+  bit [31:0] cfg_r_seen_data;
+
+  // staging registers and CONTROL as written
+  bit [7:0] staging_window = 8'd0;
+  bit [63:0] staging_ctrl = 64'd0;
+  bit [127:0] staging_address = 128'd0;
+  bit [15:0] control_value = 16'd64;
+
+  // ---------------------------------------------------------------------------
+  // Reset tracking
+  // ---------------------------------------------------------------------------
+
+  int core_reset_edge = 0;
+  int core_release_edge = 0;
+  int core_release_cycle = 0;
+  bit core_in_reset = 1'b0;
+  bit core_ready_seen = 1'b0;
+  int core_ready_cycle = 0;
+  int first_write_accept_edge = 0;
+  int first_read_accept_edge = 0;
+  int cfg_release_cycle = 0;
+  bit cfg_in_reset = 1'b0;
+  int cfg_reset_edges = 0;
+  bit cfg_ready_seen = 1'b0;
+  int cfg_release_edges = 0;
+  int cfg_first_accept_edge = 0;
+
+  // ---------------------------------------------------------------------------
+  // Session state
+  // ---------------------------------------------------------------------------
+
+  // Everything behind rst_n is lost at a core reset. Responses in the network survive.
+  task automatic clear_session();
+    foreach (stores[s]) begin
+      if (stores[s].session == session && stores[s].request < 0) begin
+        stores[s].expect_request = 1'b0;
+      end
+    end
+    session = session + 1;
+    line_queue.delete();
+    get_by_address.delete();
+    request_stores.delete();
+    for (int w = 0; w < 256; w++) begin
+      window_order[w].delete();
+      window_cover[w].delete();
+      window_requests[w].delete();
+      window_ack_edges[w].delete();
+      window_hold_checks[w].delete();
+      window_enabled[w] = 1'b0;
+      window_committing[w] = 1'b0;
+      window_last_version_used[w] = -1;
+      window_used[w] = 1'b0;
+      hold_window[w] = 1'b0;
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      tag_busy[t] = 1'b0;
+    end
+    outstanding_gets = 0;
+    stores_inside = 0;
+    aw_pending.delete();
+    w_pending.delete();
+    b_pending.delete();
+    aw_presenting = 1'b0;
+    w_presenting = 1'b0;
+    building_burst = -1;
+    ar_pending.delete();
+    syncs.delete();
+    ar_presenting = 1'b0;
+    r_was_valid = 1'b0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    fabric_buffer.delete();
+    engine_credits = 0;
+    credits_to_return = fabric_depth;
+    credits_withheld = 0;
+    rsp_credits = 0;
+    rsp_credit_pulses = 0;
+    expected_dropped = 0;
+    expected_remote_errors = 0;
+    counted_responses = 0;
+    core_ready_seen = 1'b0;
+    first_write_accept_edge = 0;
+    first_read_accept_edge = 0;
+    hold_all = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Building host traffic
+  // ---------------------------------------------------------------------------
+
+  function automatic int line_key(int window, int index);
+    return window * 16384 + index;
+  endfunction
+
+  // Bytes of a line that stores still inside the engine have strobed
+  function automatic bit [63:0] built_union(int window, int index);
+    bit [63:0] merged;
+    int key;
+    merged = '0;
+    key = line_key(window, index);
+    if (line_queue.exists(key)) begin
+      for (int i = 0; i < line_queue[key].size(); i++) begin
+        merged = merged | stores[line_queue[key][i]].strobe;
+      end
+    end
+    return merged;
+  endfunction
+
+  function automatic bit [63:0] line_union(int window, int index);
+    bit [63:0] merged;
+    merged = built_union(window, index);
+    foreach (builds[i]) begin
+      if (builds[i].request == BUILD_BEAT && builds[i].window == window && builds[i].index == index) begin
+        merged = merged | builds[i].strobe;
+      end
+    end
+    return merged;
+  endfunction
+
+  // Every put to a line must strobe a byte that no store still pending on that line has,
+  // so that the stores carried by each request are found without guessing.
+  function automatic bit [63:0] fresh_strobe(int window, int index, bit [63:0] wanted);
+    bit [63:0] taken;
+    bit [63:0] free;
+    int pick;
+    taken = line_union(window, index);
+    if ((wanted & ~taken) != '0) begin
+      return wanted;
+    end
+    free = ~taken;
+    if (free == '0) begin
+      return '0;
+    end
+    pick = random_range(0, 63);
+    while (!free[pick]) begin
+      pick = (pick + 1) % 64;
+    end
+    return wanted | (64'd1 << pick);
+  endfunction
+
+  function automatic int make_burst(bit [7:0] id, bit [27:0] address, int beats, bit [2:0] size, bit [1:0] kind);
+    burst_t burst;
+    burst.id = id;
+    burst.address = address;
+    burst.length = 8'(beats - 1);
+    burst.size = size;
+    burst.kind = kind;
+    burst.response = (kind == BURST_WRAP || kind == BURST_RESERVED) ? SLVERR : OKAY;
+    burst.first_store = stores.size();
+    burst.beats_made = 0;
+    burst.beats_sent = 0;
+    burst.last_w_edge = 0;
+    burst.b_edge = 0;
+    bursts.push_back(burst);
+    building_burst = bursts.size() - 1;
+    aw_pending.push_back(building_burst);
+    return building_burst;
+  endfunction
+
+  function automatic bit [27:0] burst_beat_address(bit [27:0] base, bit [2:0] size, bit [1:0] kind, int beat);
+    int bytes;
+    bytes = 1 << size;
+    if (kind != BURST_INCR || beat == 0) begin
+      return base;
+    end
+    return (base & ~28'(bytes - 1)) + 28'(beat * bytes);
+  endfunction
+
+  function automatic int make_beat(bit [63:0] strobe, bit [511:0] data);
+    store_t store;
+    bit [27:0] address;
+    int burst;
+    int id;
+    bit enabled;
+    burst = building_burst;
+    if (burst < 0 || bursts[burst].beats_made > int'(bursts[burst].length)) begin
+      fail("bench: beat outside a burst");
+    end
+    address = burst_beat_address(bursts[burst].address, bursts[burst].size, bursts[burst].kind, bursts[burst].beats_made);
+    id = stores.size();
+    store.window = address[27:20];
+    store.index = address[19:6];
+    store.strobe = strobe;
+    store.burst = burst;
+    store.w_edge = 0;
+    store.request = -1;
+    store.session = session;
+    store.version = -1;
+    store.alt_version = -1;
+    enabled = window_open(store.window);
+    store.enabled_at_issue = enabled;
+    store.op_at_issue = window_op(store.window);
+    store.is_put = store.op_at_issue == OP_PUT;
+    store.expect_request = enabled && bursts[burst].response == OKAY && strobe != '0;
+    if (!store.is_put && store.expect_request) begin
+      if (strobe[7:0] != 8'hFF) begin
+        fail("bench: a get or atomic store must strobe bytes 7:0, its return address");
+      end
+      data[31:0] = id;
+    end
+    store.data = data;
+    if (!enabled) begin
+      bursts[burst].response = SLVERR;
+    end
+    if (store.expect_request && store.is_put) begin
+      if ((strobe & ~built_union(store.window, store.index)) == '0) begin
+        fail($sformatf("bench: store to window %0d line %0d adds no byte to its pending stores", store.window, store.index));
+      end
+      line_queue[line_key(store.window, store.index)].push_back(id);
+    end
+    if (store.expect_request && !store.is_put) begin
+      get_by_address[data[63:0] & strobe_bits(strobe[7:0])] = id;
+    end
+    if (store.expect_request) begin
+      stores_inside = stores_inside + 1;
+      window_order[store.window].push_back(id);
+      window_cover[store.window].push_back(id);
+      window_used[store.window] = 1'b1;
+    end
+    stores.push_back(store);
+    w_pending.push_back(id);
+    bursts[burst].beats_made = bursts[burst].beats_made + 1;
+    return id;
+  endfunction
+
+  function automatic bit [63:0] strobe_bits(bit [7:0] strobe);
+    bit [63:0] mask;
+    for (int b = 0; b < 8; b++) begin
+      mask[8 * b +: 8] = {8{strobe[b]}};
+    end
+    return mask;
+  endfunction
+
+  // Test code only queues what it wants built. The agents' process builds it at the start of
+  // its next cycle, because Verilator inlines every function at each of its calls and the
+  // builders would otherwise be copied into every test.
+  typedef struct {
+    int request;
+    bit [7:0] id;
+    bit [27:0] address;
+    int beats;
+    bit [2:0] size;
+    bit [1:0] kind;
+    bit [63:0] strobe;
+    int window;
+    int index;
+    bit [63:0] ctrl;
+    bit [127:0] word;
+    int tag;
+  } build_t;
+
+  localparam int BUILD_BURST = 0;
+  localparam int BUILD_BEAT = 1;
+  localparam int BUILD_DESCRIPTOR = 2;
+
+  build_t builds[$];
+  int next_store_id = 0;
+  int last_store = -1;
+  int last_tag = 0;
+  bit [27:0] asked_address;
+  bit [2:0] asked_size;
+  bit [1:0] asked_kind;
+  int asked_beat = 0;
+
+  function automatic void host_burst(bit [7:0] id, bit [27:0] address, int beats, bit [2:0] size, bit [1:0] kind);
+    build_t item;
+    item.request = BUILD_BURST;
+    item.id = id;
+    item.address = address;
+    item.beats = beats;
+    item.size = size;
+    item.kind = kind;
+    builds.push_back(item);
+    asked_address = address;
+    asked_size = size;
+    asked_kind = kind;
+    asked_beat = 0;
+  endfunction
+
+  // the store is last_store
+  function automatic void host_beat(bit [63:0] strobe);
+    build_t item;
+    bit [27:0] address;
+    address = burst_beat_address(asked_address, asked_size, asked_kind, asked_beat);
+    item.request = BUILD_BEAT;
+    item.strobe = strobe;
+    item.window = int'(address[27:20]);
+    item.index = int'(address[19:6]);
+    builds.push_back(item);
+    asked_beat = asked_beat + 1;
+    last_store = next_store_id;
+    next_store_id = next_store_id + 1;
+  endfunction
+
+  // one line-aligned beat of 64 bytes, with random data
+  function automatic void put_line(int window, int index, bit [63:0] strobe);
+    host_burst(8'(random32()), {window[7:0], index[13:0], 6'd0}, 1, 3'd6, BURST_INCR);
+    host_beat(strobe);
+  endfunction
+
+  function automatic void put_full(int window, int index);
+    put_line(window, index, '1);
+  endfunction
+
+  // a get or atomic store; bytes 7:0 carry the return address, so they are always strobed
+  function automatic void get_line(int window, int index, bit [63:0] strobe);
+    put_line(window, index, strobe | 64'hFF);
+  endfunction
+
+  // the DESC_COMMIT write is last_tag
+  function automatic void start_descriptor(int window, bit [63:0] ctrl, bit [127:0] address);
+    build_t item;
+    item.request = BUILD_DESCRIPTOR;
+    item.window = window;
+    item.ctrl = ctrl;
+    item.word = address;
+    item.tag = cfg_next_tag;
+    cfg_next_tag = cfg_next_tag + 1;
+    builds.push_back(item);
+    last_tag = item.tag;
+  endfunction
+
+  function automatic void process_builds();
+    while (builds.size() > 0) begin
+      build_t item;
+      item = builds.pop_front();
+      case (item.request)
+        BUILD_BURST: void'(make_burst(item.id, item.address, item.beats, item.size, item.kind));
+        BUILD_BEAT: void'(make_beat(item.strobe, random_line()));
+        default: begin
+          post_descriptor(item.window, item.ctrl, item.word);
+          cfg_queue(1'b1, REG_DESC_COMMIT, 32'd1, 4'hF, item.tag);
+        end
+      endcase
+    end
+  endfunction
+
+  function automatic void sync_window(int window, bit [7:0] id);
+    sync_t sync;
+    sync.id = id;
+    sync.window = 8'(window);
+    sync.ar_edge = 0;
+    sync.covered_store = -1;
+    sync.issued_before = 0;
+    sync.session = session;
+    ar_pending.push_back(sync);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Checking one request
+  // ---------------------------------------------------------------------------
+
+  function automatic string header_text(bit [127:0] header);
+    return $sformatf("opcode %0d adaptive %0d epoch %0d reference %0d node 0x%03h handle 0x%02h offset 0x%05h reserved 0x%03h operation 0x%016h",
+                     header[3:0], header[4], header[5], header[13:6], header[25:14], header[33:26], header[51:34],
+                     header[63:52], header[127:64]);
+  endfunction
+
+  function automatic bit [3:0] expected_opcode(int version);
+    bit [1:0] op;
+    bit [1:0] atomic;
+    op = descriptors[version].ctrl[2:1];
+    atomic = descriptors[version].ctrl[6:5];
+    if (op == OP_PUT) begin
+      return 4'h1;
+    end
+    if (op == OP_GET) begin
+      return 4'h2;
+    end
+    case (atomic)
+      2'd1: return 4'h5;
+      2'd2: return 4'h6;
+      default: return 4'h4;
+    endcase
+  endfunction
+
+  // the header fields that follow from the descriptor, the epoch and the line
+  function automatic string header_mismatch(bit [127:0] header, int version, int index, bit check_reference, int reference);
+    bit [127:0] address;
+    bit [17:0] offset;
+    address = descriptors[version].address;
+    offset = address[37:20] + 18'(index);
+    if (header[3:0] != expected_opcode(version)) begin
+      return $sformatf("opcode %0d, expected %0d", header[3:0], expected_opcode(version));
+    end
+    if (header[4] != (version_order(version) == RELAXED)) begin
+      return $sformatf("adaptive bit %0d, expected %0d (ordering %0d)", header[4], version_order(version) == RELAXED, version_order(version));
+    end
+    if (header[5] != epoch) begin
+      return $sformatf("epoch %0d, expected %0d", header[5], epoch);
+    end
+    if (check_reference && header[13:6] != 8'(reference)) begin
+      return $sformatf("reference %0d, expected %0d", header[13:6], reference);
+    end
+    if (header[25:14] != address[11:0]) begin
+      return $sformatf("node 0x%03h, expected 0x%03h", header[25:14], address[11:0]);
+    end
+    if (header[33:26] != address[19:12]) begin
+      return $sformatf("handle 0x%02h, expected 0x%02h", header[33:26], address[19:12]);
+    end
+    if (header[51:34] != offset) begin
+      return $sformatf("remote line offset 0x%05h, expected 0x%05h (base 0x%05h + line %0d)", header[51:34], offset, address[37:20], index);
+    end
+    if (header[63:52] != 12'd0) begin
+      return $sformatf("reserved bits 0x%03h, expected 0", header[63:52]);
+    end
+    return "";
+  endfunction
+
+  function automatic bit version_allowed(int store, int version);
+    return stores[store].version == version || stores[store].alt_version == version;
+  endfunction
+
+  function automatic void check_request(bit [639:0] flit, int edge_seen);
+    bit [127:0] header;
+    bit [511:0] payload;
+    bit [7:0] window;
+    int request;
+    int version;
+    int number;
+    string problem;
+    request_t record;
+
+    header = flit[127:0];
+    payload = flit[639:128];
+    window = header[13:6];
+    if ($isunknown(flit)) begin
+      fail($sformatf("request flit has unknown bits: header %h", header));
+    end
+    if (engine_credits <= 0) begin
+      fail($sformatf("request sent without a credit: %s", header_text(header)));
+    end
+    engine_credits = engine_credits - 1;
+    request = requests.size();
+    record.session = session;
+    record.edge_seen = edge_seen;
+    record.acked = 1'b0;
+    record.tag = 8'd0;
+
+    if (header[3:0] == 4'h1) begin
+      // put: find the line whose pending stores it carries
+      int key;
+      int index;
+      int count;
+      bit [63:0] mask;
+      bit [63:0] merged_strobe;
+      bit [511:0] merged;
+      bit found;
+      mask = header[127:64];
+      found = 1'b0;
+      key = 0;
+      index = 0;
+      version = -1;
+      problem = "matches no line with pending stores";
+      for (int v = descriptors.size() - 1; v >= 0 && !found; v--) begin
+        if (descriptors[v].window == window) begin
+          bit [17:0] candidate;
+          int candidate_key;
+          string mismatch;
+          candidate = header[51:34] - descriptors[v].address[37:20];
+          candidate_key = line_key(window, int'(candidate));
+          if (candidate < 18'd16384 && line_queue.exists(candidate_key) && line_queue[candidate_key].size() > 0
+              && version_allowed(line_queue[candidate_key][0], v)) begin
+            mismatch = header_mismatch(header, v, int'(candidate), 1'b1, window);
+            if (mismatch == "") begin
+              found = 1'b1;
+              version = v;
+              index = int'(candidate);
+              key = candidate_key;
+            end else begin
+              problem = $sformatf("line %0d: %s", candidate, mismatch);
+            end
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("put for window %0d %s; %s", window, problem, header_text(header)));
+      end
+      merged_strobe = '0;
+      merged = '0;
+      count = 0;
+      while (count < line_queue[key].size() && merged_strobe != mask) begin
+        int s;
+        s = line_queue[key][count];
+        if ((stores[s].strobe & ~mask) != '0) begin
+          break;
+        end
+        if (!version_allowed(s, version)) begin
+          fail($sformatf("put for window %0d line %0d merges stores of two descriptors (store %0d)", window, index, s));
+        end
+        if (stores[s].w_edge == 0 || stores[s].w_edge >= edge_seen) begin
+          fail($sformatf("put for window %0d line %0d carries store %0d before its W handshake", window, index, s));
+        end
+        merged_strobe = merged_strobe | stores[s].strobe;
+        merged = (merged & ~expand_strobe(stores[s].strobe)) | (stores[s].data & expand_strobe(stores[s].strobe));
+        count = count + 1;
+      end
+      if (merged_strobe != mask) begin
+        fail($sformatf("put for window %0d line %0d has byte mask %016h, but its oldest pending stores give %016h (next store strobes %016h)",
+                       window, index, mask, merged_strobe,
+                       count < line_queue[key].size() ? stores[line_queue[key][count]].strobe : 64'd0));
+      end
+      if (payload != merged) begin
+        for (int b = 0; b < 64; b++) begin
+          if (payload[8 * b +: 8] != merged[8 * b +: 8]) begin
+            fail($sformatf("put for window %0d line %0d byte %0d is 0x%02h, expected 0x%02h (mask %016h)",
+                           window, index, b, payload[8 * b +: 8], merged[8 * b +: 8], mask));
+          end
+        end
+      end
+
+      // ordered and fenced windows leave in store order
+      if (version_in_order(version)) begin
+        int position;
+        position = 0;
+        for (int i = 0; i < count; i++) begin
+          while (position < window_order[window].size() && stores[window_order[window][position]].request >= 0) begin
+            position = position + 1;
+          end
+          if (position >= window_order[window].size() || window_order[window][position] != line_queue[key][i]) begin
+            fail($sformatf("ordered window %0d: put of line %0d carries store %0d, but the oldest store still in the engine is %0d (line %0d)",
+                           window, index, line_queue[key][i],
+                           position < window_order[window].size() ? window_order[window][position] : -1,
+                           position < window_order[window].size() ? int'(stores[window_order[window][position]].index) : -1));
+          end
+          position = position + 1;
+        end
+      end
+
+      record.window = window;
+      record.is_get = 1'b0;
+      record.version = version;
+      record.first_store = line_queue[key][0];
+      for (int i = 0; i < count; i++) begin
+        int s;
+        s = line_queue[key].pop_front();
+        stores[s].request = request;
+        stores_inside = stores_inside - 1;
+        request_stores[request].push_back(s);
+      end
+    end else if (header[3:0] == 4'h2 || header[3:0] == 4'h4 || header[3:0] == 4'h5 || header[3:0] == 4'h6) begin
+      // get or atomic: the return address names the store
+      int s;
+      bit [63:0] return_address;
+      return_address = header[127:64];
+      if (!get_by_address.exists(return_address)) begin
+        fail($sformatf("get or atomic with return address %016h matches no store: %s", return_address, header_text(header)));
+      end
+      s = get_by_address[return_address];
+      get_by_address.delete(return_address);
+      version = stores[s].version;
+      if (stores[s].w_edge == 0 || stores[s].w_edge >= edge_seen) begin
+        fail($sformatf("get or atomic of store %0d sent before its W handshake", s));
+      end
+      if (tag_busy[header[13:6]]) begin
+        fail($sformatf("get or atomic of window %0d uses tag %0d, which is still outstanding", stores[s].window, header[13:6]));
+      end
+      window = stores[s].window;
+      problem = header_mismatch(header, version, stores[s].index, 1'b0, 0);
+      if (problem != "" && stores[s].alt_version >= 0) begin
+        version = stores[s].alt_version;
+        problem = header_mismatch(header, version, stores[s].index, 1'b0, 0);
+      end
+      if (problem != "") begin
+        fail($sformatf("get or atomic for window %0d line %0d: %s; %s", window, stores[s].index, problem, header_text(header)));
+      end
+      if (payload != (stores[s].data & expand_strobe(stores[s].strobe))) begin
+        fail($sformatf("get or atomic for window %0d line %0d: payload %h, expected %h", window, stores[s].index,
+                       payload, stores[s].data & expand_strobe(stores[s].strobe)));
+      end
+      begin
+        int position;
+        position = 0;
+        while (position < window_order[window].size() && stores[window_order[window][position]].request >= 0) begin
+          position = position + 1;
+        end
+        if (position >= window_order[window].size() || window_order[window][position] != s) begin
+          fail($sformatf("window %0d: get or atomic of store %0d left before older store %0d", window, s,
+                         position < window_order[window].size() ? window_order[window][position] : -1));
+        end
+      end
+      tag_busy[header[13:6]] = 1'b1;
+      outstanding_gets = outstanding_gets + 1;
+      record.window = window;
+      record.is_get = 1'b1;
+      record.tag = header[13:6];
+      record.version = version;
+      record.first_store = s;
+      stores[s].request = request;
+      stores_inside = stores_inside - 1;
+      request_stores[request].push_back(s);
+    end else begin
+      fail($sformatf("request with unknown opcode: %s", header_text(header)));
+    end
+
+    // one descriptor at a time, and never back to an older one
+    if (record.version < window_last_version_used[window]) begin
+      fail($sformatf("window %0d: a request used descriptor %0d after a request that used the newer %0d", window, record.version,
+                     window_last_version_used[window]));
+    end
+    window_last_version_used[window] = record.version;
+
+    // fence and sync hold
+    number = window_requests[window].size() + 1;
+    record.number = number;
+    if (version_fenced(record.version) && window_ack_edges[window].size() != number - 1) begin
+      fail($sformatf("fenced window %0d: request %0d left with only %0d of the %0d earlier requests acknowledged", window, number,
+                     window_ack_edges[window].size(), number - 1));
+    end
+    for (int i = 0; i < window_hold_checks[window].size(); i++) begin
+      if (window_hold_checks[window][i] == number - 1 && window_ack_edges[window].size() < number - 1) begin
+        fail($sformatf("window %0d: request %0d left after a sync returned %0d, with only %0d responses counted", window, number,
+                       number - 1, window_ack_edges[window].size()));
+      end
+    end
+    while (window_hold_checks[window].size() > 0 && window_hold_checks[window][0] < number) begin
+      void'(window_hold_checks[window].pop_front());
+    end
+
+    requests.push_back(record);
+    window_requests[window].push_back(request);
+    while (window_order[window].size() > 0 && stores[window_order[window][0]].request >= 0) begin
+      void'(window_order[window].pop_front());
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Checking one sync return
+  // ---------------------------------------------------------------------------
+
+  function automatic void check_sync_return(int edge_now);
+    sync_t sync;
+    int window;
+    int count;
+    int issued;
+    if (syncs.size() == 0) begin
+      fail($sformatf("R beat with id 0x%02h and no sync outstanding", host_rid));
+    end
+    sync = syncs.pop_front();
+    window = sync.window;
+    if ($isunknown({host_rid, host_rresp, host_rlast, host_rdata})) begin
+      fail("R beat has unknown bits");
+    end
+    if (host_rid != sync.id) begin
+      fail($sformatf("R beat id 0x%02h, expected 0x%02h (syncs return in acceptance order; oldest is window %0d)", host_rid, sync.id, window));
+    end
+    if (host_rresp != OKAY || host_rlast != 1'b1 || host_rdata[511:16] != '0) begin
+      fail($sformatf("sync of window %0d: rresp %0d rlast %0d upper data %h", window, host_rresp, host_rlast, host_rdata[511:16]));
+    end
+    count = int'(host_rdata[15:0]);
+    issued = window_requests[window].size();
+    if (count > issued) begin
+      fail($sformatf("sync of window %0d returned %0d with only %0d requests sent", window, count, issued));
+    end
+    if (count < sync.issued_before) begin
+      fail($sformatf("sync of window %0d returned %0d, but %0d requests had left before its AR", window, count, sync.issued_before));
+    end
+    if (window_ack_edges[window].size() < count || (count > 0 && window_ack_edges[window][count - 1] >= r_rise_edge)) begin
+      fail($sformatf("sync of window %0d returned %0d before %0d responses were counted (%0d counted when R rose)", window, count, count,
+                     window_ack_edges[window].size()));
+    end
+    for (int i = 0; i < window_cover[window].size(); i++) begin
+      int s;
+      s = window_cover[window][i];
+      if (s > sync.covered_store) begin
+        break;
+      end
+      if (stores[s].request < 0) begin
+        fail($sformatf("sync of window %0d returned %0d while covered store %0d (line %0d, B before the AR) has not left", window, count, s,
+                       stores[s].index));
+      end
+      if (requests[stores[s].request].number > count) begin
+        fail($sformatf("sync of window %0d returned %0d, but covered store %0d left in request %0d", window, count, s,
+                       requests[stores[s].request].number));
+      end
+    end
+    while (window_cover[window].size() > 0) begin
+      int s;
+      s = window_cover[window][0];
+      if (stores[s].request < 0 || requests[stores[s].request].number > count) begin
+        break;
+      end
+      void'(window_cover[window].pop_front());
+    end
+    if (count > 0 && issued > count) begin
+      int next_edge;
+      next_edge = requests[window_requests[window][count]].edge_seen;
+      if (next_edge <= window_ack_edges[window][count - 1]) begin
+        fail($sformatf("window %0d: request %0d left before the sync's %0d responses were counted", window, count + 1, count));
+      end
+    end else if (count > 0) begin
+      window_hold_checks[window].push_back(count);
+    end
+    last_sync_count = count;
+    syncs_returned = syncs_returned + 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Response delivery
+  // ---------------------------------------------------------------------------
+
+  function automatic void deliver_response(response_t response, int edge_now);
+    int request;
+    request = response.request;
+    if (request < 0 || response.flit[1] != epoch || response.session != session) begin
+      expected_dropped = expected_dropped + 1;
+      if (request >= 0) begin
+        stale_delivered = stale_delivered + 1;
+      end
+      return;
+    end
+    if (requests[request].acked) begin
+      fail("bench: response delivered twice");
+    end
+    requests[request].acked = 1'b1;
+    window_ack_edges[requests[request].window].push_back(edge_now);
+    counted_responses = counted_responses + 1;
+    if (requests[request].is_get) begin
+      tag_busy[requests[request].tag] = 1'b0;
+      outstanding_gets = outstanding_gets - 1;
+    end
+    if (response.flit[11:10] != 2'd0) begin
+      expected_remote_errors = expected_remote_errors + 1;
+    end
+  endfunction
+
+  function automatic void make_response(int request, int edge_now);
+    response_t response;
+    bit [127:0] flit;
+    flit = {random32(), random32(), random32(), random32()};
+    flit[0] = requests[request].is_get;
+    flit[1] = epoch;
+    flit[9:2] = requests[request].is_get ? requests[request].tag : requests[request].window;
+    flit[11:10] = chance(status_error_percent) ? 2'(random_range(1, 3)) : 2'd0;
+    response.request = request;
+    response.flit = flit;
+    response.due = edge_now + random_range(delay_min, delay_max);
+    response.held = hold_all || hold_window[requests[request].window];
+    response.session = session;
+    network.push_back(response);
+  endfunction
+
+  // a get or atomic response to a tag that is free, which the engine must drop
+  function automatic void inject_free_tag_response(int edge_now);
+    response_t response;
+    int tag;
+    tag = random_range(0, TAGS - 1);
+    while (tag_busy[tag]) begin
+      tag = (tag + 1) % TAGS;
+    end
+    response.request = -1;
+    response.flit = {random32(), random32(), random32(), random32()};
+    response.flit[0] = 1'b1;
+    response.flit[1] = epoch;
+    response.flit[9:2] = 8'(tag);
+    response.flit[11:10] = 2'd0;
+    response.due = edge_now;
+    response.held = 1'b0;
+    response.session = session;
+    network.push_back(response);
+  endfunction
+
+  function automatic void release_window(int window);
+    hold_window[window] = 1'b0;
+    foreach (network[i]) begin
+      if (network[i].request >= 0 && requests[network[i].request].window == window && network[i].session == session) begin
+        network[i].held = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void release_request(int request);
+    foreach (network[i]) begin
+      if (network[i].request == request) begin
+        network[i].held = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void release_all();
+    hold_all = 1'b0;
+    for (int w = 0; w < 256; w++) begin
+      hold_window[w] = 1'b0;
+    end
+    foreach (network[i]) begin
+      network[i].held = 1'b0;
+    end
+  endfunction
+
+  function automatic void fabric_set_depth(int depth);
+    if (depth > fabric_depth) begin
+      credits_to_return = credits_to_return + depth - fabric_depth;
+    end else begin
+      credits_withheld = credits_withheld + fabric_depth - depth;
+    end
+    fabric_depth = depth;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // One cycle of every agent
+  // ---------------------------------------------------------------------------
+
+  // Runs at each falling edge of clk. Drives set here hold through the next rising edge,
+  // and a handshake is the value driven here with the engine's output as it stands now.
+  task automatic step();
+    int edge_now;
+    edge_now = cycle + 1;
+
+    // Outputs mean nothing until the power-up reset has acted.
+    if (!checks_armed) begin
+      return;
+    end
+    process_builds();
+    check_known();
+    check_reset_quiet();
+    host_read_step(edge_now);
+    host_write_step(edge_now);
+    fabric_request_step(edge_now);
+    fabric_response_step(edge_now);
+    if (!cfg_clk) begin
+      cfg_step(edge_now);
+    end
+  endtask
+
+  function automatic void check_known();
+    if ($isunknown({host_awready, host_wready, host_bvalid, host_arready, host_rvalid, req_valid, rsp_credit})) begin
+      fail($sformatf("core control output unknown: awready %b wready %b bvalid %b arready %b rvalid %b req_valid %b rsp_credit %b",
+                     host_awready, host_wready, host_bvalid, host_arready, host_rvalid, req_valid, rsp_credit));
+    end
+    if (!cfg_in_reset && $isunknown({cfg_axi_awready, cfg_axi_wready, cfg_axi_bvalid, cfg_axi_arready, cfg_axi_rvalid})) begin
+      fail("configuration control output unknown");
+    end
+  endfunction
+
+  function automatic void check_reset_quiet();
+    if (core_in_reset && cycle > core_reset_edge) begin
+      if (host_awready || host_wready || host_arready || host_bvalid || host_rvalid || req_valid || rsp_credit) begin
+        fail($sformatf("core port active in reset: awready %b wready %b arready %b bvalid %b rvalid %b req_valid %b rsp_credit %b",
+                       host_awready, host_wready, host_arready, host_bvalid, host_rvalid, req_valid, rsp_credit));
+      end
+    end
+    if (!core_in_reset && !core_ready_seen && core_release_cycle > 0) begin
+      if (host_awready || host_wready || host_arready) begin
+        int waited;
+        waited = cycle - core_release_cycle;
+        if (waited < SWEEP_CYCLES) begin
+          fail($sformatf("host port ready %0d cycles after rst_n rose, inside the %0d-cycle sweep", waited, SWEEP_CYCLES));
+        end
+        core_ready_seen = 1'b1;
+        core_ready_cycle = cycle;
+      end else if (cycle - core_release_cycle > READY_LIMIT) begin
+        fail($sformatf("host port not ready %0d cycles after rst_n rose", cycle - core_release_cycle));
+      end
+      if (host_bvalid || host_rvalid || req_valid) begin
+        fail("core output valid during the counter sweep");
+      end
+    end
+  endfunction
+
+  task automatic host_write_step(int edge_now);
+    // write address
+    if (!aw_presenting && aw_pending.size() > 0 && !chance(aw_idle_percent)) begin
+      aw_burst = aw_pending.pop_front();
+      aw_presenting = 1'b1;
+      host_awid = bursts[aw_burst].id;
+      host_awaddr = bursts[aw_burst].address;
+      host_awlen = bursts[aw_burst].length;
+      host_awsize = bursts[aw_burst].size;
+      host_awburst = bursts[aw_burst].kind;
+    end
+    host_awvalid = aw_presenting;
+    if (aw_presenting && host_awready === 1'b1) begin
+      b_pending.push_back(aw_burst);
+      aw_presenting = 1'b0;
+      if (first_write_accept_edge == 0) begin
+        first_write_accept_edge = edge_now;
+      end
+    end
+
+    // write data
+    if (!w_presenting && w_pending.size() > 0 && !chance(w_idle_percent)) begin
+      int burst;
+      w_store = w_pending.pop_front();
+      w_presenting = 1'b1;
+      burst = stores[w_store].burst;
+      host_wdata = stores[w_store].data;
+      host_wstrb = stores[w_store].strobe;
+      host_wlast = bursts[burst].beats_sent == int'(bursts[burst].length);
+    end
+    host_wvalid = w_presenting;
+    if (w_presenting && host_wready === 1'b1) begin
+      store_looked_up(w_store, edge_now);
+      w_presenting = 1'b0;
+      w_handshakes = w_handshakes + 1;
+    end
+
+    // write response
+    host_bready = chance(bready_percent);
+    if (b_waiting && (host_bvalid !== 1'b1 || host_bid !== b_seen_id || host_bresp !== b_seen_resp)) begin
+      fail("host_bvalid or its fields changed before the handshake");
+    end
+    b_waiting = 1'b0;
+    if (host_bvalid === 1'b1) begin
+      if (host_bready) begin
+        int burst;
+        if (b_pending.size() == 0) begin
+          fail($sformatf("B with id 0x%02h and no burst waiting for one", host_bid));
+        end
+        burst = b_pending.pop_front();
+        if (host_bid !== bursts[burst].id || host_bresp !== bursts[burst].response) begin
+          fail($sformatf("B id 0x%02h resp %0d, expected id 0x%02h resp %0d for the burst at 0x%07h", host_bid, host_bresp,
+                         bursts[burst].id, bursts[burst].response, bursts[burst].address));
+        end
+        if (bursts[burst].beats_sent != int'(bursts[burst].length) + 1 || bursts[burst].last_w_edge >= edge_now) begin
+          fail($sformatf("B for the burst at 0x%07h came before its last beat (%0d of %0d beats)", bursts[burst].address,
+                         bursts[burst].beats_sent, int'(bursts[burst].length) + 1));
+        end
+        bursts[burst].b_edge = edge_now;
+        b_done_store = bursts[burst].first_store + int'(bursts[burst].length);
+      end else begin
+        b_waiting = 1'b1;
+        b_seen_id = host_bid;
+        b_seen_resp = host_bresp;
+      end
+    end
+  endtask
+
+  // The lookup decides the descriptor. Near a descriptor write of the window both are allowed.
+  function automatic void store_looked_up(int s, int edge_now);
+    int window;
+    int burst;
+    window = stores[s].window;
+    burst = stores[s].burst;
+    stores[s].w_edge = edge_now;
+    stores[s].version = window_version[window];
+    stores[s].alt_version = window_committing[window] ? window_commit_version[window] : -1;
+    if (window_open(window) != stores[s].enabled_at_issue || window_op(window) != stores[s].op_at_issue) begin
+      fail($sformatf("bench: window %0d was enabled or changed its operation under a queued store", window));
+    end
+    bursts[burst].beats_sent = bursts[burst].beats_sent + 1;
+    bursts[burst].last_w_edge = edge_now;
+  endfunction
+
+  task automatic host_read_step(int edge_now);
+    // sync address
+    if (!ar_presenting && ar_pending.size() > 0 && !chance(ar_idle_percent)) begin
+      ar_current = ar_pending.pop_front();
+      ar_presenting = 1'b1;
+      host_arid = ar_current.id;
+      host_araddr = {ar_current.window, 20'(random32())};
+      host_arlen = 8'd0;
+      host_arsize = 3'd6;
+      host_arburst = BURST_INCR;
+    end
+    host_arvalid = ar_presenting;
+    if (ar_presenting && host_arready === 1'b1) begin
+      if (syncs.size() >= SYNC_SLOTS) begin
+        fail($sformatf("sync accepted with %0d already outstanding", syncs.size()));
+      end
+      ar_current.ar_edge = edge_now;
+      ar_current.covered_store = b_done_store;
+      ar_current.issued_before = window_requests[ar_current.window].size();
+      syncs.push_back(ar_current);
+      ar_presenting = 1'b0;
+      if (first_read_accept_edge == 0) begin
+        first_read_accept_edge = edge_now;
+      end
+    end
+
+    // sync return
+    host_rready = chance(rready_percent);
+    if (r_waiting && (host_rvalid !== 1'b1 || host_rid !== r_seen_id || host_rdata !== r_seen_data)) begin
+      fail("host_rvalid or its fields changed before the handshake");
+    end
+    r_waiting = 1'b0;
+    if (host_rvalid === 1'b1 && (!r_was_valid || r_was_taken)) begin
+      r_rise_edge = cycle;
+    end
+    r_was_valid = host_rvalid === 1'b1;
+    r_was_taken = 1'b0;
+    if (host_rvalid === 1'b1) begin
+      if (host_rready) begin
+        check_sync_return(edge_now);
+        r_was_taken = 1'b1;
+      end else begin
+        r_waiting = 1'b1;
+        r_seen_id = host_rid;
+        r_seen_data = host_rdata;
+      end
+    end
+  endtask
+
+  task automatic fabric_request_step(int edge_now);
+    // a flit on the port now is taken at the next edge
+    if (req_valid === 1'b1) begin
+      check_request(req_flit, edge_now);
+      fabric_buffer.push_back(requests.size() - 1);
+    end
+
+    // drain the input buffer into the network
+    if (fabric_buffer.size() > 0 && chance(fabric_drain_percent)) begin
+      int request;
+      request = fabric_buffer.pop_front();
+      make_response(request, edge_now);
+      if (credits_withheld > 0) begin
+        credits_withheld = credits_withheld - 1;
+      end else begin
+        credits_to_return = credits_to_return + 1;
+      end
+    end
+
+    // credits go back one a cycle, from the fourth edge after rst_n rises
+    req_credit = 1'b0;
+    if (!core_in_reset && fabric_start_edge > 0 && edge_now >= fabric_start_edge && credits_to_return > 0) begin
+      req_credit = 1'b1;
+      credits_to_return = credits_to_return - 1;
+      engine_credits = engine_credits + 1;
+      if (engine_credits > CREDIT_LIMIT) begin
+        fail("bench: more than 63 request credits handed out");
+      end
+    end
+  endtask
+
+  task automatic fabric_response_step(int edge_now);
+    int pick;
+    pick = -1;
+    if (rsp_credits > 0) begin
+      foreach (network[i]) begin
+        if (!network[i].held && network[i].due <= edge_now && (pick < 0 || network[i].due < network[pick].due)) begin
+          pick = i;
+        end
+      end
+    end
+    if (pick >= 0) begin
+      response_t response;
+      response = network[pick];
+      network.delete(pick);
+      rsp_valid = 1'b1;
+      rsp_flit = response.flit;
+      rsp_credits = rsp_credits - 1;
+      deliver_response(response, edge_now);
+    end else begin
+      rsp_valid = 1'b0;
+      rsp_flit = {random32(), random32(), random32(), random32()};
+    end
+
+    // response credits from the engine
+    if (rsp_credit === 1'b1) begin
+      rsp_credits = rsp_credits + 1;
+      rsp_credit_pulses = rsp_credit_pulses + 1;
+      if (rsp_credits > RSP_DEPTH) begin
+        fail($sformatf("engine has handed out %0d response credits, more than its %0d entries", rsp_credits, RSP_DEPTH));
+      end
+      if (rsp_credit_pulses == 1) begin
+        rsp_credit_first_edge = edge_now;
+        if (cycle - core_release_cycle < SWEEP_CYCLES) begin
+          fail($sformatf("response credit %0d cycles after rst_n rose, inside the sweep", cycle - core_release_cycle));
+        end
+      end else if (rsp_credit_pulses <= RSP_DEPTH && edge_now != rsp_credit_last_edge + 1) begin
+        fail("the first 8 response credits after reset are not in consecutive cycles");
+      end
+      rsp_credit_last_edge = edge_now;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration agent, run before each rising edge of cfg_clk
+  // ---------------------------------------------------------------------------
+
+  function automatic bit register_exists(bit [15:0] address);
+    case ({address[15:2], 2'b00})
+      REG_ID, REG_CONTROL, REG_STATUS, REG_DROPPED, REG_OUTSTANDING, REG_REMOTE_ERRORS, REG_DESC_WINDOW, REG_DESC_CTRL_LO,
+      REG_DESC_CTRL_HI, REG_DESC_ADDR_0, REG_DESC_ADDR_1, REG_DESC_ADDR_2, REG_DESC_ADDR_3, REG_DESC_COMMIT: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit [1:0] expected_write_response(bit [15:0] address);
+    bit [15:0] word;
+    word = {address[15:2], 2'b00};
+    if (!register_exists(word) || word == REG_ID || word == REG_STATUS || word == REG_OUTSTANDING) begin
+      return SLVERR;
+    end
+    return OKAY;
+  endfunction
+
+  function automatic bit [31:0] merge_strobes(bit [31:0] old_value, bit [31:0] new_value, bit [3:0] strobe);
+    bit [31:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[8 * b +: 8] = strobe[b] ? new_value[8 * b +: 8] : old_value[8 * b +: 8];
+    end
+    return result;
+  endfunction
+
+  // read values the bench can predict, or -1 in the upper word for counts and status
+  function automatic bit [32:0] predicted_read(bit [15:0] address);
+    case ({address[15:2], 2'b00})
+      REG_ID: return {1'b0, ID_BASE};
+      REG_CONTROL: return {17'd0, control_value};
+      REG_DESC_WINDOW: return {25'd0, staging_window};
+      REG_DESC_CTRL_LO: return {1'b0, staging_ctrl[31:0]};
+      REG_DESC_CTRL_HI: return {1'b0, staging_ctrl[63:32]};
+      REG_DESC_ADDR_0: return {1'b0, staging_address[31:0]};
+      REG_DESC_ADDR_1: return {1'b0, staging_address[63:32]};
+      REG_DESC_ADDR_2: return {1'b0, staging_address[95:64]};
+      REG_DESC_ADDR_3: return {1'b0, staging_address[127:96]};
+      REG_DESC_COMMIT: return 33'd0;
+      default: return register_exists(address) ? {1'b1, 32'd0} : 33'd0;
+    endcase
+  endfunction
+
+  function automatic void apply_register_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    case ({address[15:2], 2'b00})
+      REG_CONTROL: begin
+        bit [31:0] value;
+        value = merge_strobes({16'd0, control_value}, data, strobe);
+        control_value = value[15:0];
+      end
+      REG_DROPPED: expected_dropped = 0;
+      REG_REMOTE_ERRORS: expected_remote_errors = 0;
+      REG_DESC_WINDOW: begin
+        bit [31:0] value;
+        value = merge_strobes({24'd0, staging_window}, data, strobe);
+        staging_window = value[7:0];
+      end
+      REG_DESC_CTRL_LO: staging_ctrl[31:0] = merge_strobes(staging_ctrl[31:0], data, strobe);
+      REG_DESC_CTRL_HI: staging_ctrl[63:32] = merge_strobes(staging_ctrl[63:32], data, strobe);
+      REG_DESC_ADDR_0: staging_address[31:0] = merge_strobes(staging_address[31:0], data, strobe);
+      REG_DESC_ADDR_1: staging_address[63:32] = merge_strobes(staging_address[63:32], data, strobe);
+      REG_DESC_ADDR_2: staging_address[95:64] = merge_strobes(staging_address[95:64], data, strobe);
+      REG_DESC_ADDR_3: staging_address[127:96] = merge_strobes(staging_address[127:96], data, strobe);
+      default: ;
+    endcase
+  endfunction
+
+  // DESC_COMMIT accepted: stores whose B has not come yet may use either descriptor
+  function automatic void commit_accepted(int edge_now);
+    descriptor_t descriptor;
+    int window;
+    int version;
+    window = staging_window;
+    descriptor.window = staging_window;
+    descriptor.ctrl = staging_ctrl;
+    descriptor.address = staging_address;
+    descriptors.push_back(descriptor);
+    version = descriptors.size() - 1;
+    foreach (stores[s]) begin
+      if (stores[s].session == session && stores[s].window == window && bursts[stores[s].burst].b_edge == 0) begin
+        if (stores[s].enabled_at_issue != version_enabled(version) || stores[s].op_at_issue != descriptor.ctrl[2:1]) begin
+          fail($sformatf("bench: descriptor write changes window %0d's enable or operation with its stores in flight", window));
+        end
+        if (stores[s].w_edge != 0) begin
+          stores[s].alt_version = version;
+        end
+      end
+    end
+    window_committing[window] = 1'b1;
+    window_commit_version[window] = version;
+    cfg_commit_edge = edge_now;
+    cfg_commit_window = window;
+    cfg_commit_open = 1'b1;
+  endfunction
+
+  function automatic void commit_done(int edge_now);
+    int window;
+    window = cfg_commit_window;
+    window_version[window] = window_commit_version[window];
+    window_enabled[window] = descriptors[window_version[window]].ctrl[0];
+    window_committing[window] = 1'b0;
+    cfg_commit_b_edge = edge_now;
+    cfg_commit_open = 1'b0;
+  endfunction
+
+  task automatic cfg_step(int edge_now);
+    if (!cfg_rst_n) begin
+      cfg_reset_edges = cfg_reset_edges + 1;
+      if (cfg_reset_edges > 1 && (cfg_axi_awready || cfg_axi_wready || cfg_axi_arready || cfg_axi_bvalid || cfg_axi_rvalid)) begin
+        fail("configuration port active in reset");
+      end
+      cfg_axi_awvalid = 1'b0;
+      cfg_axi_wvalid = 1'b0;
+      cfg_axi_arvalid = 1'b0;
+      cfg_axi_bready = 1'b0;
+      cfg_axi_rready = 1'b0;
+      return;
+    end
+    if (cfg_in_reset) begin
+      cfg_release_edges = cfg_release_edges + 1;
+      if (cfg_axi_awready === 1'b1 || cfg_axi_wready === 1'b1 || cfg_axi_arready === 1'b1) begin
+        if (cfg_release_edges - 1 < 2) begin
+          fail("configuration port ready before its reset synchronizer released");
+        end
+        cfg_in_reset = 1'b0;
+        cfg_first_accept_edge = edge_now;
+      end else if (cfg_release_edges - 1 > CFG_READY_LIMIT) begin
+        fail($sformatf("configuration port not ready %0d cfg_clk edges after cfg_rst_n rose", cfg_release_edges - 1));
+      end
+    end
+
+    // write lane
+    if (!cfg_write_active && cfg_write_queue.size() > 0) begin
+      cfg_write_current = cfg_write_queue.pop_front();
+      cfg_write_active = 1'b1;
+      cfg_aw_done = 1'b0;
+      cfg_w_done = 1'b0;
+    end
+    cfg_axi_awvalid = cfg_write_active && !cfg_aw_done;
+    cfg_axi_wvalid = cfg_write_active && !cfg_w_done;
+    if (cfg_write_active) begin
+      cfg_axi_awaddr = cfg_write_current.address;
+      cfg_axi_wdata = cfg_write_current.data;
+      cfg_axi_wstrb = cfg_write_current.strobe;
+    end
+    cfg_axi_bready = chance(cfg_bready_percent);
+    if (cfg_b_waiting && (cfg_axi_bvalid !== 1'b1 || cfg_axi_bresp !== cfg_b_seen_resp)) begin
+      fail("cfg_axi_bvalid or bresp changed before the handshake");
+    end
+    cfg_b_waiting = 1'b0;
+    if (cfg_axi_bvalid === 1'b1) begin
+      if (!cfg_write_active || !cfg_aw_done || !cfg_w_done) begin
+        fail("configuration B without a write in progress");
+      end
+      if (cfg_axi_bready) begin
+        bit [1:0] expected;
+        expected = expected_write_response(cfg_write_current.address);
+        if (cfg_axi_bresp !== expected) begin
+          fail($sformatf("configuration write to 0x%04h: bresp %0d, expected %0d", cfg_write_current.address, cfg_axi_bresp, expected));
+        end
+        if (expected == OKAY) begin
+          apply_register_write(cfg_write_current.address, cfg_write_current.data, cfg_write_current.strobe);
+        end
+        if ({cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT) begin
+          commit_done(edge_now);
+        end
+        cfg_result_resp[cfg_write_current.tag] = cfg_axi_bresp;
+        cfg_result_data[cfg_write_current.tag] = 32'd0;
+        cfg_result_edge[cfg_write_current.tag] = edge_now;
+        cfg_write_active = 1'b0;
+      end else begin
+        cfg_b_waiting = 1'b1;
+        cfg_b_seen_resp = cfg_axi_bresp;
+      end
+    end
+    if (cfg_axi_awvalid && cfg_axi_awready === 1'b1) begin
+      cfg_aw_done = 1'b1;
+    end
+    if (cfg_axi_wvalid && cfg_axi_wready === 1'b1) begin
+      cfg_w_done = 1'b1;
+    end
+    if (cfg_write_active && cfg_aw_done && cfg_w_done && (cfg_axi_awvalid || cfg_axi_wvalid)
+        && {cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT) begin
+      commit_accepted(edge_now);
+    end
+
+    // read lane
+    if (!cfg_read_active && cfg_read_queue.size() > 0) begin
+      cfg_read_current = cfg_read_queue.pop_front();
+      cfg_read_active = 1'b1;
+      cfg_ar_done = 1'b0;
+    end
+    cfg_axi_arvalid = cfg_read_active && !cfg_ar_done;
+    if (cfg_read_active) begin
+      cfg_axi_araddr = cfg_read_current.address;
+    end
+    cfg_axi_rready = 1'b1;
+    if (cfg_axi_rvalid === 1'b1) begin
+      bit [32:0] predicted;
+      bit [1:0] expected;
+      if (!cfg_read_active || !cfg_ar_done) begin
+        fail("configuration R without a read in progress");
+      end
+      predicted = predicted_read(cfg_read_current.address);
+      expected = register_exists(cfg_read_current.address) ? OKAY : SLVERR;
+      if ($isunknown({cfg_axi_rdata, cfg_axi_rresp})) begin
+        fail($sformatf("configuration read of 0x%04h has unknown bits", cfg_read_current.address));
+      end
+      if (cfg_axi_rresp != expected || (!predicted[32] && cfg_axi_rdata != predicted[31:0])) begin
+        fail($sformatf("configuration read of 0x%04h: data 0x%08h resp %0d, expected 0x%08h resp %0d", cfg_read_current.address,
+                       cfg_axi_rdata, cfg_axi_rresp, predicted[31:0], expected));
+      end
+      cfg_result_resp[cfg_read_current.tag] = cfg_axi_rresp;
+      cfg_result_data[cfg_read_current.tag] = cfg_axi_rdata;
+      cfg_result_edge[cfg_read_current.tag] = edge_now;
+      cfg_read_active = 1'b0;
+    end
+    if (cfg_axi_arvalid && cfg_axi_arready === 1'b1) begin
+      cfg_ar_done = 1'b1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test helpers that take time
+  // ---------------------------------------------------------------------------
+
+  // The agents run once per cycle in one process. Test code waits for it, so it always sees
+  // the cycle's outcome and its own changes take effect from the next cycle.
+  event stepped;
+
+  int cycle_limit_override = 0;
+
+  always @(negedge clk) begin
+    step();
+    if (cycle_limit_override > 0) begin
+      cycle_limit = cycle_limit_override;
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: still running at cycle %0d (%0d stores waiting for W, %0d syncs outstanding, %0d responses in the network, %0d in the fabric buffer, %0d credits held by the engine)",
+                     cycle, w_pending.size(), syncs.size(), network.size(), fabric_buffer.size(), engine_credits));
+    end
+    ->stepped;
+  end
+
+  task automatic tick();
+    @(stepped);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  function automatic void cfg_queue(bit write, bit [15:0] address, bit [31:0] data, bit [3:0] strobe, int tag);
+    cfg_op_t operation;
+    operation.write = write;
+    operation.address = address;
+    operation.data = data;
+    operation.strobe = strobe;
+    operation.tag = tag;
+    if (write) begin
+      cfg_write_queue.push_back(operation);
+    end else begin
+      cfg_read_queue.push_back(operation);
+    end
+  endfunction
+
+  function automatic int cfg_post(bit write, bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    cfg_queue(write, address, data, strobe, cfg_next_tag);
+    cfg_next_tag = cfg_next_tag + 1;
+    return cfg_next_tag - 1;
+  endfunction
+
+  task automatic cfg_wait(int tag);
+    while (!cfg_result_resp.exists(tag)) begin
+      tick();
+    end
+  endtask
+
+  task automatic cfg_write(bit [15:0] address, bit [31:0] data);
+    int tag;
+    tag = cfg_post(1'b1, address, data, 4'hF);
+    cfg_wait(tag);
+  endtask
+
+  task automatic cfg_write_strobed(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+    int tag;
+    tag = cfg_post(1'b1, address, data, strobe);
+    cfg_wait(tag);
+  endtask
+
+  task automatic cfg_read(bit [15:0] address, output bit [31:0] data);
+    int tag;
+    tag = cfg_post(1'b0, address, 32'd0, 4'h0);
+    cfg_wait(tag);
+    data = cfg_result_data[tag];
+  endtask
+
+  task automatic cfg_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    cfg_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, data, expected));
+    end
+  endtask
+
+  // staging registers that already hold the value are not written again
+  function automatic void post_descriptor(int window, bit [63:0] ctrl, bit [127:0] address);
+    if (staging_window != 8'(window)) begin
+      void'(cfg_post(1'b1, REG_DESC_WINDOW, window, 4'hF));
+    end
+    if (staging_ctrl[31:0] != ctrl[31:0]) begin
+      void'(cfg_post(1'b1, REG_DESC_CTRL_LO, ctrl[31:0], 4'hF));
+    end
+    if (staging_ctrl[63:32] != ctrl[63:32]) begin
+      void'(cfg_post(1'b1, REG_DESC_CTRL_HI, ctrl[63:32], 4'hF));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (staging_address[32 * i +: 32] != address[32 * i +: 32]) begin
+        void'(cfg_post(1'b1, REG_DESC_ADDR_0 + 16'(4 * i), address[32 * i +: 32], 4'hF));
+      end
+    end
+  endfunction
+
+  task automatic write_descriptor(int window, bit [63:0] ctrl, bit [127:0] address);
+    start_descriptor(window, ctrl, address);
+    cfg_wait(last_tag);
+  endtask
+
+  task automatic write_control(bit [15:0] idle_cycles);
+    cfg_write(REG_CONTROL, {16'd0, idle_cycles});
+  endtask
+
+  task automatic wait_host_idle();
+    while (builds.size() > 0 || aw_pending.size() > 0 || w_pending.size() > 0 || aw_presenting || w_presenting || b_pending.size() > 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_requests(int count);
+    while (requests.size() < count) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_store_sent(int store);
+    while (store >= stores.size() || stores[store].request < 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_syncs();
+    while (ar_pending.size() > 0 || ar_presenting || syncs.size() > 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_network_empty();
+    while (network.size() > 0 || fabric_buffer.size() > 0) begin
+      tick();
+    end
+  endtask
+
+  // A parked backlog has nothing in the network between one acknowledgement and its next
+  // request, so an empty network alone does not mean an idle engine.
+  task automatic wait_engine_idle();
+    wait_host_idle();
+    while (stores_inside > 0 || network.size() > 0 || fabric_buffer.size() > 0) begin
+      tick();
+    end
+  endtask
+
+  function automatic int unacknowledged();
+    int count;
+    count = 0;
+    foreach (requests[r]) begin
+      if (requests[r].session == session && !requests[r].acked) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int window_request_count(int window);
+    return window_requests[window].size();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_edge = cycle;
+    epoch = ~epoch;
+    // Responses from two resets back would look current, so they are lost.
+    for (int i = network.size() - 1; i >= 0; i--) begin
+      if (network[i].session < session) begin
+        network.delete(i);
+      end else begin
+        network[i].held = 1'b1;
+      end
+    end
+    clear_session();
+    host_awvalid = 1'b0;
+    host_wvalid = 1'b0;
+    host_arvalid = 1'b0;
+    req_credit = 1'b0;
+    rsp_valid = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_cycle = cycle;
+    fabric_start_edge = cycle + 4;
+  endtask
+
+  task automatic assert_cfg_reset();
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    cfg_reset_edges = 0;
+    cfg_release_edges = 0;
+    cfg_write_queue.delete();
+    cfg_read_queue.delete();
+    cfg_write_active = 1'b0;
+    cfg_read_active = 1'b0;
+    cfg_b_waiting = 1'b0;
+    cfg_axi_awvalid = 1'b0;
+    cfg_axi_wvalid = 1'b0;
+    cfg_axi_arvalid = 1'b0;
+    staging_window = 8'd0;
+    staging_ctrl = 64'd0;
+    staging_address = 128'd0;
+    control_value = 16'd64;
+    if (cfg_commit_open) begin
+      fail("bench: configuration reset during a descriptor write");
+    end
+  endtask
+
+  task automatic release_cfg_reset();
+    cfg_rst_n = 1'b1;
+    cfg_release_cycle = cycle;
+  endtask
+
+  task automatic core_reset(int cycles);
+    assert_core_reset();
+    wait_cycles(cycles);
+    release_core_reset();
+  endtask
+
+  task automatic wait_core_ready();
+    while (!core_ready_seen || rsp_credit_pulses < RSP_DEPTH) begin
+      tick();
+    end
+  endtask
+
+  // both domains, as at power-up
+  task automatic power_on();
+    bit [31:0] value;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    cfg_in_reset = 1'b1;
+    cfg_reset_edges = 0;
+    cfg_release_edges = 0;
+    epoch = 1'b0;
+    wait_cycles(3);
+    checks_armed = 1'b1;
+    core_reset_edge = cycle;
+    wait_cycles(6);
+    clear_session();
+    release_core_reset();
+    release_cfg_reset();
+    wait_core_ready();
+    note($sformatf("host port ready %0d cycles after rst_n rose", core_ready_cycle - core_release_cycle));
+    cfg_expect(REG_ID, ID_BASE, "ID");
+    cfg_expect(REG_CONTROL, 32'd64, "CONTROL after reset");
+    cfg_expect(REG_STATUS, 32'd0, "STATUS after power-up");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End of a test
+  // ---------------------------------------------------------------------------
+
+  task automatic finish_test();
+    bit [31:0] value;
+    wait_host_idle();
+    release_all();
+    fabric_drain_percent = 100;
+    for (int w = 0; w < 256; w++) begin
+      if (window_used[w]) begin
+        sync_window(w, 8'(w));
+      end
+    end
+    wait_syncs();
+    wait_network_empty();
+    wait_cycles(40);
+    foreach (stores[s]) begin
+      if (stores[s].session == session && stores[s].expect_request && stores[s].request < 0) begin
+        fail($sformatf("store %0d to window %0d line %0d never left", s, stores[s].window, stores[s].index));
+      end
+    end
+    foreach (requests[r]) begin
+      if (requests[r].session == session && !requests[r].acked) begin
+        fail($sformatf("request %0d of window %0d never acknowledged", r, requests[r].window));
+      end
+    end
+    if (rsp_credits != RSP_DEPTH) begin
+      fail($sformatf("fabric holds %0d response credits at the end, expected all %0d back", rsp_credits, RSP_DEPTH));
+    end
+    cfg_expect(REG_DROPPED, 32'(expected_dropped), "DROPPED");
+    cfg_expect(REG_REMOTE_ERRORS, 32'(expected_remote_errors), "REMOTE_ERRORS");
+    cfg_expect(REG_OUTSTANDING, 32'd0, "OUTSTANDING");
+    cfg_expect(REG_STATUS, {29'd0, epoch, 2'b00}, "STATUS at the end");
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d stores, %0d requests, %0d responses counted, %0d dropped, %0d syncs", test_name, stores.size(),
+             requests.size(), counted_responses, expected_dropped, syncs_returned);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  // Sustained full-line puts over many windows, mostly relaxed. Also the activity for power.
+  task automatic test_workload();
+    int next_index[256];
+    int beats;
+    int first_measured;
+    int window_start;
+    int window_cycles;
+    int accepted;
+    real rate;
+    cycle_limit = 6000;
+    fabric_set_depth(32);
+    delay_min = 16;
+    delay_max = 64;
+    power_on();
+    for (int w = 1; w <= 16; w++) begin
+      bit [1:0] order;
+      order = w <= 12 ? RELAXED : (w <= 15 ? ORDERED : FENCED);
+      write_descriptor(w, make_ctrl(OP_PUT, order, 2'd0), make_address(12'(16'h100 + w), 8'(w), w == 5 ? 18'h3FFF0 : 18'(w * 4096)));
+      next_index[w] = 0;
+    end
+    beats = 0;
+    while (beats < 2600) begin
+      int window;
+      int length;
+      int pick;
+      pick = random_range(0, 999);
+      window = pick < 8 ? 16 : (pick < 200 ? random_range(13, 15) : random_range(1, 12));
+      length = window == 16 ? 1 : random_range(1, 4);
+      host_burst(8'(random32()), {8'(window), 14'(next_index[window]), 6'd0}, length, 3'd6, BURST_INCR);
+      for (int i = 0; i < length; i++) begin
+        host_beat('1);
+      end
+      next_index[window] = next_index[window] + length;
+      beats = beats + length;
+    end
+    first_measured = next_store_id - beats + 300;
+    window_cycles = 2000;
+    wait_store_looked_up(first_measured);
+    window_start = stores[first_measured].w_edge;
+    wait_cycles(window_cycles + 2);
+    accepted = 0;
+    foreach (stores[s]) begin
+      if (stores[s].w_edge >= window_start && stores[s].w_edge < window_start + window_cycles) begin
+        accepted = accepted + 1;
+      end
+    end
+    if (w_pending.size() == 0 && stores[stores.size() - 1].w_edge < window_start + window_cycles) begin
+      fail("bench: the workload ran out of stores inside the measured window");
+    end
+    rate = real'(accepted) / real'(window_cycles);
+    $display("FIGURE writes_per_cycle %0.3f", rate);
+    if (accepted < window_cycles) begin
+      fail($sformatf("%0d write beats accepted in %0d cycles of sustained full-line puts, below one a cycle", accepted, window_cycles));
+    end
+    finish_test();
+  endtask
+
+  task automatic wait_store_looked_up(int store);
+    while (store >= stores.size() || stores[store].w_edge == 0) begin
+      tick();
+    end
+  endtask
+
+  function automatic int latency_of(int store);
+    return requests[stores[store].request].edge_seen - stores[store].w_edge;
+  endfunction
+
+  // one full-line put into an idle engine, then the idle close
+  task automatic test_latency();
+    int store;
+    int latency;
+    cycle_limit = 3000;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h011, 8'h01, 18'h00100));
+    write_descriptor(2, make_ctrl(OP_PUT, ORDERED, 2'd0), make_address(12'h022, 8'h02, 18'h00200));
+    write_descriptor(3, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h033, 8'h03, 18'h00300));
+    write_control(16'd16);
+    wait_cycles(40);
+
+    put_full(1, 7);
+    store = last_store;
+    wait_store_sent(store);
+    latency = latency_of(store);
+    $display("FIGURE full_line_latency_cycles %0d", latency);
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("full-line put reached req_valid %0d cycles after its W handshake, limit %0d", latency, LATENCY_LIMIT));
+    end
+    wait_cycles(40);
+
+    put_full(2, 7);
+    store = last_store;
+    wait_store_sent(store);
+    note($sformatf("ordered window full-line latency %0d cycles", latency_of(store)));
+    wait_cycles(40);
+    put_full(3, 7);
+    store = last_store;
+    wait_store_sent(store);
+    note($sformatf("fenced window full-line latency %0d cycles", latency_of(store)));
+    wait_cycles(40);
+
+    // back-to-back full lines, one request a cycle
+    begin
+      int first;
+      first = next_store_id;
+      host_burst(8'h44, {8'd1, 14'd100, 6'd0}, 8, 3'd6, BURST_INCR);
+      for (int i = 0; i < 8; i++) begin
+        host_beat('1);
+      end
+      wait_store_sent(first + 7);
+      for (int i = 0; i < 8; i++) begin
+        if (latency_of(first + i) > LATENCY_LIMIT) begin
+          fail($sformatf("beat %0d of a full-line burst took %0d cycles", i, latency_of(first + i)));
+        end
+      end
+    end
+    wait_cycles(40);
+
+    // a partial line closes after between T and 2T idle cycles
+    put_line(1, 9, byte_range(0, 8));
+    store = last_store;
+    wait_store_sent(store);
+    latency = latency_of(store);
+    note($sformatf("partial line left %0d cycles after its store with T = 16", latency));
+    if (latency < 16 || latency > 2 * 16 + LATENCY_LIMIT) begin
+      fail($sformatf("partial line closed %0d cycles after its store, expected between %0d and %0d", latency, 16, 2 * 16 + LATENCY_LIMIT));
+    end
+    write_control(16'd64);
+    finish_test();
+  endtask
+
+  // mixed traffic with responses in flight
+  task automatic start_mixed_traffic(int beats, int first_window, int last_window);
+    for (int i = 0; i < beats; i++) begin
+      int window;
+      int index;
+      window = random_range(first_window, last_window);
+      if (window_version[window] >= 0 && version_fenced(window_version[window]) && chance(80)) begin
+        window = random_range(first_window, last_window);
+      end
+      index = random_range(0, 63);
+      if (window_op(window) == OP_PUT) begin
+        bit [63:0] strobe;
+        strobe = chance(50) ? '1 : byte_range(random_range(0, 7) * 8, random_range(1, 4) * 8);
+        strobe = fresh_strobe(window, index, strobe);
+        if (strobe != '0) begin
+          put_line(window, index, strobe);
+        end
+      end else begin
+        get_line(window, index, byte_range(0, random_range(8, 64)));
+      end
+    end
+  endtask
+
+  // rst_n alone in mid-traffic, with responses in the network
+  task automatic test_reset_core();
+    int commit_tag;
+    int stale_before;
+    bit [31:0] value;
+    cycle_limit = 5000;
+    delay_min = 60;
+    delay_max = 160;
+    power_on();
+    for (int w = 1; w <= 4; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(w), 8'(w), 18'(w * 256)));
+    end
+    write_descriptor(5, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h005, 8'h05, 18'h00500));
+    write_descriptor(6, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h006, 8'h06, 18'h00600));
+    w_idle_percent = 20;
+    start_mixed_traffic(400, 1, 6);
+    wait_cycles(260);
+    if (network.size() == 0) begin
+      fail("bench: no responses in flight at the reset");
+    end
+    note($sformatf("rst_n asserted with %0d responses in the network and %0d requests sent", network.size(), requests.size()));
+
+    assert_core_reset();
+    wait_cycles(4);
+    cfg_read(REG_STATUS, value);
+    if (value[1] != 1'b1 || value[2] != epoch) begin
+      fail($sformatf("STATUS during the core reset is 0x%08h, expected bit 1 set and epoch %0d", value, epoch));
+    end
+
+    // a descriptor write made during the reset is carried out after the sweep
+    start_descriptor(7, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h707, 8'h07, 18'h00700));
+    commit_tag = last_tag;
+    wait_cycles(8);
+    release_core_reset();
+    w_idle_percent = 0;
+
+    // the first accesses after the sweep go to a window the reset disabled
+    put_full(1, 3);
+    sync_window(1, 8'h11);
+    wait_core_ready();
+    wait_host_idle();
+    note($sformatf("host port ready %0d cycles after rst_n rose; first write taken at edge +%0d, first sync at +%0d",
+                   core_ready_cycle - core_release_cycle, first_write_accept_edge - core_release_cycle,
+                   first_read_accept_edge - core_release_cycle));
+    cfg_wait(commit_tag);
+    if (cfg_result_edge[commit_tag] - core_release_cycle < SWEEP_CYCLES) begin
+      fail("descriptor write made during the reset finished before the sweep ended");
+    end
+    cfg_expect(REG_STATUS, {29'd0, epoch, 2'b00}, "STATUS after the core reset");
+
+    // new traffic while the stale responses still wait in the network
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h101, 8'h11, 18'h01000));
+    write_descriptor(5, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h105, 8'h15, 18'h01500));
+    hold_window[1] = 1'b1;
+    hold_window[5] = 1'b1;
+    hold_window[7] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      put_full(1, 20 + i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      put_line(7, i, byte_range(0, 16 * (i + 1)));
+    end
+    for (int i = 0; i < 20; i++) begin
+      get_line(5, i, '1);
+    end
+    wait_host_idle();
+    wait_cycles(30);
+    sync_window(1, 8'h21);
+    sync_window(5, 8'h22);
+    wait_cycles(30);
+    stale_before = stale_delivered;
+    foreach (network[i]) begin
+      if (network[i].session < session) begin
+        network[i].held = 1'b0;
+      end
+    end
+    wait_cycles(150);
+    if (stale_delivered == stale_before) begin
+      fail("bench: no stale response was delivered");
+    end
+    note($sformatf("%0d stale responses delivered after the reset", stale_delivered - stale_before));
+    for (int i = 0; i < 10; i++) begin
+      get_line(5, 40 + i, '1);
+    end
+    wait_cycles(60);
+    release_window(1);
+    release_window(5);
+    release_window(7);
+    finish_test();
+  endtask
+
+  // cfg_rst_n alone in mid-traffic
+  task automatic test_reset_cfg();
+    int commit_tag;
+    bit [31:0] value;
+    cycle_limit = 4000;
+    power_on();
+
+    // a core reset alone first, so the epoch is 1 when the configuration resets
+    core_reset(6);
+    wait_core_ready();
+    cfg_expect(REG_STATUS, 32'd4, "STATUS after a core reset");
+
+    // five commits leave the commit toggle at 1
+    write_descriptor(0, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h010, 8'h10, 18'h00010));
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h011, 8'h11, 18'h00011));
+    write_descriptor(2, make_ctrl(OP_PUT, ORDERED, 2'd0), make_address(12'h012, 8'h12, 18'h00012));
+    write_descriptor(3, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h013, 8'h13, 18'h00013));
+    write_descriptor(2, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h022, 8'h22, 18'h00022));
+    w_idle_percent = 30;
+    delay_min = 8;
+    delay_max = 40;
+    start_mixed_traffic(500, 0, 3);
+    for (int i = 0; i < 20; i++) begin
+      void'(cfg_post(1'b0, REG_STATUS, 32'd0, 4'h0));
+      void'(cfg_post(1'b0, REG_ID, 32'd0, 4'h0));
+    end
+    void'(cfg_post(1'b1, REG_DESC_ADDR_2, 32'h12345678, 4'hF));
+    wait_cycles(120);
+    sync_window(0, 8'h30);
+    sync_window(3, 8'h33);
+    wait_cycles(40);
+
+    assert_cfg_reset();
+    wait_cycles(16);
+    release_cfg_reset();
+
+    // a read in the first cycle after the reset
+    commit_tag = cfg_post(1'b0, REG_ID, 32'd0, 4'h0);
+    cfg_wait(commit_tag);
+    note($sformatf("configuration read taken %0d cycles after cfg_rst_n rose", cfg_result_edge[commit_tag] - cfg_release_cycle));
+    cfg_expect(REG_CONTROL, 32'd64, "CONTROL after the configuration reset");
+    cfg_expect(REG_DESC_WINDOW, 32'd0, "DESC_WINDOW after the configuration reset");
+    cfg_expect(REG_DESC_ADDR_2, 32'd0, "DESC_ADDR_2 after the configuration reset");
+    cfg_read(REG_STATUS, value);
+    if (value[2] != epoch || value[1]) begin
+      fail($sformatf("STATUS after the configuration reset is 0x%08h, epoch must stay %0d", value, epoch));
+    end
+
+    // traffic went on, and a new descriptor write works
+    start_mixed_traffic(100, 0, 3);
+    sync_window(1, 8'h31);
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h111, 8'h21, 18'h00111));
+    start_mixed_traffic(100, 0, 3);
+    finish_test();
+  endtask
+
+  task automatic test_sync();
+    int first;
+    int second;
+    bit [31:0] value;
+    cycle_limit = 5000;
+    delay_min = 10;
+    delay_max = 40;
+    power_on();
+    for (int w = 1; w <= 6; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, w == 3 ? FENCED : RELAXED, 2'd0), make_address(12'(w * 3), 8'(w), 18'(w * 100)));
+    end
+
+    // two syncs with one ID, the older one on a busy window
+    hold_window[1] = 1'b1;
+    put_full(1, 0);
+    first = last_store;
+    wait_host_idle();
+    wait_store_sent(first);
+    sync_window(1, 8'h5A);
+    sync_window(2, 8'h5A);
+    wait_cycles(80);
+    if (syncs_returned != 0) begin
+      fail("a sync returned while the older sync's window still had a put unacknowledged");
+    end
+    release_window(1);
+    wait_syncs();
+
+    // a sync behind a parked put of a fenced window
+    hold_window[3] = 1'b1;
+    put_full(3, 0);
+    first = last_store;
+    put_full(3, 1);
+    second = last_store;
+    wait_host_idle();
+    wait_store_sent(first);
+    wait_cycles(30);
+    if (stores[second].request >= 0) begin
+      fail("fenced put left before the earlier put was acknowledged");
+    end
+    sync_window(3, 8'h33);
+    wait_cycles(30);
+    release_request(stores[first].request);
+    wait_store_sent(second);
+    wait_cycles(60);
+    if (syncs.size() != 1) begin
+      fail("sync of the fenced window returned before its parked put was acknowledged");
+    end
+    release_window(3);
+    wait_syncs();
+    if (last_sync_count != 2) begin
+      fail($sformatf("sync behind a parked put returned %0d, expected 2", last_sync_count));
+    end
+
+    // a later put must not be acknowledged in place of an earlier one
+    hold_window[4] = 1'b1;
+    put_full(4, 0);
+    first = last_store;
+    wait_host_idle();
+    wait_store_sent(first);
+    sync_window(4, 8'h44);
+    while (syncs.size() == 0) begin
+      tick();
+    end
+    wait_cycles(30);
+    put_full(4, 1);
+    second = last_store;
+    wait_cycles(80);
+    if (stores[second].request >= 0) begin
+      note("later put left while the sync held its window; its acknowledgement goes first");
+      release_request(stores[second].request);
+      wait_cycles(40);
+    end
+    release_window(4);
+    wait_syncs();
+
+    // with idle closing off, only the sync closes a partial line
+    write_control(16'd0);
+    put_line(5, 3, byte_range(8, 8));
+    first = last_store;
+    wait_cycles(200);
+    if (stores[first].request >= 0) begin
+      fail("partial line closed with CONTROL = 0");
+    end
+    sync_window(5, 8'h55);
+    wait_syncs();
+    if (last_sync_count != 1) begin
+      fail($sformatf("sync that flushed a partial line returned %0d, expected 1", last_sync_count));
+    end
+    write_control(16'd64);
+
+    // at most eight syncs outstanding
+    hold_window[6] = 1'b1;
+    put_full(6, 0);
+    first = last_store;
+    wait_host_idle();
+    wait_store_sent(first);
+    for (int i = 0; i < 10; i++) begin
+      sync_window(6, 8'(8'h60 + i));
+    end
+    wait_cycles(80);
+    if (syncs.size() != SYNC_SLOTS) begin
+      fail($sformatf("%0d syncs accepted while all waited, expected %0d", syncs.size(), SYNC_SLOTS));
+    end
+    release_window(6);
+    wait_syncs();
+
+    // a sync of a window that was never enabled
+    sync_window(9, 8'h99);
+    wait_syncs();
+    if (last_sync_count != 0) begin
+      fail($sformatf("sync of a disabled window returned %0d", last_sync_count));
+    end
+
+    // syncs mixed with random traffic
+    delay_min = 4;
+    delay_max = 80;
+    rready_percent = 70;
+    for (int round = 0; round < 6; round++) begin
+      start_mixed_traffic(40, 1, 6);
+      sync_window(random_range(1, 6), 8'(random32()));
+      sync_window(random_range(1, 6), 8'(random32()));
+      wait_cycles(random_range(10, 60));
+    end
+    finish_test();
+  endtask
+
+  task automatic test_fence();
+    int first;
+    int rate_start;
+    int rate_end;
+    int relaxed_sent;
+    cycle_limit = 6000;
+    delay_min = 10;
+    delay_max = 40;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h001, 8'h01, 18'h00100));
+    write_descriptor(2, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h002, 8'h02, 18'h00200));
+    for (int w = 10; w <= 13; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(w), 8'(w), 18'(w * 64)));
+    end
+
+    // a fenced burst, one request per round trip
+    host_burst(8'h01, {8'd1, 14'd0, 6'd0}, 8, 3'd6, BURST_INCR);
+    for (int i = 0; i < 8; i++) begin
+      host_beat(chance(50) ? '1 : byte_range(0, 32));
+    end
+    wait_host_idle();
+
+    // a fenced backlog beside full-rate relaxed traffic
+    delay_min = 30;
+    delay_max = 60;
+    first = next_store_id;
+    host_burst(8'h02, {8'd2, 14'd0, 6'd0}, 20, 3'd6, BURST_INCR);
+    for (int i = 0; i < 20; i++) begin
+      host_beat('1);
+    end
+    for (int i = 0; i < 150; i++) begin
+      int window;
+      window = 10 + (i % 4);
+      host_burst(8'h10, {8'(window), 14'(i * 4), 6'd0}, 4, 3'd6, BURST_INCR);
+      for (int j = 0; j < 4; j++) begin
+        host_beat('1);
+      end
+    end
+    wait_store_sent(first + 1);
+    rate_start = requests[stores[first + 1].request].edge_seen;
+    wait_store_sent(first + 6);
+    rate_end = requests[stores[first + 6].request].edge_seen;
+    relaxed_sent = 0;
+    foreach (requests[r]) begin
+      if (requests[r].edge_seen > rate_start && requests[r].edge_seen <= rate_end && requests[r].window >= 10) begin
+        relaxed_sent = relaxed_sent + 1;
+      end
+    end
+    note($sformatf("%0d relaxed requests in the %0d cycles that the fenced backlog waited", relaxed_sent, rate_end - rate_start));
+    if (relaxed_sent * 2 < rate_end - rate_start) begin
+      fail($sformatf("fenced backlog held up other windows: %0d relaxed requests in %0d cycles", relaxed_sent, rate_end - rate_start));
+    end
+    wait_host_idle();
+
+    // seventeen windows that must park at once
+    delay_min = 10;
+    delay_max = 40;
+    for (int w = 20; w <= 36; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'(w), 8'(w), 18'(w * 32)));
+    end
+    wait_engine_idle();
+    hold_all = 1'b1;
+    first = requests.size();
+    for (int w = 20; w <= 36; w++) begin
+      put_full(w, 0);
+    end
+    wait_requests(first + 17);
+    for (int w = 20; w <= 36; w++) begin
+      put_full(w, 1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      put_full(10, 1000 + i);
+    end
+    wait_cycles(100);
+    if (requests.size() != first + 17) begin
+      fail($sformatf("%0d requests left while seventeen fenced windows waited, expected none", requests.size() - first - 17));
+    end
+    hold_all = 1'b0;
+    for (int w = 20; w <= 36; w++) begin
+      release_window(w);
+      wait_cycles(6);
+    end
+    for (int w = 10; w <= 13; w++) begin
+      release_window(w);
+    end
+    finish_test();
+  endtask
+
+  task automatic test_ordered();
+    int header;
+    int data_line;
+    int flag;
+    cycle_limit = 5000;
+    delay_min = 4;
+    delay_max = 50;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, ORDERED, 2'd0), make_address(12'h101, 8'h01, 18'h01000));
+    write_descriptor(2, make_ctrl(OP_PUT, ORDERED, 2'd0), make_address(12'h102, 8'h02, 18'h02000));
+    write_descriptor(3, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h103, 8'h03, 18'h03000));
+    write_descriptor(4, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h104, 8'h04, 18'h04000));
+    write_descriptor(5, make_ctrl(OP_PUT, ORDER_RESERVED, 2'd0), make_address(12'h105, 8'h05, 18'h05000));
+
+    // a partial line, then a full line that closes at once
+    put_line(1, 5, byte_range(0, 8));
+    put_full(1, 6);
+    wait_host_idle();
+    wait_cycles(40);
+
+    // header, data on another line, then a flag back on the header's line
+    put_line(2, 0, byte_range(0, 16));
+    header = last_store;
+    put_full(2, 10);
+    data_line = last_store;
+    put_line(2, 0, byte_range(16, 8));
+    flag = last_store;
+    wait_host_idle();
+    wait_store_sent(flag);
+    if (stores[header].request == stores[flag].request) begin
+      fail("ordered window merged the flag into the header's line across the data line");
+    end
+    put_line(2, 20, byte_range(0, 16));
+    header = last_store;
+    put_line(2, 30, byte_range(0, 32));
+    data_line = last_store;
+    put_line(2, 20, byte_range(16, 8));
+    flag = last_store;
+    wait_host_idle();
+
+    // random partial stores in order-keeping windows, relaxed beside them
+    for (int i = 0; i < 400; i++) begin
+      int window;
+      int index;
+      bit [63:0] strobe;
+      window = random_range(1, 5);
+      index = random_range(0, 3);
+      strobe = fresh_strobe(window, index, byte_range(random_range(0, 15) * 4, random_range(1, 8) * 4));
+      if (strobe != '0) begin
+        put_line(window, index, strobe);
+      end
+      if (i % 100 == 99) begin
+        sync_window(window, 8'(i));
+      end
+    end
+    finish_test();
+  endtask
+
+  task automatic test_credits();
+    int first;
+    bit [31:0] value;
+    cycle_limit = 6000;
+    delay_min = 4;
+    delay_max = 30;
+    power_on();
+    for (int w = 1; w <= 4; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, w == 4 ? ORDERED : RELAXED, 2'd0), make_address(12'(w), 8'(w), 18'(w * 512)));
+    end
+
+    // no credits come back: exactly the 16 handed out are used
+    fabric_drain_percent = 0;
+    first = requests.size();
+    for (int i = 0; i < 200; i++) begin
+      put_full(1 + i % 4, i);
+    end
+    wait_cycles(400);
+    if (requests.size() - first != 16) begin
+      fail($sformatf("%0d requests left on 16 credits", requests.size() - first));
+    end
+    note($sformatf("%0d write beats taken while the request channel was stalled", w_handshakes));
+    fabric_drain_percent = 100;
+    wait_engine_idle();
+
+    // credits trickle back
+    fabric_set_depth(2);
+    fabric_drain_percent = 30;
+    for (int i = 0; i < 150; i++) begin
+      put_line(1 + i % 4, 300 + i, chance(70) ? '1 : byte_range(0, 40));
+    end
+    wait_host_idle();
+    fabric_set_depth(1);
+    fabric_drain_percent = 100;
+    for (int i = 0; i < 60; i++) begin
+      put_full(1 + i % 4, 600 + i);
+    end
+    wait_engine_idle();
+
+    // the full 6-bit credit count
+    fabric_drain_percent = 0;
+    fabric_set_depth(63);
+    wait_cycles(80);
+    first = requests.size();
+    for (int i = 0; i < 90; i++) begin
+      put_full(1 + i % 3, 800 + i);
+    end
+    wait_cycles(250);
+    if (requests.size() - first != 63) begin
+      fail($sformatf("%0d requests left on 63 credits", requests.size() - first));
+    end
+    fabric_drain_percent = 100;
+    wait_engine_idle();
+    fabric_set_depth(16);
+
+    // responses held back and then released together
+    hold_all = 1'b1;
+    first = requests.size();
+    for (int i = 0; i < 120; i++) begin
+      put_full(1 + i % 4, 1000 + i);
+    end
+    wait_requests(first + 120);
+    wait_cycles(40);
+    cfg_read(REG_OUTSTANDING, value);
+    if (value != 32'(unacknowledged())) begin
+      fail($sformatf("OUTSTANDING reads %0d with %0d requests unacknowledged", value, unacknowledged()));
+    end
+    release_all();
+    bready_percent = 60;
+    rready_percent = 60;
+    for (int i = 0; i < 100; i++) begin
+      put_full(1 + i % 4, 1200 + i);
+    end
+    finish_test();
+  endtask
+
+  task automatic test_descriptor();
+    bit [31:0] value;
+    int first;
+    int partial;
+    int commit_tag;
+    int status_tag;
+    cycle_limit = 5000;
+    power_on();
+
+    // register map
+    cfg_expect(REG_ID | 16'h0003, ID_BASE, "ID read with address bits 1:0 set");
+    cfg_write_strobed(REG_CONTROL, 32'hDEAD_BE20, 4'b0001);
+    cfg_expect(REG_CONTROL, 32'h0000_0020, "CONTROL after a one-byte write");
+    cfg_write_strobed(REG_CONTROL | 16'h0001, 32'hFFFF_FFFF, 4'b0010);
+    cfg_expect(REG_CONTROL, 32'h0000_FF20, "CONTROL after a write to byte 1");
+    cfg_write(REG_ID, 32'h0);
+    cfg_write(REG_STATUS, 32'h0);
+    cfg_write(REG_OUTSTANDING, 32'h0);
+    cfg_write(16'h0018, 32'h1);
+    cfg_write(16'h0100, 32'h1);
+    cfg_expect(16'h0018, 32'h0, "unmapped register");
+    cfg_expect(16'h0FFC, 32'h0, "unmapped register");
+    cfg_expect(REG_DESC_COMMIT, 32'h0, "DESC_COMMIT");
+    cfg_write(REG_DESC_ADDR_2, 32'hA5A5_5A5A);
+    cfg_write_strobed(REG_DESC_CTRL_LO, 32'h0000_3300, 4'b0010);
+    cfg_expect(REG_DESC_ADDR_2, 32'hA5A5_5A5A, "DESC_ADDR_2");
+    cfg_expect(REG_DESC_CTRL_LO, 32'h0000_3300, "DESC_CTRL_LO");
+    cfg_write(REG_DROPPED, 32'h0);
+    cfg_expect(REG_DROPPED, 32'h0, "DROPPED");
+    write_control(16'd0);
+
+    // windows that drop their stores
+    write_descriptor(20, {make_ctrl(OP_PUT, RELAXED, 2'd0)} & ~64'd1, make_address(12'h020, 8'h20, 18'h0));
+    write_descriptor(21, make_ctrl(OP_RESERVED, RELAXED, 2'd0), make_address(12'h021, 8'h21, 18'h0));
+    put_full(20, 0);
+    put_full(21, 0);
+    put_full(22, 0);
+    wait_host_idle();
+
+    // reserved ordering acts as fenced
+    write_descriptor(23, make_ctrl(OP_PUT, ORDER_RESERVED, 2'd0), make_address(12'h023, 8'h23, 18'h0));
+    hold_window[23] = 1'b1;
+    put_full(23, 0);
+    first = last_store;
+    put_full(23, 1);
+    partial = last_store;
+    wait_host_idle();
+    wait_cycles(60);
+    if (stores[partial].request >= 0) begin
+      fail("reserved ordering did not act as fenced");
+    end
+    release_window(23);
+
+    // a rewrite of window 9 while its lines wait behind a credit stall
+    write_descriptor(5, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h005, 8'h05, 18'h00500));
+    write_descriptor(9, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h0A9, 8'h09, 18'h00900));
+    wait_network_empty();
+    wait_cycles(20);
+    fabric_drain_percent = 0;
+    for (int i = 0; i < 20; i++) begin
+      put_full(5, i);
+    end
+    for (int i = 0; i < 6; i++) begin
+      put_full(9, i);
+    end
+    put_line(9, 6, byte_range(0, 24));
+    partial = last_store;
+    wait_host_idle();
+    wait_cycles(40);
+    start_descriptor(9, make_ctrl(OP_PUT, ORDERED, 2'd0), make_address(12'h0B9, 8'h19, 18'h00990));
+    commit_tag = last_tag;
+    while (!cfg_commit_open) begin
+      tick();
+    end
+    status_tag = cfg_post(1'b0, REG_STATUS, 32'd0, 4'h0);
+    cfg_wait(status_tag);
+    if (cfg_result_data[status_tag][0] != 1'b1 && !cfg_result_resp.exists(commit_tag)) begin
+      fail("STATUS busy bit clear while a descriptor write waits");
+    end
+
+    // stores between the commit and its B may use either descriptor
+    put_full(9, 7);
+    put_line(9, 8, byte_range(0, 8));
+    wait_cycles(60);
+    fabric_drain_percent = 100;
+    cfg_wait(commit_tag);
+    wait_cycles(40);
+    if (stores[partial].request < 0) begin
+      fail("the descriptor write did not close the window's open partial line");
+    end
+
+    // after the B only the new descriptor
+    for (int i = 10; i < 14; i++) begin
+      put_full(9, i);
+    end
+    put_line(9, 20, byte_range(32, 32));
+    sync_window(9, 8'h09);
+    wait_syncs();
+    write_control(16'd64);
+    finish_test();
+  endtask
+
+  task automatic test_getatomic();
+    int first;
+    int store;
+    bit [31:0] value;
+    cycle_limit = 6000;
+    delay_min = 5;
+    delay_max = 80;
+    status_error_percent = 10;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h201, 8'h31, 18'h10000));
+    write_descriptor(2, make_ctrl(OP_ATOMIC, FENCED, 2'd0), make_address(12'h202, 8'h32, 18'h20000));
+    write_descriptor(3, make_ctrl(OP_ATOMIC, ORDERED, 2'd1), make_address(12'h203, 8'h33, 18'h30000));
+    write_descriptor(4, make_ctrl(OP_ATOMIC, RELAXED, 2'd2), make_address(12'h204, 8'h34, 18'h3FFF8));
+    write_descriptor(5, make_ctrl(OP_ATOMIC, RELAXED, 2'd3), make_address(12'h205, 8'h35, 18'h00005));
+    write_descriptor(6, make_ctrl(OP_GET, ORDERED, 2'd0), make_address(12'h206, 8'h36, 18'h00006));
+
+    // a mix with responses out of order
+    for (int i = 0; i < 240; i++) begin
+      int window;
+      window = random_range(1, 6);
+      if (window == 2 && chance(75)) begin
+        window = 1;
+      end
+      get_line(window, random_range(0, 16383), byte_range(0, random_range(8, 64)));
+      if (i % 60 == 59) begin
+        sync_window(window, 8'(i));
+      end
+    end
+    wait_engine_idle();
+    wait_cycles(30);
+
+    // a response to a free tag is dropped
+    inject_free_tag_response(cycle + 1);
+    wait_cycles(20);
+    inject_free_tag_response(cycle + 1);
+    wait_cycles(20);
+
+    // every tag in use
+    status_error_percent = 0;
+    wait_engine_idle();
+    hold_window[1] = 1'b1;
+    first = requests.size();
+    for (int i = 0; i < 35; i++) begin
+      host_burst(8'(i), {8'd1, 14'(i * 8), 6'd0}, 8, 3'd6, BURST_INCR);
+      for (int j = 0; j < 8; j++) begin
+        host_beat(byte_range(0, 8 * random_range(1, 8)));
+      end
+    end
+    wait_cycles(450);
+    if (requests.size() - first != TAGS) begin
+      fail($sformatf("%0d gets left with their responses held, expected exactly %0d tags' worth", requests.size() - first, TAGS));
+    end
+    release_window(1);
+    sync_window(1, 8'h01);
+    finish_test();
+  endtask
+
+  task automatic test_combining();
+    int store;
+    int first;
+    int open_lines;
+    int closed;
+    int window_first;
+    cycle_limit = 5000;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h301, 8'h41, 18'h00040));
+    write_descriptor(2, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h302, 8'h42, 18'h3FFC0));
+    write_descriptor(3, make_ctrl(OP_PUT, RELAXED, 2'd0) & ~64'd1, make_address(12'h303, 8'h43, 18'h0));
+    write_descriptor(4, make_ctrl(OP_PUT, ORDERED, 2'd0), make_address(12'h304, 8'h44, 18'h00444));
+
+    // overlapping stores merge, the later bytes win
+    put_line(1, 0, byte_range(0, 16));
+    put_line(1, 0, byte_range(8, 16));
+    put_line(1, 0, byte_range(24, 40));
+
+    // narrow INCR bursts, one lane each
+    host_burst(8'h21, {8'd1, 14'd1, 6'd0}, 16, 3'd2, BURST_INCR);
+    for (int i = 0; i < 16; i++) begin
+      host_beat(byte_range(4 * i, 4));
+    end
+    host_burst(8'h22, {8'd1, 14'd2, 6'h04}, 4, 3'd3, BURST_INCR);
+    host_beat(byte_range(4, 4));
+    for (int i = 1; i < 4; i++) begin
+      host_beat(byte_range(8 * i, 8));
+    end
+    host_burst(8'h23, {8'd1, 14'd20, 6'h20}, 4, 3'd5, BURST_INCR);
+    for (int i = 0; i < 4; i++) begin
+      host_beat(byte_range(i % 2 == 0 ? 32 : 0, 32));
+    end
+    host_burst(8'h24, {8'd2, 14'd10, 6'd0}, 4, 3'd6, BURST_INCR);
+    for (int i = 0; i < 4; i++) begin
+      host_beat(byte_range(random_range(0, 31), 16));
+    end
+
+    // FIXED beats all land on one line
+    host_burst(8'h25, {8'd1, 14'd30, 6'd0}, 4, 3'd6, BURST_FIXED);
+    for (int i = 0; i < 4; i++) begin
+      host_beat(byte_range(16 * i, 16));
+    end
+
+    // WRAP, reserved bursts and a disabled window are dropped with SLVERR
+    host_burst(8'h26, {8'd1, 14'd40, 6'd0}, 4, 3'd6, BURST_WRAP);
+    for (int i = 0; i < 4; i++) begin
+      host_beat('1);
+    end
+    host_burst(8'h27, {8'd1, 14'd41, 6'd0}, 2, 3'd6, BURST_RESERVED);
+    for (int i = 0; i < 2; i++) begin
+      host_beat('1);
+    end
+    host_burst(8'h28, {8'd3, 14'd0, 6'd0}, 2, 3'd6, BURST_INCR);
+    for (int i = 0; i < 2; i++) begin
+      host_beat('1);
+    end
+
+    // empty beats neither open nor close a line
+    first = requests.size();
+    put_line(4, 0, byte_range(0, 8));
+    put_line(4, 5, 64'd0);
+    put_line(4, 0, byte_range(8, 8));
+    put_line(1, 50, 64'd0);
+    wait_host_idle();
+    sync_window(1, 8'h01);
+    sync_window(2, 8'h02);
+    sync_window(4, 8'h04);
+    wait_syncs();
+    if (window_request_count(4) != 1) begin
+      fail($sformatf("an empty beat split the ordered window's line: %0d requests", window_request_count(4)));
+    end
+
+    // least recently written line closes first
+    write_control(16'd0);
+    window_first = window_request_count(2);
+    for (int i = 0; i < 48; i++) begin
+      put_line(2, 100 + i, byte_range(0, 4));
+    end
+    wait_host_idle();
+    wait_cycles(60);
+    closed = window_request_count(2) - window_first;
+    open_lines = 48 - closed;
+    note($sformatf("OPEN_LINES inferred as %0d from the least recently written closes", open_lines));
+    if (open_lines < OPEN_LINES_MIN || open_lines > OPEN_LINES_MAX) begin
+      fail($sformatf("%0d of 48 partial lines closed with idle closing off, so OPEN_LINES would be %0d", closed, open_lines));
+    end
+    for (int i = 0; i < closed; i++) begin
+      int s;
+      s = request_stores[window_requests[2][window_first + i]][0];
+      if (stores[s].index != 14'(100 + i)) begin
+        fail($sformatf("close %0d for room took line %0d, expected the least recently written line %0d", i, stores[s].index, 100 + i));
+      end
+    end
+    put_line(2, 100 + closed, byte_range(4, 4));
+    put_line(2, 200, byte_range(0, 4));
+    wait_host_idle();
+    wait_cycles(30);
+    if (window_request_count(2) - window_first != closed + 1) begin
+      fail("a store to a new line did not close exactly one line for room");
+    end
+    begin
+      int s;
+      s = request_stores[window_requests[2][window_first + closed]][0];
+      if (stores[s].index != 14'(100 + closed + 1)) begin
+        fail($sformatf("close for room took line %0d, expected %0d (line %0d was written again)", stores[s].index, 100 + closed + 1,
+                       100 + closed));
+      end
+    end
+    write_control(16'd64);
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    int windows;
+    cycle_limit = 8000;
+    delay_min = random_range(2, 20);
+    delay_max = delay_min + random_range(10, 100);
+    status_error_percent = random_range(0, 10);
+    power_on();
+    fabric_set_depth(random_range(4, 32));
+    fabric_drain_percent = random_range(60, 100);
+    aw_idle_percent = random_range(0, 30);
+    w_idle_percent = random_range(0, 30);
+    bready_percent = random_range(60, 100);
+    rready_percent = random_range(60, 100);
+    cfg_bready_percent = random_range(50, 100);
+    windows = 12;
+    for (int w = 1; w <= windows; w++) begin
+      int op;
+      op = random_range(0, 9);
+      write_descriptor(w, make_ctrl(op < 7 ? OP_PUT : (op < 8 ? OP_GET : OP_ATOMIC), 2'(random_range(0, 3)), 2'(random_range(0, 3))),
+                       make_address(12'(random32()), 8'(random32()), 18'(random32())));
+    end
+    write_control(16'(random_range(8, 40)));
+    for (int round = 0; round < 240; round++) begin
+      int action;
+      action = random_range(0, 99);
+      if (action < 75) begin
+        int window;
+        int index;
+        int beats;
+        bit [2:0] size;
+        bit [1:0] kind;
+        window = random_range(1, windows);
+        index = random_range(0, 7);
+        beats = random_range(1, 4);
+        size = chance(70) ? 3'd6 : 3'(random_range(4, 5));
+        kind = chance(85) ? BURST_INCR : (chance(70) ? BURST_FIXED : BURST_WRAP);
+        host_burst(8'(random32()), {8'(window), 14'(index), 6'd0}, beats, size, kind);
+        for (int i = 0; i < beats; i++) begin
+          bit [27:0] address;
+          bit [63:0] strobe;
+          int lane;
+          address = burst_beat_address({8'(window), 14'(index), 6'd0}, size, kind, i);
+          lane = int'(address[5:0]) & ~((1 << size) - 1);
+          strobe = byte_range(lane, 1 << size);
+          if (chance(40)) begin
+            strobe = strobe & {random32(), random32()};
+          end
+          if (window_op(window) == OP_PUT && kind != BURST_WRAP && window_open(window)) begin
+            if ((strobe & ~line_union(window, int'(address[19:6]))) == '0) begin
+              strobe = '0;
+            end
+          end
+          if (window_op(window) != OP_PUT) begin
+            strobe = strobe | 64'hFF;
+          end
+          host_beat(strobe);
+        end
+      end else if (action < 82) begin
+        sync_window(random_range(1, windows + 2), 8'(random32()));
+      end else if (action < 84) begin
+        int window;
+        window = random_range(1, windows);
+        // The B waits for the window's queued lines, which need credits and responses.
+        release_all();
+        fabric_drain_percent = 100;
+        write_descriptor(window, descriptors[window_version[window]].ctrl & ~64'h18 | (64'(random_range(0, 3)) << 3),
+                         make_address(12'(random32()), 8'(random32()), 18'(random32())));
+      end else if (action < 90) begin
+        fabric_drain_percent = chance(30) ? 0 : random_range(50, 100);
+      end else if (action < 95) begin
+        int window;
+        window = random_range(1, windows);
+        if (chance(50)) begin
+          hold_window[window] = 1'b1;
+        end else begin
+          release_window(window);
+        end
+      end else begin
+        void'(cfg_post(1'b0, REG_STATUS, 32'd0, 4'h0));
+        void'(cfg_post(1'b0, 16'(random_range(0, 20) * 4), 32'd0, 4'h0));
+      end
+      if (round % 4 == 3) begin
+        wait_cycles(random_range(2, 30));
+      end
+      if (round % 40 == 39) begin
+        fabric_drain_percent = 100;
+      end
+    end
+    fabric_drain_percent = 100;
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 32'd0;
+    host_awvalid = 1'b0;
+    host_awid = 8'd0;
+    host_awaddr = 28'd0;
+    host_awlen = 8'd0;
+    host_awsize = 3'd0;
+    host_awburst = 2'd0;
+    host_wvalid = 1'b0;
+    host_wdata = '0;
+    host_wstrb = '0;
+    host_wlast = 1'b0;
+    host_bready = 1'b0;
+    host_arvalid = 1'b0;
+    host_arid = 8'd0;
+    host_araddr = 28'd0;
+    host_arlen = 8'd0;
+    host_arsize = 3'd0;
+    host_arburst = 2'd0;
+    host_rready = 1'b0;
+    req_credit = 1'b0;
+    rsp_valid = 1'b0;
+    rsp_flit = '0;
+    cfg_axi_awvalid = 1'b0;
+    cfg_axi_awaddr = 16'd0;
+    cfg_axi_wvalid = 1'b0;
+    cfg_axi_wdata = 32'd0;
+    cfg_axi_wstrb = 4'd0;
+    cfg_axi_bready = 1'b0;
+    cfg_axi_arvalid = 1'b0;
+    cfg_axi_araddr = 16'd0;
+    cfg_axi_rready = 1'b0;
+    for (int w = 0; w < 256; w++) begin
+      window_version[w] = -1;
+      window_commit_version[w] = -1;
+    end
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit_override));
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    void'(random32());
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload", "latency", "reset_core", "reset_cfg", "sync", "fence", "ordered", "credits", "descriptor", "getatomic",
+      "combining", "random": setup_done = 1'b1;
+      default: begin
+        @(negedge clk);
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+  end
+
+  // One process a test keeps each test's code apart in the compiled bench.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "latency") begin
+      test_latency();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_cfg") begin
+      test_reset_cfg();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "sync") begin
+      test_sync();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "fence") begin
+      test_fence();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ordered") begin
+      test_ordered();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "credits") begin
+      test_credits();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "descriptor") begin
+      test_descriptor();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "getatomic") begin
+      test_getatomic();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "combining") begin
+      test_combining();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "random") begin
+      test_random();
+    end
+  end
+
+endmodule
