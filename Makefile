@@ -81,7 +81,7 @@ model:
 
 # every landing
 ci:
-	python3 -m pytest -q model
+	$(MAKE) -C model test
 	$(MAKE) check-design
 	$(MAKE) ci-flow
 
