@@ -229,6 +229,7 @@ module contagem_fma_tb;
   bit window_committing[256];
   int window_commit_version[256];
   int window_last_version_used[256];
+  bit window_unknown[256];
   bit window_used[256];
 
   function automatic bit [63:0] make_ctrl(bit [1:0] op, bit [1:0] order, bit [1:0] atomic);
@@ -426,6 +427,7 @@ module contagem_fma_tb;
     bit [31:0] data;
     bit [3:0] strobe;
     int tag;
+    int expect_response;
   } cfg_op_t;
 
   cfg_op_t cfg_write_queue[$];
@@ -442,6 +444,7 @@ module contagem_fma_tb;
   bit [1:0] cfg_result_resp[int];
   int cfg_result_edge[int];
   int cfg_bready_percent = 100;
+  int cfg_rready_percent = 100;
   int cfg_commit_edge = 0;
   int cfg_commit_b_edge = 0;
   int cfg_commit_window = 0;
@@ -643,6 +646,9 @@ module contagem_fma_tb;
     store.op_at_issue = window_op(store.window);
     store.is_put = store.op_at_issue == OP_PUT;
     store.expect_request = enabled && bursts[burst].response == OKAY && strobe != '0;
+    if (window_unknown[store.window]) begin
+      fail($sformatf("bench: store to window %0d, whose descriptor write a configuration reset cut short", store.window));
+    end
     if (!store.is_put && store.expect_request) begin
       if (strobe[7:0] != 8'hFF) begin
         fail("bench: a get or atomic store must strobe bytes 7:0, its return address");
@@ -1185,7 +1191,7 @@ module contagem_fma_tb;
     flit[11:10] = chance(status_error_percent) ? 2'(random_range(1, 3)) : 2'd0;
     response.request = request;
     response.flit = flit;
-    response.due = edge_now + random_range(delay_min, delay_max);
+    response.due = edge_now + 1 + random_range(delay_min, delay_max);
     response.held = hold_all || hold_window[requests[request].window];
     response.session = session;
     network.push_back(response);
@@ -1618,6 +1624,7 @@ module contagem_fma_tb;
     window_version[window] = window_commit_version[window];
     window_enabled[window] = descriptors[window_version[window]].ctrl[0];
     window_committing[window] = 1'b0;
+    window_unknown[window] = 1'b0;
     cfg_commit_b_edge = edge_now;
     cfg_commit_open = 1'b0;
   endfunction
@@ -1673,14 +1680,15 @@ module contagem_fma_tb;
       end
       if (cfg_axi_bready) begin
         bit [1:0] expected;
-        expected = expected_write_response(cfg_write_current.address);
+        expected = cfg_write_current.expect_response >= 0 ? 2'(cfg_write_current.expect_response)
+                                                         : expected_write_response(cfg_write_current.address);
         if (cfg_axi_bresp !== expected) begin
           fail($sformatf("configuration write to 0x%04h: bresp %0d, expected %0d", cfg_write_current.address, cfg_axi_bresp, expected));
         end
         if (expected == OKAY) begin
           apply_register_write(cfg_write_current.address, cfg_write_current.data, cfg_write_current.strobe);
         end
-        if ({cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT) begin
+        if ({cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT && expected == OKAY) begin
           commit_done(edge_now);
         end
         cfg_result_resp[cfg_write_current.tag] = cfg_axi_bresp;
@@ -1699,7 +1707,7 @@ module contagem_fma_tb;
       cfg_w_done = 1'b1;
     end
     if (cfg_write_active && cfg_aw_done && cfg_w_done && (cfg_axi_awvalid || cfg_axi_wvalid)
-        && {cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT) begin
+        && {cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT && cfg_write_current.expect_response < 0) begin
       commit_accepted(edge_now);
     end
 
@@ -1713,8 +1721,15 @@ module contagem_fma_tb;
     if (cfg_read_active) begin
       cfg_axi_araddr = cfg_read_current.address;
     end
-    cfg_axi_rready = 1'b1;
-    if (cfg_axi_rvalid === 1'b1) begin
+    cfg_axi_rready = chance(cfg_rready_percent);
+    if (cfg_r_waiting && (cfg_axi_rvalid !== 1'b1 || cfg_axi_rdata !== cfg_r_seen_data)) begin
+      fail("cfg_axi_rvalid or rdata changed before the handshake");
+    end
+    cfg_r_waiting = 1'b0;
+    if (cfg_axi_rvalid === 1'b1 && !cfg_axi_rready) begin
+      cfg_r_waiting = 1'b1;
+      cfg_r_seen_data = cfg_axi_rdata;
+    end else if (cfg_axi_rvalid === 1'b1) begin
       bit [32:0] predicted;
       bit [1:0] expected;
       if (!cfg_read_active || !cfg_ar_done) begin
@@ -1778,6 +1793,7 @@ module contagem_fma_tb;
     operation.data = data;
     operation.strobe = strobe;
     operation.tag = tag;
+    operation.expect_response = -1;
     if (write) begin
       cfg_write_queue.push_back(operation);
     end else begin
@@ -1801,6 +1817,19 @@ module contagem_fma_tb;
     int tag;
     tag = cfg_post(1'b1, address, data, 4'hF);
     cfg_wait(tag);
+  endtask
+
+  task automatic cfg_write_refused(bit [15:0] address, bit [31:0] data);
+    cfg_op_t operation;
+    operation.write = 1'b1;
+    operation.address = address;
+    operation.data = data;
+    operation.strobe = 4'hF;
+    operation.tag = cfg_next_tag;
+    operation.expect_response = SLVERR;
+    cfg_next_tag = cfg_next_tag + 1;
+    cfg_write_queue.push_back(operation);
+    cfg_wait(operation.tag);
   endtask
 
   task automatic cfg_write_strobed(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
@@ -1947,6 +1976,7 @@ module contagem_fma_tb;
     cfg_write_active = 1'b0;
     cfg_read_active = 1'b0;
     cfg_b_waiting = 1'b0;
+    cfg_r_waiting = 1'b0;
     cfg_axi_awvalid = 1'b0;
     cfg_axi_wvalid = 1'b0;
     cfg_axi_arvalid = 1'b0;
@@ -1954,8 +1984,11 @@ module contagem_fma_tb;
     staging_ctrl = 64'd0;
     staging_address = 128'd0;
     control_value = 16'd64;
+    // The core still carries out a descriptor write it has taken, maybe from the cleared
+    // staging registers, and its B is lost.
     if (cfg_commit_open) begin
-      fail("bench: configuration reset during a descriptor write");
+      window_unknown[cfg_commit_window] = 1'b1;
+      cfg_commit_open = 1'b0;
     end
   endtask
 
@@ -2342,6 +2375,37 @@ module contagem_fma_tb;
     sync_window(1, 8'h31);
     write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h111, 8'h21, 18'h00111));
     start_mixed_traffic(100, 0, 3);
+
+    // a configuration reset while a descriptor write waits behind a credit stall
+    wait_engine_idle();
+    fabric_drain_percent = 0;
+    for (int i = 0; i < 18; i++) begin
+      put_full(1, 200 + i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      put_full(2, 300 + i);
+    end
+    wait_host_idle();
+    wait_cycles(20);
+    start_descriptor(2, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h2A2, 8'h32, 18'h00222));
+    while (!cfg_commit_open) begin
+      tick();
+    end
+    wait_cycles(10);
+    assert_cfg_reset();
+    wait_cycles(12);
+    release_cfg_reset();
+    cfg_write_refused(REG_DESC_WINDOW, 32'd5);
+    cfg_read(REG_STATUS, value);
+    if (!value[0]) begin
+      fail("STATUS busy bit clear while the descriptor write cut by the configuration reset is still in the core");
+    end
+    fabric_drain_percent = 100;
+    while (value[0]) begin
+      cfg_read(REG_STATUS, value);
+    end
+    write_descriptor(2, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h3A2, 8'h42, 18'h00322));
+    start_mixed_traffic(60, 0, 3);
     finish_test();
   endtask
 
@@ -2556,6 +2620,15 @@ module contagem_fma_tb;
     for (int w = 10; w <= 13; w++) begin
       release_window(w);
     end
+    wait_engine_idle();
+
+    // fast acknowledgements meet the next fenced request between the queue and the packet builder
+    delay_min = 0;
+    delay_max = 6;
+    for (int i = 0; i < 40; i++) begin
+      put_full(1, 100 + i);
+      wait_cycles(random_range(2, 14));
+    end
     finish_test();
   endtask
 
@@ -2720,8 +2793,18 @@ module contagem_fma_tb;
     cfg_write_strobed(REG_DESC_CTRL_LO, 32'h0000_3300, 4'b0010);
     cfg_expect(REG_DESC_ADDR_2, 32'hA5A5_5A5A, "DESC_ADDR_2");
     cfg_expect(REG_DESC_CTRL_LO, 32'h0000_3300, "DESC_CTRL_LO");
+    cfg_write(REG_DESC_CTRL_HI, 32'h1234_5678);
+    cfg_write(REG_DESC_ADDR_3, 32'hCAFE_F00D);
+    cfg_write(REG_DESC_ADDR_0, 32'h0BAD_BEEF);
+    cfg_expect(REG_DESC_CTRL_HI, 32'h1234_5678, "DESC_CTRL_HI");
+    cfg_expect(REG_DESC_ADDR_3, 32'hCAFE_F00D, "DESC_ADDR_3");
+    cfg_expect(REG_DESC_ADDR_0, 32'h0BAD_BEEF, "DESC_ADDR_0");
+    cfg_write(REG_DESC_CTRL_HI, 32'h0);
+    cfg_write(REG_DESC_ADDR_3, 32'h0);
     cfg_write(REG_DROPPED, 32'h0);
+    cfg_write(REG_REMOTE_ERRORS, 32'hFFFF_FFFF);
     cfg_expect(REG_DROPPED, 32'h0, "DROPPED");
+    cfg_expect(REG_REMOTE_ERRORS, 32'h0, "REMOTE_ERRORS");
     write_control(16'd0);
 
     // windows that drop their stores
@@ -2791,6 +2874,30 @@ module contagem_fma_tb;
     put_line(9, 20, byte_range(32, 32));
     sync_window(9, 8'h09);
     wait_syncs();
+
+    // a rewrite of a fenced window waits behind its parked put
+    write_descriptor(24, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h024, 8'h24, 18'h00240));
+    hold_window[24] = 1'b1;
+    put_full(24, 0);
+    first = last_store;
+    put_full(24, 1);
+    partial = last_store;
+    wait_host_idle();
+    wait_store_sent(first);
+    wait_cycles(20);
+    start_descriptor(24, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h124, 8'h34, 18'h00340));
+    commit_tag = last_tag;
+    wait_cycles(80);
+    if (cfg_result_resp.exists(commit_tag) || stores[partial].request >= 0) begin
+      fail("descriptor write of a window finished, or its parked put left, while the put ahead was unacknowledged");
+    end
+    release_window(24);
+    cfg_wait(commit_tag);
+    wait_store_sent(partial);
+    if (requests[stores[partial].request].edge_seen > cfg_result_edge[commit_tag] + 2) begin
+      fail("descriptor write finished before the parked put of its window had issued");
+    end
+    put_full(24, 2);
     write_control(16'd64);
     finish_test();
   endtask
@@ -2849,6 +2956,17 @@ module contagem_fma_tb;
     end
     release_window(1);
     sync_window(1, 8'h01);
+    wait_engine_idle();
+
+    // responses right behind their requests
+    delay_min = 0;
+    delay_max = 2;
+    for (int i = 0; i < 40; i++) begin
+      get_line(i % 2 == 0 ? 1 : 4, 500 + i, byte_range(0, 16));
+      if (i % 4 == 3) begin
+        wait_cycles(random_range(0, 3));
+      end
+    end
     finish_test();
   endtask
 
@@ -2978,6 +3096,7 @@ module contagem_fma_tb;
     bready_percent = random_range(60, 100);
     rready_percent = random_range(60, 100);
     cfg_bready_percent = random_range(50, 100);
+    cfg_rready_percent = random_range(50, 100);
     windows = 12;
     for (int w = 1; w <= windows; w++) begin
       int op;
@@ -3099,6 +3218,7 @@ module contagem_fma_tb;
     for (int w = 0; w < 256; w++) begin
       window_version[w] = -1;
       window_commit_version[w] = -1;
+      window_unknown[w] = 1'b0;
     end
 
     void'($value$plusargs("test=%s", test_name));
