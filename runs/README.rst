@@ -108,5 +108,16 @@ fails, and the worst slack follows in parentheses.
      - 10,509 to 10,557
      - 44.2 to 44.4%
 
+   * - `p8 <p8_outline_at_freeze.rst>`_
+     - placement
+     - 211.5 x 141
+     - 0 (+68.2)
+     - 0
+     - not run
+     - 1
+     - not run
+     - 10,576
+     - 43.8%
+
 .. image:: placement.png
-   :alt: placement of the base revision in run p4
+   :alt: placement of the base revision in run p8
