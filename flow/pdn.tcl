@@ -71,9 +71,11 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $m6_m9_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Macro supply pins are M4 stripes. The macros draw 3 to 6 mW each through the M5 straps over
-# them, so these are denser than over the cells.
+# them, so these are denser than over the cells. The core straps stop half a micron from a
+# macro rather than at its placement halo, because the rows next to the halo lose too much
+# supply otherwise.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $macro_strap_pitch \
   -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -56,6 +56,7 @@ set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set macro_strap_pitch 2.16
 set macro_strap_offset 0.54
+set macro_grid_halo 0.5
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4

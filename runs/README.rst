@@ -119,5 +119,16 @@ fails, and the worst slack follows in parentheses.
      - 10,576
      - 43.8%
 
+   * - `p9 <p9_grid_near_macros.rst>`_
+     - placement
+     - 211.5 x 141
+     - 0 (+68.2)
+     - 0
+     - not run
+     - 6
+     - grid only, 0 beyond stock
+     - 10,576
+     - 43.8%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p8
