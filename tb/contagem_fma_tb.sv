@@ -374,6 +374,7 @@ module contagem_fma_tb;
   int bready_percent = 100;
   int rready_percent = 100;
   int ar_idle_percent = 0;
+  bit loose_lengths = 1'b0;
   int b_done_store = -1;
   int building_burst = -1;
   int w_handshakes = 0;
@@ -414,7 +415,6 @@ module contagem_fma_tb;
   bit hold_window[256];
   int rsp_credits = 0;
   int rsp_credit_pulses = 0;
-  int rsp_credit_first_edge = 0;
   int rsp_credit_last_edge = 0;
 
   // ---------------------------------------------------------------------------
@@ -445,8 +445,6 @@ module contagem_fma_tb;
   int cfg_result_edge[int];
   int cfg_bready_percent = 100;
   int cfg_rready_percent = 100;
-  int cfg_commit_edge = 0;
-  int cfg_commit_b_edge = 0;
   int cfg_commit_window = 0;
   bit cfg_commit_open = 1'b0;
   bit cfg_b_waiting = 1'b0;
@@ -465,7 +463,6 @@ module contagem_fma_tb;
   // ---------------------------------------------------------------------------
 
   int core_reset_edge = 0;
-  int core_release_edge = 0;
   int core_release_cycle = 0;
   bit core_in_reset = 1'b0;
   bit core_ready_seen = 1'b0;
@@ -475,9 +472,7 @@ module contagem_fma_tb;
   int cfg_release_cycle = 0;
   bit cfg_in_reset = 1'b0;
   int cfg_reset_edges = 0;
-  bit cfg_ready_seen = 1'b0;
   int cfg_release_edges = 0;
-  int cfg_first_accept_edge = 0;
 
   // ---------------------------------------------------------------------------
   // Session state
@@ -1085,7 +1080,7 @@ module contagem_fma_tb;
   // Checking one sync return
   // ---------------------------------------------------------------------------
 
-  function automatic void check_sync_return(int edge_now);
+  function automatic void check_sync_return();
     sync_t sync;
     int window;
     int count;
@@ -1342,7 +1337,7 @@ module contagem_fma_tb;
       burst = stores[w_store].burst;
       host_wdata = stores[w_store].data;
       host_wstrb = stores[w_store].strobe;
-      host_wlast = bursts[burst].beats_sent == int'(bursts[burst].length);
+      host_wlast = loose_lengths ? chance(50) : bursts[burst].beats_sent == int'(bursts[burst].length);
     end
     host_wvalid = w_presenting;
     if (w_presenting && host_wready === 1'b1) begin
@@ -1405,7 +1400,7 @@ module contagem_fma_tb;
       ar_presenting = 1'b1;
       host_arid = ar_current.id;
       host_araddr = {ar_current.window, 20'(random32())};
-      host_arlen = 8'd0;
+      host_arlen = loose_lengths ? 8'(random32()) : 8'd0;
       host_arsize = 3'd6;
       host_arburst = BURST_INCR;
     end
@@ -1437,7 +1432,7 @@ module contagem_fma_tb;
     r_was_taken = 1'b0;
     if (host_rvalid === 1'b1) begin
       if (host_rready) begin
-        check_sync_return(edge_now);
+        check_sync_return();
         r_was_taken = 1'b1;
       end else begin
         r_waiting = 1'b1;
@@ -1509,7 +1504,6 @@ module contagem_fma_tb;
         fail($sformatf("engine has handed out %0d response credits, more than its %0d entries", rsp_credits, RSP_DEPTH));
       end
       if (rsp_credit_pulses == 1) begin
-        rsp_credit_first_edge = edge_now;
         if (cycle - core_release_cycle < SWEEP_CYCLES) begin
           fail($sformatf("response credit %0d cycles after rst_n rose, inside the sweep", cycle - core_release_cycle));
         end
@@ -1591,7 +1585,7 @@ module contagem_fma_tb;
   endfunction
 
   // DESC_COMMIT accepted: stores whose B has not come yet may use either descriptor
-  function automatic void commit_accepted(int edge_now);
+  function automatic void commit_accepted();
     descriptor_t descriptor;
     int window;
     int version;
@@ -1613,19 +1607,17 @@ module contagem_fma_tb;
     end
     window_committing[window] = 1'b1;
     window_commit_version[window] = version;
-    cfg_commit_edge = edge_now;
     cfg_commit_window = window;
     cfg_commit_open = 1'b1;
   endfunction
 
-  function automatic void commit_done(int edge_now);
+  function automatic void commit_done();
     int window;
     window = cfg_commit_window;
     window_version[window] = window_commit_version[window];
     window_enabled[window] = descriptors[window_version[window]].ctrl[0];
     window_committing[window] = 1'b0;
     window_unknown[window] = 1'b0;
-    cfg_commit_b_edge = edge_now;
     cfg_commit_open = 1'b0;
   endfunction
 
@@ -1649,7 +1641,6 @@ module contagem_fma_tb;
           fail("configuration port ready before its reset synchronizer released");
         end
         cfg_in_reset = 1'b0;
-        cfg_first_accept_edge = edge_now;
       end else if (cfg_release_edges - 1 > CFG_READY_LIMIT) begin
         fail($sformatf("configuration port not ready %0d cfg_clk edges after cfg_rst_n rose", cfg_release_edges - 1));
       end
@@ -1689,7 +1680,7 @@ module contagem_fma_tb;
           apply_register_write(cfg_write_current.address, cfg_write_current.data, cfg_write_current.strobe);
         end
         if ({cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT && expected == OKAY) begin
-          commit_done(edge_now);
+          commit_done();
         end
         cfg_result_resp[cfg_write_current.tag] = cfg_axi_bresp;
         cfg_result_data[cfg_write_current.tag] = 32'd0;
@@ -1708,7 +1699,7 @@ module contagem_fma_tb;
     end
     if (cfg_write_active && cfg_aw_done && cfg_w_done && (cfg_axi_awvalid || cfg_axi_wvalid)
         && {cfg_write_current.address[15:2], 2'b00} == REG_DESC_COMMIT && cfg_write_current.expect_response < 0) begin
-      commit_accepted(edge_now);
+      commit_accepted();
     end
 
     // read lane
@@ -2011,7 +2002,6 @@ module contagem_fma_tb;
 
   // both domains, as at power-up
   task automatic power_on();
-    bit [31:0] value;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     core_in_reset = 1'b1;
@@ -2038,7 +2028,6 @@ module contagem_fma_tb;
   // ---------------------------------------------------------------------------
 
   task automatic finish_test();
-    bit [31:0] value;
     wait_host_idle();
     release_all();
     fabric_drain_percent = 100;
@@ -2234,6 +2223,7 @@ module contagem_fma_tb;
   // rst_n alone in mid-traffic, with responses in the network
   task automatic test_reset_core();
     int commit_tag;
+    int status_tag;
     int stale_before;
     bit [31:0] value;
     cycle_limit = 5000;
@@ -2246,6 +2236,7 @@ module contagem_fma_tb;
     write_descriptor(5, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h005, 8'h05, 18'h00500));
     write_descriptor(6, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h006, 8'h06, 18'h00600));
     w_idle_percent = 20;
+    status_error_percent = 20;
     start_mixed_traffic(400, 1, 6);
     wait_cycles(260);
     if (network.size() == 0) begin
@@ -2253,12 +2244,14 @@ module contagem_fma_tb;
     end
     note($sformatf("rst_n asserted with %0d responses in the network and %0d requests sent", network.size(), requests.size()));
 
+    cfg_read(REG_REMOTE_ERRORS, value);
+    if (value == 0) begin
+      fail("bench: no remote error counted before the reset");
+    end
+    status_error_percent = 0;
     assert_core_reset();
     wait_cycles(4);
-    cfg_read(REG_STATUS, value);
-    if (value[1] != 1'b1 || value[2] != epoch) begin
-      fail($sformatf("STATUS during the core reset is 0x%08h, expected bit 1 set and epoch %0d", value, epoch));
-    end
+    cfg_expect(REG_STATUS, {29'd0, epoch, 2'b10}, "STATUS during the core reset");
 
     // a descriptor write made during the reset is carried out after the sweep
     start_descriptor(7, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h707, 8'h07, 18'h00700));
@@ -2266,6 +2259,7 @@ module contagem_fma_tb;
     wait_cycles(8);
     release_core_reset();
     w_idle_percent = 0;
+    status_tag = cfg_post(1'b0, REG_STATUS, 32'd0, 4'h0);
 
     // the first accesses after the sweep go to a window the reset disabled
     put_full(1, 3);
@@ -2275,6 +2269,13 @@ module contagem_fma_tb;
     note($sformatf("host port ready %0d cycles after rst_n rose; first write taken at edge +%0d, first sync at +%0d",
                    core_ready_cycle - core_release_cycle, first_write_accept_edge - core_release_cycle,
                    first_read_accept_edge - core_release_cycle));
+    if (cfg_result_edge[status_tag] - core_release_cycle >= SWEEP_CYCLES || cfg_result_data[status_tag][1] != 1'b1) begin
+      fail($sformatf("STATUS read %0d cycles into the sweep is 0x%08h, expected bit 1 set", cfg_result_edge[status_tag] - core_release_cycle,
+                     cfg_result_data[status_tag]));
+    end
+    cfg_expect(REG_DROPPED, 32'd0, "DROPPED after the core reset");
+    cfg_expect(REG_REMOTE_ERRORS, 32'd0, "REMOTE_ERRORS after the core reset");
+    cfg_expect(REG_OUTSTANDING, 32'd0, "OUTSTANDING after the core reset");
     cfg_wait(commit_tag);
     if (cfg_result_edge[commit_tag] - core_release_cycle < SWEEP_CYCLES) begin
       fail("descriptor write made during the reset finished before the sweep ended");
@@ -2343,6 +2344,7 @@ module contagem_fma_tb;
     w_idle_percent = 30;
     delay_min = 8;
     delay_max = 40;
+    status_error_percent = 10;
     start_mixed_traffic(500, 0, 3);
     for (int i = 0; i < 20; i++) begin
       void'(cfg_post(1'b0, REG_STATUS, 32'd0, 4'h0));
@@ -2412,7 +2414,6 @@ module contagem_fma_tb;
   task automatic test_sync();
     int first;
     int second;
-    bit [31:0] value;
     cycle_limit = 5000;
     delay_min = 10;
     delay_max = 40;
@@ -2634,7 +2635,6 @@ module contagem_fma_tb;
 
   task automatic test_ordered();
     int header;
-    int data_line;
     int flag;
     cycle_limit = 5000;
     delay_min = 4;
@@ -2656,7 +2656,6 @@ module contagem_fma_tb;
     put_line(2, 0, byte_range(0, 16));
     header = last_store;
     put_full(2, 10);
-    data_line = last_store;
     put_line(2, 0, byte_range(16, 8));
     flag = last_store;
     wait_host_idle();
@@ -2667,7 +2666,6 @@ module contagem_fma_tb;
     put_line(2, 20, byte_range(0, 16));
     header = last_store;
     put_line(2, 30, byte_range(0, 32));
-    data_line = last_store;
     put_line(2, 20, byte_range(16, 8));
     flag = last_store;
     wait_host_idle();
@@ -2767,7 +2765,6 @@ module contagem_fma_tb;
   endtask
 
   task automatic test_descriptor();
-    bit [31:0] value;
     int first;
     int partial;
     int commit_tag;
@@ -2904,8 +2901,6 @@ module contagem_fma_tb;
 
   task automatic test_getatomic();
     int first;
-    int store;
-    bit [31:0] value;
     cycle_limit = 6000;
     delay_min = 5;
     delay_max = 80;
@@ -2917,6 +2912,7 @@ module contagem_fma_tb;
     write_descriptor(4, make_ctrl(OP_ATOMIC, RELAXED, 2'd2), make_address(12'h204, 8'h34, 18'h3FFF8));
     write_descriptor(5, make_ctrl(OP_ATOMIC, RELAXED, 2'd3), make_address(12'h205, 8'h35, 18'h00005));
     write_descriptor(6, make_ctrl(OP_GET, ORDERED, 2'd0), make_address(12'h206, 8'h36, 18'h00006));
+    write_descriptor(7, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h207, 8'h37, 18'h00007));
 
     // a mix with responses out of order
     for (int i = 0; i < 240; i++) begin
@@ -2950,9 +2946,13 @@ module contagem_fma_tb;
         host_beat(byte_range(0, 8 * random_range(1, 8)));
       end
     end
+    for (int i = 0; i < 4; i++) begin
+      put_full(7, i);
+    end
     wait_cycles(450);
     if (requests.size() - first != TAGS) begin
-      fail($sformatf("%0d gets left with their responses held, expected exactly %0d tags' worth", requests.size() - first, TAGS));
+      fail($sformatf("%0d requests left with the gets' responses held, expected exactly %0d tags' worth and nothing behind them",
+                     requests.size() - first, TAGS));
     end
     release_window(1);
     sync_window(1, 8'h01);
@@ -2971,8 +2971,6 @@ module contagem_fma_tb;
   endtask
 
   task automatic test_combining();
-    int store;
-    int first;
     int open_lines;
     int closed;
     int window_first;
@@ -3028,7 +3026,6 @@ module contagem_fma_tb;
     end
 
     // empty beats neither open nor close a line
-    first = requests.size();
     put_line(4, 0, byte_range(0, 8));
     put_line(4, 5, 64'd0);
     put_line(4, 0, byte_range(8, 8));
@@ -3097,6 +3094,7 @@ module contagem_fma_tb;
     rready_percent = random_range(60, 100);
     cfg_bready_percent = random_range(50, 100);
     cfg_rready_percent = random_range(50, 100);
+    loose_lengths = 1'b1;
     windows = 12;
     for (int w = 1; w <= windows; w++) begin
       int op;
@@ -3117,7 +3115,7 @@ module contagem_fma_tb;
         window = random_range(1, windows);
         index = random_range(0, 7);
         beats = random_range(1, 4);
-        size = chance(70) ? 3'd6 : 3'(random_range(4, 5));
+        size = chance(60) ? 3'd6 : 3'(random_range(0, 5));
         kind = chance(85) ? BURST_INCR : (chance(70) ? BURST_FIXED : BURST_WRAP);
         host_burst(8'(random32()), {8'(window), 14'(index), 6'd0}, beats, size, kind);
         for (int i = 0; i < beats; i++) begin
