@@ -373,7 +373,7 @@ A put store hits an open line when its window and line index match, and its
 strobed bytes are merged in. Where two stores to one line overlap, the later
 store's bytes win. A store that misses takes a free buffer line. When all
 ``OPEN_LINES`` open lines are in use, the least recently written one closes
-first. ``OPEN_LINES`` is a parameter of the RTL (planned 32) and the testbench
+first. ``OPEN_LINES`` is a parameter of the RTL (16 in the base revision) and the testbench
 reads it from there.
 
 An open line closes when:

@@ -27,7 +27,7 @@ Clocks                            ``clk`` (core, 0.952 ns), ``cfg_clk`` (1.904 n
 Resets                            ``rst_n`` (core), ``cfg_rst_n`` (configuration)
 Modes                             ``func`` and ``shift``
 Port prefixes                     ``host_``, ``req_``, ``rsp_``, ``cfg_axi_``, ``scan_``
-Sizing parameter                  ``OPEN_LINES``, planned 32, accepted 16 to 40
+Sizing parameter                  ``OPEN_LINES``, 16 in the base revision (accepted 16 to 40)
 ================================  ====================================================
 
 Units
@@ -158,8 +158,9 @@ closes before its signal line does. Where one store closes several lines
 (a flush of a relaxed window, or a signal line), the tracker closes one line
 a cycle and the ingress waits.
 
-Each open line costs roughly 100 flops and 150 other cells (estimate), which
-is why ``OPEN_LINES`` is the main size knob (see Area).
+Each open line costs about 140 flops (the tracker held 4,483 at 32 lines)
+and its share of the compare and age logic, which is why ``OPEN_LINES`` is
+the main size knob (see Area and size).
 
 Ordering, parking and syncs
 ---------------------------
@@ -291,9 +292,9 @@ would add only about 2 points. We use the reading without macros, under
 which the final revision's rise is the 3.5 points that the outline must
 absorb. The core of about 193 by 129 um was the starting point. The first
 placement of the base RTL came out larger than these estimates (see Area and
-size), and the core was enlarged to 210 by 140 um to hold 44%. The outline is
-set from the placed base revision at RTL freeze, and the final revision keeps
-it.
+size), so the core grew to 210 by 140 um, and at RTL freeze the outline was
+set from the placed base revision to a core of 211.5 by 141 um (run record
+p8). The final revision keeps it.
 
 Pins
 ~~~~
@@ -478,17 +479,17 @@ entries). If every field of a request travels in the queue, that is about 40
 bits an entry and some 5,500 flops, a third of the estimate, so its entries
 should stay narrow.
 
-``OPEN_LINES`` is planned at 32 and may go from 16 to 40. It is set from the
-first placed count and checked again after the clock tree. Fewer lines merge
-fewer scattered stores but still take one write a cycle. If it ends at
-either end of the range, the planned size is corrected instead.
+``OPEN_LINES`` was planned at 32 and may go from 16 to 40. It is set from
+the first placed count and checked again after the clock tree. Fewer lines
+merge fewer scattered stores but still take one write a cycle.
 
 The first placement of the base RTL, with ``OPEN_LINES`` at 32, came to
-about 57,000 placed cells and 17,700 flops, well above these estimates, at
-1.4% SLVT. That is why the core grew to 210 by 140 um. The line tracker
-alone holds about 4,500 flops at 32 lines, so ``OPEN_LINES`` is the first
-lever if the count is to come down. Current figures are kept in the run
-records in ``runs/``, not here.
+about 57,000 placed cells and 17,700 flops, well above these estimates. The
+count only falls with fewer lines, so the base revision takes the end of the
+range, ``OPEN_LINES`` = 16. The count is expected to stay above 46,000 even
+so, and the planned size is then corrected to the placed count of that
+revision, which its run record gives. Current figures are kept in the run records in ``runs/``,
+not here.
 
 Revisions
 ---------
