@@ -118,9 +118,10 @@ are the message model and the pipeline model, run by ``make model``.
        on an ambiguous figure.
      - medium
      - Utilization is standard-cell area over core area less macros, which
-       gives 3.5 points for 8%. The core becomes about 193 by 129 um.
-     - floorplan and scan check, in CI and at RTL freeze, run record p2,
-       and the final revision's run record
+       gives 3.5 points for 8%. The core becomes about 193 by 129 um, and is
+       set from the placed base revision at RTL freeze (211.5 by 141 um).
+     - floorplan and scan check, in CI and at RTL freeze, run records p2
+       and p8, and the final revision's run record
    * - R2-1
      - A sync records the issue count and returns when the completion count
        reaches it. An acknowledgement of a put issued after the sync can
