@@ -8,6 +8,11 @@ CC ?= cc
 MURPHI ?= rumur
 MODELS := messages pipeline
 
+# The message model proves progress itself and ends in a state with nothing
+# left to do, while the clocked pipeline model must never stand still.
+DEADLOCK_messages := stuck
+DEADLOCK_pipeline := stuttering
+
 .PHONY: model test $(MODELS)
 
 model: $(MODELS)
@@ -22,7 +27,7 @@ $(MODELS): %: $(BUILD)/%
 	@tail -1 $(BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'
 
 $(BUILD)/%: murphi/%.m | $(BUILD)
-	$(MURPHI) --deadlock-detection stuck --threads $(THREADS) --output $@.c $<
+	$(MURPHI) --deadlock-detection $(DEADLOCK_$*) --threads $(THREADS) --output $@.c $<
 	$(CC) -O2 -mcx16 -o $@ $@.c -lpthread
 
 $(BUILD):
