@@ -33,6 +33,9 @@ halo of ``u_desc_ctrl`` at the west edge, where a group of large buffers sits
 and the straps stop at the macro's halo. It is within the limit of 2% but
 above the aim of 1%, and it moves with the placement.
 
+The early sign-off run on the placed DEF of the new outline passed lock,
+taps, exceptions, constraints and SDC again, in 9 minutes at three cores.
+
 The outline now holds for the final revision, whose 8% more logic should add
 about 3.5 points of utilization. The pins moved with the wider edge, which is
 allowed until the base revision signs off.
