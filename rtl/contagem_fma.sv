@@ -1,7 +1,9 @@
 // Contagem-FMA top: reset synchronizers, configuration slave and the core units
 
 module contagem_fma #(
-  parameter int OPEN_LINES = 32
+  // The first placement came out well above the instance budget, and the count only falls
+  // with fewer open lines, so the base revision takes the low end of the accepted 16 to 40.
+  parameter int OPEN_LINES = 16
 ) (
   // clock, reset and test
   input  logic         clk,
