@@ -72,12 +72,26 @@ module fma_counters
     end
   end
 
-  assign issue_count = issue_word[issue_window[1:0]*16 +: 16];
+  // Lanes are picked and written with constant selects, because a variable part-select is
+  // lowered by some tools into a shift that reads past the vector.
+  always_comb begin
+    issue_count = issue_word[15:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (issue_window[1:0] == 2'(lane)) begin
+        issue_count = issue_word[lane*16 +: 16];
+      end
+    end
+  end
+
   assign issue_count_next = issue_count + 16'd1;
 
   always_comb begin
     issue_word_next = issue_word;
-    issue_word_next[issue_window[1:0]*16 +: 16] = issue_count_next;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (issue_window[1:0] == 2'(lane)) begin
+        issue_word_next[lane*16 +: 16] = issue_count_next;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -153,11 +167,26 @@ module fma_counters
     end
   end
 
-  assign complete_count_next = complete_word[complete_c2_window[1:0]*16 +: 16] + {15'd0, complete_c2_increment};
+  logic [15:0] complete_count;
+
+  always_comb begin
+    complete_count = complete_word[15:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (complete_c2_window[1:0] == 2'(lane)) begin
+        complete_count = complete_word[lane*16 +: 16];
+      end
+    end
+  end
+
+  assign complete_count_next = complete_count + {15'd0, complete_c2_increment};
 
   always_comb begin
     complete_word_next = complete_word;
-    complete_word_next[complete_c2_window[1:0]*16 +: 16] = complete_count_next;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (complete_c2_window[1:0] == 2'(lane)) begin
+        complete_word_next[lane*16 +: 16] = complete_count_next;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

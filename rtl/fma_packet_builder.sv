@@ -531,8 +531,11 @@ module fma_packet_builder
 
   // Only a request that reserved an entry may park, so any other must find its window free
   // to issue.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    p1_fire && p1_is_request && !p1_reserved && !p1_replayed |-> !(p1_order[1] || p1_signal || p1_flagged));
+  always_ff @(posedge clk) begin
+    if (rst_n && p1_fire && p1_is_request && !p1_reserved && !p1_replayed) begin
+      assert (!(p1_order[1] || p1_signal || p1_flagged));
+    end
+  end
 
   // list updates
   logic [PARK_ENTRIES-1:0] entry_insert;
