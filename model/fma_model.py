@@ -6,7 +6,7 @@ from dataclasses import dataclass, field, fields
 # sizes
 WINDOWS = 256
 BUFFER_LINES = 128
-OPEN_LINES = 32
+OPEN_LINES = 16
 TAGS = 256
 SYNC_SLOTS = 8
 PARK_ENTRIES = 16
