@@ -2398,6 +2398,7 @@ module contagem_fma_tb;
     wait_cycles(12);
     release_cfg_reset();
     cfg_write_refused(REG_DESC_WINDOW, 32'd5);
+    cfg_expect(REG_DESC_WINDOW, 32'd0, "DESC_WINDOW after a write refused while busy");
     cfg_read(REG_STATUS, value);
     if (!value[0]) begin
       fail("STATUS busy bit clear while the descriptor write cut by the configuration reset is still in the core");
@@ -2484,6 +2485,20 @@ module contagem_fma_tb;
     end
     release_window(4);
     wait_syncs();
+
+    // a put right behind the sync, which may reach the packet builder just after the sync holds the window
+    for (int gap = 0; gap < 8; gap++) begin
+      hold_window[4] = 1'b1;
+      put_full(4, 10 + 2 * gap);
+      first = last_store;
+      wait_store_sent(first);
+      sync_window(4, 8'(8'h80 + gap));
+      wait_cycles(gap);
+      put_full(4, 11 + 2 * gap);
+      wait_cycles(50);
+      release_window(4);
+      wait_syncs();
+    end
 
     // with idle closing off, only the sync closes a partial line
     write_control(16'd0);
@@ -2619,6 +2634,30 @@ module contagem_fma_tb;
       wait_cycles(6);
     end
     for (int w = 10; w <= 13; w++) begin
+      release_window(w);
+    end
+    wait_engine_idle();
+
+    // a window held by a sync needs an entry too, while all sixteen are taken
+    hold_all = 1'b1;
+    first = requests.size();
+    for (int w = 20; w <= 35; w++) begin
+      put_full(w, 10);
+    end
+    put_full(10, 2000);
+    wait_requests(first + 17);
+    for (int w = 20; w <= 35; w++) begin
+      put_full(w, 11);
+    end
+    sync_window(10, 8'hA0);
+    wait_host_idle();
+    wait_cycles(20);
+    put_full(10, 2001);
+    wait_cycles(80);
+    hold_all = 1'b0;
+    release_window(10);
+    wait_cycles(60);
+    for (int w = 20; w <= 35; w++) begin
       release_window(w);
     end
     wait_engine_idle();
