@@ -71,8 +71,8 @@ early: $(SYNTH_NETLIST)
 	input=$(EARLY_DEF); [ -f $$input ] || input=$(SYNTH_NETLIST); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/early --early $$input
 
-# Mutants join once the testbench passes, and coverage from the RTL freeze on.
-DESIGN_CHECKS ?= lock,design,bench
+# The testbench passes and the RTL is frozen, so mutants and coverage run on every landing.
+DESIGN_CHECKS ?= lock,design,bench,coverage,mutants
 check-design:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/design --only $(DESIGN_CHECKS)
 
