@@ -5,8 +5,8 @@ The plan was reviewed before any design work by engineers who had no part in
 it. They worked concrete cases through it and reported only faults they could
 show with a failing case. Every finding below was fixed in the plan and the
 interface specification. A second review of the revised plan found the three
-R2 cases. Findings of the protocol models and of the tests are added as new
-rows.
+R2 cases. Findings of the protocol models (M rows) and of the tests are
+added as new rows.
 
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
@@ -149,3 +149,40 @@ are the message model and the pipeline model, run by ``make model``.
        head, before D1. While none is free the head waits, and woken parked
        requests still pass.
      - ``test=fence``, pipeline model
+   * - M-1
+     - Pipeline model. A request one cycle behind a sync reaches the queue
+       head while the sync is in D2, before the window is held, so it does
+       not reserve a parking entry. At P1 the window is held and the request
+       must park without an entry.
+     - high
+     - A window counts as held for the reservation from the cycle its sync
+       leaves the drain queue.
+     - ``test=sync`` (put right behind a sync), ``test=fence`` (held window
+       while all sixteen entries are taken), pipeline model
+   * - M-2
+     - Pipeline model. A request reserves an entry, items of its window join
+       the entry while it is in D1 to P1, and then it issues and gives the
+       entry back, which loses the joined items.
+     - high
+     - The entry is given back only if nothing joined it. Otherwise it stays,
+       and its new head waits for the acknowledgement of the request that
+       issued.
+     - ``test=fence`` (fast acknowledgements beside fenced requests),
+       ``test=descriptor`` (rewrite behind a parked put), pipeline model
+   * - M-3
+     - Pipeline model. Four windows share a counter word, and a word read in
+       the cycle it is written is unknown as a whole. Forwarding only the
+       written 16-bit field leaves the other three windows' counts unknown.
+     - high
+     - Every counter write writes the whole word, and the whole word is
+       forwarded.
+     - pipeline model. No bench case aims at four windows of one word yet.
+   * - M-4
+     - Message model. Two core resets with an acknowledgement of the first
+       epoch still in the network bring the one-bit epoch back to its old
+       value, and the stale acknowledgement is counted.
+     - low
+     - None. The interface specification already requires such responses to
+       be delivered or lost before the next core reset ends, and the
+       integration notes pass that on.
+     - message model. Outside the specification, so not tested.

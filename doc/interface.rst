@@ -435,11 +435,21 @@ Parking
 Up to 16 windows can have requests waiting at once. A request that may have to
 wait (fenced window, held window or final-revision signal line) reserves a
 parking entry as it reaches the head of the drain queue, before it reads its
-data. Later requests, syncs and descriptor writes of a window that has an
-entry join that window's list. While no entry is free, the queue head waits,
-but parked windows still wake and issue, so the engine never deadlocks on
-parking. A request that reserved an entry and then finds it can issue gives
-the entry back.
+data. For this a window counts as held from the cycle its sync leaves the
+drain queue, so a request right behind a sync also reserves. Later requests,
+syncs and descriptor writes of a window that has an entry, reserved or
+parked, join that window's list. While no entry is free, the queue head
+waits, but parked windows still wake and issue, so the engine never
+deadlocks on parking.
+
+A request that reserved an entry and then finds it can issue gives the entry
+back, unless later items of its window joined it meanwhile. The entry then
+stays, and the first of those items waits for the acknowledgement of the
+request that issued if it must wait, or leaves at once if it need not.
+
+Every request that may wait is parked first and then reads its window's
+completion count, even when the window is idle. A fenced request of an idle
+window therefore leaves about six cycles later than a relaxed one.
 
 Full-line latency and rate
 --------------------------
@@ -617,6 +627,13 @@ Where requests meet
    * - A response and a parked request's completion read in the same cycle
      - No completion is missed. The parked request issues once the count
        reaches its target, whichever of the two came first.
+   * - A sync and a request of its window right behind it
+     - The request reserves a parking entry as though the window were
+       already held, and leaves only once the sync's N has been reached.
+   * - A fenced request that can issue, with later items of its window
+       joined to its entry
+     - The request issues and the entry stays with the joined items, which
+       wait for its acknowledgement if they must wait.
    * - The seventeenth window that must park
      - The queue head waits for a free entry. Parked windows still wake and
        issue, which frees entries.

@@ -174,15 +174,30 @@ read, which is its target.
 Such a request reserves a parking entry at the queue head, before D1. There
 are 16 entries, one per waiting window, each with its target and a list of
 the window's later buffer lines (head and tail pointers into a 128-entry
-next-line array in flops). A request that must wait parks in its entry and
-reads the completion count once, by taking one cycle from the response path,
-which is credit-buffered and loses nothing by it. After that the entry is
-woken by the completion updates of its window. Later requests, syncs and
-descriptor writes of a window that has an entry join its list at the queue
-head, so one window's backlog never blocks another. A woken window's head goes
-back through D1 ahead of the queue and reads its data and address word
-again. A request that reserved an entry and can issue after all gives it
-back.
+next-line array in flops, with the lines' attributes kept in spare bits of
+the tag table macros). A window counts as held for the reservation from the
+cycle its sync leaves the queue, because a request one cycle behind the sync
+reaches the queue head before the sync has set the hold at P1.
+
+A request that must wait parks in its entry and reads the completion count
+once, by taking one cycle from the response path, which is credit-buffered
+and loses nothing by it. Such reads go ahead of responses. P1 does not have
+the completion count, so every request that may wait parks first, even in an
+idle window, which costs a fenced request about six cycles on top of its
+round trip. After that the entry is woken by the completion updates of its
+window, and a woken head issues without a second check, since nothing of its
+window can issue while it is parked.
+
+Later requests, syncs and descriptor writes of a window that has an entry,
+reserved or parked, join its list at the queue head, so one window's backlog
+never blocks another. They must also join an entry that is only reserved, or
+a sync or descriptor write would pass the request that is about to park. A
+woken window's head goes back through D1 ahead of the queue and reads its
+data and address word again. When a list head leaves, the next one parks with
+the issue count just taken as its target if it must wait, or is woken at
+once. A request that reserved an entry and can issue after all gives the
+entry back, unless items of its window joined it meanwhile, in which case the
+entry stays with them.
 
 The reservation at the queue head is what keeps parking free of deadlock.
 Without it, a seventeenth window could reach P1 with no entry left, stop the
@@ -205,7 +220,10 @@ which frees the tag. The counters are 16 bits, four to a 64-bit word, so the
 256 windows fill the 64 words of each counter macro. The issue counts are
 read and written by the packet builder and the completion counts by the
 response path, each in a read-modify-write pipeline that forwards its own
-recent writes. An engine-wide count of outstanding requests in flops stops
+recent writes. Four windows share a word, and a word read in the cycle it is
+written comes back unknown as a whole, so every counter write writes the
+whole word and the whole word is forwarded, not only the 16 bits that
+changed. An engine-wide count of outstanding requests in flops stops
 issue at 32,767, so no window's count can wrap past its target.
 
 After the core reset releases, a 64-cycle sweep writes zero into every word
@@ -514,7 +532,11 @@ Verification
 The interface specification and a Python reference model come first. Two
 Murphi models check the window protocol before its RTL is written, one of
 the messages and one of the I2 to P2 pipeline with its tables, forwarding and
-parking. The self-checking testbench is written from the interface
+parking. Their findings are folded into this plan, the interface
+specification and the review table, and ``model/README.rst`` gives their
+sizes and what they leave out (no signal lines, no ``cfg_rst_n``, a few host
+events per run, and in the pipeline model no gets, tags or multi-line
+flushes). The self-checking testbench is written from the interface
 specification by an engineer who did not write the RTL. Its runs and the
 flow checks that cover each review finding are listed in
 ``doc/design_review.rst``.
