@@ -21,7 +21,8 @@ INPUTS_floorplan := $(SYNTH_NETLIST)
 INPUTS_global_place := $(FUNC_SDC)
 INPUTS_scan_stitch := $(FUNC_SDC)
 INPUTS_place := $(FUNC_SDC)
-stage_settings = awk '/^\# (Platform|Floorplan|Power grid|Global placement|Scan|Placement repair|Picture)$$/ { on = /^\# (Platform|Floorplan|$(SETTINGS_$(1)))$$/ } on' flow/settings.tcl
+# A section of the settings begins at a comment of words alone, such as "# Power grid".
+stage_settings = awk '/^\# [A-Za-z ]+$$/ { on = /^\# (Platform|Floorplan|$(SETTINGS_$(1)))$$/ } on' flow/settings.tcl
 
 $(STAMPS)/layout_%: FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME) $$($(call stage_settings,$*))" \
