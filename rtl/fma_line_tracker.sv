@@ -52,7 +52,6 @@ module fma_line_tracker
 
   localparam int LINES = OPEN_LINES;
   localparam int PAIRS = LINES * (LINES - 1) / 2;
-  localparam logic [1:0] AGE_EXPIRED = 2'd2;
 
   // lowest set bit, log-depth prefix
   function automatic logic [LINES-1:0] lowest_entry(input logic [LINES-1:0] vector);
@@ -85,7 +84,8 @@ module fma_line_tracker
   logic [6:0]       open_buffer [LINES];
   logic [1:0]       open_order [LINES];
   logic [63:0]      open_mask [LINES];
-  logic [1:0]       open_age [LINES];
+  logic [LINES-1:0] idle_once;
+  logic [LINES-1:0] idle_twice;
 
   // Bit pair_index(i, j) is set when entry i was written before entry j. Every write
   // makes its entry the youngest, so the open entries stay in a total order. The
@@ -119,7 +119,7 @@ module fma_line_tracker
       window_match[e] = open_valid[e] && open_window[e] == i2_window;
       line_hit[e] = open_valid[e] && open_window[e] == i2_window && open_index[e] == i2_index;
       line_fills[e] = &(open_mask[e] | i2_strobe);
-      expired[e] = open_valid[e] && open_age[e] == AGE_EXPIRED;
+      expired[e] = open_valid[e] && idle_twice[e];
     end
   end
 
@@ -251,7 +251,6 @@ module fma_line_tracker
   logic [7:0]  early_window;
   logic [1:0]  early_order;
   logic [6:0]  hit_buffer;
-  logic [1:0]  hit_order;
   logic [6:0]  first_buffer;
   logic [13:0] first_index;
   logic [1:0]  first_order;
@@ -262,7 +261,6 @@ module fma_line_tracker
     early_window = '0;
     early_order = '0;
     hit_buffer = '0;
-    hit_order = '0;
     first_buffer = '0;
     first_index = '0;
     first_order = '0;
@@ -272,7 +270,6 @@ module fma_line_tracker
       early_window = early_window | (early_pick[e] ? open_window[e] : '0);
       early_order = early_order | (early_pick[e] ? open_order[e] : '0);
       hit_buffer = hit_buffer | (line_hit[e] ? open_buffer[e] : '0);
-      hit_order = hit_order | (line_hit[e] ? open_order[e] : '0);
       first_buffer = first_buffer | (window_first[e] ? open_buffer[e] : '0);
       first_index = first_index | (window_first[e] ? open_index[e] : '0);
       first_order = first_order | (window_first[e] ? open_order[e] : '0);
@@ -332,12 +329,15 @@ module fma_line_tracker
     assign open_mask[entry] = mask;
   end
 
+  // idle ticks since the last write
   always_ff @(posedge clk) begin
     for (int e = 0; e < LINES; e++) begin
       if (write_vector[e]) begin
-        open_age[e] <= '0;
-      end else if (idle_tick && open_valid[e] && open_age[e] != AGE_EXPIRED) begin
-        open_age[e] <= open_age[e] + 2'd1;
+        idle_once[e] <= 1'b0;
+        idle_twice[e] <= 1'b0;
+      end else if (idle_tick) begin
+        idle_once[e] <= 1'b1;
+        idle_twice[e] <= idle_once[e];
       end
     end
   end
@@ -487,7 +487,7 @@ module fma_line_tracker
     end else if (merge_closes) begin
       queue_push_line <= hit_buffer;
       queue_push_index <= i2_index;
-      queue_push_order <= hit_order;
+      queue_push_order <= i2_order;
     end else if (entry_push) begin
       queue_push_line <= first_buffer;
       queue_push_index <= first_index;
