@@ -5,7 +5,7 @@ module contagem_fma_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // limits and sizes from the interface specification
+  // limits and sizes
   localparam int RSP_DEPTH = 8;
   localparam int SYNC_SLOTS = 8;
   localparam int TAGS = 256;
@@ -1543,7 +1543,7 @@ module contagem_fma_tb;
     return result;
   endfunction
 
-  // read values the bench can predict, or -1 in the upper word for counts and status
+  // read values the bench can predict; bit 32 marks counts and status, which it cannot
   function automatic bit [32:0] predicted_read(bit [15:0] address);
     case ({address[15:2], 2'b00})
       REG_ID: return {1'b0, ID_BASE};
