@@ -15,14 +15,14 @@ set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile
 # The core holds the placed base revision at 44%, 3:2 with the long edge south. Margins and
 # halos are whole multiples of the row height, and a pin channel takes the escapes of two
 # facing macros and the hold buffers of their inputs.
-set core_width 211.5
-set core_height 141.0
+set core_width 200.3
+set core_height 133.5
 set core_margin 1.08
 set south_band 35.0
 set macro_halo 2.16
 set pin_channel 10.26
-set buffer_row_x 40.0
-set north_row_x 118.8
+set buffer_row_x 36.0
+set north_row_x 112.0
 set pin_length 0.5
 set corner_keepout 1.0
 set signal_layers M2-M7

@@ -130,5 +130,16 @@ fails, and the worst slack follows in parentheses.
      - 10,576
      - 43.8%
 
+   * - `p10 <p10_open_lines_16.rst>`_
+     - placement
+     - 200.3 x 133.5
+     - 0 (+87.2)
+     - 0
+     - not run
+     - 1
+     - not run
+     - 9,282
+     - 44.1%
+
 .. image:: placement.png
-   :alt: placement of the base revision in run p8
+   :alt: placement of the base revision in run p10
