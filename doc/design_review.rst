@@ -111,7 +111,8 @@ are the message model and the pipeline model, run by ``make model``.
      - ``OPEN_LINES`` is set from the first placed count and checked after
        the clock tree. If it ends at either end of its range, the planned
        size is corrected.
-     - run records p1 and p2 (first placement, core resized)
+     - run records p1, p2 and p10 (first placement, core resized,
+       ``OPEN_LINES`` = 16 at the end of its range)
    * - DR-12
      - 8% more logic raises utilization by 2.1 points if the macros are
        counted, against the four points expected, so the outline would freeze
@@ -119,9 +120,9 @@ are the message model and the pipeline model, run by ``make model``.
      - medium
      - Utilization is standard-cell area over core area less macros, which
        gives 3.5 points for 8%. The core becomes about 193 by 129 um, and is
-       set from the placed base revision at RTL freeze (211.5 by 141 um).
-     - floorplan and scan check, in CI and at RTL freeze, run records p2
-       and p8, and the final revision's run record
+       set from the placed base revision at RTL freeze (200.3 by 133.5 um).
+     - floorplan and scan check, in CI and at RTL freeze, run records p2,
+       p8 and p10, and the final revision's run record
    * - R2-1
      - A sync records the issue count and returns when the completion count
        reaches it. An acknowledgement of a put issued after the sync can

@@ -10,8 +10,8 @@ Responses come back on a 128-bit channel and are counted per window, and a
 read on the host port is a sync that returns once its window has drained.
 
 The engine takes one host write beat and sends one request every cycle at
-1.05 GHz on ASAP7. It is one flat block, planned at about 46,000 placed
-instances, with fifteen SRAM macros. What the ports and registers do is specified in
+1.05 GHz on ASAP7. It is one flat block of about 54,000 placed instances
+in the base revision, with fifteen SRAM macros. What the ports and registers do is specified in
 ``doc/interface.rst``. This document covers how the engine is built and laid
 out, and why its sizes are what they are.
 
@@ -277,10 +277,9 @@ The chain length follows from the flop count. The base revision has about
 roughly 400 configuration flops for the two ``cfg_clk`` chains leaves about
 16,900 for 30 chains, so chains are at most about 570 flops long and a full
 load takes about 5.7 us. All 32 pairs of scan ports are present in the base
-revision, because the pins cannot move for the final one. The first
-placement already has about 17,700 flops and clock chains of about 578, so the
-final revision's chains will be about 620 long unless the flop count comes
-down. Shift time is the only cost of that.
+revision, because the pins cannot move for the final one. With 16 open
+lines the placed base revision has clock chains of 513 or 514 flops (run
+record p10), so the final revision's should stay near 555.
 
 Registers with an enable sit behind integrated clock gates
 (``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the wide
@@ -310,9 +309,9 @@ would add only about 2 points. We use the reading without macros, under
 which the final revision's rise is the 3.5 points that the outline must
 absorb. The core of about 193 by 129 um was the starting point. The first
 placement of the base RTL came out larger than these estimates (see Area and
-size), so the core grew to 210 by 140 um, and at RTL freeze the outline was
-set from the placed base revision to a core of 211.5 by 141 um (run record
-p8). The final revision keeps it.
+size), so the core grew to 210 by 140 um. At RTL freeze, with 16 open
+lines, the outline was set from the placed base revision to a core of 200.3
+by 133.5 um (run record p10). The final revision keeps it.
 
 Pins
 ~~~~
@@ -353,13 +352,13 @@ North pins follow the same rule, in this order from the west:
 
 The two clock pins sit side by side, which helps match the two trees.
 
-At one pin every two M5 tracks the 1,990 south pins would need 191 um of the
-193, with a single free track between pins, which is too dense for the
+At one pin every two M5 tracks the 1,990 south pins would need 191 um of an
+edge of about 200, with a single free track between pins, which is too dense for the
 router to reach them on one layer. So the pins of each edge are spread evenly
 between keep-outs of 1 um at the corners and alternate between layers. Pin k
 (counting from 0 at the west) is on M5 when k is even and on M7 when k is
 odd, snapped to a track of its layer. On the south edge pins of one layer
-then sit about 0.19 um apart, which is four M5 tracks or three M7 tracks.
+then sit about 0.2 um apart, which is four M5 tracks or three M7 tracks.
 
 Placement
 ~~~~~~~~~
@@ -395,10 +394,10 @@ can still go there. Rows in such a channel are too short for the regular tap
 pattern, so each short row gets a tap at its west end. Backs of paired
 macros face each other across one halo with no rows between. The nine
 macros of 8.36 um, five pin channels and four back gaps take about 135 um of
-the 193. The row starts about 30 um from the west edge, which leaves room for
+the 200. The row starts about 36 um from the west edge, which leaves room for
 ``u_desc_ctrl`` and its channel, and ends short of the channel of
-``u_desc_addr``. The macros' clock pins join the register clock tree, not a tree of their
-own.
+``u_desc_addr``. The macros' clock pins join the register clock tree, not a
+tree of their own.
 
 Power grid
 ----------
@@ -504,10 +503,14 @@ merge fewer scattered stores but still take one write a cycle.
 The first placement of the base RTL, with ``OPEN_LINES`` at 32, came to
 about 57,000 placed cells and 17,700 flops, well above these estimates. The
 count only falls with fewer lines, so the base revision takes the end of the
-range, ``OPEN_LINES`` = 16. The count is expected to stay above 46,000 even
-so, and the planned size is then corrected to the placed count of that
-revision, which its run record gives. Current figures are kept in the run records in ``runs/``,
-not here.
+range, ``OPEN_LINES`` = 16. With it the base revision synthesizes to about
+46,800 cells and places at about 54,000 instances with taps (run record
+p10), because taps, the scan enable tree and repair add about 7,200. The
+planned size is corrected to that figure, and the final revision's to about
+8% more. A drain queue of 48 entries that holds back the line tracker when
+full was measured at about 5,700 cells less, and is held back until it has
+had the review that an architecture change needs. Current figures are kept
+in the run records in ``runs/``, not here.
 
 Revisions
 ---------
