@@ -125,8 +125,7 @@ module fma_drain_queue
     end
   end
 
-  // Every entry loads through its own clock gate, which saves a load mux on each of
-  // its flops.
+  // entries, each behind its own clock gate
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic             slot_clock;
     logic [WIDTH-1:0] entry;

@@ -409,8 +409,7 @@ module fma_host_ingress
 
   // write responses
 
-  // The lookup result is registered first, to keep the control-word macro and the
-  // lookup stage off the response logic.
+  // lookup results, registered
   logic       seen_valid;
   logic       seen_last;
   logic       seen_error;

@@ -214,8 +214,7 @@ module fma_line_tracker
   logic             early_fields;
 
   // Idle closes and evictions pick from flops, the rest from the match. The push
-  // fields take the shape of the item instead of the accept, which comes later and
-  // adds nothing where a push happens.
+  // fields go by the item's shape, which is known well before the accept.
   assign early_pick = idle_stall ? (idle_pick & expired) : victim;
   assign late_pick = (is_put && any_hit) ? line_hit : window_first;
   assign closes_early = idle_stall || evicting;
@@ -286,7 +285,7 @@ module fma_line_tracker
     end
   end
 
-  // Each entry loads its fields and its mask through clock gates of its own.
+  // entry fields and masks, gated per entry
   for (genvar entry = 0; entry < LINES; entry++) begin : g_entry
     logic        field_clock;
     logic        mask_clock;
@@ -368,9 +367,8 @@ module fma_line_tracker
 
   // free list
 
-  // The spare is picked from the map alone, and a line just given back goes to the
-  // map, or straight to the spare when the map is empty. That keeps the return off
-  // the 128-bit pick.
+  // The spare is picked from the map alone, so a returned line joins the map, or
+  // becomes the spare when the map is empty, and stays off the 128-bit pick.
   logic [BUFFER_LINES-1:0] map_first;
   logic [6:0]              map_first_line;
   logic                    map_empty;
@@ -395,7 +393,7 @@ module fma_line_tracker
     end
   end
 
-  // The drain's returns are registered first, so they reach the spare a cycle later.
+  // returned lines, registered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       returned_valid <= 1'b0;
