@@ -36,3 +36,7 @@ synthesized netlist. The worst path into each unit is now in the window
 lookup (+87.2 ps, the descriptor toggle from the packet builder) and the line
 tracker's free-line return (+89.9 ps). The run was made from a clean checkout
 of the repository, since the working copy held RTL edits in progress.
+
+The placed netlist proved equivalent to the RTL with the scan controls held
+low (exit 0), and the early sign-off run on the placed DEF passed lock, taps,
+exceptions, constraints and SDC.
