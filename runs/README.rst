@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one layout run of the base revision that decided something. The
-flow ran through placement with repair (``make place``), timed at the slow
+Each row is one run of the base revision that decided something, and its
+record gives the details. The layout runs went through placement with repair
+(``make place``), timed at the slow
 corner with ideal clocks, the func constraints, 5% OCV and 30 ps of setup
 uncertainty. Area is the standard-cell area with taps, and utilization is
 that area over the core less the macros. Overflow is that of the global
@@ -24,6 +25,26 @@ fails, and the worst slack follows in parentheses.
      - DRC
      - Area (um2)
      - Utilization
+   * - `s1 <s1_first_synthesis.rst>`_
+     - synthesis
+     - none
+     - -183.8, then none failing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `e1 <e1_first_equivalence.rst>`_
+     - equivalence check
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `b1 <b1_grid_and_channels.rst>`_
      - power grid, then placement (both failed)
      - 193 x 129
