@@ -3,14 +3,14 @@ Runs
 
 Each row is one run of the base revision that decided something, and its
 record gives the details. The layout runs went through placement with repair
-(``make place``), timed at the slow
-corner with ideal clocks, the func constraints, 5% OCV and 30 ps of setup
-uncertainty. Area is the standard-cell area with taps, and utilization is
-that area over the core less the macros. Overflow is that of the global
-routing estimate at the end of the placement stage, in tracks on gcell edges.
-Hold and DRC are judged only once the clock tree is built and the design is
-routed, so they stand as not run here. A WNS of 0 means that no endpoint
-fails, and the worst slack follows in parentheses.
+(``make place``), timed at the slow corner with ideal clocks, the func
+constraints, 5% OCV and 30 ps of setup uncertainty. Area is the standard-cell
+area with taps, and utilization is that area over the core less the macros.
+Overflow is that of the global routing estimate at the end of the placement
+stage, in tracks on gcell edges. Hold and DRC are judged only once the clock
+tree is built and the design is routed, so they stand as not run here. A WNS
+of 0 means that no endpoint fails, and the worst slack follows in
+parentheses.
 
 .. list-table::
    :header-rows: 1
