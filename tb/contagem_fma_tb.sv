@@ -1229,6 +1229,15 @@ module contagem_fma_tb;
     end
   endfunction
 
+  function automatic void release_request_at(int request, int due);
+    foreach (network[i]) begin
+      if (network[i].request == request) begin
+        network[i].held = 1'b0;
+        network[i].due = due;
+      end
+    end
+  endfunction
+
   function automatic void release_all();
     hold_all = 1'b0;
     for (int w = 0; w < 256; w++) begin
@@ -1910,6 +1919,14 @@ module contagem_fma_tb;
     end
   endtask
 
+  // every store has left and sits in the network, held or not
+  task automatic wait_engine_idle_but_held();
+    wait_host_idle();
+    while (stores_inside > 0 || fabric_buffer.size() > 0) begin
+      tick();
+    end
+  endtask
+
   function automatic int unacknowledged();
     int count;
     count = 0;
@@ -2500,6 +2517,48 @@ module contagem_fma_tb;
       wait_syncs();
     end
 
+    // a sync and a put of an idle window in back-to-back cycles
+    for (int gap = 0; gap < 3; gap++) begin
+      sync_window(2, 8'(8'h90 + gap));
+      wait_cycles(gap);
+      put_full(2, 40 + gap);
+      wait_syncs();
+      wait_engine_idle();
+    end
+
+    // acknowledgements of the windows that share one counter word, in an order of our own, back to back
+    for (int round = 0; round < 2; round++) begin
+      int base;
+      int count;
+      int order[8];
+      int made[8];
+      base = round == 0 ? 12 : 16;
+      count = round == 0 ? 2 : 4;
+      for (int w = base; w < base + count; w++) begin
+        write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(w), 8'(w), 18'(w * 16)));
+        hold_window[w] = 1'b1;
+      end
+      for (int i = 0; i < 8; i++) begin
+        put_full(base + i % count, 60 + i);
+        made[i] = last_store;
+      end
+      wait_engine_idle_but_held();
+      if (count == 2) begin
+        order = '{1, 0, 2, 3, 5, 4, 6, 7};
+      end else begin
+        order = '{3, 0, 6, 1, 5, 2, 7, 4};
+      end
+      for (int i = 0; i < 8; i++) begin
+        release_request_at(stores[made[order[i]]].request, cycle + 2 + i);
+      end
+      wait_cycles(20);
+      for (int w = base; w < base + count; w++) begin
+        hold_window[w] = 1'b0;
+        sync_window(w, 8'(w));
+      end
+      wait_syncs();
+    end
+
     // with idle closing off, only the sync closes a partial line
     write_control(16'd0);
     put_line(5, 3, byte_range(8, 8));
@@ -2649,9 +2708,10 @@ module contagem_fma_tb;
     for (int w = 20; w <= 35; w++) begin
       put_full(w, 11);
     end
-    sync_window(10, 8'hA0);
     wait_host_idle();
     wait_cycles(20);
+    sync_window(10, 8'hA0);
+    wait_cycles(1);
     put_full(10, 2001);
     wait_cycles(80);
     hold_all = 1'b0;
@@ -2661,6 +2721,42 @@ module contagem_fma_tb;
       release_window(w);
     end
     wait_engine_idle();
+
+    // a fenced put that reserves an entry, and a put and a sync of its window right behind it
+    for (int gap = 0; gap < 3; gap++) begin
+      put_full(1, 200 + 3 * gap);
+      wait_cycles(gap);
+      put_full(1, 201 + 3 * gap);
+      sync_window(1, 8'(8'hC0 + gap));
+      wait_syncs();
+      wait_engine_idle();
+    end
+
+    // the same with a descriptor write instead of the sync, its staging registers written beforehand
+    for (int gap = 0; gap < 4; gap++) begin
+      int commit_tag;
+      int second;
+      bit [127:0] address;
+      address = make_address(12'(12'h301 + gap), 8'h51, 18'(18'h00500 + 64 * gap));
+      void'(cfg_post(1'b1, REG_DESC_WINDOW, 32'd1, 4'hF));
+      void'(cfg_post(1'b1, REG_DESC_CTRL_LO, make_ctrl(OP_PUT, FENCED, 2'd0), 4'hF));
+      for (int i = 0; i < 4; i++) begin
+        void'(cfg_post(1'b1, REG_DESC_ADDR_0 + 16'(4 * i), address[32 * i +: 32], 4'hF));
+      end
+      wait_cycles(40);
+      put_full(1, 220 + 3 * gap);
+      wait_cycles(gap);
+      put_full(1, 221 + 3 * gap);
+      second = last_store;
+      start_descriptor(1, make_ctrl(OP_PUT, FENCED, 2'd0), address);
+      commit_tag = last_tag;
+      cfg_wait(commit_tag);
+      wait_store_sent(second);
+      if (requests[stores[second].request].edge_seen > cfg_result_edge[commit_tag] + 2) begin
+        fail("descriptor write finished before the put ahead of it in its window had issued");
+      end
+      wait_engine_idle();
+    end
 
     // fast acknowledgements meet the next fenced request between the queue and the packet builder
     delay_min = 0;
