@@ -40,7 +40,7 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early check-design model ci ci-flow FORCE
+.PHONY: all synth equiv early check-design model ci ci-flow signoff FORCE
 
 all: synth
 
@@ -78,6 +78,12 @@ check-design:
 
 model:
 	$(MAKE) -C model model
+
+# Whole sign-off of the routed layout, outside CI. The layout stages give the final DEF and GDS.
+FINAL_DEF ?= $(BUILD)/final/$(TOP).def
+FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/full
 
 # every landing
 ci:
