@@ -1,0 +1,198 @@
+# Clock tree, then setup and hold repair at both corners
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/../scripts/clock_report.tcl
+
+set stage_dir $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+source $platform_dir/setRC.tcl
+read_constraints $::env(SDC)
+check_endpoints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Macro clock pins off the tree
+# The tree builder would give the fifteen macros a tree of their own, clocked well before the
+# flops. Their pins come off the clock now and join a leaf of the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Tree
+# Clock wires are estimated as M5, where the tree runs, instead of the platform's mean of all
+# layers, which is more than twice as resistive.
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -max_slew 50
+
+# Macro clock pins on the register tree
+# A macro clock pin takes 25 fF, as much as forty flops, so a macro does not share a leaf
+# net. It gets a leaf buffer of its own beside the nearest ungated leaf buffer of its clock,
+# fed from the same branch, and so comes at about the latency of that leaf's flops.
+proc ungated_leaf {net port} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "NULL" || $registers == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach port {clk cfg_clk} {
+    if {[ungated_leaf $net $port]} {
+      lassign [[$driver getInst] getLocation] x y
+      dict lappend leaves $port [list [$driver getInst] $x $y]
+    }
+  }
+}
+
+set macro_leaves {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port
+  set macro [$iterm getInst]
+  if {![dict exists $macro_leaves [$macro getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach leaf [dict get $leaves $port] {
+      lassign $leaf buffer leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $buffer $distance]
+      }
+    }
+    set branch [[[lindex $best 0] findITerm A] getNet]
+    set name "clkbuf_macro_[llength [dict keys $macro_leaves]]_$port"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set macro_leaves [$macro getName] $net
+  }
+  $iterm connect [dict get $macro_leaves [$macro getName]]
+}
+puts "[dict size $macro_leaves] macros on leaf buffers of their own"
+global_connect
+
+# Clock nets after the macros joined
+estimate_parasitics -placement
+repair_clock_nets
+
+# cfg_clk level with clk at the transfer registers
+# The cfg_clk tree is much smaller than that of clk, so buffers at its root bring its
+# transfer registers to the latency of the clk ones.
+set offset [transfer_offset ss]
+puts [format "cfg_clk less clk at the transfer registers: %.1f ps" $offset]
+set root [[$block findBTerm cfg_clk] getNet]
+set delay_buffers {}
+while {$offset < -15 && [llength $delay_buffers] < 16} {
+  set count [expr {[llength $delay_buffers] + 1}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$root getName]] \
+    -buffer_name cfg_clk_delay_$count -net_name cfg_clk_delay_$count]
+  lappend delay_buffers $buffer
+  set root [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]]
+  estimate_parasitics -placement
+  set offset [transfer_offset ss]
+  puts [format "after %d root buffers: %.1f ps" $count $offset]
+}
+if {[llength $delay_buffers] > 0} {
+  set_dont_touch $delay_buffers
+}
+detailed_placement
+
+# Constraints against the built tree
+# Port budgets now count from the mean register latency. Endpoints were checked on the first
+# reading, because ports that drive nothing count as unconstrained once delays have a
+# reference pin. scan_en is freed, so that the shift paths into the scan inputs get hold
+# repair with the functional ones.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Setup at ss, hold at ff and ss
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 20
+
+# The hold delay cells come back for hold repair alone. Most hold repair is on the scan paths
+# between neighbouring flops, where one delay cell takes the place of two or three buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Stage hook
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+  source $::env(STAGE_HOOK)
+}
+
+# Reports
+estimate_parasitics -placement
+set report $stage_dir/timing.rpt
+report_checks -path_delay max -scenes ss -group_path_count $report_paths -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -scenes ff -group_path_count $report_paths -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1 >> $report
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $report
+}
+report_tns -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+write_clock_report $stage_dir/clocks.rpt
+puts [read [set file [open $stage_dir/clocks.rpt]]][close $file]
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
