@@ -46,6 +46,7 @@ all: synth
 
 include tools/synth.mk tools/equiv.mk
 -include tools/pnr.mk tools/bench.mk flow/stages.mk
+-include flow/late_stages.mk
 
 # CI checks the last netlist and DEF of the layout stages, which name them.
 CI_EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(BUILD)/place/$(TOP).v)
