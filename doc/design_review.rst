@@ -158,8 +158,9 @@ are the message model and the pipeline model, run by ``make model``.
      - high
      - A window counts as held for the reservation from the cycle its sync
        leaves the drain queue.
-     - ``test=sync`` (put right behind a sync), ``test=fence`` (held window
-       while all sixteen entries are taken), pipeline model
+     - ``test=sync`` (a sync and a put of its window in back-to-back
+       cycles), ``test=fence`` (held window while all sixteen entries are
+       taken), pipeline model
    * - M-2
      - Pipeline model. A request reserves an entry, items of its window join
        the entry while it is in D1 to P1, and then it issues and gives the
@@ -168,8 +169,9 @@ are the message model and the pipeline model, run by ``make model``.
      - The entry is given back only if nothing joined it. Otherwise it stays,
        and its new head waits for the acknowledgement of the request that
        issued.
-     - ``test=fence`` (fast acknowledgements beside fenced requests),
-       ``test=descriptor`` (rewrite behind a parked put), pipeline model
+     - ``test=fence`` (a put and a sync or descriptor write joining a
+       reserving fenced put), ``test=descriptor`` (rewrite behind a parked
+       put), pipeline model
    * - M-3
      - Pipeline model. Four windows share a counter word, and a word read in
        the cycle it is written is unknown as a whole. Forwarding only the
@@ -177,7 +179,8 @@ are the message model and the pipeline model, run by ``make model``.
      - high
      - Every counter write writes the whole word, and the whole word is
        forwarded.
-     - pipeline model. No bench case aims at four windows of one word yet.
+     - ``test=sync`` (windows of one counter word acknowledged back to back
+       in a chosen order), pipeline model
    * - M-4
      - Message model. Two core resets with an acknowledgement of the first
        epoch still in the network bring the one-bit epoch back to its old
