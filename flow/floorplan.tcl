@@ -88,8 +88,46 @@ proc macro_height {inst} {
 # Macro pins sit on M4 tracks when the origin lies on this grid in y
 set macro_y_step 2.16
 
-proc put_macro {inst x y orientation} {
-  set x [expr {$::core_margin + [snap_down [expr {$x - $::core_margin}] $::site_width]}]
+# West edge of the macro's pins, which lie on one edge, relative to its placed west edge
+proc pin_edge {inst orientation} {
+  set low {}
+  set high {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+      }
+    }
+  }
+  if {$orientation eq "MY"} {
+    return [um [expr {[[$inst getMaster] getWidth] - [tcl::mathfunc::max {*}$high]}]]
+  }
+  return [um [tcl::mathfunc::min {*}$low]]
+}
+
+# The router reaches a column of macro pins cleanly only where the M5 tracks lie at a set
+# offset from the pins' west edge, so each macro takes the site within a few of its place
+# that comes closest to macro_pin_track_offset. The sites may be searched to one side only.
+proc put_macro {inst x y orientation {first -4} {last 3}} {
+  lassign [[$::block findTrackGrid [$::tech findLayer M5]] getGridPatternX 0] origin lines pitch
+  set origin [um $origin]
+  set pitch [um $pitch]
+  set edge [pin_edge $inst $orientation]
+  set base [expr {$::core_margin + [snap_down [expr {$x - $::core_margin}] $::site_width]}]
+  set best {}
+  for {set step $first} {$step <= $last} {incr step} {
+    set candidate [expr {$base + $step * $::site_width}]
+    set offset [expr {fmod($candidate + $edge - $origin + 100 * $pitch, $pitch)}]
+    set miss [expr {min(abs($offset - $::macro_pin_track_offset), $pitch - abs($offset - $::macro_pin_track_offset))}]
+    if {$best eq {} || $miss < [lindex $best 1] - 1e-6} {
+      set best [list $candidate $miss]
+    }
+  }
+  set x [lindex $best 0]
   set y [snap_down $y $::macro_y_step]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -131,14 +169,14 @@ set buffer_row_end $x
 
 # Descriptor control word on the west edge, pins east toward the line tracker
 set desc_ctrl [find_macro *u_window_lookup*u_desc_ctrl*]
-set x [put_macro $desc_ctrl $core_margin $buffer_y MY]
+set x [put_macro $desc_ctrl $core_margin $buffer_y MY 0 7]
 lappend pin_channels [list $x $buffer_y [expr {$x + $pin_channel}] [expr {$buffer_y + [macro_height $desc_ctrl]}]]
 
 # Descriptor address word against the east edge under the north edge, pins west
 set desc_addr [find_macro *u_packet_builder*u_desc_addr*]
 set x [expr {$core_ux - [macro_width $desc_addr]}]
 set y [expr {$core_uy - [macro_height $desc_addr]}]
-put_macro $desc_addr $x $y R0
+put_macro $desc_addr $x $y R0 -7 0
 set desc_addr_x [um [lindex [$desc_addr getLocation] 0]]
 set desc_addr_y [um [lindex [$desc_addr getLocation] 1]]
 if {$buffer_row_end > $desc_addr_x - $pin_channel && $buffer_y + 33.6 > $desc_addr_y} {

@@ -21,6 +21,7 @@ set core_margin 1.08
 set south_band 35.0
 set macro_halo 2.16
 set pin_channel 10.26
+set macro_pin_track_offset 0.0
 set buffer_row_x 36.0
 set north_row_x 112.0
 set pin_length 0.5

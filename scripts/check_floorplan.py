@@ -33,6 +33,7 @@ CLK_CHAINS = 30
 CFG_CHAINS = 2
 LONGEST_CHAIN = 600
 ASPECT = 1.5
+MACRO_PIN_WIDTH = 0.024  # the kit's macro pins are squares of this side on one edge
 
 
 class Report:
@@ -186,7 +187,18 @@ def check_pairs(report, macros, boxes, core, settings):
         name = names[0]
         report.check(macros[name].orient == orient, "orientation", f"{name} is {macros[name].orient}, expected {orient} with pins facing the logic")
         distance = boxes[name][0] - core[0] if edge == "west" else core[2] - boxes[name][2]
-        report.check(distance < site, "macros", f"{name} is {distance:.3f} um from the {edge} edge")
+        report.check(distance < 8 * site, "macros", f"{name} is {distance:.3f} um from the {edge} edge")
+
+
+def check_pin_tracks(report, layout, macros, boxes, settings):
+    """Each macro's pin column lies at the set offset from the M5 tracks."""
+    origin, pitch = layout.tracks[("X", "M5")]
+    target = float(settings["macro_pin_track_offset"])
+    for name, component in macros.items():
+        edge = boxes[name][0] if component.orient == "N" else boxes[name][2] - MACRO_PIN_WIDTH
+        offset = (edge - origin) % pitch
+        miss = min(abs(offset - target), pitch - abs(offset - target))
+        report.check(miss <= 0.0045, "macros", f"{name} has its pins {offset:.3f} um off the M5 tracks, not {target}")
 
 
 def check_pins(report, layout, settings):
@@ -327,6 +339,7 @@ def main():
     check_utilization(report, layout, masters, core, args.utilization, args.tolerance)
     macros, boxes = check_macros(report, layout, masters, core, settings)
     check_pairs(report, macros, boxes, core, settings)
+    check_pin_tracks(report, layout, macros, boxes, settings)
     check_pins(report, layout, settings)
     check_chains(report, layout, masters, args.chains, settings)
 

@@ -42,6 +42,7 @@ class Layout:
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
     routed_layers: set = field(default_factory=set)
+    tracks: dict = field(default_factory=dict)
 
     def core(self, row_height):
         """Bounding box of the rows."""
@@ -103,6 +104,9 @@ def read_def(path):
                     layout.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
                 elif words[0] == "ROW":
                     _add_row(layout, words)
+                elif words[0] == "TRACKS" and "LAYER" in words:
+                    layer = words[words.index("LAYER") + 1]
+                    layout.tracks.setdefault((words[1], layer), (float(words[2]) / layout.units, float(words[6]) / layout.units))
                 elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                 continue
