@@ -387,7 +387,10 @@ macros cannot all sit against it. The floorplan follows the data flow:
 * The configuration logic under its north pins.
 
 Macros use R0 or MY only and sit on the placement grid (0.054 by 0.27 um
-sites), with a halo of 2.16 um. A channel that faces macro pins is about
+sites), with a halo of 2.16 um. Each one takes the site near its planned
+place at which its column of pins lies on an M5 track. A track that crosses
+the small macro pins off their edge keeps the router from reaching them
+cleanly (run record p11). A channel that faces macro pins is about
 10 um wide and carries the escapes of up to two 128x64 macros (about 420
 signals). Placement keeps cells out of it softly, so repair and hold buffers
 can still go there. Rows in such a channel are too short for the regular tap
