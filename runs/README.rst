@@ -174,4 +174,4 @@ parentheses.
      - 44.0%
 
 .. image:: placement.png
-   :alt: placement of the base revision in run p10
+   :alt: placement of the base revision in run p11
