@@ -179,7 +179,7 @@ set y [expr {$core_uy - [macro_height $desc_addr]}]
 put_macro $desc_addr $x $y R0 -7 0
 set desc_addr_x [um [lindex [$desc_addr getLocation] 0]]
 set desc_addr_y [um [lindex [$desc_addr getLocation] 1]]
-if {$buffer_row_end > $desc_addr_x - $pin_channel && $buffer_y + 33.6 > $desc_addr_y} {
+if {$buffer_row_end > $desc_addr_x - $pin_channel && $buffer_y + [macro_height [lindex $row_macros 0]] > $desc_addr_y} {
   error "the buffer row reaches the channel of u_desc_addr"
 }
 lappend pin_channels [list [expr {$desc_addr_x - $pin_channel}] $desc_addr_y $desc_addr_x $core_uy]
