@@ -3,7 +3,7 @@ Contagem-FMA design review
 
 The plan was reviewed before any design work by engineers who had no part in
 it. They worked concrete cases through it and reported only faults they could
-show with a failing case. Every finding below was fixed in the plan and the
+show with a failing case. Each finding below was fixed in the plan and the
 interface specification. A second review of the revised plan found the three
 R2 cases. Findings of the protocol models (M rows) and of the tests are
 added as new rows.
@@ -56,7 +56,7 @@ are the message model and the pipeline model, run by ``make model``.
        pipeline model
    * - DR-5
      - Twenty lines of one marked window fill the 16 parking entries, and the
-       queue stops behind them with every other window.
+       queue stops behind them with all other windows.
      - medium
      - One parking entry per waiting window, with a list of that window's
        later buffer lines.
@@ -73,8 +73,8 @@ are the message model and the pipeline model, run by ``make model``.
        reset raises a cleared completion count and a later sync returns
        early. A stale get response frees a reused tag.
      - medium
-     - A reset epoch bit that survives ``rst_n`` alone goes out in every
-       header and comes back in every response. Old-epoch and free-tag
+     - A reset epoch bit that survives ``rst_n`` alone goes out in each
+       header and comes back in each response. Old-epoch and free-tag
        responses are dropped and counted.
      - ``test=reset_core``
    * - DR-8
@@ -82,7 +82,7 @@ are the message model and the pipeline model, run by ``make model``.
        most 600, and the pins freeze at the base while the final revision
        adds about 8% flops.
      - high
-     - 32 chains, 30 on ``clk`` and 2 on ``cfg_clk``, with every scan port
+     - 32 chains, 30 on ``clk`` and 2 on ``cfg_clk``, with all scan ports
        present in the base revision.
      - scan shift simulation on both revisions, floorplan and scan check
    * - DR-9
@@ -101,7 +101,7 @@ are the message model and the pipeline model, run by ``make model``.
      - high
      - A fixed header layout with a reason for each width, and 12 bits
        reserved for the counter index and increment.
-     - every bench run checks every header field against the reference
+     - each bench run checks all header fields against the reference
        model, ``test=workload`` on the final revision
    * - DR-11
      - The placed count is budgeted, but ``OPEN_LINES`` was to be set at
@@ -177,7 +177,7 @@ are the message model and the pipeline model, run by ``make model``.
        the cycle it is written is unknown as a whole. Forwarding only the
        written 16-bit field leaves the other three windows' counts unknown.
      - high
-     - Every counter write writes the whole word, and the whole word is
+     - Counter writes cover the whole word, and the whole word is
        forwarded.
      - ``test=sync`` (windows of one counter word acknowledged back to back
        in a chosen order), pipeline model

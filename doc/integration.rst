@@ -53,7 +53,7 @@ how many credits it may give and how soon after ``rst_n``.
 
 ``rst_n`` alone is allowed in mid-traffic. Responses still in the fabric
 from before it come back with the old epoch and are dropped. The epoch is
-one bit, so the fabric must deliver or drop every such response before the
+one bit, so the fabric must deliver or drop all such responses before the
 next core reset ends. Reset both domains together only when the fabric holds
 no response for the engine, as at power-up.
 
@@ -64,7 +64,7 @@ Host bridge
 -----------
 
 The aperture is 256 MiB. The bridge must send the engine only addresses of
-its own aperture, with bits 27:0 as the offset.
+the engine's aperture, with bits 27:0 as the offset.
 
 The AXI4 signals that a slave may leave out are not ports. The bridge must
 treat them as follows.
@@ -79,7 +79,7 @@ AWCACHE      0b0001 (device, bufferable). The engine answers B once the beat is
              B on and not answer earlier itself, because a sync covers only
              beats whose B the engine has sent.
 ARCACHE      0b0000 (device, non-bufferable). A sync must reach the engine and
-             must never be answered by the interconnect.
+             must not be answered by the interconnect.
 AxPROT       not checked. The bridge must keep unprivileged or non-secure
              requesters out of the aperture if the system needs that.
 AxQOS        ignored.
@@ -105,8 +105,8 @@ and response channel. The bridge should therefore sit to the south-west and
 the fabric port to the south-east. Pins are spread evenly along the edge and
 alternate between M5 and M7. The configuration, clock, reset and scan pins,
 184 in all, are on the north edge in the same way. The exact order down to the bit is in the
-plan's Pins section, and the final revision keeps every pin where the base
-put it.
+plan's Pins section, and the final revision keeps all pins where the base
+put them.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -116,11 +116,11 @@ Power
 
 The block has one supply, VDD and VSS, and no power domains. Its supply pins
 are M9 stripes that run north to south over the whole block. The chip feeds
-them from its own grid at both ends of every stripe, north and south, and may
+them from its own grid at both ends of each stripe, north and south, and may
 also connect to them from above.
 
 Static drop must stay within 2% of the supply on each rail from the chip's
-supply to every cell. The block is designed for 1% from its M9 pins inward,
+supply to any cell. The block is designed for 1% from its M9 pins inward,
 which leaves 1% to the chip's grid down to those pins. The plan's Power
 grid section gives the macro powers used in the analysis.
 

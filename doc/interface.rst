@@ -3,7 +3,7 @@ Contagem-FMA interface
 
 Contagem-FMA takes host stores into 256 mapped windows on a 512-bit AXI4
 slave port and turns them into requests for the NIC fabric. Partial stores to
-one 64-byte line are merged first, and every closed line, get or atomic leaves
+one 64-byte line are merged first, and each closed line, get or atomic leaves
 as one 640-bit flit on a credit channel. Each request gets exactly one
 response, which the engine counts per window, and a read on the host port is a
 sync that returns once its window has drained. Software sets up each window
@@ -17,13 +17,13 @@ Ports
 -----
 
 Every output is driven straight from a flop or is a constant
-(``host_rdata[511:16]``, ``host_rresp`` and ``host_rlast``), and every data
+(``host_rdata[511:16]``, ``host_rresp`` and ``host_rlast``), and each data
 input that the engine reads goes straight into a flop. A valid or ready input
 may pass through the few gates that decide whether its skid register loads
 or its output register moves on, because a ready must act in its own cycle
-unless every channel gets a second output buffer. Such paths are held to the
+unless each channel gets a second output buffer. Such paths are held to the
 port budgets like any other. No output depends on an input in the same
-cycle, so a ready or a credit never follows a valid combinationally. The block has 2,174 pins.
+cycle, so no ready or credit follows a valid combinationally. The block has 2,174 pins.
 
 Clocks, resets and test (north edge, 70 pins).
 
@@ -175,8 +175,8 @@ the line that the beat address selects. For example, a 4-byte store at
 Writes
 ------
 
-Every beat is one store. INCR beat i goes to the line of
-``awaddr + i * 2^awsize``, with the address of every beat after the first
+Each beat is one store. INCR beat i goes to the line of
+``awaddr + i * 2^awsize``, with the address of each beat after the first
 aligned down to the transfer size. FIXED beats all go to the line of
 ``awaddr``. ``host_awsize`` may be 0 to 6. WRAP and reserved bursts are taken
 beat by beat and dropped. A beat whose strobes are all zero is looked up but
@@ -189,10 +189,10 @@ A window is disabled after ``rst_n`` until its descriptor is written again.
 Each burst gets one B response, in AW order, once its last beat has been
 looked up. ``host_bresp`` is SLVERR when the burst type was WRAP or reserved
 or when any of its beats was dropped for a disabled window, and OKAY
-otherwise. Writes are posted, so B never waits for a request to leave. W beats
+otherwise. Writes are posted, so B does not wait for a request to leave. W beats
 may arrive ahead of their AW. ``host_wlast`` is not checked.
 
-In steady state the engine accepts one W beat and one AW every cycle. It takes
+In steady state the engine accepts one W beat and one AW each cycle. It takes
 fewer while it closes several lines of one window (one cycle a line), while a
 sync or descriptor write takes its slot in the ingress, and whenever the
 request path backs up into the buffer.
@@ -200,7 +200,7 @@ request path backs up into the buffer.
 Syncs
 -----
 
-Every AR is one sync of window ``araddr[27:20]`` and gets exactly one R beat
+Each AR is one sync of window ``araddr[27:20]`` and gets exactly one R beat
 with ``host_rlast`` 1, ``host_rresp`` OKAY and ``host_rid`` equal to its ARID.
 The bridge must send ARLEN 0, and the engine returns one beat whatever ARLEN
 says. A sync works the same way whether its window is enabled or not.
@@ -221,7 +221,7 @@ flight.
 Up to 8 syncs can be outstanding. ``host_arready`` is 0 while all 8 are in
 use. R beats return in the order their ARs were accepted, for all IDs together
 (which meets the AXI4 rule for one ID), so a sync that has finished waits
-behind every older one.
+behind all older ones.
 
 A sync covers at least every beat of its window whose burst had its B
 response sent before the sync's AR handshake. Whether a beat still inside the
@@ -306,17 +306,17 @@ In a put, bytes that are not valid are zero. A get or atomic sends the store's
 whole beat, with bytes that were not strobed set to zero, and the same applies
 to its return address in bits 127:64.
 
-Every field of a request comes from one descriptor, the one in force when the
+All fields of a request come from one descriptor, the one in force when the
 request's first store was looked up.
 
 Request credits
 ---------------
 
 The engine sends flits and the fabric hands out credits. After ``rst_n`` the
-engine holds no credit. Every cycle with ``req_credit`` high gives it one, and
-every flit uses one. Each cycle with ``req_valid`` high carries one flit,
+engine holds no credit. Each cycle with ``req_credit`` high gives it one, and
+each flit uses one. Each cycle with ``req_valid`` high carries one flit,
 and only with a credit in hand. The credit counter is 6 bits, so the fabric
-must never have more than 63 credits given and not used.
+must not have more than 63 credits given and not used.
 
 The engine counts credits from the end of its synchronized core reset,
 including during the counter sweep. The fabric must not raise ``req_credit``
@@ -345,9 +345,9 @@ without a credit is a protocol error and its outcome is undefined.
 
 A response is dropped when its epoch differs from the current epoch, or when
 it is a get or atomic response whose tag is free. A dropped response adds one
-to DROPPED, changes no other count and is not counted in REMOTE_ERRORS. Every
+to DROPPED, changes no other count and is not counted in REMOTE_ERRORS. Any
 other response adds one to its window's completion count, and a get or atomic
-response also frees its tag and takes its window from the tag table. Every
+response also frees its tag and takes its window from the tag table. Each
 response frees its buffer entry and returns a credit, dropped or not.
 
 The engine does not check a put acknowledgement against the puts it has
@@ -358,12 +358,12 @@ Tags and counts
 
 There are 256 tags for gets and atomics together. A tag is taken when its
 request issues and is free again once its response has been counted. Which
-free tag is taken is not specified. While every tag is in use a get or atomic waits at
-the packet builder, and every request behind it waits too.
+free tag is taken is not specified. While all tags are in use a get or atomic waits at
+the packet builder, and the requests behind it wait too.
 
 Issue and completion counts are 16 bits per window and are compared modulo
 2^16. The engine-wide count of outstanding requests (OUTSTANDING) stops issue
-at 32,767, which keeps every window below 2^15 outstanding and makes the
+at 32,767, which keeps each window below 2^15 outstanding and makes the
 modular compare exact.
 
 Write combining
@@ -425,8 +425,8 @@ once every earlier request of its window has been acknowledged.
 
 For a testbench model of a relaxed window, each put carries a set of stores
 to one line. For an ordered or fenced window, each put carries a run of
-consecutive stores of the window to one line. In every mode, puts to one line
-of one window leave in store order, and every strobed byte of a store leaves
+consecutive stores of the window to one line. In all modes, puts to one line
+of one window leave in store order, and each strobed byte of a store leaves
 in exactly one put unless a later store in the same put overwrote it.
 
 Parking
@@ -447,7 +447,7 @@ back, unless later items of its window joined it meanwhile. The entry then
 stays, and the first of those items waits for the acknowledgement of the
 request that issued if it must wait, or leaves at once if it need not.
 
-Every request that may wait is parked first and then reads its window's
+A request that may wait is always parked first and then reads its window's
 completion count, even when the window is idle. A fenced request of an idle
 window therefore leaves about six cycles later than a relaxed one.
 
@@ -522,8 +522,8 @@ A line already idle across the write closes under either value.
 Reset epoch
 -----------
 
-The engine keeps a one-bit epoch, sends it in every header and compares it
-with every response. The epoch changes on the first ``clk`` cycle of every
+The engine keeps a one-bit epoch, sends it in each header and compares it
+with each response. The epoch changes on the first ``clk`` cycle of each
 core reset, so responses to requests sent before an ``rst_n`` alone are
 recognized and dropped. In any cycle in which both the core and the
 configuration domain are in reset, the epoch is cleared to 0. STATUS[2] reads
@@ -547,12 +547,12 @@ behind it is in reset or in the counter sweep.
   responses, tags, the request credits and the response buffer are lost.
   The host bridge and the fabric ports share ``rst_n``, so neither expects
   them back.
-* The enable map is cleared, so every window is disabled until its
-  descriptor is written again. The descriptor macros keep their contents.
+* The enable map is cleared, so all windows are disabled until their
+  descriptors are written again. The descriptor macros keep their contents.
 * The epoch changes.
 * DROPPED, REMOTE_ERRORS and OUTSTANDING are cleared. Stale responses
   that arrive after the reset are then counted in DROPPED.
-* After release, a 64-cycle sweep clears every issue and completion count.
+* After release, a 64-cycle sweep clears all issue and completion counts.
   While the core is in reset or sweeping, ``host_awready``, ``host_wready``
   and ``host_arready`` are 0, ``host_bvalid``, ``host_rvalid`` and
   ``req_valid`` are 0, ``rsp_credit`` is not raised, and STATUS[1] reads 1.
@@ -643,8 +643,8 @@ Where requests meet
      - Not accepted, the ready signals are low.
    * - A response with a stale epoch or a free tag
      - Dropped, counted in DROPPED, and its credit is returned.
-   * - A get or atomic while every tag is in use
-     - It waits at the packet builder with every request behind it.
+   * - A get or atomic while all tags are in use
+     - It waits at the packet builder with the requests behind it.
    * - 32,767 requests outstanding
      - Issue stops until a response is counted.
    * - No request credit

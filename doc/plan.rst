@@ -5,11 +5,11 @@ Contagem-FMA is the fast memory access engine of the NIC. Host cores store
 into 256 mapped windows through a 512-bit AXI4 slave port, and the engine
 turns those stores into requests for the NIC fabric. It looks up each
 window's descriptor, merges partial stores into 64-byte lines, and sends
-every closed line, get or atomic as one 640-bit flit on a credit channel.
+each closed line, get or atomic as one 640-bit flit on a credit channel.
 Responses come back on a 128-bit channel and are counted per window, and a
 read on the host port is a sync that returns once its window has drained.
 
-The engine takes one host write beat and sends one request every cycle at
+The engine takes one host write beat and sends one request each cycle at
 1.05 GHz on ASAP7. It is one flat block of about 54,000 placed instances
 in the base revision, with fifteen SRAM macros. What the ports and registers do is specified in
 ``doc/interface.rst``. This document covers how the engine is built and laid
@@ -97,11 +97,11 @@ the tracker, so I2 starts from flops (see Timing).
 Memories
 --------
 
-Every macro reads one cycle after its address. Its clock-to-output is 218 ps
+Each macro reads one cycle after its address. Its clock-to-output is 218 ps
 in the kit's typical view, and we add 10% (240 ps) because there is no slow
-view, so every figure that rests on it is an estimate. No unit relies on
+view, so any figure that rests on it is an estimate. No unit relies on
 reading an address in the cycle it is written, and each read-modify-write
-pipeline forwards its own recent writes instead.
+pipeline forwards its recent writes instead.
 
 ==========================  ==================  =====  ===========  ============================  ==================  ==================
 Instance                    Macro               Count  Size (um)    Contents                      Read by             Written by
@@ -145,8 +145,8 @@ Write combining
 
 The tracker holds ``OPEN_LINES`` open lines, each with its window, line
 index, buffer line, valid mask, ordering mode and idle age. At I2 a put store
-is compared with every open line. A hit merges, and a miss takes a buffer
-line from the free map of 128 and, when every open line is in use, closes the
+is compared with all open lines. A hit merges, and a miss takes a buffer
+line from the free map of 128 and, when all open lines are in use, closes the
 least recently written one to make room. A get or atomic takes a buffer line
 of its own and closes at once.
 
@@ -182,7 +182,7 @@ reaches the queue head before the sync has set the hold at P1.
 A request that must wait parks in its entry and reads the completion count
 once, by taking one cycle from the response path, which is credit-buffered
 and loses nothing by it. Such reads go ahead of responses. P1 does not have
-the completion count, so every request that may wait parks first, even in an
+the completion count, so a request that may wait always parks first, even in an
 idle window, which costs a fenced request about six cycles on top of its
 round trip. After that the entry is woken by the completion updates of its
 window, and a woken head issues without a second check, since nothing of its
@@ -219,14 +219,14 @@ entry (window and valid) is written at P1 and read by the response path,
 which frees the tag. The counters are 16 bits, four to a 64-bit word, so the
 256 windows fill the 64 words of each counter macro. The issue counts are
 read and written by the packet builder and the completion counts by the
-response path, each in a read-modify-write pipeline that forwards its own
+response path, each in a read-modify-write pipeline that forwards its
 recent writes. Four windows share a word, and a word read in the cycle it is
-written comes back unknown as a whole, so every counter write writes the
+written comes back unknown as a whole, so counter writes cover the
 whole word and the whole word is forwarded, not only the 16 bits that
 changed. An engine-wide count of outstanding requests in flops stops
 issue at 32,767, so no window's count can wrap past its target.
 
-After the core reset releases, a 64-cycle sweep writes zero into every word
+After the core reset releases, a 64-cycle sweep writes zero into all words
 of both counter macros, one word a cycle.
 
 Clocks and resets
@@ -248,18 +248,18 @@ them directly. The ``cfg_clk`` tree must match the insertion delay of ``clk``
 at the transfer registers within 30 ps.
 
 The toggles are cleared only while both domains are in reset. A
-configuration reset alone keeps them, so the core never sees a toggle change
+configuration reset alone keeps them, so the core does not see a toggle change
 that no commit made. While the core alone is in reset, the ingress loads its
 copy of the start toggle from the done toggle, so a descriptor write cut by
 ``rst_n`` is taken again after the sweep.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. Everything behind it resets synchronously,
-so every other flop can be a scan flop. ``test_mode`` bypasses the
+so all other flops can be scan flops. ``test_mode`` bypasses the
 synchronizers, so scan controls the resets directly. ``rst_n`` is shared with
 the host bridge and the fabric ports, so both ends of each credit channel
 reset together. Responses still in the network do not, which is why the
-headers carry the reset epoch. The epoch changes on the first cycle of every
+headers carry the reset epoch. The epoch changes on the first cycle of each
 core reset, and is cleared only while both domains are in reset. What each
 reset alone does at the ports is given in the interface specification.
 
@@ -400,7 +400,7 @@ macros of 8.36 um, five pin channels and four back gaps take about 135 um of
 the 200. The row starts about 36 um from the west edge, which leaves room for
 ``u_desc_ctrl`` and its channel, and ends short of the channel of
 ``u_desc_addr``. The macros' clock pins join the register clock tree, not a
-tree of their own.
+separate tree.
 
 Power grid
 ----------
@@ -455,7 +455,7 @@ Clock skew                     -30
 Left for logic and wire        742
 =============================  ======
 
-So about 740 ps are left for the 22-bit compare against every open line,
+So about 740 ps are left for the 22-bit compare against each open line,
 the priority and allocate, and the close decision. The path starts from
 flops, not from the descriptor macro, whose 240 ps clock-to-output would
 not fit.
@@ -494,8 +494,8 @@ after synthesis, so synthesis should give roughly 36,000 to 40,000 cells
 
 Of the 16,000 flops, most sit in the 512- and 640-bit port and pipeline
 registers, the open lines and the drain queue. The drain queue must hold
-every buffer line, every sync slot and one descriptor write at once (137
-entries). If every field of a request travels in the queue, that is about 40
+all buffer lines, all sync slots and one descriptor write at once (137
+entries). If all fields of a request travel in the queue, that is about 40
 bits an entry and some 5,500 flops, a third of the estimate, so its entries
 should stay narrow.
 
