@@ -25,7 +25,7 @@ are the message model and the pipeline model, run by ``make model``.
        records the issue count 1 and returns on A's acknowledgement while B
        has not issued.
      - high
-     - A sync marker joins its window's parked list and records the issue
+     - A sync marker joins the parked list of its window and records the issue
        count only after the parked requests have issued.
      - ``test=sync``, message model
    * - DR-2
@@ -33,13 +33,13 @@ are the message model and the pipeline model, run by ``make model``.
        a new node takes effect at once, and the queued and open lines leave
        with the new node.
      - high
-     - The descriptor write travels in the window's order. Control word at
+     - The descriptor write travels in window order. Control word at
        I1, flush at I2, address word at D1, behind any parked requests. The
        AXI4-Lite B response waits for both words.
      - ``test=descriptor``
    * - DR-3
      - Ordered window. Partial line A stays open, full line B closes at once
-       and issues first, so the window's requests leave out of store order.
+       and issues first, so the requests of the window leave out of store order.
      - high
      - In ordered and fenced windows and for a signal line, a closing line
        closes the older open lines of its window first.
@@ -129,7 +129,7 @@ are the message model and the pipeline model, run by ``make model``.
        arrive before that of an earlier put and stand in for it, so the sync
        returns with the earlier put unacknowledged.
      - high
-     - After a sync records its count, the window's later requests are held
+     - After a sync records its count, later requests of the window are held
        until the completion count reaches the record.
      - ``test=sync``, message model
    * - R2-2

@@ -18,11 +18,11 @@ clk       0.952 ns   NIC clock controller
 cfg_clk   1.904 ns   ``clk`` divided by two outside the block, rising edges aligned
 ========  =========  ================================================================
 
-The two clocks are related and are timed together. The block's constraints
-create both at their pins with no offset between them, so the chip must
-deliver them with aligned rising edges at those pins. Any offset there comes
-out of the margin of the paths between the domains. There is no
-asynchronous crossing in the block.
+The two clocks are related and are timed together. The constraints create both
+at their pins with no offset between them, so the chip must deliver them with
+aligned rising edges at those pins. Any offset there comes out of the margin
+of the paths between the domains. There is no asynchronous crossing in the
+block.
 
 In scan shift both clocks are driven by the tester at 100 MHz, with
 ``test_mode`` and ``scan_en`` high. In function ``test_mode`` and
@@ -99,14 +99,14 @@ Pins
 ----
 
 All 1,990 host, request and response pins are on the south edge, in the
-neighbours' order from west to east: the bridge's read channel, write
-address, write data and write response, then the fabric's request channel
-and response channel. The bridge should therefore sit to the south-west and
-the fabric port to the south-east. Pins are spread evenly along the edge and
-alternate between M5 and M7. The configuration, clock, reset and scan pins,
-184 in all, are on the north edge in the same way. The exact order down to the bit is in the
-plan's Pins section, and the final revision keeps all pins where the base
-put them.
+neighbours' order from west to east: the bridge's read channel, write address,
+write data and write response, then the fabric's request channel and response
+channel. The bridge should therefore sit to the south-west and the fabric port
+to the south-east. Pins are spread evenly along the edge and alternate between
+M5 and M7. The configuration, clock, reset and scan pins, 184 in all, are on
+the north edge in the same way. The exact order down to the bit is in the
+plan's Pins section, and the final revision keeps all pins where the base put
+them.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -134,17 +134,17 @@ same outline and pins.
 =========  =====================================================================
 View       Contents
 =========  =====================================================================
-GDS        the block's layout, with the macros' layouts merged
+GDS        layout, with the macro layouts merged
 LEF        outline, pins on M5, M7 and M9, and obstructions on M1 to M9
-Liberty    the block's timing model at the slow corner (SS, 0.63 V, 100 C) and
+Liberty    timing model at the slow corner (SS, 0.63 V, 100 C) and
            the fast corner (FF), in modes ``func`` and ``shift``
 Netlist    the routed Verilog netlist with scan chains, without fill
 SPEF       parasitics of the routed block at each corner
-SDC        the block's constraints for ``func`` and ``shift``
+SDC        constraints for ``func`` and ``shift``
 =========  =====================================================================
 
-The macros have only a typical timing view in the kit, so the block's timing
-around them is an estimate.
+The macros have only a typical timing view in the kit, so the timing around
+them is an estimate.
 
 The figures of the delivered views are filled in from the sign-off runs. None
 has been measured yet.

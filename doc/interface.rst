@@ -19,11 +19,11 @@ Ports
 Every output is driven straight from a flop or is a constant
 (``host_rdata[511:16]``, ``host_rresp`` and ``host_rlast``), and each data
 input that the engine reads goes straight into a flop. A valid or ready input
-may pass through the few gates that decide whether its skid register loads
-or its output register moves on, because a ready must act in its own cycle
-unless each channel gets a second output buffer. Such paths are held to the
-port budgets like any other. No output depends on an input in the same
-cycle, so no ready or credit follows a valid combinationally. The block has 2,174 pins.
+may pass through the few gates that decide whether its skid register loads or
+its output register moves on, because a ready must act in its own cycle unless
+each channel gets a second output buffer. Such paths are held to the port
+budgets like any other. No output depends on an input in the same cycle, so no
+ready or credit follows a valid combinationally. The block has 2,174 pins.
 
 Clocks, resets and test (north edge, 70 pins).
 
@@ -209,11 +209,11 @@ A sync closes the open lines of its window and follows them and any parked
 requests of the window down the drain queue. When it reaches the packet
 builder it records N, the number of requests of the window that have issued
 since the counters were last cleared, modulo 2^16. The sync finishes once the
-window's completion count reaches N. ``host_rdata[15:0]`` returns N, which
-equals the completion count at that moment.
+completion count of the window reaches N. ``host_rdata[15:0]`` returns N,
+which equals the completion count at that moment.
 
 After recording N the window is held. Its next request, and so every later
-one, issues only once the window's completion count has reached N. Without
+one, issues only once the completion count has reached N. Without
 this hold an acknowledgement of a later put could be counted in place of an
 earlier put's, and the sync could return with that earlier put still in
 flight.
@@ -261,7 +261,7 @@ Address word.
 =======  ==================  ============================================================
 Bits     Field               Values
 =======  ==================  ============================================================
-11:0     destination node    fabric node of the window's target
+11:0     destination node    fabric node of the target
 19:12    memory handle       remote region registered at that node
 37:20    base line offset    first line of the window in the region, in 64-byte lines
 45:38    counter index       final revision only, remote completion counter
@@ -307,7 +307,7 @@ whole beat, with bytes that were not strobed set to zero, and the same applies
 to its return address in bits 127:64.
 
 All fields of a request come from one descriptor, the one in force when the
-request's first store was looked up.
+first store of the request was looked up.
 
 Request credits
 ---------------
@@ -346,9 +346,9 @@ without a credit is a protocol error and its outcome is undefined.
 A response is dropped when its epoch differs from the current epoch, or when
 it is a get or atomic response whose tag is free. A dropped response adds one
 to DROPPED, changes no other count and is not counted in REMOTE_ERRORS. Any
-other response adds one to its window's completion count, and a get or atomic
-response also frees its tag and takes its window from the tag table. Each
-response frees its buffer entry and returns a credit, dropped or not.
+other response adds one to the completion count of its window, and a get or
+atomic response also frees its tag and takes its window from the tag table.
+Each response frees its buffer entry and returns a credit, dropped or not.
 
 The engine does not check a put acknowledgement against the puts it has
 outstanding, so the fabric must send exactly one response per request.
@@ -358,8 +358,8 @@ Tags and counts
 
 There are 256 tags for gets and atomics together. A tag is taken when its
 request issues and is free again once its response has been counted. Which
-free tag is taken is not specified. While all tags are in use a get or atomic waits at
-the packet builder, and the requests behind it wait too.
+free tag is taken is not specified. While all tags are in use a get or atomic
+waits at the packet builder, and the requests behind it wait too.
 
 Issue and completion counts are 16 bits per window and are compared modulo
 2^16. The engine-wide count of outstanding requests (OUTSTANDING) stops issue
@@ -373,8 +373,8 @@ A put store hits an open line when its window and line index match, and its
 strobed bytes are merged in. Where two stores to one line overlap, the later
 store's bytes win. A store that misses takes a free buffer line. When all
 ``OPEN_LINES`` open lines are in use, the least recently written one closes
-first. ``OPEN_LINES`` is a parameter of the RTL (16 in the base revision) and the testbench
-reads it from there.
+first. ``OPEN_LINES`` is a parameter of the RTL (16 in the base revision),
+and the testbench reads it from there.
 
 An open line closes when:
 
@@ -407,7 +407,7 @@ Relaxed
 
 Ordered
   A put merges only into the youngest open line of its window. Any other
-  store closes the window's open lines, oldest first, and then allocates. So
+  store closes the open lines of the window, oldest first, and then allocates. So
   an ordered window has at most one open line and its puts leave in store
   order. The header asks for minimal in-order routing.
 
@@ -438,7 +438,7 @@ parking entry as it reaches the head of the drain queue, before it reads its
 data. For this a window counts as held from the cycle its sync leaves the
 drain queue, so a request right behind a sync also reserves. Later requests,
 syncs and descriptor writes of a window that has an entry, reserved or
-parked, join that window's list. While no entry is free, the queue head
+parked, join the list of that entry. While no entry is free, the queue head
 waits, but parked windows still wake and issue, so the engine never
 deadlocks on parking.
 
@@ -447,8 +447,8 @@ back, unless later items of its window joined it meanwhile. The entry then
 stays, and the first of those items waits for the acknowledgement of the
 request that issued if it must wait, or leaves at once if it need not.
 
-A request that may wait is always parked first and then reads its window's
-completion count, even when the window is idle. A fenced request of an idle
+A request that may wait is always parked first and then reads the completion
+count of its window, even when the window is idle. A fenced request of an idle
 window therefore leaves about six cycles later than a relaxed one.
 
 Full-line latency and rate
@@ -513,9 +513,9 @@ Responses:
 
 A descriptor write goes like this. Software fills the staging registers and
 writes DESC_COMMIT. The write enters the ingress in the window's order with
-the stores, writes the control word, closes the window's open lines, follows
-them (and any parked requests of the window) down the drain queue, and then
-writes the address word. The B response to DESC_COMMIT is held until both
+the stores, writes the control word, closes the open lines of the window,
+follows them (and any parked requests of the window) down the drain queue, and
+then writes the address word. The B response to DESC_COMMIT is held until both
 words are written. A new idle time in CONTROL applies from its B response on.
 A line already idle across the write closes under either value.
 

@@ -3,17 +3,17 @@ Contagem-FMA design plan
 
 Contagem-FMA is the fast memory access engine of the NIC. Host cores store
 into 256 mapped windows through a 512-bit AXI4 slave port, and the engine
-turns those stores into requests for the NIC fabric. It looks up each
-window's descriptor, merges partial stores into 64-byte lines, and sends
+turns those stores into requests for the NIC fabric. It looks up the
+descriptor of each window, merges partial stores into 64-byte lines, and sends
 each closed line, get or atomic as one 640-bit flit on a credit channel.
 Responses come back on a 128-bit channel and are counted per window, and a
 read on the host port is a sync that returns once its window has drained.
 
 The engine takes one host write beat and sends one request each cycle at
 1.05 GHz on ASAP7. It is one flat block of about 54,000 placed instances
-in the base revision, with fifteen SRAM macros. What the ports and registers do is specified in
-``doc/interface.rst``. This document covers how the engine is built and laid
-out, and why its sizes are what they are.
+in the base revision, with fifteen SRAM macros. What the ports and
+registers do is specified in ``doc/interface.rst``. This document covers how
+the engine is built and laid out, and why its sizes are what they are.
 
 Names
 -----
@@ -128,10 +128,10 @@ takes 1,404, so the fifteen macros take 5,665 um2.
 The descriptor is split by reader. The ingress side reads only the control
 word (once per beat) and the packet builder only the address word (once per
 request), so each single-port macro serves one read a cycle. A descriptor
-write enters the ingress like a beat and travels in the window's order. It
-writes the control word at I1, so beats behind it read the new word, and it
-closes the window's open lines at I2. It then follows those lines down the
-drain queue (and joins the window's parked list, if there is one) and writes
+write enters the ingress like a beat and travels in window order. It writes
+the control word at I1, so beats behind it read the new word, and it closes
+the open lines of the window at I2. It then follows those lines down the drain
+queue (and joins the parked list of the window, if there is one) and writes
 the whole address word at D1. Each request thus takes its control fields at
 its first store and its address word at D1, both from the same descriptor.
 
@@ -168,7 +168,7 @@ Ordering, parking and syncs
 At P1 the packet builder decides whether a request issues. Relaxed and
 ordered requests issue at once. A request must wait when it is fenced, when a
 sync holds its window, or when it is a final-revision signal put. It then
-waits until its window's completion count reaches the issue count that it
+waits until the completion count of its window reaches the issue count that it
 read, which is its target.
 
 Such a request reserves a parking entry at the queue head, before D1. There
@@ -205,11 +205,11 @@ pipeline, and keep the parked windows from ever being woken through D1. Parking
 stalls the queue only while no entry is free.
 
 A sync enters the drain queue as a marker behind its window's lines. At P1,
-after any parked requests of the window, it records the window's issue count
-and reads the completion count once. It then sets the window's hold flag,
-which makes the window's next request wait as a fenced one would. The sync
-slot finishes when the completion count reaches the record, and the ingress
-returns R beats in acceptance order. There are eight sync slots.
+after any parked requests of the window, it records the issue count of the
+window and reads the completion count once. It then sets the hold flag of the
+window, which makes its next request wait as a fenced one would. The sync slot
+finishes when the completion count reaches the record, and the ingress returns
+R beats in acceptance order. There are eight sync slots.
 
 Tags and counters
 -----------------
@@ -224,7 +224,7 @@ recent writes. Four windows share a word, and a word read in the cycle it is
 written comes back unknown as a whole, so counter writes cover the
 whole word and the whole word is forwarded, not only the 16 bits that
 changed. An engine-wide count of outstanding requests in flops stops
-issue at 32,767, so no window's count can wrap past its target.
+issue at 32,767, so no count can wrap past its target.
 
 After the core reset releases, a 64-cycle sweep writes zero into all words
 of both counter macros, one word a cycle.
@@ -353,11 +353,11 @@ North pins follow the same rule, in this order from the west:
 The two clock pins sit side by side, which helps match the two trees.
 
 At one pin every two M5 tracks the 1,990 south pins would need 191 um of an
-edge of about 200, with a single free track between pins, which is too dense for the
-router to reach them on one layer. So the pins of each edge are spread evenly
-between keep-outs of 1 um at the corners and alternate between layers. Pin k
-(counting from 0 at the west) is on M5 when k is even and on M7 when k is
-odd, snapped to a track of its layer. On the south edge pins of one layer
+edge of about 200, with a single free track between pins, which is too dense
+for the router to reach them on one layer. So the pins of each edge are spread
+evenly between keep-outs of 1 um at the corners and alternate between layers.
+Pin k (counting from 0 at the west) is on M5 when k is even and on M7 when k
+is odd, snapped to a track of its layer. On the south edge pins of one layer
 then sit about 0.2 um apart, which is four M5 tracks or three M7 tracks.
 
 Placement
@@ -474,11 +474,11 @@ Every port in scan shift              shift      2.5 ns      7.5 ns
 ====================================  =========  ==========  ===============
 
 Port delays are counted from the mean clock arrival at the registers, so
-the clock tree's insertion delay does not eat into the budgets, only the
+the insertion delay of the clock tree does not eat into the budgets, only the
 spread of arrivals around that mean. The minimum input delay is 0, so an
 input register whose clock arrives later than the mean needs that much data
 delay for hold at the fast corner. With about 800 registered inputs on the
-south edge, we keep the tree's spread small in the south band and expect
+south edge, we keep the spread of the tree small in the south band and expect
 some hold buffers there.
 
 Standard cells are LVT by default. SLVT may be used on critical paths for at
