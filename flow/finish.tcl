@@ -46,8 +46,10 @@ if {$faults > 0} {
 }
 
 # Timing on extracted parasitics
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# Extraction hands nothing to the timer by itself, so the SPEF is written and read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$design.spef
+read_spef $stage_dir/$design.spef
 set report $stage_dir/timing.rpt
 report_checks -path_delay max -scenes ss -group_path_count $report_paths -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report
