@@ -396,9 +396,17 @@ module fma_host_ingress
     end
   end
 
+  // The id is reset so that it is known even outside a transfer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rid <= '0;
+    end else if (r_load) begin
+      host_rid <= sync_id[sync_return];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (r_load) begin
-      host_rid <= sync_id[sync_return];
       r_count <= sync_result[sync_return];
     end
   end
@@ -490,7 +498,13 @@ module fma_host_ingress
       response_id[response_write[1:0]] <= seen_id;
       response_failed[response_write[1:0]] <= response_error;
     end
-    if (response_pop) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_bid <= '0;
+      answer_failed <= 1'b0;
+    end else if (response_pop) begin
       host_bid <= response_id[response_read[1:0]];
       answer_failed <= response_failed[response_read[1:0]];
     end
