@@ -1,0 +1,55 @@
+# Scan shift and reset checks in poppy, four-state
+
+CHECK_SIM ?= poppy
+CHECK_THREADS := 3
+CHECKS_DIR := build/checks/$(VARIANT)
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+# scan shift
+# The stitched netlist runs with the kit's cell models and without their specify blocks. The
+# routed netlist takes the place of the placed one once the late stages exist.
+SCAN_NETLIST ?= $(or $(FINAL_NETLIST),$(PLACED_NETLIST),$(BUILD)/place/$(TOP).v)
+SCAN_CHAIN_FILE ?= $(or $(SCAN_CHAINS),$(BUILD)/scan_stitch/scan_chains.tsv)
+SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MACRO_MODELS := $(foreach macro,$(MACROS),tb/macros/$(macro).sv)
+SCAN_SIMULATOR := $(CHECK_SIM) sim -nospecify --top scan_shift_tb --threads $(CHECK_THREADS) \
+    --build-threads $(CHECK_THREADS) -f {files}
+scan_shift = SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py --netlist $(1) \
+    --chains $(SCAN_CHAIN_FILE) --kit $(SCAN_KIT_MODELS) --macros $(SCAN_MACRO_MODELS) --work $(2)
+
+scan-shift:
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_DIR)/scan)
+
+# The same check must fail on a copy of the netlist with two links of chain 7 swapped, and name
+# that chain.
+scan-shift-bad:
+	rm -rf $(CHECKS_DIR)/scan_bad
+	mkdir -p $(CHECKS_DIR)/scan_bad
+	python3 tests/cases/scan_bad.py $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(CHECKS_DIR)/scan_bad/$(TOP).v
+	! $(call scan_shift,$(CHECKS_DIR)/scan_bad/$(TOP).v,$(CHECKS_DIR)/scan_bad/run) > $(CHECKS_DIR)/scan_bad/check.txt 2>&1
+	cat $(CHECKS_DIR)/scan_bad/check.txt
+	grep -q '^SCAN SHIFT FAIL' $(CHECKS_DIR)/scan_bad/check.txt
+	grep -q '^chain 7 ' $(CHECKS_DIR)/scan_bad/check.txt
+
+# four-state reset
+# No random start state is drawn, so every register begins unknown.
+RESET_MODELS := $(wildcard tb/macros/*.sv)
+RESET_SIMULATOR := $(CHECK_SIM) sim --top reset_x_tb --threads 1 --build-threads $(CHECK_THREADS) -f {files}
+reset_x = RESET_SIMULATOR='$(RESET_SIMULATOR)' python3 scripts/reset_x.py --rtl-list $(RTL_LIST) \
+    --models $(RESET_MODELS) --root $(1) --work $(2)
+
+reset-x:
+	$(call reset_x,.,$(CHECKS_DIR)/reset)
+
+# The same check must fail on a copy of the RTL whose response credit counter has no reset, and
+# name rsp_credit.
+reset-x-bad:
+	rm -rf $(CHECKS_DIR)/reset_bad
+	mkdir -p $(CHECKS_DIR)/reset_bad
+	cp -r rtl $(CHECKS_DIR)/reset_bad/rtl
+	patch -p1 -d $(CHECKS_DIR)/reset_bad < tests/cases/reset_x_bad.patch
+	! $(call reset_x,$(CHECKS_DIR)/reset_bad,$(CHECKS_DIR)/reset_bad/run) > $(CHECKS_DIR)/reset_bad/check.txt 2>&1
+	cat $(CHECKS_DIR)/reset_bad/check.txt
+	grep -q '^RESET X FAIL' $(CHECKS_DIR)/reset_bad/check.txt
+	grep -q 'rsp_credit unknown' $(CHECKS_DIR)/reset_bad/check.txt
