@@ -139,15 +139,27 @@ module fma_host_ingress
   logic       take_sync;
   logic       take_beat;
 
+  // The cfg_clk signals are taken into flops first, so the arbitration starts on clk.
+  // The staging registers are stable from well before a commit until it is done.
+  logic       start_seen;
+  logic       cfg_reset_seen;
+  logic [7:0] window_seen;
+
+  always_ff @(posedge clk) begin
+    start_seen <= desc_start_toggle;
+    cfg_reset_seen <= cfg_in_reset;
+    window_seen <= desc_window;
+  end
+
   // A commit is taken once its predecessor is done and neither domain is in reset.
-  assign desc_pending = rst_n && !core_busy && !cfg_in_reset && desc_start_toggle != desc_copy && desc_done_toggle == desc_copy;
+  assign desc_pending = rst_n && !core_busy && !cfg_reset_seen && start_seen != desc_copy && desc_done_toggle == desc_copy;
   assign beat_last = aw_left[aw_head] == '0;
   assign beat_ready = aw_held[aw_head] && w_held[w_head] && (!beat_last || response_reserved <= 3'(RESPONSE_SLOTS));
   assign sync_ready = ar_held[ar_head];
 
   assign i0_valid = desc_pending || sync_ready || beat_ready;
   assign i0_kind = desc_pending ? QK_DESC : (sync_ready ? QK_SYNC : QK_PUT);
-  assign i0_window = desc_pending ? desc_window : (sync_ready ? ar_window[ar_head] : aw_addr[aw_head][WINDOW_LSB +: 8]);
+  assign i0_window = desc_pending ? window_seen : (sync_ready ? ar_window[ar_head] : aw_addr[aw_head][WINDOW_LSB +: 8]);
   assign i0_index = aw_addr[aw_head][INDEX_LSB +: INDEX_BITS];
   assign i0_data = w_data[w_head];
   assign i0_strobe = w_strobe[w_head];
@@ -166,12 +178,12 @@ module fma_host_ingress
   // by the reset is taken again, and with both domains in reset it clears as the
   // cfg side does.
   always_ff @(posedge clk) begin
-    if (!rst_n && cfg_in_reset) begin
+    if (!rst_n && cfg_reset_seen) begin
       desc_copy <= 1'b0;
     end else if (!rst_n) begin
       desc_copy <= desc_done_toggle;
     end else if (take_desc) begin
-      desc_copy <= desc_start_toggle;
+      desc_copy <= start_seen;
     end
   end
 

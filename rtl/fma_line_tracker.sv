@@ -426,15 +426,22 @@ module fma_line_tracker
   // Idle tick. An entry expires on the second tick without a write, so it closes
   // between one and two idle periods after its last store.
 
+  // The period comes from a cfg_clk register, so it is taken into a flop first and
+  // the compare starts on clk.
+  logic [15:0] idle_period;
   logic [16:0] idle_count_next;
+
+  always_ff @(posedge clk) begin
+    idle_period <= cfg_idle_cycles;
+  end
 
   assign idle_count_next = {1'b0, idle_count} + 17'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cfg_idle_cycles == '0) begin
+    if (!rst_n || idle_period == '0) begin
       idle_count <= '0;
       idle_tick <= 1'b0;
-    end else if (idle_count_next >= {1'b0, cfg_idle_cycles}) begin
+    end else if (idle_count_next >= {1'b0, idle_period}) begin
       idle_count <= '0;
       idle_tick <= 1'b1;
     end else begin
