@@ -72,8 +72,9 @@ def main():
         verdict(True, f"{passes[-1].split(': ', 1)[1]} ({seconds:.0f} s, {args.netlist})")
     for line in [line for line in lines if line.startswith("chain ")][:10]:
         print(line)
-    last = next((line for line in reversed(lines) if line.strip()), "no output")
-    verdict(False, f"simulator exit {status}, last line: {last} ({seconds:.0f} s, log {log})")
+    failures = [line.split(": ", 1)[1] for line in lines if line.startswith("SCAN SHIFT FAIL")]
+    reason = failures[-1] if failures else next((line for line in reversed(lines) if line.strip()), "no output")
+    verdict(False, f"{reason} (simulator exit {status}, {seconds:.0f} s, log {log})")
 
 
 if __name__ == "__main__":
