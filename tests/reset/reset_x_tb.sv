@@ -96,7 +96,6 @@ module reset_x_tb;
   int cfg_reads = 0;
   int timeouts = 0;
 
-  // clocks
   // Both clocks come from one process, so cfg_clk rises on every other rising edge of clk.
   initial begin
     clk = 1'b0;
