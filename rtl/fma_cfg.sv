@@ -247,7 +247,9 @@ module fma_cfg (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (write_go) begin
+    if (!cfg_reset_n) begin
+      bresp_reg <= RESP_OKAY;
+    end else if (write_go) begin
       bresp_reg <= write_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -379,6 +381,13 @@ module fma_cfg (
   always_ff @(posedge cfg_clk) begin
     if (read_go) begin
       rdata_reg <= read_value;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_n) begin
+      rresp_reg <= RESP_OKAY;
+    end else if (read_go) begin
       rresp_reg <= read_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
