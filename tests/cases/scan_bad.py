@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Copy a stitched netlist with the scan inputs of two flops of chain 7 swapped."""
 
+import os
 import re
 import sys
 
 netlist, chains, target = sys.argv[1], sys.argv[2], sys.argv[3]
+for path in (netlist, chains):
+    if not os.path.isfile(path):
+        sys.exit(f"{path} does not exist")
 
 members = [line.split("\t")[3].strip() for line in open(chains) if line.startswith("7\t")]
 if len(members) < 8:
