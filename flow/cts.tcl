@@ -99,9 +99,10 @@ foreach entry $macro_clock_pins {
       }
     }
     set branch [[[lindex $best 0] findITerm A] getNet]
-    set name "clkbuf_macro_[llength [dict keys $macro_leaves]]_$port"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block $name]
+    # The net is named apart from its buffer, since a SPEF reader takes net:node for inst:pin.
+    set index [llength [dict keys $macro_leaves]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_${index}_$port]
+    set net [odb::dbNet_create $block clknet_macro_${index}_$port]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $net
@@ -128,7 +129,7 @@ set delay_buffers {}
 while {$offset < -15 && [llength $delay_buffers] < 16} {
   set count [expr {[llength $delay_buffers] + 1}]
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$root getName]] \
-    -buffer_name cfg_clk_delay_$count -net_name cfg_clk_delay_$count]
+    -buffer_name cfg_clk_delay_$count -net_name cfg_clk_delayed_$count]
   lappend delay_buffers $buffer
   set root [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]]
   estimate_parasitics -placement

@@ -62,19 +62,9 @@ foreach inst [$block getInsts] {
 # Signals stay on M2 to M7, so that M8 and M9 are left to the supply mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-
-# The router accepts a few gcell edges over the adjusted capacity, and writes the report
-# only if there are some. Detailed routing starts only from a global route with none.
-set overflow 0
-if {[file exists $stage_dir/congestion.rpt]} {
-  set file [open $stage_dir/congestion.rpt]
-  set overflow [regexp -all {violation type} [read $file]]
-  close $file
-}
-if {$overflow > 0} {
-  error "global route overflows on $overflow gcell edges, see congestion.rpt"
-}
+# By default the rounds against congestion stop early, which left one gcell edge over on
+# this die. A given number of rounds makes them run on.
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -85,6 +75,20 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose
+
+# Overflow
+# The router accepts a few gcell edges over the adjusted capacity, and writes a report only
+# if there are some. Detailed routing starts only from a global route with none.
+foreach name {congestion.rpt congestion_repaired.rpt} {
+  if {[file exists $stage_dir/$name]} {
+    set file [open $stage_dir/$name]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+    if {$overflow > 0} {
+      error "global route overflows on $overflow gcell edges, see $name"
+    }
+  }
+}
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this check finds nothing by construction.
