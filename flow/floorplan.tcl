@@ -88,10 +88,9 @@ proc macro_height {inst} {
 # Macro pins sit on M4 tracks when the origin lies on this grid in y
 set macro_y_step 2.16
 
-# West edge of the macro's pins, which lie on one edge, relative to its placed west edge
+# Outer edge of the macro's pins, which lie on one edge, relative to its placed west edge
 proc pin_edge {inst orientation} {
   set low {}
-  set high {}
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
       continue
@@ -99,19 +98,18 @@ proc pin_edge {inst orientation} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         lappend low [$box xMin]
-        lappend high [$box xMax]
       }
     }
   }
   if {$orientation eq "MY"} {
-    return [um [expr {[[$inst getMaster] getWidth] - [tcl::mathfunc::max {*}$high]}]]
+    return [um [expr {[[$inst getMaster] getWidth] - [tcl::mathfunc::min {*}$low]}]]
   }
   return [um [tcl::mathfunc::min {*}$low]]
 }
 
-# The router reaches a column of macro pins cleanly only where the M5 tracks lie at a set
-# offset from the pins' west edge, so each macro takes the site within a few of its place
-# that comes closest to macro_pin_track_offset. The sites may be searched to one side only.
+# The router reaches a column of macro pins cleanly only where an M5 track runs along the
+# pins' outer edge, so each macro takes the site within a few of its place that brings that
+# edge closest to macro_pin_track_offset from a track. The sites may be searched to one side only.
 proc put_macro {inst x y orientation {first -4} {last 3}} {
   lassign [[$::block findTrackGrid [$::tech findLayer M5]] getGridPatternX 0] origin lines pitch
   set origin [um $origin]

@@ -33,7 +33,6 @@ CLK_CHAINS = 30
 CFG_CHAINS = 2
 LONGEST_CHAIN = 600
 ASPECT = 1.5
-MACRO_PIN_WIDTH = 0.024  # the kit's macro pins are squares of this side on one edge
 
 
 class Report:
@@ -191,11 +190,11 @@ def check_pairs(report, macros, boxes, core, settings):
 
 
 def check_pin_tracks(report, layout, macros, boxes, settings):
-    """Each macro's pin column lies at the set offset from the M5 tracks."""
+    """The outer edge of each macro's pin column lies at the set offset from the M5 tracks."""
     origin, pitch = layout.tracks[("X", "M5")]
     target = float(settings["macro_pin_track_offset"])
     for name, component in macros.items():
-        edge = boxes[name][0] if component.orient == "N" else boxes[name][2] - MACRO_PIN_WIDTH
+        edge = boxes[name][0] if component.orient == "N" else boxes[name][2]
         offset = (edge - origin) % pitch
         miss = min(abs(offset - target), pitch - abs(offset - target))
         report.check(miss <= 0.0045, "macros", f"{name} has its pins {offset:.3f} um off the M5 tracks, not {target}")
