@@ -165,13 +165,13 @@ parentheses.
    * - `p11 <p11_macro_pins_on_tracks.rst>`_
      - placement (detailed route of p10 failed)
      - 200.3 x 133.5
-     - 0 (+82.1)
+     - 0 (+92.9)
      - 0
      - not run
-     - 1
+     - 3
      - 1,079 before, not run after
-     - 9,259
-     - 44.0%
+     - 9,285
+     - 44.1%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

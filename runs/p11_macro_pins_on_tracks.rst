@@ -21,12 +21,19 @@ lane 5 (R0)              0.000           none
 =======================  ==============  ===========
 
 Moving each macro by at most 24 nm so that its offset was 0 took the same
-global route to 17 violations. The floorplan stage now places each macro at
-the site, within a few sites of its planned place, whose pin column comes
-closest to the setting ``macro_pin_track_offset`` (0). On the site grid of
-0.054 um an R0 macro reaches 0.000 and an MY macro 0.002. The floorplan check
-holds every macro to within 4.5 nm of the setting.
+global route to 17 violations, all at the mirrored (MY) macros and their
+neighbours. With the pins' outer edge on a track instead, which for an MY
+macro is its east edge, 12 were left, and none on a full route of the
+routing stage. The outer edge is where the router's via lands clear of the
+macro's own M4 supply ends.
 
-The placement with the aligned macros placed at 44.0% with a worst slack of
-+82.1 ps, a drop estimate of 0.84% and 0.82%, and one track of overflow. Its
-detailed route has not been run here yet.
+The floorplan stage now places each macro at the site, within a few sites of
+its planned place, that brings the outer edge of its pin column closest to
+the setting ``macro_pin_track_offset`` (0) from an M5 track. On the site grid
+of 0.054 um an R0 macro reaches 0.000 and an MY macro 0.002. The floorplan
+check holds every macro to within 4.5 nm of the setting.
+
+The placement with the aligned macros placed at 44.1% with a worst slack of
++92.9 ps, a drop estimate of 0.97% and 0.79%, and 3 tracks of overflow. The
+routing trials above moved the macros of the earlier placements by hand;
+a detailed route of this placement has not been run here.
