@@ -541,6 +541,14 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. No port accepts a transfer while the logic
 behind it is in reset or in the counter sweep.
 
+A few clock edges after power-up with both resets asserted, every output has
+a known value, and it keeps one through any later reset. This covers the
+valid, ready, credit and last outputs and also the ID and response outputs
+(``host_bid``, ``host_bresp``, ``host_rid``, ``cfg_axi_bresp`` and
+``cfg_axi_rresp``, which reset to 0). Only the data outputs
+(``host_rdata[15:0]``, ``req_flit`` and ``cfg_axi_rdata``) may be unknown
+before their first transfer.
+
 ``rst_n`` alone resets the core:
 
 * Open lines, closed lines, parked requests, outstanding syncs, pending B
