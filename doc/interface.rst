@@ -541,8 +541,8 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. No port accepts a transfer while the logic
 behind it is in reset or in the counter sweep.
 
-A few clock edges after power-up with both resets asserted, every output has
-a known value, and it keeps one through any later reset. This covers the
+Once both resets have been held for four ``cfg_clk`` cycles at power-up,
+every output has a known value, and it keeps one through any later reset. This covers the
 valid, ready, credit and last outputs and also the ID and response outputs
 (``host_bid``, ``host_bresp``, ``host_rid``, ``cfg_axi_bresp`` and
 ``cfg_axi_rresp``, which reset to 0). Only the data outputs
