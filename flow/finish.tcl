@@ -12,6 +12,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Net names
+# A net named like an instance reads as a pin of that instance in SPEF and stops netlist
+# readers, so such nets (those of the scan_en tree) take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their instances"
+
 # Fill
 # Plain fillers only, in both threshold flavours, since a gap between SLVT cells takes an SLVT
 # filler. Decap cells placed after routing can come too close to the wires.
