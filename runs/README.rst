@@ -173,5 +173,27 @@ parentheses.
      - 9,285
      - 44.1%
 
+   * - `c1 <c1_clock_tree.rst>`_
+     - clock tree, two trials
+     - 211.5 x 141
+     - 0 (+12.7)
+     - 0
+     - +5.5 at FF
+     - not run
+     - not run
+     - 10,051
+     - 41.6%
+
+   * - `r1 <r1_macro_pin_access.rst>`_
+     - detailed route (1,079 violations), then clean after the macros moved onto the M5 tracks
+     - 200.3 x 133.5
+     - 0 (+34.7)
+     - 0
+     - +10.0 at FF
+     - 0
+     - 1,079, then 0 router violations
+     - not kept
+     - not kept
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
