@@ -230,9 +230,11 @@ puts "scan_en: [llength $old_buffers] buffers removed, [llength $sinks] loads"
 
 # Splits the loads into columns by x and each column into clusters by y, and gives each
 # cluster a buffer at its centre. The buffers' inputs are the loads of the next level up.
-proc buffer_level {loads level} {
+# Buffers and nets take different names, because netlist and parasitics readers confuse
+# an instance with a net of the same name.
+proc buffer_level {loads level fanout master} {
   set count [llength $loads]
-  set clusters [expr {($count + $::scan_enable_fanout - 1) / $::scan_enable_fanout}]
+  set clusters [expr {($count + $fanout - 1) / $fanout}]
   set columns [expr {max(1, round(sqrt($clusters)))}]
   set per_column [expr {($count + $columns - 1) / $columns}]
   set entries {}
@@ -245,11 +247,11 @@ proc buffer_level {loads level} {
   set index 0
   for {set start 0} {$start < $count} {incr start $per_column} {
     set column [lsort -integer -index 2 [lrange $entries $start [expr {$start + $per_column - 1}]]]
-    for {set first 0} {$first < [llength $column]} {incr first $::scan_enable_fanout} {
-      set cluster [lrange $column $first [expr {$first + $::scan_enable_fanout - 1}]]
-      set name "scan_enable_l${level}_[incr index]"
-      set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_enable_buffer] $name]
-      set net [odb::dbNet_create $::block $name]
+    for {set first 0} {$first < [llength $column]} {incr first $fanout} {
+      set cluster [lrange $column $first [expr {$first + $fanout - 1}]]
+      incr index
+      set buffer [odb::dbInst_create $::block [$::db findMaster $master] "scan_enable_l${level}_$index"]
+      set net [odb::dbNet_create $::block "scan_enable_net_l${level}_$index"]
       [$buffer findITerm Y] connect $net
       set sum_x 0
       set sum_y 0
@@ -270,12 +272,33 @@ proc buffer_level {loads level} {
   return $inputs
 }
 
+# The leaves drive the flops of a cluster. Above them the buffers are stronger and drive
+# fewer loads, since those lie far apart, up to a single root buffer.
 set loads $sinks
 set level 0
-while {[llength $loads] > $scan_enable_fanout} {
-  set loads [buffer_level $loads [incr level]]
+set fanout $scan_enable_fanout
+set master $scan_enable_buffer
+while {[llength $loads] > 1} {
+  set loads [buffer_level $loads [incr level] $fanout $master]
   puts "scan_en level $level: [llength $loads] buffers"
+  set fanout $scan_enable_upper_fanout
+  set master $scan_enable_upper_buffer
 }
+
+# One more buffer under the scan_en pin drives the long wire to the root, so that neither the
+# port nor the root drives a long wire into several loads.
+set root_input [lindex $loads 0]
+incr level
+set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_upper_buffer] "scan_enable_l${level}_1"]
+set net [odb::dbNet_create $block "scan_enable_net_l${level}_1"]
+[$buffer findITerm Y] connect $net
+$root_input disconnect
+$root_input connect $net
+[$buffer findITerm A] connect $scan_enable
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set die_top [[$block getDieArea] yMax]
+$buffer setLocation [$pin_box xMin] [expr {$die_top - round(($core_margin + 2 * $row_height) * $dbu)}]
+$buffer setPlacementStatus PLACED
 
 global_connect
 foreach inst [$block getInsts] {

@@ -80,6 +80,8 @@ set cfg_chains 2
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_upper_fanout 8
 
 # Placement repair
 set slew_margin 10
