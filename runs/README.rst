@@ -195,5 +195,16 @@ parentheses.
      - not kept
      - not kept
 
+   * - `p12 <p12_scan_enable_tree_names_and_slew.rst>`_
+     - placement
+     - 200.3 x 133.5
+     - 0 (+88.9)
+     - 0
+     - not run
+     - 19
+     - not run
+     - 9,334
+     - 44.3%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
