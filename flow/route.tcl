@@ -97,9 +97,24 @@ global_route -congestion_iterations 100 -congestion_report_file $stage_dir/conge
 set route_messages [utl::teeStringEnd]
 
 # Repair on global-route parasitics
+# The scan_en tree is dont_touch, so that timing repair keeps it, but its upper nets reach
+# across the die and their slew is over the limit. It is free for the slew repair alone.
+set scan_enable_tree {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_l* [$inst getName]]} {
+    lappend scan_enable_tree $inst [[$inst findITerm Y] getNet]
+  }
+}
+lappend scan_enable_tree [[$block findBTerm scan_en] getNet]
+foreach object $scan_enable_tree {
+  $object setDoNotTouch 0
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach object $scan_enable_tree {
+  $object setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
