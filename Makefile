@@ -47,6 +47,7 @@ all: synth
 include tools/synth.mk tools/equiv.mk
 -include tools/pnr.mk tools/bench.mk flow/stages.mk
 -include flow/late_stages.mk
+-include tools/checks.mk
 
 # CI checks the last netlist and DEF of the layout stages, which name them.
 CI_EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(BUILD)/place/$(TOP).v)
@@ -80,16 +81,23 @@ check-design:
 model:
 	$(MAKE) -C model model
 
-# Whole sign-off of the routed layout, outside CI. The layout stages give the final DEF and GDS.
+# Whole sign-off of the routed layout, outside CI, then the project's own checks. Every check
+# runs even after one has failed, and the target fails if any did.
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/full; \
+	    echo $$? > $(BUILD)/signoff/full.status
+	$(MAKE) -k $(OWN_CHECKS)
+	test "$$(cat $(BUILD)/signoff/full.status)" = 0
 
 # every landing
 ci:
 	$(MAKE) -C model test
 	$(MAKE) check-design
+	$(MAKE) reset-x
+	$(MAKE) reset-x-bad
 	$(MAKE) ci-flow
 
 # Each step is its own make call so that the checks see the files of the step before.
@@ -97,6 +105,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) $(CI_PLACE_TARGET)
 	$(MAKE) equiv EQUIV_NETLIST=$(CI_EQUIV_NETLIST)
+	$(MAKE) scan-shift SCAN_NETLIST=$(CI_EQUIV_NETLIST)
 	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
 
