@@ -84,7 +84,8 @@ are the message model and the pipeline model, run by ``make model``.
      - high
      - 32 chains, 30 on ``clk`` and 2 on ``cfg_clk``, with all scan ports
        present in the base revision.
-     - scan shift simulation on both revisions, floorplan and scan check
+     - scan shift simulation (``make scan-shift``) on both revisions,
+       floorplan and scan check
    * - DR-9
      - The one-cycle match budget left out the launch delay (240 ps from the
        macro or 80 ps from a flop), and ``u_desc_ctrl`` sat far from the
