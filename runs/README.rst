@@ -206,5 +206,16 @@ parentheses.
      - 9,334
      - 44.3%
 
+   * - `f1 <f1_first_signoff.rst>`_
+     - final layout, GDS and the whole sign-off
+     - 200.3 x 133.5
+     - 0 (+80.4)
+     - 0
+     - +5.3 at FF
+     - 0 short of tracks (2 edges into the reserve)
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,417
+     - 49.5%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
