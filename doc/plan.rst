@@ -510,7 +510,11 @@ range, ``OPEN_LINES`` = 16. With it the base revision synthesizes to about
 46,800 cells and places at about 54,000 instances with taps (run record
 p10), because taps, the scan enable tree and repair add about 7,200. The
 planned size is corrected to that figure, and the final revision's to about
-8% more. A drain queue of 48 entries that holds back the line tracker when
+8% more. Checked again after the clock tree and routing (run record f1),
+the base revision holds 63,269 cells and 4,311 taps, because hold repair adds
+about 11,800 buffers, nearly all on the scan paths between neighbouring flops
+of a chain. That takes utilization from 44% at placement to 49.5%, and the
+final revision's 3.5 points then come on top of it. A drain queue of 48 entries that holds back the line tracker when
 full was measured at about 5,700 cells less, and is held back until it has
 had the review that an architecture change needs. Current figures are kept
 in the run records in ``runs/``, not here.
