@@ -217,5 +217,16 @@ parentheses.
      - 10,417
      - 49.5%
 
+   * - `f2 <f2_signoff_pass.rst>`_
+     - clean rebuild of f1 and the whole sign-off, SIGNOFF PASS
+     - 200.3 x 133.5
+     - 0 (+80.4)
+     - 0
+     - +5.3 at FF
+     - 0 short of tracks (2 edges into the reserve)
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,417
+     - 49.5%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
