@@ -98,3 +98,9 @@ min = 1.0
 [[goal]]
 figure = "bench_full_line_latency_cycles"
 max = 12
+
+# Outline set at RTL freeze by the base revision at 44% utilization:
+# die 202.446 x 135.54 um. The final revision must fit inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 27440
