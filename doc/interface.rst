@@ -385,7 +385,9 @@ An open line closes when:
 * a sync, a get, an atomic or a descriptor write of its window arrives,
 * in an ordered or fenced window, a store to any other line of the window
   arrives (see below),
-* in the final revision, its window's signal line is about to close.
+* in the final revision, a signal store of its window arrives and this line is
+  not the signal line, or a store of its window to another line arrives and
+  this line is the signal line (see Signal lines).
 
 A get or atomic store takes a buffer line of its own and closes at once, behind
 any open lines of its window, which it closes first.
@@ -418,16 +420,66 @@ Fenced
 
 A window held by a sync (see Syncs) acts as fenced for its next request.
 
-In the final revision, a put to the window's signal line is sent with opcode
-9 and the counter fields, whatever the ordering mode. Every other open line
-of the window closes before the signal line, and the signal put issues only
-once every earlier request of its window has been acknowledged.
+In the final revision a window may also have a signal line, which adds a
+fence to one put of the window whatever its ordering mode (see Signal lines).
 
 For a testbench model of a relaxed window, each put carries a set of stores
 to one line. For an ordered or fenced window, each put carries a run of
 consecutive stores of the window to one line. In all modes, puts to one line
 of one window leave in store order, and each strobed byte of a store leaves
 in exactly one put unless a later store in the same put overwrote it.
+
+Signal lines
+------------
+
+This section applies to the final revision only. The base revision ignores
+the signal fields and never sends opcode 9.
+
+A signal line lets software learn at the target that a batch of puts has
+landed. The put to the signal line carries a remote counter index and an
+increment, and it issues only once every earlier request of its window has
+been acknowledged, so when the target adds the increment to its counter, all
+the data written through the window before it is already in place. Bulk puts
+of the window flow as usual, and only the signal put waits.
+
+A store is a signal store when its window is enabled, its operation is put,
+its control word has signal enable set, and the store's line index (address
+bits 19:6) equals the signal line index. The control word is the one read for
+that store, as for every other field. The open line that a signal store
+allocates is the window's signal line. A store that merges into an open line
+never changes whether it is the signal line, and a descriptor write flushes the
+window's open lines, so a line always keeps the mark of its first store. For
+example, with signal enable set and signal line index 0x3F in window 0x12, a
+store to host address ``0x0120_0FC0`` (line 0x3F) is a signal store, and a store
+to ``0x0120_0F80`` (line 0x3E) is an ordinary put.
+
+While a window's signal line is open, it is the only open line of that window,
+in every ordering mode:
+
+* A signal store closes every other open line of its window first, oldest
+  first and one a cycle, and then allocates the signal line. If the signal line
+  is already open it merges, like any store.
+* A store of the window to any other line closes the open signal line first
+  and then allocates.
+
+The signal line also closes for the usual reasons (full, idle, least recently
+written, or a sync, get, atomic or descriptor write of its window). So every
+request of the window that was stored before the signal line leaves ahead of
+it, and every request stored after it leaves behind it.
+
+The signal line leaves as one put with opcode 9. Its header carries the
+counter index (address word 45:38) in bits 59:52 and the increment (address
+word 49:46) in bits 63:60, and all other fields as for a put, including the
+adaptive bit of the window's ordering mode. The address word is the one in
+force when the line is read for sending, as for the node, handle and offset.
+
+The signal put issues only once the completion count of its window has reached
+the number of requests of the window that issued before it. Requests, syncs
+and descriptor writes of the window that come after it wait behind it and leave
+once it has issued. They do not wait for its acknowledgement, unless they must
+wait for their own reason (a fenced window, a held window or a second signal
+put). A signal put counts as a request for every count and for syncs, and is
+acknowledged like any put.
 
 Parking
 -------
@@ -463,6 +515,11 @@ handshake (with the AW accepted at that edge or before) to the edge at which
 
 With enough credits and responses, the engine accepts one write beat a cycle
 and sends one request a cycle, with signaling enabled in the final revision.
+The sustained rate is measured with full-line writes every cycle to 16 relaxed
+put windows in turn, credits every cycle and each request acknowledged within
+a bounded round trip. In the final revision each window then also has a signal
+line at least once in every 64 of its lines. The engine must take one write a
+cycle over a steady window of at least 20,000 cycles.
 
 Configuration registers
 -----------------------
@@ -629,9 +686,38 @@ Where requests meet
    * - A store to an older open line in an ordered or fenced window
      - There is no older open line. A store to another line closes the
        window's open line first, so store order holds.
-   * - The signal line and other open lines of its window (final revision)
-     - The other lines close first, oldest first, then the signal line, which
-       issues once every earlier request of the window has completed.
+   * - A signal store while other lines of its window are open (final
+       revision)
+     - The other lines close first, oldest first and one a cycle, then the
+       signal line is allocated. Each of them leaves before the signal put.
+   * - A store to another line while the signal line of its window is open
+       (final revision)
+     - The signal line closes first, then the store allocates. The store's
+       request leaves after the signal put.
+   * - A signal put behind requests of its window that are queued, in flight
+       or parked (final revision)
+     - It waits until every one of them has issued and has been acknowledged,
+       then issues. Requests of other windows pass it.
+   * - A signal put behind a sync of its window (final revision)
+     - The sync records N first, counting every request ahead of it. The
+       signal put then issues once the count reaches its own target, which is
+       at least N.
+   * - A signal put and a descriptor write of its window (final revision)
+     - Window order decides. A descriptor write ahead of the signal store
+       flushed the window, so the signal line was allocated under the new
+       control word and is sent with the new address word. A descriptor write
+       behind the signal put waits behind it and the put is sent with the old
+       address word.
+   * - Two signal lines of one window in flight (final revision)
+     - The second waits behind the first, and issues only once the first has
+       issued and been acknowledged.
+   * - A core reset with a signal put waiting (final revision)
+     - The put is lost, like every parked request, and the epoch changes. A
+       configuration reset alone leaves it waiting and it issues as usual.
+   * - A signal put's completion read and a response in the same cycle (final
+       revision)
+     - The response waits one cycle in the response buffer and is counted. The
+       put issues once the count reaches its target, whichever came first.
    * - A response and a parked request's completion read in the same cycle
      - No completion is missed. The parked request issues once the count
        reaches its target, whichever of the two came first.

@@ -536,6 +536,50 @@ the frozen RTL and testbench. It is laid out from the base's floorplan
 database with the same die, pins, macros and grid, by the same scripts, and
 signed off as variant ``final`` with its outline and pins held to the base.
 
+Signal lines in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window lookup compares each put store's line index with the signal line
+index of the control word it read at I1, and the tracker keeps a signal bit
+for each open line. A signal store is treated at I2 as a store of an ordered
+window, so the tracker closes the window's other open lines one a cycle
+before it allocates. A store of a window whose open signal line it misses
+closes that line first in the same way. The signal bit goes down the drain
+queue with the line, and the packet builder treats a signal put as one that
+must always wait. At D2 it captures the counter index and increment from the
+address word beside the node, handle and offset, and at P1 it sets opcode 9.
+
+In the base revision a request that must always wait passes D1 to P1 twice,
+once to park and once when woken, and a woken request takes the D1 slot of
+the queue head. With one signal line in every 64 lines of a window, the
+engine would then take 64 writes in 65 cycles, and the buffer would fill at
+full rate. The final revision removes both costs.
+
+* A request that must always wait (a fenced request or a signal put) reserves
+  its entry at the queue head as before, but goes down D1 to P1 as a probe
+  that reads only the issue count of its window. At P1 it parks with that
+  count as its target and reads the completion count once.
+* While a window is parked nothing else of it can issue, so the entry's target
+  is the window's issue count. A woken request takes its count from the entry
+  and needs no issue count read.
+* A probe uses only the issue count read port, and a woken request only the
+  buffer and address word ports, so both go down D1 in the same cycle. A
+  woken request launches in a cycle in which the queue head does not launch a
+  full request (the queue is empty, or its head joins a list, probes or
+  waits), or after it has waited 64 cycles, so that it cannot starve.
+
+Every join or probe frees one D1 slot and every woken request needs one, so
+waiting windows cost no rate as long as the queue keeps delivering. P1 then
+holds two lanes, the main one (a normal or woken request) and the probe, which
+share the hold on credits, tags and the outstanding count.
+
+Each probe still takes one cycle from the response path for its completion
+read. At one probe in 64 cycles the response buffer absorbs it, but at full
+response rate it never catches up by itself. If the sustained workload shows
+the response path falling behind, two buffered responses whose windows share
+a completion word (four windows a word) are counted in one read-modify-write.
+The run record of the final revision's workload says whether this was needed.
+
 Verification
 ------------
 
@@ -544,7 +588,7 @@ Murphi models check the window protocol before its RTL is written, one of
 the messages and one of the I2 to P2 pipeline with its tables, forwarding and
 parking. Their findings are folded into this plan, the interface
 specification and the review table, and ``model/README.rst`` gives their
-sizes and what they leave out (no signal lines, no ``cfg_rst_n``, a few host
+sizes and what they leave out (no ``cfg_rst_n``, a few host
 events per run, and in the pipeline model no gets, tags or multi-line
 flushes). The self-checking testbench is written from the interface
 specification by an engineer who did not write the RTL. Its runs and the
