@@ -43,12 +43,16 @@ reset-x:
 	$(call reset_x,.,$(CHECKS_DIR)/reset)
 
 # The same check must fail on a copy of the RTL whose response credit counter has no reset, and
-# name rsp_credit.
+# name rsp_credit. The copy keeps the folder of the revision's file list, which is build/final/src/rtl
+# for the final revision.
+RESET_BAD_DIR := $(CHECKS_DIR)/reset_bad
+RESET_BAD_RTL := $(RESET_BAD_DIR)/$(dir $(RTL_LIST))
+
 reset-x-bad:
-	rm -rf $(CHECKS_DIR)/reset_bad
-	mkdir -p $(CHECKS_DIR)/reset_bad
-	cp -r rtl $(CHECKS_DIR)/reset_bad/rtl
-	patch -p1 -d $(CHECKS_DIR)/reset_bad < tests/cases/reset_x_bad.patch
+	rm -rf $(RESET_BAD_DIR)
+	mkdir -p $(RESET_BAD_RTL)
+	cp -r $(dir $(RTL_LIST)). $(RESET_BAD_RTL)
+	patch -p1 -d $(RESET_BAD_RTL).. < tests/cases/reset_x_bad.patch
 	! $(call reset_x,$(CHECKS_DIR)/reset_bad,$(CHECKS_DIR)/reset_bad/run) > $(CHECKS_DIR)/reset_bad/check.txt 2>&1
 	cat $(CHECKS_DIR)/reset_bad/check.txt
 	grep -q '^RESET X FAIL' $(CHECKS_DIR)/reset_bad/check.txt
