@@ -481,6 +481,11 @@ wait for their own reason (a fenced window, a held window or a second signal
 put). A signal put counts as a request for every count and for syncs, and is
 acknowledged like any put.
 
+The fence counts acknowledgements whatever their status. A put acknowledged
+with an error status still lets the signal put issue, so software that needs
+the data in place must check REMOTE_ERRORS before it trusts the remote
+counter.
+
 Parking
 -------
 
@@ -501,7 +506,10 @@ request that issued if it must wait, or leaves at once if it need not.
 
 A request that may wait is always parked first and then reads the completion
 count of its window, even when the window is idle. A fenced request of an idle
-window therefore leaves about six cycles later than a relaxed one.
+window therefore leaves about six cycles later than a relaxed one. In the
+final revision a woken request waits for a cycle in which the queue does not
+need the read ports, so under full traffic of other windows it can leave up
+to 64 cycles later than that.
 
 Full-line latency and rate
 --------------------------
@@ -517,9 +525,19 @@ With enough credits and responses, the engine accepts one write beat a cycle
 and sends one request a cycle, with signaling enabled in the final revision.
 The sustained rate is measured with full-line writes every cycle to 16 relaxed
 put windows in turn, credits every cycle and each request acknowledged within
-a bounded round trip. In the final revision each window then also has a signal
-line at least once in every 64 of its lines. The engine must take one write a
-cycle over a steady window of at least 20,000 cycles.
+a bounded round trip of 40 to 120 cycles. In the final revision each window
+then also has a signal line once in every 64 of its lines, and the windows'
+signal lines are spread evenly (window k of the 16 uses signal line index
+4k), so that one signal put leaves every 64 cycles. The engine must take one
+write a cycle over a steady window of at least 20,000 cycles.
+
+The rate has a limit with signaling that no design of the engine avoids.
+Later requests of a window wait behind its signal put, so when the signal
+lines of many windows close at once, every window may be waiting for a round
+trip and the request port idles. For example, if all 16 windows of the
+workload used signal line 63, about one round trip in every 1,024 cycles
+would be lost, and the rate would settle near 0.9 writes a cycle at a round
+trip of 120 cycles.
 
 Configuration registers
 -----------------------
@@ -588,8 +606,10 @@ the current epoch.
 
 One bit cannot tell an epoch from the one two resets back. Responses from
 before a reset must therefore be delivered or lost before the next core reset
-ends, and a reset of both domains is allowed only with no response of the
-engine in the fabric (as at power-up).
+begins, and a reset of both domains is allowed only with no response of the
+engine in the fabric (as at power-up). Core and configuration resets that
+overlap for any time count as a reset of both domains, because the epoch is
+cleared in the overlap.
 
 Resets
 ------

@@ -558,10 +558,18 @@ full rate. The final revision removes both costs.
 * A request that must always wait (a fenced request or a signal put) reserves
   its entry at the queue head as before, but goes down D1 to P1 as a probe
   that reads only the issue count of its window. At P1 it parks with that
-  count as its target and reads the completion count once.
+  count as its target.
 * While a window is parked nothing else of it can issue, so the entry's target
   is the window's issue count. A woken request takes its count from the entry
-  and needs no issue count read.
+  and needs no issue count read. It does not write the issue counter macro
+  either, because a word holds four windows and a write must cover the whole
+  word or use the bit mask, and a read of a word in the cycle it is written
+  returns nothing usable. The entry keeps the count, reads of the issue
+  counter merge the counts held in entries, and the entry writes its count
+  back with the bit mask in a cycle when the write port is free and no read
+  of that word is under way. An entry is freed only once its last item has
+  left P1 and its count is written back. Until then later items of its window
+  join it.
 * A probe uses only the issue count read port, and a woken request only the
   buffer and address word ports, so both go down D1 in the same cycle. A
   woken request launches in a cycle in which the queue head does not launch a
@@ -573,12 +581,20 @@ waiting windows cost no rate as long as the queue keeps delivering. P1 then
 holds two lanes, the main one (a normal or woken request) and the probe, which
 share the hold on credits, tags and the outstanding count.
 
-Each probe still takes one cycle from the response path for its completion
-read. At one probe in 64 cycles the response buffer absorbs it, but at full
-response rate it never catches up by itself. If the sustained workload shows
-the response path falling behind, two buffered responses whose windows share
-a completion word (four windows a word) are counted in one read-modify-write.
-The run record of the final revision's workload says whether this was needed.
+A new parker no longer takes a cycle from the response path at once. At full
+response rate a stolen cycle is never made up, so the acknowledgements would
+fall further behind with every signal put. Instead the completion updates of
+its window serve as its reads, and it reads the completion count only in a
+cycle when the response buffer is empty, or after 64 cycles without an update
+of its window. The window of a signal put at full rate nearly always has
+requests in flight, so the updates come anyway.
+
+The new logic sits in D1 (the choice between the queue head, a probe and a
+woken request, and the merge of entry counts into the issue count) and in P1
+(the second lane and the entries' count updates). Both start from flops, and
+the issue count already crosses from the north-edge macro to P1 in the south
+band in the base, where P1 met the clock with about 80 ps to spare after
+routing. The final revision's run records give the figures.
 
 Verification
 ------------
