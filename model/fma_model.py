@@ -316,6 +316,7 @@ class FmaModel:
     self.requests in issue order. Where the interface leaves a choice free
     (which tag, which line of a relaxed window closes first) the model takes
     the lowest tag and the oldest line, so compare those as sets.
+    revision="final" adds the signal lines, which the base ignores.
     """
 
     def __init__(self, revision="base", open_lines=OPEN_LINES):
@@ -556,7 +557,17 @@ class FmaModel:
 
     def _store_put(self, window, index, data, strobe, control):
         signal = bool(control.signal) and control.signal_index == index
+
+        # an open signal line is the only open line of its window
+        closing = [line for line in self._open_of(window)
+                   if line.index != index and (signal or line.signal)]
+        if closing:
+            self._need_buffer()
+        for line in closing:
+            self._close(line)
         hit = self._find_open(window, index)
+        if hit is not None and hit.signal != signal:
+            raise AssertionError("a store merges into a line of another signal mark")
 
         # R2-2: an in-order window merges only into its youngest line
         if control.in_order:
@@ -612,14 +623,6 @@ class FmaModel:
         return [line for line in self.open_lines if line.window == window]
 
     def _close(self, line):
-        # a signal line leaves after every other open line of its window
-        if line.signal:
-            for other in self._open_of(line.window):
-                if other is not line:
-                    self._close_one(other)
-        self._close_one(line)
-
-    def _close_one(self, line):
         self.open_lines.remove(line)
         self.queue.append(Item("put", line.window, line))
 

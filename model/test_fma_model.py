@@ -664,3 +664,344 @@ def test_register_access_rules(model):
     assert model.cfg_write(0x0100, 1) == SLVERR
     assert model.cfg_write(REG_CONTROL, 0x1234, strobe=0x2) == OKAY
     assert model.cfg_read(REG_CONTROL) == (0x1240, OKAY)
+
+
+# final revision: signal lines
+
+SIGNAL_WINDOW = 6
+SIGNAL_INDEX = 5
+
+
+@pytest.fixture
+def final():
+    engine = FmaModel(revision="final")
+    for window in range(8):
+        configure(engine, window)
+    configure(engine, SIGNAL_WINDOW, signal=1, signal_index=SIGNAL_INDEX, counter=0x42, increment=3)
+    return engine
+
+
+def offsets(requests, window=SIGNAL_WINDOW):
+    return [request.offset - window * 16 for request in requests]
+
+
+def acknowledge_all(model, requests):
+    for request in requests:
+        acknowledge(model, request)
+
+
+def test_signal_fields_ignored_in_base(model):
+    configure(model, SIGNAL_WINDOW, signal=1, signal_index=SIGNAL_INDEX, counter=0x42, increment=3)
+    model.request_credit(4)
+    model.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    model.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(2))
+    first, second = model.run()
+    assert second.opcode == HDR_PUT
+    assert (second.counter, second.increment) == (0, 0)
+    assert build_request_flit(second) >> 52 & 0xFFF == 0
+
+
+def test_signal_line_marked_at_allocation(final):
+    final.request_credit(4)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(1), half(False))
+    assert final.open_lines[0].signal
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(2), half(True))
+    [request] = final.run()
+    assert request.opcode == HDR_PUT_SIGNAL
+    assert request.reference == SIGNAL_WINDOW
+    assert (request.counter, request.increment) == (0x42, 3)
+    assert request.adaptive == 1
+    assert request.operation == FULL_MASK
+    assert request.payload == pattern(1)[:32] + pattern(2)[32:]
+    flit = build_request_flit(request)
+    assert flit & 0xF == 9
+    assert flit >> 52 & 0xFF == 0x42 and flit >> 60 & 0xF == 3
+
+
+def test_other_lines_keep_counter_fields_zero(final):
+    final.request_credit(4)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX + 1, pattern(1))
+    final.write_line(1, SIGNAL_INDEX, pattern(2))
+    for request in final.run():
+        assert request.opcode == HDR_PUT
+        assert build_request_flit(request) >> 52 & 0xFFF == 0
+
+
+@pytest.mark.parametrize("ordering", [RELAXED, ORDERED, FENCED])
+def test_store_to_another_line_closes_signal_line_first(final, ordering):
+    configure(final, SIGNAL_WINDOW, ordering, signal=1, signal_index=SIGNAL_INDEX, counter=0x42)
+    final.request_credit(4)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(1), 0x1)
+    final.write_line(SIGNAL_WINDOW, 9, pattern(2), 0x2)
+    assert final.open_line_count(SIGNAL_WINDOW) == 1
+    assert final.open_lines[0].index == 9
+    final.idle_close()
+    signal_put, *rest = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL and signal_put.operation == 0x1
+    if ordering == FENCED:
+        assert rest == []
+        acknowledge(final, signal_put)
+        rest = final.run()
+    assert offsets(rest) == [9]
+
+
+@pytest.mark.parametrize("ordering", [RELAXED, ORDERED, FENCED])
+def test_signal_store_closes_other_lines_oldest_first(final, ordering):
+    configure(final, SIGNAL_WINDOW, ordering, signal=1, signal_index=SIGNAL_INDEX)
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1), 0x1)
+    if ordering == RELAXED:
+        final.write_line(SIGNAL_WINDOW, 2, pattern(2), 0x1)
+        final.write_line(SIGNAL_WINDOW, 3, pattern(3), 0x1)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(4), 0x1)
+    assert final.open_line_count(SIGNAL_WINDOW) == 1
+    assert final.open_lines[0].signal
+    earlier = [item.line.index for item in final.queue if item.window == SIGNAL_WINDOW]
+    assert earlier == ([1, 2, 3] if ordering == RELAXED else [1])
+    final.idle_close()
+    requests = final.run()
+    while final.parking:
+        acknowledge_all(final, requests)
+        requests = final.run()
+    assert requests[-1].opcode == HDR_PUT_SIGNAL
+    assert [request.opcode for request in final.requests].count(HDR_PUT_SIGNAL) == 1
+    assert final.requests[-1] is requests[-1]
+
+
+def test_signal_put_waits_for_every_earlier_request(final):
+    final.request_credit(8)
+    for index in range(3):
+        final.write_line(SIGNAL_WINDOW, index, pattern(index))
+    bulk = final.run()
+    assert len(bulk) == 3
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    assert final.run() == []
+    assert SIGNAL_WINDOW in final.parking
+    acknowledge(final, bulk[2])
+    acknowledge(final, bulk[0])
+    assert final.run() == []
+    acknowledge(final, bulk[1])
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+    assert not final.parking
+
+
+def test_signal_put_in_idle_window_issues_at_once(final):
+    final.request_credit(2)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+
+
+def test_later_put_does_not_wait_for_signal_acknowledgement(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.write_line(SIGNAL_WINDOW, 2, pattern(2))
+    final.write_line(SIGNAL_WINDOW, 3, pattern(3))
+    assert final.run() == []
+    acknowledge(final, first)
+    signal_put, second, third = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+    assert offsets([second, third]) == [2, 3]
+
+
+def test_later_fenced_request_waits_for_signal_acknowledgement(final):
+    configure(final, SIGNAL_WINDOW, FENCED, signal=1, signal_index=SIGNAL_INDEX)
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.write_line(SIGNAL_WINDOW, 2, pattern(2))
+    [signal_put] = final.run()
+    assert signal_put.adaptive == 0
+    assert final.run() == []
+    acknowledge(final, signal_put)
+    [later] = final.run()
+    assert offsets([later]) == [2]
+
+
+def test_two_signal_lines_in_flight(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(6))
+    assert final.run() == []
+    assert len(final.parking[SIGNAL_WINDOW].items) == 2
+    acknowledge(final, first)
+    [signal_one] = final.run()
+    assert signal_one.payload == pattern(5)
+    assert final.run() == []
+    acknowledge(final, signal_one)
+    [signal_two] = final.run()
+    assert signal_two.opcode == HDR_PUT_SIGNAL and signal_two.payload == pattern(6)
+
+
+def test_signal_put_behind_sync(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.host_read(4, SIGNAL_WINDOW << 20)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    assert final.run() == []
+    assert final.syncs[0].target == 1
+    assert final.parking[SIGNAL_WINDOW].target == 1
+    acknowledge(final, first)
+    [signal_put] = final.run()
+    assert final.take_read_responses() == [(4, 1)]
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+
+
+def test_signal_put_behind_descriptor_write(final):
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    new_address = Address(0x3AB, SIGNAL_WINDOW, 0, 0x77, 9)
+    new_control = Control(1, 0, ORDERED, 0, 1, SIGNAL_INDEX)
+    assert final.write_descriptor(SIGNAL_WINDOW, new_control, new_address) is None
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.request_credit(8)
+    [first] = final.run()
+    assert first.node == node_of(SIGNAL_WINDOW) and first.adaptive == 1
+    assert final.cfg_write_responses == [OKAY]
+    acknowledge(final, first)
+    [signal_put] = final.run()
+    assert signal_put.node == 0x3AB
+    assert (signal_put.counter, signal_put.increment) == (0x77, 9)
+    assert signal_put.adaptive == 0
+
+
+def test_descriptor_write_flushes_signal_line_under_old_mark(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5), 0x1)
+    final.write_descriptor(SIGNAL_WINDOW, Control(1), Address(0x3AB, SIGNAL_WINDOW, 0, 0x77, 9))
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(6))
+    assert final.run() == []
+    acknowledge(final, first)
+    signal_put, plain = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL and signal_put.operation == 0x1
+    assert (signal_put.counter, signal_put.node) == (0x42, node_of(SIGNAL_WINDOW))
+    assert plain.opcode == HDR_PUT and plain.node == 0x3AB and plain.counter == 0
+
+
+def test_signal_put_behind_parked_request(final):
+    configure(final, SIGNAL_WINDOW, FENCED, signal=1, signal_index=SIGNAL_INDEX)
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    final.write_line(SIGNAL_WINDOW, 2, pattern(2))
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    [put_a] = final.run()
+    assert len(final.parking[SIGNAL_WINDOW].items) == 2
+    acknowledge(final, put_a)
+    [put_b] = final.run()
+    assert final.parking[SIGNAL_WINDOW].target == 2
+    acknowledge(final, put_b)
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+    assert not final.parking
+
+
+@pytest.mark.parametrize("early", [True, False])
+def test_acknowledgement_before_or_after_the_signal_put_parks(final, early):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    if early:
+        acknowledge(final, first)
+    requests = final.run()
+    if not early:
+        assert requests == []
+        acknowledge(final, first)
+        requests = final.run()
+    assert [request.opcode for request in requests] == [HDR_PUT_SIGNAL]
+
+
+def test_core_reset_loses_waiting_signal_put(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.run()
+    final.reset_core()
+    assert not final.parking and final.epoch == 1
+    assert acknowledge(final, first) == "dropped"
+    final.request_credit(8)
+    assert final.run() == []
+    assert final.requests == [first]
+
+
+def test_cfg_reset_keeps_waiting_signal_put(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.run()
+    final.reset_cfg()
+    acknowledge(final, first)
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL and signal_put.epoch == 0
+
+
+@pytest.mark.parametrize("operation, opcode", [(OP_GET, HDR_GET), (OP_ATOMIC, HDR_FETCH_ADD)])
+def test_signal_fields_ignored_outside_put_windows(final, operation, opcode):
+    configure(final, SIGNAL_WINDOW, operation=operation, signal=1, signal_index=SIGNAL_INDEX,
+              counter=0x42, increment=3)
+    final.request_credit(4)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    [request] = final.run()
+    assert request.opcode == opcode and (request.counter, request.increment) == (0, 0)
+
+
+def test_signal_enable_off_gives_plain_put(final):
+    configure(final, SIGNAL_WINDOW, signal=0, signal_index=SIGNAL_INDEX, counter=0x42, increment=3)
+    final.request_credit(4)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    assert [request.opcode for request in final.run()] == [HDR_PUT, HDR_PUT]
+
+
+def test_signal_line_closed_by_least_recently_written(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5), 0x1)
+    for index in range(final.open_line_limit):
+        final.write_line(index % 4, 100 + index, pattern(index), 0x1)
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL and signal_put.operation == 0x1
+
+
+def test_random_traffic_keeps_signal_rules():
+    generator = random.Random(23)
+    engine = FmaModel(revision="final")
+    for window in range(4):
+        ordering = generator.choice([RELAXED, ORDERED, FENCED])
+        configure(engine, window, ordering, signal=1, signal_index=window)
+    unacknowledged = {window: [] for window in range(4)}
+    stored = {window: 0 for window in range(4)}
+    for step in range(3000):
+        choice = generator.random()
+        window = generator.randrange(4)
+        if choice < 0.6:
+            index = generator.randrange(6)
+            strobe = generator.choice([FULL_MASK, 0x1, 0x3 << 8, 1 << 63])
+            try:
+                engine.write_line(window, index, pattern(step), strobe)
+            except EngineStall:
+                continue
+            stored[window] += bin(strobe).count("1")
+            signal_lines = [line for line in engine.open_lines if line.window == window and line.signal]
+            assert not signal_lines or engine.open_line_count(window) == 1
+        elif choice < 0.75:
+            engine.idle_close(window)
+        elif choice < 0.85 and engine.credits < 60:
+            engine.request_credit(3)
+        else:
+            waiting = unacknowledged[window]
+            if waiting:
+                acknowledge(engine, waiting.pop(generator.randrange(len(waiting))))
+        for request in engine.run():
+            window_of = request.reference
+            if request.opcode == HDR_PUT_SIGNAL or request.adaptive == 0 and engine.control(window_of).fenced:
+                assert unacknowledged[window_of] == []
+            unacknowledged[window_of].append(request)
+    assert any(request.opcode == HDR_PUT_SIGNAL for request in engine.requests)
