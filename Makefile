@@ -5,7 +5,12 @@ BUILD := build/$(VARIANT)
 TOP := contagem_fma
 THREADS ?= 4
 
+# A later revision builds from a copy of rtl/ and tb/ with the patches of eco/ applied.
+ifeq ($(VARIANT),base)
 RTL_LIST := rtl/files.f
+else
+RTL_LIST := $(BUILD)/src/rtl/files.f
+endif
 RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC := constraints/$(TOP).func.sdc
 SHIFT_SDC := constraints/$(TOP).shift.sdc
@@ -40,13 +45,41 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early check-design model ci ci-flow signoff FORCE
+.PHONY: all synth equiv early check-design model ci ci-flow ci-design-base ci-design-final signoff revision-signoff FORCE
 
 all: synth
+
+# patched sources of a later revision
+# The copy is made again only when a frozen source or a patch changes. It is an included file,
+# so make restarts on a fresh copy and every list of RTL files is read from it.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := $(BUILD)/src
+
+$(STAMPS)/source: FORCE
+	@$(STAMP) $@ --words "$(ECO_PATCHES)" $(shell find rtl tb -type f | LC_ALL=C sort) $(ECO_PATCHES)
+
+$(ECO_SOURCE)/patches.mk: $(STAMPS)/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 -d $(ECO_SOURCE) < $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SOURCE) < $$patch \
+	    || { echo "$$patch does not apply to rtl/ and tb/"; exit 1; }; \
+	done
+	sed -i -E 's#^([[:space:]]*)rtl/#\1$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/files.f
+	echo "ECO_APPLIED := $(ECO_PATCHES)" > $@
+
+$(ECO_SOURCE)/rtl/% $(ECO_SOURCE)/tb/%: $(ECO_SOURCE)/patches.mk ;
+
+ifneq ($(VARIANT),base)
+include $(ECO_SOURCE)/patches.mk
+endif
 
 include tools/synth.mk tools/equiv.mk
 -include tools/pnr.mk tools/bench.mk flow/stages.mk
 -include flow/late_stages.mk
+-include flow/views.mk
 -include tools/checks.mk
 
 # CI checks the last netlist and DEF of the layout stages, which name them.
@@ -81,24 +114,46 @@ check-design:
 model:
 	$(MAKE) -C model model
 
-# Whole sign-off of the routed layout, outside CI, then the project's own checks. Every check
-# runs even after one has failed, and the target fails if any did.
+# Whole sign-off of each revision from a clean checkout, outside CI: the layout to GDS, the
+# sign-off command and the project's own checks. Every part runs even after one has failed,
+# and the target fails if any did. The final revision is laid out on the base's floorplan.
+REVISIONS := base final
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/full; \
-	    echo $$? > $(BUILD)/signoff/full.status
-	$(MAKE) -k $(OWN_CHECKS)
-	test "$$(cat $(BUILD)/signoff/full.status)" = 0
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+signoff:
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) VARIANT=$$revision revision-signoff || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
+
+revision-signoff:
+	rm -f $(SIGNOFF_FAILED)
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) || echo layout >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/full \
+	    || echo sign-off >> $(SIGNOFF_FAILED)
+	$(MAKE) -k $(OWN_CHECKS) || echo own checks >> $(SIGNOFF_FAILED)
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "$(VARIANT) failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # every landing
+# The design checks of both revisions run side by side, each on half of the twelve cores that
+# CI may take.
+CI_DESIGN_THREADS := 6
+
 ci:
 	$(MAKE) -C model test
-	$(MAKE) check-design
+	$(MAKE) -j2 --output-sync=recurse ci-design-base ci-design-final
 	$(MAKE) reset-x
 	$(MAKE) reset-x-bad
+	$(MAKE) VARIANT=final reset-x
 	$(MAKE) ci-flow
+
+ci-design-%:
+	$(MAKE) VARIANT=$* THREADS=$(CI_DESIGN_THREADS) check-design
 
 # Each step is its own make call so that the checks see the files of the step before.
 ci-flow:

@@ -24,9 +24,25 @@ INPUTS_place := $(FUNC_SDC)
 # A section of the settings begins at a comment of words alone, such as "# Power grid".
 stage_settings = awk '/^\# [A-Za-z ]+$$/ { on = /^\# (Platform|Floorplan|$(SETTINGS_$(1)))$$/ } on' flow/settings.tcl
 
+# A stage runs flow/<stage>.tcl unless SCRIPT_<stage> names another script.
+stage_script = $(or $(SCRIPT_$(1)),flow/$(1).tcl)
+
+# A later revision takes its floorplan from the base revision's floorplan database, which is
+# built first if it is missing.
+ifneq ($(VARIANT),base)
+BASE_FLOORPLAN_DB := build/base/floorplan/$(TOP).odb
+SCRIPT_floorplan := flow/floorplan_from_base.tcl
+INPUTS_floorplan += $(BASE_FLOORPLAN_DB)
+$(STAMPS)/layout_floorplan: $(BASE_FLOORPLAN_DB)
+$(BUILD)/floorplan/$(TOP).odb: export BASE_FLOORPLAN_DB := $(BASE_FLOORPLAN_DB)
+
+$(BASE_FLOORPLAN_DB):
+	$(MAKE) VARIANT=base floorplan
+endif
+
 $(STAMPS)/layout_%: FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME) $$($(call stage_settings,$*))" \
-	    flow/$*.tcl $(FLOW_COMMON) $(INPUTS_$*)
+	    $(call stage_script,$*) $(FLOW_COMMON) $(INPUTS_$*)
 
 $(STAMPS)/layout_floorplan: $(SYNTH_NETLIST)
 
@@ -45,15 +61,20 @@ $(BUILD)/%/$(TOP).odb: $(STAMPS)/layout_%
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) INPUT_DB=$(BUILD)/$(PREVIOUS_$*)/$(TOP).odb \
-	    $(PNR) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
+	    $(PNR) $(call stage_script,$*) > $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
 
 $(LAYOUT_STAGES): %: $(BUILD)/%/$(TOP).odb
 
 $(PLACED_NETLIST) $(PLACED_DEF) $(SCAN_CHAINS): $(BUILD)/place/$(TOP).odb
 
 # floorplan and scan targets of the placed design
-# The base revision sets the outline at 44%, and a later revision may fill it further.
+# The base revision sets the outline at 44%. The final revision adds about 8% more logic,
+# which is 3.5 points more in the same core.
+ifeq ($(VARIANT),base)
 UTILIZATION_TARGET ?= 44
+else
+UTILIZATION_TARGET ?= 47.5
+endif
 UTILIZATION_TOLERANCE ?= 3
 
 check-floorplan: $(PLACED_DEF)
