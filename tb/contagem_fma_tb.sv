@@ -350,6 +350,7 @@ module contagem_fma_tb;
   bit tag_busy[256];
   int outstanding_gets = 0;
   int stores_inside = 0;
+  int stores_unsent = 0;
 
   int session = 0;
   bit epoch = 1'b0;
@@ -506,6 +507,7 @@ module contagem_fma_tb;
     end
     outstanding_gets = 0;
     stores_inside = 0;
+    stores_unsent = 0;
     aw_pending.delete();
     w_pending.delete();
     b_pending.delete();
@@ -988,6 +990,7 @@ module contagem_fma_tb;
         s = line_queue[key].pop_front();
         stores[s].request = request;
         stores_inside = stores_inside - 1;
+        stores_unsent = stores_unsent - 1;
         request_stores[request].push_back(s);
       end
     end else if (header[3:0] == 4'h2 || header[3:0] == 4'h4 || header[3:0] == 4'h5 || header[3:0] == 4'h6) begin
@@ -1040,6 +1043,7 @@ module contagem_fma_tb;
       record.first_store = s;
       stores[s].request = request;
       stores_inside = stores_inside - 1;
+      stores_unsent = stores_unsent - 1;
       request_stores[request].push_back(s);
     end else begin
       fail($sformatf("request with unknown opcode: %s", header_text(header)));
@@ -1393,6 +1397,9 @@ module contagem_fma_tb;
     window = stores[s].window;
     burst = stores[s].burst;
     stores[s].w_edge = edge_now;
+    if (stores[s].expect_request) begin
+      stores_unsent = stores_unsent + 1;
+    end
     stores[s].version = window_version[window];
     stores[s].alt_version = window_committing[window] ? window_commit_version[window] : -1;
     if (window_open(window) != stores[s].enabled_at_issue || window_op(window) != stores[s].op_at_issue) begin
@@ -2088,12 +2095,15 @@ module contagem_fma_tb;
   task automatic test_workload();
     int next_index[256];
     int beats;
+    int lead_in;
     int first_measured;
     int window_start;
     int window_cycles;
-    int accepted;
-    real rate;
-    cycle_limit = 6000;
+    int lines_at_start;
+    int waiting_at_start;
+    int peak_lines;
+    int peak_waiting;
+    cycle_limit = 30000;
     fabric_set_depth(32);
     delay_min = 16;
     delay_max = 64;
@@ -2104,8 +2114,12 @@ module contagem_fma_tb;
       write_descriptor(w, make_ctrl(OP_PUT, order, 2'd0), make_address(12'(16'h100 + w), 8'(w), w == 5 ? 18'h3FFF0 : 18'(w * 4096)));
       next_index[w] = 0;
     end
+
+    // The lead-in fills the pipeline and the network before the steady window opens.
+    lead_in = 500;
+    window_cycles = 20000;
     beats = 0;
-    while (beats < 2600) begin
+    while (beats < lead_in + window_cycles + 1000) begin
       int window;
       int length;
       int pick;
@@ -2119,27 +2133,90 @@ module contagem_fma_tb;
       next_index[window] = next_index[window] + length;
       beats = beats + length;
     end
-    first_measured = next_store_id - beats + 300;
-    window_cycles = 2000;
+    first_measured = next_store_id - beats + lead_in;
     wait_store_looked_up(first_measured);
     window_start = stores[first_measured].w_edge;
-    wait_cycles(window_cycles + 2);
+    lines_at_start = stores_unsent;
+    waiting_at_start = windows_waiting();
+    peak_lines = lines_at_start;
+    peak_waiting = waiting_at_start;
+    for (int i = 1; i <= window_cycles; i++) begin
+      tick();
+      if (stores_unsent > peak_lines) begin
+        peak_lines = stores_unsent;
+      end
+      if (i % 16 == 0) begin
+        int waiting;
+        waiting = windows_waiting();
+        if (waiting > peak_waiting) begin
+          peak_waiting = waiting;
+        end
+      end
+    end
+    report_steady_window(window_start, window_cycles, lines_at_start, waiting_at_start);
+    note($sformatf("at most %0d buffer lines accepted and not yet sent, and %0d windows waiting (sampled every 16 cycles)", peak_lines,
+                   peak_waiting));
+    finish_test();
+  endtask
+
+  // Every figure comes from the ports: W handshakes, flits on the request port and responses
+  // delivered. Each workload store is one full line, so stores accepted and not yet sent are
+  // the buffer lines in use.
+  function automatic void report_steady_window(int window_start, int window_cycles, int lines_at_start, int waiting_at_start);
+    int accepted;
+    int sent;
     accepted = 0;
+    sent = 0;
     foreach (stores[s]) begin
       if (stores[s].w_edge >= window_start && stores[s].w_edge < window_start + window_cycles) begin
         accepted = accepted + 1;
       end
     end
+    foreach (requests[r]) begin
+      if (requests[r].edge_seen >= window_start && requests[r].edge_seen < window_start + window_cycles) begin
+        sent = sent + 1;
+      end
+    end
     if (w_pending.size() == 0 && stores[stores.size() - 1].w_edge < window_start + window_cycles) begin
       fail("bench: the workload ran out of stores inside the measured window");
     end
-    rate = real'(accepted) / real'(window_cycles);
-    $display("FIGURE writes_per_cycle %0.3f", rate);
+    note($sformatf("steady window of %0d cycles from edge %0d: %0d writes accepted, %0d requests sent", window_cycles, window_start,
+                   accepted, sent));
+    note($sformatf("buffer lines accepted and not yet sent: %0d at the start, %0d at the end", lines_at_start, stores_unsent));
+    note($sformatf("windows with a request waiting for acknowledgements: %0d at the start, %0d at the end", waiting_at_start,
+                   windows_waiting()));
+    $display("FIGURE writes_per_cycle %0.3f", real'(accepted) / real'(window_cycles));
+    $display("FIGURE requests_per_cycle %0.3f", real'(sent) / real'(window_cycles));
     if (accepted < window_cycles) begin
       fail($sformatf("%0d write beats accepted in %0d cycles of sustained full-line puts, below one a cycle", accepted, window_cycles));
     end
-    finish_test();
-  endtask
+  endfunction
+
+  // A window counts when its oldest accepted store not yet sent must wait for acknowledgements
+  // and the window has a request unacknowledged.
+  function automatic int windows_waiting();
+    int count;
+    count = 0;
+    for (int w = 0; w < 256; w++) begin
+      int oldest;
+      oldest = -1;
+      for (int i = 0; i < window_order[w].size(); i++) begin
+        if (stores[window_order[w][i]].request < 0) begin
+          oldest = window_order[w][i];
+          break;
+        end
+      end
+      if (oldest >= 0 && stores[oldest].w_edge != 0 && store_must_wait(oldest)
+          && window_ack_edges[w].size() < window_requests[w].size()) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit store_must_wait(int store);
+    return version_fenced(stores[store].version);
+  endfunction
 
   task automatic wait_store_looked_up(int store);
     while (store >= stores.size() || stores[store].w_edge == 0) begin
@@ -2904,7 +2981,7 @@ module contagem_fma_tb;
     int partial;
     int commit_tag;
     int status_tag;
-    cycle_limit = 5000;
+    cycle_limit = 8000;
     power_on();
 
     // register map
@@ -3030,6 +3107,63 @@ module contagem_fma_tb;
       fail("descriptor write finished before the parked put of its window had issued");
     end
     put_full(24, 2);
+
+    // A fenced put that read the old address word parks, and a descriptor write of its window
+    // follows it closely. The write joins the put's entry, so the put leaves on the old word.
+    for (int round = 0; round < 8; round++) begin
+      bit [63:0] ctrl;
+      bit [127:0] old_word;
+      bit [127:0] new_word;
+      int old_version;
+      int parked;
+      int later;
+      ctrl = make_ctrl(OP_PUT, FENCED, 2'd0);
+      old_word = make_address(12'(12'h250 + round), 8'(8'h60 + round), 18'(18'h02500 + 32 * round)) | (128'(8'h70 + round) << 38)
+                 | (128'(4'h3) << 46);
+      new_word = make_address(12'(12'h2A0 + round), 8'(8'hA0 + round), 18'(18'h02A00 + 32 * round)) | (128'(8'hC0 + round) << 38)
+                 | (128'(4'hC) << 46);
+      write_descriptor(25, ctrl, old_word);
+      old_version = window_version[25];
+      post_descriptor(25, ctrl, new_word);
+      while (cfg_write_queue.size() > 0 || cfg_write_active) begin
+        tick();
+      end
+      if (round >= 4) begin
+        hold_window[25] = 1'b1;
+        put_full(25, 10 * round);
+        wait_store_sent(last_store);
+      end
+      put_full(25, 10 * round + 1);
+      parked = last_store;
+      wait_host_idle();
+      wait_cycles(round % 4);
+      start_descriptor(25, ctrl, new_word);
+      commit_tag = last_tag;
+      if (round >= 4) begin
+        wait_cycles(40);
+        if (stores[parked].request >= 0 || cfg_result_resp.exists(commit_tag)) begin
+          fail("a fenced put left, or the descriptor write behind it finished, with the earlier put unacknowledged");
+        end
+        release_window(25);
+      end
+      cfg_wait(commit_tag);
+      wait_store_sent(parked);
+      if (requests[stores[parked].request].version != old_version) begin
+        fail($sformatf("parked fenced put of window 25 (round %0d) was sent with the address word written behind it", round));
+      end
+      if (requests[stores[parked].request].edge_seen > cfg_result_edge[commit_tag] + 2) begin
+        fail("descriptor write finished before the parked put of its window had issued");
+      end
+      put_full(25, 10 * round + 2);
+      later = last_store;
+      wait_store_sent(later);
+      if (requests[stores[later].request].version != window_version[25] || window_version[25] == old_version) begin
+        fail($sformatf("put of window 25 stored after the descriptor write (round %0d) did not use the new address word", round));
+      end
+      while (window_ack_edges[25].size() < window_requests[25].size()) begin
+        tick();
+      end
+    end
     write_control(16'd64);
     finish_test();
   endtask
