@@ -64,7 +64,7 @@ $(VIEWS)/$(TOP).lef: $(VIEW_LAYOUT)/$(TOP).odb flow/views.tcl
 	VIEW=lef $(VIEW_SESSION) > $(VIEWS)/logs/lef.log 2>&1 || { tail -n 20 $(VIEWS)/logs/lef.log; exit 1; }
 
 # The timing models are written from a copy of each mode's constraints with no driving cell on the
-# clock ports. The cell's delay there would be counted into every arc of the model.
+# clock ports, so that the chip's clock buffer is never counted into the model's arcs.
 $(VIEWS)/model/$(TOP).%.sdc: constraints/$(TOP).%.sdc
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/ s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@

@@ -228,5 +228,16 @@ parentheses.
      - 10,417
      - 49.5%
 
+   * - `v1 <v1_views.rst>`_
+     - hand-off views of the f2 layout, each read back
+     - 200.3 x 133.5
+     - 0 (+70.4 in the flat read at SS)
+     - 0
+     - +7.7 at FF in the flat read
+     - not run
+     - not run
+     - 10,417
+     - 49.5%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
