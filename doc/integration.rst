@@ -6,59 +6,130 @@ fabric. The bridge drives its AXI4 slave port and the fabric takes its
 request flits and returns responses, both along the block's south edge.
 Software reaches its registers over AXI4-Lite on the north edge. These notes
 give what the chip must provide around the block. The port behaviour is in
-``doc/interface.rst`` and the floorplan in ``doc/plan.rst``.
+the interface specification (``doc/interface.rst``) and the floorplan in the
+plan (``doc/plan.rst``).
 
-Clocks
-------
+The block comes in two revisions with the same outline, pins, supplies and
+clocks. The base revision is signed off (run f2). The final revision adds
+remote completion signaling and is laid out from the base's floorplan. Where
+a figure of the final revision does not exist yet, the tables below say so.
 
-========  =========  ================================================================
-Clock     Period     Source
-========  =========  ================================================================
-clk       0.952 ns   NIC clock controller
-cfg_clk   1.904 ns   ``clk`` divided by two outside the block, rising edges aligned
-========  =========  ================================================================
+Outline and pins
+----------------
 
-The two clocks are related and are timed together. The constraints create both
-at their pins with no offset between them, so the chip must deliver them with
-aligned rising edges at those pins. Any offset there comes out of the margin
-of the paths between the domains. There is no asynchronous crossing in the
-block.
+The die is 202.446 by 135.540 um with its origin at the lower left corner,
+and the rows of the core run from (1.080, 1.080) to (201.366, 134.460).
+There are 2,174 signal pins, 1,990 on the south edge and 184 on the north
+edge, and none on the east or west edges. Each pin is a rectangle 0.5 um deep
+from the die edge, 0.024 um wide on M5 or 0.032 um wide on M7. Counting the
+pins of an edge from 0 at the west, pin k is on M5 when k is even and on M7
+when k is odd, and every pin sits on a track of its layer.
 
-In scan shift both clocks are driven by the tester at 100 MHz, with
-``test_mode`` and ``scan_en`` high. In function ``test_mode`` and
-``scan_en`` are held low.
+The groups follow the neighbours' order from west to east. Each bus runs
+from bit 0 upward, and the signals of a channel follow the port tables of the
+interface specification. The positions are the centres of the first and last
+pin in the layout of run f2.
 
-Resets
-------
+.. list-table:: South edge
+   :header-rows: 1
 
-``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
-domain. Both are active low, are asserted asynchronously and are released
-inside the block through two-flop synchronizers. Logic behind them resets on
-clock edges, so the clocks must run while a reset is held. Hold each reset
-for at least four cycles of its own clock.
+   * - Order
+     - Group
+     - First pin
+     - Last pin
+     - Pins
+     - x (um)
+   * - 1 to 51
+     - host read address
+     - ``host_arvalid``
+     - ``host_arburst[1]``
+     - 51
+     - 1.020 to 6.060
+   * - 52 to 576
+     - host read data
+     - ``host_rvalid``
+     - ``host_rlast``
+     - 525
+     - 6.160 to 58.960
+   * - 577 to 627
+     - host write address
+     - ``host_awvalid``
+     - ``host_awburst[1]``
+     - 51
+     - 59.052 to 64.092
+   * - 628 to 1206
+     - host write data
+     - ``host_wvalid``
+     - ``host_wlast``
+     - 579
+     - 64.208 to 122.448
+   * - 1207 to 1218
+     - host write response
+     - ``host_bvalid``
+     - ``host_bresp[1]``
+     - 12
+     - 122.556 to 123.664
+   * - 1219 to 1860
+     - request channel
+     - ``req_valid``
+     - ``req_credit``
+     - 642
+     - 123.756 to 188.368
+   * - 1861 to 1990
+     - response channel
+     - ``rsp_valid``
+     - ``rsp_credit``
+     - 130
+     - 188.460 to 201.424
 
-At power-up, assert both resets together with the clocks running, and keep
-them overlapping for at least four ``cfg_clk`` cycles. That clears the reset
-epoch. They may be released in either order. Host traffic can start as soon
-as the host ready signals rise after the counter sweep, and software can
-write descriptors as soon as the AXI4-Lite port is out of reset, even while
-the core is still sweeping.
+.. list-table:: North edge
+   :header-rows: 1
 
-``rst_n`` is shared with the host bridge and with the fabric ports, so both
-ends of each credit channel reset together. Both credit channels start with
-zero credits, and the receiving end hands out its credits after reset. The
-engine hands out its response credits once its sweep is over. The fabric's
-request port must follow the interface specification (Request credits) on
-how many credits it may give and how soon after ``rst_n``.
+   * - Order
+     - Group
+     - First pin
+     - Last pin
+     - Pins
+     - x (um)
+   * - 1 to 32
+     - scan pairs 0 to 15
+     - ``scan_in[0]``
+     - ``scan_out[15]``
+     - 32
+     - 1.020 to 34.960
+   * - 33 to 146
+     - AXI4-Lite configuration
+     - ``cfg_axi_awvalid``
+     - ``cfg_axi_rresp[1]``
+     - 114
+     - 36.060 to 159.824
+   * - 147 to 152
+     - clocks, resets and test controls
+     - ``clk``
+     - ``scan_en``
+     - 6
+     - 160.908 to 166.416
+   * - 153 to 184
+     - scan pairs 16 to 31
+     - ``scan_in[16]``
+     - ``scan_out[31]``
+     - 32
+     - 167.484 to 201.424
 
-``rst_n`` alone is allowed in mid-traffic. Responses still in the fabric
-from before it come back with the old epoch and are dropped. The epoch is
-one bit, so the fabric must deliver or drop all such responses before the
-next core reset ends. Reset both domains together only when the fabric holds
-no response for the engine, as at power-up.
+The scan pins alternate by chain (``scan_in[0]``, ``scan_out[0]``,
+``scan_in[1]`` and so on), and the six control pins are ``clk``,
+``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode`` and ``scan_en`` in that
+order. The bridge should sit to the south-west of the block and the fabric
+port to the south-east.
 
-``cfg_rst_n`` alone leaves host and fabric traffic running. A descriptor
-write in progress at that time must be repeated afterwards.
+The exact position of every pin is in the LEF abstract. The final revision
+must keep the die, the core and every pin of the base, and
+``make pin-match`` compares the two routed layouts pin by pin (name,
+direction, layers, shape, position, edge and order along the edge). Run m1
+records its result.
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
+The chip cannot route over the block.
 
 Host bridge
 -----------
@@ -95,67 +166,256 @@ the result in bits 15:0 and zeros above.
 Writes may be FIXED or INCR bursts of up to 256 beats, and each beat is one
 store. WRAP bursts are answered with SLVERR and dropped.
 
-Pins
-----
+Clocks
+------
 
-All 1,990 host, request and response pins are on the south edge, in the
-neighbours' order from west to east: the bridge's read channel, write address,
-write data and write response, then the fabric's request channel and response
-channel. The bridge should therefore sit to the south-west and the fabric port
-to the south-east. Pins are spread evenly along the edge and alternate between
-M5 and M7. The configuration, clock, reset and scan pins, 184 in all, are on
-the north edge in the same way. The exact order down to the bit is in the
-plan's Pins section, and the final revision keeps all pins where the base put
-them.
+========  =========  ================================================================
+Clock     Period     Source
+========  =========  ================================================================
+clk       0.952 ns   NIC clock controller
+cfg_clk   1.904 ns   ``clk`` divided by two outside the block, rising edges aligned
+========  =========  ================================================================
 
-Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
-The chip cannot route over the block.
+The two clocks are related and are timed together, with no clock groups and
+no asynchronous crossing in the block. The constraints create both at their
+pins with no offset between them, so the chip must deliver them with aligned
+rising edges at those pins. Any offset there comes out of the margin of the
+paths between the domains. The AXI4-Lite master must run on ``cfg_clk``
+itself or on a clock in phase with it at the block's pins.
+
+Inside the block the clock reaches the registers about a quarter of a
+nanosecond after the pin. In the layout of run f1, which run f2 rebuilt byte
+for byte, the register latency of ``clk`` is 241 to 268 ps at SS and 144 to
+164 ps at FF, and that of ``cfg_clk`` 250 to 254 ps at SS and 144 to 148 ps at
+FF. Sign-off measured 24.5 ps of skew at the port registers (run f2).
+
+The port budgets of the constraints count from the mean clock arrival at the
+block's registers, not from the clock pin. The neighbours' registers must
+therefore see the clock at the same time as ours, which means that the chip's
+clock tree feeds the block's clock pins early by the block's insertion delay.
+The timing models carry that delay as the clock tree path of each clock pin
+(run v1, at zero input slew):
+
+========  ===============  ===============  ===============
+Clock     SS (ps)          TT (ps)          FF (ps)
+========  ===============  ===============  ===============
+clk       220 to 276       166 to 206       134 to 170
+cfg_clk   237 to 272       174 to 194       138 to 151
+========  ===============  ===============  ===============
+
+A chip that times the models with ideal clocks and no balancing will see
+large hold times at the inputs. For example, ``host_wvalid`` needs 152 ps of
+hold after the clock edge at the pin at SS and 100 ps at FF, because the
+capturing register is clocked that much later.
+
+The timing models were written from the routed layout with propagated
+clocks, its own extracted parasitics and the constraints of each mode, with
+one change. The clock pins have no driving cell, so the model starts at the
+clock pin and the chip's own clock buffer is timed only by the chip. A model
+written with the driving cell gave the same clock tree paths and arcs where
+we compared them (run v1). Data inputs keep the ``BUFx2_ASAP7_75t_L`` driving
+cell and outputs the 5 fF load of the constraints. The SRAM macros have only
+a typical timing view in the kit, which serves every corner under twice the
+derate of the cells, so every figure that involves a macro is an estimate.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
+domain. Both are active low, are asserted asynchronously and are released
+inside the block through two-flop synchronizers. Logic behind them resets on
+clock edges, so the clocks must run while a reset is held. Hold each reset
+for at least four cycles of its own clock. No port accepts a transfer while
+the logic behind it is in reset.
+
+At power-up, assert both resets together with the clocks running, and keep
+them overlapping for at least four ``cfg_clk`` cycles. That clears the reset
+epoch. They may be released in either order. After ``rst_n`` rises, the
+core clears its counters in a 64-cycle sweep, and the host ready signals rise
+at most 80 ``clk`` cycles after ``rst_n``. Software can write descriptors as
+soon as the AXI4-Lite port is out of reset, at most four ``cfg_clk`` cycles
+after ``cfg_rst_n`` rises, even while the core is still sweeping.
+
+``rst_n`` is shared with the host bridge and with the fabric ports, so both
+ends of each credit channel reset together. Both credit channels start with
+zero credits, and the receiving end hands out its credits after reset. The
+engine hands out its 8 response credits once its sweep is over. The fabric
+must not raise ``req_credit`` before the fourth ``clk`` edge after ``rst_n``
+rises, because the engine counts credits only from the end of its
+synchronized reset.
+
+Each reset may be asserted alone, in the middle of traffic:
+
+* ``rst_n`` alone drops the core's open lines, queued and parked requests,
+  syncs, tags and credits, disables every window until its descriptor is
+  written again, and changes the reset epoch. The configuration port keeps
+  working.
+* ``cfg_rst_n`` alone leaves host and fabric traffic running. A descriptor
+  write in progress at that time must be repeated afterwards.
+
+Responses still in the fabric when ``rst_n`` comes are not reset with it.
+They come back with the old epoch and are dropped and counted. The epoch is
+one bit, so a response from before a core reset must be delivered or lost
+before the next core reset ends. The engine takes no response while its core
+is in reset, so in practice the fabric must deliver such responses before the
+next ``rst_n`` or discard them in its own reset. Reset both domains together
+only when the fabric holds no response for the engine, as at power-up,
+because that clears the epoch instead of changing it.
 
 Power
 -----
 
 The block has one supply, VDD and VSS, and no power domains. Its supply pins
-are M9 stripes that run north to south over the whole block. The chip feeds
-them from its own grid at both ends of each stripe, north and south, and may
-also connect to them from above.
+are M9 stripes 0.6 um wide that run the full height of the die: 18 for VDD
+(the first at x = 9.18 um) and 19 for VSS (the first at x = 3.78 um), each
+net every 10.8 um, so VDD and VSS stripes alternate 5.4 um apart. The chip
+feeds them from its own grid at both ends of each stripe, north and south,
+and may also connect to them from above.
 
-Static drop must stay within 2% of the supply on each rail from the chip's
-supply to any cell. The block is designed for 1% from its M9 pins inward,
-which leaves 1% to the chip's grid down to those pins. The plan's Power
-grid section gives the macro powers used in the analysis.
+The limit is a static drop of 2% of the supply on each rail, from the chip's
+supply to any cell. In a hierarchy that limit is shared out between the
+levels, because the drop in the chip's grid down to our M9 pins adds to the
+drop inside the block. The block's own drop, fed on its M9 pins at the power
+of the sustained workload (153 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
+VSS (9.3 mV) in run f2. The macro powers in that analysis are the
+specification's figures, so these are estimates. The plan designed the grid
+for 1%, which the placement estimate met but the sign-off figure does not.
+With the block at 1.54%, the chip's grid would have only 0.46% on VDD
+down to our pins. The block's own share must be agreed with the chip team
+before the chip's grid is designed. A smaller share for the block would need
+a denser grid inside it.
+
+Scan
+----
+
+The block has full scan with 32 chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 29 are clocked by ``clk`` and chains 30 and 31
+by ``cfg_clk``. Every flop except the four of the reset synchronizers is on a
+chain, and registers behind clock gates shift because the gates' test enable
+is ``scan_en``. Chains are stitched by placement, so their contents differ
+between the revisions.
+
+===========================  ====================================  ============================
+Chains                       Base revision (run f2)                Final revision
+===========================  ====================================  ============================
+0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    not laid out yet
+                             and 29 with 515
+30 and 31 (``cfg_clk``)      190 flops each                        not laid out yet
+All chains                   15,804 flops                          not laid out yet
+===========================  ====================================  ============================
+
+The protocol is as follows.
+
+* In function, ``test_mode`` and ``scan_en`` are held low.
+* In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
+  ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
+  aligned rising edges. A full load takes as many cycles as the longest chain
+  (515 in the base revision, 5.15 us).
+* In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
+  synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
+  logic directly and are controlled by the pattern.
+
+The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
+walking pattern through every chain of the final netlist and checks every
+position at every shift, and it passed on the layout of run f2.
+
+Timing margins
+--------------
+
+The base revision meets setup at SS with +80.4 ps and hold with +5.3 ps at
+FF and +17.0 ps at SS, as sign-off timed it on its own extraction in run f2.
+Hold at FF is the narrowest figure. An integrator who times the block flat,
+inside the chip's netlist and with the chip's extraction and clock tree,
+can expect hold inside the block to come out a few picoseconds worse than
+that, so we state the margin and claim no more. Our own flat read of the
+hand-off netlist and SPEF gave +7.7 ps at FF on the layout's extraction
+(run v1), which shows how much the figure moves between extractions.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the signed-off database of each
-revision. The base revision is delivered first and the final revision in the
-same outline and pins.
+``make views`` builds the views of a revision into ``build/<revision>/views``
+from its signed-off layout (``VARIANT=base`` or ``VARIANT=final``). It never
+rebuilds the layout. ``make read-views`` then reads each view once as the
+chip would, and fails if a view does not match the layout.
 
-=========  =====================================================================
-View       Contents
-=========  =====================================================================
-GDS        layout, with the macro layouts merged
-LEF        outline, pins on M5, M7 and M9, and obstructions on M1 to M9
-Liberty    timing model at the slow corner (SS, 0.63 V, 100 C) and
-           the fast corner (FF), in modes ``func`` and ``shift``
-Netlist    the routed Verilog netlist with scan chains, without fill
-SPEF       parasitics of the routed block at each corner
-SDC        constraints for ``func`` and ``shift``
-=========  =====================================================================
+=============================  ============================================================
+View                           Contents
+=============================  ============================================================
+``contagem_fma.gds``           the routed layout with the cell and macro layouts merged
+``contagem_fma.lef``           outline, pins on M5, M7 and M9 (VDD and VSS as supply pins),
+                               and every used layer obstructed over the die apart from the
+                               pins
+``contagem_fma.v``             the routed netlist with scan chains, without fill and tap
+                               cells
+``contagem_fma.MODE.C.lib``    timing model for mode ``func`` or ``shift`` at corner ``ss``
+                               (SS, 0.63 V, 100 C), ``tt`` or ``ff``, each written in a
+                               session with that corner alone
+``contagem_fma.C.spef``        parasitics at each corner. The kit has one set of extraction
+                               rules, so the three files hold the same values.
+``contagem_fma.MODE.sdc``      the block's constraints for ``func`` and ``shift``
+=============================  ============================================================
 
-The macros have only a typical timing view in the kit, so the timing around
-them is an estimate.
+The SDC files source the sign-off command's helper for the port budgets
+(``at_mean_arrival``), which counts them from the mean clock arrival at the
+registers. A chip that reads them without that helper must replace those
+lines with its own budgets.
 
-The figures of the delivered views are filled in from the sign-off runs. None
-has been measured yet.
+Run v1 read the base revision's views as follows. Nothing else was checked.
 
-=================================  ============  ============
-Figure                             Base          Final
-=================================  ============  ============
-Die size (um)                      not measured  not measured
-Placed instances                   not measured  not measured
-Worst setup slack, slow corner     not measured  not measured
-Worst hold slack, fast corner      not measured  not measured
-Static drop, worst rail            not measured  not measured
-Power at the sustained workload    not measured  not measured
-=================================  ============  ============
+* The LEF was read with the kit's technology LEF into a fresh database. The
+  macro ``contagem_fma`` is a BLOCK of 202.446 by 135.540 um with 2,176
+  pins (2,174 signal pins, VDD and VSS), equal to the routed layout.
+* The GDS was opened in KLayout. Its one top cell is ``contagem_fma``, and its
+  box equals the die.
+* Each timing model was loaded under a small parent netlist with a few of the
+  block's ports, and its arcs were reported. The clock-to-output of
+  ``req_valid`` (smallest slew and load) is 358.3 ps at SS, 260.7 ps at TT
+  and 206.3 ps at FF, in the right order.
+* The netlist was linked with the kit's libraries and read with its SPEF and
+  the func constraints, with nothing unmatched. It times at +70.4 ps of setup
+  at SS and +7.7 ps of hold at FF.
+
+Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
+chip that contains the GDS, and timing of the models against flat timing of
+the same paths.
+
+Revisions
+---------
+
+The final revision adds remote completion signaling. A put to a window's
+signal line leaves with opcode 9 and carries a remote counter index in header
+bits 59:52 and an increment in bits 63:60, which the base revision keeps
+reserved at 0. The descriptor gains the fields that set this up (control word
+bit 7 and bits 21:8, address word bits 45:38 and 49:46), which the base
+revision ignores. The ID register reads 0x464D4101 in the base revision and
+0x464D4102 in the final one, so software can tell them apart. The interface
+specification gives the whole behaviour (Signal lines).
+
+The revised header awaits the lead customer's approval. The fabric and the
+targets must accept opcode 9 and act on the counter fields before the final
+revision can be used.
+
+Both revisions have the same die, pins, supply pins, clocks, resets and
+constraints, so the chip's floorplan, clock tree and power grid serve either.
+To choose a revision, take every view from the same revision's
+``build/<revision>/views`` and never mix them, because the netlist, SPEF,
+timing models and GDS belong to one layout. Take the final revision once the
+header is approved and the final revision is signed off. Until then, take the
+base revision.
+
+Figures
+-------
+
+=================================  ==================================  ==================
+Figure                             Base                                Final
+=================================  ==================================  ==================
+Die (um)                           202.446 x 135.540 (run f2)          not laid out yet
+Cells and taps                     63,269 and 4,311 (run f2)           not laid out yet
+Utilization                        49.5% (run f2)                      not laid out yet
+Worst setup slack, func at SS      +80.4 ps (run f2)                   not laid out yet
+Worst hold slack, func at FF       +5.3 ps (run f2)                    not laid out yet
+Static drop, VDD and VSS           1.54% and 1.33% (run f2)            not laid out yet
+Power at the sustained workload    153 mW (run f2)                     not laid out yet
+Pin match against the base         reference                           not laid out yet
+=================================  ==================================  ==================
