@@ -2,6 +2,7 @@
 """Compare the outline and pins of a revision's routed DEF with those of the base."""
 
 import argparse
+import os
 import sys
 from dataclasses import dataclass, field
 
@@ -321,6 +322,10 @@ def main():
     arguments = parser.parse_args()
     labels = arguments.labels.split(",")
 
+    for path in (arguments.base, arguments.revision):
+        if not os.path.isfile(path):
+            print(f"PIN MATCH FAIL: {path} does not exist")
+            return 1
     first = read_def(arguments.base)
     second = read_def(arguments.revision)
     for layout in (first, second):
