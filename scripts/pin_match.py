@@ -183,8 +183,7 @@ def core_of(rows):
         count_y = int(row[9]) if len(row) > 9 and row[6] == "DO" else 1
         step_x = int(row[11]) if len(row) > 12 and row[10] == "STEP" else 0
         step_y = int(row[12]) if len(row) > 12 and row[10] == "STEP" else 0
-        site_width = step_x if step_x else 0
-        boxes.append((x, y, x + count_x * site_width, y + (count_y - 1) * step_y + row_height))
+        boxes.append((x, y, x + count_x * step_x, y + (count_y - 1) * step_y + row_height))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
