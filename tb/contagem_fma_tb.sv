@@ -16,7 +16,7 @@ module contagem_fma_tb;
   localparam int CREDIT_LIMIT = 63;
   localparam int OPEN_LINES_MIN = 16;
   localparam int OPEN_LINES_MAX = 40;
-  localparam bit [31:0] ID_BASE = 32'h464D4101;
+  localparam bit [31:0] ID_REVISION = 32'h464D4101;
 
   // register map
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -1562,7 +1562,7 @@ module contagem_fma_tb;
   // read values the bench can predict; bit 32 marks counts and status, which it cannot
   function automatic bit [32:0] predicted_read(bit [15:0] address);
     case ({address[15:2], 2'b00})
-      REG_ID: return {1'b0, ID_BASE};
+      REG_ID: return {1'b0, ID_REVISION};
       REG_CONTROL: return {17'd0, control_value};
       REG_DESC_WINDOW: return {25'd0, staging_window};
       REG_DESC_CTRL_LO: return {1'b0, staging_ctrl[31:0]};
@@ -2042,7 +2042,7 @@ module contagem_fma_tb;
     release_cfg_reset();
     wait_core_ready();
     note($sformatf("host port ready %0d cycles after rst_n rose", core_ready_cycle - core_release_cycle));
-    cfg_expect(REG_ID, ID_BASE, "ID");
+    cfg_expect(REG_ID, ID_REVISION, "ID");
     cfg_expect(REG_CONTROL, 32'd64, "CONTROL after reset");
     cfg_expect(REG_STATUS, 32'd0, "STATUS after power-up");
   endtask
@@ -2985,7 +2985,7 @@ module contagem_fma_tb;
     power_on();
 
     // register map
-    cfg_expect(REG_ID | 16'h0003, ID_BASE, "ID read with address bits 1:0 set");
+    cfg_expect(REG_ID | 16'h0003, ID_REVISION, "ID read with address bits 1:0 set");
     cfg_write_strobed(REG_CONTROL, 32'hDEAD_BE20, 4'b0001);
     cfg_expect(REG_CONTROL, 32'h0000_0020, "CONTROL after a one-byte write");
     cfg_write_strobed(REG_CONTROL | 16'h0001, 32'hFFFF_FFFF, 4'b0010);
