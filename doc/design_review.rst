@@ -5,8 +5,12 @@ The plan was reviewed before any design work by engineers who had no part in
 it. They worked concrete cases through it and reported only faults they could
 show with a failing case. Each finding below was fixed in the plan and the
 interface specification. A second review of the revised plan found the three
-R2 cases. Findings of the protocol models (M rows) and of the tests are
-added as new rows.
+R2 cases, and its cases 4 to 6 are answered in the rows R2-4 to R2-6. Findings
+of the protocol models (M rows) and of the tests are added as new rows. The
+final revision changes the architecture, so its specification had the same
+kind of review by an engineer who had no part in it, given only the
+requirements, the interface specification and the plan. Its findings are the
+R3 rows.
 
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
@@ -191,3 +195,108 @@ are the message model and the pipeline model, run by ``make model``.
        be delivered or lost before the next core reset ends, and the
        integration notes pass that on.
      - message model. Outside the specification, so not tested.
+   * - R2-4
+     - Fenced window. A put reads the window's address word at D1 and parks,
+       and a descriptor write to the window arrives behind it. When the put is
+       woken it reads the address word again, and could leave with the new
+       one.
+     - medium
+     - Already handled. The descriptor write joins the parked list behind the
+       put and writes the address word only after the put has issued, so the
+       put reads the old word both times.
+     - ``test=descriptor`` (a parked fenced put with a descriptor write right
+       behind it leaves on the old address word, the next put on the new one)
+   * - R2-5
+     - A parked and woken request passes D1 to P1 twice, and the woken pass
+       takes the slot of the queue head, so with one signal line in every 64
+       lines the engine takes 64 writes in 65 cycles.
+     - high
+     - Fixed in the final revision. A request that must always wait goes down
+       as a probe that reads only the issue count, and a woken request, which
+       takes its count from its parking entry, shares the D1 cycle of a probe
+       or a join.
+     - ``test=workload`` of the final revision (at least 1.0 writes a cycle
+       over 20,000 cycles with signaling), pipeline model
+   * - R2-6
+     - Two core resets with an acknowledgement from before the first still in
+       the fabric bring the epoch back, and the stale acknowledgement is
+       counted.
+     - low
+     - Still open by design, as row M-4. The interface specification requires
+       responses from before a reset to be delivered or lost before the next
+       core reset begins, and the integration notes pass the rule on.
+     - message model counterexample. Outside the specification, so not
+       tested.
+   * - R3-1
+     - Final revision. All 16 windows of the workload use signal line 63, so
+       their signal puts close in 16 consecutive cycles. Every later request
+       waits behind a signal put for a round trip, the request port idles and
+       the buffer fills.
+     - high
+     - A limit of the requirement, since later requests of a window must
+       wait behind its signal put. The interface specification states it, and
+       the workload spreads the signal lines evenly (window k uses line 4k).
+     - ``test=workload`` of the final revision
+   * - R3-2
+     - Final revision. A woken request that takes its count from its entry
+       must still write the issue counter word, which holds four windows and
+       which it has not read. A same-cycle read of that word by a probe returns
+       nothing usable.
+     - high
+     - The entry keeps the count, reads of the issue counter merge entry
+       counts, and the entry writes its count back with the bit mask in a free
+       write cycle with no read of that word.
+     - ``test=workload`` and ``test=signal`` of the final revision, pipeline
+       model
+   * - R3-3
+     - Final revision. At full response rate each probe's completion read
+       displaces an acknowledgement, so the acknowledgements fall 16 cycles
+       further behind every 1,024 cycles and the round trip grows without
+       bound.
+     - high
+     - A new parker reads the completion count only in a cycle with no
+       response waiting, or after 64 cycles without an update of its window.
+       The updates of its window serve as its reads.
+     - ``test=workload`` of the final revision (round trip 40 to 120
+       cycles), ``test=signal_traffic``
+   * - R3-4
+     - Final revision. A probe of a window launches while the last woken item
+       of that window is in D1, so the probe's target misses the woken item.
+     - medium
+     - Already handled. An entry is freed only once its last item has left
+       P1, so a later item of the window joins the entry instead of probing.
+       The plan now says so.
+     - ``test=signal`` (two signal lines of one window in flight), pipeline
+       model
+   * - R3-5
+     - Final revision. A put acknowledged with an error status still counts,
+       so the signal put issues and the remote counter moves without the
+       data in place.
+     - low
+     - None in the design. The interface specification states that the fence
+       counts acknowledgements whatever their status, and that software must
+       check REMOTE_ERRORS.
+     - Documented only.
+   * - R3-6
+     - A configuration reset is held and a core reset begins during it. The
+       epoch flips and is cleared in the same cycle, so it may keep its old
+       value and a stale acknowledgement is counted after the sweep.
+     - low
+     - Overlapping resets of any length count as a reset of both domains, which
+       is allowed only with no response in the fabric. The rule on stale
+       responses now says before the next core reset begins.
+     - Documented only, as rows M-4 and R2-6.
+   * - R3-7
+     - Final revision. A woken request waits for a free D1 cycle, so under
+       full traffic of other windows a fenced request of an idle window leaves
+       up to about 70 cycles late, not about six.
+     - low
+     - The interface specification gives the extra wait of up to 64 cycles.
+     - ``test=fence`` of the final revision
+   * - R3-8
+     - Final revision. The plan budgets only the one-cycle match at I2, while
+       the final revision adds a choice at D1 and a second lane at P1.
+     - low
+     - The plan names the new logic and its stages, and the final revision's
+       placement and routing runs give the slack of each.
+     - final revision's run records (setup at SS after routing)
