@@ -6,10 +6,13 @@
 -- below 2^16 in the engine. A store writes lane 0 or the whole line, window 0
 -- is always a put window, and the network returns responses in any order.
 -- The host makes at most HOST_EVENTS stores, syncs and descriptor writes.
+-- Line 1 is the signal line of a window whose descriptor enables signaling,
+-- which only the final revision does.
 
 const
   WINDOWS: 2;
   INDEXES: 2;
+  SIGNAL_INDEX: 1;
   LANES: 2;
   BUFFERS: 3;
   OPEN_MAX: 2;
@@ -19,7 +22,7 @@ const
   OUTSTANDING_MAX: 3;
   QUEUE_MAX: 6;
   RESETS: 1;
-  HOST_EVENTS: 6;
+  HOST_EVENTS: 5;
   NETWORK_MAX: 6;
 
 type
@@ -65,6 +68,7 @@ type
     newer: boolean;
     ticket: ticket_t;
     before: slots_t;
+    signal: boolean;
   end;
 
   message_t: record
@@ -86,6 +90,7 @@ var
   enabled: array [window_t] of boolean;
   mode: array [window_t] of mode_t;
   operation: array [window_t] of operation_t;
+  signaling: array [window_t] of boolean;
   desc_busy: boolean;
   desc_window: window_t;
 
@@ -135,7 +140,7 @@ end;
 
 function may_park(it: item_t): boolean;
 begin
-  return is_request(it) & (it.mode = FENCED | flag[it.window]);
+  return is_request(it) & (it.mode = FENCED | flag[it.window] | it.signal);
 end;
 
 function must_wait(it: item_t): boolean;
@@ -193,6 +198,31 @@ begin
     end;
     if p < park_count then
       if is_request(park_list[p]) & park_list[p].window = w & park_list[p].mode != RELAXED then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function live_requests(w: window_t): 0..BUFFERS;
+var
+  count: 0..BUFFERS;
+begin
+  count := 0;
+  for p: 0..QUEUE_MAX-1 do
+    if p < open_count then
+      if open[p].window = w then
+        count := count + 1;
+      end;
+    end;
+    if p < queue_count then
+      if is_request(queue[p]) & queue[p].window = w then
+        count := count + 1;
+      end;
+    end;
+    if p < park_count then
+      if is_request(park_list[p]) & park_list[p].window = w then
         count := count + 1;
       end;
     end;
@@ -382,6 +412,22 @@ begin
   push_queue(it);
 end;
 
+-- Close the open lines of a window that are not at line index i, all of
+-- them or only the signal line.
+procedure close_others(w: window_t; i: index_t; signal_only: boolean);
+var
+  p: 0..OPEN_MAX;
+begin
+  p := 0;
+  while p < open_count do
+    if open[p].window = w & open[p].index != i & (open[p].signal | !signal_only) then
+      close_open(p);
+    else
+      p := p + 1;
+    end;
+  end;
+end;
+
 procedure flush(w: window_t);
 var
   p: 0..OPEN_MAX;
@@ -416,6 +462,7 @@ begin
   it.buffer := chosen;
   it.mode := mode[w];
   it.newer := desc_busy & desc_window = w;
+  it.signal := false;
   if mode[w] != RELAXED then
     it.ticket := live_in_order(w);
   end;
@@ -443,22 +490,34 @@ end;
 
 -- packet builder
 
-procedure retire_ticket(w: window_t);
+-- A signal line counts every earlier request of its window, an ordered or
+-- fenced line only the earlier ordered or fenced ones.
+procedure retire(var it: item_t; in_order: boolean);
+begin
+  if it.signal then
+    assert it.ticket > 0 "a request of its window issued ahead of an earlier signal put";
+    it.ticket := it.ticket - 1;
+  elsif in_order & it.mode != RELAXED then
+    it.ticket := it.ticket - 1;
+  end;
+end;
+
+procedure retire_ticket(w: window_t; in_order: boolean);
 begin
   for p: 0..QUEUE_MAX-1 do
     if p < open_count then
-      if open[p].window = w & open[p].mode != RELAXED then
-        open[p].ticket := open[p].ticket - 1;
+      if open[p].window = w then
+        retire(open[p], in_order);
       end;
     end;
     if p < queue_count then
-      if is_request(queue[p]) & queue[p].window = w & queue[p].mode != RELAXED then
-        queue[p].ticket := queue[p].ticket - 1;
+      if is_request(queue[p]) & queue[p].window = w then
+        retire(queue[p], in_order);
       end;
     end;
     if p < park_count then
-      if is_request(park_list[p]) & park_list[p].window = w & park_list[p].mode != RELAXED then
-        park_list[p].ticket := park_list[p].ticket - 1;
+      if is_request(park_list[p]) & park_list[p].window = w then
+        retire(park_list[p], in_order);
       end;
     end;
   end;
@@ -538,10 +597,13 @@ begin
   assert !it.newer "request issues before the address word of its descriptor is written";
 
   -- order and fence
-  if it.mode != RELAXED then
+  if it.signal then
+    assert it.ticket = 0 "signal put issues ahead of an earlier request of its window";
+    assert in_flight(w) = 0 "signal put issues before earlier requests of its window completed";
+  elsif it.mode != RELAXED then
     assert it.ticket = 0 "in-order window issues out of store order";
-    retire_ticket(w);
   end;
+  retire_ticket(w, it.mode != RELAXED);
   if it.mode = FENCED then
     assert in_flight(w) = 0 "fenced request issues before earlier requests completed";
   end;
@@ -645,12 +707,13 @@ end;
 
 -- start
 
-startstate "power on"
+procedure power_on();
 begin
   for w: window_t do
     enabled[w] := false;
     mode[w] := RELAXED;
     operation[w] := OP_PUT;
+    signaling[w] := false;
     issued[w] := 0;
     completed[w] := 0;
     flag[w] := false;
@@ -692,6 +755,11 @@ begin
   host_events_left := HOST_EVENTS;
 end;
 
+startstate "power on"
+begin
+  power_on();
+end;
+
 -- host stores
 
 ruleset w: window_t; i: index_t; full: boolean do
@@ -703,10 +771,16 @@ ruleset w: window_t; i: index_t; full: boolean do
     position: -1..OPEN_MAX-1;
     it: item_t;
     lanes: lanes_t;
+    signal_store: boolean;
   begin
     host_events_left := host_events_left - 1;
     lanes[0] := true;
     lanes[1] := full;
+
+    -- an open signal line is the only open line of its window
+    signal_store := signaling[w] & i = SIGNAL_INDEX;
+    close_others(w, i, !signal_store);
+
     position := find_open(w, i);
     if position < 0 then
       if mode[w] != RELAXED then
@@ -716,9 +790,14 @@ ruleset w: window_t; i: index_t; full: boolean do
         close_open(0);
       end;
       allocate(w, i, K_PUT, it);
+      if signal_store then
+        it.signal := true;
+        it.ticket := live_requests(w);
+      end;
     else
       it := open[position];
       remove_open(position);
+      assert it.signal = signal_store "store merges into a line of another signal mark";
     end;
     write_lanes(it, lanes);
 
@@ -843,9 +922,9 @@ end;
 
 -- descriptor writes
 
-ruleset w: window_t; m: mode_t; o: operation_t do
+ruleset w: window_t; m: mode_t; o: operation_t; s: boolean do
   rule "descriptor write"
-    host_events_left > 0 & !desc_busy & (w = 1 | o = OP_PUT)
+    host_events_left > 0 & !desc_busy & (w = 1 | o = OP_PUT) & (o = OP_PUT | !s)
   ==>
   var
     it: item_t;
@@ -853,6 +932,7 @@ ruleset w: window_t; m: mode_t; o: operation_t do
     host_events_left := host_events_left - 1;
     mode[w] := m;
     operation[w] := o;
+    signaling[w] := s;
     enabled[w] := true;
     flush(w);
     desc_busy := true;
@@ -1072,6 +1152,14 @@ invariant "an ordered or fenced window has at most one open line"
              p < q & q < open_count & open[p].window = w & open[q].window = w
            end
          end)
+  end;
+
+invariant "an open signal line is the only open line of its window"
+  forall p: 0..OPEN_MAX-1 do
+    forall q: 0..OPEN_MAX-1 do
+      (p != q & p < open_count & q < open_count & open[p].window = open[q].window)
+      -> !open[p].signal
+    end
   end;
 
 invariant "issue and completion counts match the requests in flight"
