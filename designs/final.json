@@ -64,11 +64,11 @@
       "+test=reset_cfg",
       "+test=sync",
       "+test=fence",
-      "+test=ordered",
+      "+test=ordered +then=combining",
       "+test=credits",
       "+test=descriptor",
       "+test=getatomic",
-      "+test=combining",
+      "+test=signal +then=signal_traffic",
       "+test=random +seed=1"
     ]
   },
