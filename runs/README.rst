@@ -239,5 +239,16 @@ parentheses.
      - 10,417
      - 49.5%
 
+   * - `h1 <h1_scan_hold.rst>`_
+     - clock tree and routing with the scan chains in leaf order, a trial beside the base
+     - 200.3 x 133.5
+     - 0 (+74.1)
+     - 0
+     - +6.3 at FF
+     - 0 short of tracks (1 edge into the reserve)
+     - 0 router violations, deck not run
+     - 10,152
+     - 48.2%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
