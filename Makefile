@@ -152,7 +152,7 @@ ci:
 	$(MAKE) VARIANT=final reset-x
 	$(MAKE) ci-flow
 
-ci-design-%:
+ci-design-base ci-design-final: ci-design-%:
 	$(MAKE) VARIANT=$* THREADS=$(CI_DESIGN_THREADS) check-design
 
 # Each step is its own make call so that the checks see the files of the step before.
