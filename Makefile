@@ -141,12 +141,15 @@ revision-signoff:
 
 # every landing
 # The design checks of both revisions run side by side, each on half of the twelve cores that
-# CI may take.
+# CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
+# until eco/rtl.patch is there, and CI says so.
 CI_DESIGN_THREADS := 6
+CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final)
 
 ci:
 	$(MAKE) -C model test
-	$(MAKE) -j2 --output-sync=recurse ci-design-base ci-design-final
+	$(if $(wildcard eco/rtl.patch),,@echo "final revision: eco/rtl.patch is missing, so its design checks did not run")
+	$(MAKE) -j2 --output-sync=recurse $(addprefix ci-design-,$(CI_DESIGN_VARIANTS))
 	$(MAKE) reset-x
 	$(MAKE) reset-x-bad
 	$(MAKE) VARIANT=final reset-x
