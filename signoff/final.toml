@@ -6,3 +6,6 @@
 start = "build/base/final/contagem_fma.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the final revision is delivered in the outline and with the pins of the signed-off base revision, against which the host bridge and the fabric are laid out"
+
+# No target differs from the locked ones. The workload run of this revision's testbench puts a
+# signal line in each of its windows, so the goal of one write a cycle holds with signaling on.
