@@ -7,7 +7,15 @@
 -- host, the credits and the network fill input registers between clocks, and
 -- both windows share one word of each counter macro.
 
+-- The final revision gives window 0 signal line 1 and adds the probe lane
+-- and a second parking entry. With an entry for each window it never waits
+-- for a free one, which the base run (FINAL false, one entry) covers.
+
 const
+  FINAL: true;
+  ENTRIES: 2;
+  WAIT_LIMIT: 2;
+  SIGNAL_INDEX: 1;
   WINDOWS: 2;
   INDEXES: 2;
   BUFFERS: 3;
@@ -16,7 +24,7 @@ const
   MODULUS: 3;
   OUTSTANDING_MAX: 2;
   NETWORK_MAX: 2;
-  HOST_EVENTS: 4;
+  HOST_EVENTS: 3;
 
 type
   window_t: 0..WINDOWS-1;
@@ -24,12 +32,13 @@ type
   buffer_t: 0..BUFFERS-1;
   count_t: 0..MODULUS-1;
   ticket_t: 0..BUFFERS-1;
+  entry_t: 0..ENTRIES-1;
   word_t: array [window_t] of count_t;
   mode_t: enum { RELAXED, ORDERED, FENCED };
   kind_t: enum { K_PUT, K_SYNC, K_DESC };
   input_kind_t: enum { IN_STORE, IN_SYNC, IN_DESC, IN_IDLE };
   buffer_state_t: enum { B_FREE, B_OPEN, B_CLOSED };
-  entry_state_t: enum { E_FREE, E_RESERVED, E_PARKED, E_READY, E_REPLAYING };
+  entry_state_t: enum { E_FREE, E_RESERVED, E_PARKED, E_READY, E_REPLAYING, E_DRAINED };
   slot_state_t: enum { S_FREE, S_QUEUED, S_WAITING, S_DONE };
   read_kind_t: enum { RD_RESPONSE, RD_ENTRY, RD_SLOT };
 
@@ -50,9 +59,10 @@ type
     address_expected: boolean;
     ticket: ticket_t;
     before: boolean;
+    signal: boolean;
   end;
 
-  -- D2 and P1 registers
+  -- D2 and P1 registers of the main lane and the probe lane
   stage_t: record
     valid: boolean;
     item: item_t;
@@ -61,6 +71,20 @@ type
     contents: contents_t;
     address_read: boolean;
     word: word_t;
+    entry: entry_t;
+    count: count_t;
+  end;
+
+  -- count is the issue count of the window while it has an entry
+  entry_rec_t: record
+    state: entry_state_t;
+    window: window_t;
+    target: count_t;
+    count: count_t;
+    read_wanted: boolean;
+    read_wait: 0..WAIT_LIMIT;
+    list: array [0..QUEUE_MAX-1] of item_t;
+    size: 0..QUEUE_MAX;
   end;
 
   input_t: record
@@ -89,6 +113,7 @@ type
 var
   -- descriptors and host
   mode: array [window_t] of mode_t;
+  signaling: array [window_t] of boolean;
   address_version: array [window_t] of boolean;
   desc_busy: boolean;
   desc_window: window_t;
@@ -106,14 +131,12 @@ var
   -- drain queue, parking and the packet builder
   queue: array [0..QUEUE_MAX-1] of item_t;
   queue_count: 0..QUEUE_MAX;
-  entry_state: entry_state_t;
-  entry_window: window_t;
-  entry_target: count_t;
-  entry_list: array [0..QUEUE_MAX-1] of item_t;
-  entry_count: 0..QUEUE_MAX;
-  entry_read_wanted: boolean;
+  entries: array [entry_t] of entry_rec_t;
+  wake_wait: 0..WAIT_LIMIT;
   d2: stage_t;
   p1: stage_t;
+  d2_probe: stage_t;
+  p1_probe: stage_t;
   credit: boolean;
   outstanding: 0..OUTSTANDING_MAX;
 
@@ -153,14 +176,31 @@ end;
 
 function must_wait(it: item_t): boolean;
 begin
-  return it.kind = K_PUT & (it.mode = FENCED | flagged(it.window));
+  return it.kind = K_PUT & (it.mode = FENCED | flagged(it.window) | it.signal);
 end;
 
 -- A sync between the queue head and its slot has not held its window yet, so
 -- a request behind it must reserve a parking entry all the same.
 function may_park(it: item_t): boolean;
 begin
-  return it.kind = K_PUT & (it.mode = FENCED | flagged(it.window) | sync_ahead(it.window));
+  return it.kind = K_PUT & (it.mode = FENCED | flagged(it.window) | sync_ahead(it.window) | it.signal);
+end;
+
+function probes(it: item_t): boolean;
+begin
+  return FINAL & it.kind = K_PUT & (it.mode = FENCED | it.signal);
+end;
+
+function entry_of(w: window_t): -1..ENTRIES-1;
+begin
+  for e: entry_t do
+    if entries[e].state != E_FREE then
+      if entries[e].window = w then
+        return e;
+      end;
+    end;
+  end;
+  return -1;
 end;
 
 function find_open(w: window_t; i: index_t): -1..OPEN_MAX-1;
@@ -202,35 +242,53 @@ begin
   return it.kind = K_PUT & it.window = w;
 end;
 
-function live_in_order(w: window_t): 0..BUFFERS;
+function counted(it: item_t; w: window_t; in_order_only: boolean): boolean;
+begin
+  return is_put_of(it, w) & (it.mode != RELAXED | !in_order_only);
+end;
+
+-- puts of a window that hold a buffer line
+function live_puts(w: window_t; in_order_only: boolean): 0..BUFFERS;
 var
   count: 0..BUFFERS;
 begin
   count := 0;
   for p: 0..QUEUE_MAX-1 do
     if p < open_count then
-      if is_put_of(open[p], w) & open[p].mode != RELAXED then
+      if counted(open[p], w, in_order_only) then
         count := count + 1;
       end;
     end;
     if p < queue_count then
-      if is_put_of(queue[p], w) & queue[p].mode != RELAXED then
+      if counted(queue[p], w, in_order_only) then
         count := count + 1;
       end;
     end;
-    if p < entry_count then
-      if is_put_of(entry_list[p], w) & entry_list[p].mode != RELAXED then
-        count := count + 1;
+    for e: entry_t do
+      if p < entries[e].size then
+        if counted(entries[e].list[p], w, in_order_only) then
+          count := count + 1;
+        end;
       end;
     end;
   end;
   if d2.valid then
-    if !d2.replayed & is_put_of(d2.item, w) & d2.item.mode != RELAXED then
+    if !d2.replayed & counted(d2.item, w, in_order_only) then
       count := count + 1;
     end;
   end;
   if p1.valid then
-    if !p1.replayed & is_put_of(p1.item, w) & p1.item.mode != RELAXED then
+    if !p1.replayed & counted(p1.item, w, in_order_only) then
+      count := count + 1;
+    end;
+  end;
+  if d2_probe.valid then
+    if counted(d2_probe.item, w, in_order_only) then
+      count := count + 1;
+    end;
+  end;
+  if p1_probe.valid then
+    if counted(p1_probe.item, w, in_order_only) then
       count := count + 1;
     end;
   end;
@@ -267,6 +325,11 @@ begin
   return count;
 end;
 
+function waits_on(it: item_t): boolean;
+begin
+  return it.kind = K_PUT & it.before;
+end;
+
 function sync_waits_on_request(): boolean;
 begin
   for p: 0..QUEUE_MAX-1 do
@@ -276,15 +339,13 @@ begin
       end;
     end;
     if p < queue_count then
-      if queue[p].kind = K_PUT then
-        if queue[p].before then
-          return true;
-        end;
+      if waits_on(queue[p]) then
+        return true;
       end;
     end;
-    if p < entry_count then
-      if entry_list[p].kind = K_PUT then
-        if entry_list[p].before then
+    for e: entry_t do
+      if p < entries[e].size then
+        if waits_on(entries[e].list[p]) then
           return true;
         end;
       end;
@@ -310,17 +371,23 @@ begin
     end;
   end;
   if d2.valid then
-    if !d2.replayed & d2.item.kind = K_PUT then
-      if d2.item.before then
-        return true;
-      end;
+    if !d2.replayed & waits_on(d2.item) then
+      return true;
     end;
   end;
   if p1.valid then
-    if !p1.replayed & p1.item.kind = K_PUT then
-      if p1.item.before then
-        return true;
-      end;
+    if !p1.replayed & waits_on(p1.item) then
+      return true;
+    end;
+  end;
+  if d2_probe.valid then
+    if waits_on(d2_probe.item) then
+      return true;
+    end;
+  end;
+  if p1_probe.valid then
+    if waits_on(p1_probe.item) then
+      return true;
     end;
   end;
   return false;
@@ -328,35 +395,61 @@ end;
 
 function quiet(): boolean;
 begin
-  return !host_input.valid & open_count = 0 & queue_count = 0 & entry_state = E_FREE
-       & !d2.valid & !p1.valid & network_count = 0 & !response_buffer.valid & !r1.valid & !r2.valid
+  return !host_input.valid & open_count = 0 & queue_count = 0
+       & (forall e: entry_t do entries[e].state = E_FREE end)
+       & !d2.valid & !p1.valid & !d2_probe.valid & !p1_probe.valid
+       & network_count = 0 & !response_buffer.valid & !r1.valid & !r2.valid
        & slot_state = S_FREE & !desc_busy;
 end;
 
 -- small updates
 
-procedure retire_ticket(w: window_t);
+-- A signal line counts every earlier put of its window, an ordered or fenced
+-- line only the earlier ordered or fenced ones.
+procedure retire(var it: item_t; in_order: boolean);
+begin
+  if it.signal then
+    assert it.ticket > 0 "a put of its window issued ahead of an earlier signal put";
+    it.ticket := it.ticket - 1;
+  elsif in_order & it.mode != RELAXED then
+    it.ticket := it.ticket - 1;
+  end;
+end;
+
+procedure retire_ticket(w: window_t; in_order: boolean);
 begin
   for p: 0..QUEUE_MAX-1 do
     if p < open_count then
-      if is_put_of(open[p], w) & open[p].mode != RELAXED then
-        open[p].ticket := open[p].ticket - 1;
+      if is_put_of(open[p], w) then
+        retire(open[p], in_order);
       end;
     end;
     if p < queue_count then
-      if is_put_of(queue[p], w) & queue[p].mode != RELAXED then
-        queue[p].ticket := queue[p].ticket - 1;
+      if is_put_of(queue[p], w) then
+        retire(queue[p], in_order);
       end;
     end;
-    if p < entry_count then
-      if is_put_of(entry_list[p], w) & entry_list[p].mode != RELAXED then
-        entry_list[p].ticket := entry_list[p].ticket - 1;
+    for e: entry_t do
+      if p < entries[e].size then
+        if is_put_of(entries[e].list[p], w) then
+          retire(entries[e].list[p], in_order);
+        end;
       end;
     end;
   end;
   if d2.valid then
-    if !d2.replayed & is_put_of(d2.item, w) & d2.item.mode != RELAXED then
-      d2.item.ticket := d2.item.ticket - 1;
+    if !d2.replayed & is_put_of(d2.item, w) then
+      retire(d2.item, in_order);
+    end;
+  end;
+  if d2_probe.valid then
+    if is_put_of(d2_probe.item, w) then
+      retire(d2_probe.item, in_order);
+    end;
+  end;
+  if p1_probe.valid then
+    if is_put_of(p1_probe.item, w) then
+      retire(p1_probe.item, in_order);
     end;
   end;
 end;
@@ -381,17 +474,33 @@ begin
   undefine queue[queue_count];
 end;
 
-procedure pop_entry_list();
+procedure pop_entry_list(e: entry_t);
 var
   p: 0..QUEUE_MAX;
 begin
   p := 0;
-  while p + 1 < entry_count do
-    entry_list[p] := entry_list[p + 1];
+  while p + 1 < entries[e].size do
+    entries[e].list[p] := entries[e].list[p + 1];
     p := p + 1;
   end;
-  entry_count := entry_count - 1;
-  undefine entry_list[entry_count];
+  entries[e].size := entries[e].size - 1;
+  undefine entries[e].list[entries[e].size];
+end;
+
+procedure park(e: entry_t; it: item_t; count: count_t);
+begin
+  entries[e].state := E_PARKED;
+  entries[e].target := count;
+  if FINAL then
+    entries[e].count := count;
+  end;
+  entries[e].read_wanted := true;
+  entries[e].read_wait := 0;
+  for p := QUEUE_MAX - 1 to 1 by -1 do
+    entries[e].list[p] := entries[e].list[p - 1];
+  end;
+  entries[e].list[0] := it;
+  entries[e].size := entries[e].size + 1;
 end;
 
 procedure close_open(position: 0..OPEN_MAX-1);
@@ -411,28 +520,46 @@ begin
   push_queue(it);
 end;
 
-procedure free_entry();
+procedure free_entry(e: entry_t);
 begin
-  entry_state := E_FREE;
-  undefine entry_window;
-  undefine entry_target;
-  entry_read_wanted := false;
+  entries[e].state := E_FREE;
+  undefine entries[e].window;
+  undefine entries[e].target;
+  undefine entries[e].count;
+  entries[e].read_wanted := false;
+  entries[e].read_wait := 0;
 end;
 
 -- A list whose head just left (or whose reserving request issued) either
 -- empties, or parks its new head behind the count just issued, or wakes it.
-procedure settle_entry(count: count_t);
+-- In the final revision an empty entry whose count is not yet in the counter
+-- macro stays until it has written it back.
+procedure settle_entry(e: entry_t; count: count_t; held: boolean);
 begin
-  if entry_count = 0 then
-    free_entry();
-  elsif must_wait(entry_list[0]) then
-    entry_state := E_PARKED;
-    entry_target := count;
-    entry_read_wanted := true;
+  if entries[e].size = 0 & !(FINAL & held) then
+    free_entry(e);
+  elsif entries[e].size = 0 then
+    entries[e].state := E_DRAINED;
+    undefine entries[e].target;
+    entries[e].read_wanted := false;
+    entries[e].read_wait := 0;
+  elsif must_wait(entries[e].list[0]) then
+    entries[e].state := E_PARKED;
+    entries[e].target := count;
+    entries[e].read_wanted := true;
+    entries[e].read_wait := 0;
   else
-    entry_state := E_READY;
-    undefine entry_target;
+    entries[e].state := E_READY;
+    undefine entries[e].target;
   end;
+  if FINAL & entries[e].state != E_FREE then
+    entries[e].count := count;
+  end;
+end;
+
+function holds_count(e: entry_t): boolean;
+begin
+  return FINAL & entries[e].state != E_FREE & entries[e].state != E_RESERVED;
 end;
 
 procedure finish_sync();
@@ -445,12 +572,20 @@ end;
 
 -- line tracker at I2, one queue push a cycle
 
+procedure mark_before(var it: item_t; w: window_t);
+begin
+  if it.kind = K_PUT then
+    it.before := it.window = w;
+  end;
+end;
+
 procedure line_tracker();
 var
   w: window_t;
   position: -1..OPEN_MAX-1;
   b: -1..BUFFERS-1;
   it: item_t;
+  signal_store: boolean;
 begin
   if host_input.kind != IN_IDLE then
     w := host_input.window;
@@ -471,25 +606,25 @@ begin
       -- every request of the window taken so far must complete first
       for p: 0..QUEUE_MAX-1 do
         if p < queue_count then
-          if queue[p].kind = K_PUT then
-            queue[p].before := queue[p].window = w;
-          end;
+          mark_before(queue[p], w);
         end;
-        if p < entry_count then
-          if entry_list[p].kind = K_PUT then
-            entry_list[p].before := entry_list[p].window = w;
+        for e: entry_t do
+          if p < entries[e].size then
+            mark_before(entries[e].list[p], w);
           end;
         end;
       end;
       if d2.valid then
-        if d2.item.kind = K_PUT then
-          d2.item.before := d2.item.window = w;
-        end;
+        mark_before(d2.item, w);
       end;
       if p1.valid then
-        if p1.item.kind = K_PUT then
-          p1.item.before := p1.item.window = w;
-        end;
+        mark_before(p1.item, w);
+      end;
+      if d2_probe.valid then
+        mark_before(d2_probe.item, w);
+      end;
+      if p1_probe.valid then
+        mark_before(p1_probe.item, w);
       end;
       for n: 0..NETWORK_MAX-1 do
         if n < network_count then
@@ -534,6 +669,7 @@ begin
     end;
 
   case IN_STORE:
+    signal_store := signaling[w] & host_input.index = SIGNAL_INDEX;
     position := find_open(w, host_input.index);
     b := free_buffer();
     if position < 0 & mode[w] != RELAXED & open_of(w) >= 0 then
@@ -541,6 +677,7 @@ begin
       close_open(open_of(w));
     elsif position >= 0 then
       it := open[position];
+      assert it.signal = signal_store "store merges into a line of another signal mark";
       while position + 1 < open_count do
         open[position] := open[position + 1];
         position := position + 1;
@@ -568,9 +705,12 @@ begin
       it.mode := mode[w];
       it.full := host_input.full;
       it.before := false;
+      it.signal := signal_store;
       it.address_expected := address_version[w] != (desc_busy & desc_window = w);
-      if mode[w] != RELAXED then
-        it.ticket := live_in_order(w);
+      if signal_store then
+        it.ticket := live_puts(w, false);
+      elsif mode[w] != RELAXED then
+        it.ticket := live_puts(w, true);
       end;
       buffers[b].contents.window := w;
       buffers[b].contents.index := host_input.index;
@@ -595,6 +735,8 @@ procedure power_on();
 begin
   mode[0] := RELAXED;
   mode[1] := FENCED;
+  signaling[0] := FINAL;
+  signaling[1] := false;
   for w: window_t do
     address_version[w] := false;
     issue_macro[w] := 0;
@@ -615,16 +757,20 @@ begin
   open_count := 0;
   undefine queue;
   queue_count := 0;
-  entry_state := E_FREE;
-  undefine entry_window;
-  undefine entry_target;
-  undefine entry_list;
-  entry_count := 0;
-  entry_read_wanted := false;
+  undefine entries;
+  for e: entry_t do
+    entries[e].size := 0;
+    free_entry(e);
+  end;
+  wake_wait := 0;
   undefine d2;
   d2.valid := false;
   undefine p1;
   p1.valid := false;
+  undefine d2_probe;
+  d2_probe.valid := false;
+  undefine p1_probe;
+  p1_probe.valid := false;
   credit := false;
   outstanding := 0;
   slot_state := S_FREE;
@@ -749,24 +895,35 @@ var
   issue_data: word_t;
   complete_write: boolean;
   complete_data: word_t;
-  p1_free: boolean;
+  hold: boolean;
   next_r1: read_t;
   replay: boolean;
   launch: boolean;
+  probe: boolean;
+  reserve: boolean;
   head: item_t;
   joined: boolean;
+  joined_entry: entry_t;
   joined_item: item_t;
   w: window_t;
-  message: message_t;
-  entry_done: boolean;
+  e: -1..ENTRIES-1;
+  woken: -1..ENTRIES-1;
+  free: -1..ENTRIES-1;
+  done_entry: -1..ENTRIES-1;
   settle_count: count_t;
-  reserve: boolean;
-  entry_at_start: entry_state_t;
+  count: count_t;
+  message: message_t;
+  at_start: array [entry_t] of entry_state_t;
+  done_held: boolean;
+  written_back: boolean;
 begin
-  entry_at_start := entry_state;
+  for x: entry_t do
+    at_start[x] := entries[x].state;
+  end;
   issue_write := false;
   complete_write := false;
-  entry_done := false;
+  done_entry := -1;
+  done_held := false;
   undefine issue_data;
   undefine complete_data;
   undefine settle_count;
@@ -774,8 +931,9 @@ begin
   -- R2: count the response, or finish a stolen read
   if r2.valid then
     w := r2.window;
+    assert r2.word[w] = completed[w] "completion count read misses a write";
+    e := entry_of(w);
     if r2.kind = RD_RESPONSE then
-      assert r2.word[w] = completed[w] "completion count read misses a write";
       complete_data := r2.word;
       complete_data[w] := (r2.word[w] + 1) % MODULUS;
       complete_write := true;
@@ -784,20 +942,24 @@ begin
       if slot_state = S_WAITING & slot_window = w & slot_target = complete_data[w] then
         finish_sync();
       end;
-      if entry_state = E_PARKED & entry_window = w & entry_target = complete_data[w] then
-        entry_state := E_READY;
-        undefine entry_target;
+      if e >= 0 then
+        if entries[e].state = E_PARKED & entries[e].target = complete_data[w] then
+          entries[e].state := E_READY;
+          undefine entries[e].target;
+          entries[e].read_wanted := false;
+        elsif FINAL & entries[e].state = E_PARKED then
+          -- the update stands in for the completion read
+          entries[e].read_wanted := false;
+        end;
       end;
     elsif r2.kind = RD_ENTRY then
-      assert r2.word[w] = completed[w] "completion count read misses a write";
-      if entry_state = E_PARKED & entry_window = w then
-        if entry_target = r2.word[w] then
-          entry_state := E_READY;
-          undefine entry_target;
+      if e >= 0 then
+        if entries[e].state = E_PARKED & entries[e].target = r2.word[w] then
+          entries[e].state := E_READY;
+          undefine entries[e].target;
         end;
       end;
     else
-      assert r2.word[w] = completed[w] "completion count read misses a write";
       if slot_state = S_WAITING & slot_window = w then
         if slot_target = r2.word[w] then
           finish_sync();
@@ -806,14 +968,29 @@ begin
     end;
   end;
 
-  -- R1: a stolen read goes ahead of the response buffer
+  -- R1: one stolen read or one response
   undefine next_r1;
   next_r1.valid := false;
-  if entry_read_wanted & entry_state = E_PARKED then
+  e := -1;
+  for x: entry_t do
+    if e < 0 & entries[x].read_wanted & entries[x].state = E_PARKED then
+      if !FINAL | !response_buffer.valid | entries[x].read_wait = WAIT_LIMIT then
+        e := x;
+      end;
+    end;
+  end;
+  for x: entry_t do
+    if FINAL & x != e & entries[x].read_wanted & entries[x].state = E_PARKED then
+      if entries[x].read_wait < WAIT_LIMIT then
+        entries[x].read_wait := entries[x].read_wait + 1;
+      end;
+    end;
+  end;
+  if e >= 0 then
     next_r1.valid := true;
     next_r1.kind := RD_ENTRY;
-    next_r1.window := entry_window;
-    entry_read_wanted := false;
+    next_r1.window := entries[e].window;
+    entries[e].read_wanted := false;
   elsif slot_read_wanted & slot_state = S_WAITING then
     next_r1.valid := true;
     next_r1.kind := RD_SLOT;
@@ -840,30 +1017,34 @@ begin
     complete_macro := complete_data;
   end;
 
-  -- P1
-  p1_free := true;
+  -- P1, main lane
+  hold := false;
   if p1.valid then
     w := p1.item.window;
+    if p1.replayed & FINAL then
+      count := p1.count;
+      assert count = issued[w] "woken request takes a wrong count from its entry";
+    else
+      assert !isundefined(p1.word[w]) "issue count read in the cycle of a count write to its word is unknown";
+      count := p1.word[w];
+      assert count = issued[w] "issue count read misses a write";
+    end;
     if p1.item.kind = K_PUT & (!credit | outstanding = OUTSTANDING_MAX) then
-      p1_free := false;
+      hold := true;
     elsif p1.item.kind = K_PUT then
-      assert p1.word[w] = issued[w] "issue count read misses a write";
       if !p1.replayed & must_wait(p1.item) then
         assert p1.reserved "request must wait without a parking entry";
-        entry_state := E_PARKED;
-        entry_target := p1.word[w];
-        entry_read_wanted := true;
-        for p := QUEUE_MAX - 1 to 1 by -1 do
-          entry_list[p] := entry_list[p - 1];
-        end;
-        entry_list[0] := p1.item;
-        entry_count := entry_count + 1;
+        park(p1.entry, p1.item, count);
       else
         if p1.replayed then
-          pop_entry_list();
+          pop_entry_list(p1.entry);
         end;
 
         -- ownership, data and descriptor
+        e := entry_of(w);
+        if !p1.replayed & !p1.reserved & e >= 0 then
+          assert entries[e].state = E_RESERVED "request issues past a parked entry of its window";
+        end;
         assert buffers[p1.item.buffer].state = B_CLOSED "request reads a buffer line it does not own";
         assert p1.contents.window = w & p1.contents.index = p1.item.index
           "request carries another line's bytes";
@@ -872,18 +1053,27 @@ begin
           "request carries another descriptor's address word";
 
         -- order and fence
-        if p1.item.mode != RELAXED then
+        if p1.item.signal then
+          assert p1.item.ticket = 0 "signal put issues ahead of an earlier put of its window";
+        elsif p1.item.mode != RELAXED then
           assert p1.item.ticket = 0 "in-order window issues out of store order";
-          retire_ticket(w);
         end;
-        if p1.item.mode = FENCED | flagged(w) then
+        retire_ticket(w, p1.item.mode != RELAXED);
+        if p1.item.mode = FENCED | flagged(w) | p1.item.signal then
           assert in_flight(w) = 0 "request issues before earlier requests of its window completed";
         end;
 
-        issue_data := p1.word;
-        issue_data[w] := (p1.word[w] + 1) % MODULUS;
-        issue_write := true;
-        issued[w] := issue_data[w];
+        -- A woken request leaves its count in the entry, since it read no word.
+        settle_count := (count + 1) % MODULUS;
+        issued[w] := settle_count;
+        if !(p1.replayed & FINAL) then
+          for x: window_t do
+            assert !isundefined(p1.word[x]) "count write of a whole word carries an unknown count";
+          end;
+          issue_data := p1.word;
+          issue_data[w] := settle_count;
+          issue_write := true;
+        end;
         message.window := w;
         message.before := p1.item.before;
         assert network_count < NETWORK_MAX "network overflow";
@@ -894,123 +1084,233 @@ begin
         buffers[p1.item.buffer].state := B_FREE;
         undefine buffers[p1.item.buffer].contents;
         if p1.replayed | p1.reserved then
-          entry_done := true;
-          settle_count := issue_data[w];
+          done_entry := p1.entry;
+          done_held := p1.replayed;
         end;
       end;
     elsif p1.item.kind = K_SYNC then
-      assert p1.word[w] = issued[w] "issue count read misses a write";
       assert slot_state = S_QUEUED "sync marker for a slot that is not queued";
       slot_state := S_WAITING;
-      slot_target := p1.word[w];
+      slot_target := count;
       slot_read_wanted := true;
       if p1.replayed then
-        pop_entry_list();
-        entry_done := true;
-        settle_count := p1.word[w];
+        pop_entry_list(p1.entry);
+        done_entry := p1.entry;
+        done_held := true;
+        settle_count := count;
       end;
     else
       if p1.replayed then
-        pop_entry_list();
-        entry_done := true;
-        settle_count := p1.word[w];
+        pop_entry_list(p1.entry);
+        done_entry := p1.entry;
+        done_held := true;
+        settle_count := count;
       end;
     end;
   end;
 
+  -- P1, probe lane: it parks with the issue count of its window as target
+  if !hold & p1_probe.valid then
+    w := p1_probe.item.window;
+    e := p1_probe.entry;
+    assert entries[e].state = E_RESERVED & entries[e].window = w "probe without its reserved entry";
+    assert !isundefined(p1_probe.word[w]) "probe's issue count read in the cycle of a count write is unknown";
+    assert p1_probe.word[w] = issued[w] "probe's target misses an issue of its window";
+    park(e, p1_probe.item, p1_probe.word[w]);
+  end;
+
   -- D2 to P1, taking the issue count written in this cycle
-  if p1_free then
-    if d2.valid & issue_write then
+  if !hold then
+    if d2.valid & !(d2.replayed & FINAL) & issue_write then
       d2.word := issue_data;
+    end;
+    if d2_probe.valid & issue_write then
+      d2_probe.word := issue_data;
     end;
     p1 := d2;
     undefine d2;
     d2.valid := false;
+    p1_probe := d2_probe;
+    undefine d2_probe;
+    d2_probe.valid := false;
   end;
 
   -- queue head joins a window that has an entry
   joined := false;
-  if queue_count > 0 & entry_at_start != E_FREE then
-    if entry_window = queue[0].window then
-      joined := true;
+  if queue_count > 0 then
+    for x: entry_t do
+      if at_start[x] != E_FREE then
+        if entries[x].window = queue[0].window then
+          joined := true;
+          joined_entry := x;
+        end;
+      end;
+    end;
+    if joined then
       joined_item := queue[0];
       pop_queue();
     end;
   end;
 
-  -- D1: a woken head goes ahead of the queue head
-  replay := false;
+  -- D1: a woken request and the queue head
+  woken := -1;
+  for x: entry_t do
+    if woken < 0 & at_start[x] = E_READY & entries[x].state = E_READY then
+      woken := x;
+    end;
+  end;
+  free := -1;
+  for x: entry_t do
+    if free < 0 & at_start[x] = E_FREE & entries[x].state = E_FREE then
+      free := x;
+    end;
+  end;
   launch := false;
+  probe := false;
   reserve := false;
-  if !d2.valid then
-    if entry_at_start = E_READY & entry_state = E_READY then
-      replay := true;
-      head := entry_list[0];
-      entry_state := E_REPLAYING;
-    elsif queue_count > 0 & !joined then
-      head := queue[0];
-      if !(entry_at_start != E_FREE & entry_window = head.window) then
-        if may_park(head) then
-          if entry_at_start = E_FREE then
-            launch := true;
-            reserve := true;
-          end;
+  if queue_count > 0 & !joined then
+    head := queue[0];
+    if may_park(head) then
+      if free >= 0 then
+        if probes(head) then
+          -- A probe that passed an earlier request held in D2 would reach P1
+          -- with it and miss its issue, so both lanes must be free.
+          probe := !d2_probe.valid & !d2.valid;
         else
-          launch := true;
+          launch := !d2.valid;
+          reserve := launch;
         end;
       end;
+    else
+      launch := !d2.valid;
     end;
   end;
 
-  if replay | launch then
-    if launch then
-      pop_queue();
+  -- The base revision replays a woken head ahead of the queue head. The final
+  -- one launches it beside a probe or in a cycle that the queue head leaves
+  -- free, unless it has waited WAIT_LIMIT cycles.
+  replay := false;
+  if woken >= 0 & !d2.valid then
+    if !FINAL | !launch | wake_wait = WAIT_LIMIT then
+      replay := true;
+      launch := false;
+      reserve := false;
     end;
-    if reserve then
-      entry_state := E_RESERVED;
-      entry_window := head.window;
-      entry_read_wanted := false;
+  end;
+  if FINAL & woken >= 0 & !replay then
+    if wake_wait < WAIT_LIMIT then
+      wake_wait := wake_wait + 1;
     end;
+  else
+    wake_wait := 0;
+  end;
+
+  if replay then
+    entries[woken].state := E_REPLAYING;
+    d2.valid := true;
+    d2.item := entries[woken].list[0];
+    d2.replayed := true;
+    d2.reserved := false;
+    d2.entry := woken;
+    if FINAL then
+      d2.count := entries[woken].count;
+    end;
+  elsif launch then
+    pop_queue();
     d2.valid := true;
     d2.item := head;
-    d2.replayed := replay;
+    d2.replayed := false;
     d2.reserved := reserve;
-    w := head.window;
-    if head.kind = K_PUT then
-      d2.contents := buffers[head.buffer].contents;
-      d2.address_read := address_version[w];
-    else
-      undefine d2.contents;
-      undefine d2.address_read;
+    if reserve then
+      entries[free].state := E_RESERVED;
+      entries[free].window := head.window;
+      entries[free].read_wanted := false;
+      d2.entry := free;
     end;
-    if head.kind = K_DESC then
+  end;
+  if replay | launch then
+    w := d2.item.window;
+    if d2.item.kind = K_PUT then
+      d2.contents := buffers[d2.item.buffer].contents;
+      d2.address_read := address_version[w];
+    end;
+    if d2.item.kind = K_DESC then
       assert desc_busy & desc_window = w "descriptor marker without a descriptor write";
       address_version[w] := !address_version[w];
       desc_busy := false;
       undefine desc_window;
     end;
 
-    -- the macro read is skipped when P1 writes the word in this cycle
-    if issue_write then
-      d2.word := issue_data;
-    else
-      d2.word := issue_macro;
+    -- the macro read is skipped when P1 writes the word in this cycle, and
+    -- the counts held in entries go over the word read
+    if !(replay & FINAL) then
+      if issue_write then
+        d2.word := issue_data;
+      else
+        d2.word := issue_macro;
+      end;
+      for x: entry_t do
+        if holds_count(x) then
+          d2.word[entries[x].window] := entries[x].count;
+        end;
+      end;
     end;
   end;
+
+  -- the probe reads only the issue count
+  if probe then
+    pop_queue();
+    entries[free].state := E_RESERVED;
+    entries[free].window := head.window;
+    entries[free].read_wanted := false;
+    d2_probe.valid := true;
+    d2_probe.item := head;
+    d2_probe.entry := free;
+    if issue_write then
+      d2_probe.word := issue_data;
+    else
+      d2_probe.word := issue_macro;
+    end;
+    for x: entry_t do
+      if holds_count(x) then
+        d2_probe.word[entries[x].window] := entries[x].count;
+      end;
+    end;
+  end;
+
   if issue_write then
     issue_macro := issue_data;
   end;
 
   -- list updates: the join goes behind whatever P1 left
   if joined then
-    assert entry_count < QUEUE_MAX "parked list overflow";
-    entry_list[entry_count] := joined_item;
-    entry_count := entry_count + 1;
+    assert entries[joined_entry].size < QUEUE_MAX "parked list overflow";
+    entries[joined_entry].list[entries[joined_entry].size] := joined_item;
+    entries[joined_entry].size := entries[joined_entry].size + 1;
   end;
-  if entry_done then
-    settle_entry(settle_count);
-  elsif joined & entry_state = E_FREE then
-    error "join to a free entry";
+  if done_entry >= 0 then
+    settle_entry(done_entry, settle_count, done_held);
+  end;
+  if joined then
+    if entries[joined_entry].state = E_FREE then
+      error "join to a free entry";
+    elsif entries[joined_entry].state = E_DRAINED then
+      settle_entry(joined_entry, entries[joined_entry].count, true);
+    end;
+  end;
+
+  -- A drained entry writes its count back with the bit mask in a cycle with
+  -- the write port free and no read of the word in D1 to P1.
+  written_back := false;
+  if !issue_write & !launch & !probe
+     & !(d2.valid & !d2.replayed) & !(p1.valid & !p1.replayed) & !d2_probe.valid & !p1_probe.valid then
+    for x: entry_t do
+      if !written_back & entries[x].state = E_DRAINED then
+        issue_macro[entries[x].window] := entries[x].count;
+        free_entry(x);
+        written_back := true;
+      end;
+    end;
   end;
 
   -- R beat
@@ -1026,21 +1326,29 @@ end;
 
 -- properties
 
+function owns(it: item_t; b: buffer_t): boolean;
+begin
+  return it.kind = K_PUT & it.buffer = b;
+end;
+
 invariant "a buffer line belongs to one line at a time"
   forall b: buffer_t do
     (buffers[b].state = B_FREE)
     = !(exists p: 0..QUEUE_MAX-1 do
           (p < open_count & open[p].buffer = b)
-        | (p < queue_count & queue[p].kind = K_PUT & queue[p].buffer = b)
-        | (p < entry_count & entry_list[p].kind = K_PUT & entry_list[p].buffer = b)
+        | (p < queue_count & owns(queue[p], b))
+        | (exists e: entry_t do p < entries[e].size & owns(entries[e].list[p], b) end)
         end
-        | (d2.valid & !d2.replayed & d2.item.kind = K_PUT & d2.item.buffer = b)
-        | (p1.valid & !p1.replayed & p1.item.kind = K_PUT & p1.item.buffer = b))
+        | (d2.valid & !d2.replayed & owns(d2.item, b))
+        | (p1.valid & !p1.replayed & owns(p1.item, b))
+        | (d2_probe.valid & owns(d2_probe.item, b))
+        | (p1_probe.valid & owns(p1_probe.item, b)))
   end;
 
 invariant "counter macros hold the counts once no write is pending"
   forall w: window_t do
-    issue_macro[w] = issued[w] & complete_macro[w] = completed[w]
+    (issue_macro[w] = issued[w] | exists e: entry_t do holds_count(e) & entries[e].window = w end)
+    & complete_macro[w] = completed[w]
   end;
 
 invariant "issue and completion counts match the requests in flight"
@@ -1057,9 +1365,25 @@ invariant "an ordered or fenced line is the only open line of its window"
   end;
 
 invariant "a parked list holds its own window only"
-  entry_state != E_FREE
-  -> forall p: 0..QUEUE_MAX-1 do
-       p < entry_count -> entry_list[p].window = entry_window
+  forall e: entry_t do
+    entries[e].state != E_FREE
+    -> forall p: 0..QUEUE_MAX-1 do
+         p < entries[e].size -> entries[e].list[p].window = entries[e].window
+       end
+  end;
+
+invariant "a window has one entry at most"
+  forall e: entry_t do
+    forall f: entry_t do
+      (e < f & entries[e].state != E_FREE & entries[f].state != E_FREE)
+      -> entries[e].window != entries[f].window
+    end
+  end;
+
+invariant "an entry's count is the issue count of its window"
+  FINAL
+  -> forall e: entry_t do
+       holds_count(e) -> entries[e].count = issued[entries[e].window]
      end;
 
 liveness "every request completes and every sync returns"
