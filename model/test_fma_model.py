@@ -1005,3 +1005,60 @@ def test_random_traffic_keeps_signal_rules():
                 assert unacknowledged[window_of] == []
             unacknowledged[window_of].append(request)
     assert any(request.opcode == HDR_PUT_SIGNAL for request in engine.requests)
+
+
+# pipeline model findings of the final revision
+
+def test_f1_signal_put_behind_put_held_for_credit(final):
+    final.write_line(SIGNAL_WINDOW, 0, pattern(0))
+    final.write_line(SIGNAL_WINDOW, 0, pattern(1))
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.request_credit()
+    [first] = final.run()
+    final.request_credit()
+    [second] = final.run()
+    final.request_credit()
+    assert final.run() == []
+    acknowledge(final, first)
+    assert final.run() == []
+    acknowledge(final, second)
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+
+
+def test_f2_fenced_put_beside_woken_signal_put(final):
+    neighbour = SIGNAL_WINDOW + 1
+    configure(final, neighbour, FENCED)
+    final.request_credit(8)
+    final.write_line(neighbour, 1, pattern(1))
+    [earlier] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    final.write_line(neighbour, 2, pattern(2))
+    signal_put, *rest = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL and rest == []
+    assert final.parking[neighbour].target == 1
+    acknowledge(final, earlier)
+    [later] = final.run()
+    assert later.reference == neighbour and later.offset == neighbour * 16 + 2
+
+
+def test_f3_put_beside_a_drained_entry_keeps_its_neighbour_count(final):
+    fenced = SIGNAL_WINDOW + 1
+    configure(final, fenced, FENCED)
+    final.request_credit(8)
+    final.write_line(fenced, 1, pattern(1))
+    final.write_line(SIGNAL_WINDOW, 1, pattern(2))
+    first, neighbour = final.run()
+    assert first.reference == fenced and neighbour.reference == SIGNAL_WINDOW
+    final.write_line(fenced, 2, pattern(3))
+    assert final.run() == []
+    acknowledge(final, first)
+    [second] = final.run()
+    assert final.issue_count[fenced] == 2
+    final.host_read(2, fenced << 20)
+    final.write_line(fenced, 3, pattern(4))
+    assert final.run() == []
+    acknowledge(final, second)
+    [third] = final.run()
+    assert final.take_read_responses() == [(2, 2)]
+    assert third.offset == fenced * 16 + 3
