@@ -901,6 +901,17 @@ def test_signal_put_behind_parked_request(final):
     assert not final.parking
 
 
+def test_error_acknowledgement_counts_for_the_fence(final):
+    final.request_credit(8)
+    final.write_line(SIGNAL_WINDOW, 1, pattern(1))
+    [first] = final.run()
+    final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
+    assert final.run() == []
+    acknowledge(final, first, status=3)
+    [signal_put] = final.run()
+    assert signal_put.opcode == HDR_PUT_SIGNAL
+    assert final.remote_errors == 1
+
 @pytest.mark.parametrize("early", [True, False])
 def test_acknowledgement_before_or_after_the_signal_put_parks(final, early):
     final.request_credit(8)
