@@ -1020,7 +1020,7 @@ def test_random_traffic_keeps_signal_rules():
 
 # pipeline model findings of the final revision
 
-def test_f1_signal_put_behind_put_held_for_credit(final):
+def test_signal_put_behind_puts_held_for_credit(final):
     final.write_line(SIGNAL_WINDOW, 0, pattern(0))
     final.write_line(SIGNAL_WINDOW, 0, pattern(1))
     final.write_line(SIGNAL_WINDOW, SIGNAL_INDEX, pattern(5))
@@ -1037,7 +1037,7 @@ def test_f1_signal_put_behind_put_held_for_credit(final):
     assert signal_put.opcode == HDR_PUT_SIGNAL
 
 
-def test_f2_fenced_put_beside_woken_signal_put(final):
+def test_fenced_put_beside_woken_signal_put(final):
     neighbour = SIGNAL_WINDOW + 1
     configure(final, neighbour, FENCED)
     final.request_credit(8)
@@ -1053,7 +1053,7 @@ def test_f2_fenced_put_beside_woken_signal_put(final):
     assert later.reference == neighbour and later.offset == neighbour * 16 + 2
 
 
-def test_f3_put_beside_a_drained_entry_keeps_its_neighbour_count(final):
+def test_put_beside_a_drained_entry_keeps_its_neighbour_count(final):
     fenced = SIGNAL_WINDOW + 1
     configure(final, fenced, FENCED)
     final.request_credit(8)
