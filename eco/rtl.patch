@@ -1,5 +1,5 @@
 diff --git a/rtl/contagem_fma.sv b/rtl/contagem_fma.sv
-index af85232..7274f4d 100644
+index af85232..a0a5080 100644
 --- a/rtl/contagem_fma.sv
 +++ b/rtl/contagem_fma.sv
 @@ -148,6 +148,7 @@ module contagem_fma #(
@@ -18,7 +18,21 @@ index af85232..7274f4d 100644
  
    // buffer read data
    logic [511:0] wcb_read_data;
-@@ -353,6 +355,7 @@ module contagem_fma #(
+@@ -205,10 +207,12 @@ module contagem_fma #(
+   logic [6:0]   attr_read_line;
+   logic         attr_read_half;
+   logic         issue_read_enable;
+-  logic [5:0]   issue_read_address;
++  logic [7:0]   issue_read_window;
+   logic         issue_capture;
+   logic [7:0]   issue_window;
+   logic         issue_increment;
++  logic [7:0]   issue_write_window;
++  logic [15:0]  issue_write_count;
+   logic         complete_read_valid;
+   logic [7:0]   complete_read_window;
+ 
+@@ -353,6 +357,7 @@ module contagem_fma #(
      .i2_order        (i2_order),
      .i2_atomic       (i2_atomic),
      .i2_slot         (i2_slot),
@@ -26,7 +40,7 @@ index af85232..7274f4d 100644
      .i2_full         (i2_full),
      .i2_data         (i2_data),
      .i2_strobe       (i2_strobe),
-@@ -373,6 +376,7 @@ module contagem_fma #(
+@@ -373,6 +378,7 @@ module contagem_fma #(
      .i2_order          (i2_order),
      .i2_atomic         (i2_atomic),
      .i2_slot           (i2_slot),
@@ -34,7 +48,7 @@ index af85232..7274f4d 100644
      .i2_full           (i2_full),
      .i2_data           (i2_data),
      .i2_strobe         (i2_strobe),
-@@ -391,7 +395,8 @@ module contagem_fma #(
+@@ -391,7 +397,8 @@ module contagem_fma #(
      .queue_push_index  (queue_push_index),
      .queue_push_order  (queue_push_order),
      .queue_push_atomic (queue_push_atomic),
@@ -44,7 +58,7 @@ index af85232..7274f4d 100644
    );
  
    fma_wcb u_wcb (
-@@ -419,6 +424,7 @@ module contagem_fma #(
+@@ -419,6 +426,7 @@ module contagem_fma #(
      .queue_push_order  (queue_push_order),
      .queue_push_atomic (queue_push_atomic),
      .queue_push_slot   (queue_push_slot),
@@ -52,6 +66,38 @@ index af85232..7274f4d 100644
      .q_head_valid      (q_head_valid),
      .q_head_kind       (q_head_kind),
      .q_head_window     (q_head_window),
+@@ -480,11 +488,13 @@ module contagem_fma #(
+     .attr_read_half            (attr_read_half),
+     .attr_read_data            (attr_read_data),
+     .issue_read_enable         (issue_read_enable),
+-    .issue_read_address        (issue_read_address),
++    .issue_read_window         (issue_read_window),
+     .issue_capture             (issue_capture),
+     .issue_window              (issue_window),
+-    .issue_increment           (issue_increment),
+     .issue_count               (issue_count),
++    .issue_increment           (issue_increment),
++    .issue_write_window        (issue_write_window),
++    .issue_write_count         (issue_write_count),
+     .complete_read_valid       (complete_read_valid),
+     .complete_read_window      (complete_read_window),
+     .complete_update_valid     (complete_update_valid),
+@@ -531,11 +541,13 @@ module contagem_fma #(
+     .rst_n                     (core_reset_n),
+     .core_busy                 (core_busy),
+     .issue_read_enable         (issue_read_enable),
+-    .issue_read_address        (issue_read_address),
++    .issue_read_window         (issue_read_window),
+     .issue_capture             (issue_capture),
+     .issue_window              (issue_window),
+-    .issue_increment           (issue_increment),
+     .issue_count               (issue_count),
++    .issue_increment           (issue_increment),
++    .issue_write_window        (issue_write_window),
++    .issue_write_count         (issue_write_count),
+     .complete_op_valid         (complete_op_valid),
+     .complete_op_window        (complete_op_window),
+     .complete_op_increment     (complete_op_increment),
 diff --git a/rtl/fma_cfg.sv b/rtl/fma_cfg.sv
 index c67cd58..8c86e2d 100644
 --- a/rtl/fma_cfg.sv
@@ -65,6 +111,255 @@ index c67cd58..8c86e2d 100644
    localparam logic [15:0] IDLE_CYCLES_RESET = 16'd64;
  
    localparam logic [1:0] RESP_OKAY = 2'b00;
+diff --git a/rtl/fma_counters.sv b/rtl/fma_counters.sv
+index e2cb6c6..ba3ef5e 100644
+--- a/rtl/fma_counters.sv
++++ b/rtl/fma_counters.sv
+@@ -1,8 +1,9 @@
+ // Per-window issue and completion counters, four 16-bit counters to a word of each 64x64 macro.
+-// The packet builder reads an issue counter at D1 and increments it at P1, and the response
+-// path increments or just reads a completion counter. Each side forwards its own recent writes,
+-// because a word read in the cycle it is written comes back unknown. After the core reset we
+-// sweep zero into all 64 words, and core_busy stays high until the sweep is done.
++// The packet builder reads an issue counter at D1 and writes the new count of the issuing window
++// at P1, and the response path increments or just reads a completion counter. Issue counts are
++// written one lane at a time through a two-entry write buffer that never writes the word being
++// read, and readers take newer lanes from the buffer and the last two issues. After the core
++// reset we sweep zero into all 64 words, and core_busy stays high until the sweep is done.
+ module fma_counters
+   import fma_pkg::*;
+ (
+@@ -12,11 +13,13 @@ module fma_counters
+ 
+   // issue side
+   input  logic        issue_read_enable,
+-  input  logic [5:0]  issue_read_address,
++  input  logic [7:0]  issue_read_window,
+   input  logic        issue_capture,
+   input  logic [7:0]  issue_window,
+-  input  logic        issue_increment,
+   output logic [15:0] issue_count,
++  input  logic        issue_increment,
++  input  logic [7:0]  issue_write_window,
++  input  logic [15:0] issue_write_count,
+ 
+   // completion side
+   input  logic        complete_op_valid,
+@@ -51,72 +54,159 @@ module fma_counters
+   assign sweep_write = sweep_active && rst_n;
+   assign core_busy = sweep_active;
+ 
+-  // issue side
+-  logic [63:0]          issue_read_data;
+-  logic [63:0]          issue_word_raw;
+-  logic [63:0]          issue_word;
+-  logic [63:0]          issue_word_next;
+-  logic [15:0]          issue_count_next;
+-  logic [2:0]           issue_history_valid;
+-  logic [WORD_BITS-1:0] issue_history_address [3];
+-  logic [63:0]          issue_history_word [3];
+-
+-  // A P1 item read its word two cycles before it reached P1, so the writes of that cycle and
+-  // the two after it are the ones it may have missed.
++  // issue write buffer
++  // A word read in the cycle it is written comes back unknown in every lane, and a lane write
++  // carries no other lane, so the buffer writes the entry whose word is not being read. Two
++  // entries always leave one to write, and an issue to a word already waiting merges into it.
++  logic [1:0]           pending_valid;
++  logic [WORD_BITS-1:0] pending_address [2];
++  logic [3:0]           pending_lanes [2];
++  logic [15:0]          pending_count [2][4];
++  logic [1:0]           pending_free;
++  logic                 write_pick;
++  logic                 write_any;
++  logic [1:0]           pending_keep;
++  logic [1:0]           merge_hit;
++  logic                 insert_slot;
++  logic [WORD_BITS-1:0] issue_write_address;
++  logic [1:0]           issue_write_lane;
++
++  assign issue_write_address = issue_write_window[7:2];
++  assign issue_write_lane = issue_write_window[1:0];
++
+   always_comb begin
+-    issue_word = issue_word_raw;
+-    for (int age = 2; age >= 0; age--) begin
+-      if (issue_history_valid[age] && issue_history_address[age] == issue_window[7:2]) begin
+-        issue_word = issue_history_word[age];
+-      end
++    for (int entry = 0; entry < 2; entry++) begin
++      pending_free[entry] = pending_valid[entry]
++                         && !(issue_read_enable && pending_address[entry] == issue_read_window[7:2]);
+     end
+   end
+ 
+-  // Lanes are picked and written with constant selects, because a variable part-select is
+-  // lowered by some tools into a shift that reads past the vector.
++  assign write_any = |pending_free && !sweep_active;
++  assign write_pick = !pending_free[0];
++
+   always_comb begin
+-    issue_count = issue_word[15:0];
+-    for (int lane = 1; lane < 4; lane++) begin
+-      if (issue_window[1:0] == 2'(lane)) begin
+-        issue_count = issue_word[lane*16 +: 16];
++    for (int entry = 0; entry < 2; entry++) begin
++      pending_keep[entry] = pending_valid[entry] && !(write_any && write_pick == 1'(entry));
++      merge_hit[entry] = pending_keep[entry] && pending_address[entry] == issue_write_address;
++    end
++  end
++
++  assign insert_slot = |merge_hit ? merge_hit[1] : pending_keep[0];
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      pending_valid <= '0;
++    end else begin
++      pending_valid <= pending_keep;
++      if (issue_increment) begin
++        pending_valid[insert_slot] <= 1'b1;
+       end
+     end
+   end
+ 
+-  assign issue_count_next = issue_count + 16'd1;
++  always_ff @(posedge clk) begin
++    if (issue_increment) begin
++      if (!merge_hit[insert_slot]) begin
++        pending_address[insert_slot] <= issue_write_address;
++        pending_lanes[insert_slot] <= 4'd0;
++      end
++      for (int lane = 0; lane < 4; lane++) begin
++        if (issue_write_lane == 2'(lane)) begin
++          pending_lanes[insert_slot][lane] <= 1'b1;
++          pending_count[insert_slot][lane] <= issue_write_count;
++        end
++      end
++    end
++  end
++
++  logic [63:0] macro_write_data;
++  logic [63:0] macro_write_mask;
+ 
+   always_comb begin
+-    issue_word_next = issue_word;
+     for (int lane = 0; lane < 4; lane++) begin
+-      if (issue_window[1:0] == 2'(lane)) begin
+-        issue_word_next[lane*16 +: 16] = issue_count_next;
++      macro_write_data[lane*16 +: 16] = pending_count[write_pick][lane];
++      macro_write_mask[lane*16 +: 16] = {16{pending_lanes[write_pick][lane]}};
++    end
++  end
++
++  // issue read
++  // A reader's lane is taken from the macro, then from a buffer entry that was waiting when it
++  // read, then from the issues of the two cycles after its read, newest last.
++  logic [63:0] issue_read_data;
++  logic        snapshot_valid;
++  logic [15:0] snapshot_count;
++  logic [1:0]  snapshot_lane;
++  logic        read_snapshot_valid;
++  logic [15:0] read_snapshot_count;
++  logic [15:0] read_lane_count;
++  logic [15:0] issue_count_raw;
++  logic [1:0]  history_valid;
++  logic [7:0]  history_window [2];
++  logic [15:0] history_count [2];
++
++  always_comb begin
++    read_snapshot_valid = 1'b0;
++    read_snapshot_count = '0;
++    for (int entry = 0; entry < 2; entry++) begin
++      for (int lane = 0; lane < 4; lane++) begin
++        if (pending_valid[entry] && pending_lanes[entry][lane]
++            && pending_address[entry] == issue_read_window[7:2] && issue_read_window[1:0] == 2'(lane)) begin
++          read_snapshot_valid = 1'b1;
++          read_snapshot_count = pending_count[entry][lane];
++        end
+       end
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    snapshot_valid <= read_snapshot_valid;
++    snapshot_count <= read_snapshot_count;
++    snapshot_lane <= issue_read_window[1:0];
++  end
++
++  always_comb begin
++    read_lane_count = issue_read_data[15:0];
++    for (int lane = 1; lane < 4; lane++) begin
++      if (snapshot_lane == 2'(lane)) begin
++        read_lane_count = issue_read_data[lane*16 +: 16];
++      end
++    end
++    if (snapshot_valid) begin
++      read_lane_count = snapshot_count;
++    end
++  end
++
++  always_comb begin
++    issue_count = issue_count_raw;
++    for (int age = 1; age >= 0; age--) begin
++      if (history_valid[age] && history_window[age] == issue_window) begin
++        issue_count = history_count[age];
++      end
++    end
++  end
++
++  // While P1 holds, the count already taken is kept with the newer issues applied.
+   always_ff @(posedge clk) begin
+     if (issue_capture) begin
+-      issue_word_raw <= issue_read_data;
++      issue_count_raw <= read_lane_count;
+     end else begin
+-      issue_word_raw <= issue_word;
++      issue_count_raw <= issue_count;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      issue_history_valid <= '0;
++      history_valid <= '0;
+     end else begin
+-      issue_history_valid <= {issue_history_valid[1:0], issue_increment};
++      history_valid <= {history_valid[0], issue_increment};
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    issue_history_address[2] <= issue_history_address[1];
+-    issue_history_address[1] <= issue_history_address[0];
+-    issue_history_address[0] <= issue_window[7:2];
+-    issue_history_word[2] <= issue_history_word[1];
+-    issue_history_word[1] <= issue_history_word[0];
+-    issue_history_word[0] <= issue_word_next;
++    history_window[1] <= history_window[0];
++    history_window[0] <= issue_write_window;
++    history_count[1] <= history_count[0];
++    history_count[0] <= issue_write_count;
+   end
+ 
+   fma_sram_tp #(
+@@ -125,12 +215,12 @@ module fma_counters
+   ) u_issue_count (
+     .clk           (clk),
+     .read_enable   (issue_read_enable),
+-    .read_address  (issue_read_address),
++    .read_address  (issue_read_window[7:2]),
+     .read_data     (issue_read_data),
+-    .write_enable  (sweep_write || issue_history_valid[0]),
+-    .write_address (sweep_active ? sweep_address : issue_history_address[0]),
+-    .write_data    (sweep_active ? 64'd0 : issue_history_word[0]),
+-    .write_mask    ({64{1'b1}})
++    .write_enable  (sweep_write || write_any),
++    .write_address (sweep_active ? sweep_address : pending_address[write_pick]),
++    .write_data    (sweep_active ? 64'd0 : macro_write_data),
++    .write_mask    (sweep_active ? {64{1'b1}} : macro_write_mask)
+   );
+ 
+   // completion side
 diff --git a/rtl/fma_drain_queue.sv b/rtl/fma_drain_queue.sv
 index 8bf3a60..1eb0117 100644
 --- a/rtl/fma_drain_queue.sv
@@ -371,10 +666,175 @@ index 6907280..6c27241 100644
      wcb_write_line <= merging ? hit_buffer : spare_line;
      wcb_write_alloc <= !merging;
 diff --git a/rtl/fma_packet_builder.sv b/rtl/fma_packet_builder.sv
-index 5af71f1..cdf7522 100644
+index 5af71f1..4a6b9d2 100644
 --- a/rtl/fma_packet_builder.sv
 +++ b/rtl/fma_packet_builder.sv
-@@ -474,6 +474,8 @@ module fma_packet_builder
+@@ -3,6 +3,8 @@
+ // the header and either issues or parks, and P2 is the flit register. A request that must wait
+ // for its window to drain parks in one of 16 entries, one per window, and every later item of
+ // that window joins the entry's list until it is woken by the window's completion updates.
++// A request that always waits goes down D1 to P1 first as a probe, beside the main item, that
++// reads only the issue count and parks. A woken request takes its count from its entry.
+ module fma_packet_builder
+   import fma_pkg::*;
+ (
+@@ -68,11 +70,13 @@ module fma_packet_builder
+ 
+   // counters
+   output logic         issue_read_enable,
+-  output logic [5:0]   issue_read_address,
++  output logic [7:0]   issue_read_window,
+   output logic         issue_capture,
+   output logic [7:0]   issue_window,
+-  output logic         issue_increment,
+   input  logic [15:0]  issue_count,
++  output logic         issue_increment,
++  output logic [7:0]   issue_write_window,
++  output logic [15:0]  issue_write_count,
+   output logic         complete_read_valid,
+   output logic [7:0]   complete_read_window,
+   input  logic         complete_update_valid,
+@@ -110,6 +114,7 @@ module fma_packet_builder
+   logic [PARK_ENTRIES-1:0] entry_flag;
+   logic [PARK_ENTRIES-1:0] entry_ready;
+   logic [PARK_ENTRIES-1:0] entry_in_flight;
++  logic [PARK_ENTRIES-1:0] entry_read_wanted;
+ 
+   // list links and attribute halves
+   logic [7:0]              line_next [BUFFER_LINES];
+@@ -135,6 +140,7 @@ module fma_packet_builder
+   logic [ENTRY_BITS-1:0] wake_read_entry;
+   logic [7:0]            wake_read_node;
+   logic [7:0]            wake_read_window;
++  logic [15:0]           wake_read_count;
+   logic                  wake_valid;
+   logic [ENTRY_BITS-1:0] wake_entry;
+   logic [6:0]            wake_node;
+@@ -144,6 +150,7 @@ module fma_packet_builder
+   logic [1:0]            wake_order;
+   logic [1:0]            wake_atomic;
+   logic                  wake_signal;
++  logic [15:0]           wake_count;
+ 
+   logic                  d2_valid;
+   logic [2:0]            d2_kind;
+@@ -157,6 +164,11 @@ module fma_packet_builder
+   logic [ENTRY_BITS-1:0] d2_entry;
+   logic                  d2_replayed;
+   logic                  d2_reserved;
++  logic [15:0]           d2_count;
++  logic                  d2_probe_valid;
++  logic [7:0]            d2_probe_window;
++  logic [6:0]            d2_probe_line;
++  logic [ENTRY_BITS-1:0] d2_probe_entry;
+ 
+   logic                  p1_valid;
+   logic [2:0]            p1_kind;
+@@ -170,6 +182,11 @@ module fma_packet_builder
+   logic [ENTRY_BITS-1:0] p1_entry;
+   logic                  p1_replayed;
+   logic                  p1_reserved;
++  logic [15:0]           p1_count;
++  logic                  p1_probe_valid;
++  logic [7:0]            p1_probe_window;
++  logic [6:0]            p1_probe_line;
++  logic [ENTRY_BITS-1:0] p1_probe_entry;
+ 
+   // waiting slots
+   always_comb begin
+@@ -192,6 +209,7 @@ module fma_packet_builder
+   logic [ENTRY_BITS-1:0]   free_entry;
+   logic                    q_join;
+   logic                    q_launch;
++  logic                    q_probe;
+   logic                    q_reserve;
+   logic                    p1_hold;
+   logic                    wake_launch;
+@@ -241,9 +259,10 @@ module fma_packet_builder
+ 
+   assign wake_launch = wake_valid && !p1_hold;
+   assign q_join = q_head_valid && !core_busy && q_hit;
+-  assign q_launch = q_head_valid && !core_busy && !q_hit && !wake_launch && !p1_hold && (!q_may_park || free_entry_valid);
+-  assign q_reserve = q_launch && q_may_park;
+-  assign q_pop = q_join || q_launch;
++  assign q_probe = q_head_valid && !core_busy && !q_hit && q_wait && !wake_launch && !p1_hold && free_entry_valid;
++  assign q_launch = q_head_valid && !core_busy && !q_hit && !q_wait && !wake_launch && !p1_hold && (!q_may_park || free_entry_valid);
++  assign q_reserve = q_probe || (q_launch && q_may_park);
++  assign q_pop = q_join || q_probe || q_launch;
+ 
+   // line attributes
+   // They are written a cycle after the line leaves the queue, into the tag table half whose write
+@@ -343,6 +362,7 @@ module fma_packet_builder
+       wake_read_entry <= wake_select_entry;
+       wake_read_node <= wake_select_node;
+       wake_read_window <= entry_window[wake_select_entry];
++      wake_read_count <= entry_target[wake_select_entry];
+     end
+   end
+ 
+@@ -355,6 +375,7 @@ module fma_packet_builder
+       wake_order <= attr_read_data[17:16];
+       wake_atomic <= attr_read_data[19:18];
+       wake_signal <= attr_read_data[20];
++      wake_count <= wake_read_count;
+       if (wake_read_node == NODE_DESC) begin
+         wake_kind <= QK_DESC;
+       end else if (wake_read_node[7]) begin
+@@ -394,11 +415,13 @@ module fma_packet_builder
+   // for one cycle only.
+   logic [7:0] read_window;
+ 
++  // The issue count is read for the probe or for an item from the queue, never for a woken
++  // one, and those two never meet in one cycle.
+   assign read_window = p1_hold ? d2_window : d1_window;
+   assign wcb_read_enable = p1_hold ? d2_valid && is_request(d2_kind) : d1_valid && is_request(d1_kind);
+   assign wcb_read_line = p1_hold ? d2_line : d1_line;
+-  assign issue_read_enable = p1_hold ? d2_valid : d1_valid;
+-  assign issue_read_address = read_window[7:2];
++  assign issue_read_enable = p1_hold ? d2_probe_valid || (d2_valid && !d2_replayed) : q_probe || q_launch;
++  assign issue_read_window = p1_hold ? (d2_probe_valid ? d2_probe_window : d2_window) : q_head_window;
+ 
+   logic         desc_enable;
+   /* verilator lint_off UNUSEDSIGNAL */
+@@ -433,9 +456,13 @@ module fma_packet_builder
+     if (!rst_n) begin
+       d2_valid <= 1'b0;
+       p1_valid <= 1'b0;
++      d2_probe_valid <= 1'b0;
++      p1_probe_valid <= 1'b0;
+     end else if (!p1_hold) begin
+       d2_valid <= d1_valid;
+       p1_valid <= d2_valid;
++      d2_probe_valid <= q_probe;
++      p1_probe_valid <= d2_probe_valid;
+     end
+   end
+ 
+@@ -451,7 +478,11 @@ module fma_packet_builder
+       d2_slot <= d1_slot;
+       d2_entry <= d1_entry;
+       d2_replayed <= wake_launch;
+-      d2_reserved <= q_reserve;
++      d2_reserved <= q_launch && q_may_park;
++      d2_count <= wake_count;
++      d2_probe_window <= q_head_window;
++      d2_probe_line <= q_head_line;
++      d2_probe_entry <= free_entry;
+       p1_kind <= d2_kind;
+       p1_window <= d2_window;
+       p1_line <= d2_line;
+@@ -463,6 +494,10 @@ module fma_packet_builder
+       p1_entry <= d2_entry;
+       p1_replayed <= d2_replayed;
+       p1_reserved <= d2_reserved;
++      p1_count <= d2_count;
++      p1_probe_window <= d2_probe_window;
++      p1_probe_line <= d2_probe_line;
++      p1_probe_entry <= d2_probe_entry;
+     end
+   end
+ 
+@@ -474,9 +509,11 @@ module fma_packet_builder
    logic [11:0]  p1_node;
    logic [7:0]   p1_handle;
    logic [17:0]  p1_base;
@@ -382,8 +842,12 @@ index 5af71f1..cdf7522 100644
 +  logic [3:0]   p1_increment;
  
    assign capture_enable = !p1_hold && d2_valid && is_request(d2_kind);
-   assign issue_capture = !p1_hold && d2_valid;
-@@ -491,6 +493,8 @@ module fma_packet_builder
+-  assign issue_capture = !p1_hold && d2_valid;
++  assign issue_capture = !p1_hold && (d2_probe_valid || (d2_valid && !d2_replayed));
+ 
+   fma_clock_gate u_capture_gate (
+     .clk         (clk),
+@@ -491,6 +528,8 @@ module fma_packet_builder
      p1_node <= desc_read_data[ADDR_NODE_LSB +: 12];
      p1_handle <= desc_read_data[ADDR_HANDLE_LSB +: 8];
      p1_base <= desc_read_data[ADDR_BASE_LSB +: 18];
@@ -392,7 +856,173 @@ index 5af71f1..cdf7522 100644
    end
  
    // P1 resources
-@@ -829,7 +833,7 @@ module fma_packet_builder
+@@ -514,6 +553,10 @@ module fma_packet_builder
+   logic p1_pop;
+   logic p1_release;
+   logic p1_entry_stays;
++  logic probe_park;
++  logic park_any;
++  logic [ENTRY_BITS-1:0] park_entry;
++  logic [15:0] main_count;
+ 
+   always_comb begin
+     p1_flagged = 1'b0;
+@@ -529,6 +572,12 @@ module fma_packet_builder
+   assign p1_pop = p1_fire && p1_replayed;
+   assign p1_release = p1_fire && p1_reserved && !p1_park;
+ 
++  // A probe and a reserved item from the queue never meet at P1, so one insert serves both.
++  assign probe_park = p1_probe_valid && !p1_hold;
++  assign park_any = p1_park || probe_park;
++  assign park_entry = probe_park ? p1_probe_entry : p1_entry;
++  assign main_count = p1_replayed ? p1_count : issue_count;
++
+   // Only a request that reserved an entry may park, so any other must find its window free
+   // to issue.
+   always_ff @(posedge clk) begin
+@@ -555,7 +604,7 @@ module fma_packet_builder
+ 
+   always_comb begin
+     for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+-      entry_insert[entry] = p1_park && p1_entry == ENTRY_BITS'(entry);
++      entry_insert[entry] = park_any && park_entry == ENTRY_BITS'(entry);
+       entry_pop[entry] = p1_pop && p1_entry == ENTRY_BITS'(entry);
+       entry_release[entry] = p1_release && p1_entry == ENTRY_BITS'(entry);
+       entry_append[entry] = q_join && q_entry_match[entry];
+@@ -579,8 +628,8 @@ module fma_packet_builder
+       pop_next_wait = line_next_wait[pop_head[6:0]];
+     end
+   end
+-  assign insert_node = {1'b0, p1_line};
+-  assign insert_on_append = entry_empty[p1_entry] && entry_append[p1_entry];
++  assign insert_node = {1'b0, probe_park ? p1_probe_line : p1_line};
++  assign insert_on_append = entry_empty[park_entry] && entry_append[park_entry];
+   assign p1_entry_stays = !entry_empty[p1_entry] || entry_append[p1_entry];
+ 
+   // A parking request goes to the head of its list, ahead of anything that joined while it
+@@ -616,9 +665,9 @@ module fma_packet_builder
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (p1_park) begin
+-      line_next[p1_line] <= insert_on_append ? q_node : entry_head[p1_entry];
+-      line_next_wait[p1_line] <= insert_on_append ? q_wait : entry_head_wait[p1_entry];
++    if (park_any) begin
++      line_next[insert_node[6:0]] <= insert_on_append ? q_node : entry_head[park_entry];
++      line_next_wait[insert_node[6:0]] <= insert_on_append ? q_wait : entry_head_wait[park_entry];
+     end
+     if (link_valid && link_node == NODE_DESC) begin
+       desc_next <= link_next;
+@@ -640,6 +689,7 @@ module fma_packet_builder
+       end
+       entry_in_flight <= '0;
+       entry_flag <= '0;
++      entry_read_wanted <= '0;
+     end else begin
+       for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+         if (entry_state[entry] == ENTRY_PARKED
+@@ -659,6 +709,14 @@ module fma_packet_builder
+           entry_in_flight[entry] <= 1'b1;
+           entry_flag[entry] <= 1'b0;
+           entry_head_wait[entry] <= 1'b0;
++          entry_read_wanted[entry] <= 1'b0;
++        end
++
++        if (read_from_entry && read_entry == ENTRY_BITS'(entry)) begin
++          entry_read_wanted[entry] <= 1'b0;
++        end
++        if (read_deferred && park_entry == ENTRY_BITS'(entry)) begin
++          entry_read_wanted[entry] <= 1'b1;
+         end
+ 
+         if (wake_pick_valid && wake_pick == ENTRY_BITS'(entry)) begin
+@@ -680,7 +738,7 @@ module fma_packet_builder
+           end
+         end else if (entry_release[entry]) begin
+           entry_state[entry] <= p1_entry_stays ? ENTRY_PARKED : ENTRY_FREE;
+-          entry_target[entry] <= issue_count + 16'd1;
++          entry_target[entry] <= main_count + 16'd1;
+           entry_ready[entry] <= 1'b0;
+           entry_in_flight[entry] <= 1'b0;
+           if (entry_append[entry]) begin
+@@ -694,7 +752,7 @@ module fma_packet_builder
+         end else if (entry_pop[entry]) begin
+           entry_in_flight[entry] <= 1'b0;
+           if (p1_issue) begin
+-            entry_target[entry] <= issue_count + 16'd1;
++            entry_target[entry] <= main_count + 16'd1;
+             entry_ready[entry] <= 1'b0;
+           end
+           if (p1_sync) begin
+@@ -764,7 +822,7 @@ module fma_packet_builder
+         if (p1_sync && p1_slot == 3'(slot)) begin
+           slot_state[slot] <= SLOT_WAITING;
+           slot_window[slot] <= p1_window;
+-          slot_record[slot] <= issue_count;
++          slot_record[slot] <= main_count;
+         end
+       end
+     end
+@@ -776,16 +834,44 @@ module fma_packet_builder
+   end
+ 
+   // completion read for a new waiter
++  // A sync and a probe can both want the read in one cycle. The sync goes first and the
++  // entry keeps a flag, served in a later cycle that no new waiter asks for.
++  logic                  entry_wants_read;
++  logic                  read_now;
++  logic                  read_deferred;
++  logic                  read_from_entry;
++  logic [ENTRY_BITS-1:0] read_entry;
++
++  always_comb begin
++    read_entry = '0;
++    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
++      if (entry_read_wanted[entry]) begin
++        read_entry = ENTRY_BITS'(entry);
++      end
++    end
++  end
++
++  assign entry_wants_read = |entry_read_wanted;
++  assign read_now = park_any || (p1_release && p1_entry_stays);
++  assign read_deferred = probe_park && p1_sync;
++  assign read_from_entry = entry_wants_read && !read_now && !p1_sync;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       complete_read_valid <= 1'b0;
+     end else begin
+-      complete_read_valid <= p1_park || (p1_release && p1_entry_stays) || p1_sync;
++      complete_read_valid <= read_now || p1_sync || entry_wants_read;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    complete_read_window <= p1_window;
++    if (p1_sync || (p1_release && p1_entry_stays) || p1_park) begin
++      complete_read_window <= p1_window;
++    end else if (probe_park) begin
++      complete_read_window <= p1_probe_window;
++    end else begin
++      complete_read_window <= entry_window[read_entry];
++    end
+   end
+ 
+   // credits, outstanding, freed lines
+@@ -808,8 +894,10 @@ module fma_packet_builder
+   end
+ 
+   assign stat_outstanding = outstanding;
+-  assign issue_window = p1_window;
++  assign issue_window = p1_probe_valid ? p1_probe_window : p1_window;
+   assign issue_increment = p1_issue;
++  assign issue_write_window = p1_window;
++  assign issue_write_count = main_count + 16'd1;
+   assign tag_alloc_valid = p1_issue && p1_is_get_atomic;
+   assign tag_alloc_tag = tag_free;
+   assign tag_alloc_window = p1_window;
+@@ -829,7 +917,7 @@ module fma_packet_builder
            default: opcode = HDR_FETCH_ADD;
          endcase
        end
@@ -401,7 +1031,7 @@ index 5af71f1..cdf7522 100644
      endcase
    end
  
-@@ -848,6 +852,10 @@ module fma_packet_builder
+@@ -848,6 +936,10 @@ module fma_packet_builder
      header[HDR_NODE_LSB +: 12] = p1_node;
      header[HDR_HANDLE_LSB +: 8] = p1_handle;
      header[HDR_OFFSET_LSB +: 18] = p1_base + {4'd0, p1_index};
