@@ -299,7 +299,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("test %s: %0d stores, %0d requests, %0d responses counted, %0d dropped, %0d syncs", test_name, stores.size(),
               requests.size(), counted_responses, expected_dropped, syncs_returned);
-@@ -2087,78 +2193,154 @@
+@@ -2087,78 +2193,164 @@
      $finish;
    endtask
  
@@ -343,6 +343,7 @@
 -    int lead_in;
 +    int block[256];
 +    int line[256];
++    int signal_store[256];
 +    int window;
 +    int queued;
 +    int total;
@@ -372,6 +373,7 @@
 +                       make_signal_address(12'(16'h100 + w), 8'(w), w == 5 ? 18'h3FFF0 : 18'(w * 4096), 8'(8'h40 + w), 4'(w % 15 + 1)));
 +      block[w] = 0;
 +      line[w] = 0;
++      signal_store[w] = -1;
      end
  
 -    // The lead-in fills the pipeline and the network before the steady window opens.
@@ -399,7 +401,15 @@
 +    measured = 0;
 +    while (measured < window_cycles) begin
 +      while (queued < total && queued - (w_handshakes - first_handshakes) < 128) begin
-+        put_full(window, line[window] == 4 * (window - 1) ? line[window] : 64 * block[window] + line[window]);
++        if (line[window] == 4 * (window - 1)) begin
++          if (signal_store[window] >= 0 && stores[signal_store[window]].request < 0) begin
++            fail($sformatf("signal put of window %0d has waited for about 900 cycles", window));
++          end
++          put_full(window, line[window]);
++          signal_store[window] = last_store;
++        end else begin
++          put_full(window, 64 * block[window] + line[window]);
++        end
 +        line[window] = line[window] + 1;
 +        if (line[window] == 64) begin
 +          line[window] = 0;
@@ -496,7 +506,7 @@
    // Every figure comes from the ports: W handshakes, flits on the request port and responses
    // delivered. Each workload store is one full line, so stores accepted and not yet sent are
    // the buffer lines in use.
-@@ -2215,7 +2397,7 @@
+@@ -2215,7 +2407,7 @@
    endfunction
  
    function automatic bit store_must_wait(int store);
@@ -505,7 +515,7 @@
    endfunction
  
    task automatic wait_store_looked_up(int store);
-@@ -2319,8 +2501,10 @@
+@@ -2319,8 +2511,10 @@
      int commit_tag;
      int status_tag;
      int stale_before;
@@ -517,7 +527,7 @@
      delay_min = 60;
      delay_max = 160;
      power_on();
-@@ -2414,14 +2598,62 @@
+@@ -2414,14 +2608,62 @@
      release_window(1);
      release_window(5);
      release_window(7);
@@ -581,7 +591,7 @@
      power_on();
  
      // a core reset alone first, so the epoch is 1 when the configuration resets
-@@ -2503,6 +2735,34 @@
+@@ -2503,6 +2745,34 @@
      end
      write_descriptor(2, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h3A2, 8'h42, 18'h00322));
      start_mixed_traffic(60, 0, 3);
@@ -616,7 +626,7 @@
      finish_test();
    endtask
  
-@@ -3368,8 +3628,9 @@
+@@ -3368,8 +3638,9 @@
      for (int w = 1; w <= windows; w++) begin
        int op;
        op = random_range(0, 9);
@@ -628,7 +638,7 @@
      end
      write_control(16'(random_range(8, 40)));
      for (int round = 0; round < 240; round++) begin
-@@ -3442,6 +3703,371 @@
+@@ -3442,6 +3713,454 @@
      finish_test();
    endtask
  
@@ -728,11 +738,11 @@
 +    put_full(47, 1);
 +    first = last_store;
 +    expect_sent(first, 40, "first put of window 47");
-+    put_full(47, 16);
++    put_line(47, 16, byte_range(0, 16));
 +    signal_store = last_store;
 +    put_full(47, 2);
 +    later = last_store;
-+    put_full(47, 16);
++    put_line(47, 16, byte_range(16, 16));
 +    second_signal = last_store;
 +    put_full(47, 3);
 +    second = last_store;
@@ -756,6 +766,7 @@
 +    // signal lines in an ordered and in a fenced window
 +    write_descriptor(41, make_signal_ctrl(ORDERED, 14'd7), make_signal_address(12'h441, 8'h41, 18'h3FFF8, 8'h41, 4'd1));
 +    write_descriptor(42, make_signal_ctrl(FENCED, 14'd9), make_signal_address(12'h442, 8'h42, 18'h04200, 8'hFF, 4'd8));
++    status_error_percent = 25;
 +    for (int round = 0; round < 3; round++) begin
 +      for (int w = 41; w <= 42; w++) begin
 +        int index;
@@ -767,10 +778,12 @@
 +        put_full(w, index);
 +        put_line(w, 3, byte_range(8 * round, 16));
 +      end
++      wait_host_idle();
 +      sync_window(41, 8'(8'h41 + round));
 +      sync_window(42, 8'(8'h42 + round));
 +      wait_syncs();
 +    end
++    status_error_percent = 0;
 +
 +    // a signal put behind a sync of its window
 +    write_descriptor(44, make_signal_ctrl(RELAXED, 14'd3), make_signal_address(12'h444, 8'h44, 18'h04400, 8'h44, 4'd4));
@@ -822,7 +835,8 @@
 +      fail($sformatf("sync behind an open signal line returned %0d, expected %0d", last_sync_count, count + 1));
 +    end
 +
-+    // a descriptor write behind a waiting signal put, and a signal put behind the descriptor write
++    // A descriptor write flushes an open signal line and waits behind its put, and a second signal
++    // line waits behind the descriptor write.
 +    ctrl = make_signal_ctrl(RELAXED, 14'h20);
 +    old_word = make_signal_address(12'h445, 8'h45, 18'h04500, 8'h45, 4'd2);
 +    new_word = make_signal_address(12'h545, 8'h55, 18'h05500, 8'h99, 4'd11);
@@ -832,7 +846,7 @@
 +    put_full(45, 1);
 +    first = last_store;
 +    expect_sent(first, 40, "first put of window 45");
-+    put_full(45, 32);
++    put_line(45, 32, byte_range(0, 32));
 +    signal_store = last_store;
 +    wait_host_idle();
 +    wait_cycles(10);
@@ -842,7 +856,7 @@
 +      tick();
 +    end
 +    wait_cycles(20);
-+    put_full(45, 32);
++    put_line(45, 32, byte_range(32, 32));
 +    second_signal = last_store;
 +    put_full(45, 2);
 +    later = last_store;
@@ -880,6 +894,23 @@
 +    expect_sent(signal_store, 150, "signal put of window 45 on its new signal line");
 +    expect_sent(last_store, 150, "put of window 45 behind the signal put");
 +
++    // a descriptor write that moves the signal line flushes the open one under its old mark
++    put_line(45, 33, byte_range(8, 24));
++    signal_store = last_store;
++    wait_host_idle();
++    wait_cycles(10);
++    old_version = window_version[45];
++    write_descriptor(45, make_signal_ctrl(RELAXED, 14'h22), old_word);
++    expect_sent(signal_store, 150, "open signal line of window 45 flushed by a descriptor write");
++    if (!requests[stores[signal_store].request].signal || requests[stores[signal_store].request].version != old_version) begin
++      fail("open signal line flushed by a descriptor write did not leave as a signal put on the old descriptor");
++    end
++    put_full(45, 33);
++    put_line(45, 34, byte_range(0, 8));
++    signal_store = last_store;
++    put_full(45, 35);
++    expect_sent(signal_store, 150, "signal put of window 45 on its moved signal line");
++
 +    // a signal put behind a parked fenced request
 +    write_descriptor(46, make_signal_ctrl(FENCED, 14'd5), make_signal_address(12'h446, 8'h46, 18'h04600, 8'h46, 4'd3));
 +    hold_window[46] = 1'b1;
@@ -899,6 +930,68 @@
 +    release_request_at(stores[second].request, cycle + 2);
 +    expect_sent(signal_store, 100, "signal put of window 46");
 +    release_window(46);
++
++    // Two puts of the window wait for credit ahead of its signal put, so the first holds at the
++    // packet builder while the second and the signal put follow close behind.
++    write_descriptor(41, make_signal_ctrl(RELAXED, 14'd7), make_signal_address(12'h541, 8'h51, 18'h05100, 8'h51, 4'd12));
++    wait_host_idle();
++    wait_network_empty();
++    fabric_drain_percent = 0;
++    wait_cycles(20);
++    for (int i = 100; engine_credits > 0; i++) begin
++      put_full(43, i);
++      wait_store_sent(last_store);
++    end
++    hold_window[41] = 1'b1;
++    put_full(41, 0);
++    first = last_store;
++    put_full(41, 1);
++    second = last_store;
++    put_full(41, 7);
++    signal_store = last_store;
++    wait_host_idle();
++    wait_cycles(10);
++    fabric_drain_percent = 100;
++    expect_sent(second, 40, "second put of window 41 once credits came");
++    while (fabric_buffer.size() > 0) begin
++      tick();
++    end
++    release_request_at(stores[first].request, cycle + 2);
++    release_request_at(stores[second].request, cycle + 22);
++    expect_sent(signal_store, 150, "signal put of window 41 behind two puts held for credit");
++    release_window(41);
++
++    // Windows 6 and 7 share a counter word. A signal put of window 6 is woken and issues while a
++    // fenced put of window 7 reads the issue counts right behind it.
++    write_descriptor(6, make_signal_ctrl(RELAXED, 14'd2), make_signal_address(12'h406, 8'h06, 18'h00600, 8'h06, 4'd6));
++    write_descriptor(7, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h407, 8'h07, 18'h00700));
++    for (int round = 0; round < 2; round++) begin
++      hold_window[7] = 1'b1;
++      put_full(7, 10 * round);
++      first = last_store;
++      expect_sent(first, 40, "first put of window 7");
++      put_full(6, 2);
++      signal_store = last_store;
++      if (round == 1) begin
++        for (int i = 0; i < 3; i++) begin
++          put_full(6, 10 + i);
++        end
++      end
++      put_full(7, 10 * round + 1);
++      second = last_store;
++      expect_sent(signal_store, 150, "signal put of window 6");
++      wait_cycles(30);
++      expect_unsent(second, "fenced put of window 7 with the put ahead unacknowledged");
++      release_window(7);
++      expect_sent(second, 150, "fenced put of window 7");
++      for (int w = 7; w >= 6; w--) begin
++        sync_window(w, 8'(w));
++        wait_syncs();
++        if (last_sync_count != window_request_count(w)) begin
++          fail($sformatf("sync of window %0d returned %0d, expected %0d", w, last_sync_count, window_request_count(w)));
++        end
++      end
++    end
 +
 +    // get and atomic windows ignore the signal fields
 +    write_descriptor(48, make_ctrl(OP_GET, RELAXED, 2'd0) | {42'd0, 14'd2, 1'b1, 7'd0},
@@ -1000,7 +1093,7 @@
    // ---------------------------------------------------------------------------
    // Start
    // ---------------------------------------------------------------------------
-@@ -3489,105 +4115,140 @@
+@@ -3489,105 +4208,140 @@
      end
  
      void'($value$plusargs("test=%s", test_name));
