@@ -250,5 +250,16 @@ parentheses.
      - 10,152
      - 48.2%
 
+   * - `m1 <m1_pin_match.rst>`_
+     - final revision's first routed layout, die, core and every pin equal to f2's
+     - 200.3 x 133.5
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11

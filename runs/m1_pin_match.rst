@@ -1,0 +1,49 @@
+m1: the final revision's outline and pins against the base
+==========================================================
+
+The final revision must keep the die, the core and every pin of the signed-off
+base. ``make pin-match`` compared the routed DEF of the final revision with
+that of run f2, die and core first and then each pin by name: direction,
+layers, shapes, position and orientation, the edge it touches and its place in
+the order along that edge. The output is kept beside this record
+(``m1_pin_match.txt``)::
+
+  die 202.446 x 135.540 um, core (1.080 1.080 201.366 134.460) um
+  2,174 signal pins (1,990 south, 184 north) and 2 supply pins (VDD VSS) with the same direction, layers, shapes, positions, edges and order
+  PIN MATCH PASS: build/final/final/contagem_fma.def keeps the outline and every pin of build/base/final/contagem_fma.def
+
+The final layout compared here was built at 22:52 from the RTL patch as it
+stood after commit 8ddcfaf (probe lane, woken requests counted from their
+entry). Its DEF differs from the base's (SHA-256 99de43009b902ec6 against
+802225904c2d322f), so the match is not the trivial one of a copy. The RTL
+patch has changed since, and the layout that is signed off must be compared
+again with ``make pin-match``. The floorplan of the final revision copies die,
+rows and pins from the base's floorplan database, so a later layout should
+match in the same way.
+
+The same check fails on two damaged copies of the base DEF, as
+``make pin-match-bad`` requires::
+
+  pin host_wdata[255] position: base FIXED (90.108 0.250) N, final FIXED (90.156 0.250) N
+  PIN MATCH FAIL: 1 difference between build/base/final/contagem_fma.def and build/final/pin_match/bad/pin_moved.def
+  die: base (0.000 0.000 202.446 135.540), final (0.000 0.000 202.500 135.540)
+  PIN MATCH FAIL: 1 difference between build/base/final/contagem_fma.def and build/final/pin_match/bad/die_wider.def
+
+The first copy has ``host_wdata[255]`` one M5 track (48 nm) east, and the
+second has the die one site (54 nm) wider with the rows unchanged.
+
+=============================  ==================  ==================
+Figure                         Base (f2)           Final (m1 layout)
+=============================  ==================  ==================
+Die (um)                       202.446 x 135.540   202.446 x 135.540
+Core from the rows (um)        200.286 x 133.380   200.286 x 133.380
+Signal pins, south and north   1,990 and 184       1,990 and 184
+Supply pin stripes, VDD, VSS   18 and 19 on M9     18 and 19 on M9
+Cells and macros               63,284              67,100
+Scan flops                     15,804              16,058
+=============================  ==================  ==================
+
+The cell counts are those that the timing read of the views linked (run v1).
+The check covers the DEF only. Whether the GDS holds the same pin shapes was
+read for the box and the pin layers alone (run v1), and no check compares the
+two GDS files shape by shape.
