@@ -11,8 +11,9 @@ plan (``doc/plan.rst``).
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The base revision is signed off (run f2). The final revision adds
-remote completion signaling and is laid out from the base's floorplan. Where
-a figure of the final revision does not exist yet, the tables below say so.
+remote completion signaling and is laid out from the base's floorplan. It is
+not signed off yet, and where a figure of the final revision does not exist,
+the tables below say so.
 
 Outline and pins
 ----------------
@@ -125,8 +126,9 @@ port to the south-east.
 The exact position of every pin is in the LEF abstract. The final revision
 must keep the die, the core and every pin of the base, and
 ``make pin-match`` compares the two routed layouts pin by pin (name,
-direction, layers, shape, position, edge and order along the edge). Run m1
-records its result.
+direction, layers, shape, position, edge and order along the edge). In run
+m1 the final revision's first routed layout kept all of them. The layout that
+is signed off must pass the same comparison.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -295,14 +297,17 @@ chain, and registers behind clock gates shift because the gates' test enable
 is ``scan_en``. Chains are stitched by placement, so their contents differ
 between the revisions.
 
-===========================  ====================================  ============================
-Chains                       Base revision (run f2)                Final revision
-===========================  ====================================  ============================
-0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    not laid out yet
-                             and 29 with 515
-30 and 31 (``cfg_clk``)      190 flops each                        not laid out yet
-All chains                   15,804 flops                          not laid out yet
-===========================  ====================================  ============================
+===========================  ====================================  ====================================
+Chains                       Base revision (run f2)                Final revision (run m1 layout)
+===========================  ====================================  ====================================
+0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    522 or 523 flops (18 chains with
+                             and 29 with 515                       523)
+30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
+All chains                   15,804 flops                          16,058 flops
+===========================  ====================================  ====================================
+
+The final revision's lengths are those of its first routed layout and will
+change with its last RTL patch.
 
 The protocol is as follows.
 
@@ -310,7 +315,8 @@ The protocol is as follows.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (515 in the base revision, 5.15 us).
+  (515 in the base revision, 5.15 us, and 523 in the final revision's first
+  layout).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
@@ -376,6 +382,10 @@ Run v1 read the base revision's views as follows. Nothing else was checked.
   the func constraints, with nothing unmatched. It times at +70.4 ps of setup
   at SS and +7.7 ps of hold at FF.
 
+The views of the final revision's first layout passed the same reads, with
+67,100 instances linked and a clock-to-output of ``req_valid`` of 417.3 ps at
+SS, 300.5 ps at TT and 235.2 ps at FF (run v1).
+
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
 chip that contains the GDS, and timing of the models against flat timing of
 the same paths.
@@ -398,6 +408,10 @@ revision can be used.
 
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
+Their port timing differs, however. In the final revision's first layout
+``req_valid`` leaves 59 ps later at SS than in the base (417.3 against
+358.3 ps of clock-to-output in the models, run v1), so the chip must be timed
+with the models of the revision it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
 timing models and GDS belong to one layout. Take the final revision once the
@@ -407,15 +421,19 @@ base revision.
 Figures
 -------
 
-=================================  ==================================  ==================
-Figure                             Base                                Final
-=================================  ==================================  ==================
-Die (um)                           202.446 x 135.540 (run f2)          not laid out yet
-Cells and taps                     63,269 and 4,311 (run f2)           not laid out yet
-Utilization                        49.5% (run f2)                      not laid out yet
-Worst setup slack, func at SS      +80.4 ps (run f2)                   not laid out yet
-Worst hold slack, func at FF       +5.3 ps (run f2)                    not laid out yet
-Static drop, VDD and VSS           1.54% and 1.33% (run f2)            not laid out yet
-Power at the sustained workload    153 mW (run f2)                     not laid out yet
-Pin match against the base         reference                           not laid out yet
-=================================  ==================================  ==================
+The final revision's figures come from its first routed layout (run m1),
+which was built before its last RTL patch and is not signed off. The sign-off
+figures of the final revision do not exist yet.
+
+=================================  ==========================  ==============================
+Figure                             Base                        Final
+=================================  ==========================  ==============================
+Die (um)                           202.446 x 135.540 (f2)      202.446 x 135.540 (m1)
+Pin match against the base         reference                   PIN MATCH PASS (m1)
+Cells without taps and fill        63,269 (f2)                 67,085 (m1)
+Utilization                        49.5% (f2)                  not signed off yet
+Worst setup slack, func at SS      +80.4 ps (f2)               not signed off yet
+Worst hold slack, func at FF       +5.3 ps (f2)                not signed off yet
+Static drop, VDD and VSS           1.54% and 1.33% (f2)        not signed off yet
+Power at the sustained workload    153 mW (f2)                 not signed off yet
+=================================  ==========================  ==============================
