@@ -297,10 +297,10 @@ def compare(first, second, labels):
     old_order = edge_order(first, common)
     new_order = edge_order(second, common)
     for edge in EDGES:
-        shared = set(old_order[edge]) & set(new_order[edge])
-        old_rank = {name: rank for rank, name in enumerate(n for n in old_order[edge] if n in shared)}
-        new_rank = {name: rank for rank, name in enumerate(n for n in new_order[edge] if n in shared)}
-        for name in sorted(shared, key=old_rank.get):
+        on_both = set(old_order[edge]) & set(new_order[edge])
+        old_rank = {name: rank for rank, name in enumerate(n for n in old_order[edge] if n in on_both)}
+        new_rank = {name: rank for rank, name in enumerate(n for n in new_order[edge] if n in on_both)}
+        for name in sorted(on_both, key=old_rank.get):
             if old_rank[name] != new_rank[name]:
                 report.differ(f"pin {name} order on the {edge} edge", old_rank[name] + 1, new_rank[name] + 1)
     return report.count
