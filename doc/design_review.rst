@@ -243,9 +243,9 @@ are the message model and the pipeline model, run by ``make model``.
        which it has not read. A same-cycle read of that word by a probe returns
        nothing usable.
      - high
-     - The entry keeps the count, reads of the issue counter merge entry
-       counts, and the entry writes its count back with the bit mask in a free
-       write cycle with no read of that word.
+     - A woken request writes only its own lane with the bit mask, through a
+       three-entry buffer that never writes a word being read in that cycle.
+       Readers take newer lanes from the buffer and the last two issues.
      - ``test=workload`` and ``test=signal`` of the final revision, pipeline
        model
    * - R3-3
@@ -254,9 +254,11 @@ are the message model and the pipeline model, run by ``make model``.
        further behind every 1,024 cycles and the round trip grows without
        bound.
      - high
-     - A new parker reads the completion count only in a cycle with no
-       response waiting, or after 64 cycles without an update of its window.
-       The updates of its window serve as its reads.
+     - Two buffered put acknowledgements whose windows share a completion
+       word are counted in one read-modify-write, and attribute reads no longer
+       hold put acknowledgements, so the response path catches up after each
+       stolen read. A workload whose windows never share a word would not be
+       helped, which the plan states.
      - ``test=workload`` of the final revision (round trip 40 to 120
        cycles), ``test=signal_traffic``
    * - R3-4

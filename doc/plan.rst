@@ -561,33 +561,44 @@ full rate. The final revision removes both costs.
   count as its target.
 * While a window is parked nothing else of it can issue, so the entry's target
   is the window's issue count. A woken request takes its count from the entry
-  and needs no issue count read. It does not write the issue counter macro
-  either, because a word holds four windows and a write must cover the whole
-  word or use the bit mask, and a read of a word in the cycle it is written
-  returns nothing usable. The entry keeps the count, reads of the issue
-  counter merge the counts held in entries, and the entry writes its count
-  back with the bit mask in a cycle when the write port is free and no read
-  of that word is under way. An entry is freed only once its last item has
-  left P1 and its count is written back. Until then later items of its window
-  join it.
+  and needs no issue count read. A word of the issue counter holds four
+  windows, and a woken request has not read its word, so it writes only its
+  own 16-bit lane with the bit mask. Such lane writes go through a buffer of
+  three entries, which never writes a word that is being read in that cycle
+  (the queue head's or the one in D2), because a word read in the cycle it is
+  written comes back unknown in every lane. A reader takes newer lanes from the
+  buffer and from the last two issues.
 * A probe uses only the issue count read port, and a woken request only the
   buffer and address word ports, so both go down D1 in the same cycle. A
   woken request launches in a cycle in which the queue head does not launch a
-  full request (the queue is empty, or its head joins a list, probes or
-  waits), or after it has waited 64 cycles, so that it cannot starve.
+  full request (the queue is empty, or its head joins a list, probes or waits
+  for an entry), or after it has waited 64 cycles, so that it cannot starve.
+  Up to three woken items wait for such cycles in a small queue, and a pick
+  and an attribute read can start every cycle.
+* While the item being read for a list is a request and the next item of the
+  list need not wait (no fence, no signal, no sync holding the entry), the
+  next item follows it into the wake pipeline with the count plus one, so a
+  list drains at one item a cycle. An entry is picked afresh only when nothing
+  of it is in flight, and it is freed once its last item has left P1. Until
+  then later items of its window join it.
 
 Every join or probe frees one D1 slot and every woken request needs one, so
 waiting windows cost no rate as long as the queue keeps delivering. P1 then
 holds two lanes, the main one (a normal or woken request) and the probe, which
 share the hold on credits, tags and the outstanding count.
 
-A new parker no longer takes a cycle from the response path at once. At full
-response rate a stolen cycle is never made up, so the acknowledgements would
-fall further behind with every signal put. Instead the completion updates of
-its window serve as its reads, and it reads the completion count only in a
-cycle when the response buffer is empty, or after 64 cycles without an update
-of its window. The window of a signal put at full rate nearly always has
-requests in flight, so the updates come anyway.
+A new parker still reads the completion count of its window once, at once,
+by taking a cycle from the response path. At full response rate a stolen
+cycle would never be made up, so the acknowledgements would fall further
+behind with every signal put. Two measures keep the response path level. An
+attribute read for a woken item holds only get and atomic responses, and put
+acknowledgements go on. Two buffered put acknowledgements of the current
+epoch whose windows share a completion word (the same window bits 7:2) leave
+the buffer together and are counted in one read-modify-write, so the buffer
+catches up after a stolen cycle. The completion updates then carry two
+windows and counts, and OUTSTANDING can fall by two in one cycle. With the
+16 windows of the workload, four to a word, such pairs are common. A workload
+whose windows never share a word would not be helped by the pairing.
 
 The new logic sits in D1 (the choice between the queue head, a probe and a
 woken request, and the merge of entry counts into the issue count) and in P1
