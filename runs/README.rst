@@ -240,15 +240,15 @@ parentheses.
      - 49.5%
 
    * - `h1 <h1_scan_hold.rst>`_
-     - clock tree and routing with the scan chains in leaf order, a trial beside the base
+     - final layout with the scan chains in leaf order and hold repaired to 10 ps in the clock tree stage (trial 2a), beside the base, and the sign-off timing
      - 200.3 x 133.5
-     - 0 (+74.1)
+     - 0 (+70.9)
      - 0
-     - +6.3 at FF
+     - +10.5 at FF, +9.3 in the sign-off timing
      - 0 short of tracks (1 edge into the reserve)
      - 0 router violations, deck not run
-     - 10,152
-     - 48.2%
+     - 10,209
+     - 48.5%
 
    * - `m1 <m1_pin_match.rst>`_
      - final revision's first routed layout, die, core and every pin equal to f2's
