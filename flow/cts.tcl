@@ -139,6 +139,112 @@ while {$offset < -15 && [llength $delay_buffers] < 16} {
 if {[llength $delay_buffers] > 0} {
   set_dont_touch $delay_buffers
 }
+
+# Scan chains in leaf order
+# The chains were stitched by location before the tree existed, so about 60% of the links
+# joined flops on different leaf buffers, and the capture flop's later clock took the hold
+# margin of such a link. Each chain keeps its flops and its two halves, but within a half the
+# flops of one clock net now follow each other, nearest first, so that hold repair is left
+# with the links between clock nets. The routed netlist goes with this stage's chain table.
+set chain_table [open $stage_dir/scan_chains.tsv w]
+puts $chain_table "chain\tposition\tclock\tinstance"
+set links_before 0
+set links_after 0
+for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
+  set clock [expr {$chain < $clk_chains ? "clk" : "cfg_clk"}]
+
+  # the chain as stitched, from its scan_in port
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set net $port_net
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq {}} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  set scan_out_buffer [$block findInst scan_out_buffer_$chain]
+  set scan_out_input [$scan_out_buffer findITerm A]
+  if {[$scan_out_input getNet] ne $net} {
+    error "chain $chain does not run from QN to SI all the way to its scan_out buffer"
+  }
+
+  # groups of one clock net within a half, in the order of their mean position
+  set groups [dict create]
+  set half [expr {[llength $flops] / 2}]
+  set position 0
+  set previous {}
+  foreach inst $flops {
+    set key [list [[[$inst findITerm CLK] getNet] getName] [expr {$position < $half}]]
+    dict lappend groups $key [list $position $inst]
+    if {$previous ne {} && $key ne $previous} {
+      incr links_before
+    }
+    set previous $key
+    incr position
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $key]
+  }
+  incr links_after [expr {[llength $ranked] - 1}]
+
+  set order {}
+  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found last_x last_y
+  foreach entry [lsort -real -index 0 $ranked] {
+    set left {}
+    foreach member [dict get $groups [lindex $entry 1]] {
+      lappend left [lindex $member 1]
+    }
+    while {[llength $left] > 0} {
+      set nearest 0
+      set nearest_distance {}
+      set index 0
+      foreach inst $left {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$nearest_distance eq {} || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $left $nearest]
+      set left [lreplace $left $nearest $nearest]
+      lappend order $inst
+      lassign [$inst getLocation] last_x last_y
+    }
+  }
+
+  # stitch in the new order
+  set net $port_net
+  set position 0
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    puts $chain_table "$chain\t$position\t$clock\t[string map {\\ {}} [$inst getName]]"
+    incr position
+  }
+  $scan_out_input disconnect
+  $scan_out_input connect $net
+  lassign [[lindex $order end] getLocation] x y
+  $scan_out_buffer setLocation $x $y
+}
+close $chain_table
+puts "scan links between clock nets: $links_before as stitched, $links_after in leaf order"
 detailed_placement
 
 # Constraints against the built tree
@@ -156,10 +262,11 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 20
 
-# The hold delay cells come back for hold repair alone. Most hold repair is on the scan paths
-# between neighbouring flops, where one delay cell takes the place of two or three buffers.
+# The hold delay cells come back for hold repair alone, where one takes the place of two or
+# three buffers. The margin is the route stage's 10 ps, because a link left between 5 and 10 ps
+# here was padded again there with plain buffers.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

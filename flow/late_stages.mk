@@ -7,6 +7,11 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
+# The clock tree stage orders the chains anew, so a scan check of the routed netlist reads
+# that stage's chain table, and one of the placed netlist the table of the stitching.
+ROUTED_SCAN_CHAINS := $(BUILD)/cts/scan_chains.tsv
+SCAN_CHAIN_FILE ?= $(if $(filter $(FINAL_NETLIST),$(SCAN_NETLIST)),$(ROUTED_SCAN_CHAINS),$(SCAN_CHAINS))
+
 .PHONY: $(LATE_STAGES) final gds picture-final
 
 # A stage sources its hook from HOOKS if there is one, for work that only one tool offers.
@@ -26,6 +31,8 @@ $(BUILD)/cts/$(TOP).odb: export STAGE_HOOK = $(call stage_hook,cts)
 $(BUILD)/route/$(TOP).odb: export STAGE_HOOK = $(call stage_hook,route)
 
 $(LATE_STAGES): %: $(BUILD)/%/$(TOP).odb
+
+$(ROUTED_SCAN_CHAINS): $(BUILD)/cts/$(TOP).odb
 
 # fill, final checks and the final views
 $(STAMPS)/layout_final: FORCE
