@@ -146,6 +146,34 @@ if {[llength $delay_buffers] > 0} {
 # margin of such a link. Each chain keeps its flops and its two halves, but within a half the
 # flops of one clock net now follow each other, nearest first, so that hold repair is left
 # with the links between clock nets. The routed netlist goes with this stage's chain table.
+
+# The scan input or scan_out buffer at the end of a link, and the buffers on the way. A buffer
+# of slew repair may also drive functional loads.
+proc scan_link_end {net scan_out_buffer} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ($inst eq $scan_out_buffer && $pin eq "A")} {
+      return [list $inst {}]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [scan_link_end $output $scan_out_buffer] end buffers
+    if {$end ne {}} {
+      return [list $end [linsert $buffers 0 $inst]]
+    }
+  }
+  return [list {} {}]
+}
+
 set chain_table [open $stage_dir/scan_chains.tsv w]
 puts $chain_table "chain\tposition\tclock\tinstance"
 set links_before 0
@@ -154,26 +182,41 @@ for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
   set clock [expr {$chain < $clk_chains ? "clk" : "cfg_clk"}]
 
   # the chain as stitched, from its scan_in port
+  # Placement repair may already have put a buffer on a link, so a link is followed through
+  # buffers to the next scan input. Buffers that serve links alone go once the chain is
+  # stitched anew, and hold repair below sees the new links.
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_out_buffer [$block findInst scan_out_buffer_$chain]
+  set scan_out_input [$scan_out_buffer findITerm A]
   set flops {}
+  set link_buffers {}
   set net $port_net
   while {1} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+    lassign [scan_link_end $net $scan_out_buffer] next buffers
+    foreach buffer [lreverse $buffers] {
+      if {[llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} {
+        break
       }
+      lappend link_buffers $buffer
     }
-    if {$next eq {}} {
+    if {$next eq {} || $next eq $scan_out_buffer} {
       break
     }
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
-  set scan_out_buffer [$block findInst scan_out_buffer_$chain]
-  set scan_out_input [$scan_out_buffer findITerm A]
-  if {[$scan_out_input getNet] ne $net} {
+  if {$next ne $scan_out_buffer} {
     error "chain $chain does not run from QN to SI all the way to its scan_out buffer"
+  }
+  foreach buffer $link_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
   }
 
   # groups of one clock net within a half, in the order of their mean position
