@@ -41,8 +41,11 @@ drawn by the base's own script on that floorplan, so it comes out the same.
 For example, a netlist of the base RTL with no patch gives a floorplan DEF
 equal byte for byte to the base's.
 
-The base revision's RTL, testbench, scripts and settings are left as they are,
-so ``make final gds`` still rebuilds the base's routed database unchanged.
+The base revision's RTL is left as it is. The layout scripts serve both
+revisions, so a change to them (such as the scan chains in leaf order at the
+clock tree stage, run record h1) is made for both, and both are laid out and
+signed off again after it. ``make final gds`` rebuilds the base's routed
+database from the committed scripts, byte for byte at the same thread count.
 
 Sign-off
 --------
