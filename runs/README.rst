@@ -251,7 +251,7 @@ parentheses.
      - 48.5%
 
    * - `m1 <m1_pin_match.rst>`_
-     - final revision's first routed layout, die, core and every pin equal to f2's
+     - final revision's routed layouts, die, core and every pin equal to f2's
      - 200.3 x 133.5
      - not run
      - not run

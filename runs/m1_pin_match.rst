@@ -12,14 +12,17 @@ the order along that edge. The output is kept beside this record
   2,174 signal pins (1,990 south, 184 north) and 2 supply pins (VDD VSS) with the same direction, layers, shapes, positions, edges and order
   PIN MATCH PASS: build/final/final/contagem_fma.def keeps the outline and every pin of build/base/final/contagem_fma.def
 
-The final layout compared here was built at 22:52 from the RTL patch as it
-stood after commit 8ddcfaf (probe lane, woken requests counted from their
-entry). Its DEF differs from the base's (SHA-256 99de43009b902ec6 against
-802225904c2d322f), so the match is not the trivial one of a copy. The RTL
-patch has changed since, and the layout that is signed off must be compared
-again with ``make pin-match``. The floorplan of the final revision copies die,
-rows and pins from the base's floorplan database, so a later layout should
-match in the same way.
+The final layout compared here is built from the RTL patch of commit d811630
+with the clock tree stage of ad00af6, which orders the scan chains by leaf
+buffer. Its DEF differs from the base's (SHA-256 f4d98a5de64dd80c against
+802225904c2d322f), so the match is not the trivial one of a copy. The same
+comparison passed on two earlier layouts of the final revision (from the RTL
+patch after 8ddcfaf, and from d811630 with the clock tree stage before
+0cf1e5a), and on the base rebuilt with the new clock tree stage (SHA-256
+ccd694bfa503ad3a), which is not signed off yet. The floorplan of the final
+revision copies die, rows and pins from the base's floorplan database, so
+every layout so far has matched. The layout that is signed off must still be
+compared with ``make pin-match``.
 
 The same check fails on two damaged copies of the base DEF, as
 ``make pin-match-bad`` requires::
@@ -33,17 +36,16 @@ The first copy has ``host_wdata[255]`` one M5 track (48 nm) east, and the
 second has the die one site (54 nm) wider with the rows unchanged.
 
 =============================  ==================  ==================
-Figure                         Base (f2)           Final (m1 layout)
+Figure                         Base (f2)           Final
 =============================  ==================  ==================
 Die (um)                       202.446 x 135.540   202.446 x 135.540
 Core from the rows (um)        200.286 x 133.380   200.286 x 133.380
 Signal pins, south and north   1,990 and 184       1,990 and 184
 Supply pin stripes, VDD, VSS   18 and 19 on M9     18 and 19 on M9
-Cells and macros               63,284              67,100
-Scan flops                     15,804              16,058
+Cells and macros               63,284              63,476
+Scan flops                     15,804              16,353
 =============================  ==================  ==================
 
 The cell counts are those that the timing read of the views linked (run v1).
-The check covers the DEF only. Whether the GDS holds the same pin shapes was
-read for the box and the pin layers alone (run v1), and no check compares the
-two GDS files shape by shape.
+The check covers the DEF only. The GDS was read for its box and layers alone
+(run v1), and no check compares the two GDS files shape by shape.

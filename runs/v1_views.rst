@@ -58,36 +58,38 @@ fields of their own, and the check passed on the second read.
 Views of the final revision
 ---------------------------
 
-The same targets ran on the final revision's first routed layout, the one of
-run m1 (RTL patch after commit 8ddcfaf), which is not the layout to be signed
-off. The views were built in 2.2 minutes and all reads passed::
+The same targets ran on three layouts of the final revision as it was being
+built, none of them signed off. Every read passed on each. The last one is
+built from the RTL patch of d811630 with the clock tree stage of ad00af6 (the
+layout of run m1), and its views took 1.7 minutes::
 
   LEF contagem_fma BLOCK 202.446 x 135.540 um, 2176 pins (2174 signal, supplies VDD VSS)
-  GDS top cell contagem_fma, 191 child cells, box (0.000 0.000 202.446 135.540) um, database unit 0.00025 um
-  MODEL func ss clock-to-output of req_valid 417.25 ps (contagem_fma_func_ss)
-  MODEL func tt clock-to-output of req_valid 300.52 ps (contagem_fma_func_tt)
-  MODEL func ff clock-to-output of req_valid 235.23 ps (contagem_fma_func_ff)
-  NETLIST 67100 instances and 2174 ports linked, 0 constraints or parasitics unmatched
-  NETLIST worst setup slack 53.5 ps and hold slack 19.9 ps at corner ss
-  NETLIST worst setup slack 286.2 ps and hold slack 7.0 ps at corner ff
+  GDS top cell contagem_fma, 180 child cells, box (0.000 0.000 202.446 135.540) um, database unit 0.00025 um
+  MODEL func ss clock-to-output of req_valid 360.86 ps (contagem_fma_func_ss)
+  MODEL func tt clock-to-output of req_valid 261.00 ps (contagem_fma_func_tt)
+  MODEL func ff clock-to-output of req_valid 204.31 ps (contagem_fma_func_ff)
+  NETLIST 63476 instances and 2174 ports linked, 0 constraints or parasitics unmatched
+  NETLIST worst setup slack 39.1 ps and hold slack 22.6 ps at corner ss
+  NETLIST worst setup slack 289.2 ps and hold slack 7.4 ps at corner ff
 
-The clock-to-output of ``req_valid`` at SS grew by 59 ps over the base. The
-flat path shows why. The clock reaches the flop 9 ps later (285.6 against
-276.2 ps), its output net carries 10.2 fF against 3.0 fF, and the INVx1
-that drives the pin switches with 134 ps of slew against 104 ps. The output
-still meets its 430 ps budget with 302 ps to spare in the flat read, but the
-chip must time the final revision with its own models, since the two
-revisions' port timing differs.
+The port timing moved from layout to layout. In the first layout (RTL patch
+after 8ddcfaf) ``req_valid`` left 59 ps later at SS than in the base. Its
+flop was clocked later, its output net was longer and the INVx1 that drives
+the pin switched more slowly:
 
-=====================================  ===========  ===========
-``req_valid`` at SS, flat read (ps)    Base         Final (m1)
-=====================================  ===========  ===========
+=====================================  ===========  ==================
+``req_valid`` at SS, flat read (ps)    Base         Final, first layout
+=====================================  ===========  ==================
 Clock at the flop                      276.2        285.6
 Flop clock-to-output                   80.6         104.9
 Output inverter                        59.1         87.1
 Arrival at the pin                     419.7        483.2
 Slack against the 430 ps budget        341.3        302.1
-=====================================  ===========  ===========
+=====================================  ===========  ==================
+
+In the layout at d811630 with the old clock tree stage the model gave 343.6 ps,
+and in the last one 360.9 ps. Each output met its budget, but the chip must be
+timed with the models of the very layout that it takes.
 
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
