@@ -127,8 +127,8 @@ The exact position of every pin is in the LEF abstract. The final revision
 must keep the die, the core and every pin of the base, and
 ``make pin-match`` compares the two routed layouts pin by pin (name,
 direction, layers, shape, position, edge and order along the edge). In run
-m1 the final revision's first routed layout kept all of them. The layout that
-is signed off must pass the same comparison.
+m1 every routed layout of the final revision so far kept all of them. The
+layout that is signed off must pass the same comparison.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -300,14 +300,15 @@ between the revisions.
 ===========================  ====================================  ====================================
 Chains                       Base revision (run f2)                Final revision (run m1 layout)
 ===========================  ====================================  ====================================
-0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    522 or 523 flops (18 chains with
-                             and 29 with 515                       523)
+0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    532 flops, except chains 2, 4, 6,
+                             and 29 with 515                       9, 11, 13, 16, 18, 20, 23, 25, 27
+                                                                   and 29 with 533
 30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
-All chains                   15,804 flops                          16,058 flops
+All chains                   15,804 flops                          16,353 flops
 ===========================  ====================================  ====================================
 
-The final revision's lengths are those of its first routed layout and will
-change with its last RTL patch.
+The final revision's lengths are those of its layout in run m1, which is not
+signed off, and will change with any later RTL patch.
 
 The protocol is as follows.
 
@@ -315,8 +316,8 @@ The protocol is as follows.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (515 in the base revision, 5.15 us, and 523 in the final revision's first
-  layout).
+  (515 in the base revision, 5.15 us, and 533 in the final revision's layout
+  of run m1).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
@@ -382,9 +383,10 @@ Run v1 read the base revision's views as follows. Nothing else was checked.
   the func constraints, with nothing unmatched. It times at +70.4 ps of setup
   at SS and +7.7 ps of hold at FF.
 
-The views of the final revision's first layout passed the same reads, with
-67,100 instances linked and a clock-to-output of ``req_valid`` of 417.3 ps at
-SS, 300.5 ps at TT and 235.2 ps at FF (run v1).
+The views of the final revision's layout of run m1 passed the same reads,
+with 63,476 instances linked and a clock-to-output of ``req_valid`` of
+360.9 ps at SS, 261.0 ps at TT and 204.3 ps at FF. Its flat read gave
++39.1 ps of setup at SS and +7.4 ps of hold at FF (run v1).
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
 chip that contains the GDS, and timing of the models against flat timing of
@@ -408,10 +410,11 @@ revision can be used.
 
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
-Their port timing differs, however. In the final revision's first layout
-``req_valid`` leaves 59 ps later at SS than in the base (417.3 against
-358.3 ps of clock-to-output in the models, run v1), so the chip must be timed
-with the models of the revision it takes.
+Their port timing differs, however, and it moved from one layout of the final
+revision to the next. The clock-to-output of ``req_valid`` at SS is 358.3 ps
+in the base, and it was 417.3, 343.6 and 360.9 ps in the three layouts of the
+final revision read so far (run v1). The chip must therefore be timed with the
+models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
 timing models and GDS belong to one layout. Take the final revision once the
@@ -421,16 +424,18 @@ base revision.
 Figures
 -------
 
-The final revision's figures come from its first routed layout (run m1),
-which was built before its last RTL patch and is not signed off. The sign-off
-figures of the final revision do not exist yet.
+The base figures are those of the signed-off layout of run f2. A later
+layout of the base, with the scan chains ordered by leaf buffer after the
+clock tree, keeps the same pins but is not signed off yet. The final
+revision's figures come from its layout of run m1, which is not signed off
+either, and its sign-off figures do not exist yet.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
 Die (um)                           202.446 x 135.540 (f2)      202.446 x 135.540 (m1)
 Pin match against the base         reference                   PIN MATCH PASS (m1)
-Cells without taps and fill        63,269 (f2)                 67,085 (m1)
+Cells without taps and fill        63,269 (f2)                 63,461 (m1)
 Utilization                        49.5% (f2)                  not signed off yet
 Worst setup slack, func at SS      +80.4 ps (f2)               not signed off yet
 Worst hold slack, func at FF       +5.3 ps (f2)                not signed off yet
