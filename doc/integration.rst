@@ -258,11 +258,13 @@ Each reset may be asserted alone, in the middle of traffic:
 Responses still in the fabric when ``rst_n`` comes are not reset with it.
 They come back with the old epoch and are dropped and counted. The epoch is
 one bit, so a response from before a core reset must be delivered or lost
-before the next core reset ends. The engine takes no response while its core
-is in reset, so in practice the fabric must deliver such responses before the
-next ``rst_n`` or discard them in its own reset. Reset both domains together
-only when the fabric holds no response for the engine, as at power-up,
-because that clears the epoch instead of changing it.
+before the next core reset begins, since the epoch changes back in its first
+cycle. In practice the fabric must deliver such responses after the first
+reset's counter sweep and before the next ``rst_n``, or discard them in its
+own reset. Reset both domains together only when the fabric holds no response
+for the engine, as at power-up, because that clears the epoch instead of
+changing it. Core and configuration resets that overlap for any time count as
+a reset of both.
 
 Power
 -----
