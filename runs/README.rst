@@ -261,5 +261,16 @@ parentheses.
      - not run
      - not run
 
+   * - `w1 <w1_sustained_workload.rst>`_
+     - testbench workload on the RTL of both revisions, 20,000-cycle steady window
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
