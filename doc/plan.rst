@@ -511,10 +511,14 @@ range, ``OPEN_LINES`` = 16. With it the base revision synthesizes to about
 p10), because taps, the scan enable tree and repair add about 7,200. The
 planned size is corrected to that figure, and the final revision's to about
 8% more. Checked again after the clock tree and routing (run record f1),
-the base revision holds 63,269 cells and 4,311 taps, because hold repair adds
-about 11,800 buffers, nearly all on the scan paths between neighbouring flops
-of a chain. That takes utilization from 44% at placement to 49.5%, and the
-final revision's 3.5 points then come on top of it. A drain queue of 48 entries that holds back the line tracker when
+the base revision held 63,269 cells and 4,311 taps, because hold repair added
+about 11,900 buffers, 59% of them on scan links between flops on different
+leaf buffers of the clock tree. Since run h1 the clock tree stage orders each
+chain by leaf buffer and repairs hold to the same 10 ps margin as the route
+stage, which brings the hold buffers to about 9,000 and utilization after
+routing from 49.5% to 48.5%. The final revision synthesizes to about 9.9%
+more cells than the base and places at 47.8%, 3.5 points above it, as
+planned. A drain queue of 48 entries that holds back the line tracker when
 full was measured at about 5,700 cells less, and is held back until it has
 had the review that an architecture change needs. Current figures are kept
 in the run records in ``runs/``, not here.
