@@ -2558,27 +2558,27 @@ module contagem_fma_tb;
       fail($sformatf("sync behind a parked put returned %0d, expected 2", last_sync_count));
     end
 
-    // a later put must not be acknowledged in place of an earlier one
-    hold_window[4] = 1'b1;
-    put_full(4, 0);
-    first = last_store;
-    wait_host_idle();
-    wait_store_sent(first);
-    sync_window(4, 8'h44);
-    while (syncs.size() == 0) begin
-      tick();
+    // a later put must not be acknowledged in place of an earlier one, once in each sync slot
+    for (int round = 0; round < SYNC_SLOTS; round++) begin
+      hold_window[4] = 1'b1;
+      put_full(4, 200 + 2 * round);
+      first = last_store;
+      wait_host_idle();
+      wait_store_sent(first);
+      sync_window(4, 8'(8'h40 + round));
+      while (syncs.size() == 0) begin
+        tick();
+      end
+      wait_cycles(30);
+      put_full(4, 201 + 2 * round);
+      second = last_store;
+      wait_cycles(80);
+      if (stores[second].request >= 0) begin
+        fail($sformatf("put left while a sync held its window with the put ahead of it unacknowledged (round %0d)", round));
+      end
+      release_window(4);
+      wait_syncs();
     end
-    wait_cycles(30);
-    put_full(4, 1);
-    second = last_store;
-    wait_cycles(80);
-    if (stores[second].request >= 0) begin
-      note("later put left while the sync held its window; its acknowledgement goes first");
-      release_request(stores[second].request);
-      wait_cycles(40);
-    end
-    release_window(4);
-    wait_syncs();
 
     // a put right behind the sync, which may reach the packet builder just after the sync holds the window
     for (int gap = 0; gap < 8; gap++) begin
@@ -2692,7 +2692,7 @@ module contagem_fma_tb;
     int rate_start;
     int rate_end;
     int relaxed_sent;
-    cycle_limit = 6000;
+    cycle_limit = 25000;
     delay_min = 10;
     delay_max = 40;
     power_on();
@@ -2835,6 +2835,8 @@ module contagem_fma_tb;
       wait_engine_idle();
     end
 
+    park_each_entry();
+
     // fast acknowledgements meet the next fenced request between the queue and the packet builder
     delay_min = 0;
     delay_max = 6;
@@ -2843,6 +2845,154 @@ module contagem_fma_tb;
       wait_cycles(random_range(2, 14));
     end
     finish_test();
+  endtask
+
+  function automatic int window_unacknowledged(int window);
+    int count;
+    count = 0;
+    for (int i = 0; i < window_requests[window].size(); i++) begin
+      if (!requests[window_requests[window][i]].acked) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int oldest_unacknowledged(int window);
+    for (int i = 0; i < window_requests[window].size(); i++) begin
+      if (!requests[window_requests[window][i]].acked) begin
+        return window_requests[window][i];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_window_acknowledged(int window);
+    while (window_unacknowledged(window) > 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_sent_within(int store, int cycles, string what);
+    for (int i = 0; i < cycles && (store >= stores.size() || stores[store].request < 0); i++) begin
+      tick();
+    end
+    if (store >= stores.size() || stores[store].request < 0) begin
+      fail($sformatf("%s has not left %0d cycles after it was stored", what, cycles));
+    end
+  endtask
+
+  // A request that may wait takes the lowest free parking entry. We fill the entries one held
+  // fenced window at a time (windows 40 to 55), and before each is filled it goes through a
+  // release, a join to its empty list, a park and a wake. Window 60 leaves its descriptor
+  // write as the entry's last item, so a stray link from that entry would cut the list of the
+  // carrier (window 61 or 40), which has a descriptor write of its own parked mid-list.
+  task automatic park_each_entry();
+    int carrier;
+    int carrier_store;
+    int first;
+    int second;
+    int tag;
+    for (int w = 40; w <= 64; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, w == 62 ? RELAXED : FENCED, 2'd0), make_address(12'(w), 8'(w), 18'(w * 16)));
+    end
+    wait_engine_idle();
+    delay_min = 10;
+    delay_max = 30;
+
+    for (int entry = 0; entry < 16; entry++) begin
+      // Window 63 holds entry 14 with a sync parked behind a put, and an idle fenced put of
+      // window 64 takes entry 15 as that sync is woken, at sixteen offsets.
+      if (entry == 14) begin
+        hold_window[63] = 1'b1;
+        put_full(63, 0);
+        first = last_store;
+        wait_store_sent(first);
+        for (int offset = 0; offset < 16; offset++) begin
+          put_full(63, 1 + offset);
+          second = last_store;
+          wait_cycles(20);
+          sync_window(63, 8'(8'hE0 + offset));
+          wait_cycles(60);
+          release_request_at(stores[first].request, cycle + 2);
+          wait_cycles(offset);
+          put_full(64, offset);
+          wait_sent_within(last_store, 200, "fenced put of an idle window beside a woken sync");
+          wait_store_sent(second);
+          first = second;
+        end
+        release_window(63);
+        wait_syncs();
+        wait_window_acknowledged(63);
+        wait_window_acknowledged(64);
+      end
+
+      // syncs of an idle relaxed window with one or two puts right behind
+      for (int gap = 0; gap < 12; gap++) begin
+        sync_window(62, 8'(gap));
+        wait_cycles(4 + gap / 2);
+        put_full(62, 2 * gap);
+        if (gap % 2 == 1) begin
+          put_full(62, 2 * gap + 1);
+        end
+        wait_host_idle();
+        wait_syncs();
+        wait_store_sent(last_store);
+        wait_window_acknowledged(62);
+      end
+
+      // window 60: a put, a parked put and its descriptor write behind them
+      hold_window[60] = 1'b1;
+      put_full(60, 2 * entry);
+      first = last_store;
+      wait_store_sent(first);
+      put_full(60, 2 * entry + 1);
+      second = last_store;
+      wait_cycles(20);
+      start_descriptor(60, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'd60, 8'd60, 18'(60 * 16)));
+      tag = last_tag;
+      wait_cycles(60);
+      carrier = 40;
+      if (entry == 0) begin
+        carrier = 61;
+        hold_window[61] = 1'b1;
+        put_full(61, 0);
+        wait_store_sent(last_store);
+        put_full(61, 1);
+        wait_cycles(20);
+      end
+      release_window(60);
+      cfg_wait(tag);
+      wait_store_sent(second);
+      wait_window_acknowledged(60);
+
+      // the carrier's list becomes a parked put, a descriptor write and a put
+      start_descriptor(carrier, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'(carrier), 8'(carrier), 18'(carrier * 16)));
+      tag = last_tag;
+      wait_cycles(60);
+      put_full(carrier, 100 + entry);
+      carrier_store = last_store;
+      wait_cycles(20);
+
+      // the occupant's first put reserves the entry and its second joins the empty list
+      hold_window[40 + entry] = 1'b1;
+      put_full(40 + entry, 0);
+      put_full(40 + entry, 1);
+      wait_cycles(30);
+      release_request(oldest_unacknowledged(carrier));
+      cfg_wait(tag);
+      if (entry == 0) begin
+        release_window(61);
+        wait_store_sent(carrier_store);
+        wait_window_acknowledged(61);
+      end
+      wait_cycles(20);
+    end
+
+    for (int w = 40; w < 56; w++) begin
+      release_window(w);
+    end
+    wait_engine_idle();
   endtask
 
   task automatic test_ordered();
