@@ -272,5 +272,16 @@ parentheses.
      - not run
      - not run
 
+   * - `q1 <q1_final_layout.rst>`_
+     - final revision routed, first with the old clock tree stage, then with the scan chains in leaf order
+     - 200.3 x 133.5
+     - 0 (+35.2 in the flow)
+     - 0
+     - +6.8 at FF in the flow
+     - 0 short of tracks (2 edges into the reserve)
+     - 0 router violations, deck not run
+     - 10,789
+     - 51.3%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
