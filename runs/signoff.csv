@@ -1,17 +1,18 @@
 name,figure,value
-contagem_fma-base,bench_cycles,3430
+contagem_fma-base,bench_cycles,22428
 contagem_fma-base,bench_full_line_latency_cycles,8
+contagem_fma-base,bench_requests_per_cycle,0.997
 contagem_fma-base,bench_writes_per_cycle,1
-contagem_fma-base,cell_area_um2,10291.2
+contagem_fma-base,cell_area_um2,10082.9
 contagem_fma-base,core_area_um2,26714.1
 contagem_fma-base,die_area_um2,27439.5
 contagem_fma-base,excepted_endpoints,4778
 contagem_fma-base,exceptions,6
-contagem_fma-base,hold_slack_ns,0.005312
+contagem_fma-base,hold_slack_ns,0.009316
 contagem_fma-base,max_delays_ns,3.452
 contagem_fma-base,period_ns,0.952
-contagem_fma-base,power_mw,153.426
-contagem_fma-base,setup_slack_ns,0.080406
+contagem_fma-base,power_mw,157.14
+contagem_fma-base,setup_slack_ns,0.077447
 contagem_fma-base,synth_cells,47122
 contagem_fma-base,timed_endpoints,68698
-contagem_fma-base,wire_length_um,468964
+contagem_fma-base,wire_length_um,469663
