@@ -283,5 +283,16 @@ parentheses.
      - 10,789
      - 51.3%
 
+   * - `s3, s4 <s4_base_signoff_leaf_order.rst>`_
+     - whole sign-off of the base, on the f2 layout with the longer workload (s3), then relaid with the scan chains in leaf order (s4)
+     - 200.3 x 133.5
+     - 0 (+77.4)
+     - 0
+     - +9.3 at FF
+     - 0 short of tracks (1 edge into the reserve)
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,083
+     - 48.5%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
