@@ -1,84 +1,90 @@
 v1: the hand-off views read back
 ================================
 
-``make views`` built the views of the base revision from the signed-off
-layout of run f2 (``build/base/final``, unchanged since f2), and
-``make read-views`` read each of them back as the chip would. The views took
-1.5 minutes in seven sessions of three threads (the abstract, then one session
-for each mode and corner), and the reads took 4 minutes, most of it in the two
-flat timing runs of the netlist.
+``make views`` builds the views of a revision from its routed layout, and
+``make read-views`` reads each of them back as the chip would. Both revisions
+were read on the layouts of their latest sign-off runs: the base of run s4,
+rebuilt with the scan chains in leaf order (DEF SHA-256 ccd694bfa503ad3a),
+and the final revision's layout 2 of run q1 (f4d98a5de64dd80c), which run s5
+judges.
+
+The base's views took 1.5 minutes in seven sessions of three threads (the
+abstract, then one session for each mode and corner), and the reads took 3.5
+minutes, most of it in the two flat timing runs of the netlist. The final
+revision's views had already been written from the same layout right after it
+was routed, so ``make VARIANT=final views`` found nothing to do, and its reads
+took 4 minutes. In both revisions the netlist and GDS of the views are byte
+for byte those of the layout.
 
 Each timing model is written in a session that holds one corner's libraries
-alone, so the fast model cannot pick up slow delays. The read shows the
-models in the right order (the shift models give the same figures)::
-
-  MODEL func ss clock-to-output of req_valid 358.30 ps (contagem_fma_func_ss)
-  MODEL func tt clock-to-output of req_valid 260.66 ps (contagem_fma_func_tt)
-  MODEL func ff clock-to-output of req_valid 206.29 ps (contagem_fma_func_ff)
-
-The LEF, GDS and netlist reads gave::
+alone, so the fast model cannot pick up slow delays. The reads of the base
+gave::
 
   LEF contagem_fma BLOCK 202.446 x 135.540 um, 2176 pins (2174 signal, supplies VDD VSS)
   LEF pin layers M5 M7 M9, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
   LEF size and pin count equal those of the routed layout
-  GDS top cell contagem_fma, 178 child cells, box (0.000 0.000 202.446 135.540) um, database unit 0.00025 um
+  GDS top cell contagem_fma, 187 child cells, box (0.000 0.000 202.446 135.540) um, database unit 0.00025 um
   GDS top cell box equals the routed die
-  NETLIST 63284 instances and 2174 ports linked, 0 constraints or parasitics unmatched
-  NETLIST worst setup slack 70.4 ps and hold slack 14.7 ps at corner ss
-  NETLIST 63284 instances and 2174 ports linked, 0 constraints or parasitics unmatched
-  NETLIST worst setup slack 318.1 ps and hold slack 7.7 ps at corner ff
+  MODEL func ss clock-to-output of req_valid 359.09 ps (contagem_fma_func_ss)
+  MODEL func tt clock-to-output of req_valid 261.22 ps (contagem_fma_func_tt)
+  MODEL func ff clock-to-output of req_valid 206.43 ps (contagem_fma_func_ff)
+  NETLIST 60338 instances and 2174 ports linked, 0 constraints or parasitics unmatched
+  NETLIST worst setup slack 73.4 ps and hold slack 28.3 ps at corner ss
+  NETLIST 60338 instances and 2174 ports linked, 0 constraints or parasitics unmatched
+  NETLIST worst setup slack 316.8 ps and hold slack 8.7 ps at corner ff
 
-The flat read uses the layout's own extraction, so its figures differ from
-sign-off's (+80.4 ps of setup at SS and +5.3 ps of hold at FF in f2). Hold at
-FF comes out 2.4 ps better here, on another extraction of the same layout.
+The final revision passed the same reads. Its LEF lines are the same, and the
+rest differs as follows (the shift models give the same clock-to-output as the
+func models in both revisions):
+
+=========================================  ==============  ==============
+Figure                                     Base (s4)       Final (q1)
+=========================================  ==============  ==============
+GDS child cells                            187             180
+Instances linked (cells and macros)        60,338          63,476
+``req_valid`` clock-to-output, SS (ps)     359.1           360.9
+``req_valid`` clock-to-output, TT (ps)     261.2           261.0
+``req_valid`` clock-to-output, FF (ps)     206.4           204.3
+``clk`` clock tree path, SS (ps)           220.1 to 275.7  225.4 to 275.7
+``clk`` clock tree path, FF (ps)           133.8 to 169.4  137.2 to 177.9
+``cfg_clk`` clock tree path, SS (ps)       238.5 to 272.1  238.2 to 269.4
+``host_wvalid`` hold at the pin, SS (ps)   149.3           168.5
+``host_wvalid`` hold at the pin, FF (ps)   99.7            111.6
+Flat read, setup and hold at SS (ps)       +73.4, +28.3    +39.1, +22.6
+Flat read, setup and hold at FF (ps)       +316.8, +8.7    +289.2, +7.4
+=========================================  ==============  ==============
+
+The clock tree paths are read from the models at the smallest input slew,
+rise and fall together. The flat read uses the layout's own extraction, so its
+figures differ from sign-off's. For the base, sign-off found +77.4 ps of
+setup at SS and +9.3 ps of hold at FF in run s4, so the flat read comes out
+0.6 ps lower at FF. On the f2 layout it had come out 2.4 ps higher.
 
 The models are written from a copy of each mode's constraints without a
-driving cell on the clock ports. To see whether the cell entered the model,
-we also wrote the func model at SS and FF from the constraints as they stand.
-The clock tree path of ``clk`` and every arc that we read came out the same:
+driving cell on the clock ports, so that the chip's clock buffer is never
+counted into them. On the f2 layout we also wrote the func model at SS and FF
+from the constraints as they stand. The clock tree path of ``clk``, the
+clock-to-output of ``req_valid`` and the hold of ``host_wvalid`` came out the
+same, and the two files differed only in the last digit of some pin
+capacitances and table indices. That comparison was not repeated on the
+present layouts.
 
-========================================  ==============  ==============
-Figure (func)                             With the cell   Without it
-========================================  ==============  ==============
-``clk`` clock tree path at SS (ps)        220.1 to 276.0  220.1 to 276.0
-``clk`` clock tree path at FF (ps)        133.7 to 170.5  133.7 to 170.5
-``req_valid`` clock-to-output, SS (ps)    358.3           358.3
-``host_wvalid`` hold at the pin, SS (ps)  152.0           152.0
-``host_wvalid`` hold at the pin, FF (ps)  100.4           100.4
-========================================  ==============  ==============
+The first read of the f2 views stopped at the corner order check, because the
+check took the library name for the corner. The read script has printed mode
+and corner as fields of their own since then.
 
-The two files differ only in rounding, in the last digit of some pin
-capacitances and table indices. We keep the copy without the cell, so the
-model never depends on it.
-
-The first read stopped at the corner order check, because the check took the
-library name for the corner. The read script now prints mode and corner as
-fields of their own, and the check passed on the second read.
-
-Views of the final revision
+Port timing between layouts
 ---------------------------
 
-The same targets ran on three layouts of the final revision as it was being
-built, none of them signed off. Every read passed on each. The last one is
-built from the RTL patch of d811630 with the clock tree stage of ad00af6 (the
-layout of run m1), and its views took 1.7 minutes::
-
-  LEF contagem_fma BLOCK 202.446 x 135.540 um, 2176 pins (2174 signal, supplies VDD VSS)
-  GDS top cell contagem_fma, 180 child cells, box (0.000 0.000 202.446 135.540) um, database unit 0.00025 um
-  MODEL func ss clock-to-output of req_valid 360.86 ps (contagem_fma_func_ss)
-  MODEL func tt clock-to-output of req_valid 261.00 ps (contagem_fma_func_tt)
-  MODEL func ff clock-to-output of req_valid 204.31 ps (contagem_fma_func_ff)
-  NETLIST 63476 instances and 2174 ports linked, 0 constraints or parasitics unmatched
-  NETLIST worst setup slack 39.1 ps and hold slack 22.6 ps at corner ss
-  NETLIST worst setup slack 289.2 ps and hold slack 7.4 ps at corner ff
-
-The port timing moved from layout to layout. In the first layout (RTL patch
-after 8ddcfaf) ``req_valid`` left 59 ps later at SS than in the base. Its
-flop was clocked later, its output net was longer and the INVx1 that drives
-the pin switched more slowly:
+The port timing moves from layout to layout. The clock-to-output of
+``req_valid`` at SS was 358.3 ps in the f2 base and is 359.1 ps in the s4
+base. The final revision read 417.3 ps in its first layout (RTL patch after
+8ddcfaf), 343.6 ps in layout 1 of run q1 and 360.9 ps in layout 2. In the first
+layout the flop was clocked later, its output net was longer and the INVx1
+that drives the pin switched more slowly:
 
 =====================================  ===========  ==================
-``req_valid`` at SS, flat read (ps)    Base         Final, first layout
+``req_valid`` at SS, flat read (ps)    Base (f2)    Final, first layout
 =====================================  ===========  ==================
 Clock at the flop                      276.2        285.6
 Flop clock-to-output                   80.6         104.9
@@ -87,12 +93,13 @@ Arrival at the pin                     419.7        483.2
 Slack against the 430 ps budget        341.3        302.1
 =====================================  ===========  ==================
 
-In the layout at d811630 with the old clock tree stage the model gave 343.6 ps,
-and in the last one 360.9 ps. Each output met its budget, but the chip must be
-timed with the models of the very layout that it takes.
+The hold that the chip sees at the inputs moves as well. In layout 2 of q1
+``host_wvalid`` needs 19 ps more hold at the pin at SS than in the s4 base.
+Every output met
+its budget in every layout, but the chip must be timed with the models of the
+very layout that it takes.
 
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
 shift models under flat timing, and the TT parasitics, which hold the same
-values as the other two. The final revision's views must be built again from
-the layout that is signed off.
+values as the other two.
