@@ -229,15 +229,15 @@ parentheses.
      - 49.5%
 
    * - `v1 <v1_views.rst>`_
-     - hand-off views of the f2 layout, each read back
+     - hand-off views of the base layout of s4 and the final layout of q1, each read back
      - 200.3 x 133.5
-     - 0 (+70.4 in the flat read at SS)
+     - 0 (+73.4 base, +39.1 final, in the flat read at SS)
      - 0
-     - +7.7 at FF in the flat read
+     - +8.7 base, +7.4 final, at FF in the flat read
      - not run
      - not run
-     - 10,417
-     - 49.5%
+     - 10,209 base, 10,789 final
+     - 48.5% base, 51.3% final
 
    * - `h1 <h1_scan_hold.rst>`_
      - final layout with the scan chains in leaf order and hold repaired to 10 ps in the clock tree stage (trial 2a), beside the base, and the sign-off timing
@@ -251,7 +251,7 @@ parentheses.
      - 48.5%
 
    * - `m1 <m1_pin_match.rst>`_
-     - final revision's routed layouts, die, core and every pin equal to f2's
+     - final revision's layout of q1, die, core and every pin equal to the base's of s4
      - 200.3 x 133.5
      - not run
      - not run
