@@ -10,10 +10,11 @@ the interface specification (``doc/interface.rst``) and the floorplan in the
 plan (``doc/plan.rst``).
 
 The block comes in two revisions with the same outline, pins, supplies and
-clocks. The base revision is signed off (run f2). The final revision adds
-remote completion signaling and is laid out from the base's floorplan. It is
-not signed off yet, and where a figure of the final revision does not exist,
-the tables below say so.
+clocks. The final revision adds remote completion signaling and is laid out
+from the base's floorplan. The figures below are those of the base layout of
+sign-off run s4 and of the final layout of run q1, whose sign-off is run s5.
+The final revision is not signed off yet, and where a figure of it does not
+exist, the tables below say so.
 
 Outline and pins
 ----------------
@@ -29,7 +30,7 @@ when k is odd, and every pin sits on a track of its layer.
 The groups follow the neighbours' order from west to east. Each bus runs
 from bit 0 upward, and the signals of a channel follow the port tables of the
 interface specification. The positions are the centres of the first and last
-pin in the layout of run f2.
+pin, which are the same in both revisions.
 
 .. list-table:: South edge
    :header-rows: 1
@@ -127,8 +128,7 @@ The exact position of every pin is in the LEF abstract. The final revision
 must keep the die, the core and every pin of the base, and
 ``make pin-match`` compares the two routed layouts pin by pin (name,
 direction, layers, shape, position, edge and order along the edge). In run
-m1 every routed layout of the final revision so far kept all of them. The
-layout that is signed off must pass the same comparison.
+m1 the final layout of run q1 kept all of them against the base of run s4.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -186,10 +186,20 @@ paths between the domains. The AXI4-Lite master must run on ``cfg_clk``
 itself or on a clock in phase with it at the block's pins.
 
 Inside the block the clock reaches the registers about a quarter of a
-nanosecond after the pin. In the layout of run f1, which run f2 rebuilt byte
-for byte, the register latency of ``clk`` is 241 to 268 ps at SS and 144 to
-164 ps at FF, and that of ``cfg_clk`` 250 to 254 ps at SS and 144 to 148 ps at
-FF. Sign-off measured 24.5 ps of skew at the port registers (run f2).
+nanosecond after the pin. The clock tree stage reports these register
+latencies:
+
+========  ==========  ==================  ==================
+Clock     Corner      Base, s4 (ps)       Final, q1 (ps)
+========  ==========  ==================  ==================
+clk       SS          241 to 267          247 to 267
+clk       FF          144 to 163          148 to 166
+cfg_clk   SS          250 to 254          250 to 255
+cfg_clk   FF          144 to 148          145 to 150
+========  ==========  ==================  ==================
+
+Sign-off measured 24.0 ps of skew at the port registers of the base (run
+s4).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
@@ -198,24 +208,29 @@ clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
 (run v1, at zero input slew):
 
-========  ===============  ===============  ===============
-Clock     SS (ps)          TT (ps)          FF (ps)
-========  ===============  ===============  ===============
-clk       220 to 276       166 to 206       134 to 170
-cfg_clk   237 to 272       174 to 194       138 to 151
-========  ===============  ===============  ===============
+========  ======  ===============  ===============
+Clock     Corner  Base, s4 (ps)    Final, q1 (ps)
+========  ======  ===============  ===============
+clk       SS      220 to 276       225 to 276
+clk       TT      166 to 206       170 to 214
+clk       FF      134 to 169       137 to 178
+cfg_clk   SS      238 to 272       238 to 269
+cfg_clk   TT      175 to 194       175 to 195
+cfg_clk   FF      139 to 151       139 to 154
+========  ======  ===============  ===============
 
 A chip that times the models with ideal clocks and no balancing will see
-large hold times at the inputs. For example, ``host_wvalid`` needs 152 ps of
-hold after the clock edge at the pin at SS and 100 ps at FF, because the
-capturing register is clocked that much later.
+large hold times at the inputs. For example, ``host_wvalid`` needs 149 ps of
+hold after the clock edge at the pin at SS and 100 ps at FF in the base, and
+168 ps and 112 ps in the final revision, because the capturing register is
+clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
 clocks, its own extracted parasitics and the constraints of each mode, with
 one change. The clock pins have no driving cell, so the model starts at the
 clock pin and the chip's own clock buffer is timed only by the chip. A model
 written with the driving cell gave the same clock tree paths and arcs where
-we compared them (run v1). Data inputs keep the ``BUFx2_ASAP7_75t_L`` driving
+we compared them on an earlier layout of the base (run v1). Data inputs keep the ``BUFx2_ASAP7_75t_L`` driving
 cell and outputs the 5 fF load of the constraints. The SRAM macros have only
 a typical timing view in the kit, which serves every corner under twice the
 derate of the cells, so every figure that involves a macro is an estimate.
@@ -280,12 +295,13 @@ The limit is a static drop of 2% of the supply on each rail, from the chip's
 supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
-of the sustained workload (153 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
-VSS (9.3 mV) in run f2. The macro powers in that analysis are the
-specification's figures, so these are estimates. The plan designed the grid
-for 1%, which the placement estimate met but the sign-off figure does not.
-With the block at 1.54%, the chip's grid would have only 0.46% on VDD
-down to our pins. The block's own share must be agreed with the chip team
+of the sustained workload (157.1 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
+VSS (9.3 mV) in the base (run s4). The macro powers in that analysis are the
+specification's figures, so these are estimates. The analysis takes the
+supply as 0.70 V, and the same 10.8 mV would be 1.71% of the 0.63 V of the
+slow corner. The plan designed the grid for 1%, which the placement estimate
+met but the sign-off figure does not. With the block at 1.54%, the chip's
+grid would have only 0.46% on VDD down to our pins. The block's own share must be agreed with the chip team
 before the chip's grid is designed. A smaller share for the block would need
 a denser grid inside it.
 
@@ -296,11 +312,13 @@ The block has full scan with 32 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 29 are clocked by ``clk`` and chains 30 and 31
 by ``cfg_clk``. Every flop except the four of the reset synchronizers is on a
 chain, and registers behind clock gates shift because the gates' test enable
-is ``scan_en``. Chains are stitched by placement, so their contents differ
-between the revisions.
+is ``scan_en``. Chains are stitched after placement and ordered again by
+leaf buffer once the clock tree is built, so their contents and order differ
+between the revisions and from one layout to the next. The clock tree stage
+writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run f2)                Final revision (run m1 layout)
+Chains                       Base revision (run s4)                Final revision (run q1)
 ===========================  ====================================  ====================================
 0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    532 flops, except chains 2, 4, 6,
                              and 29 with 515                       9, 11, 13, 16, 18, 20, 23, 25, 27
@@ -309,36 +327,38 @@ Chains                       Base revision (run f2)                Final revisio
 All chains                   15,804 flops                          16,353 flops
 ===========================  ====================================  ====================================
 
-The final revision's lengths are those of its layout in run m1, which is not
-signed off, and will change with any later RTL patch.
-
 The protocol is as follows.
 
 * In function, ``test_mode`` and ``scan_en`` are held low.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (515 in the base revision, 5.15 us, and 533 in the final revision's layout
-  of run m1).
+  (515 in the base revision, 5.15 us, and 533 in the final revision,
+  5.33 us).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
 
 The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
-walking pattern through every chain of the final netlist and checks every
-position at every shift, and it passed on the layout of run f2.
+walking pattern through every chain of the routed netlist and checks every
+position at every shift against the chain table. It passed on both layouts,
+with 1,046 shifts in the base and 1,082 in the final revision.
 
 Timing margins
 --------------
 
-The base revision meets setup at SS with +80.4 ps and hold with +5.3 ps at
-FF and +17.0 ps at SS, as sign-off timed it on its own extraction in run f2.
+The base revision meets setup at SS with +77.4 ps and hold with +9.3 ps at
+FF and +29.1 ps at SS, as sign-off timed it on its own extraction in run s4.
+The final revision's sign-off timing is that of run s5, which had not
+finished when these notes were written.
+
 Hold at FF is the narrowest figure. An integrator who times the block flat,
 inside the chip's netlist and with the chip's extraction and clock tree,
 can expect hold inside the block to come out a few picoseconds worse than
 that, so we state the margin and claim no more. Our own flat read of the
-hand-off netlist and SPEF gave +7.7 ps at FF on the layout's extraction
-(run v1), which shows how much the figure moves between extractions.
+hand-off netlist and SPEF on the layout's extraction gave +8.7 ps at FF in
+the base and +7.4 ps in the final revision (run v1), which shows how much the
+figure moves between extractions.
 
 Hand-off views
 --------------
@@ -370,25 +390,31 @@ The SDC files source the sign-off command's helper for the port budgets
 registers. A chip that reads them without that helper must replace those
 lines with its own budgets.
 
-Run v1 read the base revision's views as follows. Nothing else was checked.
+Run v1 read the views of both revisions as follows. Nothing else was checked.
 
 * The LEF was read with the kit's technology LEF into a fresh database. The
   macro ``contagem_fma`` is a BLOCK of 202.446 by 135.540 um with 2,176
-  pins (2,174 signal pins, VDD and VSS), equal to the routed layout.
+  pins (2,174 signal pins, VDD and VSS), equal to the routed layout, in
+  both revisions.
 * The GDS was opened in KLayout. Its one top cell is ``contagem_fma``, and its
   box equals the die.
 * Each timing model was loaded under a small parent netlist with a few of the
   block's ports, and its arcs were reported. The clock-to-output of
-  ``req_valid`` (smallest slew and load) is 358.3 ps at SS, 260.7 ps at TT
-  and 206.3 ps at FF, in the right order.
+  ``req_valid`` (smallest slew and load) came out in the right order, as in
+  the table below.
 * The netlist was linked with the kit's libraries and read with its SPEF and
-  the func constraints, with nothing unmatched. It times at +70.4 ps of setup
-  at SS and +7.7 ps of hold at FF.
+  the func constraints, with nothing unmatched.
 
-The views of the final revision's layout of run m1 passed the same reads,
-with 63,476 instances linked and a clock-to-output of ``req_valid`` of
-360.9 ps at SS, 261.0 ps at TT and 204.3 ps at FF. Its flat read gave
-+39.1 ps of setup at SS and +7.4 ps of hold at FF (run v1).
+=========================================  =================  =================
+Read                                       Base (s4 layout)   Final (q1 layout)
+=========================================  =================  =================
+``req_valid`` clock-to-output, SS (ps)     359.1              360.9
+``req_valid`` clock-to-output, TT (ps)     261.2              261.0
+``req_valid`` clock-to-output, FF (ps)     206.4              204.3
+Instances linked (cells and macros)        60,338             63,476
+Flat read, setup at SS (ps)                +73.4              +39.1
+Flat read, hold at FF (ps)                 +8.7               +7.4
+=========================================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
 chip that contains the GDS, and timing of the models against flat timing of
@@ -412,10 +438,11 @@ revision can be used.
 
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
-Their port timing differs, however, and it moved from one layout of the final
-revision to the next. The clock-to-output of ``req_valid`` at SS is 358.3 ps
-in the base, and it was 417.3, 343.6 and 360.9 ps in the three layouts of the
-final revision read so far (run v1). The chip must therefore be timed with the
+Their port timing differs, however, and it moves from one layout to the
+next. The clock-to-output of ``req_valid`` at SS is 359.1 ps in the base of
+run s4 (358.3 ps in the earlier base of run f2), and it was 417.3, 343.6 and
+360.9 ps in the three layouts of the final revision read so far, the last of
+which is that of run q1 (run v1). The chip must therefore be timed with the
 models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
@@ -426,21 +453,24 @@ base revision.
 Figures
 -------
 
-The base figures are those of the signed-off layout of run f2. A later
-layout of the base, with the scan chains ordered by leaf buffer after the
-clock tree, keeps the same pins but is not signed off yet. The final
-revision's figures come from its layout of run m1, which is not signed off
-either, and its sign-off figures do not exist yet.
+The base figures come from sign-off run s4 on its present layout, with the
+scan chains ordered by leaf buffer. Run s4 passed every check but one gate
+simulation item, which had compiled the testbench in the middle of an edit,
+and the committed testbench passed that check alone on the same layout. The
+final revision's figures come from its layout of run q1, and its sign-off
+figures will come from run s5.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (f2)      202.446 x 135.540 (m1)
+Die (um)                           202.446 x 135.540 (s4)      202.446 x 135.540 (q1)
 Pin match against the base         reference                   PIN MATCH PASS (m1)
-Cells without taps and fill        63,269 (f2)                 63,461 (m1)
-Utilization                        49.5% (f2)                  not signed off yet
-Worst setup slack, func at SS      +80.4 ps (f2)               not signed off yet
-Worst hold slack, func at FF       +5.3 ps (f2)                not signed off yet
-Static drop, VDD and VSS           1.54% and 1.33% (f2)        not signed off yet
-Power at the sustained workload    153 mW (f2)                 not signed off yet
+Cells without taps and fill        60,323 (s4)                 63,461 (q1)
+Utilization                        48.5% (s4)                  51.3% (q1)
+Longest scan chain                 515 flops (s4)              533 flops (q1)
+``req_valid`` clock-to-output, SS  359.1 ps (v1)               360.9 ps (v1)
+Worst setup slack, func at SS      +77.4 ps (s4)               run s5 not finished
+Worst hold slack, func at FF       +9.3 ps (s4)                run s5 not finished
+Static drop, VDD and VSS           1.54% and 1.33% (s4)        run s5 not finished
+Power at the sustained workload    157.1 mW (s4)               run s5 not finished
 =================================  ==========================  ==============================
