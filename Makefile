@@ -120,8 +120,11 @@ model:
 REVISIONS := base final
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan
+# The final revision's outline and pins are also matched against the base's routed layout.
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan $(if $(filter final,$(VARIANT)),pin-match pin-match-bad)
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+# SIGNOFF_FLAGS=--release judges each revision with the release bars, where nothing may be open.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@failed=""; \
@@ -134,7 +137,7 @@ revision-signoff:
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) || echo layout >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) --out $(BUILD)/signoff/full \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
 	    || echo sign-off >> $(SIGNOFF_FAILED)
 	$(MAKE) -k $(OWN_CHECKS) || echo own checks >> $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "$(VARIANT) failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
