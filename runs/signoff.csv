@@ -16,3 +16,20 @@ contagem_fma-base,setup_slack_ns,0.077447
 contagem_fma-base,synth_cells,47122
 contagem_fma-base,timed_endpoints,68698
 contagem_fma-base,wire_length_um,469663
+contagem_fma-final,bench_cycles,22092
+contagem_fma-final,bench_full_line_latency_cycles,8
+contagem_fma-final,bench_requests_per_cycle,0.999
+contagem_fma-final,bench_writes_per_cycle,1
+contagem_fma-final,cell_area_um2,10663.3
+contagem_fma-final,core_area_um2,26714.1
+contagem_fma-final,die_area_um2,27439.5
+contagem_fma-final,excepted_endpoints,4938
+contagem_fma-final,exceptions,6
+contagem_fma-final,hold_slack_ns,0.004774
+contagem_fma-final,max_delays_ns,3.452
+contagem_fma-final,period_ns,0.952
+contagem_fma-final,power_mw,157.746
+contagem_fma-final,setup_slack_ns,0.045532
+contagem_fma-final,synth_cells,51787
+contagem_fma-final,timed_endpoints,71050
+contagem_fma-final,wire_length_um,508570
