@@ -294,5 +294,16 @@ parentheses.
      - 10,083
      - 48.5%
 
+   * - `s5 <s5_final_signoff.rst>`_
+     - whole sign-off of the final revision, SIGNOFF PASS
+     - 200.3 x 133.5
+     - 0 (+45.5)
+     - 0
+     - +4.8 at FF
+     - 0 short of tracks (2 edges into the reserve)
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,789
+     - 51.3%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
