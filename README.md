@@ -2,36 +2,49 @@
 
 Contagem-FMA is the fast memory access engine of a supercomputer NIC. Host cores store into 256 mapped windows through a 512-bit AXI4 slave port. The engine looks up each window's descriptor, merges partial stores into 64-byte lines in a write-combining buffer, and sends each closed line, get or atomic to the NIC fabric as one 640-bit request flit. Responses come back on a 128-bit channel and are counted per window, and a read on the host port is a sync that returns once its window has drained. It takes one host write and emits one request per cycle at 1.05 GHz on ASAP7, as one flat block with fifteen SRAM macros.
 
-![Routed base revision, run f1](runs/routed.png)
+![Routed final revision, run s5](runs/routed_final.png)
 
 ## Targets and results
 
-The base revision is signed off: the whole sign-off run f2 (record `runs/f2_signoff_pass.rst`) ended SIGNOFF PASS on the layout built from the RTL at commit 5ebc224, which a clean clone rebuilds byte for byte. The figures below are those of that run unless another run is named. The final revision with remote completion signaling is not built yet.
+The engine comes in two revisions in one outline and pin set. The base revision signs off first. The final revision adds remote completion signaling: a window's descriptor marks one signal line, whose put carries a remote counter index and increment in header bits that the base reserves and issues only once every earlier request of its window has been acknowledged. It is a patch set in `eco/` on the frozen base RTL, laid out from the base's floorplan database with the same scripts.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C | setup +80.4 ps at SS | f2 |
-| Hold | met at FF and SS, 8 ps uncertainty | +5.3 ps at FF, +17.0 ps at SS | f2 |
-| AXI4-Lite clock | 525 MHz, core clock divided by two | timed with `clk`, no clock groups | f2 |
-| Port delays | host 380 ps, request 430 ps, response 380 ps, AXI4-Lite 950 ps | sdc and constrained checks pass, port skew 11.9 ps | f2 |
-| Scan shift | 100 MHz | setup +1,640 ps, hold +17.0 ps at SS | f2 |
-| Full scan | every flop but the reset synchronizers | 32 chains (30 of 514 to 515 flops on `clk`, 2 of 190 on `cfg_clk`), shifted through every chain | p12, `make scan-shift` |
-| Clock gating | wide registers gated | 183 clock gates in the synthesized netlist | f2 |
-| Vt mix | SLVT at most 32% of cells | 0.6% | f2 |
-| Outline | 3:2, long edge south, 44% at RTL freeze | core 200.286 x 133.38 um, 44.3% at placement, 49.5% after hold repair | p12, f2 |
-| Pins | host, request and response south in the neighbours' order, the rest north | floorplan check passes | p12 |
-| Layers | signals on M1 to M7 | no signal wire above M7 | f2 |
-| Static IR drop | at most 2% per rail | 1.54% VDD, 1.33% VSS (macro powers are the specification's estimates) | f2 |
-| Full-line latency | at most 12 cycles | 8 cycles | f2 (`test=latency`) |
-| Sustained writes | one per cycle | 1.000 | f2 (`test=workload`) |
-| Size | about 46,000 placed instances (estimate) | 46,859 synthesized cells, 54,587 placed instances, 67,580 after the clock tree and hold repair | p12, f2 |
-| DRC, LVS | no class of error beyond a stock block's | 0 markers beyond stock, LVS clean | f2 |
+Both revisions ended SIGNOFF PASS in whole sign-off runs, the base in run s4 (every check passed, and its gate simulation, whose item was disturbed by a testbench edit during the run, passed in a run of its own on the same layout) and the final in run s5. The figures below come from those runs, on commit 504789b, unless another run is named.
+
+| Target | Specification | Base | Final | Run |
+|---|---|---|---|---|
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C | setup +77.4 ps | setup +45.5 ps | s4, s5 |
+| Hold | met at FF and SS, 8 ps uncertainty | +9.3 ps at FF, +29.1 ps at SS | +4.8 ps at FF, +23.0 ps at SS | s4, s5 |
+| AXI4-Lite clock | 525 MHz, core clock divided by two | timed with `clk`, no clock groups | same | s4, s5 |
+| Port delays | host 380 ps, request 430 ps, response 380 ps, AXI4-Lite 950 ps | met, port skew 12.5 ps | met, port skew 9.9 ps | s4, s5 |
+| Scan shift | 100 MHz | setup +1,576 ps | setup +1,608 ps | s4, s5 |
+| Full scan | every flop but the reset synchronizers | 32 chains of 190 to 515 flops, shifted through every chain | 32 chains of 190 to 533 flops, shifted through every chain | q1, `make scan-shift` |
+| Clock gating | wide registers gated | 183 clock gates | 183 clock gates | s4, s5 |
+| Vt mix | SLVT at most 32% of cells | 0.7% | 0.6% | s4, q1 |
+| Outline | 3:2, long edge south, 44% at RTL freeze, final inside it | die 202.446 x 135.54 um, 44.3% placed, 48.5% routed | same die and core, 47.8% placed, 51.3% routed | s4, q1, s5 |
+| Pins | host, request and response south in the neighbours' order, the rest north, same in both revisions | floorplan check passes | every pin and the outline equal to the base's (frozen check and `make pin-match`) | s5, m1 |
+| Layers | signals on M1 to M7 | no signal wire above M7 | same | s4, s5 |
+| Static IR drop | at most 2% per rail | 1.54% VDD, 1.33% VSS | 1.54% VDD, 1.33% VSS | s4, s5 |
+| Full-line latency | at most 12 cycles | 8 cycles | 8 cycles | w1 |
+| Sustained writes | one per cycle, with signaling in the final revision | 1.000 over 20,000 cycles | 1.000 over 20,000 cycles, one signal line per window in every 64 lines | w1 |
+| Size | about 46,000 placed instances, 8% more in the final (estimates) | 47,122 synthesized, 60,323 after routing | 51,787 synthesized, 63,461 after routing | s4, s5 |
+| DRC, LVS | no class of error beyond a stock block's | 0 markers beyond stock, LVS clean | same | s4, s5 |
+
+Power at the workload's activity is 157.1 mW for the base and 157.7 mW for the final revision. The SRAM timing views are typical only and the macro powers are the specification's estimates, so paths into the macros, power and static drop are estimates.
 
 ## Status
 
-RTL freeze is declared at commit 5ebc224. From there on an RTL change needs a reason from a report, a review or a failing test. The outline is set from the placed base revision at 44%: the die is 202.446 x 135.54 um (27,439.5 um2) and the core is 200.286 x 133.38 um (26,714.1 um2).
+RTL freeze is at commit 5ebc224, and the outline was set from the placed base revision at 44%: the die is 202.446 x 135.54 um (27,439.5 um2) and the core 200.286 x 133.38 um. The final revision's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`.
 
-The base revision is signed off (run f2, SIGNOFF PASS), and `signoff/pending` is empty. The project's own checks (scan shift through every chain, the four-state reset check) pass on the final netlist. `make signoff` has not yet been run as one command from a clean checkout: its parts ran separately in f2. The size is above the planned 46,000 instances even with `OPEN_LINES` at 16, the end of its accepted range, and hold repair on the scan paths takes utilization from 44% to 49.5%. `doc/plan.rst` gives the corrected figures. The final revision, which adds remote completion signaling in the same outline and pins, is the next work.
+Closed: both revisions sign off in the same outline and pins (runs s4 and s5, `signoff/pending` empty), and the project's own checks pass on both final netlists (scan shift through all 32 chains, the four-state reset check, the floorplan and scan check, the pin and outline match, each also seen failing on a damaged input). The final revision's specification had an independent review (`doc/design_review.rst`, rows R3), its protocol is model-checked with signal lines (`model/README.rst`), and its sustained workload takes one write a cycle with signaling (run w1). Since run h1 the clock tree stage orders scan chains by leaf buffer, which took the base's hold buffers from about 11,900 to about 9,000 and its hold at FF from +5.3 to +9.3 ps.
+
+Open and weak:
+
+- `make signoff` from a clean clone, with the release bars, was started on commit 504789b. Its result is recorded in `runs/` once it ends. Until then the two whole runs above were made in the working tree.
+- Hold at FF is +4.8 ps in the final revision. Timing the block flat in a chip commonly reads hold inside a block a few ps worse, so `doc/integration.rst` states the margin. A hold ECO on the routed database with a 10 ps target was not run.
+- One control mutant of the final revision survives. It cannot be reached from the ports (run s5 says why).
+- The final revision's rate relies on pairing acknowledgements of windows that share a completion word. A workload whose windows never share one would fall behind at full rate (plan, Signal lines in the final revision), and coinciding signal lines of many windows cost about a round trip each time (interface specification, Full-line latency and rate).
+- The base revision holds one write a cycle over 20,000 cycles, but its fenced window makes the buffer fill slowly, so it would not hold it for ever (run w1).
+- The DRC deck checks 59 of 294 windows in each run. The epoch can alias after two core resets with a stale response in flight, which the interface specification forbids and no test covers (review rows M-4 and R2-6).
 
 The design is one level, so there is no flat timing across a hierarchy to check.
 
@@ -41,14 +54,16 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks, the four-state reset check, then synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It takes about 17 minutes.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 15.5 minutes from a clean clone of commit 3a8ff34.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every stage to the GDS, the whole sign-off run, and the project's own checks (scan shift, reset check and their failing cases) |
-| `make final gds` | the layout to the routed database and the GDS |
+| `make signoff` | both revisions, base then final, each from synthesis to the GDS, its whole sign-off run and the project's own checks (scan shift, reset check, floorplan check, and for the final revision the pin and outline match, with their failing cases); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make final gds` | the layout to the routed database and the GDS (`VARIANT=final` for the final revision) |
+| `make views` | the hand-off views of a revision: GDS, LEF, timing models at three corners, netlist, SPEF and SDC |
+| `make pin-match` | the final revision's outline and every pin against the base's routed layout |
 | `make model` | the two Murphi models of the window protocol (outside CI, needs the Debian package rumur) |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged DEF |
@@ -59,7 +74,8 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, `rtl/files.f` lists them |
+| `rtl/` | SystemVerilog of the base revision, one module per file, `rtl/files.f` lists them |
+| `eco/` | the final revision as patches to `rtl/` and `tb/` |
 | `tb/` | the self-checking top-level testbench and the macro and cell models |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
