@@ -12,9 +12,8 @@ plan (``doc/plan.rst``).
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
 from the base's floorplan. The figures below are those of the base layout of
-sign-off run s4 and of the final layout of run q1, whose sign-off is run s5.
-The final revision is not signed off yet, and where a figure of it does not
-exist, the tables below say so.
+sign-off run s4 and of the final layout of run q1, which sign-off run s5
+passed.
 
 Outline and pins
 ----------------
@@ -199,7 +198,7 @@ cfg_clk   FF          144 to 148          145 to 150
 ========  ==========  ==================  ==================
 
 Sign-off measured 24.0 ps of skew at the port registers of the base (run
-s4).
+s4) and 19.7 ps in the final revision (run s5).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
@@ -296,7 +295,8 @@ supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
 of the sustained workload (157.1 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
-VSS (9.3 mV) in the base (run s4). The macro powers in that analysis are the
+VSS (9.3 mV) in the base (run s4). The final revision gives the same 1.54%
+and 1.33% at 157.7 mW (run s5). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.8 mV would be 1.71% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -349,10 +349,11 @@ Timing margins
 
 The base revision meets setup at SS with +77.4 ps and hold with +9.3 ps at
 FF and +29.1 ps at SS, as sign-off timed it on its own extraction in run s4.
-The final revision's sign-off timing is that of run s5, which had not
-finished when these notes were written.
+The final revision meets setup at SS with +45.5 ps and hold with +4.8 ps at
+FF and +23.0 ps at SS (run s5).
 
-Hold at FF is the narrowest figure. An integrator who times the block flat,
+Hold at FF is the narrowest figure, and in the final revision it is only
+4.8 ps. An integrator who times the block flat,
 inside the chip's netlist and with the chip's extraction and clock tree,
 can expect hold inside the block to come out a few picoseconds worse than
 that, so we state the margin and claim no more. Our own flat read of the
@@ -447,8 +448,7 @@ models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
 timing models and GDS belong to one layout. Take the final revision once the
-header is approved and the final revision is signed off. Until then, take the
-base revision.
+header is approved. Until then, take the base revision.
 
 Figures
 -------
@@ -457,8 +457,8 @@ The base figures come from sign-off run s4 on its present layout, with the
 scan chains ordered by leaf buffer. Run s4 passed every check but one gate
 simulation item, which had compiled the testbench in the middle of an edit,
 and the committed testbench passed that check alone on the same layout. The
-final revision's figures come from its layout of run q1, and its sign-off
-figures will come from run s5.
+final revision's figures come from its layout of run q1 and from sign-off
+run s5 on that layout, which passed every check (SIGNOFF PASS).
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
@@ -469,8 +469,8 @@ Cells without taps and fill        60,323 (s4)                 63,461 (q1)
 Utilization                        48.5% (s4)                  51.3% (q1)
 Longest scan chain                 515 flops (s4)              533 flops (q1)
 ``req_valid`` clock-to-output, SS  359.1 ps (v1)               360.9 ps (v1)
-Worst setup slack, func at SS      +77.4 ps (s4)               run s5 not finished
-Worst hold slack, func at FF       +9.3 ps (s4)                run s5 not finished
-Static drop, VDD and VSS           1.54% and 1.33% (s4)        run s5 not finished
-Power at the sustained workload    157.1 mW (s4)               run s5 not finished
+Worst setup slack, func at SS      +77.4 ps (s4)               +45.5 ps (s5)
+Worst hold slack, func at FF       +9.3 ps (s4)                +4.8 ps (s5)
+Static drop, VDD and VSS           1.54% and 1.33% (s4)        1.54% and 1.33% (s5)
+Power at the sustained workload    157.1 mW (s4)               157.7 mW (s5)
 =================================  ==========================  ==============================
