@@ -6,7 +6,7 @@ v1: the hand-off views read back
 were read on the layouts of their latest sign-off runs: the base of run s4,
 rebuilt with the scan chains in leaf order (DEF SHA-256 ccd694bfa503ad3a),
 and the final revision's layout 2 of run q1 (f4d98a5de64dd80c), which run s5
-judges.
+signed off.
 
 The base's views took 1.5 minutes in seven sessions of three threads (the
 abstract, then one session for each mode and corner), and the reads took 3.5
@@ -58,7 +58,9 @@ The clock tree paths are read from the models at the smallest input slew,
 rise and fall together. The flat read uses the layout's own extraction, so its
 figures differ from sign-off's. For the base, sign-off found +77.4 ps of
 setup at SS and +9.3 ps of hold at FF in run s4, so the flat read comes out
-0.6 ps lower at FF. On the f2 layout it had come out 2.4 ps higher.
+0.6 ps lower at FF. For the final revision sign-off found +45.5 ps and +4.8 ps
+in run s5, and the flat read comes out 2.6 ps higher at FF, as it did on the
+f2 base (2.4 ps).
 
 The models are written from a copy of each mode's constraints without a
 driving cell on the clock ports, so that the chip's clock buffer is never
