@@ -8,7 +8,7 @@ Contagem-FMA is the fast memory access engine of a supercomputer NIC. Host cores
 
 The engine comes in two revisions in one outline and pin set. The base revision signs off first. The final revision adds remote completion signaling: a window's descriptor marks one signal line, whose put carries a remote counter index and increment in header bits that the base reserves and issues only once every earlier request of its window has been acknowledged. It is a patch set in `eco/` on the frozen base RTL, laid out from the base's floorplan database with the same scripts.
 
-Both revisions ended SIGNOFF PASS in whole sign-off runs, the base in run s4 (every check passed, and its gate simulation, whose item was disturbed by a testbench edit during the run, passed in a run of its own on the same layout) and the final in run s5. The figures below come from those runs, on commit 504789b, unless another run is named.
+The final revision ended SIGNOFF PASS in its whole sign-off run s5. The base's whole run s4 passed every check but one gate simulation item, which compiled the testbench while it was being edited during the run and ended SIGNOFF FAIL; the committed testbench passed that check in a run of its own on the same layout. The figures below come from those runs, whose files are those of commit 504789b, unless another run is named.
 
 | Target | Specification | Base | Final | Run |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ Power at the workload's activity is 157.1 mW for the base and 157.7 mW for the f
 
 RTL freeze is at commit 5ebc224, and the outline was set from the placed base revision at 44%: the die is 202.446 x 135.54 um (27,439.5 um2) and the core 200.286 x 133.38 um. The final revision's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`.
 
-Closed: both revisions sign off in the same outline and pins (runs s4 and s5, `signoff/pending` empty), and the project's own checks pass on both final netlists (scan shift through all 32 chains, the four-state reset check, the floorplan and scan check, the pin and outline match, each also seen failing on a damaged input). The final revision's specification had an independent review (`doc/design_review.rst`, rows R3), its protocol is model-checked with signal lines (`model/README.rst`), and its sustained workload takes one write a cycle with signaling (run w1). Since run h1 the clock tree stage orders scan chains by leaf buffer, which took the base's hold buffers from about 11,900 to about 9,000 and its hold at FF from +5.3 to +9.3 ps.
+Closed: the final revision signs off in the base's outline and pins (run s5, `signoff/pending` empty), the base passes every check on its relaid layout (run s4 and its separate gate simulation), and the project's own checks pass on both final netlists (scan shift through all 32 chains, the four-state reset check, the floorplan and scan check, the pin and outline match, each also seen failing on a damaged input). The final revision's specification had an independent review (`doc/design_review.rst`, rows R3), its protocol is model-checked with signal lines (`model/README.rst`), and its sustained workload takes one write a cycle with signaling (run w1). Since run h1 the clock tree stage orders scan chains by leaf buffer, which took the base's hold buffers from about 11,900 to about 9,000 and its hold at FF from +5.3 to +9.3 ps.
 
 Open and weak:
 
