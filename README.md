@@ -8,7 +8,7 @@ Contagem-FMA is the fast memory access engine of a supercomputer NIC. Host cores
 
 The engine comes in two revisions in one outline and pin set. The base revision signs off first. The final revision adds remote completion signaling: a window's descriptor marks one signal line, whose put carries a remote counter index and increment in header bits that the base reserves and issues only once every earlier request of its window has been acknowledged. It is a patch set in `eco/` on the frozen base RTL, laid out from the base's floorplan database with the same scripts.
 
-The final revision ended SIGNOFF PASS in its whole sign-off run s5. The base's whole run s4 passed every check but one gate simulation item, which compiled the testbench while it was being edited during the run and ended SIGNOFF FAIL; the committed testbench passed that check in a run of its own on the same layout. The figures below come from those runs, whose files are those of commit 504789b, unless another run is named.
+The final revision ended SIGNOFF PASS in its whole sign-off run s5. The base's whole run s4 passed every check but one gate simulation item, which compiled the testbench while it was being edited during the run and ended SIGNOFF FAIL. The committed testbench passed that check in a run of its own on the same layout. The figures below come from those runs, whose files are those of commit 504789b, unless another run is named.
 
 | Target | Specification | Base | Final | Run |
 |---|---|---|---|---|
