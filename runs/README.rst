@@ -305,5 +305,16 @@ parentheses.
      - 10,789
      - 51.3%
 
+   * - `h2 <h2_hold_eco_trial.rst>`_
+     - hold ECO trial on the routed final revision of s5, sign-off timing and routing only, not adopted
+     - 200.3 x 133.5
+     - 0 (+43.5)
+     - 0
+     - +12.2 at FF
+     - not run
+     - 0 router violations, deck not run
+     - 10,897
+     - 51.8%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
