@@ -76,16 +76,16 @@ match (run m1) says the same.
 Weak points
 -----------
 
-Hold at FF is +4.8 ps, against +9.3 ps in the base. The worst paths are scan
-links that cross from one gated clock branch to another, for example
-``u_drain_queue.g_slot[91].entry[0]`` to the scan input of
-``u_packet_builder.entry_target[2][13]``, where the capture clock arrives 28 ps
-after the launch clock. Leaf order groups the flops of one clock net, but a
-chain still has to cross between the branches of different clock gates, and
-the route stage's final repair stops at its 5 ps margin. The integration
-notes state the margin, since timing the block flat in a chip commonly reads
-hold inside it a few ps worse. A hold ECO on the routed database with a 10 ps
-target is the next step for both revisions, and was not run.
+Hold at FF is +4.8 ps, against +9.3 ps in the base. The worst path starts at
+the input port ``scan_in[21]`` and ends at the scan input of
+``u_packet_builder.entry_target[2][13]``, the first flop of chain 21. The
+port's input delay is referenced to the clock pin of another flop
+(``u_drain_queue.g_slot[91].entry[0]``, on a gated branch), and the capture
+flop is clocked 28 ps after that pin. The route stage's final repair stops at
+its 5 ps margin. The integration notes state the margin, since timing the
+block flat in a chip commonly reads hold inside it a few ps worse. A scripted
+hold ECO on a copy of this routed database took hold at FF to +12.2 ps for 2
+ps of setup (trial run h2). It is not part of the signed-off layout.
 
 One control mutant survives (``!core_busy`` stuck at 1 in the packet
 builder's choice of the queue head). The drain queue is reset with the core
