@@ -40,7 +40,7 @@ Closed: the final revision signs off in the base's outline and pins (run s5, `si
 Open and weak:
 
 - `make signoff` from a clean clone, with the release bars, was started on commit 504789b. Its result is recorded in `runs/` once it ends. Until then the two whole runs above were made in the working tree.
-- Hold at FF is +4.8 ps in the final revision. Timing the block flat in a chip commonly reads hold inside a block a few ps worse, so `doc/integration.rst` states the margin. A hold ECO on the routed database with a 10 ps target was not run.
+- Hold at FF is +4.8 ps in the final revision. Timing the block flat in a chip commonly reads hold inside a block a few ps worse, so `doc/integration.rst` states the margin. A scripted hold ECO on a copy of the routed database reached +12.2 ps for 2 ps of setup (run h2), but it is a trial: it is not a stage of the flow, and the signed-off layout does not have it.
 - One control mutant of the final revision survives. It cannot be reached from the ports (run s5 says why).
 - The final revision's rate relies on pairing acknowledgements of windows that share a completion word. A workload whose windows never share one would fall behind at full rate (plan, Signal lines in the final revision), and coinciding signal lines of many windows cost about a round trip each time (interface specification, Full-line latency and rate).
 - The base revision holds one write a cycle over 20,000 cycles, but its fenced window makes the buffer fill slowly, so it would not hold it for ever (run w1).
