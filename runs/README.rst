@@ -316,5 +316,16 @@ parentheses.
      - 10,897
      - 51.8%
 
+   * - `r2 <r2_release.rst>`_
+     - release: make signoff from a clean clone of 504789b, both revisions with the release bars
+     - 200.3 x 133.5
+     - 0 (+77.4 base)
+     - 0
+     - +9.3 at FF (base)
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,083 (base)
+     - 48.5% (base)
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
