@@ -317,15 +317,15 @@ parentheses.
      - 51.8%
 
    * - `r2 <r2_release.rst>`_
-     - release: make signoff from a clean clone of 504789b, both revisions with the release bars
+     - release: make signoff from a clean clone of 504789b, both revisions SIGNOFF PASS with the release bars
      - 200.3 x 133.5
-     - 0 (+77.4 base)
+     - 0 (+77.4 base, +45.5 final)
      - 0
-     - +9.3 at FF (base)
+     - +9.3 and +4.8 at FF
      - 0 short of tracks
      - 0 router violations, 0 beyond stock in the deck
-     - 10,083 (base)
-     - 48.5% (base)
+     - 10,083 and 10,789
+     - 48.5% and 51.3%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -49,5 +49,43 @@ must.
 Final revision
 --------------
 
-The final revision's sign-off was still running when this record was first
-written.
+The layout on the base's floorplan took about 3 minutes and the sign-off 71
+minutes:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 398 s
+    PASS  gatesim      24 of 24 items passed, 3465 s
+    PASS  mutants      2 of 2 items passed, 4170 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS contagem_fma-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run s5's: setup +45.5 ps at SS, hold +4.8 ps at FF, 63,461
+cells after routing, 157.7 mW, static drop 1.54%, 0 DRC markers beyond
+stock, coverage 99.2% of lines and 98.4% of branches, mutants 100% and control
+mutants 95%, 1.000 writes a cycle with signaling. The frozen check held its
+ports, pins, pin order and outline to the base's routed DEF of the same run.
+The own checks passed:
+
+::
+
+    SCAN SHIFT PASS: 32 chains, 1082 shifts, 18303 scan_out bits and every position at every shift
+    RESET X PASS: both core cfg
+    floorplan check: 0 failures
+    PIN MATCH PASS: build/final/final/contagem_fma.def keeps the outline and every pin of build/base/final/contagem_fma.def
+
+and each failed on its damaged inputs (the pin match on a pin moved one track
+and on a die one site wider).
+
+Result
+------
+
+``make signoff`` ended with exit status 0 after 141 minutes 48 seconds
+(02:16 to 04:38 UTC), so both revisions are signed off with the release bars
+at commit 504789b. The figures of both equal those in the README, which came
+from runs s4 and s5 in the working tree. Nothing was pending.
+
+Not run in the release: the hand-off views (``make views``, runs v1 and m1
+built them from the same layouts) and the hold ECO trial of run h2, which is
+not part of the flow.

@@ -33,13 +33,14 @@ Power at the workload's activity is 157.1 mW for the base and 157.7 mW for the f
 
 ## Status
 
+Release 1.0 is commit 504789b: from a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built both revisions to GDS, and both ended SIGNOFF PASS with the release bars and passed every own check, in 142 minutes (run r2). Its figures equal those in the table.
+
 RTL freeze is at commit 5ebc224, and the outline was set from the placed base revision at 44%: the die is 202.446 x 135.54 um (27,439.5 um2) and the core 200.286 x 133.38 um. The final revision's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`.
 
 Closed: the final revision signs off in the base's outline and pins (run s5, `signoff/pending` empty), the base passes every check on its relaid layout (run s4 and its separate gate simulation), and the project's own checks pass on both final netlists (scan shift through all 32 chains, the four-state reset check, the floorplan and scan check, the pin and outline match, each also seen failing on a damaged input). The final revision's specification had an independent review (`doc/design_review.rst`, rows R3), its protocol is model-checked with signal lines (`model/README.rst`), and its sustained workload takes one write a cycle with signaling (run w1). Since run h1 the clock tree stage orders scan chains by leaf buffer, which took the base's hold buffers from about 11,900 to about 9,000 and its hold at FF from +5.3 to +9.3 ps.
 
 Open and weak:
 
-- `make signoff` from a clean clone, with the release bars, was started on commit 504789b. Its result is recorded in `runs/` once it ends. Until then the two whole runs above were made in the working tree.
 - Hold at FF is +4.8 ps in the final revision. Timing the block flat in a chip commonly reads hold inside a block a few ps worse, so `doc/integration.rst` states the margin. A scripted hold ECO on a copy of the routed database reached +12.2 ps for 2 ps of setup (run h2), but it is a trial: it is not a stage of the flow, and the signed-off layout does not have it.
 - One control mutant of the final revision survives. It cannot be reached from the ports (run s5 says why).
 - The final revision's rate relies on pairing acknowledgements of windows that share a completion word. A workload whose windows never share one would fall behind at full rate (plan, Signal lines in the final revision), and coinciding signal lines of many windows cost about a round trip each time (interface specification, Full-line latency and rate).
