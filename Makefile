@@ -133,10 +133,20 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
 
+# The final revision's frozen table and pin match compare with the base's routed layout, so
+# that layout is built first where it is missing or out of date.
+ifneq ($(VARIANT),base)
+BASE_LAYOUT := build/base/final/$(TOP).def
+.PHONY: base-layout
+base-layout:
+	$(MAKE) VARIANT=base $(BASE_LAYOUT)
+pin-match pin-match-bad: base-layout $(FINAL_DEF)
+endif
+
 revision-signoff:
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) || echo layout >> $(SIGNOFF_FAILED)
+	$(MAKE) $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(if $(BASE_LAYOUT),base-layout) || echo layout >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
 	    || echo sign-off >> $(SIGNOFF_FAILED)
 	$(MAKE) -k $(OWN_CHECKS) || echo own checks >> $(SIGNOFF_FAILED)

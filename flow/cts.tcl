@@ -159,7 +159,7 @@ proc scan_link_end {net scan_out_buffer} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -193,12 +193,7 @@ for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
   set net $port_net
   while {1} {
     lassign [scan_link_end $net $scan_out_buffer] next buffers
-    foreach buffer [lreverse $buffers] {
-      if {[llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} {
-        break
-      }
-      lappend link_buffers $buffer
-    }
+    set link_buffers [concat $link_buffers $buffers]
     if {$next eq {} || $next eq $scan_out_buffer} {
       break
     }
@@ -207,16 +202,6 @@ for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
   }
   if {$next ne $scan_out_buffer} {
     error "chain $chain does not run from QN to SI all the way to its scan_out buffer"
-  }
-  foreach buffer $link_buffers {
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} {
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
   }
 
   # groups of one clock net within a half, in the order of their mean position
@@ -285,6 +270,22 @@ for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
   $scan_out_input connect $net
   lassign [[lindex $order end] getLocation] x y
   $scan_out_buffer setLocation $x $y
+
+  # Buffers and inverter pairs of the old links that now drive nothing go, from the scan
+  # input end back.
+  foreach buffer [lreverse $link_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
 }
 close $chain_table
 puts "scan links between clock nets: $links_before as stitched, $links_after in leaf order"

@@ -110,6 +110,9 @@ proc pin_edge {inst orientation} {
 # The router reaches a column of macro pins cleanly only where an M5 track runs along the
 # pins' outer edge, so each macro takes the site within a few of its place that brings that
 # edge closest to macro_pin_track_offset from a track. The sites may be searched to one side only.
+# The mirrored pin edge lies 2 nm off the site grid, so the macro then moves by the few nm
+# left, on the manufacturing grid, and no later stage has to move it.
+set macro_site_tolerance 0.003
 proc put_macro {inst x y orientation {first -4} {last 3}} {
   lassign [[$::block findTrackGrid [$::tech findLayer M5]] getGridPatternX 0] origin lines pitch
   set origin [um $origin]
@@ -126,6 +129,11 @@ proc put_macro {inst x y orientation {first -4} {last 3}} {
     }
   }
   set x [lindex $best 0]
+  set offset [expr {fmod($x + $edge - $origin + 100 * $pitch, $pitch) - $::macro_pin_track_offset}]
+  if {$offset > $pitch / 2} {
+    set offset [expr {$offset - $pitch}]
+  }
+  set x [expr {round(($x - $offset) * 1000) / 1000.0}]
   set y [snap_down $y $::macro_y_step]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -291,7 +299,9 @@ foreach inst [find_macros *] {
     error "[$inst getName] is $orientation"
   }
   lassign [$inst getLocation] x y
-  if {($x - round($core_margin * $dbu)) % round($site_width * $dbu) != 0
+  set site [expr {round($site_width * $dbu)}]
+  set off_site [expr {($x - round($core_margin * $dbu)) % $site}]
+  if {min($off_site, $site - $off_site) > $macro_site_tolerance * $dbu
       || ($y - round($core_margin * $dbu)) % round($row_height * $dbu) != 0} {
     error "[$inst getName] is off the placement grid"
   }

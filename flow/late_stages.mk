@@ -1,6 +1,6 @@
-# Clock tree, routing, fill and GDS, each from the database of the stage before
+# Clock tree, routing, ECO, fill and GDS, each from the database of the stage before
 
-LATE_STAGES := cts route
+LATE_STAGES := cts route eco
 LATE_COMMON := flow/corners.tcl scripts/clock_report.tcl
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
@@ -20,13 +20,17 @@ stage_hook = $(wildcard $(HOOKS)/$(1).tcl)
 
 SETTINGS_cts := Placement repair
 SETTINGS_route := Placement repair
+SETTINGS_eco := Placement repair|ECO
 SETTINGS_final := Placement repair
 INPUTS_cts := $(FUNC_SDC) $(LATE_COMMON) $(call stage_hook,cts)
 INPUTS_route := $(FUNC_SDC) $(LATE_COMMON) $(call stage_hook,route)
+INPUTS_eco := $(FUNC_SDC) flow/corners.tcl
 PREVIOUS_cts := place
 PREVIOUS_route := cts
+PREVIOUS_eco := route
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb
 $(BUILD)/cts/$(TOP).odb: export STAGE_HOOK = $(call stage_hook,cts)
 $(BUILD)/route/$(TOP).odb: export STAGE_HOOK = $(call stage_hook,route)
 
@@ -40,10 +44,10 @@ $(STAMPS)/layout_final: FORCE
 	    flow/finish.tcl $(FLOW_COMMON) $(LATE_COMMON) $(FUNC_SDC) $(call stage_hook,final)
 
 $(FINAL_DB): export STAGE_HOOK = $(call stage_hook,final)
-$(FINAL_DB): $(STAMPS)/layout_final $(BUILD)/route/$(TOP).odb
+$(FINAL_DB): $(STAMPS)/layout_final $(BUILD)/eco/$(TOP).odb
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) INPUT_DB=$(BUILD)/route/$(TOP).odb \
+	STAGE_DIR=$(@D) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) INPUT_DB=$(BUILD)/eco/$(TOP).odb \
 	    $(PNR) flow/finish.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)

@@ -21,12 +21,15 @@ set_dont_use $dont_use_cells
 # Macro pins on the M5 tracks
 # The macro pins are 24 nm squares on the macro edge. Unless an M5 track runs along the outer
 # edge of the pin column, the router's vias into the pins crowd the macro's own M4 supply
-# shapes and leave hundreds of M4 violations there. Each macro moves by at most half a track
-# to line up. Once the floorplan places them so, this moves nothing.
+# shapes and leave hundreds of M4 violations there. The floorplan places every macro so, and
+# a macro must not move once the clock tree is built, so one that is off the tracks stops the
+# flow here.
 set block [ord::get_db_block]
 set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set track_origin [lindex [$m5_tracks getGridX] 0]
 set track_pitch [expr {[lindex [$m5_tracks getGridX] 1] - $track_origin}]
+set off_track {}
+set macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -46,17 +49,15 @@ foreach inst [$block getInsts] {
   }
   set outer_edge [expr {[$inst getOrient] eq "MY" ? $right : $left}]
   set offset [expr {($outer_edge - $track_origin) % $track_pitch}]
-  if {$offset == 0} {
-    continue
+  if {$offset != 0} {
+    lappend off_track "[$inst getName] ($offset database units)"
   }
-  set shift [expr {2 * $offset <= $track_pitch ? -$offset : $track_pitch - $offset}]
-  lassign [$inst getLocation] x y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  $inst setPlacementStatus $status
-  puts "[$inst getName] moved by $shift database units onto the M5 tracks"
+  incr macros
 }
+if {[llength $off_track] > 0} {
+  error "macros off the M5 tracks: [join $off_track {, }]"
+}
+puts "all $macros macros have their pin columns on the M5 tracks"
 
 # Port buffers
 # An input that reaches a logic gate gets a buffer at its pin, so that the port drives one

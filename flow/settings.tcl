@@ -73,6 +73,19 @@ set supply_voltage 0.63
 # Global placement
 set place_density 0.60
 
+# Spare cells
+# About one cell in a hundred is a spare, in groups of thirteen with their own tie cell. The
+# kit has no 2:1 mux, so an AO22 with a spare inverter on its select takes that place.
+set spare_share 0.01
+set spare_band_height 13.5
+set spare_group {
+  NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # Scan
 set scan_exclude *u_reset_sync*
 set clk_chains 30
@@ -89,6 +102,15 @@ set cap_margin 10
 set setup_margin 0
 set report_paths 10
 set routing_adjustment 0.25
+
+# ECO
+# Hold is repaired to 13 ps at FF on extracted parasitics, since sign-off reads about 2 ps less
+# than this stage and the block keeps 10 ps for flat timing in the chip. Hold repair keeps
+# 10 ps of setup, and setup repair aims at the route stage's 10 ps.
+set eco_hold_cells */HB*_ASAP7_75t_L
+set eco_hold_margin 13
+set eco_setup_keep 10
+set eco_setup_margin 10
 
 # Picture
 set picture_width 1000

@@ -1,6 +1,6 @@
 # Layout stages, each from the database of the stage before
 
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place
+LAYOUT_STAGES := floorplan pdn scan_swap global_place spares scan_stitch place
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 SCAN_CHAINS := $(BUILD)/scan_stitch/scan_chains.tsv
@@ -15,6 +15,7 @@ SETTINGS_floorplan := Floorplan
 SETTINGS_pdn := Power grid
 SETTINGS_scan_swap := Scan
 SETTINGS_global_place := Global placement
+SETTINGS_spares := Spare cells
 SETTINGS_scan_stitch := Scan
 SETTINGS_place := Power grid|Placement repair
 INPUTS_floorplan := $(SYNTH_NETLIST)
@@ -49,12 +50,14 @@ $(STAMPS)/layout_floorplan: $(SYNTH_NETLIST)
 PREVIOUS_pdn := floorplan
 PREVIOUS_scan_swap := pdn
 PREVIOUS_global_place := scan_swap
-PREVIOUS_scan_stitch := global_place
+PREVIOUS_spares := global_place
+PREVIOUS_scan_stitch := spares
 PREVIOUS_place := scan_stitch
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/scan_swap/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/global_place/$(TOP).odb: $(BUILD)/scan_swap/$(TOP).odb
-$(BUILD)/scan_stitch/$(TOP).odb: $(BUILD)/global_place/$(TOP).odb
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/global_place/$(TOP).odb
+$(BUILD)/scan_stitch/$(TOP).odb: $(BUILD)/spares/$(TOP).odb
 $(BUILD)/place/$(TOP).odb: $(BUILD)/scan_stitch/$(TOP).odb
 
 $(BUILD)/%/$(TOP).odb: $(STAMPS)/layout_%

@@ -118,7 +118,9 @@ def check_macros(report, layout, masters, core, settings):
         box = boxes[name]
         report.check(component.orient in ("N", "FN"), "orientation", f"{name} is {component.orient}, only R0 (N) and MY (FN) are allowed")
         report.check(component.status in ("FIXED", "FIRM", "PLACED"), "macros", f"{name} is {component.status}")
-        on_grid = (abs(round((box[0] - core[0]) / site) * site - (box[0] - core[0])) < 1e-4
+        # A macro may sit up to 3 nm off the site grid in x, so that its pin column lies exactly on an
+        # M5 track (6 nm is the step that the 54 nm sites take over the 48 nm tracks).
+        on_grid = (abs(round((box[0] - core[0]) / site) * site - (box[0] - core[0])) < 0.003 + 1e-6
                    and abs(round((box[1] - core[1]) / row) * row - (box[1] - core[1])) < 1e-4)
         report.check(on_grid, "macros", f"{name} at ({box[0]:.3f}, {box[1]:.3f}) is off the placement grid")
         inside = box[0] >= core[0] - 1e-4 and box[2] <= core[2] + 1e-4 and box[3] <= core[3] + 1e-4
@@ -197,7 +199,7 @@ def check_pin_tracks(report, layout, macros, boxes, settings):
         edge = boxes[name][0] if component.orient == "N" else boxes[name][2]
         offset = (edge - origin) % pitch
         miss = min(abs(offset - target), pitch - abs(offset - target))
-        report.check(miss <= 0.0045, "macros", f"{name} has its pins {offset:.3f} um off the M5 tracks, not {target}")
+        report.check(miss < 0.0005, "macros", f"{name} has its pins {offset:.4f} um off the M5 tracks, not {target}")
 
 
 def check_pins(report, layout, settings):
