@@ -1,16 +1,17 @@
 Contagem-FMA design review
 ==========================
 
-The plan was reviewed before any design work by engineers who had no part in
-it. They worked concrete cases through it and reported only faults they could
-show with a failing case. Each finding below was fixed in the plan and the
+Before any design work the plan had an independent review, given only the
+requirements and the plan, that had no part in writing them. The review worked
+concrete cases through the plan and reported only faults it could show with a
+failing case. Each finding below was fixed in the plan and the
 interface specification. A second review of the revised plan found the three
 R2 cases, and its cases 4 to 6 are answered in the rows R2-4 to R2-6. Findings
 of the protocol models (M rows) and of the tests are added as new rows. The
 final revision changes the architecture, so its specification had the same
-kind of review by an engineer who had no part in it, given only the
-requirements, the interface specification and the plan. Its findings are the
-R3 rows.
+kind of independent review, given only the requirements, the interface
+specification and the plan, that had no part in writing them. Its findings are
+the R3 rows.
 
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.

@@ -2103,7 +2103,9 @@ module contagem_fma_tb;
     int waiting_at_start;
     int peak_lines;
     int peak_waiting;
-    cycle_limit = 30000;
+    window_cycles = 20000;
+    void'($value$plusargs("workload_cycles=%d", window_cycles));
+    cycle_limit = window_cycles + window_cycles / 2;
     fabric_set_depth(32);
     delay_min = 16;
     delay_max = 64;
@@ -2117,7 +2119,6 @@ module contagem_fma_tb;
 
     // The lead-in fills the pipeline and the network before the steady window opens.
     lead_in = 500;
-    window_cycles = 20000;
     beats = 0;
     while (beats < lead_in + window_cycles + 1000) begin
       int window;
