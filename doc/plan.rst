@@ -285,6 +285,71 @@ Registers with an enable sit behind integrated clock gates
 (``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the wide
 pipeline registers are gated by their valid.
 
+Spare cells
+-----------
+
+A late functional change must be possible in metal alone, so the layout
+carries spare cells. They are added right after global placement, when the
+placement shows where the logic sits, and go through the rest of the flow
+like any other cell.
+
+They come in groups of thirteen, each with its own tie cell. The mix covers
+what a small logic fix usually needs: a gate or two, an inversion, a mux and
+a register.
+
+==================  ========  =========================================
+Cell                Per group  Use
+==================  ========  =========================================
+``NAND2x1``         2         two-input logic
+``NOR2x1``          2         two-input logic
+``INVx1``           2         inversion, and the select of the mux
+``BUFx2``           1         a buffer for a long new net
+``AOI21x1``         1         and-or logic
+``OAI21x1``         1         or-and logic
+``AOI22x1``         1         and-or logic
+``OAI22x1``         1         or-and logic
+``AO22x1``          1         a 2:1 mux with one inverter, as the kit has no mux cell
+``SDFHx1``          1         a register
+``TIELOx1``         1         ties every input of the group low
+==================  ========  =========================================
+
+The count is one spare for every hundred logic cells at global placement,
+rounded to whole groups: 38 groups (494 spares and 38 tie cells) in the base
+revision and 42 (546 and 42) in the final one. The base
+revision's 38 groups give one group per 700 um2 of core, about 26 um apart,
+so a change anywhere in the core finds every kind of cell within a short
+wire.
+
+The groups follow the logic. The stage walks the core in bands of 13.5 um,
+west to east and back, through the placed cells in order, and puts a group
+at every Nth cell of that walk. A group therefore lands wherever cells are
+dense, and none is left out of a part of the core that holds logic. In the
+base revision 16 of the 38 groups lie in the south band, where the port
+registers, the ingress and the packet builder sit, and most of the rest
+around the buffer row and the line tracker. Legalization then spreads each
+group's cells over the nearest free sites.
+
+Every input of a group is tied to the output of its tie cell, and the
+outputs are left open. The combinational spares, the tie cells and their
+nets are ``dont_touch``, so that repair neither removes nor resizes them.
+The spare flops are not, because the tree builder stops on a ``dont_touch``
+flop. A spare flop has its D input tied low, its clock pin on ``clk``, where
+the tree builder gives it a leaf like any register, and its scan enable on
+``scan_en``. It joins a clock chain when the chains are stitched, so the
+scan shift check tests it with the other flops and the chain lengths grow by
+about one flop each.
+
+A metal-only change starts from the released routed database. The script
+takes the spares nearest to the logic it changes, moves their inputs from the
+tie net to the new nets and connects their outputs, then destroys the wires
+of every net whose pins changed and routes those nets again, as the ECO
+stage does for its hold cells. A spare flop's D input leaves the tie net, and
+it stays in its chain. Sign-off then holds the result to the released
+layout with a ``[frozen]`` table whose start is that layout's DEF and whose
+``keep`` list holds ``base_layers`` and ``placement`` beside ports, pins, pin
+order and outline: the same cells in the same places, and only wires and vias
+changed.
+
 Floorplan
 ---------
 
@@ -388,7 +453,13 @@ macros cannot all sit against it. The floorplan follows the data flow:
 
 Macros use R0 or MY only and sit on the placement grid (0.054 by 0.27 um
 sites), with a halo of 2.16 um. Each one takes the site near its planned
-place at which its column of pins lies on an M5 track. A track that crosses
+place at which its column of pins comes closest to an M5 track, and then
+moves by the few nanometres left so that the column lies exactly on it. The
+54 nm sites step over the 48 nm tracks in steps of 6 nm, so that last move
+is at most 3 nm, on the 1 nm manufacturing grid. In the kit's LEF the pin
+column of a mirrored macro lies 2 nm off that step. Nothing after the
+floorplan moves a macro, and the route stage stops with an error if one is
+off the tracks. A track that crosses
 the small macro pins off their edge keeps the router from reaching them
 cleanly (run record p11). A channel that faces macro pins is about
 10 um wide and carries the escapes of up to two 128x64 macros (about 420
@@ -483,6 +554,49 @@ some hold buffers there.
 
 Standard cells are LVT by default. SLVT may be used on critical paths for at
 most 32% of cells. Flops and the clock tree are LVT.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is checked with the specification's 8 ps of uncertainty, and the block
+keeps at least another 10 ps of hold slack at FF in each mode at sign-off.
+The chip will time the block flat, and flat timing of a block in a chip
+commonly reads hold inside the block 4 to 6 ps worse than the block alone,
+because the chip's clock tree and the wires at the boundary differ from what
+the block's constraints assume. The block's own timing models read hold
+2.6 ps apart from sign-off on the final revision (run v1). The two add up to
+about 8.6 ps, which we round up to 10.
+
+Each stage repairs hold with a margin against the timing it can see. The
+clock tree stage repairs to 10 ps on placement estimates, the route stage to
+10 ps on global routes and again to 10 ps on extracted parasitics once the
+wires are in, and the ECO stage to 13 ps on the final extraction. Setup is
+not given away for it: hold repair must leave 10 ps of setup slack, and
+setup at SS must stay within 5 ps of release 1.0.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage runs on the routed database of both revisions, between
+routing and fill, and is also where later ECOs start. It times the func
+constraints against the built tree with ``scan_en`` free, so that every
+shift path is timed too, on parasitics extracted from the routed wires.
+It repairs hold at FF to its margin, keeping 10 ps of setup slack, and then
+setup at SS to 10 ps. Only here may hold repair use the HB delay cells,
+which give the most delay for their area. The port buffers are held as
+they are, so each buffered input still drives one known load through a
+plain buffer. Every older cell is locked while new and resized cells are
+legalized, and the stage stops if one of them moved. Only the nets whose
+pins changed or moved are routed again, and the stage stops on any router
+violation.
+
+The stage's margin is the 10 ps that the block keeps plus the difference
+between the stage's timing and sign-off's on the same layout. Sign-off
+extracts the layout itself and read hold at FF about 2 ps lower than the
+stage's extraction on release 1.0 (run h2: +6.8 against +4.8 ps before the
+trial, +14.0 against +12.2 after). The margin is 13 ps, which leaves 1 ps
+for the spread of that difference. Run e1 gives the difference on both
+revisions of release 1.1.
 
 Area and size
 -------------
@@ -622,7 +736,7 @@ specification and the review table, and ``model/README.rst`` gives their
 sizes and what they leave out (no ``cfg_rst_n``, a few host
 events per run, and in the pipeline model no gets, tags or multi-line
 flushes). The self-checking testbench is written from the interface
-specification by an engineer who did not write the RTL. Its runs and the
+specification, apart from the RTL. Its runs and the
 flow checks that cover each review finding are listed in
 ``doc/design_review.rst``.
 

@@ -27,35 +27,28 @@ stage repairs hold only to its own 5 ps margin, and nothing added more.
 The ECO
 -------
 
-The script runs on a copy of ``build/final/final/contagem_fma.odb`` as one
-more stage in the manner of ``flow/finish.tcl``. It reads the func
-constraints against the built tree with ``scan_en`` free, as the route stage
-does, so that shift paths are repaired too. Then it removes the fillers,
-extracts, and repairs hold with the HB delay cells allowed. Every cell that
-existed before and kept its master is set ``LOCKED`` around
-``detailed_placement`` and ``PLACED`` again after it, so only new and
-resized cells can move. The wires of every net on such a cell are destroyed
-before the incremental global route closes, and ``detailed_route`` wires
-them again. The fill goes back, and the router's check runs once more.
+The trial ran the steps that the ECO stage ``flow/eco.tcl`` now takes (run
+e1), on a copy of the final revision's routed and filled database of s5. It
+read the func constraints against the built tree with ``scan_en`` free, as
+the route stage does, so that shift paths were repaired too. Then it removed
+the fillers, extracted, and repaired hold with the HB delay cells allowed.
+Every cell that existed before and kept its master was set ``LOCKED``
+around ``detailed_placement`` and ``PLACED`` again after it, so only new and
+resized cells could move. The wires of every net on such a cell were
+destroyed before the incremental global route closed, and
+``detailed_route`` wired them again. The fill went back, and the router's
+check ran once more.
 
-The margin is 12 ps, not 10. On the s5 layout the flow's extraction reads
-hold at FF as +6.8 ps and sign-off reads +4.8 ps, so 2 ps are kept for that
+The margin was 12 ps, not 10. On the s5 layout the flow's extraction reads
+hold at FF as +6.8 ps and sign-off reads +4.8 ps, so 2 ps were kept for that
 difference. Setup repair was not asked for, and hold repair was given a
-10 ps setup margin that it must keep. The core of the script is::
+10 ps setup margin that it must keep.
 
-    set hold_margin 12
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -skip_cell_moves -skip_placing_again -verbose
-    detailed_placement
-    odb::dbWire_destroy [$net getWire]
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
-    filler_placement $fillers
-
-The whole script was kept with the trial's notes as
-``/var/cache/fma/notes/eco_hold.tcl``, outside the repository. It ran in
-place and route with two threads, from the repository root, with
-``STAGE_DIR``, ``INPUT_DB`` and ``SDC`` set as the flow sets them.
+The trial's own script was not committed. The committed stage differs from
+it in three ways: it runs between routing and the finishing stage, so it
+meets no fill; it repairs setup after hold; and it keeps the port buffers
+as plain buffers (see Not checked below). Its margins are set in
+``flow/settings.tcl`` and derived in the plan (Timing).
 
 The repair added 1,859 hold cells (1,856 HB1xp67 and 3 HB2xp67) and resized
 43 cells, most of them earlier hold buffers turned into HB cells. The new
