@@ -511,6 +511,14 @@ final revision a woken request waits for a cycle in which the queue does not
 need the read ports, so under full traffic of other windows it can leave up
 to 64 cycles later than that.
 
+When several parked windows can go on at once, they take turns. A window whose
+request can leave is passed over by each other parked window at most once
+before its own list starts to drain, however often the others become ready
+again. While the lists of other windows drain, a request that can leave may
+therefore wait for as many cycles as those lists hold items, and then for the
+64 cycles above. For example, with six windows parked and about 40 items in
+each of their lists, a ready signal put leaves within about 300 cycles.
+
 Full-line latency and rate
 --------------------------
 
