@@ -69,7 +69,8 @@
       "+test=descriptor",
       "+test=getatomic",
       "+test=signal +then=signal_traffic",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=wake_turns"
     ]
   },
   "spec": "doc/plan.rst",

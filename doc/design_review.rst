@@ -303,3 +303,13 @@ are the message model and the pipeline model, run by ``make model``.
      - The plan names the new logic and its stages, and the final revision's
        placement and routing runs give the slack of each.
      - final revision's run records (setup at SS after routing)
+   * - T-1
+     - Final revision, found by the 200,000-cycle workload. Six windows stay
+       parked under full traffic and their lists keep refilling. The wake pick
+       takes the lowest ready parking entry, so a ready signal put in a higher
+       entry waits about 700 cycles and the buffer fills with its window's lines.
+     - high
+     - Parked windows are woken in turn from the entry after the last pick. The
+       interface specification states the turn-taking and its bound (run w2).
+     - ``test=wake_turns`` of the final revision, seen failing on the fixed
+       order; ``test=workload`` with ``+workload_cycles=200000``

@@ -344,6 +344,25 @@ walking pattern through every chain of the routed netlist and checks every
 position at every shift against the chain table. It passed on both layouts,
 with 1,046 shifts in the base and 1,082 in the final revision.
 
+Spare cells
+-----------
+
+Both revisions carry spare cells for a metal-only change after tapeout: 38
+groups in the base revision and 42 in the final one, each of two NAND2, two
+NOR2, two inverters, a buffer, AOI21, OAI21, AOI22, OAI22, an AO22 that makes
+a 2:1 mux with one of the inverters, and a scan flop, all tied low by the
+group's own tie cell. That is 494 spare cells and 38 tie cells in the base
+and 546 and 42 in the final revision, about one cell in a hundred. The groups
+follow the density of the logic, so the south band holds about two in five of
+them, and every part of the core that holds logic has some. Their instance
+names begin with ``spare_``, and the tie nets are named ``spare_N_low``.
+
+The combinational spares and the tie cells are ``dont_touch``. The spare flops
+are clocked by ``clk`` and sit in the scan chains like every other flop, with
+their D input tied low, so they shift but never capture anything useful. A
+chip-level tool must not remove them as unloaded logic. The plan describes
+how a metal-only change uses them (Spare cells).
+
 Timing margins
 --------------
 

@@ -516,8 +516,8 @@ request can leave is passed over by each other parked window at most once
 before its own list starts to drain, however often the others become ready
 again. While the lists of other windows drain, a request that can leave may
 therefore wait for as many cycles as those lists hold items, and then for the
-64 cycles above. For example, with six windows parked and about 40 items in
-each of their lists, a ready signal put leaves within about 300 cycles.
+64 cycles above. For example, with six other windows parked and 60 items in
+their lists, a ready signal put leaves within about 124 cycles.
 
 Full-line latency and rate
 --------------------------
