@@ -591,12 +591,14 @@ pins changed or moved are routed again, and the stage stops on any router
 violation.
 
 The stage's margin is the 10 ps that the block keeps plus the difference
-between the stage's timing and sign-off's on the same layout. Sign-off
-extracts the layout itself and read hold at FF about 2 ps lower than the
-stage's extraction on release 1.0 (run h2: +6.8 against +4.8 ps before the
-trial, +14.0 against +12.2 after). The margin is 13 ps, which leaves 1 ps
-for the spread of that difference. Run e1 gives the difference on both
-revisions of release 1.1.
+between the stage's timing and sign-off's on the same layout, with some room
+for its spread. Sign-off extracts the layout itself, and read hold at FF
+1.8 ps lower than the stage's extraction on the trial of release 1.0 (run h2)
+and 0.2 and 0.7 ps lower on the base and final layouts of release 1.1 (run
+h3). With 13 ps the stage keeps both revisions above 14 ps at sign-off. The
+worst hold paths are then links between two flops on one leaf buffer, which
+meet hold by 13 to 15 ps with no repair, so a larger margin would only add
+delay cells to links that already pass.
 
 Area and size
 -------------
