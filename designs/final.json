@@ -63,14 +63,13 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=sync",
-      "+test=fence",
+      "+test=fence +then=wake_turns",
       "+test=ordered +then=combining",
       "+test=credits",
       "+test=descriptor",
       "+test=getatomic",
       "+test=signal +then=signal_traffic",
-      "+test=random +seed=1",
-      "+test=wake_turns"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

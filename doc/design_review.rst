@@ -311,5 +311,5 @@ are the message model and the pipeline model, run by ``make model``.
      - high
      - Parked windows are woken in turn from the entry after the last pick. The
        interface specification states the turn-taking and its bound (run w2).
-     - ``test=wake_turns`` of the final revision, seen failing on the fixed
-       order; ``test=workload`` with ``+workload_cycles=200000``
+     - ``test=fence,then=wake_turns`` of the final revision, seen failing on
+       the fixed order; ``test=workload`` with ``+workload_cycles=200000``

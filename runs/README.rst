@@ -262,7 +262,7 @@ parentheses.
      - not run
 
    * - `w1 <w1_sustained_workload.rst>`_
-     - testbench workload on the RTL of both revisions, 20,000-cycle steady window
+     - testbench workload on the RTL of both revisions, steady windows of 20,000 and 200,000 cycles (base fails its rate over 200,000)
      - none
      - not run
      - not run
@@ -326,6 +326,37 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,083 and 10,789
      - 48.5% and 51.3%
+
+   * - `w2 <w2_wake_turns.rst>`_
+     - final revision's wake pick found starving a ready signal put, fixed to take turns, bench case added
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `h3 <h3_eco_stage_hold_margin.rst>`_
+     - ECO stage and 10 ps route repair in both revisions, sign-off timing of each
+     - 200.3 x 133.5
+     - 0 (+72.9 base, +73.1 final)
+     - 0
+     - +14.9 and +14.4 at FF
+     - 0 short of tracks
+     - 0 router violations
+     - 10,268 and 11,063
+     - 49.4% and 52.6%
+   * - `s6 <s6_base_signoff.rst>`_
+     - whole sign-off of the base with spare cells and the ECO stage, release bars, SIGNOFF PASS
+     - 200.3 x 133.5
+     - 0 (+72.9)
+     - 0
+     - +14.9 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,268
+     - 49.4%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -81,7 +81,9 @@ for each other window's turn. On the fixed order it fails in both simulators::
 With turns it passes, with waits of 28 to 66 cycles in Verilator and 14 to
 76 in the four-state simulator. Over seeds 1 to 40 in Verilator the fixed
 order failed 36 times and the turns never, with at most items plus 75
-cycles. The case takes 2,786 cycles, 0.1 s in Verilator.
+cycles. The case takes 2,786 cycles, 0.1 s in Verilator. Sign-off allows at
+most 12 bench runs, so it runs after ``test=fence`` in one simulation
+(``+test=fence +then=wake_turns``), from a power-up reset of its own.
 
 The Murphi pipeline model also picks the lowest entry first and could not
 see the fault. It has three host events and two entries, so its traffic
