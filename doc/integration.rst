@@ -11,9 +11,8 @@ plan (``doc/plan.rst``).
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
-from the base's floorplan. The figures below are those of the base layout of
-sign-off run s4 and of the final layout of run q1, which sign-off run s5
-passed.
+from the base's floorplan. The figures below are those of release 1.1: the
+base layout of sign-off run s6 and the final layout of sign-off run s7.
 
 Outline and pins
 ----------------
@@ -127,7 +126,8 @@ The exact position of every pin is in the LEF abstract. The final revision
 must keep the die, the core and every pin of the base, and
 ``make pin-match`` compares the two routed layouts pin by pin (name,
 direction, layers, shape, position, edge and order along the edge). In run
-m1 the final layout of run q1 kept all of them against the base of run s4.
+m1 the final layout of run q1 kept all of them against the base of run s4,
+and the own checks of run s7 found the same for the layouts of release 1.1.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -189,16 +189,17 @@ nanosecond after the pin. The clock tree stage reports these register
 latencies:
 
 ========  ==========  ==================  ==================
-Clock     Corner      Base, s4 (ps)       Final, q1 (ps)
+Clock     Corner      Base, s6 (ps)       Final, s7 (ps)
 ========  ==========  ==================  ==================
-clk       SS          241 to 267          247 to 267
-clk       FF          144 to 163          148 to 166
-cfg_clk   SS          250 to 254          250 to 255
-cfg_clk   FF          144 to 148          145 to 150
+clk       SS          238 to 258          245 to 268
+clk       FF          143 to 158          148 to 169
+cfg_clk   SS          245 to 249          268 to 271
+cfg_clk   FF          140 to 145          150 to 156
 ========  ==========  ==================  ==================
 
-Sign-off measured 24.0 ps of skew at the port registers of the base (run
-s4) and 19.7 ps in the final revision (run s5).
+Sign-off measured a clock skew of 18.8 ps and a spread of 9.9 ps at the port
+registers in the base (run s6), and 22.0 ps and 11.9 ps in the final revision
+(run s7).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
@@ -208,20 +209,20 @@ The timing models carry that delay as the clock tree path of each clock pin
 (run v1, at zero input slew):
 
 ========  ======  ===============  ===============
-Clock     Corner  Base, s4 (ps)    Final, q1 (ps)
+Clock     Corner  Base, s6 (ps)    Final, s7 (ps)
 ========  ======  ===============  ===============
-clk       SS      220 to 276       225 to 276
-clk       TT      166 to 206       170 to 214
-clk       FF      134 to 169       137 to 178
-cfg_clk   SS      238 to 272       238 to 269
-cfg_clk   TT      175 to 194       175 to 195
-cfg_clk   FF      139 to 151       139 to 154
+clk       SS      217 to 273       223 to 273
+clk       TT      162 to 203       169 to 211
+clk       FF      132 to 167       138 to 176
+cfg_clk   SS      232 to 266       255 to 290
+cfg_clk   TT      170 to 190       185 to 206
+cfg_clk   FF      134 to 149       144 to 159
 ========  ======  ===============  ===============
 
 A chip that times the models with ideal clocks and no balancing will see
-large hold times at the inputs. For example, ``host_wvalid`` needs 149 ps of
-hold after the clock edge at the pin at SS and 100 ps at FF in the base, and
-168 ps and 112 ps in the final revision, because the capturing register is
+large hold times at the inputs. For example, ``host_wvalid`` needs 154 ps of
+hold after the clock edge at the pin at SS and 102 ps at FF in the base, and
+151 ps and 111 ps in the final revision, because the capturing register is
 clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
@@ -294,9 +295,9 @@ The limit is a static drop of 2% of the supply on each rail, from the chip's
 supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
-of the sustained workload (157.1 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
-VSS (9.3 mV) in the base (run s4). The final revision gives the same 1.54%
-and 1.33% at 157.7 mW (run s5). The macro powers in that analysis are the
+of the sustained workload (157.4 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
+VSS (9.3 mV) in the base (run s6). The final revision gives the same 1.54%
+and 1.33% at 158.1 mW (run s7). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.8 mV would be 1.71% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -318,13 +319,13 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run s4)                Final revision (run q1)
+Chains                       Base revision (run s6)                Final revision (run s7)
 ===========================  ====================================  ====================================
-0 to 29 (``clk``)            514 flops, except chains 7, 14, 22    532 flops, except chains 2, 4, 6,
-                             and 29 with 515                       9, 11, 13, 16, 18, 20, 23, 25, 27
-                                                                   and 29 with 533
+0 to 29 (``clk``)            515 flops, except chains 2, 4, 7, 9,  534 flops, except chain 0 with 533
+                             12, 14, 17, 19, 22, 24, 27 and 29
+                             with 516
 30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
-All chains                   15,804 flops                          16,353 flops
+All chains                   15,842 flops, 38 of them spare        16,399 flops, 42 of them spare
 ===========================  ====================================  ====================================
 
 The protocol is as follows.
@@ -333,8 +334,8 @@ The protocol is as follows.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (515 in the base revision, 5.15 us, and 533 in the final revision,
-  5.33 us).
+  (516 in the base revision, 5.16 us, and 534 in the final revision,
+  5.34 us).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
@@ -342,7 +343,7 @@ The protocol is as follows.
 The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
 walking pattern through every chain of the routed netlist and checks every
 position at every shift against the chain table. It passed on both layouts,
-with 1,046 shifts in the base and 1,082 in the final revision.
+with 1,048 shifts in the base and 1,084 in the final revision.
 
 Spare cells
 -----------
@@ -366,19 +367,20 @@ how a metal-only change uses them (Spare cells).
 Timing margins
 --------------
 
-The base revision meets setup at SS with +77.4 ps and hold with +9.3 ps at
-FF and +29.1 ps at SS, as sign-off timed it on its own extraction in run s4.
-The final revision meets setup at SS with +45.5 ps and hold with +4.8 ps at
-FF and +23.0 ps at SS (run s5).
+The base revision meets setup at SS with +72.9 ps and hold with +14.9 ps at
+FF and +37.3 ps at SS, as sign-off timed it on its own extraction in run s6.
+The final revision meets setup at SS with +73.1 ps and hold with +14.4 ps at
+FF and +30.2 ps at SS (run s7). Both figures hold in the func and the shift
+mode, with the specification's 8 ps of hold uncertainty already taken.
 
-Hold at FF is the narrowest figure, and in the final revision it is only
-4.8 ps. An integrator who times the block flat,
-inside the chip's netlist and with the chip's extraction and clock tree,
-can expect hold inside the block to come out a few picoseconds worse than
-that, so we state the margin and claim no more. Our own flat read of the
-hand-off netlist and SPEF on the layout's extraction gave +8.7 ps at FF in
-the base and +7.4 ps in the final revision (run v1), which shows how much the
-figure moves between extractions.
+An integrator who times the block flat, inside the chip's netlist and with
+the chip's extraction and clock tree, can expect hold inside the block to
+come out 4 to 6 ps worse than the block alone. The block keeps at least
+10 ps of hold at FF for that (plan, Hold margin), and its worst hold paths
+are now links between two scan flops on one leaf buffer, which need no
+repair. Our own flat read of the hand-off netlist and SPEF on the layout's
+extraction gave +15.1 ps at FF in the base and +14.8 ps in the final
+revision (run v1).
 
 Hand-off views
 --------------
@@ -426,14 +428,14 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================
-Read                                       Base (s4 layout)   Final (q1 layout)
+Read                                       Base (s6 layout)   Final (s7 layout)
 =========================================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     359.1              360.9
-``req_valid`` clock-to-output, TT (ps)     261.2              261.0
-``req_valid`` clock-to-output, FF (ps)     206.4              204.3
-Instances linked (cells and macros)        60,338             63,476
-Flat read, setup at SS (ps)                +73.4              +39.1
-Flat read, hold at FF (ps)                 +8.7               +7.4
+``req_valid`` clock-to-output, SS (ps)     345.7              339.3
+``req_valid`` clock-to-output, TT (ps)     254.1              252.7
+``req_valid`` clock-to-output, FF (ps)     202.7              204.0
+Instances linked (cells and macros)        62,820             67,729
+Flat read, setup at SS (ps)                +67.8              +63.7
+Flat read, hold at FF (ps)                 +15.1              +14.8
 =========================================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
@@ -459,11 +461,11 @@ revision can be used.
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
-next. The clock-to-output of ``req_valid`` at SS is 359.1 ps in the base of
-run s4 (358.3 ps in the earlier base of run f2), and it was 417.3, 343.6 and
-360.9 ps in the three layouts of the final revision read so far, the last of
-which is that of run q1 (run v1). The chip must therefore be timed with the
-models of the very layout that it takes.
+next. The clock-to-output of ``req_valid`` at SS is 345.7 ps in the base of
+release 1.1 (359.1 ps in release 1.0), and it has been 417.3, 343.6, 360.9
+and 339.3 ps in the four layouts of the final revision read so far, the last
+of which is that of release 1.1 (run v1). The chip must therefore be timed
+with the models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
 timing models and GDS belong to one layout. Take the final revision once the
@@ -472,24 +474,22 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The base figures come from sign-off run s4 on its present layout, with the
-scan chains ordered by leaf buffer. Run s4 passed every check but one gate
-simulation item, which had compiled the testbench in the middle of an edit,
-and the committed testbench passed that check alone on the same layout. The
-final revision's figures come from its layout of run q1 and from sign-off
-run s5 on that layout, which passed every check (SIGNOFF PASS).
+The figures come from release 1.1: the base from its whole sign-off run s6,
+the final revision from its whole sign-off run s7, and both were built again
+from a clean clone in the release run r3.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (s4)      202.446 x 135.540 (q1)
-Pin match against the base         reference                   PIN MATCH PASS (m1)
-Cells without taps and fill        60,323 (s4)                 63,461 (q1)
-Utilization                        48.5% (s4)                  51.3% (q1)
-Longest scan chain                 515 flops (s4)              533 flops (q1)
-``req_valid`` clock-to-output, SS  359.1 ps (v1)               360.9 ps (v1)
-Worst setup slack, func at SS      +77.4 ps (s4)               +45.5 ps (s5)
-Worst hold slack, func at FF       +9.3 ps (s4)                +4.8 ps (s5)
-Static drop, VDD and VSS           1.54% and 1.33% (s4)        1.54% and 1.33% (s5)
-Power at the sustained workload    157.1 mW (s4)               157.7 mW (s5)
+Die (um)                           202.446 x 135.540 (s6)      202.446 x 135.540 (s7)
+Pin match against the base         reference                   PIN MATCH PASS (s7)
+Cells without taps and fill        62,805 (s6)                 67,714 (s7)
+Spare cells and tie cells          494 and 38                  546 and 42
+Utilization                        49.4% (s6)                  52.6% (s7)
+Longest scan chain                 516 flops (s6)              534 flops (s7)
+``req_valid`` clock-to-output, SS  345.7 ps (v1)               339.3 ps (v1)
+Worst setup slack, func at SS      +72.9 ps (s6)               +73.1 ps (s7)
+Worst hold slack, FF               +14.9 ps (s6)               +14.4 ps (s7)
+Static drop, VDD and VSS           1.54% and 1.33% (s6)        1.54% and 1.33% (s7)
+Power at the sustained workload    157.4 mW (s6)               158.1 mW (s7)
 =================================  ==========================  ==============================

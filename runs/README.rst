@@ -345,7 +345,7 @@ parentheses.
      - +14.9 and +14.4 at FF
      - 0 short of tracks
      - 0 router violations
-     - 10,268 and 11,063
+     - 10,268 and 10,938
      - 49.4% and 52.6%
    * - `s6 <s6_base_signoff.rst>`_
      - whole sign-off of the base with spare cells and the ECO stage, release bars, SIGNOFF PASS
@@ -357,6 +357,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,268
      - 49.4%
+   * - `s7 <s7_final_signoff.rst>`_
+     - whole sign-off of the final revision with the wake fix, spare cells and the ECO stage, SIGNOFF PASS, recorded
+     - 200.3 x 133.5
+     - 0 (+73.1)
+     - 0
+     - +14.4 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,938
+     - 52.6%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

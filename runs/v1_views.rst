@@ -101,6 +101,35 @@ Every output met
 its budget in every layout, but the chip must be timed with the models of the
 very layout that it takes.
 
+Release 1.1 layouts
+-------------------
+
+``make views`` and ``make read-views`` were run again on the layouts of
+release 1.1: the base of run s6 (DEF SHA-256 4368e704bd12fa3a) and the final
+revision with the wake fix of run w2 (4202514d2d78ddee), which run s7 signed
+off. Both passed every read, and the netlist and GDS of the views are again
+byte for byte those of the layouts.
+
+=========================================  ==============  ==============
+Figure                                     Base (s6)       Final (s7)
+=========================================  ==============  ==============
+GDS child cells                            194             191
+Instances linked (cells and macros)        62,820          67,729
+``req_valid`` clock-to-output, SS (ps)     345.7           339.3
+``req_valid`` clock-to-output, TT (ps)     254.1           252.7
+``req_valid`` clock-to-output, FF (ps)     202.7           204.0
+``host_wvalid`` hold at the pin, SS (ps)   154.0           150.9
+``host_wvalid`` hold at the pin, FF (ps)   101.8           111.4
+Flat read, setup and hold at SS (ps)       +67.8, +36.3    +63.7, +31.0
+Flat read, setup and hold at FF (ps)       +324.5, +15.1   +293.3, +14.8
+=========================================  ==============  ==============
+
+Sign-off found +14.9 ps of hold at FF in the base (run s6) and +14.4 ps in
+the final revision, so the flat read comes out 0.2 and 0.4 ps higher, closer
+than on release 1.0 (0.6 ps lower and 2.6 ps higher). The spare cells are in
+the netlist and the LEF's obstructions like any other cell. The clock tree
+paths of the models were not read again on these layouts.
+
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
 shift models under flat timing, and the TT parasitics, which hold the same
