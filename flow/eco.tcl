@@ -98,9 +98,11 @@ foreach inst [$block getInsts] {
     lappend port_buffers $inst
   }
 }
+# Only ends that miss the margin are repaired. By default the repair also pads ends that meet
+# it narrowly, so each run on its own result would add more cells.
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep \
-  -skip_cell_moves -skip_placing_again -verbose
+  -skip_cell_moves -skip_placing_again -hold_missed_only -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 foreach inst $port_buffers {
   $inst setDoNotTouch 0
