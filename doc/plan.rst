@@ -581,8 +581,9 @@ The ECO stage runs on the routed database of both revisions, between
 routing and fill, and is also where later ECOs start. It times the func
 constraints against the built tree with ``scan_en`` free, so that every
 shift path is timed too, on parasitics extracted from the routed wires.
-It repairs hold at FF to its margin, keeping 10 ps of setup slack, and then
-setup at SS to 10 ps. Only here may hold repair use the HB delay cells,
+It repairs the ends that miss its hold margin at FF, keeping 10 ps of setup
+slack, and then setup at SS to 10 ps. Ends that already meet the margin are
+left alone, so the stage run again on its own result changes nothing. Only here may hold repair use the HB delay cells,
 which give the most delay for their area. The port buffers are held as
 they are, so each buffered input still drives one known load through a
 plain buffer. Every older cell is locked while new and resized cells are

@@ -1,6 +1,12 @@
 s6: the base revision signed off with spare cells and the ECO stage
 ===================================================================
 
+This run judged the ECO stage's first form, which also padded hold ends that
+met its margin narrowly (run h3). The released layout has about 1,500 fewer
+hold cells and was signed off in the release run r3. The figures of this run
+are those that ``runs/signoff.csv`` records, and the release run's lie within
+2% of them.
+
 The base revision was laid out again with the flow of release 1.1: spare
 cells after global placement, macros exactly on the M5 tracks from the
 floorplan on, the route stage's repair on extracted parasitics at 10 ps of

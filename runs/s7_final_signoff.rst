@@ -1,6 +1,12 @@
 s7: the final revision signed off with the wake fix, spare cells and the ECO stage
 ==================================================================================
 
+This run judged the ECO stage's first form, which also padded hold ends that
+met its margin narrowly (run h3). The released layout has about 1,500 fewer
+hold cells and was signed off in the release run r3. The figures of this run
+are those that ``runs/signoff.csv`` records, and the release run's lie within
+2% of them.
+
 The final revision was laid out again from the base's floorplan database with
 the flow of release 1.1 (spare cells, macros on the M5 tracks, the route
 stage's repair at 10 ps and the ECO stage, run h3) and with the RTL patch of
