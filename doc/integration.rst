@@ -12,7 +12,7 @@ plan (``doc/plan.rst``).
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
 from the base's floorplan. The figures below are those of release 1.1: the
-base layout of sign-off run s6 and the final layout of sign-off run s7.
+base and final layouts of release run r3, which signed off both.
 
 Outline and pins
 ----------------
@@ -127,7 +127,8 @@ must keep the die, the core and every pin of the base, and
 ``make pin-match`` compares the two routed layouts pin by pin (name,
 direction, layers, shape, position, edge and order along the edge). In run
 m1 the final layout of run q1 kept all of them against the base of run s4,
-and the own checks of run s7 found the same for the layouts of release 1.1.
+and the own checks of release run r3 found the same for the layouts of
+release 1.1.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -189,17 +190,16 @@ nanosecond after the pin. The clock tree stage reports these register
 latencies:
 
 ========  ==========  ==================  ==================
-Clock     Corner      Base, s6 (ps)       Final, s7 (ps)
+Clock     Corner      Base, r3 (ps)       Final, r3 (ps)
 ========  ==========  ==================  ==================
-clk       SS          238 to 258          245 to 268
+clk       SS          238 to 258          245 to 269
 clk       FF          143 to 158          148 to 169
-cfg_clk   SS          245 to 249          268 to 271
+cfg_clk   SS          246 to 249          268 to 271
 cfg_clk   FF          140 to 145          150 to 156
 ========  ==========  ==================  ==================
 
 Sign-off measured a clock skew of 18.8 ps and a spread of 9.9 ps at the port
-registers in the base (run s6), and 22.0 ps and 11.9 ps in the final revision
-(run s7).
+registers in the base, and 22.0 ps and 11.9 ps in the final revision (run r3).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
@@ -209,12 +209,12 @@ The timing models carry that delay as the clock tree path of each clock pin
 (run v1, at zero input slew):
 
 ========  ======  ===============  ===============
-Clock     Corner  Base, s6 (ps)    Final, s7 (ps)
+Clock     Corner  Base, r3 (ps)    Final, r3 (ps)
 ========  ======  ===============  ===============
-clk       SS      217 to 273       223 to 273
-clk       TT      162 to 203       169 to 211
+clk       SS      217 to 273       224 to 273
+clk       TT      162 to 203       169 to 212
 clk       FF      132 to 167       138 to 176
-cfg_clk   SS      232 to 266       255 to 290
+cfg_clk   SS      232 to 267       255 to 290
 cfg_clk   TT      170 to 190       185 to 206
 cfg_clk   FF      134 to 149       144 to 159
 ========  ======  ===============  ===============
@@ -222,7 +222,7 @@ cfg_clk   FF      134 to 149       144 to 159
 A chip that times the models with ideal clocks and no balancing will see
 large hold times at the inputs. For example, ``host_wvalid`` needs 154 ps of
 hold after the clock edge at the pin at SS and 102 ps at FF in the base, and
-151 ps and 111 ps in the final revision, because the capturing register is
+151 ps and 112 ps in the final revision, because the capturing register is
 clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
@@ -296,8 +296,8 @@ supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
 of the sustained workload (157.4 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
-VSS (9.3 mV) in the base (run s6). The final revision gives the same 1.54%
-and 1.33% at 158.1 mW (run s7). The macro powers in that analysis are the
+VSS (9.3 mV) in the base (run r3). The final revision gives the same 1.54%
+and 1.33% at 158.0 mW (run r3). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.8 mV would be 1.71% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -319,7 +319,7 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run s6)                Final revision (run s7)
+Chains                       Base revision (run r3)                Final revision (run r3)
 ===========================  ====================================  ====================================
 0 to 29 (``clk``)            515 flops, except chains 2, 4, 7, 9,  534 flops, except chain 0 with 533
                              12, 14, 17, 19, 22, 24, 27 and 29
@@ -367,19 +367,20 @@ how a metal-only change uses them (Spare cells).
 Timing margins
 --------------
 
-The base revision meets setup at SS with +72.9 ps and hold with +14.9 ps at
-FF and +37.3 ps at SS, as sign-off timed it on its own extraction in run s6.
-The final revision meets setup at SS with +73.1 ps and hold with +14.4 ps at
-FF and +30.2 ps at SS (run s7). Both figures hold in the func and the shift
-mode, with the specification's 8 ps of hold uncertainty already taken.
+The base revision meets setup at SS with +72.8 ps and hold with +11.3 ps at
+FF and +29.9 ps at SS, as sign-off timed it on its own extraction in release
+run r3. The final revision meets setup at SS with +73.1 ps and hold with
++11.9 ps at FF and +29.6 ps at SS (run r3). Both figures hold in the func and
+the shift mode, with the specification's 8 ps of hold uncertainty already
+taken.
 
 An integrator who times the block flat, inside the chip's netlist and with
 the chip's extraction and clock tree, can expect hold inside the block to
 come out 4 to 6 ps worse than the block alone. The block keeps at least
-10 ps of hold at FF for that (plan, Hold margin), and its worst hold paths
-are now links between two scan flops on one leaf buffer, which need no
-repair. Our own flat read of the hand-off netlist and SPEF on the layout's
-extraction gave +15.1 ps at FF in the base and +14.8 ps in the final
+10 ps of hold at FF for that (plan, Hold margin). The base's worst hold path
+ends at a buffer macro whose typical view sets its hold time, so that figure
+is an estimate. Our own flat read of the hand-off netlist and SPEF on the
+layout's extraction gave +13.0 ps at FF in the base and +13.1 ps in the final
 revision (run v1).
 
 Hand-off views
@@ -428,14 +429,14 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================
-Read                                       Base (s6 layout)   Final (s7 layout)
+Read                                       Base (r3 layout)   Final (r3 layout)
 =========================================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     345.7              339.3
-``req_valid`` clock-to-output, TT (ps)     254.1              252.7
-``req_valid`` clock-to-output, FF (ps)     202.7              204.0
-Instances linked (cells and macros)        62,820             67,729
-Flat read, setup at SS (ps)                +67.8              +63.7
-Flat read, hold at FF (ps)                 +15.1              +14.8
+``req_valid`` clock-to-output, SS (ps)     345.7              339.4
+``req_valid`` clock-to-output, TT (ps)     254.1              252.8
+``req_valid`` clock-to-output, FF (ps)     202.7              204.1
+Instances linked (cells and macros)        61,300             66,148
+Flat read, setup at SS (ps)                +67.7              +63.7
+Flat read, hold at FF (ps)                 +13.0              +13.1
 =========================================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
@@ -463,7 +464,7 @@ constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
 next. The clock-to-output of ``req_valid`` at SS is 345.7 ps in the base of
 release 1.1 (359.1 ps in release 1.0), and it has been 417.3, 343.6, 360.9
-and 339.3 ps in the four layouts of the final revision read so far, the last
+and 339.4 ps in the four layouts of the final revision read so far, the last
 of which is that of release 1.1 (run v1). The chip must therefore be timed
 with the models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
@@ -474,22 +475,21 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.1: the base from its whole sign-off run s6,
-the final revision from its whole sign-off run s7, and both were built again
-from a clean clone in the release run r3.
+The figures come from release 1.1, whose release run r3 built both
+revisions from a clean clone and signed them off.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (s6)      202.446 x 135.540 (s7)
-Pin match against the base         reference                   PIN MATCH PASS (s7)
-Cells without taps and fill        62,805 (s6)                 67,714 (s7)
+Die (um)                           202.446 x 135.540 (r3)      202.446 x 135.540 (r3)
+Pin match against the base         reference                   PIN MATCH PASS (r3)
+Cells without taps and fill        61,285 (r3)                 66,133 (r3)
 Spare cells and tie cells          494 and 38                  546 and 42
-Utilization                        49.4% (s6)                  52.6% (s7)
-Longest scan chain                 516 flops (s6)              534 flops (s7)
-``req_valid`` clock-to-output, SS  345.7 ps (v1)               339.3 ps (v1)
-Worst setup slack, func at SS      +72.9 ps (s6)               +73.1 ps (s7)
-Worst hold slack, FF               +14.9 ps (s6)               +14.4 ps (s7)
-Static drop, VDD and VSS           1.54% and 1.33% (s6)        1.54% and 1.33% (s7)
-Power at the sustained workload    157.4 mW (s6)               158.1 mW (s7)
+Utilization                        49.0% (r3)                  52.1% (r3)
+Longest scan chain                 516 flops (r3)              534 flops (r3)
+``req_valid`` clock-to-output, SS  345.7 ps (v1)               339.4 ps (v1)
+Worst setup slack, func at SS      +72.8 ps (r3)               +73.1 ps (r3)
+Worst hold slack, FF               +11.3 ps (r3)               +11.9 ps (r3)
+Static drop, VDD and VSS           1.54% and 1.33% (r3)        1.54% and 1.33% (r3)
+Power at the sustained workload    157.4 mW (r3)               158.0 mW (r3)
 =================================  ==========================  ==============================

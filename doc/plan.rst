@@ -297,21 +297,21 @@ They come in groups of thirteen, each with its own tie cell. The mix covers
 what a small logic fix usually needs: a gate or two, an inversion, a mux and
 a register.
 
-==================  ========  =========================================
-Cell                Per group  Use
-==================  ========  =========================================
-``NAND2x1``         2         two-input logic
-``NOR2x1``          2         two-input logic
-``INVx1``           2         inversion, and the select of the mux
-``BUFx2``           1         a buffer for a long new net
-``AOI21x1``         1         and-or logic
-``OAI21x1``         1         or-and logic
-``AOI22x1``         1         and-or logic
-``OAI22x1``         1         or-and logic
-``AO22x1``          1         a 2:1 mux with one inverter, as the kit has no mux cell
-``SDFHx1``          1         a register
-``TIELOx1``         1         ties every input of the group low
-==================  ========  =========================================
+==============  =========  ========================================================
+Cell            Per group  Use
+==============  =========  ========================================================
+``NAND2x1``     2          two-input logic
+``NOR2x1``      2          two-input logic
+``INVx1``       2          inversion, and the select of the mux
+``BUFx2``       1          a buffer for a long new net
+``AOI21x1``     1          and-or logic
+``OAI21x1``     1          or-and logic
+``AOI22x1``     1          and-or logic
+``OAI22x1``     1          or-and logic
+``AO22x1``      1          a 2:1 mux with one inverter, as the kit has no mux cell
+``SDFHx1``      1          a register
+``TIELOx1``     1          ties every input of the group low
+==============  =========  ========================================================
 
 The count is one spare for every hundred logic cells at global placement,
 rounded to whole groups: 38 groups (494 spares and 38 tie cells) in the base
@@ -595,11 +595,9 @@ The stage's margin is the 10 ps that the block keeps plus the difference
 between the stage's timing and sign-off's on the same layout, with some room
 for its spread. Sign-off extracts the layout itself, and read hold at FF
 1.8 ps lower than the stage's extraction on the trial of release 1.0 (run h2)
-and 0.2 and 0.7 ps lower on the base and final layouts of release 1.1 (run
-h3). With 13 ps the stage keeps both revisions above 14 ps at sign-off. The
-worst hold paths are then links between two flops on one leaf buffer, which
-meet hold by 13 to 15 ps with no repair, so a larger margin would only add
-delay cells to links that already pass.
+and 1.8 and 1.2 ps lower on the base and final layouts of release 1.1 (run
+h3). With 13 ps the stage keeps both revisions above 11 ps at sign-off, at
+the cost of about 40 hold cells in each.
 
 Area and size
 -------------

@@ -338,15 +338,15 @@ parentheses.
      - not run
      - not run
    * - `h3 <h3_eco_stage_hold_margin.rst>`_
-     - ECO stage and 10 ps route repair in both revisions, sign-off timing of each
+     - ECO stage and 10 ps route repair in both revisions, first with padding (s6, s7), as released (r3)
      - 200.3 x 133.5
-     - 0 (+72.9 base, +73.1 final)
+     - 0 (+72.8 base, +73.1 final)
      - 0
-     - +14.9 and +14.4 at FF
+     - +11.3 and +11.9 at FF
      - 0 short of tracks
      - 0 router violations
-     - 10,268 and 10,938
-     - 49.4% and 52.6%
+     - 10,179 and 10,845
+     - 49.0% and 52.1%
    * - `s6 <s6_base_signoff.rst>`_
      - whole sign-off of the base with spare cells and the ECO stage, release bars, SIGNOFF PASS
      - 200.3 x 133.5
@@ -367,6 +367,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,938
      - 52.6%
+   * - `r3 <r3_release.rst>`_
+     - release 1.1: make signoff from a clean clone of 9fc95b6, both revisions SIGNOFF PASS with the release bars
+     - 200.3 x 133.5
+     - 0 (+72.8 base, +73.1 final)
+     - 0
+     - +11.3 and +11.9 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,179 and 10,845
+     - 49.0% and 52.1%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -105,30 +105,33 @@ Release 1.1 layouts
 -------------------
 
 ``make views`` and ``make read-views`` were run again on the layouts of
-release 1.1: the base of run s6 (DEF SHA-256 4368e704bd12fa3a) and the final
-revision with the wake fix of run w2 (4202514d2d78ddee), which run s7 signed
-off. Both passed every read, and the netlist and GDS of the views are again
-byte for byte those of the layouts.
+release 1.1, which the release run r3 rebuilt byte for byte: the base (DEF
+SHA-256 10ddd05cb0678578) and the final revision with the wake fix of run w2
+(e882bec947e11090). Both passed every read, and the netlist and GDS of the
+views are again byte for byte those of the layouts.
 
 =========================================  ==============  ==============
-Figure                                     Base (s6)       Final (s7)
+Figure                                     Base (r3)       Final (r3)
 =========================================  ==============  ==============
 GDS child cells                            194             191
-Instances linked (cells and macros)        62,820          67,729
-``req_valid`` clock-to-output, SS (ps)     345.7           339.3
-``req_valid`` clock-to-output, TT (ps)     254.1           252.7
-``req_valid`` clock-to-output, FF (ps)     202.7           204.0
-``host_wvalid`` hold at the pin, SS (ps)   154.0           150.9
-``host_wvalid`` hold at the pin, FF (ps)   101.8           111.4
-Flat read, setup and hold at SS (ps)       +67.8, +36.3    +63.7, +31.0
-Flat read, setup and hold at FF (ps)       +324.5, +15.1   +293.3, +14.8
+Instances linked (cells and macros)        61,300          66,148
+``req_valid`` clock-to-output, SS (ps)     345.7           339.4
+``req_valid`` clock-to-output, TT (ps)     254.1           252.8
+``req_valid`` clock-to-output, FF (ps)     202.7           204.1
+``clk`` clock tree path, SS (ps)           217 to 273      224 to 273
+``clk`` clock tree path, FF (ps)           132 to 167      138 to 176
+``cfg_clk`` clock tree path, SS (ps)       232 to 267      255 to 290
+``host_wvalid`` hold at the pin, SS (ps)   154.0           151.2
+``host_wvalid`` hold at the pin, FF (ps)   101.8           111.6
+Flat read, setup and hold at SS (ps)       +67.7, +33.6    +63.7, +28.4
+Flat read, setup and hold at FF (ps)       +324.4, +13.0   +293.3, +13.1
 =========================================  ==============  ==============
 
-Sign-off found +14.9 ps of hold at FF in the base (run s6) and +14.4 ps in
-the final revision, so the flat read comes out 0.2 and 0.4 ps higher, closer
-than on release 1.0 (0.6 ps lower and 2.6 ps higher). The spare cells are in
-the netlist and the LEF's obstructions like any other cell. The clock tree
-paths of the models were not read again on these layouts.
+Sign-off found +11.3 ps of hold at FF in the base and +11.9 ps in the final
+revision (run r3), so the flat read comes out 1.7 and 1.2 ps higher. The spare cells are in the
+netlist and the LEF's obstructions like any other cell. The views of the
+layouts of runs s6 and s7, which had about 1,500 more hold cells each (run
+h3), read +15.1 and +14.8 ps of hold at FF flat.
 
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
