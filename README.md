@@ -59,7 +59,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 15.2 minutes from a clean clone of commit 25baf55.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 12.5 minutes from a clean clone of commit 7c72e28.
 
 Other targets:
 
