@@ -5,5 +5,8 @@ PNR_THREADS := 6
 PNR := laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_VERSION := laypnr --version
 
+# Procedures that wrap laypnr's own options, sourced by every timed stage
+export TOOL_COMMANDS := tools/commands.tcl
+
 # OpenROAD reads the DEF that laypnr writes, since it cannot read laypnr's database.
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2
