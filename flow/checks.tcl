@@ -1,5 +1,8 @@
 # Checks shared by the timed stages
 
+# Commands that only the place-and-route tool offers
+source $::env(TOOL_COMMANDS)
+
 # A constraint that matches nothing is only a warning while reading, so it is made an error here.
 proc read_constraints {sdc} {
   utl::teeStringBegin

@@ -101,9 +101,8 @@ foreach inst [$block getInsts] {
 # Only ends that miss the margin are repaired. By default the repair also pads ends that meet
 # it narrowly, so each run on its own result would add more cells.
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep \
-  -skip_cell_moves -skip_placing_again -hold_missed_only -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+repair_hold_missed $eco_hold_margin $eco_setup_keep
+repair_setup_in_place $eco_setup_margin
 foreach inst $port_buffers {
   $inst setDoNotTouch 0
 }
@@ -210,20 +209,11 @@ dict for {kind count} $kinds {
   puts $counts "  $count $kind"
 }
 close $counts
-puts [read [set file [open $stage_dir/changes.txt]]][close $file]
+set counts [open $stage_dir/changes.txt]
+puts [read $counts]
+close $counts
 
 # Router check, after routing and after fill
-proc router_violations {report} {
-  file delete $report
-  detailed_route -check_only -output_drc $report
-  set violations 0
-  if {[file exists $report]} {
-    set file [open $report]
-    set violations [regexp -all {violation type} [read $file]]
-    close $file
-  }
-  return $violations
-}
 set violations [router_violations $stage_dir/drc_check.rpt]
 puts "router violations: $violations"
 if {$filled > 0} {

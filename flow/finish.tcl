@@ -40,13 +40,7 @@ if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
 }
 
 # Final checks
-detailed_route -check_only -output_drc $stage_dir/drc.rpt
-set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-  set file [open $stage_dir/drc.rpt]
-  set violations [regexp -all {violation type} [read $file]]
-  close $file
-}
+set violations [router_violations $stage_dir/drc.rpt]
 puts "router violations after fill: $violations"
 set faults [check_wiring]
 puts "wiring faults: $faults"

@@ -18,7 +18,7 @@ SCAN_CHAIN_FILE ?= $(if $(filter $(FINAL_NETLIST),$(SCAN_NETLIST)),$(ROUTED_SCAN
 HOOKS ?= tools/hooks
 stage_hook = $(wildcard $(HOOKS)/$(1).tcl)
 
-SETTINGS_cts := Placement repair
+SETTINGS_cts := Placement repair|Clock tree
 SETTINGS_route := Placement repair
 SETTINGS_eco := Placement repair|ECO
 SETTINGS_final := Placement repair

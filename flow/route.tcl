@@ -162,15 +162,7 @@ if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
   source $::env(STAGE_HOOK)
 }
 
-# The check counts the markers in its report, as the command returns no count.
-file delete $stage_dir/drc_check.rpt
-detailed_route -check_only -output_drc $stage_dir/drc_check.rpt
-set violations 0
-if {[file exists $stage_dir/drc_check.rpt]} {
-  set file [open $stage_dir/drc_check.rpt]
-  set violations [regexp -all {violation type} [read $file]]
-  close $file
-}
+set violations [router_violations $stage_dir/drc_check.rpt]
 puts "router violations: $violations"
 
 # Markers left here stay in the database for the sign-off routing check to judge, and the

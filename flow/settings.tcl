@@ -96,6 +96,10 @@ set scan_enable_fanout 24
 set scan_enable_upper_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_upper_fanout 8
 
+# Clock tree
+set clock_max_skew 30
+set clock_max_slew 50
+
 # Placement repair
 set slew_margin 10
 set cap_margin 10

@@ -4,7 +4,7 @@ LAYOUT_STAGES := floorplan pdn scan_swap global_place spares scan_stitch place
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 SCAN_CHAINS := $(BUILD)/scan_stitch/scan_chains.tsv
-FLOW_COMMON := flow/libraries.tcl flow/checks.tcl
+FLOW_COMMON := flow/libraries.tcl flow/checks.tcl $(TOOL_COMMANDS)
 
 .PHONY: $(LAYOUT_STAGES) check-floorplan check-floorplan-bad picture
 .PRECIOUS: $(STAMPS)/layout_% $(BUILD)/%/$(TOP).odb

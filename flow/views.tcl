@@ -51,4 +51,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing model
-write_timing_model -corner $corner -library_name ${design}_${mode}_$corner $views_dir/$design.$mode.$corner.lib
+write_corner_model $corner ${design}_${mode}_$corner $views_dir/$design.$mode.$corner.lib
