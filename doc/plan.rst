@@ -634,9 +634,11 @@ stage, which brings the hold buffers to about 9,000 and utilization after
 routing from 49.5% to 48.5%. The final revision synthesizes to about 9.9%
 more cells than the base and places at 47.8%, 3.5 points above it, as
 planned. A drain queue of 48 entries that holds back the line tracker when
-full was measured at about 5,700 cells less, and is held back until it has
-had the review that an architecture change needs. Current figures are kept
-in the run records in ``runs/``, not here.
+full saves about 5,800 cells in the base revision and 5,700 in the final one.
+The base revision's drain falls behind its host writes under the sustained
+workload, though, and filled that queue within the 20,000-cycle window (run
+w3), so the queue keeps its 144 entries. Current figures are kept in the run
+records in ``runs/``, not here.
 
 Revisions
 ---------

@@ -377,6 +377,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,179 and 10,845
      - 49.0% and 52.1%
+   * - `w3 <w3_drain_queue_48.rst>`_
+     - drain queue of 48 entries with the tracker held back when full, on the RTL of both revisions; base fails its workload over 20,000 cycles, not adopted
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6,474 and 7,099 synthesized, against 7,777 and 8,396
+     - not run
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
