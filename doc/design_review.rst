@@ -11,7 +11,12 @@ of the protocol models (M rows) and of the tests are added as new rows. The
 final revision changes the architecture, so its specification had the same
 kind of independent review, given only the requirements, the interface
 specification and the plan, that had no part in writing them. Its findings are
-the R3 rows.
+the R3 rows. The proposed 48-entry drain queue, which holds the line tracker
+back when full, had the same review, given the requirements, the plan with the
+proposal and the interface specification. Its findings are the Q rows. The
+proposal was built and measured (run w3), failed the base revision's
+sustained workload, and stays out, so the queue keeps 144 entries and the Q
+rows are answered by that run.
 
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
@@ -313,3 +318,55 @@ are the message model and the pipeline model, run by ``make model``.
        interface specification states the turn-taking and its bound (run w2).
      - ``test=fence,then=wake_turns`` of the final revision, seen failing on
        the fixed order; ``test=workload`` with ``+workload_cycles=200000``
+   * - Q-1
+     - 48-entry drain queue. At one write a cycle the queue never drains below
+       its peak, so every lost head cycle stays for the rest of the run. A
+       32-cycle credit gap and a later 25-cycle gap fill the queue and
+       ``host_wready`` falls. The queue budgets about 50 lost cycles over a
+       run, not one stall.
+     - high
+     - The queue keeps 144 entries. The base revision drains 0.997 requests a
+       cycle, and its queue held 56 entries in the 20,000-cycle workload and
+       121 over 200,000 cycles.
+     - run w3 (``test=workload`` of the base with 48 entries: 19,992 writes in
+       20,000 cycles)
+   * - Q-2
+     - 48-entry drain queue. A push that goes straight into the empty head
+       register is not counted back, so the free-entry count leaks under
+       light traffic until the engine hangs with an empty queue.
+     - medium
+     - Not built, since the queue keeps 144 entries. The trial of run w3
+       counted every load of the head register.
+     - run w3
+   * - Q-3
+     - 48-entry drain queue. One flush makes up to 17 pushes after a single
+       check for a free entry, so a get behind three open lines writes into a
+       full queue.
+     - medium
+     - Not built. The trial of run w3 held every store at I2 while the
+       registered count was zero, and the queue asserted that no push met a
+       full queue.
+     - run w3
+   * - Q-4
+     - 48-entry drain queue. A wait that depends on the full open-line compare
+       and the merged mask must stop the I1 and I2 registers in the same cycle,
+       on the one-cycle path at I2.
+     - medium
+     - Not built. The trial of run w3 took the wait from a registered flag,
+       and the worst slack into the line tracker at synthesis did not fall.
+     - run w3
+   * - Q-5
+     - 48-entry drain queue. An idle close held by a full queue lets a later
+       store merge into the line after 2T, so one put leaves where the
+       interface requires two.
+     - low
+     - Not built. With the wait of Q-4 no store passes I2 while the queue is
+       full.
+     - run w3
+   * - Q-6
+     - 48-entry drain queue. The plan stated both queue sizes as current, and
+       its flop and chain figures belonged to the larger queue.
+     - low
+     - The plan keeps the 144-entry queue and gives the trial's saving as a
+       measured figure only.
+     - plan, Area and size
