@@ -396,6 +396,7 @@ module contagem_fma #(
 
   fma_wcb u_wcb (
     .clk              (clk),
+    .scan_en          (scan_en),
     .wcb_write_valid  (wcb_write_valid),
     .wcb_write_line   (wcb_write_line),
     .wcb_write_alloc  (wcb_write_alloc),
@@ -496,6 +497,7 @@ module contagem_fma #(
   fma_response u_response (
     .clk                       (clk),
     .rst_n                     (core_reset_n),
+    .scan_en                   (scan_en),
     .cfg_in_reset              (cfg_in_reset),
     .core_busy                 (core_busy),
     .rsp_valid                 (rsp_valid),
@@ -529,6 +531,7 @@ module contagem_fma #(
   fma_counters u_counters (
     .clk                       (clk),
     .rst_n                     (core_reset_n),
+    .scan_en                   (scan_en),
     .core_busy                 (core_busy),
     .issue_read_enable         (issue_read_enable),
     .issue_read_address        (issue_read_address),

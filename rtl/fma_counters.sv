@@ -8,6 +8,7 @@ module fma_counters
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        core_busy,
 
   // issue side
@@ -124,6 +125,7 @@ module fma_counters
     .WIDTH (64)
   ) u_issue_count (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (issue_read_enable),
     .read_address  (issue_read_address),
     .read_data     (issue_read_data),
@@ -214,6 +216,7 @@ module fma_counters
     .WIDTH (64)
   ) u_complete_count (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (complete_op_valid),
     .read_address  (complete_op_window[7:2]),
     .read_data     (complete_read_data),

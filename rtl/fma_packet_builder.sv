@@ -411,12 +411,13 @@ module fma_packet_builder
     .DEPTH (WINDOWS),
     .WIDTH (128)
   ) u_desc_addr (
-    .clk        (clk),
-    .enable     (desc_enable),
-    .write      (d1_desc_write),
-    .address    (read_window),
-    .write_data (desc_addr),
-    .read_data  (desc_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (desc_enable),
+    .write       (d1_desc_write),
+    .address     (read_window),
+    .write_data  (desc_addr),
+    .read_data   (desc_read_data)
   );
 
   // The done toggle has no core reset, so a write finished before rst_n is never reported

@@ -7,6 +7,7 @@ module fma_response
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_in_reset,
   input  logic         core_busy,
 
@@ -294,6 +295,7 @@ module fma_response
     .WIDTH (64)
   ) u_tag_table_0 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   ((table_read && !head_reference[7]) || (attr_read_valid && !attr_read_half)),
     .read_address  (attr_read_valid ? attr_read_line : head_reference[6:0]),
     .read_data     (table_read_data[0]),
@@ -308,6 +310,7 @@ module fma_response
     .WIDTH (64)
   ) u_tag_table_1 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   ((table_read && head_reference[7]) || (attr_read_valid && attr_read_half)),
     .read_address  (attr_read_valid ? attr_read_line : head_reference[6:0]),
     .read_data     (table_read_data[1]),

@@ -6,6 +6,7 @@ module fma_sram_sp #(
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             enable,
   input  logic             write,
   input  logic [AW-1:0]    address,
@@ -13,10 +14,21 @@ module fma_sram_sp #(
   output logic [WIDTH-1:0] read_data
 );
 
+  // The clock runs only in enabled cycles, because the macro's clock pin takes its Liberty
+  // energy on every edge.
+  logic macro_clock;
+
+  fma_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clock)
+  );
+
   // Any other size instantiates a module that does not exist, so that elaboration fails.
   if (DEPTH == 256 && WIDTH == 64) begin : g_256x64
     fakeram_256x64 u_macro (
-      .clk     (clk),
+      .clk     (macro_clock),
       .ce_in   (enable),
       .we_in   (write),
       .addr_in (address),
@@ -25,7 +37,7 @@ module fma_sram_sp #(
     );
   end else if (DEPTH == 256 && WIDTH == 128) begin : g_256x128
     fakeram_256x128 u_macro (
-      .clk     (clk),
+      .clk     (macro_clock),
       .ce_in   (enable),
       .we_in   (write),
       .addr_in (address),

@@ -6,6 +6,7 @@ module fma_sram_tp #(
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             read_enable,
   input  logic [AW-1:0]    read_address,
   output logic [WIDTH-1:0] read_data,
@@ -15,14 +16,33 @@ module fma_sram_tp #(
   input  logic [WIDTH-1:0] write_mask
 );
 
+  // Each port's clock runs only in the cycles it is enabled, because the macro's clock pins
+  // take their Liberty energy on every edge whether or not the port is enabled.
+  logic read_clock;
+  logic write_clock;
+
+  fma_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clock)
+  );
+
+  fma_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock)
+  );
+
   // Any other size instantiates a module that does not exist, so that elaboration fails.
   if (DEPTH == 128 && WIDTH == 64) begin : g_128x64
     fakeregfile_128x64 u_macro (
-      .rclk      (clk),
+      .rclk      (read_clock),
       .ren_in    (read_enable),
       .raddr_in  (read_address),
       .rdata_out (read_data),
-      .wclk      (clk),
+      .wclk      (write_clock),
       .wen_in    (write_enable),
       .waddr_in  (write_address),
       .wdata_in  (write_data),
@@ -30,11 +50,11 @@ module fma_sram_tp #(
     );
   end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
     fakeregfile_64x64 u_macro (
-      .rclk      (clk),
+      .rclk      (read_clock),
       .ren_in    (read_enable),
       .raddr_in  (read_address),
       .rdata_out (read_data),
-      .wclk      (clk),
+      .wclk      (write_clock),
       .wen_in    (write_enable),
       .waddr_in  (write_address),
       .wdata_in  (write_data),

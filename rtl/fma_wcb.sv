@@ -2,6 +2,7 @@
 
 module fma_wcb (
   input  logic         clk,
+  input  logic         scan_en,
 
   // I3 write
   input  logic         wcb_write_valid,
@@ -34,6 +35,7 @@ module fma_wcb (
       .WIDTH (64)
     ) u_wcb_data (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (wcb_read_enable),
       .read_address  (wcb_read_line),
       .read_data     (wcb_read_data[lane * 64 +: 64]),
@@ -58,6 +60,7 @@ module fma_wcb (
     .WIDTH (64)
   ) u_wcb_valid (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (wcb_read_enable),
     .read_address  (wcb_read_line),
     .read_data     (wcb_read_valid),

@@ -68,12 +68,13 @@ module fma_window_lookup
     .DEPTH (WINDOWS),
     .WIDTH (64)
   ) u_desc_ctrl (
-    .clk        (clk),
-    .enable     (control_enable),
-    .write      (control_write),
-    .address    (i0_window),
-    .write_data (desc_ctrl),
-    .read_data  (control_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (control_enable),
+    .write       (control_write),
+    .address     (i0_window),
+    .write_data  (desc_ctrl),
+    .read_data   (control_word)
   );
 
   // window enable map
