@@ -14,36 +14,150 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Macro clock pins off the tree
-# The tree builder would give the fifteen macros a tree of their own, clocked well before the
-# flops. Their pins come off the clock now and join a leaf of the register tree afterwards.
-set macro_clock_pins {}
+# Macro clock gates off the tree
+# Each macro port has a clock gate of its own, driving nothing but the macro's 25 fF clock pin.
+# Left to the tree builder, such a gate would sit at a leaf and clock its macro one gate delay
+# after the flops, which costs hold at every macro input. The gates come off the clock now and
+# take the place of a leaf buffer afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set gate {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate eq {}} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set root [$gate_clock getNet]
+    if {[llength [$root getBTerms]] != 1} {
+      error "clock gate [$gate getName] of [$inst getName] is not fed from a clock port"
+    }
+    lappend macro_gates [list $gate [[lindex [$root getBTerms] 0] getName]]
+    $gate_clock disconnect
   }
 }
-puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "[llength $macro_gates] macro clock gates taken off the tree"
+
+# Large clock gates split by place
+# A gate of a wide pipeline register drives over 500 flops across most of the south band, so
+# the tree below it is three levels deep and the tree builder balances every other register
+# to it. Such a gate is copied once for every group of flops close together, the groups made
+# by halving the gate's flops across their longer extent until each is small enough. Every
+# copy shares the enable and test enable of the gate and sits in the middle of its group, so it
+# stands at the level of a leaf buffer.
+proc split_by_place {flops size} {
+  if {[llength $flops] <= $size} {
+    return [list $flops]
+  }
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list [lindex [$flop getLocation] $axis] $flop]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]
+}
+
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set flops {}
+  foreach iterm [$gated_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {[llength $flops] <= $gate_split_limit || [llength [$gated_net getITerms]] != [llength $flops] + 1} {
+    continue
+  }
+  set copy 0
+  foreach group [split_by_place $flops $clock_cluster_size] {
+    set name "[$gate getName]_copy_$copy"
+    set clone [odb::dbInst_create $block [[ord::get_db] findMaster $gate_copy_cell] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    # The scan enable tree is dont_touch, and is held so again once the copy is on it.
+    foreach pin {CLK ENA SE} {
+      set input [[$gate findITerm $pin] getNet]
+      set held [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      [$clone findITerm $pin] connect $input
+      $input setDoNotTouch $held
+    }
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      set clock_pin [$flop findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr copy
+  }
+  foreach iterm [$gate getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm getSigType] ni {POWER GROUND} && $input ne "NULL"} {
+      set held [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      $iterm disconnect
+      $input setDoNotTouch $held
+    }
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
+  incr split_gates
+  incr gate_copies $copy
+}
+global_connect
+detailed_placement
+puts "$split_gates clock gates split into $gate_copies copies"
 
 # Tree
 # Clock wires are estimated as M5, where the tree runs, instead of the platform's mean of all
 # layers, which is more than twice as resistive.
 set_wire_rc -clock -layer M5
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -max_slew 50
+build_clock_tree $clock_max_skew $clock_max_slew -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
 
-# Macro clock pins on the register tree
-# A macro clock pin takes 25 fF, as much as forty flops, so a macro does not share a leaf
-# net. It gets a leaf buffer of its own beside the nearest ungated leaf buffer of its clock,
-# fed from the same branch, and so comes at about the latency of that leaf's flops.
+# Macro clock gates on the register tree
+# Each gate joins the branch that feeds the nearest ungated leaf buffer of its clock (or a
+# branch higher up, as set), and is sized up to drive the macro's pin at once, so that it
+# stands in for a leaf buffer and its macro is clocked close to the flops of that leaf.
 proc ungated_leaf {net port} {
   while {1} {
     if {[llength [$net getBTerms]] > 0} {
@@ -84,35 +198,34 @@ foreach net [$block getNets] {
   }
 }
 
-set macro_leaves {}
-foreach entry $macro_clock_pins {
-  lassign $entry iterm port
-  set macro [$iterm getInst]
-  if {![dict exists $macro_leaves [$macro getName]]} {
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    foreach leaf [dict get $leaves $port] {
-      lassign $leaf buffer leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} {
-        set best [list $buffer $distance]
+foreach entry $macro_gates {
+  lassign $entry gate port
+  lassign [$gate getLocation] x y
+  set best {}
+  foreach leaf [dict get $leaves $port] {
+    lassign $leaf buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $buffer $distance]
+    }
+  }
+  set net [[[lindex $best 0] findITerm A] getNet]
+  for {set level 1} {$level < $macro_gate_levels} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    set branch [[[lindex $best 0] findITerm A] getNet]
-    # The net is named apart from its buffer, since a SPEF reader takes net:node for inst:pin.
-    set index [llength [dict keys $macro_leaves]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_${index}_$port]
-    set net [odb::dbNet_create $block clknet_macro_${index}_$port]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    dict set macro_leaves [$macro getName] $net
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  $iterm connect [dict get $macro_leaves [$macro getName]]
+  [$gate findITerm CLK] connect $net
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
 }
-puts "[dict size $macro_leaves] macros on leaf buffers of their own"
+puts "[llength $macro_gates] macro clock gates on branches of the register tree"
 global_connect
 
 # Clock nets after the macros joined
@@ -140,12 +253,14 @@ if {[llength $delay_buffers] > 0} {
   set_dont_touch $delay_buffers
 }
 
-# Scan chains in leaf order
-# The chains were stitched by location before the tree existed, so about 60% of the links
-# joined flops on different leaf buffers, and the capture flop's later clock took the hold
-# margin of such a link. Each chain keeps its flops and its two halves, but within a half the
-# flops of one clock net now follow each other, nearest first, so that hold repair is left
-# with the links between clock nets. The routed netlist goes with this stage's chain table.
+# Scan chains by leaf
+# The chains were stitched by location before the tree existed, in narrow columns that cut
+# across the leaf clusters, so most links joined flops on different leaf nets, and the capture
+# flop's later clock took the hold margin of such a link. The flops of each clock are stitched
+# anew here, leaf net by leaf net. The leaf nets follow a serpentine through bands of the core,
+# so that neighbouring leaves, which mostly share a branch, follow each other, and the chains
+# are cut from that one sequence in equal lengths. Within a leaf the flops go nearest first.
+# The routed netlist goes with this stage's chain table.
 
 # The scan input or scan_out buffer at the end of a link, and the buffers on the way. A buffer
 # of slew repair may also drive functional loads.
@@ -178,63 +293,65 @@ set chain_table [open $stage_dir/scan_chains.tsv w]
 puts $chain_table "chain\tposition\tclock\tinstance"
 set links_before 0
 set links_after 0
-for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
-  set clock [expr {$chain < $clk_chains ? "clk" : "cfg_clk"}]
+set link_buffers {}
+set first_chain(clk) 0
+set chain_count(clk) $clk_chains
+set first_chain(cfg_clk) $clk_chains
+set chain_count(cfg_clk) $cfg_chains
+foreach clock {clk cfg_clk} {
 
-  # the chain as stitched, from its scan_in port
+  # the flops of this clock's chains, as stitched, from each scan_in port
   # Placement repair may already have put a buffer on a link, so a link is followed through
-  # buffers to the next scan input. Buffers that serve links alone go once the chain is
+  # buffers to the next scan input. Buffers that serve links alone go once the chains are
   # stitched anew, and hold repair below sees the new links.
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set scan_out_buffer [$block findInst scan_out_buffer_$chain]
-  set scan_out_input [$scan_out_buffer findITerm A]
   set flops {}
-  set link_buffers {}
-  set net $port_net
-  while {1} {
-    lassign [scan_link_end $net $scan_out_buffer] next buffers
-    set link_buffers [concat $link_buffers $buffers]
-    if {$next eq {} || $next eq $scan_out_buffer} {
-      break
+  for {set chain $first_chain($clock)} {$chain < $first_chain($clock) + $chain_count($clock)} {incr chain} {
+    set scan_out_buffer [$block findInst scan_out_buffer_$chain]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous {}
+    while {1} {
+      lassign [scan_link_end $net $scan_out_buffer] next buffers
+      set link_buffers [concat $link_buffers $buffers]
+      if {$next eq {} || $next eq $scan_out_buffer} {
+        break
+      }
+      lappend flops $next
+      set leaf [[$next findITerm CLK] getNet]
+      if {$previous ne {} && $leaf ne $previous} {
+        incr links_before
+      }
+      set previous $leaf
+      set net [[$next findITerm QN] getNet]
     }
-    lappend flops $next
-    set net [[$next findITerm QN] getNet]
-  }
-  if {$next ne $scan_out_buffer} {
-    error "chain $chain does not run from QN to SI all the way to its scan_out buffer"
+    if {$next ne $scan_out_buffer} {
+      error "chain $chain does not run from QN to SI all the way to its scan_out buffer"
+    }
   }
 
-  # groups of one clock net within a half, in the order of their mean position
+  # leaf nets in serpentine order of their mean position
   set groups [dict create]
-  set half [expr {[llength $flops] / 2}]
-  set position 0
-  set previous {}
   foreach inst $flops {
-    set key [list [[[$inst findITerm CLK] getNet] getName] [expr {$position < $half}]]
-    dict lappend groups $key [list $position $inst]
-    if {$previous ne {} && $key ne $previous} {
-      incr links_before
-    }
-    set previous $key
-    incr position
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
   }
+  set band_height [expr {int($scan_band_height * [$block getDbUnitsPerMicron])}]
   set ranked {}
-  dict for {key members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    lappend ranked [list [expr {double($sum) / [llength $members]}] $key]
+    set x [expr {$sum_x / [llength $members]}]
+    set band [expr {($sum_y / [llength $members]) / $band_height}]
+    lappend ranked [list $band [expr {$band % 2 ? -$x : $x}] $leaf]
   }
-  incr links_after [expr {[llength $ranked] - 1}]
-
-  set order {}
-  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found last_x last_y
-  foreach entry [lsort -real -index 0 $ranked] {
-    set left {}
-    foreach member [dict get $groups [lindex $entry 1]] {
-      lappend left [lindex $member 1]
-    }
+  set sequence {}
+  set last_x 0
+  set last_y 0
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $ranked]] {
+    set left [dict get $groups [lindex $entry 2]]
     while {[llength $left] > 0} {
       set nearest 0
       set nearest_distance {}
@@ -250,45 +367,61 @@ for {set chain 0} {$chain < $clk_chains + $cfg_chains} {incr chain} {
       }
       set inst [lindex $left $nearest]
       set left [lreplace $left $nearest $nearest]
-      lappend order $inst
+      lappend sequence $inst
       lassign [$inst getLocation] last_x last_y
     }
   }
 
-  # stitch in the new order
-  set net $port_net
-  set position 0
-  foreach inst $order {
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $net
-    set net [[$inst findITerm QN] getNet]
-    puts $chain_table "$chain\t$position\t$clock\t[string map {\\ {}} [$inst getName]]"
-    incr position
-  }
-  $scan_out_input disconnect
-  $scan_out_input connect $net
-  lassign [[lindex $order end] getLocation] x y
-  $scan_out_buffer setLocation $x $y
-
-  # Buffers and inverter pairs of the old links that now drive nothing go, from the scan
-  # input end back.
-  foreach buffer [lreverse $link_buffers] {
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
-      continue
-    }
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} {
-        $iterm disconnect
+  # chains of equal length, cut from the sequence
+  set total [llength $sequence]
+  set start 0
+  for {set index 0} {$index < $chain_count($clock)} {incr index} {
+    set chain [expr {$first_chain($clock) + $index}]
+    set end [expr {($total * ($index + 1)) / $chain_count($clock)}]
+    set order [lrange $sequence $start [expr {$end - 1}]]
+    set start $end
+    set scan_out_buffer [$block findInst scan_out_buffer_$chain]
+    set scan_out_input [$scan_out_buffer findITerm A]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set position 0
+    set previous {}
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [[$inst findITerm QN] getNet]
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous ne {} && $leaf ne $previous} {
+        incr links_after
       }
+      set previous $leaf
+      puts $chain_table "$chain\t$position\t$clock\t[string map {\\ {}} [$inst getName]]"
+      incr position
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    $scan_out_input disconnect
+    $scan_out_input connect $net
+    lassign [[lindex $order end] getLocation] x y
+    $scan_out_buffer setLocation $x $y
   }
 }
 close $chain_table
-puts "scan links between clock nets: $links_before as stitched, $links_after in leaf order"
+
+# Buffers and inverter pairs of the old links that now drive nothing go, from the scan input
+# end back.
+foreach buffer [lreverse $link_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "scan links between clock nets: $links_before as stitched, $links_after by leaf"
 detailed_placement
 
 # Constraints against the built tree

@@ -95,10 +95,20 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_enable_upper_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_upper_fanout 8
+set scan_band_height 13.5
 
 # Clock tree
 set clock_max_skew 30
 set clock_max_slew 50
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 32
+set clock_cluster_diameter 50
+set clock_buffer_distance 200
+set gate_split_limit 32
+set gate_copy_cell ICGx3_ASAP7_75t_L
+set macro_gate_levels 1
+set macro_gate_cell ICGx5_ASAP7_75t_L
 
 # Placement repair
 set slew_margin 10
