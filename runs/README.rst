@@ -388,5 +388,16 @@ parentheses.
      - 6,474 and 7,099 synthesized, against 7,777 and 8,396
      - not run
 
+   * - `a1 <a1_power_area.rst>`_
+     - power, area, clock trees and hold cells of release 1.1's routed layouts, read by four scripts; no layout run
+     - 200.3 x 133.5
+     - as r3
+     - as r3
+     - 9,516 and 9,394 hold cells
+     - as r3
+     - as r3
+     - 10,179 and 10,845
+     - as r3
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
