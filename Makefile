@@ -152,6 +152,23 @@ revision-signoff:
 	$(MAKE) -k $(OWN_CHECKS) || echo own checks >> $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "$(VARIANT) failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
+# Figures of the routed layout that sign-off does not judge: clock latency by tree level at SS
+# and FF, hold cells by cause, standard-cell area by kind, and power by group from the
+# sign-off run's own per-instance table.
+FIGURES := $(BUILD)/figures
+.PHONY: figures
+figures: $(FINAL_DB)
+	mkdir -p $(FIGURES)
+	for corner in SS FF; do \
+	  CORNER=$$corner ODB=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(BUILD)/final/$(TOP).spef REPORT=$(FIGURES)/tree_$$corner.txt \
+	      $(PNR) scripts/tree_report.tcl > $(FIGURES)/tree_$$corner.log 2>&1 || { tail -n 20 $(FIGURES)/tree_$$corner.log; exit 1; }; \
+	done
+	ODB=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(BUILD)/final/$(TOP).spef REPORT=$(FIGURES)/hold_cells.txt \
+	    $(PNR) scripts/hold_cells.tcl > $(FIGURES)/hold_cells.log 2>&1 || { tail -n 20 $(FIGURES)/hold_cells.log; exit 1; }
+	python3 scripts/area_kinds.py $(FINAL_DEF) | tee $(FIGURES)/area.txt
+	python3 scripts/power_groups.py $(BUILD)/signoff/full/power/instances.tsv --limits signoff/contagem_fma.limits.toml \
+	    | tee $(FIGURES)/power.txt
+
 # every landing
 # The design checks of both revisions run side by side, each on half of the twelve cores that
 # CI may take. The final revision's testbench fails on the base RTL, so its design checks wait

@@ -119,12 +119,13 @@ set routing_adjustment 0.25
 
 # ECO
 # Hold is repaired to 13 ps at FF on extracted parasitics, since sign-off reads about 2 ps less
-# than this stage and the block keeps 10 ps for flat timing in the chip. Hold repair keeps
-# 10 ps of setup, and setup repair aims at the route stage's 10 ps.
+# than this stage and the block keeps 10 ps for flat timing in the chip. Setup is repaired to
+# 55 ps at SS, since the block keeps 5% of the period (48 ps) for the chip's flat timing, and
+# hold repair keeps 50 ps of it.
 set eco_hold_cells */HB*_ASAP7_75t_L
 set eco_hold_margin 13
-set eco_setup_keep 10
-set eco_setup_margin 10
+set eco_setup_keep 50
+set eco_setup_margin 55
 
 # Picture
 set picture_width 1000
