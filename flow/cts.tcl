@@ -14,12 +14,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Macro clock gates off the tree
+# Macro clock gates
 # Each macro port has a clock gate of its own, driving nothing but the macro's 25 fF clock pin.
-# Left to the tree builder, such a gate would sit at a leaf and clock its macro one gate delay
-# after the flops, which costs hold at every macro input. The gates come off the clock now and
-# take the place of a leaf buffer afterwards.
-set macro_gates {}
+# The gate is sized up to drive that pin at once, and the tree builder balances it like any
+# other gate, which brings the macros to the flops' latency.
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -35,19 +34,14 @@ foreach inst [$block getInsts] {
         set gate [$other getInst]
       }
     }
-    if {$gate eq {}} {
+    if {$gate eq {} || [llength [$net getITerms]] != 2} {
       error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
     }
-    set gate_clock [$gate findITerm CLK]
-    set root [$gate_clock getNet]
-    if {[llength [$root getBTerms]] != 1} {
-      error "clock gate [$gate getName] of [$inst getName] is not fed from a clock port"
-    }
-    lappend macro_gates [list $gate [[lindex [$root getBTerms] 0] getName]]
-    $gate_clock disconnect
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    incr macro_gates
   }
 }
-puts "[llength $macro_gates] macro clock gates taken off the tree"
+puts "$macro_gates macro clock gates"
 
 # Large clock gates split by place
 # A gate of a wide pipeline register drives over 500 flops across most of the south band, so
@@ -154,81 +148,7 @@ build_clock_tree $clock_max_skew $clock_max_slew -root_buf $clock_root_buffer -b
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance
 
-# Macro clock gates on the register tree
-# Each gate joins the branch that feeds the nearest ungated leaf buffer of its clock (or a
-# branch higher up, as set), and is sized up to drive the macro's pin at once, so that it
-# stands in for a leaf buffer and its macro is clocked close to the flops of that leaf.
-proc ungated_leaf {net port} {
-  while {1} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  set driver NULL
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$driver eq "NULL" || $registers == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  foreach port {clk cfg_clk} {
-    if {[ungated_leaf $net $port]} {
-      lassign [[$driver getInst] getLocation] x y
-      dict lappend leaves $port [list [$driver getInst] $x $y]
-    }
-  }
-}
-
-foreach entry $macro_gates {
-  lassign $entry gate port
-  lassign [$gate getLocation] x y
-  set best {}
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf buffer leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $buffer $distance]
-    }
-  }
-  set net [[[lindex $best 0] findITerm A] getNet]
-  for {set level 1} {$level < $macro_gate_levels} {incr level} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  [$gate findITerm CLK] connect $net
-  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
-}
-puts "[llength $macro_gates] macro clock gates on branches of the register tree"
-global_connect
-
-# Clock nets after the macros joined
+# Clock nets
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -105,9 +105,8 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_buffer_distance 200
-set gate_split_limit 32
-set gate_copy_cell ICGx3_ASAP7_75t_L
-set macro_gate_levels 1
+set gate_split_limit 40
+set gate_copy_cell ICGx5_ASAP7_75t_L
 set macro_gate_cell ICGx5_ASAP7_75t_L
 
 # Placement repair
