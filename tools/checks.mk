@@ -1,10 +1,10 @@
-# Scan shift and reset checks in poppy, four-state
+# Scan shift, reset and get payload checks in poppy, four-state
 
 CHECK_SIM ?= poppy
 CHECK_THREADS := 3
 CHECKS_DIR := build/checks/$(VARIANT)
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad get-payload get-payload-bad
 
 # scan shift
 # The stitched netlist runs with the kit's cell models and without their specify blocks. The
@@ -57,3 +57,32 @@ reset-x-bad:
 	cat $(CHECKS_DIR)/reset_bad/check.txt
 	grep -q '^RESET X FAIL' $(CHECKS_DIR)/reset_bad/check.txt
 	grep -q 'rsp_credit unknown' $(CHECKS_DIR)/reset_bad/check.txt
+
+# get payload
+# The run passes when poppy exits with 0 and the testbench printed GET PAYLOAD PASS. The first
+# argument is the folder that the paths of the file list start from, the second the work folder.
+GET_PAYLOAD_SOURCES := $(wildcard tb/macros/*.sv) tests/get_payload/get_payload_tb.sv
+GET_PAYLOAD_SIMULATOR := $(CHECK_SIM) sim --top get_payload_tb --threads 1 --build-threads $(CHECK_THREADS)
+get_payload = mkdir -p $(2) \
+    && printf '%s\n' $(abspath $(addprefix $(1)/,$(RTL_FILES)) $(GET_PAYLOAD_SOURCES)) > $(2)/files.f \
+    && $(GET_PAYLOAD_SIMULATOR) -f $(2)/files.f > $(2)/sim.log 2>&1; status=$$?; \
+    grep '^GET PAYLOAD' $(2)/sim.log || tail -n 20 $(2)/sim.log; \
+    [ $$status -eq 0 ] && grep -q '^GET PAYLOAD PASS' $(2)/sim.log
+
+get-payload:
+	$(call get_payload,.,$(CHECKS_DIR)/get_payload)
+
+# The same check must fail on a copy of the RTL in which a get is not read from the buffer at D1,
+# and report the get's payload and return address.
+GET_PAYLOAD_BAD_DIR := $(CHECKS_DIR)/get_payload_bad
+GET_PAYLOAD_BAD_RTL := $(GET_PAYLOAD_BAD_DIR)/$(dir $(RTL_LIST))
+
+get-payload-bad:
+	rm -rf $(GET_PAYLOAD_BAD_DIR)
+	mkdir -p $(GET_PAYLOAD_BAD_RTL)
+	cp -r $(dir $(RTL_LIST)). $(GET_PAYLOAD_BAD_RTL)
+	patch -p1 -d $(GET_PAYLOAD_BAD_RTL).. < tests/cases/get_payload_bad.patch
+	! { $(call get_payload,$(GET_PAYLOAD_BAD_DIR),$(GET_PAYLOAD_BAD_DIR)/run); } > $(GET_PAYLOAD_BAD_DIR)/check.txt 2>&1
+	cat $(GET_PAYLOAD_BAD_DIR)/check.txt
+	grep -q '^GET PAYLOAD FAIL with credits: get payload ' $(GET_PAYLOAD_BAD_DIR)/check.txt
+	grep -q '^GET PAYLOAD FAIL with credits: get return address ' $(GET_PAYLOAD_BAD_DIR)/check.txt
