@@ -172,7 +172,8 @@ figures: $(FINAL_DB)
 # every landing
 # The design checks of both revisions run side by side, each on half of the twelve cores that
 # CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
-# until eco/rtl.patch is there, and CI says so.
+# until eco/rtl.patch is there, and CI says so. The get payload test and its failing case run
+# for the base revision only, because the failing case is a patch to the base's packet builder.
 CI_DESIGN_THREADS := 6
 CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final)
 
@@ -182,6 +183,8 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse $(addprefix ci-design-,$(CI_DESIGN_VARIANTS))
 	$(MAKE) reset-x
 	$(MAKE) reset-x-bad
+	$(MAKE) get-payload
+	$(MAKE) get-payload-bad
 	$(MAKE) VARIANT=final reset-x
 	$(MAKE) ci-flow
 

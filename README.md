@@ -59,7 +59,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 12.5 minutes from a clean clone of commit 7c72e28.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 12.5 minutes from a clean clone of commit 7c72e28.
 
 Other targets:
 
@@ -72,6 +72,8 @@ Other targets:
 | `make model` | the two Murphi models of the window protocol (outside CI, needs the Debian package rumur) |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged DEF |
+| `make get-payload` | a directed test in which a get follows a full put line and must send its own beat and return address, with and without a wait for credits |
+| `make get-payload-bad` | shows that test failing on a copy of the RTL in which a get is not read from the buffer |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools described in `tools/README.rst` with their versions and the step each one runs. The ASAP7 platform is read from `$FLOW_HOME`.
 
@@ -87,7 +89,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names a tool, with make includes and hooks |
 | `scripts/` | the project's own checks and helpers |
-| `tests/` | scan shift and reset checks, and their failing cases in `tests/cases/` |
+| `tests/` | scan shift and reset checks, the get payload test, and their failing cases in `tests/cases/` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | table of runs, run records, sign-off figures and pictures |
