@@ -19,7 +19,9 @@ second = members[3 * len(members) // 4]
 text = open(netlist).read()
 found = []
 for name in (first, second):
-    match = re.search(r"\\" + re.escape(name) + r" \s*\(.*?\.SI\((.*?)\)", text, re.S)
+    # Names with brackets or dots are escaped in the netlist, plain ones (the spare flops) are not.
+    pattern = r"(?:\\" + re.escape(name) + r" |(?<=\s)" + re.escape(name) + r")\s*\(.*?\.SI\((.*?)\)"
+    match = re.search(pattern, text, re.S)
     if not match:
         sys.exit(f"{name} not found in {netlist}")
     found.append(match)
