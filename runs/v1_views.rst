@@ -133,6 +133,40 @@ netlist and the LEF's obstructions like any other cell. The views of the
 layouts of runs s6 and s7, which had about 1,500 more hold cells each (run
 h3), read +15.1 and +14.8 ps of hold at FF flat.
 
+Release 1.2 layouts
+-------------------
+
+``make views`` and ``make read-views`` ran again on the layouts of release
+1.2, built from a clean clone of commit 71003b7 for the sign-off runs s8 and s9:
+the base (DEF SHA-256 2bddb9cdd98f140c) and the final revision
+(bb05a84dcf25b73d). Both passed every read, and the netlist and GDS of the
+views are byte for byte those of the layouts. The LEF lines are the same as
+before.
+
+=========================================  ==============  ==============
+Figure                                     Base (s8)       Final (s9)
+=========================================  ==============  ==============
+GDS child cells                            201             188
+Instances linked (cells and macros)        56,109          61,111
+``req_valid`` clock-to-output, SS (ps)     319.0           308.5
+``req_valid`` clock-to-output, TT (ps)     232.3           228.0
+``req_valid`` clock-to-output, FF (ps)     184.4           183.9
+``clk`` clock tree path, SS (ps)           170 to 218      180 to 227
+``clk`` clock tree path, TT (ps)           130 to 172      140 to 178
+``clk`` clock tree path, FF (ps)           109 to 150      119 to 152
+``cfg_clk`` clock tree path, SS (ps)       188 to 216      209 to 240
+``cfg_clk`` clock tree path, TT (ps)       141 to 158      156 to 173
+``cfg_clk`` clock tree path, FF (ps)       114 to 127      125 to 136
+``host_wvalid`` hold at the pin, SS (ps)   122.1           132.4
+``host_wvalid`` hold at the pin, FF (ps)   95.9            96.7
+Flat read, setup and hold at SS (ps)       +81.5, +29.2    +71.5, +27.9
+Flat read, setup and hold at FF (ps)       +310.1, +13.0   +315.8, +13.1
+=========================================  ==============  ==============
+
+The clock tree paths at SS are 44 to 55 ps shorter than in release 1.1, which the
+chip's tree must allow for. Sign-off found +12.7 ps of hold at FF in the base
+(run s8), so the flat read comes out 0.3 ps higher there.
+
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
 shift models under flat timing, and the TT parasitics, which hold the same
