@@ -399,5 +399,67 @@ parentheses.
      - 10,179 and 10,845
      - as r3
 
+   * - `g1 <g1_macro_clock_gates.rst>`_
+     - each macro port clocked through its own clock gate, enabled by the port's enable; base power at the workload from 157.4 to 146.4 mW (run s8)
+     - 200.3 x 133.5
+     - as s8
+     - as s8
+     - as s8
+     - as s8
+     - as s8
+     - as s8
+     - as s8
+   * - `c2 <c2_clock_tree_latency.rst>`_
+     - tries on the clock tree of the base at the clock tree stage, and the tree adopted: wide clock gates copied by place, SLVT tree cells; clk at SS 192 to 222 ps after routing, against 238 to 258
+     - 200.3 x 133.5
+     - 0 (+65.2 at the clock tree stage)
+     - 0
+     - 2,424 hold buffers at the clock tree stage
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `h4 <h4_hold_cells_by_cause.rst>`_
+     - hold cells by cause after the chains stitched by leaf net, the balanced macro clock gates and the shorter tree
+     - 200.3 x 133.5
+     - as s8
+     - as s8
+     - 4,386 and 4,215 hold cells, 46% and 45% of release 1.1
+     - as s8
+     - as s8
+     - 9,893 and 10,601
+     - as s8
+   * - `a2 <a2_area_recovery.rst>`_
+     - standard-cell area by kind after the changes of release 1.2, and power recovery tried at the clock tree stage (no change)
+     - 200.3 x 133.5
+     - as s8
+     - as s8
+     - as h4
+     - as s8
+     - as s8
+     - 9,893 and 10,601, 2.8% and 2.3% below release 1.1
+     - as s8
+   * - `s8 <s8_base_signoff.rst>`_
+     - whole sign-off of the base revision of release 1.2 from a clean clone of 71003b7, SIGNOFF PASS, recorded
+     - 200.3 x 133.5
+     - 0 (+87.2)
+     - 0
+     - +12.7 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 9,893
+     - 47.6%
+
+   * - `s9 <s9_final_signoff.rst>`_
+     - whole sign-off of the final revision of release 1.2 from a clean clone of 71003b7, SIGNOFF PASS, recorded; the scan check's failing case mended
+     - 200.3 x 133.5
+     - 0 (+79.7)
+     - 0
+     - +11.5 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,601
+     - 51.0%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11
