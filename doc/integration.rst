@@ -11,8 +11,8 @@ plan (``doc/plan.rst``).
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
-from the base's floorplan. The figures below are those of release 1.1: the
-base and final layouts of release run r3, which signed off both.
+from the base's floorplan. The figures below are those of release 1.2: the
+base and final layouts of the sign-off runs s8 and s9, which signed off both.
 
 Outline and pins
 ----------------
@@ -127,8 +127,8 @@ must keep the die, the core and every pin of the base, and
 ``make pin-match`` compares the two routed layouts pin by pin (name,
 direction, layers, shape, position, edge and order along the edge). In run
 m1 the final layout of run q1 kept all of them against the base of run s4,
-and the own checks of release run r3 found the same for the layouts of
-release 1.1.
+and the own checks of runs s8 and s9 found the same for the layouts of
+release 1.2.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -185,44 +185,49 @@ rising edges at those pins. Any offset there comes out of the margin of the
 paths between the domains. The AXI4-Lite master must run on ``cfg_clk``
 itself or on a clock in phase with it at the block's pins.
 
-Inside the block the clock reaches the registers about a quarter of a
-nanosecond after the pin. The clock tree stage reports these register
-latencies:
+Inside the block the clock reaches the registers about a fifth of a
+nanosecond after the pin. The final stage reports these register latencies
+on its own extraction (release 1.2, runs s8 and s9):
 
 ========  ==========  ==================  ==================
-Clock     Corner      Base, r3 (ps)       Final, r3 (ps)
+Clock     Corner      Base (ps)           Final (ps)
 ========  ==========  ==================  ==================
-clk       SS          238 to 258          245 to 269
-clk       FF          143 to 158          148 to 169
-cfg_clk   SS          246 to 249          268 to 271
-cfg_clk   FF          140 to 145          150 to 156
+clk       SS          192 to 222          204 to 229
+clk       FF          126 to 144          128 to 148
+cfg_clk   SS          200 to 205          220 to 225
+cfg_clk   FF          120 to 125          130 to 133
 ========  ==========  ==================  ==================
 
-Sign-off measured a clock skew of 18.8 ps and a spread of 9.9 ps at the port
-registers in the base, and 22.0 ps and 11.9 ps in the final revision (run r3).
+These are about 45 ps shorter than in release 1.1 (238 to 258 ps for ``clk``
+at SS in the base), so a chip balanced against release 1.1's models must be
+balanced again.
+
+Sign-off measured a clock skew of 29.4 ps and a spread of 13.5 ps at the port
+registers in the base, and 24.5 ps and 10.0 ps in the final revision (runs s8
+and s9).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
 therefore see the clock at the same time as ours, which means that the chip's
 clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
-(run v1, at zero input slew):
+(run v1, release 1.2 layouts, at the smallest input slew):
 
 ========  ======  ===============  ===============
-Clock     Corner  Base, r3 (ps)    Final, r3 (ps)
+Clock     Corner  Base (ps)        Final (ps)
 ========  ======  ===============  ===============
-clk       SS      217 to 273       224 to 273
-clk       TT      162 to 203       169 to 212
-clk       FF      132 to 167       138 to 176
-cfg_clk   SS      232 to 267       255 to 290
-cfg_clk   TT      170 to 190       185 to 206
-cfg_clk   FF      134 to 149       144 to 159
+clk       SS      170 to 218       180 to 227
+clk       TT      130 to 172       140 to 178
+clk       FF      109 to 150       119 to 152
+cfg_clk   SS      188 to 216       209 to 240
+cfg_clk   TT      141 to 158       156 to 173
+cfg_clk   FF      114 to 127       125 to 136
 ========  ======  ===============  ===============
 
 A chip that times the models with ideal clocks and no balancing will see
-large hold times at the inputs. For example, ``host_wvalid`` needs 154 ps of
-hold after the clock edge at the pin at SS and 102 ps at FF in the base, and
-151 ps and 112 ps in the final revision, because the capturing register is
+large hold times at the inputs. For example, ``host_wvalid`` needs 122 ps of
+hold after the clock edge at the pin at SS and 96 ps at FF in the base, and
+132 ps and 97 ps in the final revision, because the capturing register is
 clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
@@ -295,14 +300,14 @@ The limit is a static drop of 2% of the supply on each rail, from the chip's
 supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
-of the sustained workload (157.4 mW), is 1.54% on VDD (10.8 mV) and 1.33% on
-VSS (9.3 mV) in the base (run r3). The final revision gives the same 1.54%
-and 1.33% at 158.0 mW (run r3). The macro powers in that analysis are the
+of the sustained workload (146.4 mW), is 1.50% on VDD (10.5 mV) and 1.25% on
+VSS (8.8 mV) in the base (run s8). The final revision gives 1.49% and 1.11%
+at 145.8 mW (run s9). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
-supply as 0.70 V, and the same 10.8 mV would be 1.71% of the 0.63 V of the
+supply as 0.70 V, and the same 10.5 mV would be 1.67% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
-met but the sign-off figure does not. With the block at 1.54%, the chip's
-grid would have only 0.46% on VDD down to our pins. The block's own share must be agreed with the chip team
+met but the sign-off figure does not. With the block at 1.50%, the chip's
+grid would have only 0.50% on VDD down to our pins. The block's own share must be agreed with the chip team
 before the chip's grid is designed. A smaller share for the block would need
 a denser grid inside it.
 
@@ -313,13 +318,13 @@ The block has full scan with 32 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 29 are clocked by ``clk`` and chains 30 and 31
 by ``cfg_clk``. Every flop except the four of the reset synchronizers is on a
 chain, and registers behind clock gates shift because the gates' test enable
-is ``scan_en``. Chains are stitched after placement and ordered again by
-leaf buffer once the clock tree is built, so their contents and order differ
+is ``scan_en``. Chains are stitched after placement and stitched again by
+leaf net once the clock tree is built, so their contents and order differ
 between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run r3)                Final revision (run r3)
+Chains                       Base revision (run s8)                Final revision (run s9)
 ===========================  ====================================  ====================================
 0 to 29 (``clk``)            515 flops, except chains 2, 4, 7, 9,  534 flops, except chain 0 with 533
                              12, 14, 17, 19, 22, 24, 27 and 29
@@ -367,21 +372,20 @@ how a metal-only change uses them (Spare cells).
 Timing margins
 --------------
 
-The base revision meets setup at SS with +72.8 ps and hold with +11.3 ps at
-FF and +29.9 ps at SS, as sign-off timed it on its own extraction in release
-run r3. The final revision meets setup at SS with +73.1 ps and hold with
-+11.9 ps at FF and +29.6 ps at SS (run r3). Both figures hold in the func and
-the shift mode, with the specification's 8 ps of hold uncertainty already
-taken.
+The base revision meets setup at SS with +87.2 ps and hold with +12.7 ps at
+FF and +23.1 ps at SS, as sign-off timed it on its own extraction in run s8.
+The final revision meets setup at SS with +79.7 ps and hold with +11.5 ps at
+FF and +26.2 ps at SS (run s9). Both hold figures hold in the func and the
+shift mode, with the specification's 8 ps of hold uncertainty already taken.
+The block keeps at least 48 ps of setup (5% of the period) for the chip's
+flat timing.
 
 An integrator who times the block flat, inside the chip's netlist and with
 the chip's extraction and clock tree, can expect hold inside the block to
 come out 4 to 6 ps worse than the block alone. The block keeps at least
-10 ps of hold at FF for that (plan, Hold margin). The base's worst hold path
-ends at a buffer macro whose typical view sets its hold time, so that figure
-is an estimate. Our own flat read of the hand-off netlist and SPEF on the
-layout's extraction gave +13.0 ps at FF in the base and +13.1 ps in the final
-revision (run v1).
+10 ps of hold at FF for that (plan, Hold margin). Our own flat read of the
+hand-off netlist and SPEF on the layout's extraction gave +13.0 ps at FF in
+the base and +13.1 ps in the final revision (run v1).
 
 Hand-off views
 --------------
@@ -429,13 +433,13 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================
-Read                                       Base (r3 layout)   Final (r3 layout)
+Read                                       Base (s8 layout)   Final (s9 layout)
 =========================================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     345.7              339.4
-``req_valid`` clock-to-output, TT (ps)     254.1              252.8
-``req_valid`` clock-to-output, FF (ps)     202.7              204.1
-Instances linked (cells and macros)        61,300             66,148
-Flat read, setup at SS (ps)                +67.7              +63.7
+``req_valid`` clock-to-output, SS (ps)     319.0              308.5
+``req_valid`` clock-to-output, TT (ps)     232.3              228.0
+``req_valid`` clock-to-output, FF (ps)     184.4              183.9
+Instances linked (cells and macros)        56,109             61,111
+Flat read, setup at SS (ps)                +81.5              +71.5
 Flat read, hold at FF (ps)                 +13.0              +13.1
 =========================================  =================  =================
 
@@ -462,10 +466,10 @@ revision can be used.
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
-next. The clock-to-output of ``req_valid`` at SS is 345.7 ps in the base of
-release 1.1 (359.1 ps in release 1.0), and it has been 417.3, 343.6, 360.9
-and 339.4 ps in the four layouts of the final revision read so far, the last
-of which is that of release 1.1 (run v1). The chip must therefore be timed
+next. The clock-to-output of ``req_valid`` at SS is 319.0 ps in the base of
+release 1.2 (345.7 ps in release 1.1 and 359.1 ps in release 1.0), and it has
+been 417.3, 343.6, 360.9, 339.4 and 308.5 ps in the five layouts of the final
+revision read so far, the last of which is that of release 1.2 (run v1). The chip must therefore be timed
 with the models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
@@ -475,21 +479,21 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.1, whose release run r3 built both
+The figures come from release 1.2, whose sign-off runs s8 and s9 built both
 revisions from a clean clone and signed them off.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (r3)      202.446 x 135.540 (r3)
-Pin match against the base         reference                   PIN MATCH PASS (r3)
-Cells without taps and fill        61,285 (r3)                 66,133 (r3)
+Die (um)                           202.446 x 135.540 (s8)      202.446 x 135.540 (s9)
+Pin match against the base         reference                   PIN MATCH PASS (s9)
+Cells without taps and fill        56,094 (s8)                 61,096 (s9)
 Spare cells and tie cells          494 and 38                  546 and 42
-Utilization                        49.0% (r3)                  52.1% (r3)
-Longest scan chain                 516 flops (r3)              534 flops (r3)
-``req_valid`` clock-to-output, SS  345.7 ps (v1)               339.4 ps (v1)
-Worst setup slack, func at SS      +72.8 ps (r3)               +73.1 ps (r3)
-Worst hold slack, FF               +11.3 ps (r3)               +11.9 ps (r3)
-Static drop, VDD and VSS           1.54% and 1.33% (r3)        1.54% and 1.33% (r3)
-Power at the sustained workload    157.4 mW (r3)               158.0 mW (r3)
+Utilization                        47.6% (s8)                  51.0% (s9)
+Longest scan chain                 516 flops (s8)              534 flops (s9)
+``req_valid`` clock-to-output, SS  319.0 ps (v1)               308.5 ps (v1)
+Worst setup slack, func at SS      +87.2 ps (s8)               +79.7 ps (s9)
+Worst hold slack, FF               +12.7 ps (s8)               +11.5 ps (s9)
+Static drop, VDD and VSS           1.50% and 1.25% (s8)        1.49% and 1.11% (s9)
+Power at the sustained workload    146.4 mW (s8)               145.8 mW (s9)
 =================================  ==========================  ==============================

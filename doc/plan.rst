@@ -103,6 +103,14 @@ view, so any figure that rests on it is an estimate. No unit relies on
 reading an address in the cycle it is written, and each read-modify-write
 pipeline forwards its recent writes instead.
 
+Each port of a macro is clocked through a clock gate of its own in the
+wrapper, enabled by the port's read or write enable. The macros' Liberty
+views charge 1.345 pJ on every edge of a clock pin, enabled or not, which at
+1.05 GHz is 2.8 mW a pin and 79 mW for the 28 pins, half of the block's
+power at the workload in release 1.1 (run a1). A gated port is clocked only in
+the cycles it reads or writes. Its read data then holds its last value instead
+of going unknown, and no unit reads data in a cycle after no read.
+
 ==========================  ==================  =====  ===========  ============================  ==================  ==================
 Instance                    Macro               Count  Size (um)    Contents                      Read by             Written by
 ==========================  ==================  =====  ===========  ============================  ==================  ==================
@@ -263,14 +271,73 @@ headers carry the reset epoch. The epoch changes on the first cycle of each
 core reset, and is cleared only while both domains are in reset. What each
 reset alone does at the ports is given in the interface specification.
 
+Clock tree
+----------
+
+The ``clk`` pin sits in the middle of the north edge, while most registers
+sit in the south band, the buffer row and the line tracker, 60 to 130 um
+away. The tree builder takes the clock south in three levels of large
+buffers, then fans it out over about 40 branch buffers, and ends in about
+1,000 buffers over seven levels and 416 register clock gates, each leaf
+driving one group of up to 32 flops within 50 um (base revision, run c2).
+Tree cells are SLVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``), which are
+about 1.9% of the cells and so leave the SLVT share well under its limit, and
+the tree cells stand at most 200 um apart. The
+flops stay LVT.
+
+Clock gates are copied by place. A gate of a wide pipeline register
+(``u_flit_gate``, ``u_capture_gate``, the I1 and I2 data gates, the tracker's
+write gate and the two ingress data gates) drives 576 to 640 flops spread
+over 130 by 25 um. Left alone, the builder gave each of them a tree of three
+levels under the gate and balanced every other register against it. Every
+gate of more than 40 flops is therefore replaced by copies, one for each group
+of its flops, the groups made by halving the flops along their longer extent
+until each holds at most 32. Each copy shares the enable and test enable of
+the gate and sits in the middle of its group, so it takes the place of a leaf
+buffer. In both revisions 23 gates (the seven above and the 16 open-line mask
+gates of 64 flops) become 256 copies. A copy is an ``ICGx5``, which drives its
+group without a buffer below it, where an ``ICGx3`` needed one in nine cases
+out of ten.
+
+Each macro port has a clock gate of its own in its memory wrapper, enabled by
+the port's read or write enable (see Memories). These 28 gates are sized up to
+``ICGx5`` to drive the 25 fF macro pin at once, and the builder balances them
+like any other gate. The macros are then clocked a little ahead of the flops
+(188 to 195 ps at SS in the base revision, against a register mean of
+207 ps), which eases hold at the macro inputs, whose Liberty asks for 50 ps.
+Hanging each gate on a branch of the tree after it was built, as release 1.1
+did with the macros' leaf buffers, clocked them about 20 ps after the flops
+and took about 900 more hold cells.
+
+Port budgets count from the mean register arrival, so the latency itself
+costs no budget. It matters because the 5% derate of on-chip variation works
+on the part of a launch and capture pair that is not common, so a shorter tree
+needs less hold repair, and because the chip balances its own tree against the
+block's latency (integration notes). The plan aims at 190 ps at SS for every
+register. Run c2 gives the tree that the builder reaches and what limits it.
+
+Scan chains are stitched again once the tree is built, leaf net by leaf net
+(see Test).
+
 Test
 ----
 
 The block has full scan. Every flop apart from the synchronizers' is an
 ASAP7 SDFH scan flop, which has no asynchronous reset. There are 32 chains,
 30 on ``clk`` (chains 0 to 29) and 2 on ``cfg_clk`` (chains 30 and 31),
-stitched by placement
-after global placement. They shift at 100 MHz in mode ``shift``.
+stitched by placement after global placement and stitched again by leaf net
+once the clock tree is built. They shift at 100 MHz in mode ``shift``.
+
+A link between flops on two leaf nets needs hold repair, since the capture
+flop's clock may come later than the launch flop's and the derate works on
+the uncommon part of their clock paths. The clock tree stage therefore takes
+the flops of each clock and orders their leaf nets along a serpentine through
+bands of 13.5 um, west to east and back, so that neighbouring leaves, which
+mostly share a branch, follow each other. Within a leaf the flops go nearest
+first, and the 30 ``clk`` chains (2 on ``cfg_clk``) are cut from that one
+sequence in equal lengths. About 1,000 links then join two leaf nets, against
+about 3,500 in release 1.1, whose chains ran in narrow columns across the
+leaves.
 
 The chain length follows from the flop count. The base revision has about
 16,000 flops and the final about 8% more, 17,300 (estimates). Taking out
@@ -283,7 +350,8 @@ record p10), so the final revision's should stay near 555.
 
 Registers with an enable sit behind integrated clock gates
 (``ICGx1_ASAP7_75t_L``) whose test enable is ``scan_en``, and the wide
-pipeline registers are gated by their valid.
+pipeline registers are gated by their valid. Each macro port's clock has a
+gate of the same kind, so in mode ``shift`` every macro is clocked.
 
 Spare cells
 -----------
@@ -470,8 +538,8 @@ macros face each other across one halo with no rows between. The nine
 macros of 8.36 um, five pin channels and four back gaps take about 135 um of
 the 200. The row starts about 36 um from the west edge, which leaves room for
 ``u_desc_ctrl`` and its channel, and ends short of the channel of
-``u_desc_addr``. The macros' clock pins join the register clock tree, not a
-separate tree.
+``u_desc_addr``. The macros' clock gates join the register clock tree, not a
+separate tree (see Clock tree).
 
 Power grid
 ----------
@@ -553,7 +621,7 @@ south edge, we keep the spread of the tree small in the south band and expect
 some hold buffers there.
 
 Standard cells are LVT by default. SLVT may be used on critical paths for at
-most 32% of cells. Flops and the clock tree are LVT.
+most 32% of cells. Flops are LVT and the clock tree's buffers SLVT.
 
 Hold margin
 ~~~~~~~~~~~
@@ -571,8 +639,9 @@ Each stage repairs hold with a margin against the timing it can see. The
 clock tree stage repairs to 10 ps on placement estimates, the route stage to
 10 ps on global routes and again to 10 ps on extracted parasitics once the
 wires are in, and the ECO stage to 13 ps on the final extraction. Setup is
-not given away for it: hold repair must leave 10 ps of setup slack, and
-setup at SS must stay within 5 ps of release 1.0.
+not given away for it. The block keeps 5% of the period (48 ps) of setup
+slack at SS for the chip's flat timing, so the ECO stage repairs setup to
+55 ps and its hold repair keeps 50 ps.
 
 ECO stage
 ~~~~~~~~~
@@ -581,8 +650,8 @@ The ECO stage runs on the routed database of both revisions, between
 routing and fill, and is also where later ECOs start. It times the func
 constraints against the built tree with ``scan_en`` free, so that every
 shift path is timed too, on parasitics extracted from the routed wires.
-It repairs the ends that miss its hold margin at FF, keeping 10 ps of setup
-slack, and then setup at SS to 10 ps. Ends that already meet the margin are
+It repairs the ends that miss its hold margin at FF, keeping 50 ps of setup
+slack, and then setup at SS to 55 ps. Ends that already meet the margin are
 left alone, so the stage run again on its own result changes nothing. Only here may hold repair use the HB delay cells,
 which give the most delay for their area. The port buffers are held as
 they are, so each buffered input still drives one known load through a
@@ -631,7 +700,10 @@ about 11,900 buffers, 59% of them on scan links between flops on different
 leaf buffers of the clock tree. Since run h1 the clock tree stage orders each
 chain by leaf buffer and repairs hold to the same 10 ps margin as the route
 stage, which brings the hold buffers to about 9,000 and utilization after
-routing from 49.5% to 48.5%. The final revision synthesizes to about 9.9%
+routing from 49.5% to 48.5%. In release 1.2 the chains are stitched anew by
+leaf net, the macros' clock gates are balanced by the tree builder and the
+tree is about 40 ps shorter, which brings the hold cells to 4,386 in the base
+and 4,215 in the final revision (run h4). The final revision synthesizes to about 9.9%
 more cells than the base and places at 47.8%, 3.5 points above it, as
 planned. A drain queue of 48 entries that holds back the line tracker when
 full saves about 5,800 cells in the base revision and 5,700 in the final one.
