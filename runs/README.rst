@@ -461,5 +461,16 @@ parentheses.
      - 10,601
      - 51.0%
 
+   * - `r4 <r4_release.rst>`_
+     - release 1.2: make signoff from a clean clone of 057af66, both revisions SIGNOFF PASS with the release bars
+     - 200.3 x 133.5
+     - 0 (+87.2 base, +79.7 final)
+     - 0
+     - +12.7 and +11.5 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 9,893 and 10,601
+     - 47.6% and 51.0%
+
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -106,6 +106,29 @@ alone take 71 ps to reach the middle of the core, and the fan-out to some
 15,000 registers takes four more. The aim stays open in ``signoff/pending``
 with these figures.
 
+Spread at the port registers
+----------------------------
+
+Sign-off reads the spread at the port registers as the largest distance of
+one register's clock arrival from their mean. It was 9.9 ps (base) and
+11.9 ps (final) in release 1.1, and is 13.5 and 10.0 ps now (runs s8 and s9).
+The base's worst is an early ``req_flit`` register under a copy of the flit
+gate. Two tries at the clock tree stage, measured there on placement
+estimates as the spread from the earliest to the latest port register at SS
+(25.5 ps for the tree adopted), did not help:
+
+======================================  ===============  ===============
+Try                                     Port spread      clk mean at SS
+======================================  ===============  ===============
+Tree adopted                            25.5 ps          215.4 ps
+Skew bound of 20 ps in place of 30      18.8 ps          261.7 ps
+Flit and ingress data gates left whole  28.6 ps          217.2 ps
+======================================  ===============  ===============
+
+A tighter skew bound buys back the spread only with a tree 45 ps longer, so
+the base's 13.5 ps stays open in ``signoff/pending`` (row port_skew). It is
+well within sign-off's own bar of 47.6 ps.
+
 What was not tried or checked
 -----------------------------
 

@@ -189,3 +189,14 @@ the synthesized and the routed netlist, see the sign-off records), and a
 workload whose windows share no completion word, which the final revision's
 paired acknowledgement updates would not help (plan, Signal lines in the final
 revision).
+
+Release 1.2
+-----------
+
+The same two commands on the RTL of release 1.2, whose macro ports are
+clocked through their own clock gates, gave the figures of release 1.1 again.
+The base revision accepted 199,487 writes and sent 199,366 requests in the
+200,000-cycle window (0.997 a cycle, with at most 131 buffer lines accepted
+and not yet sent), so it still fails the check over that length. The final
+revision accepted 200,000 writes and sent 199,981 requests (1.000), with at
+most 42 buffer lines waiting and 3,124 signal puts in the window.

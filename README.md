@@ -8,7 +8,7 @@ Contagem-FMA is the fast memory access engine of a supercomputer NIC. Host cores
 
 The engine comes in two revisions in one outline and pin set. The base revision signs off first. The final revision adds remote completion signaling: a window's descriptor marks one signal line, whose put carries a remote counter index and increment in header bits that the base reserves and issues only once every earlier request of its window has been acknowledged. It is a patch set in `eco/` on the frozen base RTL, laid out from the base's floorplan database with the same scripts.
 
-Both revisions carry spare cells for metal-only changes and go through an ECO stage after routing that repairs hold and setup to the block's margins. Release 1.2 clocks each macro port through its own clock gate, copies the wide registers' clock gates by place and stitches the scan chains by leaf net, for less power and fewer hold cells. Both revisions ended SIGNOFF PASS in the recorded whole sign-off runs s8 and s9 from a clean clone of commit 71003b7. The figures below come from runs s8 and s9 unless another run is named.
+Both revisions carry spare cells for metal-only changes and go through an ECO stage after routing that repairs hold and setup to the block's margins. Release 1.2 clocks each macro port through its own clock gate, copies the wide registers' clock gates by place and stitches the scan chains by leaf net, for less power and fewer hold cells. Both revisions ended SIGNOFF PASS in the recorded whole sign-off runs s8 and s9 from a clean clone of commit 71003b7 and in the release run r4. The figures below come from runs s8 and s9 unless another run is named.
 
 | Target | Specification | Base | Final | Run |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ The SRAM timing views are typical only and the macro powers are the specificatio
 
 ## Status
 
-Release 1.2's layouts and figures come from a clean clone of commit 71003b7, whose `make signoff SIGNOFF_FLAGS=--record` built both revisions to GDS and gave SIGNOFF PASS for the base (28 passed) and the final revision (29 passed, frozen 4/4), recorded in `runs/signoff.csv` (runs s8 and s9). Later commits change documents, run records and the checks' failing cases only.
+Release 1.2 is commit 057af66: from a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built both revisions to GDS and both ended SIGNOFF PASS with the release bars (29 and 30 checks passed, the record within 2% of runs s8 and s9) and passed every own check, in 119 minutes (run r4). Its routed layouts are byte for byte those of the recorded sign-off runs s8 and s9, which give the figures in the table. Three of the release's own aims are missed and stand in `signoff/pending` (see below). Sign-off judges none of them against these aims: the latency, the area and the hold cells are measured by the project's own scripts (`make figures`), and sign-off holds the port register spread only to its own bar of 47.6 ps.
 
 Release 1.1 is commit 9fc95b6 (run r3): both revisions SIGNOFF PASS with the release bars, with 157.4 and 158.0 mW at the workload, 9,516 and 9,394 hold cells and the `clk` tree 238 to 269 ps long at SS. Release 1.0 is commit 504789b (run r2). It had no spare cells and no ECO stage, its hold at FF was +9.3 ps in the base and +4.8 ps in the final revision, and its final revision could starve a ready signal put under endless full traffic (run w2).
 
@@ -70,7 +70,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 12.5 minutes from a clean clone of commit 7c72e28.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 12.9 minutes from a clean clone of commit 057af66.
 
 Other targets:
 
