@@ -120,8 +120,9 @@ model:
 REVISIONS := base final
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-# The final revision's outline and pins are also matched against the base's routed layout.
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan $(if $(filter final,$(VARIANT)),pin-match pin-match-bad)
+# Both revisions keep release 1.2's outline and pins, and the final revision also matches the
+# base's routed layout.
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan pin-table pin-table-bad $(if $(filter final,$(VARIANT)),pin-match pin-match-bad)
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 # SIGNOFF_FLAGS=--release judges each revision with the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=

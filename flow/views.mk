@@ -1,6 +1,6 @@
 # Pin match against the base revision, and the hand-off views of each revision
 
-.PHONY: pin-match pin-match-bad views read-views
+.PHONY: pin-match pin-match-bad pin-table pin-table-bad views read-views
 
 # pin and outline match
 PIN_MATCH_BASE ?= build/base/final/$(TOP).def
@@ -30,6 +30,30 @@ pin-match-bad:
 	grep -q '^PIN MATCH FAIL' $(PIN_MATCH_DIR)/bad/die_wider.txt
 	grep -q '^die: ' $(PIN_MATCH_DIR)/bad/die_wider.txt
 	rm -f $(PIN_MATCH_DIR)/bad/*.def
+
+# outline and pins against release 1.2
+# The table was written by scripts/pin_table.py from release 1.2's routed base layout, and
+# both revisions of every later release must match it line for line.
+PIN_TABLE := runs/pins_release_1_2.txt
+PIN_TABLE_DEF ?= $(BUILD)/final/$(TOP).def
+
+pin-table:
+	mkdir -p $(BUILD)/pin_table
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) --check $(PIN_TABLE) > $(BUILD)/pin_table/pin_table.txt; \
+	    status=$$?; cat $(BUILD)/pin_table/pin_table.txt; exit $$status
+
+# The check must fail on a copy of the layout with one pin moved by a track.
+pin-table-bad:
+	rm -rf $(BUILD)/pin_table/bad
+	mkdir -p $(BUILD)/pin_table/bad
+	python3 tests/cases/pin_match_bad.py $(PIN_TABLE_DEF) $(BUILD)/pin_table/bad/pin_moved.def \
+	    $(BUILD)/pin_table/bad/die_wider.def
+	! python3 scripts/pin_table.py $(BUILD)/pin_table/bad/pin_moved.def --check $(PIN_TABLE) \
+	    > $(BUILD)/pin_table/bad/pin_moved.txt 2>&1
+	cat $(BUILD)/pin_table/bad/pin_moved.txt
+	grep -q '^PIN TABLE FAIL' $(BUILD)/pin_table/bad/pin_moved.txt
+	grep -q '^+pin host_wdata\[255\] ' $(BUILD)/pin_table/bad/pin_moved.txt
+	rm -f $(BUILD)/pin_table/bad/*.def
 
 # hand-off views
 # The views are taken from the signed-off layout as it stands. Its files are named by their full
