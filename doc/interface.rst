@@ -339,7 +339,9 @@ Bits     Field       Content
 
 The engine has a response buffer of 8 entries. After ``rst_n`` and the
 counter sweep it raises ``rsp_credit`` for 8 cycles in a row, and after that
-for one cycle each time it frees an entry. The fabric may send one response
+for one cycle for each entry it frees. Two put acknowledgements can be counted
+and freed in one cycle, and their two credits then go out in consecutive
+cycles. The fabric may send one response
 (one cycle with ``rsp_valid`` high) for each credit it holds. A response sent
 without a credit is a protocol error and its outcome is undefined.
 
@@ -504,20 +506,33 @@ back, unless later items of its window joined it meanwhile. The entry then
 stays, and the first of those items waits for the acknowledgement of the
 request that issued if it must wait, or leaves at once if it need not.
 
-A request that may wait is always parked first and then reads the completion
-count of its window, even when the window is idle. A fenced request of an idle
-window therefore leaves about six cycles later than a relaxed one. In the
-final revision a woken request waits for a cycle in which the queue does not
-need the read ports, so under full traffic of other windows it can leave up
-to 64 cycles later than that.
+A request that may wait is always parked first, unless its window already
+has a ready entry with nothing in it (see below). Its entry then learns the
+window's completion count from the next completion update of the window. A
+window whose requests were all acknowledged before it parked gets no such
+update, so the engine reads its count in a cycle in which no response is
+waiting, or at most 209 cycles after the park. A fenced request of an idle
+window with no responses arriving leaves 8 cycles later than a relaxed one.
+A woken request waits for a cycle in which the queue head does not need the
+read ports, or at most 64 cycles, and the rest of its window's turn then
+follows at one request a cycle.
 
-When several parked windows can go on at once, they take turns. A window whose
-request can leave is passed over by each other parked window at most once
-before its own list starts to drain, however often the others become ready
-again. While the lists of other windows drain, a request that can leave may
-therefore wait for as many cycles as those lists hold items, and then for the
-64 cycles above. For example, with six other windows parked and 60 items in
-their lists, a ready signal put leaves within about 124 cycles.
+After a fenced request of a window issues as the last item of its entry, the
+entry stays and follows the window's acknowledgements. The window's next
+fenced request, if the entry has seen every earlier request acknowledged,
+leaves at once without parking, so a fenced window that stores less often
+than once per round trip keeps one write a cycle. Any other item of the
+window ends that entry and waits at the queue head for one cycle.
+
+When several parked windows can go on at once, they take turns, starting
+from the window after the one that went last. A window's turn takes at most
+16 of its items, and the window then waits behind the others that can go
+on. A request that can leave therefore waits for at most one turn of each
+other parked window, each of at most 84 cycles under full traffic of other
+windows, and then for at most 67 cycles. With all 16 entries in use, a
+parked request leaves at most 1,536 cycles after it parked, whatever the
+traffic, provided that the window's earlier requests are acknowledged and
+credits come.
 
 Full-line latency and rate
 --------------------------
@@ -536,8 +551,12 @@ put windows in turn, credits every cycle and each request acknowledged within
 a bounded round trip of 40 to 120 cycles. In the final revision each window
 then also has a signal line once in every 64 of its lines, and the windows'
 signal lines are spread evenly (window k of the 16 uses signal line index
-4k), so that one signal put leaves every 64 cycles. The engine must take one
-write a cycle over a steady window of at least 20,000 cycles.
+4k), so that one signal put leaves every 64 cycles. The rate holds for any 16
+windows, whether or not they share completion counter words (for example
+windows 0 to 15, or windows 0, 4, 8 and so on to 60). The base revision is
+measured with its own mix of 12 relaxed, 3 ordered and 1 fenced window. The
+engine must take one write a cycle over a steady window of at least 20,000
+cycles, and takes it over 200,000 cycles.
 
 The rate has a limit with signaling that no design of the engine avoids.
 Later requests of a window wait behind its signal put, so when the signal
@@ -749,6 +768,18 @@ Where requests meet
    * - A response and a parked request's completion read in the same cycle
      - No completion is missed. The parked request issues once the count
        reaches its target, whichever of the two came first.
+   * - Two put acknowledgements of windows in one counter word (equal window
+       bits 7:2, or one window) at the head of the response buffer
+     - Both are counted in the same cycle. Two credits are returned, in
+       consecutive cycles, and OUTSTANDING falls by two.
+   * - A get or atomic response and a woken request's attribute read on one
+       tag table
+     - The attribute read goes first. A response held back once goes first
+       in the next cycle.
+   * - A relaxed request of a fenced window whose last fenced request has
+       issued
+     - The relaxed request ends the window's tracking and leaves one cycle
+       later than it would have. A fenced request after it parks as usual.
    * - A sync and a request of its window right behind it
      - The request reserves a parking entry as though the window were
        already held, and leaves only once the sync's N has been reached.

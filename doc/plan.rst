@@ -187,14 +187,13 @@ the tag table macros). A window counts as held for the reservation from the
 cycle its sync leaves the queue, because a request one cycle behind the sync
 reaches the queue head before the sync has set the hold at P1.
 
-A request that must wait parks in its entry and reads the completion count
-once, by taking one cycle from the response path, which is credit-buffered
-and loses nothing by it. Such reads go ahead of responses. P1 does not have
-the completion count, so a request that may wait always parks first, even in an
-idle window, which costs a fenced request about six cycles on top of its
-round trip. After that the entry is woken by the completion updates of its
-window, and a woken head issues without a second check, since nothing of its
-window can issue while it is parked.
+A request that must wait parks in its entry with the issue count as its
+target. P1 does not have the completion count, so a request that may wait
+always parks first, even in an idle window. After that the entry is woken by
+the completion updates of its window, and a woken head issues without a second
+check, since nothing of its window can issue while it is parked. How a parked
+entry learns its window's count, and how probes and woken requests share D1,
+is described under Probes, wakes and completion reads.
 
 Later requests, syncs and descriptor writes of a window that has an entry,
 reserved or parked, join its list at the queue head, so one window's backlog
@@ -218,6 +217,154 @@ window and reads the completion count once. It then sets the hold flag of the
 window, which makes its next request wait as a fenced one would. The sync slot
 finishes when the completion count reaches the record, and the ingress returns
 R beats in acceptance order. There are eight sync slots.
+
+Probes, wakes and completion reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both revisions handle waiting requests the same way since release 1.3. Up to
+release 1.2 the base revision sent a request that must always wait through D1
+to P1 twice, once to park and once when woken, and the woken pass took the D1
+slot of the queue head. With fenced traffic at full rate that lost one write
+for every fenced request, and the buffer filled (runs w1 and w4). Every new
+parker also read its window's completion count at once by taking a cycle from
+the response path. At full response rate such a cycle is made up only when two
+buffered acknowledgements share a counter word, so a workload whose windows
+share no word fell further behind with every signal put (run w4).
+
+Host writes arrive at exactly one a cycle in the sustained workload, so every
+request must cost exactly one queue head cycle and one D1 slot, and every
+acknowledgement one response cycle. The rules below are built on that count.
+
+Probes and woken requests
+  A request that must always wait (a fenced request, or a signal put in the
+  final revision) reserves its entry at the queue head and goes down D1 to P1
+  as a probe that reads only the issue count of its window. At P1 it parks
+  with that count as its target. A request behind a sync may have to wait too,
+  but only P1 knows, so it still goes down as a full request and parks there
+  if its window is held. While a window is parked nothing else of it can
+  issue, so the entry's target is the window's issue count, and a woken
+  request takes its count from the entry without reading the counter.
+
+  A probe uses only the issue count read port, and a woken request only the
+  buffer and address word ports, so both go down D1 in the same cycle. A
+  woken request launches in a cycle in which the queue head does not launch a
+  full request (the queue is empty, or its head joins a list, probes or waits
+  for an entry), or after it has waited 64 cycles. Once one woken item has
+  been forced in that way, the rest of its turn launches ahead of the queue
+  head, one a cycle. Every such cycle still sends a request, so no rate is
+  lost, and a list cannot be held back by a busy queue head. Up to three woken
+  items wait in a small queue, and a pick and an attribute read can start
+  every cycle.
+
+Issue count lanes
+  A word of the issue counter holds four windows, and a woken request has not
+  read its word, so it writes only its own 16-bit lane with the bit mask.
+  Such lane writes go through a buffer of three entries, which never writes a
+  word that is being read in that cycle, because a word read in the cycle it
+  is written comes back unknown in every lane. A reader takes newer lanes from
+  the buffer and from the last two issues. A whole-word write of a normal
+  issue already carries every buffered lane of its word, since its read took
+  them from the buffer, so it retires them.
+
+Turns
+  Ready entries are picked in turn, starting from the entry after the last
+  one picked. An entry is picked only with nothing of it in flight. While the
+  item being read for a list is a request and the next item need not wait
+  (no fence, no signal, no sync holding the entry), the next item follows it
+  into the wake pipeline with the count plus one, so a list drains at one item
+  a cycle. A turn takes at most 16 items. The entry then waits for its next
+  turn behind the other ready entries, so a window whose list keeps growing
+  cannot hold the others off. An entry is freed once its last item has left
+  P1, and until then later items of its window join it.
+
+Tracking entries
+  When the last item of a list issues and it is a fenced request, the entry
+  is kept with an empty list. Its target is that request's count plus one,
+  and it tracks the window's completion updates as a parked entry does. The
+  next fenced request of the window then finds the entry at the queue head.
+  If the entry is ready and nothing of it is in flight, the request launches
+  at once as the main item, with its count from the entry, and the entry
+  keeps tracking. Otherwise the request joins the list. Any other item of
+  the window frees the tracking entry and goes on a cycle later as if the
+  window had none. A reservation takes a free entry first and else reuses a
+  tracking entry with an empty list and nothing in flight. So a fenced window
+  that stores less often than its round trip costs one queue head cycle and
+  one D1 slot a request, and only a window that finds no entry pays for a
+  probe.
+
+Completion reads
+  A new parker does not read its completion count at once. Its entry is
+  marked as not knowing the count, and the mark clears on the next completion
+  update that names its window (an increment, a pair lane or a read), whose
+  count is compared with the target as usual. A window with requests in
+  flight always gets such an update, at the latest when the last of them is
+  acknowledged. Only a window whose requests were all acknowledged before it
+  parked gets none, and for it the packet builder asks the response path for
+  a read, either in a cycle that the response path would leave idle (known a
+  cycle ahead from its flops, the response buffer empty and no response in
+  its input register), or once the mark has stood through three wraps of a
+  free-running 6-bit counter, that is 129 to 192 cycles. A forced read takes
+  a cycle from the response path. Reads go one a cycle, lowest entry first. A
+  sync still reads its count at once, at P1, because syncs are few and a host
+  waits on each, but after a sync read a waiting forced read takes the next
+  read cycle. An entry that keeps joined items after its request issued
+  waits for that request's acknowledgement, which is an update, and a
+  tracking entry likewise.
+
+Response path
+  The response path counts one acknowledgement a cycle. Two buffered put
+  acknowledgements of the current epoch at the head of the buffer whose
+  windows share a completion word (the same window bits 7:2, which may be one
+  window) leave together and are counted in one read-modify-write, which adds
+  two to one lane or one to each of two lanes. The completion updates then
+  carry two windows and counts, and OUTSTANDING can fall by two in one cycle.
+  The two freed buffer entries return their credits in consecutive cycles
+  through the credit counter. The tag table's read port serves get and
+  atomic responses and the wake pipeline's attribute reads. The attribute
+  read goes first, and a response that it held back wins the next cycle.
+
+Bounds. A parked request whose target is reached is known ready at the update
+that reaches it, or, if its window had drained before it parked, when its
+read returns, at most 192 + 2 + 15 cycles after it parked (the forced read,
+behind one sync read and fifteen other entries). From then on the turns bound
+its wait. Each other ready window takes at most one turn ahead of it, of at
+most 16 items. Under full traffic of other windows a turn's first item waits
+up to 64 cycles for D1 and the rest follow at one a cycle, so a turn takes at
+most 64 + 16 + 4 = 84 cycles. The request then waits up to 64 cycles for its
+own D1 slot and leaves 3 cycles after that. With all 15 other entries ready
+ahead of it, it therefore leaves at most 209 + 15 x 84 + 67 = 1,536 cycles
+after it parked. In ordinary traffic the bound is far smaller. Joins and
+probes free D1 slots, and a ready signal put behind six other parked windows
+with 60 items in their lists leaves within about 60 + 6 x 4 + 64 = 148
+cycles.
+
+Rate. In the sustained workload every window stores a line every 16 cycles,
+so when a signal put parks, the window's puts of the previous round trip are
+still in flight and the window's next update gives the count. No completion
+read takes a response cycle while the round trip stays under 128 cycles,
+whichever 16 windows are used, and the response path keeps up with one
+acknowledgement a cycle without pairing. Every signal put costs a probe
+cycle at the queue head and frees that cycle's D1 slot, and the window's
+later lines join its list and free more, which its woken items use. In the
+base workload the fenced window stores about once in 125 cycles, which is
+longer than its round trip, so after its first request each fenced request
+finds its tracking entry ready and launches at once. A fenced window that
+stores more often than once per round trip (plus about 5 cycles) cannot keep
+up in any design, because each of its requests waits for the one before.
+
+Cost. Against release 1.2 the base revision gains the probe lane in D2 and P1
+(two sets of window, line and entry registers), the issue-count lane buffer
+and its forwarding in ``fma_counters``, the wake queue's count field and the
+pairing in the response path, about 350 flops and 1,000 cells on the final
+revision's figures. Both revisions gain the deferred read (32 age bits, the
+6-bit counter, the idle flag and the read pick), the tracking flag and direct
+launch, the turn counter and the forced-turn flag, about 80 flops and 300
+cells. The new logic starts from flops and ends in D1, in the wake pick or in
+the completion read request, which is a flop, so no path through I2 gets
+longer. The direct launch adds one more source to the D1 multiplexer, which
+already chooses between the queue head and a woken item. The idle flag
+crosses from the response path to the packet builder, both in the south band
+under the fabric pins.
 
 Tags and counters
 -----------------
@@ -742,63 +889,14 @@ queue with the line, and the packet builder treats a signal put as one that
 must always wait. At D2 it captures the counter index and increment from the
 address word beside the node, handle and offset, and at P1 it sets opcode 9.
 
-In the base revision a request that must always wait passes D1 to P1 twice,
-once to park and once when woken, and a woken request takes the D1 slot of
-the queue head. With one signal line in every 64 lines of a window, the
-engine would then take 64 writes in 65 cycles, and the buffer would fill at
-full rate. The final revision removes both costs.
+A signal put is a request that must always wait, so it goes down as a
+probe, parks, and is woken by its window's completion updates like a fenced
+request (see Probes, wakes and completion reads).
 
-* A request that must always wait (a fenced request or a signal put) reserves
-  its entry at the queue head as before, but goes down D1 to P1 as a probe
-  that reads only the issue count of its window. At P1 it parks with that
-  count as its target.
-* While a window is parked nothing else of it can issue, so the entry's target
-  is the window's issue count. A woken request takes its count from the entry
-  and needs no issue count read. A word of the issue counter holds four
-  windows, and a woken request has not read its word, so it writes only its
-  own 16-bit lane with the bit mask. Such lane writes go through a buffer of
-  three entries, which never writes a word that is being read in that cycle
-  (the queue head's or the one in D2), because a word read in the cycle it is
-  written comes back unknown in every lane. A reader takes newer lanes from the
-  buffer and from the last two issues.
-* A probe uses only the issue count read port, and a woken request only the
-  buffer and address word ports, so both go down D1 in the same cycle. A
-  woken request launches in a cycle in which the queue head does not launch a
-  full request (the queue is empty, or its head joins a list, probes or waits
-  for an entry), or after it has waited 64 cycles, so that it cannot starve.
-  Up to three woken items wait for such cycles in a small queue, and a pick
-  and an attribute read can start every cycle.
-* While the item being read for a list is a request and the next item of the
-  list need not wait (no fence, no signal, no sync holding the entry), the
-  next item follows it into the wake pipeline with the count plus one, so a
-  list drains at one item a cycle. An entry is picked afresh only when nothing
-  of it is in flight, and it is freed once its last item has left P1. Until
-  then later items of its window join it.
-
-Every join or probe frees one D1 slot and every woken request needs one, so
-waiting windows cost no rate as long as the queue keeps delivering. P1 then
-holds two lanes, the main one (a normal or woken request) and the probe, which
-share the hold on credits, tags and the outstanding count.
-
-A new parker still reads the completion count of its window once, at once,
-by taking a cycle from the response path. At full response rate a stolen
-cycle would never be made up, so the acknowledgements would fall further
-behind with every signal put. Two measures keep the response path level. An
-attribute read for a woken item holds only get and atomic responses, and put
-acknowledgements go on. Two buffered put acknowledgements of the current
-epoch whose windows share a completion word (the same window bits 7:2) leave
-the buffer together and are counted in one read-modify-write, so the buffer
-catches up after a stolen cycle. The completion updates then carry two
-windows and counts, and OUTSTANDING can fall by two in one cycle. With the
-16 windows of the workload, four to a word, such pairs are common. A workload
-whose windows never share a word would not be helped by the pairing.
-
-The new logic sits in D1 (the choice between the queue head, a probe and a
-woken request, and the merge of entry counts into the issue count) and in P1
-(the second lane and the entries' count updates). Both start from flops, and
-the issue count already crosses from the north-edge macro to P1 in the south
-band in the base, where P1 met the clock with about 80 ps to spare after
-routing. The final revision's run records give the figures.
+The signal logic adds a compare at I1 and a bit in the tracker and the queue,
+and two header fields at P1. The probe lane, which the final revision had
+before release 1.3, met the clock there with about 80 ps to spare after
+routing (runs s8 and s9).
 
 Verification
 ------------
