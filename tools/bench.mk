@@ -52,3 +52,63 @@ $(BENCH_DIR)/verilator/bench: $(RTL_LIST) $(RTL_FILES) $(BENCH_DESIGN) $(shell $
 
 bench-verilator: $(BENCH_DIR)/verilator/bench
 	$(call bench_run_all,$(BENCH_DIR)/verilator,$(BENCH_DIR)/verilator/bench)
+
+# Long workloads
+# One run a workload, simulator and seed, each writing its log and a line with its verdict. The
+# base revision runs its own mix of windows, and the final revision its workload on windows 1 to
+# 16 and on the spread windows, whose completion counts share no counter word. A run passes as
+# above, so only at one write a cycle or more over the whole window. Runs that fail do not stop
+# the others, and the summary fails if any run failed or left no verdict.
+LONG_CYCLES ?= 200000
+LONG_SEEDS ?= 1 2 3 4 5 6 7 8
+LONG_SIMULATORS ?= verilator sim
+LONG_CI_SIMULATORS := verilator
+LONG_DIR := build/tb/long
+LONG_WORKLOADS_base := base
+LONG_WORKLOADS_final := final spread
+LONG_ARGUMENTS_base := +test=workload
+LONG_ARGUMENTS_final := +test=workload
+LONG_ARGUMENTS_spread := +test=workload +workload_windows=spread
+LONG_RESULTS = $(foreach simulator,$(LONG_SIMULATORS),$(foreach workload,$(1),$(foreach seed,$(LONG_SEEDS),$(LONG_DIR)/$(simulator)/$(workload).$(seed).txt)))
+
+# The four-state runs compile for themselves, with no shared cache, because they run side by side.
+LONG_COMMAND_verilator = $(BENCH_DIR)/verilator/bench
+LONG_COMMAND_sim = $(POPPY) sim --top $(BENCH_TOP) --threads 1 --build-threads 1 $(RTL_FILES) $(BENCH_FILES)
+
+define long_run
+	@mkdir -p $(dir $@)
+	@log=$(basename $@).log; start=$$(date +%s.%N); \
+	$(LONG_COMMAND_$(1)) $(LONG_ARGUMENTS_$(word 1,$(subst ., ,$*))) +seed=$(word 2,$(subst ., ,$*)) \
+	    +workload_cycles=$(LONG_CYCLES) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	last=$$(grep -v -e '^[[:space:]]*$$' -e '^FIGURE ' -e '^- ' -e ': warning:' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$last" = "BENCH PASS" ]; then verdict=pass; \
+	else verdict="FAIL: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last (exit $$status)")"; fi; \
+	rate=$$(sed -n 's/^FIGURE writes_per_cycle //p' $$log); \
+	printf '%-7s %-10s seed %-2s %7.1f s  %5s writes a cycle  %s\n' $(word 1,$(subst ., ,$*)) $(1) $(word 2,$(subst ., ,$*)) \
+	    $$seconds "$${rate:-none}" "$$verdict" | tee $@
+endef
+
+.PHONY: long-build long-runs
+
+long-build: $(if $(filter verilator,$(LONG_SIMULATORS)),$(BENCH_DIR)/verilator/bench)
+
+long-runs: $(call LONG_RESULTS,$(LONG_WORKLOADS_$(if $(filter base,$(VARIANT)),base,final)))
+
+$(LONG_DIR)/verilator/%.txt: $(BENCH_DIR)/verilator/bench
+	$(call long_run,verilator)
+
+$(LONG_DIR)/sim/%.txt: $(RTL_LIST)
+	$(call long_run,sim)
+
+define long_summary
+	@mkdir -p $(LONG_DIR); failed=0; passed=0; : > $(LONG_DIR)/summary.txt; \
+	for result in $(call LONG_RESULTS,$(LONG_WORKLOADS_base) $(LONG_WORKLOADS_final)); do \
+	  if [ ! -f $$result ]; then echo "$$result: FAIL: no verdict" >> $(LONG_DIR)/summary.txt; failed=$$((failed + 1)); \
+	  else cat $$result >> $(LONG_DIR)/summary.txt; \
+	    if grep -q '  pass$$' $$result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; fi; \
+	done; \
+	cat $(LONG_DIR)/summary.txt; \
+	echo "long workloads over $(LONG_CYCLES) cycles: $$passed runs passed and $$failed failed" | tee -a $(LONG_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+endef
