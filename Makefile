@@ -46,6 +46,7 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv early check-design model ci ci-flow ci-design-base ci-design-final signoff revision-signoff FORCE
+.PHONY: long-workloads long-workloads-base long-workloads-final
 
 all: synth
 
@@ -175,6 +176,8 @@ figures: $(FINAL_DB)
 # CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
 # until eco/rtl.patch is there, and CI says so. The get payload test and its failing case run
 # for the base revision only, because the failing case is a patch to the base's packet builder.
+# Seed 1 of each long workload runs last, in one simulator, so that a rate below one write a
+# cycle fails CI only after every other check has run.
 CI_DESIGN_THREADS := 6
 CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final)
 
@@ -188,9 +191,22 @@ ci:
 	$(MAKE) get-payload-bad
 	$(MAKE) VARIANT=final reset-x
 	$(MAKE) ci-flow
+	$(MAKE) -j3 long-workloads LONG_SEEDS=1 LONG_SIMULATORS=$(LONG_CI_SIMULATORS)
 
 ci-design-base ci-design-final: ci-design-%:
 	$(MAKE) VARIANT=$* THREADS=$(CI_DESIGN_THREADS) check-design
+
+# Long workloads of both revisions, run side by side with make -j. The benches are built first,
+# one after the other, and a failing run does not stop the others.
+long-workloads:
+	rm -rf $(LONG_DIR)
+	$(MAKE) VARIANT=base long-build
+	$(MAKE) VARIANT=final long-build
+	-$(MAKE) long-workloads-base long-workloads-final
+	$(long_summary)
+
+long-workloads-base long-workloads-final: long-workloads-%:
+	$(MAKE) VARIANT=$* long-runs
 
 # Each step is its own make call so that the checks see the files of the step before.
 ci-flow:

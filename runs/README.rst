@@ -471,6 +471,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 9,893 and 10,601
      - 47.6% and 51.0%
+   * - `w4 <w4_long_workloads.rst>`_
+     - testbench workloads of 200,000 cycles, seeds 1 to 8, in both simulators on release 1.2's RTL; the base fails its rate (0.997) in all 16 runs, and the final revision passes all 32, on windows 1 to 16 and on 16 windows in different counter words
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -183,6 +183,31 @@ module contagem_fma_tb;
     return line;
   endfunction
 
+  // Simulators may evaluate the arguments of a call in either order, so a statement draws at most
+  // once unless ?:, && or || orders its draws. Where a call used to draw twice, the helpers below
+  // keep the order that the Verilator build took, so that its runs keep their traffic.
+  function automatic bit [127:0] random_flit();
+    bit [127:0] flit;
+    for (int i = 3; i >= 0; i--) begin
+      flit[32 * i +: 32] = random32();
+    end
+    return flit;
+  endfunction
+
+  function automatic bit [63:0] random64();
+    bit [63:0] value;
+    value[63:32] = random32();
+    value[31:0] = random32();
+    return value;
+  endfunction
+
+  // a run of whole units of a line, its length drawn before its start
+  function automatic bit [63:0] random_run(int unit);
+    int count;
+    count = random_range(1, 32 / unit) * unit;
+    return byte_range(random_range(0, 64 / unit - 1) * unit, count);
+  endfunction
+
   function automatic bit [63:0] byte_range(int first, int count);
     bit [63:0] mask;
     mask = '0;
@@ -238,6 +263,15 @@ module contagem_fma_tb;
 
   function automatic bit [127:0] make_address(bit [11:0] node, bit [7:0] handle, bit [17:0] base);
     return {90'd0, base, handle, node};
+  endfunction
+
+  // fields drawn last to first
+  function automatic bit [127:0] random_address();
+    bit [17:0] base;
+    bit [7:0] handle;
+    base = 18'(random32());
+    handle = 8'(random32());
+    return make_address(12'(random32()), handle, base);
   endfunction
 
   function automatic bit version_enabled(int version);
@@ -789,6 +823,12 @@ module contagem_fma_tb;
     end
   endfunction
 
+  function automatic void sync_any_window(int first_window, int last_window);
+    bit [7:0] id;
+    id = 8'(random32());
+    sync_window(random_range(first_window, last_window), id);
+  endfunction
+
   function automatic void sync_window(int window, bit [7:0] id);
     sync_t sync;
     sync.id = id;
@@ -1183,7 +1223,7 @@ module contagem_fma_tb;
   function automatic void make_response(int request, int edge_now);
     response_t response;
     bit [127:0] flit;
-    flit = {random32(), random32(), random32(), random32()};
+    flit = random_flit();
     flit[0] = requests[request].is_get;
     flit[1] = epoch;
     flit[9:2] = requests[request].is_get ? requests[request].tag : requests[request].window;
@@ -1205,7 +1245,7 @@ module contagem_fma_tb;
       tag = (tag + 1) % TAGS;
     end
     response.request = -1;
-    response.flit = {random32(), random32(), random32(), random32()};
+    response.flit = random_flit();
     response.flit[0] = 1'b1;
     response.flit[1] = epoch;
     response.flit[9:2] = 8'(tag);
@@ -1509,7 +1549,7 @@ module contagem_fma_tb;
       deliver_response(response, edge_now);
     end else begin
       rsp_valid = 1'b0;
-      rsp_flit = {random32(), random32(), random32(), random32()};
+      rsp_flit = random_flit();
     end
 
     // response credits from the engine
@@ -1771,7 +1811,9 @@ module contagem_fma_tb;
 
   int cycle_limit_override = 0;
 
-  always @(negedge clk) begin
+  // A four-state simulator starts clk unknown and sees it fall at time zero, which Verilator does
+  // not. The agents skip that edge, so that one seed draws the same traffic in both.
+  always @(negedge clk iff cycle > 0) begin
     step();
     if (cycle_limit_override > 0) begin
       cycle_limit = cycle_limit_override;
@@ -2304,7 +2346,7 @@ module contagem_fma_tb;
       index = random_range(0, 63);
       if (window_op(window) == OP_PUT) begin
         bit [63:0] strobe;
-        strobe = chance(50) ? '1 : byte_range(random_range(0, 7) * 8, random_range(1, 4) * 8);
+        strobe = chance(50) ? '1 : random_run(8);
         strobe = fresh_strobe(window, index, strobe);
         if (strobe != '0) begin
           put_line(window, index, strobe);
@@ -2681,8 +2723,8 @@ module contagem_fma_tb;
     rready_percent = 70;
     for (int round = 0; round < 6; round++) begin
       start_mixed_traffic(40, 1, 6);
-      sync_window(random_range(1, 6), 8'(random32()));
-      sync_window(random_range(1, 6), 8'(random32()));
+      sync_any_window(1, 6);
+      sync_any_window(1, 6);
       wait_cycles(random_range(10, 60));
     end
     finish_test();
@@ -3040,7 +3082,7 @@ module contagem_fma_tb;
       bit [63:0] strobe;
       window = random_range(1, 5);
       index = random_range(0, 3);
-      strobe = fresh_strobe(window, index, byte_range(random_range(0, 15) * 4, random_range(1, 8) * 4));
+      strobe = fresh_strobe(window, index, random_run(4));
       if (strobe != '0) begin
         put_line(window, index, strobe);
       end
@@ -3337,11 +3379,13 @@ module contagem_fma_tb;
     // a mix with responses out of order
     for (int i = 0; i < 240; i++) begin
       int window;
+      bit [63:0] strobe;
       window = random_range(1, 6);
       if (window == 2 && chance(75)) begin
         window = 1;
       end
-      get_line(window, random_range(0, 16383), byte_range(0, random_range(8, 64)));
+      strobe = byte_range(0, random_range(8, 64));
+      get_line(window, random_range(0, 16383), strobe);
       if (i % 60 == 59) begin
         sync_window(window, 8'(i));
       end
@@ -3518,9 +3562,12 @@ module contagem_fma_tb;
     windows = 12;
     for (int w = 1; w <= windows; w++) begin
       int op;
+      bit [1:0] atomic;
+      bit [127:0] address;
       op = random_range(0, 9);
-      write_descriptor(w, make_ctrl(op < 7 ? OP_PUT : (op < 8 ? OP_GET : OP_ATOMIC), 2'(random_range(0, 3)), 2'(random_range(0, 3))),
-                       make_address(12'(random32()), 8'(random32()), 18'(random32())));
+      address = random_address();
+      atomic = 2'(random_range(0, 3));
+      write_descriptor(w, make_ctrl(op < 7 ? OP_PUT : (op < 8 ? OP_GET : OP_ATOMIC), 2'(random_range(0, 3)), atomic), address);
     end
     write_control(16'(random_range(8, 40)));
     for (int round = 0; round < 240; round++) begin
@@ -3546,7 +3593,7 @@ module contagem_fma_tb;
           lane = int'(address[5:0]) & ~((1 << size) - 1);
           strobe = byte_range(lane, 1 << size);
           if (chance(40)) begin
-            strobe = strobe & {random32(), random32()};
+            strobe = strobe & random64();
           end
           if (window_op(window) == OP_PUT && kind != BURST_WRAP && window_open(window)) begin
             if ((strobe & ~line_union(window, int'(address[19:6]))) == '0) begin
@@ -3559,15 +3606,16 @@ module contagem_fma_tb;
           host_beat(strobe);
         end
       end else if (action < 82) begin
-        sync_window(random_range(1, windows + 2), 8'(random32()));
+        sync_any_window(1, windows + 2);
       end else if (action < 84) begin
         int window;
+        bit [127:0] address;
         window = random_range(1, windows);
         // The B waits for the window's queued lines, which need credits and responses.
         release_all();
         fabric_drain_percent = 100;
-        write_descriptor(window, descriptors[window_version[window]].ctrl & ~64'h18 | (64'(random_range(0, 3)) << 3),
-                         make_address(12'(random32()), 8'(random32()), 18'(random32())));
+        address = random_address();
+        write_descriptor(window, descriptors[window_version[window]].ctrl & ~64'h18 | (64'(random_range(0, 3)) << 3), address);
       end else if (action < 90) begin
         fabric_drain_percent = chance(30) ? 0 : random_range(50, 100);
       end else if (action < 95) begin
