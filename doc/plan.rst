@@ -228,8 +228,11 @@ slot of the queue head. With fenced traffic at full rate that lost one write
 for every fenced request, and the buffer filled (runs w1 and w4). Every new
 parker also read its window's completion count at once by taking a cycle from
 the response path. At full response rate such a cycle is made up only when two
-buffered acknowledgements share a counter word, so a workload whose windows
-share no word fell further behind with every signal put (run w4).
+buffered acknowledgements share a counter word. In the final revision's
+workloads this happened to hold even for 16 windows in 16 words, because a
+woken list sends one window's requests back to back and their
+acknowledgements pair (run w4), but the rate then rested on the traffic's
+order rather than on the design.
 
 Host writes arrive at exactly one a cycle in the sustained workload, so every
 request must cost exactly one queue head cycle and one D1 slot, and every
