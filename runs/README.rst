@@ -481,6 +481,16 @@ parentheses.
      - not run
      - not run
      - not run
+   * - `a3 <a3_flop_sizes.rst>`_
+     - scan flops above SDFHx1 by stage and by repair command: setup repair sizes them, hold repair none; flops held at SDFHx1 in the tree and route stages' setup repair tried on both revisions, not adopted
+     - 200.3 x 133.5
+     - as s8 (trial +74.4 and +68.3)
+     - as s8
+     - as s8 (trial +12.7 and +13.0 at FF)
+     - as s8
+     - as s8
+     - as s8 (trial 9,833 and 10,621)
+     - as s8
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
