@@ -182,9 +182,17 @@ module contagem_fma #(
   logic [1:0]   q_head_atomic;
   logic         q_head_signal;
   logic [2:0]   q_head_slot;
+  logic         q_next_valid;
+  logic [2:0]   q_next_kind;
+  logic [7:0]   q_next_window;
+  logic [6:0]   q_next_line;
+  logic [13:0]  q_next_index;
+  logic [1:0]   q_next_order;
+  logic [1:0]   q_next_atomic;
 
   // packet builder outputs
   logic         q_pop;
+  logic         q_pop_next;
   logic         free_valid;
   logic [6:0]   free_line;
   logic         sync_done_valid;
@@ -219,6 +227,8 @@ module contagem_fma #(
   logic         tag_free_valid;
   logic [7:0]   tag_free;
   logic [20:0]  attr_read_data;
+  logic         attr_read_wait;
+  logic         response_idle_next;
   logic         complete_op_valid;
   logic [7:0]   complete_op_window;
   logic         complete_op_increment;
@@ -429,7 +439,15 @@ module contagem_fma #(
     .q_head_atomic     (q_head_atomic),
     .q_head_signal     (q_head_signal),
     .q_head_slot       (q_head_slot),
-    .q_pop             (q_pop)
+    .q_pop             (q_pop),
+    .q_next_valid      (q_next_valid),
+    .q_next_kind       (q_next_kind),
+    .q_next_window     (q_next_window),
+    .q_next_line       (q_next_line),
+    .q_next_index      (q_next_index),
+    .q_next_order      (q_next_order),
+    .q_next_atomic     (q_next_atomic),
+    .q_pop_next        (q_pop_next)
   );
 
   // request and response back end
@@ -450,6 +468,14 @@ module contagem_fma #(
     .q_head_signal             (q_head_signal),
     .q_head_slot               (q_head_slot),
     .q_pop                     (q_pop),
+    .q_next_valid              (q_next_valid),
+    .q_next_kind               (q_next_kind),
+    .q_next_window             (q_next_window),
+    .q_next_line               (q_next_line),
+    .q_next_index              (q_next_index),
+    .q_next_order              (q_next_order),
+    .q_next_atomic             (q_next_atomic),
+    .q_pop_next                (q_pop_next),
     .free_valid                (free_valid),
     .free_line                 (free_line),
     .sync_done_valid           (sync_done_valid),
@@ -480,6 +506,7 @@ module contagem_fma #(
     .attr_read_line            (attr_read_line),
     .attr_read_half            (attr_read_half),
     .attr_read_data            (attr_read_data),
+    .attr_read_wait            (attr_read_wait),
     .issue_read_enable         (issue_read_enable),
     .issue_read_address        (issue_read_address),
     .issue_capture             (issue_capture),
@@ -488,6 +515,7 @@ module contagem_fma #(
     .issue_count               (issue_count),
     .complete_read_valid       (complete_read_valid),
     .complete_read_window      (complete_read_window),
+    .response_idle_next        (response_idle_next),
     .complete_update_valid     (complete_update_valid),
     .complete_update_window    (complete_update_window),
     .complete_update_count     (complete_update_count),
@@ -521,8 +549,10 @@ module contagem_fma #(
     .attr_read_line            (attr_read_line),
     .attr_read_half            (attr_read_half),
     .attr_read_data            (attr_read_data),
+    .attr_read_wait            (attr_read_wait),
     .complete_read_valid       (complete_read_valid),
     .complete_read_window      (complete_read_window),
+    .response_idle_next        (response_idle_next),
     .complete_op_valid         (complete_op_valid),
     .complete_op_window        (complete_op_window),
     .complete_op_increment     (complete_op_increment)

@@ -27,7 +27,17 @@ module fma_drain_queue
   output logic [1:0]  q_head_atomic,
   output logic        q_head_signal,
   output logic [2:0]  q_head_slot,
-  input  logic        q_pop
+  input  logic        q_pop,
+
+  // the item behind the head, which may leave with it
+  output logic        q_next_valid,
+  output logic [2:0]  q_next_kind,
+  output logic [7:0]  q_next_window,
+  output logic [6:0]  q_next_line,
+  output logic [13:0] q_next_index,
+  output logic [1:0]  q_next_order,
+  output logic [1:0]  q_next_atomic,
+  input  logic        q_pop_next
 );
 
   // Every buffer line, every sync slot and one descriptor write can be queued at once
@@ -95,15 +105,22 @@ module fma_drain_queue
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0]   stored;
-  logic                    head_free;
+  logic                    head_keep;
+  logic                    next_keep;
+  logic                    take;
   logic                    bypass;
   logic                    store_push;
   logic                    load_head;
 
-  assign head_free = !q_head_valid || q_pop;
-  assign bypass = head_free && stored == '0 && queue_push_valid;
+  // The head and the next register hold the two oldest items. Whatever is left of them after
+  // this cycle's pops moves to the front, and one more item comes from storage, or straight
+  // from I3 while storage is empty.
+  assign head_keep = q_head_valid && !q_pop;
+  assign next_keep = q_next_valid && !q_pop_next;
+  assign take = !(head_keep && next_keep);
+  assign bypass = take && stored == '0 && queue_push_valid;
   assign store_push = queue_push_valid && !bypass;
-  assign load_head = head_free && stored != '0;
+  assign load_head = take && stored != '0;
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -155,23 +172,29 @@ module fma_drain_queue
     end
   end
 
-  // head register
-
+  // head and next registers
   head_t head;
+  head_t follow;
+  head_t incoming;
+
+  assign incoming = load_head ? unpack_entry(read_entry) : unpack_entry(push_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_head_valid <= 1'b0;
-    end else if (head_free) begin
-      q_head_valid <= load_head || bypass;
+      q_next_valid <= 1'b0;
+    end else begin
+      q_head_valid <= head_keep || next_keep || load_head || bypass;
+      q_next_valid <= (head_keep && next_keep) || ((head_keep || next_keep) && (load_head || bypass));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_head) begin
-      head <= unpack_entry(read_entry);
-    end else if (bypass) begin
-      head <= unpack_entry(push_entry);
+    if (!head_keep && (next_keep || load_head || bypass)) begin
+      head <= next_keep ? follow : incoming;
+    end
+    if (head_keep != next_keep) begin
+      follow <= incoming;
     end
   end
 
@@ -183,5 +206,12 @@ module fma_drain_queue
   assign q_head_atomic = head.atomic;
   assign q_head_slot = head.line[2:0];
   assign q_head_signal = 1'b0;
+
+  assign q_next_kind = follow.kind;
+  assign q_next_window = follow.window;
+  assign q_next_line = follow.line;
+  assign q_next_index = follow.index;
+  assign q_next_order = follow.order;
+  assign q_next_atomic = follow.atomic;
 
 endmodule

@@ -23,6 +23,14 @@ module fma_packet_builder
   input  logic         q_head_signal,
   input  logic [2:0]   q_head_slot,
   output logic         q_pop,
+  input  logic         q_next_valid,
+  input  logic [2:0]   q_next_kind,
+  input  logic [7:0]   q_next_window,
+  input  logic [6:0]   q_next_line,
+  input  logic [13:0]  q_next_index,
+  input  logic [1:0]   q_next_order,
+  input  logic [1:0]   q_next_atomic,
+  output logic         q_pop_next,
 
   // to the front end
   output logic         free_valid,
@@ -65,6 +73,7 @@ module fma_packet_builder
   output logic [6:0]   attr_read_line,
   output logic         attr_read_half,
   input  logic [20:0]  attr_read_data,
+  input  logic         attr_read_wait,
 
   // counters
   output logic         issue_read_enable,
@@ -75,6 +84,7 @@ module fma_packet_builder
   input  logic [15:0]  issue_count,
   output logic         complete_read_valid,
   output logic [7:0]   complete_read_window,
+  input  logic         response_idle_next,
   input  logic         complete_update_valid,
   input  logic [7:0]   complete_update_window,
   input  logic [15:0]  complete_update_count,
@@ -89,6 +99,7 @@ module fma_packet_builder
   localparam logic [1:0] ENTRY_FREE = 2'd0;
   localparam logic [1:0] ENTRY_RESERVED = 2'd1;
   localparam logic [1:0] ENTRY_PARKED = 2'd2;
+  localparam logic [1:0] ENTRY_TRACKING = 2'd3;
 
   localparam logic [1:0] SLOT_FREE = 2'd0;
   localparam logic [1:0] SLOT_WAITING = 2'd1;
@@ -110,6 +121,9 @@ module fma_packet_builder
   logic [PARK_ENTRIES-1:0] entry_flag;
   logic [PARK_ENTRIES-1:0] entry_ready;
   logic [PARK_ENTRIES-1:0] entry_in_flight;
+  logic [PARK_ENTRIES-1:0] entry_tracking;
+  logic [PARK_ENTRIES-1:0] entry_unknown;
+  logic [1:0]              entry_age [PARK_ENTRIES];
 
   // list links and attribute halves
   logic [7:0]              line_next [BUFFER_LINES];
@@ -157,6 +171,7 @@ module fma_packet_builder
   logic [ENTRY_BITS-1:0] d2_entry;
   logic                  d2_replayed;
   logic                  d2_reserved;
+  logic                  d2_direct;
 
   logic                  p1_valid;
   logic [2:0]            p1_kind;
@@ -170,6 +185,7 @@ module fma_packet_builder
   logic [ENTRY_BITS-1:0] p1_entry;
   logic                  p1_replayed;
   logic                  p1_reserved;
+  logic                  p1_direct;
 
   // waiting slots
   always_comb begin
@@ -180,9 +196,19 @@ module fma_packet_builder
 
   // queue head
   // The head joins its window's list if the window has an entry. Otherwise it goes to D1, and
-  // one that may have to wait reserves a free entry first.
+  // one that may have to wait reserves an entry first. A tracking entry (empty list, kept after
+  // a fenced request issued) launches the window's next fenced request at once when it is ready
+  // and idle, and takes it into its list otherwise.
   logic [PARK_ENTRIES-1:0] q_entry_match;
+  logic [PARK_ENTRIES-1:0] entry_reusable;
+  logic [PARK_ENTRIES-1:0] entry_direct_ready;
+  logic [PARK_ENTRIES-1:0] entry_leave;
   logic                    q_hit;
+  logic                    q_blocked;
+  logic                    q_track;
+  logic                    q_direct;
+  logic                    q_track_leave;
+  logic [ENTRY_BITS-1:0]   q_match_entry;
   logic                    q_flagged;
   logic                    q_sync_ahead;
   logic                    q_may_park;
@@ -197,9 +223,27 @@ module fma_packet_builder
   logic                    wake_launch;
 
   always_comb begin
+    q_match_entry = '0;
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      q_entry_match[entry] = entry_state[entry] != ENTRY_FREE && entry_window[entry] == q_head_window;
+      entry_tracking[entry] = entry_state[entry] == ENTRY_TRACKING;
+      entry_reusable[entry] = entry_tracking[entry] && !entry_in_flight[entry];
+      entry_direct_ready[entry] = entry_reusable[entry] && entry_ready[entry];
+      if (q_entry_match[entry]) begin
+        q_match_entry = q_match_entry | ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  // A free entry goes first, and else the lowest tracking entry with nothing in flight.
+  always_comb begin
     free_entry = '0;
     for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
-      q_entry_match[entry] = entry_state[entry] != ENTRY_FREE && entry_window[entry] == q_head_window;
+      if (entry_reusable[entry]) begin
+        free_entry = ENTRY_BITS'(entry);
+      end
+    end
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
       if (entry_state[entry] == ENTRY_FREE) begin
         free_entry = ENTRY_BITS'(entry);
       end
@@ -209,7 +253,7 @@ module fma_packet_builder
   always_comb begin
     free_entry_valid = 1'b0;
     for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
-      free_entry_valid = free_entry_valid || entry_state[entry] == ENTRY_FREE;
+      free_entry_valid = free_entry_valid || entry_state[entry] == ENTRY_FREE || entry_reusable[entry];
     end
   end
 
@@ -229,6 +273,19 @@ module fma_packet_builder
   assign q_wait = is_request(q_head_kind) && (q_head_order[1] || q_head_signal);
   assign q_may_park = is_request(q_head_kind) && (q_head_order[1] || q_head_signal || q_flagged || q_sync_ahead);
 
+  // Any other item of a tracking window ends the tracking and waits at the head for a cycle.
+  // It also waits while the entry's request is in flight, because P1 still updates the entry.
+  assign q_track = |(q_entry_match & entry_tracking);
+  assign q_blocked = |(q_entry_match & ~(entry_direct_ready & {PARK_ENTRIES{q_wait}}));
+  assign q_direct = q_hit && !q_blocked;
+  assign q_track_leave = q_track && !q_wait;
+
+  always_comb begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      entry_leave[entry] = q_head_valid && !core_busy && q_track_leave && q_entry_match[entry] && !entry_in_flight[entry];
+    end
+  end
+
   always_comb begin
     if (q_head_kind == QK_SYNC) begin
       q_node = NODE_SYNC + {5'd0, q_head_slot};
@@ -240,12 +297,35 @@ module fma_packet_builder
   end
 
   assign wake_launch = wake_valid && !p1_hold;
-  assign q_join = q_head_valid && !core_busy && q_hit;
-  assign q_launch = q_head_valid && !core_busy && !q_hit && !wake_launch && !p1_hold && (!q_may_park || free_entry_valid);
-  assign q_reserve = q_launch && q_may_park;
+  assign q_join = q_head_valid && !core_busy && q_hit && !q_direct && !q_track_leave;
+  // A direct launch needs no check for room, because its own entry counts as reusable.
+  assign q_launch = q_head_valid && !core_busy && !wake_launch && !p1_hold && !q_blocked && (!q_may_park || free_entry_valid);
+  assign q_reserve = q_launch && !q_hit && q_may_park;
   assign q_pop = q_join || q_launch;
 
+  // look-ahead join
+  // A fenced request right behind a launching head joins its window's list in the same cycle.
+  // Its wake takes a D1 slot later, so a join that took a queue cycle of its own would leave
+  // the queue a cycle behind the host for every fenced request that must wait. It does not
+  // leave beside a reservation, which needs the one attribute write of the cycle.
+  logic [PARK_ENTRIES-1:0] next_entry_match;
+  logic                    next_join;
+  logic [7:0]              join_node;
+  logic                    join_wait;
+
+  always_comb begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      next_entry_match[entry] = entry_state[entry] != ENTRY_FREE && entry_window[entry] == q_next_window;
+    end
+  end
+
+  assign next_join = is_request(q_next_kind) && q_next_order[1] && |(next_entry_match & ~entry_direct_ready);
+  assign q_pop_next = q_launch && !q_reserve && q_next_valid && next_join;
+  assign join_node = q_pop_next ? {1'b0, q_next_line} : q_node;
+  assign join_wait = q_pop_next || q_wait;
+
   // line attributes
+  // Only a line that joins a list or reserves an entry can be woken, so only those are kept.
   // They are written a cycle after the line leaves the queue, into the tag table half whose write
   // port the tag write of that cycle leaves free.
   logic attr_half_next;
@@ -259,18 +339,26 @@ module fma_packet_builder
       attr_write_valid <= 1'b0;
       alloc_valid_q <= 1'b0;
     end else begin
-      attr_write_valid <= q_pop && is_request(q_head_kind);
+      attr_write_valid <= ((q_join || q_reserve) && is_request(q_head_kind)) || q_pop_next;
       alloc_valid_q <= tag_alloc_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    attr_write_line <= q_head_line;
-    attr_write_data <= {q_head_signal, q_head_atomic, q_head_order, q_head_index, q_head_kind[1:0]};
+    if (q_pop_next) begin
+      attr_write_line <= q_next_line;
+      attr_write_data <= {1'b0, q_next_atomic, q_next_order, q_next_index, q_next_kind[1:0]};
+    end else begin
+      attr_write_line <= q_head_line;
+      attr_write_data <= {q_head_signal, q_head_atomic, q_head_order, q_head_index, q_head_kind[1:0]};
+    end
     attr_write_half <= attr_half_next;
     alloc_tag_q <= tag_alloc_tag;
-    if (q_pop && is_request(q_head_kind)) begin
+    if ((q_join || q_reserve) && is_request(q_head_kind)) begin
       line_half[q_head_line] <= attr_half_next;
+    end
+    if (q_pop_next) begin
+      line_half[q_next_line] <= attr_half_next;
     end
   end
 
@@ -278,10 +366,14 @@ module fma_packet_builder
   // The head's attributes come from the tag table, so a woken head takes a cycle to be picked,
   // one to be read and one to be loaded. The read waits until the wake register is sure to be
   // free, and while the table word it reads is being written, because that read returns
-  // unknown data.
+  // unknown data. It also gives way for a cycle to a get or atomic response that the last
+  // attribute read held back in the response path.
+  // Entries are picked in turn from the one after the last pick. A fixed order lets low entries
+  // whose lists keep growing hold off a ready higher entry without bound.
   logic [PARK_ENTRIES-1:0] entry_eligible;
   logic                    wake_pick_valid;
   logic [ENTRY_BITS-1:0]   wake_pick;
+  logic [ENTRY_BITS-1:0]   wake_last;
   logic [7:0]              wake_pick_node;
   logic                    wake_clash;
   logic                    wake_read_start;
@@ -298,6 +390,19 @@ module fma_packet_builder
         wake_pick = ENTRY_BITS'(entry);
       end
     end
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
+      if (entry_eligible[entry] && ENTRY_BITS'(entry) > wake_last) begin
+        wake_pick = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_last <= '0;
+    end else if (wake_pick_valid) begin
+      wake_last <= wake_pick;
+    end
   end
 
   assign wake_pick_valid = !wake_select_valid && |entry_eligible;
@@ -305,7 +410,8 @@ module fma_packet_builder
   assign wake_clash = !wake_select_node[7]
                    && ((attr_write_valid && attr_write_line == wake_select_node[6:0])
                        || (alloc_valid_q && alloc_tag_q == {wake_select_half, wake_select_node[6:0]}));
-  assign wake_read_start = wake_select_valid && !wake_read_valid && (!wake_valid || wake_launch) && !wake_clash;
+  assign wake_read_start = wake_select_valid && !wake_read_valid && (!wake_valid || wake_launch) && !wake_clash
+                        && !(attr_read_wait && !wake_select_node[7]);
   assign attr_read_valid = wake_read_start && !wake_select_node[7];
   assign attr_read_line = wake_select_node[6:0];
   assign attr_read_half = wake_select_half;
@@ -387,7 +493,7 @@ module fma_packet_builder
   assign d1_atomic = wake_launch ? wake_atomic : q_head_atomic;
   assign d1_signal = wake_launch ? wake_signal : q_head_signal;
   assign d1_slot = wake_launch ? wake_node[2:0] : q_head_slot;
-  assign d1_entry = wake_launch ? wake_entry : free_entry;
+  assign d1_entry = wake_launch ? wake_entry : (q_hit ? q_match_entry : free_entry);
   assign d1_desc_write = d1_valid && d1_kind == QK_DESC;
 
   // While P1 holds, D2 reads its own line and words again, because the macros keep read data
@@ -453,6 +559,7 @@ module fma_packet_builder
       d2_entry <= d1_entry;
       d2_replayed <= wake_launch;
       d2_reserved <= q_reserve;
+      d2_direct <= q_launch && q_hit;
       p1_kind <= d2_kind;
       p1_window <= d2_window;
       p1_line <= d2_line;
@@ -464,6 +571,7 @@ module fma_packet_builder
       p1_entry <= d2_entry;
       p1_replayed <= d2_replayed;
       p1_reserved <= d2_reserved;
+      p1_direct <= d2_direct;
     end
   end
 
@@ -503,8 +611,14 @@ module fma_packet_builder
 
   assign p1_is_request = is_request(p1_kind);
   assign p1_is_get_atomic = p1_kind == QK_GET || p1_kind == QK_ATOMIC;
-  assign p1_hold = p1_valid && p1_is_request
-                && (credit_count == 6'd0 || outstanding >= 16'(OUTSTANDING_LIMIT) || (p1_is_get_atomic && !tag_free_valid));
+  // A sync right behind a sync that read its count waits a cycle while a forced read is waiting,
+  // so that a run of syncs cannot hold that read off. Its hold is a flop set a cycle ahead,
+  // because p1_hold selects the D1 read addresses.
+  logic sync_hold;
+
+  assign p1_hold = (p1_valid && p1_is_request
+                    && (credit_count == 6'd0 || outstanding >= 16'(OUTSTANDING_LIMIT) || (p1_is_get_atomic && !tag_free_valid)))
+                || sync_hold;
 
   // P1 ordering check
   logic p1_flagged;
@@ -514,6 +628,7 @@ module fma_packet_builder
   logic p1_sync;
   logic p1_pop;
   logic p1_release;
+  logic p1_direct_issue;
   logic p1_entry_stays;
 
   always_comb begin
@@ -529,12 +644,35 @@ module fma_packet_builder
   assign p1_sync = p1_fire && p1_kind == QK_SYNC;
   assign p1_pop = p1_fire && p1_replayed;
   assign p1_release = p1_fire && p1_reserved && !p1_park;
+  assign p1_direct_issue = p1_fire && p1_direct;
 
   // Only a request that reserved an entry may park, so any other must find its window free
-  // to issue.
+  // to issue, unless its window's tracking entry launched it.
   always_ff @(posedge clk) begin
-    if (rst_n && p1_fire && p1_is_request && !p1_reserved && !p1_replayed) begin
+    if (rst_n && p1_fire && p1_is_request && !p1_reserved && !p1_replayed && !p1_direct) begin
       assert (!(p1_order[1] || p1_signal || p1_flagged));
+    end
+  end
+
+  // tracking rules
+  // Nothing of a window passes its tracking entry, so the entry's target stays the window's
+  // issue count plus one. A reservation takes a free entry or an idle tracking one.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+        if (entry_tracking[entry]) begin
+          assert (entry_empty[entry]);
+        end
+        if (p1_fire && entry_tracking[entry] && entry_window[entry] == p1_window) begin
+          assert (p1_direct && p1_entry == ENTRY_BITS'(entry) && entry_ready[entry]);
+        end
+      end
+      if (q_reserve) begin
+        assert (entry_state[free_entry] == ENTRY_FREE || entry_reusable[free_entry]);
+      end
+      if (q_launch && q_hit) begin
+        assert (q_wait && entry_ready[q_match_entry] && !entry_in_flight[q_match_entry]);
+      end
     end
   end
 
@@ -558,8 +696,8 @@ module fma_packet_builder
     for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
       entry_insert[entry] = p1_park && p1_entry == ENTRY_BITS'(entry);
       entry_pop[entry] = p1_pop && p1_entry == ENTRY_BITS'(entry);
-      entry_release[entry] = p1_release && p1_entry == ENTRY_BITS'(entry);
-      entry_append[entry] = q_join && q_entry_match[entry];
+      entry_release[entry] = (p1_release || p1_direct_issue) && p1_entry == ENTRY_BITS'(entry);
+      entry_append[entry] = (q_join && q_entry_match[entry]) || (q_pop_next && next_entry_match[entry]);
       entry_single[entry] = !entry_empty[entry] && entry_head[entry] == entry_tail[entry];
     end
   end
@@ -612,14 +750,14 @@ module fma_packet_builder
 
   always_ff @(posedge clk) begin
     link_node <= append_tail;
-    link_next <= q_node;
-    link_wait <= q_wait;
+    link_next <= join_node;
+    link_wait <= join_wait;
   end
 
   always_ff @(posedge clk) begin
     if (p1_park) begin
-      line_next[p1_line] <= insert_on_append ? q_node : entry_head[p1_entry];
-      line_next_wait[p1_line] <= insert_on_append ? q_wait : entry_head_wait[p1_entry];
+      line_next[p1_line] <= insert_on_append ? join_node : entry_head[p1_entry];
+      line_next_wait[p1_line] <= insert_on_append ? join_wait : entry_head_wait[p1_entry];
     end
     if (link_valid && link_node == NODE_DESC) begin
       desc_next <= link_next;
@@ -634,6 +772,14 @@ module fma_packet_builder
   end
 
   // entry state
+  logic [PARK_ENTRIES-1:0] entry_update;
+
+  always_comb begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      entry_update[entry] = complete_update_valid && complete_update_window == entry_window[entry];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
@@ -643,14 +789,16 @@ module fma_packet_builder
       entry_flag <= '0;
     end else begin
       for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
-        if (entry_state[entry] == ENTRY_PARKED
-            && complete_update_valid
-            && complete_update_window == entry_window[entry]
+        if ((entry_state[entry] == ENTRY_PARKED || entry_tracking[entry])
+            && entry_update[entry]
             && complete_update_count == entry_target[entry]) begin
           entry_ready[entry] <= 1'b1;
         end
         if (entry_flag[entry] && !slot_waiting[entry_flag_slot[entry]]) begin
           entry_flag[entry] <= 1'b0;
+        end
+        if (entry_leave[entry]) begin
+          entry_state[entry] <= ENTRY_FREE;
         end
 
         if (q_reserve && free_entry == ENTRY_BITS'(entry)) begin
@@ -665,6 +813,9 @@ module fma_packet_builder
         if (wake_pick_valid && wake_pick == ENTRY_BITS'(entry)) begin
           entry_in_flight[entry] <= 1'b1;
         end
+        if (q_launch && q_hit && q_entry_match[entry]) begin
+          entry_in_flight[entry] <= 1'b1;
+        end
 
         if (entry_insert[entry]) begin
           entry_state[entry] <= ENTRY_PARKED;
@@ -675,20 +826,24 @@ module fma_packet_builder
           entry_head_wait[entry] <= 1'b1;
           entry_empty[entry] <= 1'b0;
           if (entry_append[entry]) begin
-            entry_tail[entry] <= q_node;
+            entry_tail[entry] <= join_node;
           end else if (entry_empty[entry]) begin
             entry_tail[entry] <= insert_node;
           end
         end else if (entry_release[entry]) begin
-          entry_state[entry] <= p1_entry_stays ? ENTRY_PARKED : ENTRY_FREE;
+          if (p1_entry_stays) begin
+            entry_state[entry] <= ENTRY_PARKED;
+          end else begin
+            entry_state[entry] <= p1_direct ? ENTRY_TRACKING : ENTRY_FREE;
+          end
           entry_target[entry] <= issue_count + 16'd1;
           entry_ready[entry] <= 1'b0;
           entry_in_flight[entry] <= 1'b0;
           if (entry_append[entry]) begin
-            entry_tail[entry] <= q_node;
+            entry_tail[entry] <= join_node;
             if (entry_empty[entry]) begin
-              entry_head[entry] <= q_node;
-              entry_head_wait[entry] <= q_wait;
+              entry_head[entry] <= join_node;
+              entry_head_wait[entry] <= join_wait;
               entry_empty[entry] <= 1'b0;
             end
           end
@@ -704,25 +859,28 @@ module fma_packet_builder
           end
           if (entry_single[entry]) begin
             if (entry_append[entry]) begin
-              entry_head[entry] <= q_node;
-              entry_tail[entry] <= q_node;
-              entry_head_wait[entry] <= q_wait;
+              entry_head[entry] <= join_node;
+              entry_tail[entry] <= join_node;
+              entry_head_wait[entry] <= join_wait;
             end else begin
-              entry_state[entry] <= ENTRY_FREE;
+              entry_state[entry] <= p1_issue && p1_order[1] ? ENTRY_TRACKING : ENTRY_FREE;
               entry_empty[entry] <= 1'b1;
             end
           end else begin
             entry_head[entry] <= pop_next;
             entry_head_wait[entry] <= pop_next_wait;
             if (entry_append[entry]) begin
-              entry_tail[entry] <= q_node;
+              entry_tail[entry] <= join_node;
             end
           end
         end else if (entry_append[entry]) begin
-          entry_tail[entry] <= q_node;
+          entry_tail[entry] <= join_node;
+          if (entry_tracking[entry]) begin
+            entry_state[entry] <= ENTRY_PARKED;
+          end
           if (entry_empty[entry]) begin
-            entry_head[entry] <= q_node;
-            entry_head_wait[entry] <= q_wait;
+            entry_head[entry] <= join_node;
+            entry_head_wait[entry] <= join_wait;
             entry_empty[entry] <= 1'b0;
           end
         end
@@ -776,17 +934,67 @@ module fma_packet_builder
     sync_done_count <= slot_record[report_slot];
   end
 
-  // completion read for a new waiter
+  // completion reads
+  // A new parker does not read its count. Its entry is marked until the next completion update
+  // of its window, and only a window with nothing in flight gets none. A marked entry reads in
+  // a cycle that the response path would leave idle, or is forced once its mark has seen three
+  // wraps of the read timer (129 to 192 cycles). A sync at P1 reads at once and goes first.
+  logic [5:0]              read_timer;
+  logic [PARK_ENTRIES-1:0] entry_mark;
+  logic [PARK_ENTRIES-1:0] entry_forced;
+  logic [PARK_ENTRIES-1:0] entry_read_ready;
+  logic [ENTRY_BITS-1:0]   read_entry;
+  logic                    read_from_entry;
+
+  always_comb begin
+    read_entry = '0;
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
+      entry_mark[entry] = entry_insert[entry] || (p1_release && p1_entry_stays && p1_entry == ENTRY_BITS'(entry));
+      entry_forced[entry] = entry_unknown[entry] && entry_age[entry] == 2'd3;
+      entry_read_ready[entry] = entry_unknown[entry] && (response_idle_next || entry_age[entry] == 2'd3);
+      if (entry_read_ready[entry]) begin
+        read_entry = ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  assign read_from_entry = !p1_sync && |entry_read_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_timer <= '0;
+      entry_unknown <= '0;
+      sync_hold <= 1'b0;
       complete_read_valid <= 1'b0;
     end else begin
-      complete_read_valid <= p1_park || (p1_release && p1_entry_stays) || p1_sync;
+      read_timer <= read_timer + 6'd1;
+      for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+        if (entry_mark[entry]) begin
+          entry_unknown[entry] <= 1'b1;
+        end else if (entry_update[entry]
+                     || (read_from_entry && read_entry == ENTRY_BITS'(entry))
+                     || (q_reserve && free_entry == ENTRY_BITS'(entry))
+                     || (entry_pop[entry] && entry_single[entry] && !entry_append[entry])) begin
+          entry_unknown[entry] <= 1'b0;
+        end
+      end
+      sync_hold <= p1_sync && |entry_forced && d2_valid && d2_kind == QK_SYNC;
+      complete_read_valid <= p1_sync || read_from_entry;
     end
   end
 
   always_ff @(posedge clk) begin
-    complete_read_window <= p1_window;
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (entry_mark[entry]) begin
+        entry_age[entry] <= '0;
+      end else if (entry_unknown[entry] && &read_timer && entry_age[entry] != 2'd3) begin
+        entry_age[entry] <= entry_age[entry] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    complete_read_window <= p1_sync ? p1_window : entry_window[read_entry];
   end
 
   // credits, outstanding, freed lines

@@ -41,10 +41,12 @@ module fma_response
   input  logic [6:0]   attr_read_line,
   input  logic         attr_read_half,
   output logic [20:0]  attr_read_data,
+  output logic         attr_read_wait,
 
   // completion counter operations
   input  logic         complete_read_valid,
   input  logic [7:0]   complete_read_window,
+  output logic         response_idle_next,
   output logic         complete_op_valid,
   output logic [7:0]   complete_op_window,
   output logic         complete_op_increment
@@ -115,6 +117,9 @@ module fma_response
 
   assign head = buffer_data[buffer_read_pointer];
 
+  // An empty buffer with nothing in the input register leaves R1 idle in the next cycle.
+  assign response_idle_next = buffer_count == 0 && !rsp_valid_q;
+
   // response credits
   logic [POINTER_BITS:0] credit_pending;
   logic                  credit_give;
@@ -146,7 +151,8 @@ module fma_response
   end
 
   // The packet builder's hold decision uses tag_free_valid, so it comes from a flop that sees
-  // this cycle's allocation and release.
+  // this cycle's allocation and release. A release always leaves a tag free, because the tag
+  // taken in the same cycle was free before, so the release joins after the wide AND.
   logic [TAGS-1:0] tag_busy_next;
 
   assign tag_busy_next = (tag_busy | tag_alloc_mask) & ~tag_release_mask;
@@ -157,7 +163,7 @@ module fma_response
       tag_free_valid <= 1'b1;
     end else begin
       tag_busy <= tag_busy_next;
-      tag_free_valid <= !(&tag_busy_next);
+      tag_free_valid <= !(&(tag_busy | tag_alloc_mask)) || tag_release;
     end
   end
 
@@ -228,9 +234,21 @@ module fma_response
   // A tag read of the word that takes an attribute write this cycle would return unknown data,
   // so R1 waits a cycle.
   logic attr_clash;
+  logic r1_free;
 
   assign attr_clash = head_get && attr_write_valid && {attr_write_half, attr_write_line} == head_reference;
-  assign buffer_pop = !complete_read_valid && !attr_read_valid && !attr_clash && buffer_count != 0 && !core_busy;
+  assign r1_free = !complete_read_valid && !attr_clash && buffer_count != 0 && !core_busy;
+  assign buffer_pop = r1_free && !(attr_read_valid && head_get);
+
+  // A get or atomic response held back by an attribute read takes the table in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      attr_read_wait <= 1'b0;
+    end else begin
+      attr_read_wait <= attr_read_valid && head_get && r1_free;
+    end
+  end
+
   assign head_drop = buffer_pop && (head_epoch != stat_epoch || (head_get && !tag_busy[head_reference]));
   assign head_accept = buffer_pop && !head_drop;
   assign tag_release = head_accept && head_get;
@@ -272,8 +290,9 @@ module fma_response
   // Bits 7:0 of a word hold the window of an outstanding tag. Whether the tag is in use lives in
   // the flop map, because the macros keep their contents through a reset. Bits 28:8 at the
   // address of a buffer line hold that line's attributes for the packet builder, which writes
-  // them only to a half that no tag write takes in the same cycle. An attribute read holds R1
-  // for a cycle so that the read ports never clash.
+  // them only to a half that no tag write takes in the same cycle. An attribute read holds a get
+  // or atomic response in R1 for a cycle so that the read ports never clash, and a put
+  // acknowledgement reads no table and goes on.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] table_read_data [2];
   /* verilator lint_on UNUSEDSIGNAL */
