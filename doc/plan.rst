@@ -221,32 +221,92 @@ R beats in acceptance order. There are eight sync slots.
 Probes, wakes and completion reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions handle waiting requests the same way since release 1.3. Up to
-release 1.2 the base revision sent a request that must always wait through D1
-to P1 twice, once to park and once when woken, and the woken pass took the D1
-slot of the queue head. With fenced traffic at full rate that lost one write
-for every fenced request, and the buffer filled (runs w1 and w4). Every new
-parker also read its window's completion count at once by taking a cycle from
-the response path. At full response rate such a cycle is made up only when two
+Release 1.3 changes how waiting requests are handled in both revisions. Up to
+release 1.2 the base revision sent a fenced request through D1 to P1 twice,
+once to park and once when woken, and the woken pass took the D1 slot of the
+queue head. With fenced traffic at full rate that lost one write for every
+fenced request, and the buffer filled (runs w1 and w4). Every new parker also
+read its window's completion count at once by taking a cycle from the
+response path. At full response rate such a cycle is made up only when two
 buffered acknowledgements share a counter word. In the final revision's
 workloads this happened to hold even for 16 windows in 16 words, because a
 woken list sends one window's requests back to back and their
 acknowledgements pair (run w4), but the rate then rested on the traffic's
 order rather than on the design.
 
-Host writes arrive at exactly one a cycle in the sustained workload, so every
-request must cost exactly one queue head cycle and one D1 slot, and every
-acknowledgement one response cycle. The rules below are built on that count.
+Host writes arrive at exactly one a cycle in the sustained workload, so on
+average every request must cost one queue head cycle and one D1 slot, and
+every acknowledgement one response cycle. A cycle that goes unused is never
+made up, because the buffer only fills. The two revisions meet this count in
+different ways, because their waiting traffic differs. In the final revision
+every window has a signal put in each 64 of its lines, and the lines behind a
+signal put join its list, so woken items are plentiful. In the base revision
+only fenced windows wait, and a fenced window stores far less often than the
+others.
 
-Probes and woken requests
-  A request that must always wait (a fenced request, or a signal put in the
-  final revision) reserves its entry at the queue head and goes down D1 to P1
-  as a probe that reads only the issue count of its window. At P1 it parks
-  with that count as its target. A request behind a sync may have to wait too,
-  but only P1 knows, so it still goes down as a full request and parks there
-  if its window is held. While a window is parked nothing else of it can
-  issue, so the entry's target is the window's issue count, and a woken
-  request takes its count from the entry without reading the counter.
+Rules of both revisions
+  Tracking entries. When the last item of a list issues and it is a fenced
+  request, the entry is kept with an empty list. Its target is that request's
+  count plus one, and it follows the window's completion updates like any
+  parked entry. The next fenced request of the window then finds the entry at
+  the queue head. If the entry is ready and nothing of it is in flight, the
+  request launches at once as the main item ("direct launch") and the entry
+  keeps tracking. Otherwise the request joins the list. Any other item of the
+  window frees the tracking entry and goes on a cycle later as if the window
+  had none. A reservation takes a free entry first and else reuses a tracking
+  entry with an empty list and nothing in flight. So a fenced window that
+  stores less often than its round trip costs one queue head cycle and one D1
+  slot a request.
+
+  Completion reads. A new parker does not take a response cycle to read its
+  count. Its entry is marked as not knowing the count, and the mark clears on
+  the next completion update that names its window (an increment, a pair
+  lane or a read), whose count is compared with the target as usual. A window
+  with requests in flight normally gets such an update when the next of them
+  is acknowledged. A window whose requests were all acknowledged before it
+  parked, or whose last acknowledgement was counted in the very cycle of the
+  park, gets none, and for it the packet builder asks the response path for a
+  read. The read goes in a cycle that the response path would leave idle,
+  known a cycle ahead from its flops (the response buffer empty and no
+  response in its input register), or once the mark has stood through three
+  wraps of a free-running 6-bit counter, so 129 to 192 cycles after the park.
+  Only such a forced read takes a cycle from the response path. Reads go one
+  a cycle, lowest entry first. A sync still reads its count at once at P1,
+  because syncs are few and a host waits on each, but after a sync read a
+  waiting forced read takes the next read cycle.
+
+  Turns. Ready entries are picked in turn, starting from the entry after the
+  last one picked, so no ready window is passed over by another more than
+  once.
+
+  Tag table port. The tag table's read port serves get and atomic responses
+  and the attribute reads of woken items. Put acknowledgements read no table
+  and always go on. A get or atomic response that an attribute read held back
+  gets the port before the next attribute read.
+
+Base revision
+  A woken request passes D1 to P1 again, reads its buffer line, address word
+  and issue count like a request from the queue, and takes D1 ahead of the
+  queue head. Each turn wakes one item. A fenced request whose tracking entry
+  is not yet ready must join its list and later take a D1 slot of its own,
+  which costs the queue head a cycle. In the base workload about a quarter of
+  the fenced requests come that soon after the one before (run t1), so the
+  drain queue has a second output register behind its head. When the head
+  launches and the item behind it is a fenced request that joins its list,
+  both leave the queue in the same cycle, which makes up the cycle that the
+  woken pass takes later. The look-ahead join is not used beside a
+  reservation, which needs the cycle's one attribute write. The base has no
+  probe lane, no issue-count lane buffer and no pairing.
+
+Final revision
+  A request that must always wait (a fenced request or a signal put) reserves
+  its entry at the queue head and goes down D1 to P1 as a probe that reads
+  only the issue count of its window. At P1 it parks with that count as its
+  target. A request behind a sync may have to wait too, but only P1 knows, so
+  it still goes down as a full request and parks there if its window is held.
+  While a window is parked nothing else of it can issue, so the entry's target
+  is the window's issue count, and a woken or directly launched request takes
+  its count from the entry without reading the counter.
 
   A probe uses only the issue count read port, and a woken request only the
   buffer and address word ports, so both go down D1 in the same cycle. A
@@ -255,119 +315,78 @@ Probes and woken requests
   for an entry), or after it has waited 64 cycles. Once one woken item has
   been forced in that way, the rest of its turn launches ahead of the queue
   head, one a cycle. Every such cycle still sends a request, so no rate is
-  lost, and a list cannot be held back by a busy queue head. Up to three woken
-  items wait in a small queue, and a pick and an attribute read can start
-  every cycle.
+  lost, and a list cannot be held back by a busy queue head. Up to three
+  woken items wait in a small queue, and a pick and an attribute read can
+  start every cycle.
 
-Issue count lanes
-  A word of the issue counter holds four windows, and a woken request has not
-  read its word, so it writes only its own 16-bit lane with the bit mask.
-  Such lane writes go through a buffer of three entries, which never writes a
-  word that is being read in that cycle, because a word read in the cycle it
-  is written comes back unknown in every lane. A reader takes newer lanes from
-  the buffer and from the last two issues. A whole-word write of a normal
-  issue already carries every buffered lane of its word, since its read took
-  them from the buffer, so it retires them.
+  While the item being read for a list is a request and the next item need
+  not wait (no fence, no signal, no sync holding the entry), the next item
+  follows it into the wake pipeline with the count plus one, so a list drains
+  at one item a cycle. A turn takes at most 16 items, and the entry then waits
+  for its next turn behind the other ready entries, so a window whose list
+  keeps growing cannot hold the others off.
 
-Turns
-  Ready entries are picked in turn, starting from the entry after the last
-  one picked. An entry is picked only with nothing of it in flight. While the
-  item being read for a list is a request and the next item need not wait
-  (no fence, no signal, no sync holding the entry), the next item follows it
-  into the wake pipeline with the count plus one, so a list drains at one item
-  a cycle. A turn takes at most 16 items. The entry then waits for its next
-  turn behind the other ready entries, so a window whose list keeps growing
-  cannot hold the others off. An entry is freed once its last item has left
-  P1, and until then later items of its window join it.
+  A word of the issue counter holds four windows, and a request that takes
+  its count from its entry has not read its word, so every issue writes only
+  its own 16-bit lane with the bit mask. The lane writes go through a buffer
+  of three entries, and an issue to a word already in the buffer merges into
+  that entry, so the entries hold different words. The buffer never writes a
+  word that is being read in that cycle (the queue head's or the one in D2),
+  because a word read in the cycle it is written comes back unknown in every
+  lane, but at most two words are kept from the port in a cycle, so with three
+  entries one is written every cycle and an issue always finds room. A reader
+  takes newer lanes from the buffer and from the last two issues.
 
-Tracking entries
-  When the last item of a list issues and it is a fenced request, the entry
-  is kept with an empty list. Its target is that request's count plus one,
-  and it tracks the window's completion updates as a parked entry does. The
-  next fenced request of the window then finds the entry at the queue head.
-  If the entry is ready and nothing of it is in flight, the request launches
-  at once as the main item, with its count from the entry, and the entry
-  keeps tracking. Otherwise the request joins the list. Any other item of
-  the window frees the tracking entry and goes on a cycle later as if the
-  window had none. A reservation takes a free entry first and else reuses a
-  tracking entry with an empty list and nothing in flight. So a fenced window
-  that stores less often than its round trip costs one queue head cycle and
-  one D1 slot a request, and only a window that finds no entry pays for a
-  probe.
-
-Completion reads
-  A new parker does not read its completion count at once. Its entry is
-  marked as not knowing the count, and the mark clears on the next completion
-  update that names its window (an increment, a pair lane or a read), whose
-  count is compared with the target as usual. A window with requests in
-  flight always gets such an update, at the latest when the last of them is
-  acknowledged. Only a window whose requests were all acknowledged before it
-  parked gets none, and for it the packet builder asks the response path for
-  a read, either in a cycle that the response path would leave idle (known a
-  cycle ahead from its flops, the response buffer empty and no response in
-  its input register), or once the mark has stood through three wraps of a
-  free-running 6-bit counter, that is 129 to 192 cycles. A forced read takes
-  a cycle from the response path. Reads go one a cycle, lowest entry first. A
-  sync still reads its count at once, at P1, because syncs are few and a host
-  waits on each, but after a sync read a waiting forced read takes the next
-  read cycle. An entry that keeps joined items after its request issued
-  waits for that request's acknowledgement, which is an update, and a
-  tracking entry likewise.
-
-Response path
-  The response path counts one acknowledgement a cycle. Two buffered put
-  acknowledgements of the current epoch at the head of the buffer whose
-  windows share a completion word (the same window bits 7:2, which may be one
-  window) leave together and are counted in one read-modify-write, which adds
-  two to one lane or one to each of two lanes. The completion updates then
-  carry two windows and counts, and OUTSTANDING can fall by two in one cycle.
-  The two freed buffer entries return their credits in consecutive cycles
-  through the credit counter. The tag table's read port serves get and
-  atomic responses and the wake pipeline's attribute reads. The attribute
-  read goes first, and a response that it held back wins the next cycle.
+  Two buffered put acknowledgements of the current epoch at the head of the
+  response buffer whose windows share a completion word (the same window bits
+  7:2, which may be one window) leave together and are counted in one
+  read-modify-write, which adds two to one lane or one to each of two lanes.
+  The completion updates then carry two windows and counts, OUTSTANDING can
+  fall by two in one cycle, and the two freed buffer entries return their
+  credits in consecutive cycles through the credit counter. A new parker that
+  finds the response path idle reads in its own park cycle.
 
 Bounds. A parked request whose target is reached is known ready at the update
 that reaches it, or, if its window had drained before it parked, when its
-read returns, at most 192 + 2 + 15 cycles after it parked (the forced read,
+read returns, at most 192 + 17 = 209 cycles after the park (the forced read,
 behind one sync read and fifteen other entries). From then on the turns bound
-its wait. Each other ready window takes at most one turn ahead of it, of at
-most 16 items. Under full traffic of other windows a turn's first item waits
-up to 64 cycles for D1 and the rest follow at one a cycle, so a turn takes at
-most 64 + 16 + 4 = 84 cycles. The request then waits up to 64 cycles for its
-own D1 slot and leaves 3 cycles after that. With all 15 other entries ready
-ahead of it, it therefore leaves at most 209 + 15 x 84 + 67 = 1,536 cycles
-after it parked. In ordinary traffic the bound is far smaller. Joins and
-probes free D1 slots, and a ready signal put behind six other parked windows
-with 60 items in their lists leaves within about 60 + 6 x 4 + 64 = 148
-cycles.
+its wait. In the base revision each other ready entry wakes at most one item
+ahead of it, and woken items go ahead of the queue head, so it leaves within
+about 2 x 15 + 10 = 40 cycles, and at most 249 cycles after it parked. In the
+final revision each other ready window takes at most one turn of 16 items
+ahead of it. Under full traffic of other windows a turn's first item waits up
+to 64 cycles for D1 and the rest follow at one a cycle, or one in two cycles
+while get responses arrive every cycle, so a turn takes at most
+64 + 2 x 16 + 4 = 100 cycles. The request then waits up to 64 cycles for its
+own D1 slot and leaves about 6 cycles after that. With all 15 other entries
+ready ahead of it, it leaves at most 209 + 15 x 100 + 70 = 1,779 cycles after
+it parked. In ordinary traffic the wait is far shorter, since joins and
+probes free D1 slots.
 
-Rate. In the sustained workload every window stores a line every 16 cycles,
-so when a signal put parks, the window's puts of the previous round trip are
-still in flight and the window's next update gives the count. No completion
-read takes a response cycle while the round trip stays under 128 cycles,
-whichever 16 windows are used, and the response path keeps up with one
-acknowledgement a cycle without pairing. Every signal put costs a probe
-cycle at the queue head and frees that cycle's D1 slot, and the window's
-later lines join its list and free more, which its woken items use. In the
-base workload the fenced window stores about once in 125 cycles, which is
-longer than its round trip, so after its first request each fenced request
-finds its tracking entry ready and launches at once. A fenced window that
-stores more often than once per round trip (plus about 5 cycles) cannot keep
-up in any design, because each of its requests waits for the one before.
+Rate. In the final revision's workload every window stores a line every 16
+cycles, so when a signal put parks, the window's puts of the previous round
+trip are normally still in flight and the window's next update gives the
+count. A completion read takes a response cycle only in the rare case of a
+window whose last acknowledgement was counted as it parked, so the response
+path keeps up with one acknowledgement a cycle whichever 16 windows are used,
+and pairs make up the rare read. Every signal put costs a probe cycle at the
+queue head and frees that cycle's D1 slot, and the window's later lines join
+its list and free more, which its woken items use. In the base workload the
+fenced window stores about once in 300 cycles at random. Three quarters of its
+requests find the tracking entry ready and launch at once, and the rest join
+by look-ahead and take one D1 slot when woken. A fenced window that stores
+more often than once per round trip (plus about 10 cycles) cannot keep up in
+any design, because each of its requests waits for the one before.
 
-Cost. Against release 1.2 the base revision gains the probe lane in D2 and P1
-(two sets of window, line and entry registers), the issue-count lane buffer
-and its forwarding in ``fma_counters``, the wake queue's count field and the
-pairing in the response path, about 350 flops and 1,000 cells on the final
-revision's figures. Both revisions gain the deferred read (32 age bits, the
-6-bit counter, the idle flag and the read pick), the tracking flag and direct
-launch, the turn counter and the forced-turn flag, about 80 flops and 300
-cells. The new logic starts from flops and ends in D1, in the wake pick or in
-the completion read request, which is a flop, so no path through I2 gets
-longer. The direct launch adds one more source to the D1 multiplexer, which
-already chooses between the queue head and a woken item. The idle flag
-crosses from the response path to the packet builder, both in the south band
-under the fabric pins.
+Cost. Synthesis of the two revisions (run t1) puts the base revision's
+additions at about 170 um2 of logic against release 1.2 (deferred read 65 to
+80, look-ahead join 50 to 70, turns 17 and tracking 16), and the final
+revision's at about 130 um2. The final revision's probe lane, lane buffer
+and pairing cost about 650 um2, which is why the base does without them. The
+new logic starts from flops. The look-ahead join adds no gate level to the D1
+enables, because the head's launch no longer waits on its own entry compare,
+and the turns add a second priority loop to the wake pick, which became the
+base revision's slowest path at synthesis (12 ps of estimated margin).
 
 Tags and counters
 -----------------
