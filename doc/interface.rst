@@ -339,9 +339,9 @@ Bits     Field       Content
 
 The engine has a response buffer of 8 entries. After ``rst_n`` and the
 counter sweep it raises ``rsp_credit`` for 8 cycles in a row, and after that
-for one cycle for each entry it frees. Two put acknowledgements can be counted
-and freed in one cycle, and their two credits then go out in consecutive
-cycles. The fabric may send one response
+for one cycle for each entry it frees. In the final revision two put
+acknowledgements can be counted and freed in one cycle, and their two credits
+then go out in consecutive cycles. The fabric may send one response
 (one cycle with ``rsp_valid`` high) for each credit it holds. A response sent
 without a credit is a protocol error and its outcome is undefined.
 
@@ -512,27 +512,36 @@ window's completion count from the next completion update of the window. A
 window whose requests were all acknowledged before it parked gets no such
 update, so the engine reads its count in a cycle in which no response is
 waiting, or at most 209 cycles after the park. A fenced request of an idle
-window with no responses arriving leaves 8 cycles later than a relaxed one.
-A woken request waits for a cycle in which the queue head does not need the
-read ports, or at most 64 cycles, and the rest of its window's turn then
-follows at one request a cycle.
+window with no responses arriving leaves at most 12 cycles later than a
+relaxed one would (12 in the base revision and 11 in the final, run t2).
+
+In the base revision a woken request goes ahead of the queue head. A turn
+wakes one item, and an entry is picked again only once its last item has
+left P1, so a window's list drains at one item in 6 cycles. In the final
+revision a woken request waits for a cycle in which the queue head does not
+need the read ports, or at most 64 cycles, and the rest of its window's turn
+then follows at one request a cycle.
 
 After a fenced request of a window issues as the last item of its entry, the
 entry stays and follows the window's acknowledgements. The window's next
 fenced request, if the entry has seen every earlier request acknowledged,
 leaves at once without parking, so a fenced window that stores less often
 than once per round trip keeps one write a cycle. Any other item of the
-window ends that entry and waits at the queue head for one cycle.
+window ends that entry and waits at the queue head for one cycle, or until
+the fenced request that the entry launched has issued.
 
 When several parked windows can go on at once, they take turns, starting
-from the window after the one that went last. A window's turn takes at most
-16 of its items, and the window then waits behind the others that can go
-on. A request that can leave therefore waits for at most one turn of each
-other parked window, each of at most 84 cycles under full traffic of other
-windows, and then for at most 67 cycles. With all 16 entries in use, a
-parked request leaves at most 1,536 cycles after it parked, whatever the
-traffic, provided that the window's earlier requests are acknowledged and
-credits come.
+from the window after the one that went last. In the base revision a turn
+wakes one item. In the final revision a turn takes at most 16 items of its
+window, which wait for a free cycle as above, or go one a cycle after the
+first has waited 64 cycles, or one in two cycles while get or atomic
+responses arrive every cycle, so a turn takes at most 100 cycles. A request
+that can leave waits for at most one turn of each other parked window. With
+all 16 entries in use, the first request of a window's list leaves at most
+249 cycles after it parked in the base revision and at most 1,779 cycles in
+the final revision, whatever the traffic, provided that the window's earlier
+requests are acknowledged and credits come. Later items of the list follow
+at the rates above.
 
 Full-line latency and rate
 --------------------------
@@ -553,10 +562,19 @@ then also has a signal line once in every 64 of its lines, and the windows'
 signal lines are spread evenly (window k of the 16 uses signal line index
 4k), so that one signal put leaves every 64 cycles. The rate holds for any 16
 windows, whether or not they share completion counter words (for example
-windows 0 to 15, or windows 0, 4, 8 and so on to 60). The base revision is
-measured with its own mix of 12 relaxed, 3 ordered and 1 fenced window. The
-engine must take one write a cycle over a steady window of at least 20,000
-cycles, and takes it over 200,000 cycles.
+windows 1 to 16, or windows 0, 4, 8 and so on to 60). The base revision is
+measured with its own mix of windows 1 to 16, of which 1 to 12 are relaxed,
+13 to 15 ordered and 16 fenced. Each INCR burst goes to a random window, 80%
+of them to the relaxed windows and 19.2% to the ordered ones with 1 to 4 full
+lines, and 0.8% to the fenced window with one line, so the fenced window
+stores about once in 300 cycles at random. Each request is acknowledged 16 to
+64 cycles after it leaves, with 32 request credits in the fabric. A fenced
+window keeps up only while it stores less often than once per round trip,
+since each of its requests waits for the one before. In the base mix about a
+quarter of the fenced requests come sooner than that. They wait for the
+previous acknowledgement without holding up the other windows. The engine must take
+one write a cycle over a steady window of at least 20,000 cycles, and takes
+it over 200,000 cycles.
 
 The rate has a limit with signaling that no design of the engine avoids.
 Later requests of a window wait behind its signal put, so when the signal
@@ -770,12 +788,13 @@ Where requests meet
        reaches its target, whichever of the two came first.
    * - Two put acknowledgements of windows in one counter word (equal window
        bits 7:2, or one window) at the head of the response buffer
-     - Both are counted in the same cycle. Two credits are returned, in
-       consecutive cycles, and OUTSTANDING falls by two.
+     - Final revision: both are counted in the same cycle, two credits are
+       returned in consecutive cycles, and OUTSTANDING falls by two. Base
+       revision: one a cycle.
    * - A get or atomic response and a woken request's attribute read on one
        tag table
-     - The attribute read goes first. A response held back once goes first
-       in the next cycle.
+     - The attribute read goes first. A response held back once goes before
+       the next attribute read. Put acknowledgements are never held.
    * - A relaxed request of a fenced window whose last fenced request has
        issued
      - The relaxed request ends the window's tracking and leaves one cycle
