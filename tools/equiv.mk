@@ -54,3 +54,24 @@ $(EQUIV_DIR)/equivalent: $(STAMPS)/equiv
 	    tail -n 3 run.out; \
 	    if [ $$status -ne 0 ]; then echo "equivalence check failed with exit $$status"; exit 1; fi
 	touch $@
+
+# A mutant of the RTL against the RTL
+# scripts/mutant_equiv.py makes the named edit of tests/cases/mutants.tsv on a copy of the
+# revision's RTL, synthesis runs on the copy, and the recipe above compares that netlist with
+# the reference of the unchanged RTL. Registers pair by name and macros are compared at their
+# pins, so an edit whose effect stays behind a macro port ends as a difference at that pin or
+# as no answer, and says nothing of the block's ports.
+MUTANT_NETLIST_EQUIV = $(MUTANT_WORK)/$(MUTANT)/eqcheck
+
+.PHONY: mutant-netlist-equiv
+mutant-netlist-equiv:
+	@test -n "$(MUTANT)" || { echo "name an edit of $(MUTANT_TABLE): make mutant-netlist-equiv MUTANT=NAME"; exit 1; }
+	rm -rf $(MUTANT_NETLIST_EQUIV)
+	$(call mutant_equiv,$(MUTANT)) --copy-only --work $(MUTANT_NETLIST_EQUIV)/copy
+	mkdir -p $(MUTANT_NETLIST_EQUIV)/synth
+	@echo "gatesyn tools/synth.tcl > $(MUTANT_NETLIST_EQUIV)/synth/synth.log"
+	@LIBERTY="$(LIBERTY_SS)" LEF="$(LEFS)" \
+	    $(GATESYN) tools/synth.tcl $(MUTANT_NETLIST_EQUIV)/copy/gate/files.f $(FUNC_SDC) $(MUTANT_NETLIST_EQUIV)/synth $(THREADS) \
+	    > $(MUTANT_NETLIST_EQUIV)/synth/synth.log 2>&1 || { tail -n 40 $(MUTANT_NETLIST_EQUIV)/synth/synth.log; exit 1; }
+	$(MAKE) STAMPS=$(MUTANT_NETLIST_EQUIV)/stamps SYNTH_DIR=$(MUTANT_NETLIST_EQUIV)/synth EQUIV_DIR=$(MUTANT_NETLIST_EQUIV)/run \
+	    EQUIV_NETLIST=$(MUTANT_NETLIST_EQUIV)/synth/$(TOP).v $(MUTANT_NETLIST_EQUIV)/run/equivalent
