@@ -171,6 +171,33 @@ figures: $(FINAL_DB)
 	python3 scripts/power_groups.py $(BUILD)/signoff/full/power/instances.tsv --limits signoff/contagem_fma.limits.toml \
 	    | tee $(FIGURES)/power.txt
 
+# mutants against the RTL
+# A named edit of tests/cases/mutants.tsv is made on a copy of the revision's RTL, and the copy
+# is compared with the RTL at the block's ports, first by a search from reset for a cycle in
+# which an output differs and then by a proof over every reachable state. mutant-equiv-bad runs
+# the search on an edit that the testbench catches and must find the difference.
+MUTANT ?=
+MUTANT_TABLE := tests/cases/mutants.tsv
+MUTANT_WORK ?= $(BUILD)/mutants
+MUTANT_DEPTH ?= 40
+MUTANT_SECONDS ?= 3600
+MUTANT_REVISION ?= $(VARIANT)
+MUTANT_BAD := fire_valid_$(MUTANT_REVISION)
+MUTANT_MODELS := $(filter-out %/ICGx1_ASAP7_75t_L.sv,$(wildcard tb/macros/*.sv))
+mutant_equiv = python3 scripts/mutant_equiv.py --rtl-list $(RTL_LIST) --models $(MUTANT_MODELS) \
+    --table $(MUTANT_TABLE) --revision $(MUTANT_REVISION) --name $(1) --depth $(MUTANT_DEPTH) --seconds $(MUTANT_SECONDS)
+
+.PHONY: mutant-equiv mutant-equiv-bad
+mutant-equiv:
+	@test -n "$(MUTANT)" || { echo "name an edit of $(MUTANT_TABLE): make mutant-equiv MUTANT=NAME"; exit 1; }
+	$(call mutant_equiv,$(MUTANT)) --work $(MUTANT_WORK)/$(MUTANT)
+
+mutant-equiv-bad:
+	mkdir -p $(MUTANT_WORK)
+	! $(call mutant_equiv,$(MUTANT_BAD)) --no-proof --work $(MUTANT_WORK)/$(MUTANT_BAD) > $(MUTANT_WORK)/$(MUTANT_BAD).txt 2>&1
+	cat $(MUTANT_WORK)/$(MUTANT_BAD).txt
+	grep -q '^MUTANT DIFFERS' $(MUTANT_WORK)/$(MUTANT_BAD).txt
+
 # every landing
 # The design checks of both revisions run side by side, each on half of the twelve cores that
 # CI may take. The final revision's testbench fails on the base RTL, so its design checks wait

@@ -491,6 +491,16 @@ parentheses.
      - as s8
      - as s8 (trial 9,833 and 10,621)
      - as s8
+   * - `u1 <u1_surviving_mutants.rst>`_
+     - the three surviving mutants of release 1.2 against the RTL at the ports: 104 of the final revision proved equivalent, 26 and 30 not proved and not caught
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
