@@ -59,15 +59,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=fence_tracking",
       "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=sync",
+      "+test=reset_cfg +then=count_lanes",
+      "+test=sync +then=idle_read",
       "+test=fence",
       "+test=ordered",
-      "+test=credits",
-      "+test=descriptor",
-      "+test=getatomic",
+      "+test=credits +then=credit_pairs",
+      "+test=descriptor +then=busy_head",
+      "+test=getatomic +then=tag_port",
       "+test=combining",
       "+test=random +seed=1"
     ]

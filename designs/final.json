@@ -59,15 +59,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=sync",
+      "+test=latency +then=fence_tracking",
+      "+test=reset_core +then=turn_cap",
+      "+test=reset_cfg +then=count_lanes",
+      "+test=sync +then=idle_read",
       "+test=fence +then=wake_turns",
       "+test=ordered +then=combining",
-      "+test=credits",
-      "+test=descriptor",
-      "+test=getatomic",
+      "+test=credits +then=credit_pairs",
+      "+test=descriptor +then=busy_head",
+      "+test=getatomic +then=tag_port",
       "+test=signal +then=signal_traffic",
       "+test=random +seed=1"
     ]

@@ -18,6 +18,14 @@ proposal was built and measured (run w3), failed the base revision's
 sustained workload, and stays out, so the queue keeps 144 entries and the Q
 rows are answered by that run.
 
+Release 1.3 changes how waiting requests are handled in both revisions: the
+base revision takes the final revision's probe and wake path, both revisions
+pair acknowledgements of one counter word, and a new parker learns its count
+from its window's updates instead of a read that takes a response cycle. The
+change had the same independent review, given the requirements, the plan with
+the change and the interface specification. Its findings are the R4 rows, and
+the plan and the specification were changed for each.
+
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
 
@@ -370,3 +378,83 @@ are the message model and the pipeline model, run by ``make model``.
      - The plan keeps the 144-entry queue and gives the trial's saving as a
        measured figure only.
      - plan, Area and size
+   * - R4-1
+     - Base mix, one store of the fenced window in about 125 cycles. Its
+       request probes, and no woken item can use the D1 slot that the probe
+       leaves, so its woken pass later takes a queue head cycle after 64
+       cycles. Each fenced request still costs two cycles and the buffer
+       fills.
+     - high
+     - A fenced window's entry stays after its last request issues and
+       follows the window's acknowledgements, and the next fenced request
+       launches at once when it is ready. A quarter of the base mix's fenced
+       requests still come before the previous acknowledgement, so the base
+       revision also joins a fenced request behind a launching queue head in
+       the same cycle (run t1). The specification defines the base mix and
+       states that a fenced window keeps up only if it stores less often than
+       once per round trip.
+     - ``test=latency,then=fence_tracking``, ``make long-workloads`` (base
+       mix, seeds 1 to 8, run t1)
+   * - R4-2
+     - Final revision. Window X's signal put is ready with about 100 lines
+       in its list, and the host keeps writing X. Each new line joins and
+       frees the D1 slot that X's next woken item takes, so X's turn never
+       ends and a ready fenced window waits for as long as X is written.
+     - high
+     - A turn takes at most 16 items, and the entry then waits behind the
+       other ready entries. Both documents give the bound with that cap. The
+       base revision wakes one item a turn.
+     - ``test=reset_core,then=turn_cap`` (final revision), pipeline model
+   * - R4-3
+     - Other windows keep the queue head launching every cycle, so a woken
+       list leaves three items per 64 cycles. Sixty items take about 1,280
+       cycles, where the specification gave 172.
+     - medium
+     - Once a woken item has been forced after 64 cycles, the rest of its
+       turn launches ahead of the queue head, one a cycle. The bound is
+       restated for full traffic. In the base revision woken items always go
+       ahead of the queue head.
+     - ``test=descriptor,then=busy_head``
+   * - R4-4
+     - A pair frees two response entries in one cycle while ``rsp_credit``
+       returns one credit a cycle. A build that keeps a one-bit freed flag
+       loses a credit per pair and stops taking responses after eight.
+     - medium
+     - Already so in the RTL of the final revision, which counts credits to
+       return. The specification now says that a pair's credits go out in
+       consecutive cycles and that OUTSTANDING falls by two. The base
+       revision does not pair.
+     - ``test=credits,then=credit_pairs``
+   * - R4-5
+     - A get window at full rate and a ready list of 20 items share the tag
+       table's read port. If responses win the wakes wait without bound, and
+       if the wakes win every attribute read costs a response cycle.
+     - medium
+     - Put acknowledgements are never held. The attribute read goes first,
+       and a get or atomic response that it held back goes before the next
+       attribute read. Both documents state it, with a turn of the final
+       revision taking up to 100 cycles under full get traffic.
+     - ``test=getatomic,then=tag_port``
+   * - R4-6
+     - Windows 0 and 1 share an issue counter word. Window 0 streams full
+       requests while window 1's woken list drains. Every cycle the lane
+       buffer either meets the busy write port or a read of word 0, so it
+       fills after three woken issues.
+     - medium
+     - No change needed. Every issue of the final revision writes only its
+       own lane, an issue to a word already in the buffer merges into that
+       entry, and at most two words are kept from the write port in a cycle,
+       so with three entries one is written every cycle and the buffer never
+       fills. The plan now says so. The base revision has no lane buffer.
+     - ``test=reset_cfg,then=count_lanes``
+   * - R4-7
+     - The 214-cycle figure counted each sync slot once, although a busy host
+       reuses them, left out the wake pipeline after the count is known, and
+       disagreed with the specification's 191.
+     - low
+     - After a sync read, a waiting forced read takes the next read cycle.
+       Both documents give one bound from the park to ``req_valid`` for the
+       first request of a list, 249 cycles in the base and 1,779 in the final
+       revision.
+     - ``test=sync,then=idle_read``. Making every sync read go ahead of a
+       forced read is not caught (run t2).

@@ -501,6 +501,16 @@ parentheses.
      - not run
      - not run
      - not run
+   * - `t2 <t2_review_cases.rst>`_
+     - bench cases of the release 1.3 review findings with the specification's bounds for each revision (cda2b0d): release 1.3 passes every run of both revisions in both simulators, release 1.2 fails 1 base and 5 final runs, and each case fails on release 1.2 or a small fault, while two faults pass
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

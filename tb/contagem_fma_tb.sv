@@ -132,6 +132,9 @@ module contagem_fma_tb;
   // run settings
   real period_ns = 0.952;
   string test_name = "";
+  string next_test = "";
+  bit first_test_done = 1'b0;
+  int test_start_cycle = 0;
   int seed = 1;
   int cycle = 0;
   int cycle_limit = 20000;
@@ -349,6 +352,7 @@ module contagem_fma_tb;
     int version;
     bit acked;
     int first_store;
+    int ack_edge;
   } request_t;
 
   typedef struct {
@@ -451,6 +455,7 @@ module contagem_fma_tb;
   int rsp_credits = 0;
   int rsp_credit_pulses = 0;
   int rsp_credit_last_edge = 0;
+  int responses_sent = 0;
 
   // ---------------------------------------------------------------------------
   // Configuration agent
@@ -560,6 +565,7 @@ module contagem_fma_tb;
     credits_withheld = 0;
     rsp_credits = 0;
     rsp_credit_pulses = 0;
+    responses_sent = 0;
     expected_dropped = 0;
     expected_remote_errors = 0;
     counted_responses = 0;
@@ -1209,6 +1215,7 @@ module contagem_fma_tb;
       fail("bench: response delivered twice");
     end
     requests[request].acked = 1'b1;
+    requests[request].ack_edge = edge_now;
     window_ack_edges[requests[request].window].push_back(edge_now);
     counted_responses = counted_responses + 1;
     if (requests[request].is_get) begin
@@ -1546,6 +1553,7 @@ module contagem_fma_tb;
       rsp_valid = 1'b1;
       rsp_flit = response.flit;
       rsp_credits = rsp_credits - 1;
+      responses_sent = responses_sent + 1;
       deliver_response(response, edge_now);
     end else begin
       rsp_valid = 1'b0;
@@ -1818,7 +1826,7 @@ module contagem_fma_tb;
     if (cycle_limit_override > 0) begin
       cycle_limit = cycle_limit_override;
     end
-    if (cycle > cycle_limit) begin
+    if (cycle - test_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: still running at cycle %0d (%0d stores waiting for W, %0d syncs outstanding, %0d responses in the network, %0d in the fabric buffer, %0d credits held by the engine)",
                      cycle, w_pending.size(), syncs.size(), network.size(), fabric_buffer.size(), engine_credits));
     end
@@ -2071,7 +2079,12 @@ module contagem_fma_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    core_reset_edge = cycle;
     cfg_in_reset = 1'b1;
+    staging_window = 8'd0;
+    staging_ctrl = 64'd0;
+    staging_address = 128'd0;
+    control_value = 16'd64;
     cfg_reset_edges = 0;
     cfg_release_edges = 0;
     epoch = 1'b0;
@@ -2122,11 +2135,47 @@ module contagem_fma_tb;
     cfg_expect(REG_REMOTE_ERRORS, 32'(expected_remote_errors), "REMOTE_ERRORS");
     cfg_expect(REG_OUTSTANDING, 32'd0, "OUTSTANDING");
     cfg_expect(REG_STATUS, {29'd0, epoch, 2'b00}, "STATUS at the end");
+    if (next_test != "") begin
+      note($sformatf("test %s passed, and test %s follows after a power-up reset", test_name, next_test));
+      test_name = next_test;
+      next_test = "";
+      test_start_cycle = cycle;
+      restore_agents();
+      first_test_done = 1'b1;
+      return;
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d stores, %0d requests, %0d responses counted, %0d dropped, %0d syncs", test_name, stores.size(),
              requests.size(), counted_responses, expected_dropped, syncs_returned);
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // the agents' settings as at the start of a run
+  function automatic void restore_agents();
+    fabric_depth = 16;
+    fabric_drain_percent = 100;
+    delay_min = 8;
+    delay_max = 60;
+    status_error_percent = 0;
+    aw_idle_percent = 0;
+    w_idle_percent = 0;
+    bready_percent = 100;
+    rready_percent = 100;
+    ar_idle_percent = 0;
+    cfg_bready_percent = 100;
+    cfg_rready_percent = 100;
+    loose_lengths = 1'b0;
+  endfunction
+
+  function automatic bit runs_test(string name);
+    return test_name == name || next_test == name;
+  endfunction
+
+  task automatic wait_turn(string name);
+    if (test_name != name) begin
+      wait (first_test_done);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2201,6 +2250,18 @@ module contagem_fma_tb;
                    peak_waiting));
     finish_test();
   endtask
+
+  // responses that the fabric could send but has not, for want of a response credit
+  function automatic int responses_due();
+    int count;
+    count = 0;
+    foreach (network[i]) begin
+      if (!network[i].held && network[i].due <= cycle) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
 
   // Every figure comes from the ports: W handshakes, flits on the request port and responses
   // delivered. Each workload store is one full line, so stores accepted and not yet sent are
@@ -3642,6 +3703,560 @@ module contagem_fma_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Waiting requests under load
+  // ---------------------------------------------------------------------------
+
+  // Bounds of the specification's Parking section. It does not say how soon an acknowledgement
+  // on the port is counted, so we allow COUNT_MARGIN cycles for that, one per entry of the
+  // response buffer and eight for the counter's read-modify-write.
+  localparam int READ_LIMIT = 209;
+  localparam int FIRST_LIMIT = 249;
+  localparam int ITEM_CYCLES = 6;
+  localparam int IDLE_PARK_CYCLES = 12;
+  localparam int COUNT_MARGIN = 16;
+
+  // From the moment a window's list may go on until its last item has left. The first item
+  // leaves within FIRST_LIMIT of its park, of which READ_LIMIT may go to reading the count, so
+  // once the count is known the list starts within the difference, whatever the other entries
+  // do. Each later item then takes ITEM_CYCLES.
+  function automatic int list_bound(int items, int other_windows);
+    return FIRST_LIMIT - READ_LIMIT + (items - 1) * ITEM_CYCLES;
+  endfunction
+
+  // from a park whose count must be read until the first request has left
+  function automatic int park_bound(int other_windows);
+    int bound;
+    bound = READ_LIMIT + list_bound(1, other_windows);
+    return bound < FIRST_LIMIT ? bound : FIRST_LIMIT;
+  endfunction
+
+  // Full-line puts to a set of windows in turn, kept 16 beats ahead of the W channel, so the
+  // host writes every cycle while a test waits.
+  int stream_windows[$];
+  int stream_line[256];
+  int stream_position = 0;
+  int stream_queued = 0;
+  int stream_handshakes = 0;
+
+  function automatic void stream_start(int first_window, int last_window, int first_line);
+    stream_windows.delete();
+    for (int w = first_window; w <= last_window; w++) begin
+      stream_windows.push_back(w);
+      stream_line[w] = first_line;
+    end
+    stream_position = 0;
+    stream_queued = 0;
+    stream_handshakes = w_handshakes;
+  endfunction
+
+  function automatic void stream_stop();
+    stream_windows.delete();
+  endfunction
+
+  task automatic stream_cycles(int cycles);
+    repeat (cycles) begin
+      while (stream_windows.size() > 0 && stream_queued - (w_handshakes - stream_handshakes) < 16) begin
+        int window;
+        window = stream_windows[stream_position];
+        put_full(window, stream_line[window]);
+        stream_line[window] = (stream_line[window] + 1) % 16384;
+        stream_position = (stream_position + 1) % stream_windows.size();
+        stream_queued = stream_queued + 1;
+      end
+      tick();
+    end
+  endtask
+
+  // the stream goes on until the store has left, at most limit cycles after start_edge
+  task automatic stream_until_sent(int store, int start_edge, int limit, string what);
+    while (store >= stores.size() || stores[store].request < 0) begin
+      if (cycle + 1 - start_edge > limit) begin
+        fail($sformatf("%s has not left %0d cycles after it could go on (limit %0d)", what, cycle + 1 - start_edge, limit));
+      end
+      stream_cycles(1);
+    end
+    note($sformatf("%s left %0d cycles after it could go on (limit %0d)", what, requests[stores[store].request].edge_seen - start_edge,
+                   limit));
+  endtask
+
+  // the store must leave within limit cycles of its W handshake, and we return its latency
+  task automatic wait_left_within(int store, int limit, string what, output int latency);
+    while (store >= stores.size() || stores[store].w_edge == 0) begin
+      stream_cycles(1);
+    end
+    while (stores[store].request < 0) begin
+      if (cycle + 1 - stores[store].w_edge > limit) begin
+        fail($sformatf("%s has not left %0d cycles after its W handshake (limit %0d)", what, cycle + 1 - stores[store].w_edge, limit));
+      end
+      stream_cycles(1);
+    end
+    latency = latency_of(store);
+  endtask
+
+  // A put of the window whose acknowledgement we hold, a sync of the window behind it, and then
+  // items puts, which the sync holds in the window's list until the first put is acknowledged.
+  task automatic hold_list(int window, int first_line, int items, output int held, output int first_item);
+    int syncs_before;
+    hold_window[window] = 1'b1;
+    put_full(window, first_line);
+    held = last_store;
+    wait_store_sent(held);
+    wait_cycles(2);
+    hold_window[window] = 1'b0;
+    syncs_before = syncs.size();
+    sync_window(window, 8'(window));
+    while (syncs.size() == syncs_before) begin
+      tick();
+    end
+    wait_cycles(20);
+    first_item = next_store_id;
+    for (int i = 1; i <= items; i++) begin
+      put_full(window, first_line + i);
+    end
+    wait_host_idle();
+    wait_cycles(20);
+    for (int s = first_item; s < first_item + items; s++) begin
+      if (stores[s].request >= 0) begin
+        fail($sformatf("put %0d of window %0d left while a sync held the window with its first put unacknowledged", s - first_item,
+                       window));
+      end
+    end
+  endtask
+
+  // the held put is acknowledged now, and we return the edge of its response
+  task automatic release_held(int held, output int ack_edge);
+    release_request_at(stores[held].request, cycle + 2);
+    while (!requests[stores[held].request].acked) begin
+      stream_cycles(1);
+    end
+    ack_edge = requests[stores[held].request].ack_edge;
+  endtask
+
+  function automatic int relaxed_latency(int store);
+    if (latency_of(store) > LATENCY_LIMIT) begin
+      fail($sformatf("full-line put of a relaxed window took %0d cycles, limit %0d", latency_of(store), LATENCY_LIMIT));
+    end
+    return latency_of(store);
+  endfunction
+
+  // A fenced window that stores less often than its round trip keeps a tracking entry, so its
+  // next fenced request leaves as fast as a relaxed one once the last was acknowledged.
+  task automatic test_fence_tracking();
+    int relaxed_put;
+    int relaxed_get;
+    int latency;
+    int first;
+    int window_start;
+    int accepted;
+    int sent;
+    cycle_limit = 8000;
+    delay_min = 10;
+    delay_max = 30;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h101, 8'h11, 18'h01000));
+    write_descriptor(2, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h102, 8'h12, 18'h02000));
+    write_descriptor(3, make_ctrl(OP_GET, FENCED, 2'd0), make_address(12'h103, 8'h13, 18'h03000));
+    write_descriptor(4, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h104, 8'h14, 18'h04000));
+    for (int w = 5; w <= 8; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h100 + w), 8'(8'h10 + w), 18'(w * 4096)));
+    end
+    wait_cycles(40);
+
+    // a relaxed put and get, as the reference
+    put_full(1, 0);
+    wait_store_sent(last_store);
+    relaxed_put = relaxed_latency(last_store);
+    wait_engine_idle();
+    get_line(4, 0, '1);
+    wait_store_sent(last_store);
+    relaxed_get = latency_of(last_store);
+    wait_engine_idle();
+    note($sformatf("relaxed put and get take %0d and %0d cycles", relaxed_put, relaxed_get));
+
+    // Each window's first fenced request parks, and every later one finds its tracking entry.
+    // The first is held only to the general bound here, as test_idle_read checks it closely.
+    for (int w = 2; w <= 3; w++) begin
+      int reference;
+      reference = w == 2 ? relaxed_put : relaxed_get;
+      for (int i = 0; i < 8; i++) begin
+        int last_ack;
+        wait_window_acknowledged(w);
+        last_ack = window_ack_edges[w].size() > 0 ? window_ack_edges[w][window_ack_edges[w].size() - 1] : 0;
+        wait_cycles(COUNT_MARGIN + 7 * i);
+        if (w == 2) begin
+          put_full(2, 1 + i);
+        end else begin
+          get_line(3, 1 + i, '1);
+        end
+        wait_left_within(last_store, i == 0 ? reference + park_bound(0) : reference,
+                         $sformatf("fenced %s %0d of window %0d, with every earlier request acknowledged,", w == 2 ? "put" : "get", i, w), latency);
+        note($sformatf("fenced %s %0d of window %0d, stored %0d cycles after the last acknowledgement, took %0d cycles (a relaxed one %0d)",
+                       w == 2 ? "put" : "get", i, w, stores[last_store].w_edge - last_ack, latency, reference));
+      end
+    end
+
+    // A relaxed request of the window ends its tracking and may take one cycle more. A fenced one
+    // after it parks again, within the general bound, and the one after that tracks.
+    wait_engine_idle();
+    write_descriptor(2, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h102, 8'h12, 18'h02000));
+    wait_cycles(COUNT_MARGIN);
+    for (int i = 0; i < 2; i++) begin
+      put_full(2, 20 + i);
+      wait_left_within(last_store, relaxed_put + 1, $sformatf("relaxed put %0d of a window whose fenced requests had all issued", i), latency);
+      note($sformatf("relaxed put %0d of the window that was fenced took %0d cycles", i, latency));
+      wait_engine_idle();
+    end
+    write_descriptor(2, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h102, 8'h12, 18'h02000));
+    wait_cycles(COUNT_MARGIN);
+    for (int i = 0; i < 2; i++) begin
+      put_full(2, 30 + i);
+      wait_left_within(last_store, relaxed_put + (i == 0 ? park_bound(0) : 0), $sformatf("fenced put %0d after relaxed ones", i), latency);
+      note($sformatf("fenced put %0d after the relaxed ones took %0d cycles", i, latency));
+      wait_engine_idle();
+      wait_cycles(COUNT_MARGIN);
+    end
+
+    // Four relaxed windows take a full line every cycle, and window 2 a fenced one every 120
+    // cycles, against round trips of 30 to 60. The request port must keep up with the writes,
+    // because each cycle that it loses would hold one more buffer line for good.
+    delay_min = 20;
+    delay_max = 50;
+    stream_start(5, 8, 0);
+    stream_cycles(200);
+    first = next_store_id;
+    stream_cycles(1);
+    wait_store_looked_up(first);
+    window_start = stores[first].w_edge;
+    for (int i = 0; i < 14; i++) begin
+      put_full(2, 40 + i);
+      stream_cycles(120);
+    end
+    accepted = 0;
+    sent = 0;
+    foreach (stores[s]) begin
+      if (stores[s].w_edge >= window_start && stores[s].w_edge < window_start + 1600) begin
+        accepted = accepted + 1;
+      end
+    end
+    foreach (requests[r]) begin
+      if (requests[r].edge_seen >= window_start && requests[r].edge_seen < window_start + 1600) begin
+        sent = sent + 1;
+      end
+    end
+    note($sformatf("%0d writes accepted and %0d requests sent in 1600 cycles with a fenced put every 120", accepted, sent));
+    if (accepted < 1600 || sent + 4 < accepted) begin
+      fail($sformatf("%0d writes accepted and %0d requests sent in 1600 cycles with a fenced put every 120, so the buffer fills",
+                     accepted, sent));
+    end
+    stream_stop();
+    finish_test();
+  endtask
+
+  // A fenced request of a window whose requests were all acknowledged gets no completion update,
+  // so the engine reads the window's count, when no response is waiting or at the latest 209
+  // cycles after the park.
+  task automatic test_idle_read();
+    int relaxed_put;
+    int latency;
+    int fenced_store;
+    int ahead;
+    int limit;
+    int next_sync;
+    cycle_limit = 6000;
+    delay_min = 10;
+    delay_max = 30;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h201, 8'h21, 18'h01000));
+    for (int w = 10; w <= 14; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, w == 14 ? RELAXED : FENCED, 2'd0), make_address(12'(12'h200 + w), 8'(8'h20 + w), 18'(w * 1024)));
+    end
+    for (int w = 20; w <= 27; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h200 + w), 8'(8'h20 + w), 18'(w * 1024)));
+    end
+    write_descriptor(30, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h230, 8'h50, 18'h30000));
+    for (int w = 40; w <= 47; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h200 + w), 8'(8'h20 + w), 18'(w * 1024)));
+    end
+    wait_cycles(40);
+    put_full(1, 0);
+    wait_store_sent(last_store);
+    relaxed_put = relaxed_latency(last_store);
+    wait_engine_idle();
+
+    // no response arriving: fresh fenced windows, a window made fenced after its puts were
+    // acknowledged, and a fenced window whose tracking a sync ended
+    for (int w = 10; w <= 13; w++) begin
+      put_full(w, 0);
+      wait_left_within(last_store, relaxed_put + IDLE_PARK_CYCLES, $sformatf("fenced put of idle window %0d", w), latency);
+      note($sformatf("first fenced put of window %0d took %0d cycles", w, latency));
+      wait_engine_idle();
+    end
+    put_full(14, 0);
+    put_full(14, 1);
+    wait_engine_idle();
+    write_descriptor(14, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'h214, 8'h34, 18'h0E000));
+    sync_window(10, 8'h10);
+    wait_syncs();
+    wait_cycles(COUNT_MARGIN);
+    for (int w = 10; w <= 14; w += 4) begin
+      string cause;
+      if (w == 10) begin
+        cause = "sync";
+      end else begin
+        cause = "descriptor write";
+      end
+      put_full(w, 1);
+      wait_left_within(last_store, relaxed_put + IDLE_PARK_CYCLES, $sformatf("fenced put of drained window %0d after its %s", w, cause),
+                       latency);
+      note($sformatf("fenced put of window %0d after its %s took %0d cycles", w, cause, latency));
+      wait_engine_idle();
+    end
+
+    // A steady stream of other windows' acknowledgements, which we held and now release together,
+    // while syncs of idle windows keep all eight sync slots busy. Window 30 was never written,
+    // so its fenced put must read its count.
+    hold_all = 1'b1;
+    for (int i = 0; i < 700; i++) begin
+      put_full(20 + i % 8, 10 + i / 8);
+    end
+    wait_engine_idle_but_held();
+    release_all();
+    next_sync = 0;
+    for (int i = 0; i < 30; i++) begin
+      while (ar_pending.size() < 2) begin
+        sync_window(40 + next_sync % 8, 8'(next_sync));
+        next_sync = next_sync + 1;
+      end
+      tick();
+    end
+    if (syncs.size() < SYNC_SLOTS - 1) begin
+      fail($sformatf("bench: only %0d syncs outstanding", syncs.size()));
+    end
+    put_full(30, 0);
+    fenced_store = last_store;
+    while (stores.size() <= fenced_store || stores[fenced_store].w_edge == 0) begin
+      while (ar_pending.size() < 2) begin
+        sync_window(40 + next_sync % 8, 8'(next_sync));
+        next_sync = next_sync + 1;
+      end
+      tick();
+    end
+    ahead = stores_unsent - 1 + syncs.size();
+    limit = relaxed_put + ahead + park_bound(0);
+    while (stores[fenced_store].request < 0) begin
+      if (cycle + 1 - stores[fenced_store].w_edge > limit) begin
+        fail($sformatf("fenced put of drained window 30 has not left %0d cycles after its W handshake, under a stream of responses (limit %0d)",
+                       cycle + 1 - stores[fenced_store].w_edge, limit));
+      end
+      while (ar_pending.size() < 2) begin
+        sync_window(40 + next_sync % 8, 8'(next_sync));
+        next_sync = next_sync + 1;
+      end
+      tick();
+    end
+    latency = latency_of(fenced_store);
+    note($sformatf("fenced put of drained window 30 took %0d cycles under a stream of responses, %0d held acknowledgements still due, %0d syncs returned (limit %0d)",
+                   latency, network.size(), syncs_returned, limit));
+    if (network.size() < 100) begin
+      fail($sformatf("bench: the stream of responses had all but ended (%0d left) when the fenced put left", network.size()));
+    end
+    finish_test();
+  endtask
+
+  // Acknowledgements of the four windows of one counter word, and then of one window, come back
+  // to back at full rate. Syncs of an idle window take response cycles now and then, so two
+  // acknowledgements often wait together, which the final revision counts as a pair and the
+  // base one a cycle. Every response must give back its credit.
+  task automatic test_credit_pairs();
+    int sent_before;
+    int credits_before;
+    int next_sync;
+    cycle_limit = 6000;
+    power_on();
+    for (int w = 4; w <= 7; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h300 + w), 8'(8'h30 + w), 18'(w * 2048)));
+    end
+    write_descriptor(9, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h309, 8'h39, 18'h09000));
+    wait_cycles(40);
+    sent_before = responses_sent;
+    credits_before = rsp_credit_pulses;
+    if (credits_before != RSP_DEPTH) begin
+      fail($sformatf("%0d response credits after reset, expected %0d", credits_before, RSP_DEPTH));
+    end
+
+    next_sync = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int peak_due;
+      delay_min = phase == 0 ? 12 : 6;
+      delay_max = delay_min;
+      if (phase == 0) begin
+        stream_start(4, 7, 0);
+      end else begin
+        stream_start(5, 5, 1000);
+      end
+      peak_due = 0;
+      for (int i = 0; i < 1200; i++) begin
+        if (i % 37 == 36) begin
+          sync_window(9, 8'(next_sync));
+          next_sync = next_sync + 1;
+        end
+        stream_cycles(1);
+        if (responses_due() > peak_due) begin
+          peak_due = responses_due();
+        end
+        if (i > 100 && responses_due() > 2 * RSP_DEPTH) begin
+          fail($sformatf("%0d acknowledgements due and not taken, after %0d responses and %0d response credits", responses_due(),
+                         responses_sent - sent_before, rsp_credit_pulses - credits_before));
+        end
+      end
+      stream_stop();
+      wait_host_idle();
+      wait_syncs();
+      wait_network_empty();
+      wait_cycles(20);
+      note($sformatf("phase %0d: %0d responses, %0d response credits after the first %0d, at most %0d acknowledgements due", phase,
+                     responses_sent - sent_before, rsp_credit_pulses - credits_before, RSP_DEPTH, peak_due));
+      if (rsp_credit_pulses - credits_before != responses_sent - sent_before) begin
+        fail($sformatf("%0d response credits returned for %0d responses", rsp_credit_pulses - credits_before, responses_sent - sent_before));
+      end
+    end
+    finish_test();
+  endtask
+
+  // Gets of one window every cycle, with a response every cycle, while the woken list of
+  // another window drains. Both share the tag table's read port.
+  task automatic test_tag_port();
+    int held;
+    int first_item;
+    int ack_edge;
+    int limit;
+    int gets_before;
+    int start_edge;
+    int stall;
+    int longest_stall;
+    int responses_before;
+    cycle_limit = 6000;
+    delay_min = 10;
+    delay_max = 10;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h401, 8'h41, 18'h01000));
+    write_descriptor(8, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h408, 8'h48, 18'h08000));
+    wait_cycles(40);
+    hold_list(8, 0, 20, held, first_item);
+
+    // A get store on a get window is a full line with its return address in bytes 7:0, so the
+    // stream sends gets every cycle here.
+    stream_start(1, 1, 0);
+    stream_cycles(300);
+    start_edge = cycle + 1;
+    gets_before = window_request_count(1);
+    responses_before = responses_sent;
+    release_held(held, ack_edge);
+    limit = list_bound(20, 0) + COUNT_MARGIN;
+    stall = 0;
+    longest_stall = 0;
+    for (int i = 0; stores[first_item + 19].request < 0 || i < 400; i++) begin
+      if (stores[first_item + 19].request < 0 && cycle + 1 - ack_edge > limit) begin
+        fail($sformatf("woken list of window 8 beside gets at full rate: %0d of 20 items left %0d cycles after it could go on (limit %0d)",
+                       window_request_count(8) - 1, cycle + 1 - ack_edge, limit));
+      end
+      stream_cycles(1);
+      if (responses_due() > 0 && !rsp_valid) begin
+        stall = stall + 1;
+      end else begin
+        stall = 0;
+      end
+      longest_stall = stall > longest_stall ? stall : longest_stall;
+      if (stall > 3 * RSP_DEPTH) begin
+        fail($sformatf("get responses due and none taken for %0d cycles while a woken list drained", stall));
+      end
+    end
+    stream_stop();
+    note($sformatf("20 woken items of window 8 left within %0d cycles of its count (limit %0d), beside %0d gets and %0d responses in %0d cycles; longest wait for a response credit %0d cycles",
+                   requests[stores[first_item + 19].request].edge_seen - ack_edge, limit, window_request_count(1) - gets_before,
+                   responses_sent - responses_before, cycle + 1 - start_edge, longest_stall));
+    if (window_request_count(1) - gets_before + 20 + 2 * COUNT_MARGIN < cycle + 1 - start_edge) begin
+      fail($sformatf("only %0d gets left in %0d cycles beside a woken list of 20 items", window_request_count(1) - gets_before,
+                     cycle + 1 - start_edge));
+    end
+    finish_test();
+  endtask
+
+  // Other windows take a line every cycle while a woken list of 60 items drains. Its turns must
+  // launch ahead of the busy queue head.
+  task automatic test_busy_head();
+    int held;
+    int first_item;
+    int ack_edge;
+    int limit;
+    cycle_limit = 6000;
+    delay_min = 10;
+    delay_max = 40;
+    power_on();
+    for (int w = 1; w <= 4; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h500 + w), 8'(8'h50 + w), 18'(w * 4096)));
+    end
+    write_descriptor(8, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h508, 8'h58, 18'h08000));
+    wait_cycles(40);
+    hold_list(8, 0, 60, held, first_item);
+
+    stream_start(1, 4, 0);
+    stream_cycles(200);
+    release_held(held, ack_edge);
+    limit = list_bound(60, 0) + COUNT_MARGIN;
+    stream_until_sent(first_item + 59, ack_edge, limit, "last of 60 woken items of window 8 beside full traffic");
+    stream_cycles(100);
+    stream_stop();
+    finish_test();
+  endtask
+
+  // Windows 0 and 1 share a word of each counter. One streams full lines while the woken list of
+  // the other drains, and then syncs of both show that every issue was counted.
+  task automatic test_count_lanes();
+    int held;
+    int first_item;
+    int ack_edge;
+    int limit;
+    cycle_limit = 6000;
+    delay_min = 10;
+    delay_max = 40;
+    power_on();
+    write_descriptor(0, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h600, 8'h60, 18'h00000));
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h601, 8'h61, 18'h01000));
+    wait_cycles(40);
+    for (int round = 0; round < 2; round++) begin
+      int listed;
+      int streamed;
+      listed = round == 0 ? 1 : 0;
+      streamed = 1 - listed;
+      hold_list(listed, 100 * round, 40, held, first_item);
+      stream_start(streamed, streamed, 1000 * (round + 1));
+      stream_cycles(150);
+      release_held(held, ack_edge);
+      limit = list_bound(40, 0) + COUNT_MARGIN;
+      stream_until_sent(first_item + 39, ack_edge, limit, $sformatf("last of 40 woken items of window %0d beside window %0d", listed,
+                                                                     streamed));
+      stream_cycles(50);
+      sync_window(listed, 8'hA0);
+      stream_cycles(50);
+      sync_window(streamed, 8'hB0);
+      stream_cycles(50);
+      stream_stop();
+      wait_host_idle();
+      wait_window_acknowledged(0);
+      wait_window_acknowledged(1);
+      wait_cycles(2 * COUNT_MARGIN);
+      if (syncs.size() > 0) begin
+        fail($sformatf("sync of window %0d has not returned %0d cycles after every request of windows 0 and 1 was acknowledged",
+                       syncs[0].window, 2 * COUNT_MARGIN));
+      end
+      note($sformatf("round %0d: windows 0 and 1 have sent %0d and %0d requests", round, window_request_count(0), window_request_count(1)));
+      wait_engine_idle();
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start
   // ---------------------------------------------------------------------------
 
@@ -3688,104 +4303,172 @@ module contagem_fma_tb;
     end
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycle_limit=%d", cycle_limit_override));
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     void'(random32());
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload", "latency", "reset_core", "reset_cfg", "sync", "fence", "ordered", "credits", "descriptor", "getatomic",
-      "combining", "random": setup_done = 1'b1;
-      default: begin
-        @(negedge clk);
-        fail($sformatf("unknown test '%s'", test_name));
-      end
-    endcase
+    if (known_test(test_name) && (next_test == "" || known_test(next_test))) begin
+      setup_done = 1'b1;
+    end else begin
+      @(negedge clk);
+      fail($sformatf("unknown test '%s' or '%s'", test_name, next_test));
+    end
   end
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "latency", "reset_core", "reset_cfg", "sync", "fence", "ordered", "credits", "descriptor", "getatomic",
+      "combining", "random",
+      "fence_tracking", "idle_read", "credit_pairs", "tag_port", "busy_head", "count_lanes": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   // One process a test keeps each test's code apart in the compiled bench.
   initial begin
     wait (setup_done);
-    if (test_name == "workload") begin
+    if (runs_test("workload")) begin
+      wait_turn("workload");
       test_workload();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "latency") begin
+    if (runs_test("latency")) begin
+      wait_turn("latency");
       test_latency();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "reset_core") begin
+    if (runs_test("reset_core")) begin
+      wait_turn("reset_core");
       test_reset_core();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "reset_cfg") begin
+    if (runs_test("reset_cfg")) begin
+      wait_turn("reset_cfg");
       test_reset_cfg();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "sync") begin
+    if (runs_test("sync")) begin
+      wait_turn("sync");
       test_sync();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "fence") begin
+    if (runs_test("fence")) begin
+      wait_turn("fence");
       test_fence();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "ordered") begin
+    if (runs_test("ordered")) begin
+      wait_turn("ordered");
       test_ordered();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "credits") begin
+    if (runs_test("credits")) begin
+      wait_turn("credits");
       test_credits();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "descriptor") begin
+    if (runs_test("descriptor")) begin
+      wait_turn("descriptor");
       test_descriptor();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "getatomic") begin
+    if (runs_test("getatomic")) begin
+      wait_turn("getatomic");
       test_getatomic();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "combining") begin
+    if (runs_test("combining")) begin
+      wait_turn("combining");
       test_combining();
     end
   end
 
   initial begin
     wait (setup_done);
-    if (test_name == "random") begin
+    if (runs_test("random")) begin
+      wait_turn("random");
       test_random();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("fence_tracking")) begin
+      wait_turn("fence_tracking");
+      test_fence_tracking();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("idle_read")) begin
+      wait_turn("idle_read");
+      test_idle_read();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("credit_pairs")) begin
+      wait_turn("credit_pairs");
+      test_credit_pairs();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("tag_port")) begin
+      wait_turn("tag_port");
+      test_tag_port();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("busy_head")) begin
+      wait_turn("busy_head");
+      test_busy_head();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("count_lanes")) begin
+      wait_turn("count_lanes");
+      test_count_lanes();
     end
   end
 
