@@ -511,6 +511,36 @@ parentheses.
      - not run
      - not run
      - not run
+   * - `t1 <t1_release_1_3_rtl.rst>`_
+     - RTL of release 1.3 in three attempts: the final revision's wake path in the base (8.3% more logic, 0.9999 over 200,000 cycles), the base's own structure with the new rules (8 of 16 long runs fail), and the look-ahead join (all 48 long runs pass, 170 um2 more logic)
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - synthesis only, 7,941 and 8,547 um2 of logic
+     - not run
+   * - `s10 <s10_base_signoff.rst>`_
+     - whole sign-off of the base revision of release 1.3 from a clean clone of d3fb702, SIGNOFF PASS, recorded
+     - 200.3 x 133.5
+     - 0 (+62.3)
+     - 0
+     - +10.1 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,030
+     - 48.2%
+   * - `s11 <s11_final_signoff.rst>`_
+     - whole sign-off of the final revision of release 1.3 from a clean clone of d3fb702, SIGNOFF PASS with the frozen pins and outline, recorded
+     - 200.3 x 133.5
+     - 0 (+65.3)
+     - 0
+     - +12.7 at FF
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,769
+     - 51.8%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -1,35 +1,35 @@
 name,figure,value
-contagem_fma-base,bench_cycles,22428
+contagem_fma-base,bench_cycles,22330
 contagem_fma-base,bench_full_line_latency_cycles,8
-contagem_fma-base,bench_requests_per_cycle,0.997
+contagem_fma-base,bench_requests_per_cycle,1
 contagem_fma-base,bench_writes_per_cycle,1
-contagem_fma-base,cell_area_um2,9892.92
+contagem_fma-base,cell_area_um2,10030.4
 contagem_fma-base,core_area_um2,26714.1
 contagem_fma-base,die_area_um2,27439.5
-contagem_fma-base,excepted_endpoints,4846
+contagem_fma-base,excepted_endpoints,4904
 contagem_fma-base,exceptions,6
-contagem_fma-base,hold_slack_ns,0.012729
+contagem_fma-base,hold_slack_ns,0.010149
 contagem_fma-base,max_delays_ns,3.452
 contagem_fma-base,period_ns,0.952
-contagem_fma-base,power_mw,146.37
-contagem_fma-base,setup_slack_ns,0.087239
-contagem_fma-base,synth_cells,47123
-contagem_fma-base,timed_endpoints,69296
-contagem_fma-base,wire_length_um,498886
+contagem_fma-base,power_mw,143.61
+contagem_fma-base,setup_slack_ns,0.062252
+contagem_fma-base,synth_cells,48638
+contagem_fma-base,timed_endpoints,69694
+contagem_fma-base,wire_length_um,497732
 contagem_fma-final,bench_cycles,22100
 contagem_fma-final,bench_full_line_latency_cycles,8
 contagem_fma-final,bench_requests_per_cycle,1
 contagem_fma-final,bench_writes_per_cycle,1
-contagem_fma-final,cell_area_um2,10600.5
+contagem_fma-final,cell_area_um2,10769.2
 contagem_fma-final,core_area_um2,26714.1
 contagem_fma-final,die_area_um2,27439.5
-contagem_fma-final,excepted_endpoints,5014
+contagem_fma-final,excepted_endpoints,5112
 contagem_fma-final,exceptions,6
-contagem_fma-final,hold_slack_ns,0.011495
+contagem_fma-final,hold_slack_ns,0.012667
 contagem_fma-final,max_delays_ns,3.452
 contagem_fma-final,period_ns,0.952
-contagem_fma-final,power_mw,145.761
-contagem_fma-final,setup_slack_ns,0.079655
-contagem_fma-final,synth_cells,51818
-contagem_fma-final,timed_endpoints,71672
-contagem_fma-final,wire_length_um,545957
+contagem_fma-final,power_mw,146.184
+contagem_fma-final,setup_slack_ns,0.065257
+contagem_fma-final,synth_cells,53370
+contagem_fma-final,timed_endpoints,71910
+contagem_fma-final,wire_length_um,554822
