@@ -73,18 +73,20 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check. It took 12.9 minutes from a clean clone of commit 057af66.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check, and last seed 1 of each long workload in Verilator. It took 15.0 minutes from a clean clone of commit 7944680, beside a sign-off run.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both revisions, base then final, each from synthesis to the GDS, its whole sign-off run and the project's own checks (scan shift, reset check, floorplan check, and for the final revision the pin and outline match, with their failing cases); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both revisions, base then final, each from synthesis to the GDS, its whole sign-off run and the project's own checks (scan shift, reset check, floorplan check, pin table, and for the final revision the pin and outline match, with their failing cases); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make final gds` | the layout to the routed database and the GDS (`VARIANT=final` for the final revision) |
 | `make views` | the hand-off views of a revision: GDS, LEF, timing models at three corners, netlist, SPEF and SDC |
 | `make pin-match` | the final revision's outline and every pin against the base's routed layout |
 | `make model` | the two Murphi models of the window protocol (outside CI, needs the Debian package rumur) |
 | `make bench` | every testbench run in the simulator and in Verilator |
+| `make long-workloads` | the three sustained workloads over 200,000 cycles, seeds 1 to 8, in both simulators, side by side with `-j` |
+| `make pin-table` | a revision's routed outline and every pin against the table of release 1.2's routed base layout in `runs/`; `make pin-table-bad` shows it failing on a pin moved by one track |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged DEF |
 | `make get-payload` | a directed test in which a get follows a full put line and must send its own beat and return address, with and without a wait for credits |
 | `make get-payload-bad` | shows that test failing on a copy of the RTL in which a get is not read from the buffer |
