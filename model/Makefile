@@ -6,13 +6,42 @@ THREADS ?= 1
 TIME_LIMIT ?= 300
 CC ?= cc
 MURPHI ?= rumur
-MODELS := messages pipeline pipeline_base
+MODELS := messages pipeline pipeline_turns pipeline_reads pipeline_read_order pipeline_base \
+    pipeline_base_reads pipeline_base_read_order
+DERIVED := $(filter-out messages pipeline,$(MODELS))
 
 # The message model proves progress itself and ends in a state with nothing
 # left to do, while the clocked pipeline model must never stand still.
 DEADLOCK_messages := stuck
 DEADLOCK_pipeline := stuttering
+DEADLOCK_pipeline_turns := stuttering
 DEADLOCK_pipeline_base := stuttering
+DEADLOCK_pipeline_reads := stuttering
+DEADLOCK_pipeline_base_reads := stuttering
+DEADLOCK_pipeline_read_order := stuttering
+DEADLOCK_pipeline_base_read_order := stuttering
+
+# Runs made from pipeline.m by changing its constants. A turn of three items
+# beside a ready entry needs a fourth host event, which the turns run affords
+# with two windows and full-line stores. The reads runs keep one entry and one
+# buffer line, and add a second sync slot and acknowledgements of other
+# counter words, so that a forced completion read meets sync reads. The base
+# revision needs four windows for two entries and a third window's request to
+# collide with the queue full. The read order runs put two entries, two sync
+# slots and four host events together, and fail on the read bound.
+SET_pipeline_turns := FULL_LINES=true WINDOWS=2 HOST_EVENTS=4
+SET_pipeline_base := FINAL=false WINDOWS=4 INDEXES=1
+SET_pipeline_reads := READS_ONLY=true WINDOWS=2 ENTRIES=1 SLOTS=2 BUFFERS=1 INDEXES=1 \
+    QUEUE_MAX=4 FOREIGN_RESPONSES=2
+SET_pipeline_base_reads := READS_ONLY=true FINAL=false WINDOWS=2 ENTRIES=1 SLOTS=2 BUFFERS=1 \
+    INDEXES=1 QUEUE_MAX=4 FOREIGN_RESPONSES=1
+SET_pipeline_read_order := READS_ONLY=true FULL_LINES=true RESERVE_HIGHEST=true SLOTS=2 BUFFERS=2 \
+    INDEXES=1 HOST_EVENTS=4 FOREIGN_RESPONSES=2
+SET_pipeline_base_read_order := READS_ONLY=true FULL_LINES=true RESERVE_HIGHEST=true FINAL=false \
+    SLOTS=2 BUFFERS=2 INDEXES=1 HOST_EVENTS=4 FOREIGN_RESPONSES=1
+
+setting_name = $(word 1,$(subst =, ,$(1)))
+setting_value = $(word 2,$(subst =, ,$(1)))
 
 .PHONY: model test $(MODELS)
 
@@ -27,16 +56,13 @@ $(MODELS): %: $(BUILD)/%
 	@grep -q "No error found" $(BUILD)/$*.log
 	@tail -1 $(BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'
 
-# The base revision's pipeline is the same model without the final
-# revision's probe lane and second entry, which leaves room for a fourth host
-# event.
-$(BUILD)/pipeline_base.m: murphi/pipeline.m | $(BUILD)
-	sed -e 's/^  FINAL: true;/  FINAL: false;/' -e 's/^  ENTRIES: 2;/  ENTRIES: 1;/' \
-	    -e 's/^  HOST_EVENTS: 3;/  HOST_EVENTS: 4;/' $< > $@
-	test $$(grep -c -e '^  FINAL: false;' -e '^  ENTRIES: 1;' -e '^  HOST_EVENTS: 4;' $@) = 3
+# Every constant must be found once, or the run would check another size.
+$(addprefix $(BUILD)/,$(addsuffix .m,$(DERIVED))): $(BUILD)/%.m: murphi/pipeline.m Makefile | $(BUILD)
+	sed $(foreach s,$(SET_$*),-e 's/^  $(call setting_name,$(s)): [^;]*;/  $(call setting_name,$(s)): $(call setting_value,$(s));/') $< > $@
+	test $$(grep -c $(foreach s,$(SET_$*),-e '^  $(call setting_name,$(s)): $(call setting_value,$(s));') $@) = $(words $(SET_$*))
 
-$(BUILD)/pipeline_base: $(BUILD)/pipeline_base.m
-	$(MURPHI) --deadlock-detection $(DEADLOCK_pipeline_base) --threads $(THREADS) --output $@.c $<
+$(addprefix $(BUILD)/,$(DERIVED)): %: %.m
+	$(MURPHI) --deadlock-detection $(DEADLOCK_$(notdir $*)) --threads $(THREADS) --output $@.c $<
 	$(CC) -O2 -mcx16 -o $@ $@.c -lpthread
 
 $(BUILD)/%: murphi/%.m | $(BUILD)
