@@ -209,6 +209,20 @@ are the message model and the pipeline model, run by ``make model``.
        be delivered or lost before the next core reset ends, and the
        integration notes pass that on.
      - message model. Outside the specification, so not tested.
+   * - M-5
+     - Pipeline model, release 1.3, both revisions. Entries that park within
+       one 64-cycle period are forced at the same wrap, and a forced read
+       goes right after a sync read, but the next sync read goes first again.
+       With 16 entries and syncs reaching P1 every other cycle, the highest
+       entry's read is asked up to 192 + 32 = 224 cycles after the park,
+       against the 209 of the plan and the interface specification.
+     - low
+     - Open. Either forced reads keep priority while any is waiting, or both
+       documents state 224 cycles and bounds of 264 and 1,794. The bench
+       case (16 drained fenced windows parked in one period, syncs every
+       other cycle) is not written yet.
+     - pipeline model (``pipeline_read_order``, ``pipeline_base_read_order``,
+       failing)
    * - R2-4
      - Fenced window. A put reads the window's address word at D1 and parks,
        and a descriptor write to the window arrives behind it. When the put is
