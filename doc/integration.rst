@@ -11,8 +11,8 @@ plan (``doc/plan.rst``).
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
-from the base's floorplan. The figures below are those of release 1.2: the
-base and final layouts of the sign-off runs s8 and s9, which signed off both.
+from the base's floorplan. The figures below are those of release 1.3: the
+base and final layouts of the sign-off runs s10 and s11, which signed off both.
 
 Outline and pins
 ----------------
@@ -128,7 +128,9 @@ must keep the die, the core and every pin of the base, and
 direction, layers, shape, position, edge and order along the edge). In run
 m1 the final layout of run q1 kept all of them against the base of run s4,
 and the own checks of runs s8 and s9 found the same for the layouts of
-release 1.2.
+release 1.2. Since release 1.3 ``make pin-table`` also holds each revision's
+routed layout to a table of release 1.2's routed base layout
+(``runs/pins_release_1_2.txt``), which runs s10 and s11 passed.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -187,47 +189,49 @@ itself or on a clock in phase with it at the block's pins.
 
 Inside the block the clock reaches the registers about a fifth of a
 nanosecond after the pin. The final stage reports these register latencies
-on its own extraction (release 1.2, runs s8 and s9):
+on its own extraction (release 1.3, runs s10 and s11):
 
 ========  ==========  ==================  ==================
 Clock     Corner      Base (ps)           Final (ps)
 ========  ==========  ==================  ==================
-clk       SS          192 to 222          204 to 229
-clk       FF          126 to 144          128 to 148
-cfg_clk   SS          200 to 205          220 to 225
-cfg_clk   FF          120 to 125          130 to 133
+clk       SS          199 to 227          197 to 225
+clk       FF          128 to 149          129 to 148
+cfg_clk   SS          216 to 221          211 to 214
+cfg_clk   FF          125 to 130          127 to 132
 ========  ==========  ==================  ==================
 
-These are about 45 ps shorter than in release 1.1 (238 to 258 ps for ``clk``
-at SS in the base), so a chip balanced against release 1.1's models must be
-balanced again.
+These are within a few picoseconds of release 1.2's (192 to 222 ps for
+``clk`` at SS in the base) and about 40 ps shorter than release 1.1's (238 to
+258 ps), so a chip balanced against release 1.1's models must be balanced
+again, and one balanced against release 1.2's should be checked with the
+models of the layout that it takes.
 
-Sign-off measured a clock skew of 29.4 ps and a spread of 13.5 ps at the port
-registers in the base, and 24.5 ps and 10.0 ps in the final revision (runs s8
-and s9).
+Sign-off measured a clock skew of 28.5 ps and a spread of 15.1 ps at the port
+registers in the base, and 28.6 ps and 12.5 ps in the final revision (runs s10
+and s11).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
 therefore see the clock at the same time as ours, which means that the chip's
 clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
-(run v1, release 1.2 layouts, at the smallest input slew):
+(run v1, release 1.3 layouts, at the smallest input slew):
 
 ========  ======  ===============  ===============
 Clock     Corner  Base (ps)        Final (ps)
 ========  ======  ===============  ===============
-clk       SS      170 to 218       180 to 227
-clk       TT      130 to 172       140 to 178
-clk       FF      109 to 150       119 to 152
-cfg_clk   SS      188 to 216       209 to 240
-cfg_clk   TT      141 to 158       156 to 173
-cfg_clk   FF      114 to 127       125 to 136
+clk       SS      179 to 228       175 to 227
+clk       TT      139 to 179       135 to 178
+clk       FF      118 to 155       114 to 153
+cfg_clk   SS      204 to 231       199 to 229
+cfg_clk   TT      150 to 167       149 to 169
+cfg_clk   FF      120 to 132       121 to 136
 ========  ======  ===============  ===============
 
 A chip that times the models with ideal clocks and no balancing will see
-large hold times at the inputs. For example, ``host_wvalid`` needs 122 ps of
-hold after the clock edge at the pin at SS and 96 ps at FF in the base, and
-132 ps and 97 ps in the final revision, because the capturing register is
+large hold times at the inputs. For example, ``host_wvalid`` needs 130 ps of
+hold after the clock edge at the pin at SS and 94 ps at FF in the base, and
+106 ps and 91 ps in the final revision, because the capturing register is
 clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
@@ -300,9 +304,9 @@ The limit is a static drop of 2% of the supply on each rail, from the chip's
 supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
-of the sustained workload (146.4 mW), is 1.50% on VDD (10.5 mV) and 1.25% on
-VSS (8.8 mV) in the base (run s8). The final revision gives 1.49% and 1.11%
-at 145.8 mW (run s9). The macro powers in that analysis are the
+of the sustained workload (143.6 mW), is 1.51% on VDD (10.5 mV) and 1.26% on
+VSS (8.8 mV) in the base (run s10). The final revision gives 1.50% and 1.11%
+at 146.2 mW (run s11). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.5 mV would be 1.67% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -324,13 +328,12 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run s8)                Final revision (run s9)
+Chains                       Base revision (run s10)               Final revision (run s11)
 ===========================  ====================================  ====================================
-0 to 29 (``clk``)            515 flops, except chains 2, 4, 7, 9,  534 flops, except chain 0 with 533
-                             12, 14, 17, 19, 22, 24, 27 and 29
-                             with 516
+0 to 29 (``clk``)            519 flops, except chains 0, 3, 7, 11, 536 flops, except chain 0 with 535
+                             15, 18, 22 and 26 with 518
 30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
-All chains                   15,842 flops, 38 of them spare        16,399 flops, 42 of them spare
+All chains                   15,942 flops, 47 of them spare        16,459 flops, 51 of them spare
 ===========================  ====================================  ====================================
 
 The protocol is as follows.
@@ -372,10 +375,10 @@ how a metal-only change uses them (Spare cells).
 Timing margins
 --------------
 
-The base revision meets setup at SS with +87.2 ps and hold with +12.7 ps at
-FF and +23.1 ps at SS, as sign-off timed it on its own extraction in run s8.
-The final revision meets setup at SS with +79.7 ps and hold with +11.5 ps at
-FF and +26.2 ps at SS (run s9). Both hold figures hold in the func and the
+The base revision meets setup at SS with +62.3 ps and hold with +10.1 ps at
+FF and +16.8 ps at SS, as sign-off timed it on its own extraction in run s10.
+The final revision meets setup at SS with +65.3 ps and hold with +12.7 ps at
+FF and +27.1 ps at SS (run s11). Both hold figures hold in the func and the
 shift mode, with the specification's 8 ps of hold uncertainty already taken.
 The block keeps at least 48 ps of setup (5% of the period) for the chip's
 flat timing.
@@ -433,14 +436,14 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================
-Read                                       Base (s8 layout)   Final (s9 layout)
+Read                                       Base (s10 layout)  Final (s11 layout)
 =========================================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     319.0              308.5
-``req_valid`` clock-to-output, TT (ps)     232.3              228.0
-``req_valid`` clock-to-output, FF (ps)     184.4              183.9
-Instances linked (cells and macros)        56,109             61,111
-Flat read, setup at SS (ps)                +81.5              +71.5
-Flat read, hold at FF (ps)                 +13.0              +13.1
+``req_valid`` clock-to-output, SS (ps)     329.2              308.1
+``req_valid`` clock-to-output, TT (ps)     245.7              230.0
+``req_valid`` clock-to-output, FF (ps)     199.3              188.1
+Instances linked (cells and macros)        58,069             63,418
+Flat read, setup at SS (ps)                +53.0              +58.2
+Flat read, hold at FF (ps)                 +13.2              +13.0
 =========================================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
@@ -466,10 +469,11 @@ revision can be used.
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
-next. The clock-to-output of ``req_valid`` at SS is 319.0 ps in the base of
-release 1.2 (345.7 ps in release 1.1 and 359.1 ps in release 1.0), and it has
-been 417.3, 343.6, 360.9, 339.4 and 308.5 ps in the five layouts of the final
-revision read so far, the last of which is that of release 1.2 (run v1). The chip must therefore be timed
+next. The clock-to-output of ``req_valid`` at SS is 329.2 ps in the base of
+release 1.3 (319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
+release 1.0), and it has been 417.3, 343.6, 360.9, 339.4, 308.5 and 308.1 ps
+in the six layouts of the final revision read so far, the last of which is
+that of release 1.3 (run v1). The chip must therefore be timed
 with the models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
@@ -479,21 +483,21 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.2, whose sign-off runs s8 and s9 built both
+The figures come from release 1.3, whose sign-off runs s10 and s11 built both
 revisions from a clean clone and signed them off.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (s8)      202.446 x 135.540 (s9)
-Pin match against the base         reference                   PIN MATCH PASS (s9)
-Cells without taps and fill        56,094 (s8)                 61,096 (s9)
-Spare cells and tie cells          494 and 38                  546 and 42
-Utilization                        47.6% (s8)                  51.0% (s9)
-Longest scan chain                 516 flops (s8)              534 flops (s9)
-``req_valid`` clock-to-output, SS  319.0 ps (v1)               308.5 ps (v1)
-Worst setup slack, func at SS      +87.2 ps (s8)               +79.7 ps (s9)
-Worst hold slack, FF               +12.7 ps (s8)               +11.5 ps (s9)
-Static drop, VDD and VSS           1.50% and 1.25% (s8)        1.49% and 1.11% (s9)
-Power at the sustained workload    146.4 mW (s8)               145.8 mW (s9)
+Die (um)                           202.446 x 135.540 (s10)     202.446 x 135.540 (s11)
+Pin match against the base         reference                   PIN MATCH PASS (s11)
+Pin table of release 1.2           PIN TABLE PASS (s10)        PIN TABLE PASS (s11)
+Cells without taps and fill        58,054 (s10)                63,403 (s11)
+Utilization                        48.2% (s10)                 51.8% (s11)
+Longest scan chain                 519 flops (s10)             536 flops (s11)
+``req_valid`` clock-to-output, SS  329.2 ps (v1)               308.1 ps (v1)
+Worst setup slack, func at SS      +62.3 ps (s10)              +65.3 ps (s11)
+Worst hold slack, FF               +10.1 ps (s10)              +12.7 ps (s11)
+Static drop, VDD and VSS           1.51% and 1.26% (s10)       1.50% and 1.11% (s11)
+Power at the sustained workload    143.6 mW (s10)              146.2 mW (s11)
 =================================  ==========================  ==============================

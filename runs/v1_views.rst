@@ -167,6 +167,42 @@ The clock tree paths at SS are 44 to 55 ps shorter than in release 1.1, which th
 chip's tree must allow for. Sign-off found +12.7 ps of hold at FF in the base
 (run s8), so the flat read comes out 0.3 ps higher there.
 
+Release 1.3 layouts
+-------------------
+
+``make views`` and ``make read-views`` ran again on the layouts of release
+1.3, built from a clean clone of commit d3fb702 for the sign-off runs s10 and
+s11: the base (DEF SHA-256 6b163356a3ea7229) and the final revision
+(3afa15be589878d1). Both passed every read, in about 4 minutes for each
+revision with the two side by side, and the LEF lines are the same as before.
+
+=========================================  ==============  ==============
+Figure                                     Base (s10)      Final (s11)
+=========================================  ==============  ==============
+GDS child cells                            197             193
+Instances linked (cells and macros)        58,069          63,418
+``req_valid`` clock-to-output, SS (ps)     329.2           308.1
+``req_valid`` clock-to-output, TT (ps)     245.7           230.0
+``req_valid`` clock-to-output, FF (ps)     199.3           188.1
+``clk`` clock tree path, SS (ps)           179 to 228      175 to 227
+``clk`` clock tree path, TT (ps)           139 to 179      135 to 178
+``clk`` clock tree path, FF (ps)           118 to 155      114 to 153
+``cfg_clk`` clock tree path, SS (ps)       204 to 231      199 to 229
+``cfg_clk`` clock tree path, TT (ps)       150 to 167      149 to 169
+``cfg_clk`` clock tree path, FF (ps)       120 to 132      121 to 136
+``host_wvalid`` hold at the pin, SS (ps)   130.5           106.4
+``host_wvalid`` hold at the pin, FF (ps)   93.9            91.3
+Flat read, setup and hold at SS (ps)       +53.0, +20.5    +58.2, +33.1
+Flat read, setup and hold at FF (ps)       +302.4, +13.2   +317.3, +13.0
+=========================================  ==============  ==============
+
+Sign-off found +10.1 ps of hold at FF in the base and +12.7 ps in the final
+revision (runs s10 and s11), so the flat read comes out 3.1 ps higher and
+0.3 ps higher. The flat read's setup at SS is 9.3 and 7.1 ps below
+sign-off's, since it uses the layout's own extraction. Whether the netlist
+and GDS of these views are byte for byte those of the layouts was not
+compared this time.
+
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
 shift models under flat timing, and the TT parasitics, which hold the same

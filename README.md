@@ -51,7 +51,7 @@ Release 1.2 is commit 057af66: from a clean clone of it, `make signoff SIGNOFF_F
 
 RTL freeze is at commit 5ebc224, and the outline was set from the placed base revision at 44%: the die is 202.446 x 135.54 um (27,439.5 um2) and the core 200.286 x 133.38 um. Release 1.2 changed the RTL of both revisions in the memory wrappers, and release 1.3 in the packet builder, the response path and the drain queue. The final revision's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`.
 
-Closed in release 1.3 so far: the cause of every long-workload failure (runs w2 and w4) and a bench that draws the same traffic in both simulators; `make long-workloads`, whose seed 1 of each of the three workloads runs in CI; the change, its independent review (rows R4-1 to R4-7 of `doc/design_review.rst`), its RTL in three attempts (run t1) and bench cases for every review row (run t2); equivalence of both netlists with the new RTL; new layouts of both revisions in release 1.2's outline and pins, held line for line to a pin table of release 1.2's routed base layout; the surviving mutants of release 1.2 against the RTL at the ports (run u1); the scan flops that setup repair sizes up (run a3, no change).
+Closed in release 1.3 so far: the cause of every long-workload failure (runs w2 and w4) and a bench that draws the same traffic in both simulators; `make long-workloads`, whose seed 1 of each of the three workloads runs in CI; the change, its independent review (rows R4-1 to R4-7 of `doc/design_review.rst`), its RTL in three attempts (run t1) and bench cases for every review row (run t2); equivalence of both netlists with the new RTL; new layouts of both revisions in release 1.2's outline and pins, held line for line to a pin table of release 1.2's routed base layout; the surviving mutants of release 1.2 against the RTL at the ports (run u1); the scan flops that setup repair sizes up (run a3, no change); `make views` and `make read-views` on both new layouts (run v1), with the integration notes' latency and timing-model tables from them.
 
 Open and weak:
 
@@ -63,7 +63,6 @@ Open and weak:
 - Three aims of release 1.2 stand in `signoff/pending` with their figures from release 1.3's layouts: the `clk` latency, the standard-cell area against release 1.1 and the spread at the port registers.
 - Coinciding signal lines of many windows cost about a round trip each time (interface specification, Full-line latency and rate), and a fenced window keeps up only while it stores less often than once per round trip.
 - The DRC deck checks 59 of 294 windows in each run. The epoch can alias after two core resets with a stale response in flight, which the interface specification forbids and no test covers (review rows M-4 and R2-6).
-- `make views` and `make read-views` were not run on the release 1.3 layouts, so the integration notes' timing-model tables are still release 1.2's.
 
 The design is one level, so there is no flat timing across a hierarchy to check.
 
