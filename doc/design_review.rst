@@ -217,12 +217,12 @@ are the message model and the pipeline model, run by ``make model``.
        entry's read is asked up to 192 + 32 = 224 cycles after the park,
        against the 209 of the plan and the interface specification.
      - low
-     - Open. Either forced reads keep priority while any is waiting, or both
-       documents state 224 cycles and bounds of 264 and 1,794. The bench
-       case (16 drained fenced windows parked in one period, syncs every
-       other cycle) is not written yet.
-     - pipeline model (``pipeline_read_order``, ``pipeline_base_read_order``,
-       failing)
+     - The bound was derived wrong. Both documents now state 224 cycles and
+       bounds of 264 and 1,794, the testbench's cases take them, and the
+       model allows one sync read before each read. A bench case with 16
+       drained fenced windows parked in one period and syncs every other
+       cycle is not written.
+     - pipeline model (``pipeline_read_order``, ``pipeline_base_read_order``)
    * - R2-4
      - Fenced window. A put reads the window's address word at D1 and parks,
        and a descriptor write to the window arrives behind it. When the put is
@@ -468,7 +468,7 @@ are the message model and the pipeline model, run by ``make model``.
      - low
      - After a sync read, a waiting forced read takes the next read cycle.
        Both documents give one bound from the park to ``req_valid`` for the
-       first request of a list, 249 cycles in the base and 1,779 in the final
+       first request of a list, 264 cycles in the base and 1,794 in the final
        revision.
      - ``test=sync,then=idle_read``. Making every sync read go ahead of a
        forced read is not caught (run t2).

@@ -511,7 +511,7 @@ has a ready entry with nothing in it (see below). Its entry then learns the
 window's completion count from the next completion update of the window. A
 window whose requests were all acknowledged before it parked gets no such
 update, so the engine reads its count in a cycle in which no response is
-waiting, or at most 209 cycles after the park. A fenced request of an idle
+waiting, or at most 224 cycles after the park. A fenced request of an idle
 window with no responses arriving leaves at most 12 cycles later than a
 relaxed one would (12 in the base revision and 11 in the final, run t2).
 
@@ -538,7 +538,7 @@ first has waited 64 cycles, or one in two cycles while get or atomic
 responses arrive every cycle, so a turn takes at most 100 cycles. A request
 that can leave waits for at most one turn of each other parked window. With
 all 16 entries in use, the first request of a window's list leaves at most
-249 cycles after it parked in the base revision and at most 1,779 cycles in
+264 cycles after it parked in the base revision and at most 1,794 cycles in
 the final revision, whatever the traffic, provided that the window's earlier
 requests are acknowledged and credits come. Later items of the list follow
 at the rates above.

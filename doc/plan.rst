@@ -348,18 +348,20 @@ Final revision
 
 Bounds. A parked request whose target is reached is known ready at the update
 that reaches it, or, if its window had drained before it parked, when its
-read returns, at most 192 + 17 = 209 cycles after the park (the forced read,
-behind one sync read and fifteen other entries). From then on the turns bound
+read returns, at most 192 + 32 = 224 cycles after the park (the forced read,
+behind the fifteen other entries' reads with a sync read before each and
+before its own, since a forced read goes right after a sync read but the
+next sync read goes first again, which the pipeline model found, row M-5). From then on the turns bound
 its wait. In the base revision each other ready entry wakes at most one item
 ahead of it, and woken items go ahead of the queue head, so it leaves within
-about 2 x 15 + 10 = 40 cycles, and at most 249 cycles after it parked. In the
+about 2 x 15 + 10 = 40 cycles, and at most 264 cycles after it parked. In the
 final revision each other ready window takes at most one turn of 16 items
 ahead of it. Under full traffic of other windows a turn's first item waits up
 to 64 cycles for D1 and the rest follow at one a cycle, or one in two cycles
 while get responses arrive every cycle, so a turn takes at most
 64 + 2 x 16 + 4 = 100 cycles. The request then waits up to 64 cycles for its
 own D1 slot and leaves about 6 cycles after that. With all 15 other entries
-ready ahead of it, it leaves at most 209 + 15 x 100 + 70 = 1,779 cycles after
+ready ahead of it, it leaves at most 224 + 15 x 100 + 70 = 1,794 cycles after
 it parked. In ordinary traffic the wait is far shorter, since joins and
 probes free D1 slots.
 

@@ -77,8 +77,8 @@ Cases
        after a descriptor write. (b) 700 held acknowledgements of windows 20
        to 27 released at once, syncs of idle windows keeping the eight slots
        busy, and a fenced put of window 30, which was never written.
-     - (a) At most 12 cycles more than a relaxed put. (b) At most 249 cycles
-       (base) or 209 + 100 (final) more than a relaxed put, plus one cycle for
+     - (a) At most 12 cycles more than a relaxed put. (b) At most 264 cycles
+       (base) or 224 + 100 (final) more than a relaxed put, plus one cycle for
        each line and sync ahead of it.
 
 The bench measures latency from the W handshake to the edge at which
@@ -89,16 +89,21 @@ Bounds
 ------
 
 Every bound comes from the specification's Parking section, except the
-margin described below.
+margin described below. The read limit was 209 cycles, and the first-request
+limits 249 and 1,779, until the pipeline model showed that a forced read can
+wait behind a sync read before each lower entry's read and its own (review
+row M-5). The specification now states 224, 264 and 1,794, and the results
+below were taken with the old limits and checked again with the new ones in
+``make bench`` of both revisions.
 
 ================  ======  ======  ==============================================================
 Constant          Base    Final   Statement of the specification
 ================  ======  ======  ==============================================================
 IDLE_PARK_CYCLES  12      12      A fenced request of an idle window with no responses arriving
                                   leaves at most 12 cycles later than a relaxed one.
-READ_LIMIT        209     209     A window drained before its park has its count read at most
-                                  209 cycles after the park.
-FIRST_LIMIT       249     1,779   With all 16 entries in use, the first request of a list leaves
+READ_LIMIT        224     224     A window drained before its park has its count read at most
+                                  224 cycles after the park.
+FIRST_LIMIT       264     1,794   With all 16 entries in use, the first request of a list leaves
                                   within this many cycles of its park.
 ITEM_CYCLES       6               A base list drains at one item in 6 cycles.
 TURN_ITEMS                16      A final-revision turn takes at most 16 items.
@@ -108,8 +113,8 @@ TURN_CYCLES               100     A final-revision turn takes at most 100 cycles
 A list may go on once its window's count has reached its target. From then
 on, the bench allows the following until the last of n items has left:
 
-* Base revision: 40 + 6 (n - 1) cycles. The first item leaves within 249
-  cycles of the park, of which up to 209 may go to reading the count, so once
+* Base revision: 40 + 6 (n - 1) cycles. The first item leaves within 264
+  cycles of the park, of which up to 224 may go to reading the count, so once
   the count is known the first item leaves within the other 40, whatever the
   other entries do. Each later item follows 6 cycles after the one before.
 * Final revision: 100 (k + 1) for each of the list's own turns, where k is the
@@ -117,12 +122,12 @@ on, the bench allows the following until the last of n items has left:
   one turn of each other window, so each of its own turns may come after k
   others.
 
-A request whose window has drained before it parks gets 209 cycles for the
+A request whose window has drained before it parks gets 224 cycles for the
 read and then the bound of a list of one item, but never more than
-FIRST_LIMIT. That is 249 cycles in the base revision, and 309 in the final
-with no other ready window (409 with one). We use these figures instead of
-1,779 in the final revision, because the cases have at most one other window
-ready and 1,779 allows for fifteen. For example, the 60 items of
+FIRST_LIMIT. That is 264 cycles in the base revision, and 324 in the final
+with no other ready window (424 with one). We use these figures instead of
+1,794 in the final revision, because the cases have at most one other window
+ready and 1,794 allows for fifteen. For example, the 60 items of
 ``busy_head`` get 40 + 59 x 6 + 16 = 410 cycles in the base revision and
 4 x 100 + 16 = 416 in the final, where both gave 346 before.
 

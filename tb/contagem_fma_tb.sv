@@ -3709,8 +3709,8 @@ module contagem_fma_tb;
   // Bounds of the specification's Parking section. It does not say how soon an acknowledgement
   // on the port is counted, so we allow COUNT_MARGIN cycles for that, one per entry of the
   // response buffer and eight for the counter's read-modify-write.
-  localparam int READ_LIMIT = 209;
-  localparam int FIRST_LIMIT = 249;
+  localparam int READ_LIMIT = 224;
+  localparam int FIRST_LIMIT = 264;
   localparam int ITEM_CYCLES = 6;
   localparam int IDLE_PARK_CYCLES = 12;
   localparam int COUNT_MARGIN = 16;
@@ -3953,7 +3953,7 @@ module contagem_fma_tb;
   endtask
 
   // A fenced request of a window whose requests were all acknowledged gets no completion update,
-  // so the engine reads the window's count, when no response is waiting or at the latest 209
+  // so the engine reads the window's count, when no response is waiting or at the latest 224
   // cycles after the park.
   task automatic test_idle_read();
     int relaxed_put;

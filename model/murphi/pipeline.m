@@ -43,9 +43,9 @@ const
   -- entry parked before a lower one, which the design reaches with more.
   RESERVE_HIGHEST: false;
 
-  -- A forced read is allowed to wait for one sync read and for one read of
-  -- each lower entry.
-  READ_BOUND: READ_LIMIT + ENTRIES;
+  -- A forced read is allowed to wait for one sync read before each read of a
+  -- lower entry and before its own.
+  READ_BOUND: READ_LIMIT + 2 * ENTRIES;
 
 type
   window_t: 0..WINDOWS-1;

@@ -59,7 +59,7 @@ Open and weak:
 - Coverage is slightly below release 1.2's (base lines and branches, final branches), with the held-response branch of the new tag table rule uncovered, and two mutants of each revision survive where release 1.2 had one: in the base 3 (the rewritten tag-free flag) and 29 (release 1.2's 26), in the final 14 (the read pick of the deferred completion read) and 24 (the target compare). These need better tests, or proofs with `make mutant-equiv`. Figures are from CI at commit 7944680, with the review cases of run t2.
 - Mutants 26 and 30 of release 1.2 (29 and its final twin in release 1.3) drop a get from the buffer read that D2 repeats while P1 holds. No proof closes on them, the equivalence tool gives no answer, and no test catches them (run u1). The final revision's control survivor of release 1.2 (104) is proved equivalent at the ports (run u1).
 - Making every sync read go ahead of a forced completion read is not caught by the bench (run t2).
-- The Murphi pipeline model of release 1.3 finds that a forced completion read can be asked up to 224 cycles after its park, not the 209 that the plan and the interface specification state, because sync reads and the forced reads of lower entries can alternate (review row M-5). Two of its runs fail on that bound, so `make model` fails, and the bench case for it is not written.
+- The Murphi pipeline model of release 1.3 found that a forced completion read can be asked up to 224 cycles after its park, not the 209 first stated, because sync reads and lower entries' forced reads can alternate (review row M-5). The plan, the interface specification and the testbench now state 224, 264 and 1,794 cycles, but with the corrected bound the two read order runs of the model run past 5 minutes without an answer, so `make model` fails, and the bench case for it is not written.
 - Three aims of release 1.2 stand in `signoff/pending` with their figures from release 1.3's layouts: the `clk` latency, the standard-cell area against release 1.1 and the spread at the port registers.
 - Coinciding signal lines of many windows cost about a round trip each time (interface specification, Full-line latency and rate), and a fenced window keeps up only while it stores less often than once per round trip.
 - The DRC deck checks 59 of 294 windows in each run. The epoch can alias after two core resets with a stale response in flight, which the interface specification forbids and no test covers (review rows M-4 and R2-6).
