@@ -808,8 +808,11 @@ about 8.6 ps, which we round up to 10.
 
 Each stage repairs hold with a margin against the timing it can see. The
 clock tree stage repairs to 10 ps on placement estimates, the route stage to
-10 ps on global routes and again to 10 ps on extracted parasitics once the
-wires are in, and the ECO stage to 13 ps on the final extraction. Setup is
+10 ps on extracted parasitics once the wires are in, and the ECO stage to
+13 ps on the final extraction. The route stage repairs setup on global routes
+but leaves hold to the extracted wires, since global routes put the clock
+later at some registers than extraction does and hold buffers added there
+for it stay in the layout (run h5). Setup is
 not given away for it. The block keeps 5% of the period (48 ps) of setup
 slack at SS for the chip's flat timing, so the ECO stage repairs setup to
 55 ps and its hold repair keeps 50 ps.

@@ -117,7 +117,9 @@ foreach object $scan_enable_tree {
   $object setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# Hold waits for extracted parasitics. On global routes the clock nets reach the host write
+# data registers 10 to 23 ps later at FF than once they are extracted, so a hold repair here
+# buffered each register of an input whose delay later proved ample (run h5).
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt

@@ -541,6 +541,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,769
      - 51.8%
+   * - `h5 <h5_route_hold_on_extraction.rst>`_
+     - route stage repairs hold on extracted wires only, trial on the clock tree databases of s10 and s11
+     - 200.3 x 133.5
+     - 0 (+53.1 and +55.6 at the finishing stage)
+     - 0
+     - +13.0 at FF at the finishing stage, 4,072 and 4,302 hold cells
+     - not run
+     - 0 router violations
+     - not run
+     - not run
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
