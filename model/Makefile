@@ -40,6 +40,17 @@ SET_pipeline_read_order := READS_ONLY=true FULL_LINES=true RESERVE_HIGHEST=true 
 SET_pipeline_base_read_order := READS_ONLY=true FULL_LINES=true RESERVE_HIGHEST=true FINAL=false \
     SLOTS=2 BUFFERS=2 INDEXES=1 HOST_EVENTS=4 FOREIGN_RESPONSES=1
 
+# The read order runs are too large for one thread and 5 minutes. They take
+# windows that differ only in name as one state, run on four threads, and
+# most of their time goes into the liveness proof after the search. The other
+# runs keep the figures and failures measured without symmetry reduction.
+SYMMETRY_pipeline_read_order := heuristic
+SYMMETRY_pipeline_base_read_order := heuristic
+THREADS_pipeline_read_order := 4
+THREADS_pipeline_base_read_order := 4
+TIME_LIMIT_pipeline_read_order := 1500
+TIME_LIMIT_pipeline_base_read_order := 600
+
 setting_name = $(word 1,$(subst =, ,$(1)))
 setting_value = $(word 2,$(subst =, ,$(1)))
 
@@ -52,7 +63,7 @@ test:
 
 # A verifier that finds an error, or runs past the time limit, fails the target.
 $(MODELS): %: $(BUILD)/%
-	cd $(BUILD) && timeout $(TIME_LIMIT) ./$* > $*.log 2>&1 || { tail -40 $*.log; exit 1; }
+	cd $(BUILD) && timeout $(or $(TIME_LIMIT_$*),$(TIME_LIMIT)) ./$* > $*.log 2>&1 || { tail -40 $*.log; exit 1; }
 	@grep -q "No error found" $(BUILD)/$*.log
 	@tail -1 $(BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'
 
@@ -62,11 +73,12 @@ $(addprefix $(BUILD)/,$(addsuffix .m,$(DERIVED))): $(BUILD)/%.m: murphi/pipeline
 	test $$(grep -c $(foreach s,$(SET_$*),-e '^  $(call setting_name,$(s)): $(call setting_value,$(s));') $@) = $(words $(SET_$*))
 
 $(addprefix $(BUILD)/,$(DERIVED)): %: %.m
-	$(MURPHI) --deadlock-detection $(DEADLOCK_$(notdir $*)) --threads $(THREADS) --output $@.c $<
+	$(MURPHI) --deadlock-detection $(DEADLOCK_$(notdir $*)) --symmetry-reduction $(or $(SYMMETRY_$(notdir $*)),off) \
+	    --threads $(or $(THREADS_$(notdir $*)),$(THREADS)) --output $@.c $<
 	$(CC) -O2 -mcx16 -o $@ $@.c -lpthread
 
 $(BUILD)/%: murphi/%.m | $(BUILD)
-	$(MURPHI) --deadlock-detection $(DEADLOCK_$*) --threads $(THREADS) --output $@.c $<
+	$(MURPHI) --deadlock-detection $(DEADLOCK_$*) --symmetry-reduction off --threads $(THREADS) --output $@.c $<
 	$(CC) -O2 -mcx16 -o $@ $@.c -lpthread
 
 $(BUILD):

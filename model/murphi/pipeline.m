@@ -48,7 +48,10 @@ const
   READ_BOUND: READ_LIMIT + 2 * ENTRIES;
 
 type
-  window_t: 0..WINDOWS-1;
+  -- A run with symmetry reduction keeps one state of those that differ only
+  -- in the names of windows. Only power_on tells windows apart, by the mode
+  -- and signal mark that it gives the first.
+  window_t: scalarset(WINDOWS);
   index_t: 0..INDEXES-1;
   buffer_t: 0..BUFFERS-1;
   slot_t: 0..SLOTS-1;
@@ -949,14 +952,18 @@ end;
 -- start
 
 procedure power_on();
+var
+  first: boolean;
 begin
+  first := true;
   for w: window_t do
-    if w = 0 then
+    if first then
       mode[w] := RELAXED;
     else
       mode[w] := FENCED;
     end;
-    signaling[w] := FINAL & w = 0;
+    signaling[w] := FINAL & first;
+    first := false;
     address_version[w] := false;
     issue_macro[w] := 0;
     complete_macro[w] := 0;
