@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=fence_tracking",
-      "+test=reset_core",
+      "+test=reset_core +then=stalled_wake",
       "+test=reset_cfg +then=count_lanes",
       "+test=sync +then=idle_read",
       "+test=fence",
-      "+test=ordered",
+      "+test=ordered +then=join_in_flight",
       "+test=credits +then=credit_pairs",
       "+test=descriptor +then=busy_head",
       "+test=getatomic +then=tag_port",
-      "+test=combining",
-      "+test=random +seed=1"
+      "+test=combining +then=single_tag",
+      "+test=random +seed=1 +then=forced_reads"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=fence_tracking",
-      "+test=reset_core +then=turn_cap",
+      "+test=reset_core +then=turn_cap,stalled_wake",
       "+test=reset_cfg +then=count_lanes",
       "+test=sync +then=idle_read",
       "+test=fence +then=wake_turns",
-      "+test=ordered +then=combining",
+      "+test=ordered +then=combining,join_in_flight",
       "+test=credits +then=credit_pairs",
       "+test=descriptor +then=busy_head",
-      "+test=getatomic +then=tag_port",
+      "+test=getatomic +then=tag_port,single_tag",
       "+test=signal +then=signal_traffic",
-      "+test=random +seed=1"
+      "+test=random +seed=1 +then=forced_reads"
     ]
   },
   "spec": "doc/plan.rst",

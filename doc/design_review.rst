@@ -219,10 +219,11 @@ are the message model and the pipeline model, run by ``make model``.
      - low
      - The bound was derived wrong. Both documents now state 224 cycles and
        bounds of 264 and 1,794, the testbench's cases take them, and the
-       model allows one sync read before each read. A bench case with 16
-       drained fenced windows parked in one period and syncs every other
-       cycle is not written.
-     - pipeline model (``pipeline_read_order``, ``pipeline_base_read_order``)
+       model allows one sync read before each read.
+     - ``test=random,seed=1,then=forced_reads`` on both revisions (16
+       drained fenced windows parked together under a stream of responses,
+       with syncs returning about every other cycle, run t3), pipeline model
+       (``pipeline_read_order``, ``pipeline_base_read_order``)
    * - R2-4
      - Fenced window. A put reads the window's address word at D1 and parks,
        and a descriptor write to the window arrives behind it. When the put is
@@ -470,5 +471,8 @@ are the message model and the pipeline model, run by ``make model``.
        Both documents give one bound from the park to ``req_valid`` for the
        first request of a list, 264 cycles in the base and 1,794 in the final
        revision.
-     - ``test=sync,then=idle_read``. Making every sync read go ahead of a
-       forced read is not caught (run t2).
+     - ``test=sync,then=idle_read``, ``test=random,seed=1,then=forced_reads``.
+       Making every sync read go ahead of a forced read is not caught (runs
+       t2 and t3), because the eight sync slots keep sync reads below one
+       cycle in two, and the fault moved the 16 forced reads' puts by at
+       most 12 cycles over all phases of the read timer.

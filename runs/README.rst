@@ -501,6 +501,16 @@ parentheses.
      - not run
      - not run
      - not run
+   * - `t3 <t3_bench_coverage_mutants.rst>`_
+     - four bench cases on release 1.3's coverage holes and surviving mutants, one of them the 16 forced reads of rows R4-7 and M-5: lines and branches 99.76% and 99.64% (base), 99.79% and 99.51% (final), mutants 29 of 30 and 30 of 30, control 104 proved equivalent; the sync-first fault and base mutant 29 stay open
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `t2 <t2_review_cases.rst>`_
      - bench cases of the release 1.3 review findings with the specification's bounds for each revision (cda2b0d): release 1.3 passes every run of both revisions in both simulators, release 1.2 fails 1 base and 5 final runs, and each case fails on release 1.2 or a small fault, while two faults pass
      - none
@@ -551,6 +561,16 @@ parentheses.
      - 0 router violations
      - not run
      - not run
+   * - `s12 <s12_final_signoff.rst>`_
+     - whole sign-off of the final revision of release 1.3 laid out with run h5's route stage, from a clean clone of 505af64, SIGNOFF PASS with the frozen pins and outline, recorded
+     - 200.3 x 133.5
+     - 0 (+63.0)
+     - 0
+     - +12.8 at FF, 4,302 hold cells
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,717
+     - 51.5%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -133,7 +133,8 @@ module contagem_fma_tb;
   real period_ns = 0.952;
   string test_name = "";
   string next_test = "";
-  bit first_test_done = 1'b0;
+  string chain[$];
+  int tests_finished = 0;
   int test_start_cycle = 0;
   int seed = 1;
   int cycle = 0;
@@ -2135,13 +2136,12 @@ module contagem_fma_tb;
     cfg_expect(REG_REMOTE_ERRORS, 32'(expected_remote_errors), "REMOTE_ERRORS");
     cfg_expect(REG_OUTSTANDING, 32'd0, "OUTSTANDING");
     cfg_expect(REG_STATUS, {29'd0, epoch, 2'b00}, "STATUS at the end");
-    if (next_test != "") begin
-      note($sformatf("test %s passed, and test %s follows after a power-up reset", test_name, next_test));
-      test_name = next_test;
-      next_test = "";
+    if (tests_finished + 1 < chain.size()) begin
+      note($sformatf("test %s passed, and test %s follows after a power-up reset", test_name, chain[tests_finished + 1]));
+      test_name = chain[tests_finished + 1];
       test_start_cycle = cycle;
       restore_agents();
-      first_test_done = 1'b1;
+      tests_finished = tests_finished + 1;
       return;
     end
     $display("FIGURE cycles %0d", cycle);
@@ -2169,13 +2169,23 @@ module contagem_fma_tb;
   endfunction
 
   function automatic bit runs_test(string name);
-    return test_name == name || next_test == name;
+    foreach (chain[i]) begin
+      if (chain[i] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   task automatic wait_turn(string name);
-    if (test_name != name) begin
-      wait (first_test_done);
+    int position;
+    position = 0;
+    foreach (chain[i]) begin
+      if (chain[i] == name) begin
+        position = i;
+      end
     end
+    wait (tests_finished == position);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4257,6 +4267,374 @@ module contagem_fma_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tags and lists at their edges
+  // ---------------------------------------------------------------------------
+
+  // A get waits only while every tag is in use. With all 256 taken and the responses held, we
+  // let one response through at a time, and the next get must take the freed tag as fast as a
+  // get into an idle engine. The get comes long after the release, so the engine must see the
+  // free tag in its map and not only in the cycle of the release.
+  task automatic test_single_tag();
+    int relaxed_get;
+    int first;
+    int freed;
+    int latency;
+    int slowest;
+    cycle_limit = 20000;
+    delay_min = 10;
+    delay_max = 30;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h501, 8'h51, 18'h01000));
+    wait_cycles(40);
+    get_line(1, 0, '1);
+    wait_store_sent(last_store);
+    relaxed_get = latency_of(last_store);
+    wait_engine_idle();
+
+    hold_window[1] = 1'b1;
+    first = requests.size();
+    for (int i = 0; i < TAGS; i++) begin
+      get_line(1, 1 + i, '1);
+    end
+    wait_engine_idle_but_held();
+    if (requests.size() - first != TAGS) begin
+      fail($sformatf("%0d gets left with their responses held, expected %0d", requests.size() - first, TAGS));
+    end
+
+    // free each tag in turn
+    slowest = 0;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      freed = -1;
+      foreach (requests[r]) begin
+        if (requests[r].session == session && requests[r].is_get && !requests[r].acked && requests[r].tag == 8'(tag)) begin
+          freed = r;
+        end
+      end
+      if (freed < 0) begin
+        fail($sformatf("bench: no outstanding get holds tag %0d", tag));
+      end
+      release_request_at(freed, cycle + 2);
+      while (!requests[freed].acked) begin
+        tick();
+      end
+      wait_cycles(COUNT_MARGIN + 8);
+      get_line(1, 300 + tag, '1);
+      wait_left_within(last_store, relaxed_get, $sformatf("get with only tag %0d free", tag), latency);
+      if (requests[stores[last_store].request].tag != 8'(tag)) begin
+        fail($sformatf("get took tag %0d with only tag %0d free", requests[stores[last_store].request].tag, tag));
+      end
+      slowest = latency > slowest ? latency : slowest;
+    end
+    note($sformatf("with one tag free, each of %0d gets left within %0d cycles (an idle get %0d)", TAGS, slowest, relaxed_get));
+    release_all();
+    finish_test();
+  endtask
+
+  // A request that may park reserves its entry at the head of the drain queue, and later items
+  // of its window join the entry while it is in flight. Here a sync holds the window behind an
+  // unacknowledged put, and three puts follow the acknowledgement's release after 0 to 19
+  // cycles. In some of these runs the sync ends while the first put is in flight, so that it
+  // issues at P1 instead of parking and hands its entry to the two behind it.
+  task automatic test_join_in_flight();
+    int held;
+    int first;
+    int ack_edge;
+    int limit;
+    int syncs_before;
+    cycle_limit = 8000;
+    delay_min = 10;
+    delay_max = 30;
+    power_on();
+    for (int w = 10; w < 30; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h500 + w), 8'(8'h50 + w), 18'(w * 2048)));
+    end
+    wait_cycles(40);
+
+    // staging registers read back
+    cfg_expect(REG_DESC_WINDOW, {24'd0, staging_window}, "DESC_WINDOW read back");
+    cfg_expect(REG_DESC_CTRL_LO, staging_ctrl[31:0], "DESC_CTRL_LO read back");
+    cfg_expect(REG_DESC_CTRL_HI, staging_ctrl[63:32], "DESC_CTRL_HI read back");
+    cfg_expect(REG_DESC_ADDR_0, staging_address[31:0], "DESC_ADDR_0 read back");
+    cfg_expect(REG_DESC_ADDR_1, staging_address[63:32], "DESC_ADDR_1 read back");
+    cfg_expect(REG_DESC_ADDR_2, staging_address[95:64], "DESC_ADDR_2 read back");
+    cfg_expect(REG_DESC_ADDR_3, staging_address[127:96], "DESC_ADDR_3 read back");
+
+    for (int delay = 0; delay < 20; delay++) begin
+      int window;
+      window = 10 + delay;
+      hold_window[window] = 1'b1;
+      put_full(window, 0);
+      held = last_store;
+      wait_store_sent(held);
+      wait_cycles(2);
+      hold_window[window] = 1'b0;
+      syncs_before = syncs.size();
+      sync_window(window, 8'(window));
+      while (syncs.size() == syncs_before) begin
+        tick();
+      end
+      wait_cycles(20);
+
+      release_request_at(stores[held].request, cycle + 2);
+      wait_cycles(delay);
+      first = next_store_id;
+      for (int i = 1; i <= 3; i++) begin
+        put_full(window, i);
+      end
+      while (!requests[stores[held].request].acked) begin
+        tick();
+      end
+      ack_edge = requests[stores[held].request].ack_edge;
+      limit = list_bound(3, 0) + COUNT_MARGIN;
+      wait_store_looked_up(first + 2);
+      while (stores[first].request < 0 || stores[first + 1].request < 0 || stores[first + 2].request < 0) begin
+        if (cycle + 1 - (stores[first + 2].w_edge > ack_edge ? stores[first + 2].w_edge : ack_edge) > limit + LATENCY_LIMIT) begin
+          fail($sformatf("three puts of window %0d behind a sync, stored %0d cycles after its put's acknowledgement was released, have not all left %0d cycles later (limit %0d)",
+                         window, delay, cycle + 1 - (stores[first + 2].w_edge > ack_edge ? stores[first + 2].w_edge : ack_edge),
+                         limit + LATENCY_LIMIT));
+        end
+        tick();
+      end
+      wait_syncs();
+      wait_engine_idle();
+    end
+    note("three puts behind a sync left in order after each of 20 release times");
+    finish_test();
+  endtask
+
+  // one cycle, with two syncs of the idle windows 40 to 47 always waiting for the AR channel
+  task automatic tick_with_syncs(inout int next_sync);
+    while (ar_pending.size() < 2) begin
+      sync_window(40 + next_sync % 8, 8'(next_sync));
+      next_sync = next_sync + 1;
+    end
+    tick();
+  endtask
+
+  // Sixteen fenced windows whose requests were all acknowledged park together while a stream of
+  // acknowledgements keeps the response path busy and syncs of idle windows keep the sync slots
+  // full. No completion update comes for them, so every entry must read its count by force,
+  // between the sync reads. Window 60 + k has sent k + 1 requests, so no two entries wait for
+  // the same count.
+  task automatic test_forced_reads();
+    int relaxed_put;
+    int first;
+    int next_sync;
+    int last_w_edge;
+    int ahead;
+    int park_edge;
+    int left;
+    int syncs_before;
+    int sync_cycles;
+    int fastest;
+    int slowest;
+    cycle_limit = 12000;
+    delay_min = 10;
+    delay_max = 30;
+    power_on();
+    write_descriptor(1, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h601, 8'h61, 18'h01000));
+    for (int w = 20; w <= 27; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h600 + w), 8'(8'h60 + w), 18'(w * 1024)));
+    end
+    for (int w = 40; w <= 47; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h600 + w), 8'(8'h60 + w), 18'(w * 1024)));
+    end
+    for (int w = 60; w <= 75; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h600 + w), 8'(8'h60 + w), 18'(w * 1024)));
+    end
+    wait_cycles(40);
+    put_full(1, 0);
+    wait_store_sent(last_store);
+    relaxed_put = relaxed_latency(last_store);
+    wait_engine_idle();
+
+    // distinct counts, all acknowledged, then fenced
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i <= k; i++) begin
+        put_full(60 + k, i);
+      end
+    end
+    wait_engine_idle();
+    for (int w = 60; w <= 75; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, FENCED, 2'd0), make_address(12'(12'h600 + w), 8'(8'h60 + w), 18'(w * 1024)));
+    end
+    wait_cycles(COUNT_MARGIN);
+
+    // Every acknowledgement of the stream carries an error status, so that in the final
+    // revision pairs of them count two errors in one cycle.
+    status_error_percent = 100;
+    hold_all = 1'b1;
+    for (int i = 0; i < 700; i++) begin
+      put_full(20 + i % 8, 10 + i / 8);
+    end
+    wait_engine_idle_but_held();
+    status_error_percent = 0;
+    release_all();
+    next_sync = 0;
+    for (int i = 0; i < 30; i++) begin
+      tick_with_syncs(next_sync);
+    end
+    if (syncs.size() < SYNC_SLOTS - 1) begin
+      fail($sformatf("bench: only %0d syncs outstanding", syncs.size()));
+    end
+
+    first = next_store_id;
+    for (int k = 0; k < 16; k++) begin
+      put_full(60 + k, 100);
+    end
+    while (stores.size() < first + 16 || stores[first + 15].w_edge == 0) begin
+      tick_with_syncs(next_sync);
+    end
+    last_w_edge = stores[first + 15].w_edge;
+    ahead = stores_unsent - 1 + syncs.size();
+    park_edge = last_w_edge + relaxed_put + ahead;
+    syncs_before = syncs_returned;
+    sync_cycles = cycle;
+
+    // Every count is read by park_edge + READ_LIMIT, and the i-th window to go on has then left
+    // within the bound of a list of one item with i other windows ready. Each put also has
+    // FIRST_LIMIT of its own.
+    left = 0;
+    while (left < 16) begin
+      if (cycle + 1 > park_edge + READ_LIMIT + list_bound(1, left)) begin
+        fail($sformatf("only %0d of 16 fenced puts of drained windows have left %0d cycles after the last one parked (limit %0d for %0d)",
+                       left, cycle + 1 - park_edge, READ_LIMIT + list_bound(1, left), left + 1));
+      end
+      for (int k = 0; k < 16; k++) begin
+        if (stores[first + k].request < 0 && cycle + 1 - stores[first + k].w_edge > relaxed_put + ahead + FIRST_LIMIT) begin
+          fail($sformatf("fenced put of drained window %0d has not left %0d cycles after its W handshake (limit %0d)", 60 + k,
+                         cycle + 1 - stores[first + k].w_edge, relaxed_put + ahead + FIRST_LIMIT));
+        end
+      end
+      tick_with_syncs(next_sync);
+      left = 0;
+      for (int k = 0; k < 16; k++) begin
+        if (stores[first + k].request >= 0) begin
+          left = left + 1;
+        end
+      end
+    end
+    sync_cycles = cycle - sync_cycles;
+    fastest = latency_of(first);
+    slowest = fastest;
+    for (int k = 1; k < 16; k++) begin
+      fastest = latency_of(first + k) < fastest ? latency_of(first + k) : fastest;
+      slowest = latency_of(first + k) > slowest ? latency_of(first + k) : slowest;
+    end
+    note($sformatf("16 fenced puts of drained windows took %0d to %0d cycles, the last %0d cycles after the last park (limit %0d), with %0d syncs returned in %0d cycles and %0d acknowledgements still due",
+                   fastest, slowest, requests[stores[first + 15].request].edge_seen - park_edge, READ_LIMIT + list_bound(1, 15),
+                   syncs_returned - syncs_before, sync_cycles, network.size()));
+    if (network.size() < 100) begin
+      fail($sformatf("bench: the stream of responses had all but ended (%0d left) when the last fenced put left", network.size()));
+    end
+    wait_engine_idle();
+    wait_syncs();
+
+    // The same 16 entries now wake on acknowledgements that come two of one counter word at a
+    // time. Windows 60 + 2j and 61 + 2j share a word, and the second round swaps their order,
+    // so that in the final revision each window's acknowledgement is the second of a pair once.
+    // The syncs keep the response buffer from running empty, which is what lets pairs form.
+    for (int round = 0; round < 2; round++) begin
+      int second;
+      int release_edge;
+      int limit;
+      hold_all = 1'b1;
+      first = next_store_id;
+      for (int k = 0; k < 16; k++) begin
+        put_full(60 + k, 200 + 2 * round);
+      end
+      wait_engine_idle_but_held();
+      second = next_store_id;
+      for (int k = 0; k < 16; k++) begin
+        put_full(60 + k, 201 + 2 * round);
+      end
+      wait_host_idle();
+      for (int i = 0; i < 30; i++) begin
+        tick_with_syncs(next_sync);
+      end
+      release_edge = cycle + 2;
+      for (int j = 0; j < 8; j++) begin
+        int early;
+        int late;
+        early = round == 0 ? 2 * j : 2 * j + 1;
+        late = round == 0 ? 2 * j + 1 : 2 * j;
+        release_request_at(stores[first + early].request, release_edge + 2 * j);
+        release_request_at(stores[first + late].request, release_edge + 2 * j + 1);
+      end
+      limit = 16 + COUNT_MARGIN + list_bound(1, 15);
+      left = 0;
+      while (left < 16) begin
+        if (cycle + 1 - release_edge > limit) begin
+          fail($sformatf("round %0d: only %0d of 16 fenced puts woken by acknowledgements in pairs have left %0d cycles after the first was released (limit %0d)",
+                         round, left, cycle + 1 - release_edge, limit));
+        end
+        tick_with_syncs(next_sync);
+        left = 0;
+        for (int k = 0; k < 16; k++) begin
+          if (stores[second + k].request >= 0) begin
+            left = left + 1;
+          end
+        end
+      end
+      note($sformatf("round %0d: 16 fenced puts woken by acknowledgements in pairs left within %0d cycles of the first release (limit %0d)",
+                     round, cycle + 1 - release_edge, limit));
+      release_all();
+      wait_engine_idle();
+      wait_syncs();
+    end
+    finish_test();
+  endtask
+
+  // A woken list is ready while P1 holds a request of another window for want of credits, for
+  // longer than a woken item may wait for the queue head. Once credits come again the list
+  // must go on at its usual bound.
+  task automatic test_stalled_wake();
+    int held;
+    int first_item;
+    int ack_edge;
+    int restore_edge;
+    int limit;
+    cycle_limit = 6000;
+    delay_min = 10;
+    delay_max = 30;
+    power_on();
+    write_descriptor(8, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h708, 8'h78, 18'h08000));
+    write_descriptor(9, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h709, 8'h79, 18'h09000));
+    wait_cycles(40);
+    hold_list(8, 0, 2, held, first_item);
+
+    // the fabric keeps every credit, so a put of window 9 waits at P1
+    fabric_drain_percent = 0;
+    for (int i = 0; i < 20; i++) begin
+      put_full(9, i);
+    end
+    wait_host_idle();
+    while (engine_credits > 0) begin
+      tick();
+    end
+    wait_cycles(10);
+    release_held(held, ack_edge);
+    wait_cycles(100);
+    if (stores[first_item].request >= 0) begin
+      fail("a woken put of window 8 left with no request credit in the engine");
+    end
+
+    fabric_drain_percent = 100;
+    restore_edge = cycle + 1;
+    limit = 20 + list_bound(2, 1) + COUNT_MARGIN;
+    while (stores[first_item].request < 0 || stores[first_item + 1].request < 0) begin
+      if (cycle + 1 - restore_edge > limit) begin
+        fail($sformatf("woken list of window 8, ready through a credit stall, has not left %0d cycles after credits came again (limit %0d)",
+                       cycle + 1 - restore_edge, limit));
+      end
+      tick();
+    end
+    note($sformatf("woken list of window 8, whose count came %0d cycles before the credits, left %0d cycles after them (limit %0d)",
+                   restore_edge - ack_edge, requests[stores[first_item + 1].request].edge_seen - restore_edge, limit));
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start
   // ---------------------------------------------------------------------------
 
@@ -4310,19 +4688,37 @@ module contagem_fma_tb;
     void'(random32());
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    if (known_test(test_name) && (next_test == "" || known_test(next_test))) begin
-      setup_done = 1'b1;
-    end else begin
-      @(negedge clk);
-      fail($sformatf("unknown test '%s' or '%s'", test_name, next_test));
+    build_chain();
+    foreach (chain[i]) begin
+      if (!known_test(chain[i])) begin
+        @(negedge clk);
+        fail($sformatf("unknown test '%s'", chain[i]));
+      end
     end
+    setup_done = 1'b1;
   end
+
+  // +then= may name several tests, separated by commas, which run in that order
+  function automatic void build_chain();
+    int start;
+    chain.push_back(test_name);
+    start = 0;
+    for (int i = 0; i <= next_test.len(); i++) begin
+      if (i == next_test.len() || next_test[i] == ",") begin
+        if (i > start) begin
+          chain.push_back(next_test.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
 
   function automatic bit known_test(string name);
     case (name)
       "workload", "latency", "reset_core", "reset_cfg", "sync", "fence", "ordered", "credits", "descriptor", "getatomic",
       "combining", "random",
-      "fence_tracking", "idle_read", "credit_pairs", "tag_port", "busy_head", "count_lanes": return 1'b1;
+      "fence_tracking", "idle_read", "credit_pairs", "tag_port", "busy_head", "count_lanes",
+      "single_tag", "join_in_flight", "forced_reads", "stalled_wake": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -4469,6 +4865,38 @@ module contagem_fma_tb;
     if (runs_test("count_lanes")) begin
       wait_turn("count_lanes");
       test_count_lanes();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("single_tag")) begin
+      wait_turn("single_tag");
+      test_single_tag();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("join_in_flight")) begin
+      wait_turn("join_in_flight");
+      test_join_in_flight();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("forced_reads")) begin
+      wait_turn("forced_reads");
+      test_forced_reads();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("stalled_wake")) begin
+      wait_turn("stalled_wake");
+      test_stalled_wake();
     end
   end
 
