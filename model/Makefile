@@ -28,7 +28,8 @@ DEADLOCK_pipeline_base_read_order := stuttering
 # counter words, so that a forced completion read meets sync reads. The base
 # revision needs four windows for two entries and a third window's request to
 # collide with the queue full. The read order runs put two entries, two sync
-# slots and four host events together, and fail on the read bound.
+# slots and four host events together, so that a forced read can wait behind
+# sync reads and a lower entry's read.
 SET_pipeline_turns := FULL_LINES=true WINDOWS=2 HOST_EVENTS=4
 SET_pipeline_base := FINAL=false WINDOWS=4 INDEXES=1
 SET_pipeline_reads := READS_ONLY=true WINDOWS=2 ENTRIES=1 SLOTS=2 BUFFERS=1 INDEXES=1 \

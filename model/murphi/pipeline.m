@@ -1390,6 +1390,16 @@ begin
     end;
   end;
 
+  -- A forced read that lost the last read cycle to a sync read must not lose
+  -- this one to another. Its read_wait is past READ_LIMIT because it was
+  -- already forced then. READ_BOUND alone cannot see this, since it allows a
+  -- sync read before every entry's read.
+  for x: entry_t do
+    if read_was_sync & entries[x].marked & entries[x].read_wait > READ_LIMIT then
+      assert !read_from_sync "a second sync read in a row passes a waiting forced read";
+    end;
+  end;
+
   -- updates
 
   -- an entry's sync flag ends with its sync
@@ -1984,8 +1994,10 @@ cover "a fenced request leaves the queue with the head"
            & entry_of(queue[1].window) >= 0 & entry_of(queue[0].window) < 0
            & !may_park(queue[0]));
 
+-- The entry was already forced when the sync read went, so the check on a
+-- second sync read in a row is not idle.
 cover "a forced read waits behind a sync read"
-  SLOTS = 1 | (read_was_sync & exists e: entry_t do entries[e].marked & entries[e].read_wait >= READ_LIMIT end);
+  SLOTS = 1 | (read_was_sync & exists e: entry_t do entries[e].marked & entries[e].read_wait > READ_LIMIT end);
 
 liveness "every request completes and every sync returns"
   quiet();
