@@ -203,6 +203,39 @@ sign-off's, since it uses the layout's own extraction. Whether the netlist
 and GDS of these views are byte for byte those of the layouts was not
 compared this time.
 
+Release 1.3 layouts with run h5's route stage
+---------------------------------------------
+
+The layouts were built again with the route stage of run h5 in a clean clone
+of commit 505af64, the one of runs s12 and s13: the base (DEF SHA-256
+c2684fd5ed6e756d) and the final revision (ef366613622b7ee6). ``make views``
+and ``make read-views`` passed on both there, and the LEF lines are the same
+as before.
+
+=========================================  ==============  ==============
+Figure                                     Base            Final (s12)
+=========================================  ==============  ==============
+GDS child cells                            197             192
+Instances linked (cells and macros)        57,709          62,958
+``req_valid`` clock-to-output, SS (ps)     325.4           306.4
+``req_valid`` clock-to-output, TT (ps)     243.0           228.9
+``req_valid`` clock-to-output, FF (ps)     197.4           187.2
+``clk`` clock tree path, SS (ps)           179 to 226      175 to 227
+``clk`` clock tree path, TT (ps)           139 to 179      136 to 178
+``clk`` clock tree path, FF (ps)           118 to 155      115 to 153
+``cfg_clk`` clock tree path, SS (ps)       204 to 232      200 to 230
+``cfg_clk`` clock tree path, TT (ps)       151 to 167      149 to 170
+``cfg_clk`` clock tree path, FF (ps)       120 to 133      121 to 137
+``host_wvalid`` hold at the pin, SS (ps)   130.2           107.7
+``host_wvalid`` hold at the pin, FF (ps)   93.8            90.5
+Flat read, setup and hold at SS (ps)       +54.4, +21.1    +55.9, +33.9
+Flat read, setup and hold at FF (ps)       +303.8, +13.0   +317.1, +13.0
+=========================================  ==============  ==============
+
+Sign-off found +12.8 ps of hold at FF in the final revision (run s12), so the
+flat read comes out 0.2 ps higher. The tree paths and the input hold at the
+pins move by 2 ps at most against the layouts of runs s10 and s11.
+
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
 shift models under flat timing, and the TT parasitics, which hold the same
