@@ -219,11 +219,13 @@ are the message model and the pipeline model, run by ``make model``.
      - low
      - The bound was derived wrong. Both documents now state 224 cycles and
        bounds of 264 and 1,794, the testbench's cases take them, and the
-       model allows one sync read before each read.
+       model allows one sync read before each read and checks that a second
+       sync read in a row never passes a waiting forced read.
      - ``test=random,seed=1,then=forced_reads`` on both revisions (16
        drained fenced windows parked together under a stream of responses,
        with syncs returning about every other cycle, run t3), pipeline model
-       (``pipeline_read_order``, ``pipeline_base_read_order``)
+       (``pipeline_read_order``, ``pipeline_base_read_order``, both decided
+       in run m3)
    * - R2-4
      - Fenced window. A put reads the window's address word at D1 and parks,
        and a descriptor write to the window arrives behind it. When the put is
