@@ -571,6 +571,26 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,717
      - 51.5%
+   * - `s13 <s13_base_signoff.rst>`_
+     - whole sign-off of the base revision of release 1.3 laid out with run h5's route stage, from a clean clone of 505af64; stopped by a full disk, eleven checks could not run
+     - 200.3 x 133.5
+     - not read
+     - not read
+     - 4,072 hold cells
+     - not read
+     - 0 beyond stock in the deck
+     - 9,991
+     - 48.1%
+   * - `r5 <r5_release.rst>`_
+     - release run of release 1.3 from a clean clone of 755bc21, both revisions SIGNOFF PASS with the release bars, own checks and the 48 long workloads pass
+     - 200.3 x 133.5
+     - 0 (+64.1 base, +63.0 final)
+     - 0
+     - +9.7 at FF in the base (aim +10 missed), +12.8 in the final; 4,072 and 4,302 hold cells
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 9,991 and 10,717
+     - 48.1% and 51.5%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
