@@ -12,7 +12,8 @@ plan (``doc/plan.rst``).
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
 from the base's floorplan. The figures below are those of release 1.3: the
-base and final layouts of the sign-off runs s10 and s11, which signed off both.
+base and final layouts of the release run r5, which built both from a clean
+clone and signed them off with the release bars.
 
 Outline and pins
 ----------------
@@ -130,7 +131,8 @@ m1 the final layout of run q1 kept all of them against the base of run s4,
 and the own checks of runs s8 and s9 found the same for the layouts of
 release 1.2. Since release 1.3 ``make pin-table`` also holds each revision's
 routed layout to a table of release 1.2's routed base layout
-(``runs/pins_release_1_2.txt``), which runs s10 and s11 passed.
+(``runs/pins_release_1_2.txt``), which both layouts of the release run r5
+passed.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -189,15 +191,15 @@ itself or on a clock in phase with it at the block's pins.
 
 Inside the block the clock reaches the registers about a fifth of a
 nanosecond after the pin. The final stage reports these register latencies
-on its own extraction (release 1.3, runs s10 and s11):
+on its own extraction (release 1.3, run r5):
 
 ========  ==========  ==================  ==================
 Clock     Corner      Base (ps)           Final (ps)
 ========  ==========  ==================  ==================
-clk       SS          199 to 227          197 to 225
-clk       FF          128 to 149          129 to 148
-cfg_clk   SS          216 to 221          211 to 214
-cfg_clk   FF          125 to 130          127 to 132
+clk       SS          198.5 to 225.5      197.0 to 225.5
+clk       FF          127.8 to 148.7      129.4 to 148.1
+cfg_clk   SS          215.7 to 221.0      211.7 to 215.5
+cfg_clk   FF          125.0 to 130.2      126.6 to 133.1
 ========  ==========  ==================  ==================
 
 These are within a few picoseconds of release 1.2's (192 to 222 ps for
@@ -206,32 +208,32 @@ These are within a few picoseconds of release 1.2's (192 to 222 ps for
 again, and one balanced against release 1.2's should be checked with the
 models of the layout that it takes.
 
-Sign-off measured a clock skew of 28.5 ps and a spread of 15.1 ps at the port
-registers in the base, and 28.6 ps and 12.5 ps in the final revision (runs s10
-and s11).
+Sign-off measured a clock skew of 27.5 ps and a spread of 15.2 ps at the port
+registers in the base, and 28.6 ps and 12.6 ps in the final revision (run
+r5).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
 therefore see the clock at the same time as ours, which means that the chip's
 clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
-(run v1, release 1.3 layouts, at the smallest input slew):
+(run v1, on the layouts that run r5 signed off, at the smallest input slew):
 
 ========  ======  ===============  ===============
 Clock     Corner  Base (ps)        Final (ps)
 ========  ======  ===============  ===============
-clk       SS      179 to 228       175 to 227
-clk       TT      139 to 179       135 to 178
-clk       FF      118 to 155       114 to 153
-cfg_clk   SS      204 to 231       199 to 229
-cfg_clk   TT      150 to 167       149 to 169
-cfg_clk   FF      120 to 132       121 to 136
+clk       SS      179 to 226       175 to 227
+clk       TT      139 to 179       136 to 178
+clk       FF      118 to 155       115 to 153
+cfg_clk   SS      204 to 232       200 to 230
+cfg_clk   TT      151 to 167       149 to 170
+cfg_clk   FF      120 to 133       121 to 137
 ========  ======  ===============  ===============
 
 A chip that times the models with ideal clocks and no balancing will see
 large hold times at the inputs. For example, ``host_wvalid`` needs 130 ps of
 hold after the clock edge at the pin at SS and 94 ps at FF in the base, and
-106 ps and 91 ps in the final revision, because the capturing register is
+108 ps and 91 ps in the final revision, because the capturing register is
 clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
@@ -304,9 +306,9 @@ The limit is a static drop of 2% of the supply on each rail, from the chip's
 supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
-of the sustained workload (143.6 mW), is 1.51% on VDD (10.5 mV) and 1.26% on
-VSS (8.8 mV) in the base (run s10). The final revision gives 1.50% and 1.11%
-at 146.2 mW (run s11). The macro powers in that analysis are the
+of the sustained workload (143.5 mW), is 1.51% on VDD (10.5 mV) and 1.26% on
+VSS (8.8 mV) in the base (run r5). The final revision gives 1.50% and 1.11%
+at 146.0 mW (run r5). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.5 mV would be 1.67% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -328,10 +330,10 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run s10)               Final revision (run s11)
+Chains                       Base revision (run r5)                Final revision (run r5)
 ===========================  ====================================  ====================================
-0 to 29 (``clk``)            519 flops, except chains 0, 3, 7, 11, 536 flops, except chain 0 with 535
-                             15, 18, 22 and 26 with 518
+0 to 29 (``clk``)            519 flops, except chains 0, 3, 7,     536 flops, except chain 0 with 535
+                             11, 15, 18, 22 and 26 with 518
 30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
 All chains                   15,942 flops, 47 of them spare        16,459 flops, 51 of them spare
 ===========================  ====================================  ====================================
@@ -342,8 +344,8 @@ The protocol is as follows.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (516 in the base revision, 5.16 us, and 534 in the final revision,
-  5.34 us).
+  (519 in the base revision, 5.19 us, and 536 in the final revision,
+  5.36 us).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
@@ -351,7 +353,7 @@ The protocol is as follows.
 The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
 walking pattern through every chain of the routed netlist and checks every
 position at every shift against the chain table. It passed on both layouts,
-with 1,048 shifts in the base and 1,084 in the final revision.
+with 1,054 shifts in the base and 1,088 in the final revision (run r5).
 
 Spare cells
 -----------
@@ -375,10 +377,10 @@ how a metal-only change uses them (Spare cells).
 Timing margins
 --------------
 
-The base revision meets setup at SS with +62.3 ps and hold with +10.1 ps at
-FF and +16.8 ps at SS, as sign-off timed it on its own extraction in run s10.
-The final revision meets setup at SS with +65.3 ps and hold with +12.7 ps at
-FF and +27.1 ps at SS (run s11). Both hold figures hold in the func and the
+The base revision meets setup at SS with +64.1 ps and hold with +9.7 ps at
+FF and +17.2 ps at SS, as sign-off timed it on its own extraction in the
+release run r5. The final revision meets setup at SS with +63.0 ps and hold
+with +12.8 ps at FF and +29.2 ps at SS (run r5). Both hold figures hold in the func and the
 shift mode, with the specification's 8 ps of hold uncertainty already taken.
 The block keeps at least 48 ps of setup (5% of the period) for the chip's
 flat timing.
@@ -386,9 +388,13 @@ flat timing.
 An integrator who times the block flat, inside the chip's netlist and with
 the chip's extraction and clock tree, can expect hold inside the block to
 come out 4 to 6 ps worse than the block alone. The block keeps at least
-10 ps of hold at FF for that (plan, Hold margin). Our own flat read of the
-hand-off netlist and SPEF on the layout's extraction gave +13.0 ps at FF in
-the base and +13.1 ps in the final revision (run v1).
+10 ps of hold at FF for that (plan, Hold margin), except in the base
+revision of release 1.3, which keeps 9.7 ps: thirteen host write data
+registers of entries 0 and 1 read under 10.5 ps at FF there, the worst
+behind ``host_wdata[136]`` (run r5). Our own flat read of the hand-off netlist
+and SPEF on the layout's extraction gave +13.0 ps at FF in both revisions
+(run v1), since it counts the port budgets from another register near the
+mean clock arrival than sign-off does.
 
 Hand-off views
 --------------
@@ -436,14 +442,14 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================
-Read                                       Base (s10 layout)  Final (s11 layout)
+Read                                       Base (r5 layout)   Final (r5 layout)
 =========================================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     329.2              308.1
-``req_valid`` clock-to-output, TT (ps)     245.7              230.0
-``req_valid`` clock-to-output, FF (ps)     199.3              188.1
-Instances linked (cells and macros)        58,069             63,418
-Flat read, setup at SS (ps)                +53.0              +58.2
-Flat read, hold at FF (ps)                 +13.2              +13.0
+``req_valid`` clock-to-output, SS (ps)     325.4              306.4
+``req_valid`` clock-to-output, TT (ps)     243.0              228.9
+``req_valid`` clock-to-output, FF (ps)     197.4              187.2
+Instances linked (cells and macros)        57,709             62,958
+Flat read, setup at SS (ps)                +54.4              +55.9
+Flat read, hold at FF (ps)                 +13.0              +13.0
 =========================================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
@@ -469,11 +475,11 @@ revision can be used.
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
-next. The clock-to-output of ``req_valid`` at SS is 329.2 ps in the base of
-release 1.3 (319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
-release 1.0), and it has been 417.3, 343.6, 360.9, 339.4, 308.5 and 308.1 ps
-in the six layouts of the final revision read so far, the last of which is
-that of release 1.3 (run v1). The chip must therefore be timed
+next. The clock-to-output of ``req_valid`` at SS is 325.4 ps in the base of
+release 1.3 (329.2 ps in its layout before run h5, 319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
+release 1.0), and it has been 417.3, 343.6, 360.9, 339.4, 308.5, 308.1
+and 306.4 ps in the seven layouts of the final revision read so far, the
+last of which is that of release 1.3 (run v1). The chip must therefore be timed
 with the models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
@@ -483,21 +489,21 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.3, whose sign-off runs s10 and s11 built both
-revisions from a clean clone and signed them off.
+The figures come from release 1.3, whose release run r5 built both
+revisions from a clean clone and signed them off with the release bars.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (s10)     202.446 x 135.540 (s11)
-Pin match against the base         reference                   PIN MATCH PASS (s11)
-Pin table of release 1.2           PIN TABLE PASS (s10)        PIN TABLE PASS (s11)
-Cells without taps and fill        58,054 (s10)                63,403 (s11)
-Utilization                        48.2% (s10)                 51.8% (s11)
-Longest scan chain                 519 flops (s10)             536 flops (s11)
-``req_valid`` clock-to-output, SS  329.2 ps (v1)               308.1 ps (v1)
-Worst setup slack, func at SS      +62.3 ps (s10)              +65.3 ps (s11)
-Worst hold slack, FF               +10.1 ps (s10)              +12.7 ps (s11)
-Static drop, VDD and VSS           1.51% and 1.26% (s10)       1.50% and 1.11% (s11)
-Power at the sustained workload    143.6 mW (s10)              146.2 mW (s11)
+Die (um)                           202.446 x 135.540 (r5)      202.446 x 135.540 (r5)
+Pin match against the base         reference                   PIN MATCH PASS (r5)
+Pin table of release 1.2           PIN TABLE PASS (r5)         PIN TABLE PASS (r5)
+Cells without taps and fill        57,694 (r5)                 62,943 (r5)
+Utilization                        48.1% (r5)                  51.5% (r5)
+Longest scan chain                 519 flops (r5)              536 flops (r5)
+``req_valid`` clock-to-output, SS  325.4 ps (v1)               306.4 ps (v1)
+Worst setup slack, func at SS      +64.1 ps (r5)               +63.0 ps (r5)
+Worst hold slack, FF               +9.7 ps (r5)                +12.8 ps (r5)
+Static drop, VDD and VSS           1.51% and 1.26% (r5)        1.50% and 1.11% (r5)
+Power at the sustained workload    143.5 mW (r5)               146.0 mW (r5)
 =================================  ==========================  ==============================
