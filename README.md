@@ -8,61 +8,60 @@ Contagem-FMA is the fast memory access engine of a supercomputer NIC. Host cores
 
 The engine comes in two revisions in one outline and pin set. The base revision signs off first. The final revision adds remote completion signaling: a window's descriptor marks one signal line, whose put carries a remote counter index and increment in header bits that the base reserves and issues only once every earlier request of its window has been acknowledged. It is a patch set in `eco/` on the frozen base RTL, laid out from the base's floorplan database with the same scripts.
 
-Release 1.3 changes how waiting requests are handled, so that both revisions take one write a cycle over long windows for any 16 windows (plan, Probes, wakes and completion reads). Both revisions keep a fenced window's parking entry to launch its next request at once, take turns among ready windows, and learn a parked window's completion count from its acknowledgements instead of a read that takes a response cycle. The base revision also joins a fenced request behind a launching queue head in the same cycle, and the final revision keeps its probe lane and caps a turn at 16 items. Both were laid out anew in release 1.2's outline and pins, with its floorplan, flow and scripts, and ended SIGNOFF PASS in the recorded whole sign-off runs s10 and s11 from a clean clone of commit d3fb702. The figures below come from those runs unless another run is named.
+Release 1.3 changes how waiting requests are handled, so that both revisions take one write a cycle over long windows for any 16 windows (plan, Probes, wakes and completion reads). Both revisions keep a fenced window's parking entry to launch its next request at once, take turns among ready windows, and learn a parked window's completion count from its acknowledgements instead of a read that takes a response cycle. The base revision also joins a fenced request behind a launching queue head in the same cycle, and the final revision keeps its probe lane and caps a turn at 16 items. Both were laid out anew in release 1.2's outline and pins, with its floorplan, flow and scripts, and ended SIGNOFF PASS with the release bars in the release run r5 from a clean clone of commit 755bc21. The figures below come from that run unless another run is named.
 
 | Target | Specification | Base | Final | Run |
 |---|---|---|---|---|
-| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C; the block keeps 48 ps for flat timing | setup +62.3 ps | setup +65.3 ps | s10, s11 |
-| Hold | met at FF and SS, 8 ps uncertainty; the block keeps 10 ps at FF for flat timing | +10.1 ps at FF, +16.8 ps at SS | +12.7 ps at FF, +27.1 ps at SS | s10, s11 |
-| AXI4-Lite clock | 525 MHz, core clock divided by two | timed with `clk`, no clock groups | same | s10, s11 |
-| Port delays | host 380 ps, request 430 ps, response 380 ps, AXI4-Lite 950 ps | met, port register spread 15.1 ps | met, port register spread 12.5 ps | s10, s11 |
-| Scan shift | 100 MHz | setup +1,684 ps | setup +1,626 ps | s10, s11 |
-| Full scan | every flop but the reset synchronizers | 32 chains of 190 to 519 flops, shifted through every chain | 32 chains of 190 to 536 flops, shifted through every chain | s10, s11 |
+| Core clock | 1.05 GHz (952 ps) at SS, 0.63 V, 100 C; the block keeps 48 ps for flat timing | setup +64.1 ps | setup +63.0 ps | r5 |
+| Hold | met at FF and SS, 8 ps uncertainty; the block keeps 10 ps at FF for flat timing | +9.7 ps at FF (0.3 ps under the block's 10 ps), +17.2 ps at SS | +12.8 ps at FF, +29.2 ps at SS | r5 |
+| AXI4-Lite clock | 525 MHz, core clock divided by two | timed with `clk`, no clock groups | same | r5 |
+| Port delays | host 380 ps, request 430 ps, response 380 ps, AXI4-Lite 950 ps | met, port register spread 15.2 ps | met, port register spread 12.6 ps | r5 |
+| Scan shift | 100 MHz | setup +1,687 ps | setup +1,627 ps | r5 |
+| Full scan | every flop but the reset synchronizers | 32 chains of 190 to 519 flops, shifted through every chain | 32 chains of 190 to 536 flops, shifted through every chain | r5 |
 | Clock gating | wide registers gated | 416 register clock gates (256 of them copies by place), 28 macro port gates | same | c2 |
-| Vt mix | SLVT at most 32% of cells | 3.1% | 2.1% | s10, s11 |
-| Outline | 3:2, long edge south, 44% at RTL freeze, final inside it | die 202.446 x 135.54 um, 48.2% routed | same die and core, 51.8% routed | s10, s11 |
-| Pins | host, request and response south in the neighbours' order, the rest north, same in both revisions | every pin and the outline equal to release 1.2's (`make pin-table`) | the same, and equal to the base's (frozen check and `make pin-match`) | s10, s11 |
-| Layers | signals on M1 to M7 | no signal wire above M7 | same | s10, s11 |
-| Static IR drop | at most 2% per rail | 1.51% VDD, 1.26% VSS | 1.50% VDD, 1.11% VSS | s10, s11 |
-| Full-line latency | at most 12 cycles | 8 cycles | 8 cycles | s10, s11 |
-| Sustained writes | one per cycle, with signaling in the final revision | 1.000 over 20,000 cycles, and over 200,000 cycles with seeds 1 to 8 in both simulators | 1.000 over 20,000 cycles, and over 200,000 cycles with seeds 1 to 8 in both simulators on windows 1 to 16 and on 16 windows in 16 counter words | s10, s11, t1 |
-| Size | about 46,000 placed instances, 8% more in the final (estimates) | 48,638 synthesized, 58,054 after routing | 53,370 synthesized, 63,403 after routing | t1, s10, s11 |
-| DRC, LVS | no class of error beyond a stock block's | 0 markers beyond stock, LVS clean | same | s10, s11 |
+| Vt mix | SLVT at most 32% of cells | 3.1% | 2.1% | r5 |
+| Outline | 3:2, long edge south, 44% at RTL freeze, final inside it | die 202.446 x 135.54 um, 48.1% routed | same die and core, 51.5% routed | r5 |
+| Pins | host, request and response south in the neighbours' order, the rest north, same in both revisions | every pin and the outline equal to release 1.2's (`make pin-table`) | the same, and equal to the base's (frozen check and `make pin-match`) | r5 |
+| Layers | signals on M1 to M7 | no signal wire above M7 | same | r5 |
+| Static IR drop | at most 2% per rail | 1.51% VDD, 1.26% VSS | 1.50% VDD, 1.11% VSS | r5 |
+| Full-line latency | at most 12 cycles | 8 cycles | 8 cycles | r5 |
+| Sustained writes | one per cycle, with signaling in the final revision | 1.000 over 20,000 cycles, and over 200,000 cycles with seeds 1 to 8 in both simulators | 1.000 over 20,000 cycles, and over 200,000 cycles with seeds 1 to 8 in both simulators on windows 1 to 16 and on 16 windows in 16 counter words | r5 |
+| Size | about 46,000 placed instances, 8% more in the final (estimates) | 48,638 synthesized, 57,694 after routing | 53,370 synthesized, 62,943 after routing | r5 |
+| DRC, LVS | no class of error beyond a stock block's | 0 markers beyond stock, LVS clean | same | r5 |
 
 Release 1.3 holds release 1.2's figures as follows:
 
 | Aim | Base | Final | Run |
 |---|---|---|---|
-| Setup at SS at least +48 ps in `func`, hold at FF at least +10 ps in both modes | +62.3 and +10.1 ps | +65.3 and +12.7 ps | s10, s11 |
-| Power at the workload within the goals (149.5 and 150.1 mW) | 143.6 mW | 146.2 mW | s10, s11 |
-| Standard-cell area at most 2% above release 1.2's (10,090.8 and 10,812.5 um2) | 10,030.4 um2 (+1.4%) | 10,769.2 um2 (+1.6%) | s10, s11 |
-| Hold cells at most 4,758 and 4,697 | 4,433 | 4,763, missed | s10, s11 |
-| SLVT at most 32%, static drop at most 2% per rail | 3.1%, 1.51% | 2.1%, 1.50% | s10, s11 |
-| Coverage no lower than release 1.2's (lines and branches 99.74% and 99.41% in the base, 99.16% and 98.43% in the final) | 99.68% and 99.29%, lower | 99.36% and 98.38%, branches lower | s10, CI of 7944680 |
-| Mutants caught as in release 1.2 (29 of 30 in each) | 28 of 30, survivors 3 and 29 | 28 of 30, survivors 14 and 24 | s10, CI of 7944680 |
+| Setup at SS at least +48 ps in `func`, hold at FF at least +10 ps in both modes | +64.1 and +9.7 ps, hold missed by 0.3 ps | +63.0 and +12.8 ps | r5 |
+| Power at the workload within the goals (149.5 and 150.1 mW) | 143.5 mW | 146.0 mW | r5 |
+| Standard-cell area at most 2% above release 1.2's (10,090.8 and 10,812.5 um2) | 9,991.4 um2 (+1.0%) | 10,716.5 um2 (+1.1%) | r5 |
+| Hold cells at most 4,758 and 4,697 | 4,072 | 4,302 | r5 |
+| SLVT at most 32%, static drop at most 2% per rail | 3.1%, 1.51% | 2.1%, 1.50% | r5 |
+| Coverage no lower than release 1.2's (lines and branches 99.74% and 99.41% in the base, 99.16% and 98.43% in the final) | 99.76% and 99.64% | 99.79% and 99.51% | r5 |
+| Mutants caught as in release 1.2 (29 of 30 in each) | 29 of 30, survivor 29 (release 1.2's 26) | 30 of 30 | r5 |
 
 The SRAM timing views are typical only and the macro powers are the specification's estimates, so paths into the macros, power and static drop are estimates.
 
 ## Status
 
-Release 1.3 is not yet released. Its RTL is commit 7fbc7f7, and both revisions signed off whole from a clean clone of commit d3fb702 (runs s10 and s11) with the testbench of that commit. The release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release` with the long workloads) has not been made, and the items below are open.
+Release 1.3 is commit 755bc21: from a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built both revisions to GDS and both ended SIGNOFF PASS with the release bars and passed every own check, in 157 minutes, and `make long-workloads` passed all 48 runs of 200,000 cycles at 1.000 writes a cycle (run r5). One of its aims is missed: the base revision keeps +9.7 ps of hold at FF, 0.3 ps under the block's 10 ps for flat timing (below). Its RTL is that of commit 7fbc7f7, and its layouts are those of the route stage of run h5.
 
 Release 1.2 is commit 057af66: from a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built both revisions to GDS and both ended SIGNOFF PASS with the release bars and passed every own check, in 119 minutes (run r4), with setup +87.2 and +79.7 ps, hold at FF +12.7 and +11.5 ps and 146.4 and 145.8 mW at the workload. Its base revision took only 0.997 writes a cycle over 200,000 cycles (run w4). Release 1.1 is commit 9fc95b6 (run r3): both revisions SIGNOFF PASS with the release bars, with 157.4 and 158.0 mW at the workload, 9,516 and 9,394 hold cells and the `clk` tree 238 to 269 ps long at SS. Release 1.0 is commit 504789b (run r2). It had no spare cells and no ECO stage, its hold at FF was +9.3 ps in the base and +4.8 ps in the final revision, and its final revision could starve a ready signal put under endless full traffic (run w2).
 
 RTL freeze is at commit 5ebc224, and the outline was set from the placed base revision at 44%: the die is 202.446 x 135.54 um (27,439.5 um2) and the core 200.286 x 133.38 um. Release 1.2 changed the RTL of both revisions in the memory wrappers, and release 1.3 in the packet builder, the response path and the drain queue. The final revision's RTL and testbench changes are `eco/rtl.patch` and `eco/tb.patch`.
 
-Closed in release 1.3 so far: the cause of every long-workload failure (runs w2 and w4) and a bench that draws the same traffic in both simulators; `make long-workloads`, whose seed 1 of each of the three workloads runs in CI; the change, its independent review (rows R4-1 to R4-7 of `doc/design_review.rst`), its RTL in three attempts (run t1) and bench cases for every review row (run t2); equivalence of both netlists with the new RTL; new layouts of both revisions in release 1.2's outline and pins, held line for line to a pin table of release 1.2's routed base layout; the surviving mutants of release 1.2 against the RTL at the ports (run u1); the scan flops that setup repair sizes up (run a3, no change); `make views` and `make read-views` on both new layouts (run v1), with the integration notes' latency and timing-model tables from them.
+Closed in release 1.3: the cause of every long-workload failure (runs w2 and w4) and a bench that draws the same traffic in both simulators; `make long-workloads`, whose seed 1 of each of the three workloads runs in CI; the change, its independent review (rows R4-1 to R4-7 of `doc/design_review.rst`), its RTL in three attempts (run t1) and bench cases for every review row (run t2); equivalence of both netlists with the new RTL; new layouts of both revisions in release 1.2's outline and pins, held line for line to a pin table of release 1.2's routed base layout; the surviving mutants of release 1.2 against the RTL at the ports (run u1); the scan flops that setup repair sizes up (run a3, no change); `make views` and `make read-views` on both new layouts (run v1), with the integration notes' latency and timing-model tables from them; hold repair on extracted wires only, which brings the hold cells to 4,072 and 4,302 (run h5); bench cases that raise coverage above release 1.2's and catch every mutant of the final revision (run t3); the Murphi pipeline model brought to the design's pick and decided in every run (run m3); the release run (run r5).
 
 Open and weak:
 
-- The final revision's hold cells (4,763) are above the aim of 4,697. The rise is in hold cells on the host write data inputs, which moved by about 400 between layouts of either revision (run s11). Allowing the hold delay cells in the route stage's repair did not lower the count.
-- Coverage is slightly below release 1.2's (base lines and branches, final branches), with the held-response branch of the new tag table rule uncovered, and two mutants of each revision survive where release 1.2 had one: in the base 3 (the rewritten tag-free flag) and 29 (release 1.2's 26), in the final 14 (the read pick of the deferred completion read) and 24 (the target compare). These need better tests, or proofs with `make mutant-equiv`. Figures are from CI at commit 7944680, with the review cases of run t2.
-- Mutants 26 and 30 of release 1.2 (29 and its final twin in release 1.3) drop a get from the buffer read that D2 repeats while P1 holds. No proof closes on them, the equivalence tool gives no answer, and no test catches them (run u1). The final revision's control survivor of release 1.2 (104) is proved equivalent at the ports (run u1).
-- Making every sync read go ahead of a forced completion read is not caught by the bench (run t2).
-- The Murphi pipeline model of release 1.3 found that a forced completion read can be asked up to 224 cycles after its park, not the 209 first stated, because sync reads and lower entries' forced reads can alternate (review row M-5). The plan, the interface specification and the testbench now state 224, 264 and 1,794 cycles, but with the corrected bound the two read order runs of the model run past 5 minutes without an answer, so `make model` fails, and the bench case for it is not written.
-- Three aims of release 1.2 stand in `signoff/pending` with their figures from release 1.3's layouts: the `clk` latency, the standard-cell area against release 1.1 and the spread at the port registers.
+- The base revision's hold at FF is +9.7 ps, 0.3 ps under the 10 ps that the block keeps for the chip's flat timing (run r5). Thirteen host write data registers of entries 0 and 1 read under 10.5 ps. The layout's ECO stage repairs every end to 13 ps on its own timing, but sign-off counts the port budgets from another register near the mean clock arrival, 4.4 ps earlier at FF, and clocks the capturing register 2.2 ps later. A larger hold margin for input ports alone in the ECO stage follows from this; it has not been run.
+- Mutant 29 of the base revision (release 1.2's 26), which drops a get from the buffer read that D2 repeats while P1 holds, is not caught by any test, and its equivalence at the ports is unproven: the equivalence tool gives no answer (run u1), and the project's miter stays undecided after a 24-cycle search and 400 s proofs (run t3).
+- Making every sync read go ahead of a forced completion read is not caught by the bench: the eight sync slots keep syncs below one read cycle in two, so the fault moves the reads by at most 12 cycles, within bounds that leave 40 (runs t2 and t3).
+- Three aims of release 1.2 stand in `signoff/pending` with the figures of release run r5: the `clk` latency, the standard-cell area against release 1.1 and the spread at the port registers.
 - Coinciding signal lines of many windows cost about a round trip each time (interface specification, Full-line latency and rate), and a fenced window keeps up only while it stores less often than once per round trip.
 - The DRC deck checks 59 of 294 windows in each run. The epoch can alias after two core resets with a stale response in flight, which the interface specification forbids and no test covers (review rows M-4 and R2-6).
+- The views of release run r5's layouts were built and read in another clone on the same DEFs (run v1), not in the release run.
 
 The design is one level, so there is no flat timing across a hierarchy to check.
 
@@ -72,7 +71,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check, and last seed 1 of each long workload in Verilator. It took 15.0 minutes from a clean clone of commit 7944680, beside a sign-off run.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check, and last seed 1 of each long workload in Verilator. It took 16.0 minutes from a clean clone of commit 3509aba.
 
 Other targets:
 
