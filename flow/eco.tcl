@@ -10,9 +10,12 @@ source $platform_dir/setRC.tcl
 
 # Constraints against the built tree, with scan_en free for the hold of the shift paths
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+proc read_stage_constraints {} {
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
+read_stage_constraints
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $eco_hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -36,10 +39,16 @@ if {$filled > 0} {
 
 # Timing on extracted parasitics
 # Extraction hands nothing to the timer by itself, so the SPEF is written and read back.
+# The constraints are read again on the extracted wires, since the port budgets take their
+# reference register from the clock arrivals when they are read, and sign-off takes it on its
+# extracted layout. Read before the extraction, the reference came from wire estimates, and
+# in run r5 the host write data registers met hold at FF by 16.4 ps here and by 9.7 ps in
+# sign-off, whose reference register is clocked 4.4 ps earlier.
 proc read_extracted {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
   read_spef $::stage_dir/$name.spef
+  read_stage_constraints
 }
 
 proc report_eco_timing {title} {
