@@ -50,7 +50,7 @@ $(FINAL_DB): $(STAMPS)/layout_final $(BUILD)/eco/$(TOP).odb
 	STAGE_DIR=$(@D) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) INPUT_DB=$(BUILD)/eco/$(TOP).odb \
 	    $(PNR) flow/finish.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB) ;
 
 final: $(FINAL_DB)
 
