@@ -591,6 +591,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 9,991 and 10,717
      - 48.1% and 51.5%
+   * - `h6 <h6_eco_port_budget_reference.rst>`_
+     - ECO stage reads the constraints again on its extracted wires, so the port budgets count from sign-off's reference register; both layouts from synthesis at b7ec348, sign-off's slack check only
+     - 200.3 x 133.5
+     - 0 (+64.1 base, +63.0 final)
+     - 0
+     - +11.7 at FF in the base, +12.8 in the final; 4,295 and 4,302 hold cells
+     - not run
+     - 0 router violations
+     - 10,004 and 10,717
+     - not run
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
