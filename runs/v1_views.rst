@@ -236,6 +236,45 @@ Sign-off found +12.8 ps of hold at FF in the final revision (run s12), so the
 flat read comes out 0.2 ps higher. The tree paths and the input hold at the
 pins move by 2 ps at most against the layouts of runs s10 and s11.
 
+Release 1.3 layouts with run h6's ECO stage
+-------------------------------------------
+
+Run h6 changed the base revision's layout (DEF SHA-256 21652ac776489df3,
+commit b7ec348) and left the final revision's byte for byte as it was
+(ef366613622b7ee6). ``make views`` and ``make read-views`` ran on both in
+the working tree, each revision's views in about a minute and its reads in
+about a minute more. Both passed every read, the LEF lines are the same as
+before, and the netlist and GDS of each revision's views are byte for byte
+those of its layout. The final revision's figures are those of the table
+above, each of them read again. The base's:
+
+=========================================  ==============  ==============
+Figure                                     Base (h5)       Base (h6)
+=========================================  ==============  ==============
+GDS child cells                            197             197
+Instances linked (cells and macros)        57,709          57,932
+``req_valid`` clock-to-output, SS (ps)     325.4           325.4
+``req_valid`` clock-to-output, TT (ps)     243.0           243.0
+``req_valid`` clock-to-output, FF (ps)     197.4           197.4
+``clk`` clock tree path, SS (ps)           179 to 226      179 to 226
+``clk`` clock tree path, TT (ps)           139 to 179      139 to 179
+``clk`` clock tree path, FF (ps)           118 to 155      118 to 155
+``cfg_clk`` clock tree path, SS (ps)       204 to 232      204 to 232
+``cfg_clk`` clock tree path, TT (ps)       151 to 167      151 to 167
+``cfg_clk`` clock tree path, FF (ps)       120 to 133      120 to 133
+``host_wvalid`` hold at the pin, SS (ps)   130.2           129.5
+``host_wvalid`` hold at the pin, TT (ps)   not read        105.9
+``host_wvalid`` hold at the pin, FF (ps)   93.8            93.5
+Flat read, setup and hold at SS (ps)       +54.4, +21.1    +54.4, +21.6
+Flat read, setup and hold at FF (ps)       +303.8, +13.0   +303.8, +13.0
+=========================================  ==============  ==============
+
+The clock tree is untouched by the ECO stage, so the tree paths are those of
+run h5's base. The 223 more hold cells sit on input paths, and the hold that
+``host_wvalid`` needs at the pin falls by 0.7 ps at SS. Sign-off found
++11.7 ps of hold at FF (run h6), so the flat read, which already read the
+constraints on the layout's own extraction, comes out 1.3 ps higher.
+
 Not checked: the LEF in a chip-level place and route, DRC and LVS of a chip
 that contains the GDS, the models against flat timing of the same paths, the
 shift models under flat timing, and the TT parasitics, which hold the same
