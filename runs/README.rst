@@ -601,6 +601,16 @@ parentheses.
      - 0 router violations
      - 10,004 and 10,717
      - not run
+   * - `r6 <r6_release.rst>`_
+     - release run of release 1.3 from a clean clone of 1f235e6 with run h6's ECO stage, both revisions SIGNOFF PASS with the release bars and the lock, own checks and the 48 long workloads pass
+     - 200.3 x 133.5
+     - 0 (+64.1 base, +63.0 final)
+     - 0
+     - +11.7 at FF in the base, +12.8 in the final; 4,295 and 4,302 hold cells
+     - 0 short of tracks
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,004 and 10,717
+     - 48.1% and 51.5%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
