@@ -12,7 +12,7 @@ plan (``doc/plan.rst``).
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
 from the base's floorplan. The figures below are those of release 1.3: the
-base and final layouts of the release run r5, which built both from a clean
+base and final layouts of the release run r6, which built both from a clean
 clone and signed them off with the release bars.
 
 Outline and pins
@@ -131,7 +131,7 @@ m1 the final layout of run q1 kept all of them against the base of run s4,
 and the own checks of runs s8 and s9 found the same for the layouts of
 release 1.2. Since release 1.3 ``make pin-table`` also holds each revision's
 routed layout to a table of release 1.2's routed base layout
-(``runs/pins_release_1_2.txt``), which both layouts of the release run r5
+(``runs/pins_release_1_2.txt``), which both layouts of the release run r6
 passed.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
@@ -191,7 +191,7 @@ itself or on a clock in phase with it at the block's pins.
 
 Inside the block the clock reaches the registers about a fifth of a
 nanosecond after the pin. The final stage reports these register latencies
-on its own extraction (release 1.3, run r5):
+on its own extraction (release 1.3, run r6):
 
 ========  ==========  ==================  ==================
 Clock     Corner      Base (ps)           Final (ps)
@@ -210,14 +210,14 @@ models of the layout that it takes.
 
 Sign-off measured a clock skew of 27.5 ps and a spread of 15.2 ps at the port
 registers in the base, and 28.6 ps and 12.6 ps in the final revision (run
-r5).
+r6).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
 therefore see the clock at the same time as ours, which means that the chip's
 clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
-(run v1, on the layouts that run r5 signed off, at the smallest input slew):
+(run v1, on the layouts that run r6 signed off, at the smallest input slew):
 
 ========  ======  ===============  ===============
 Clock     Corner  Base (ps)        Final (ps)
@@ -307,8 +307,8 @@ supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
 of the sustained workload (143.5 mW), is 1.51% on VDD (10.5 mV) and 1.26% on
-VSS (8.8 mV) in the base (run r5). The final revision gives 1.50% and 1.11%
-at 146.0 mW (run r5). The macro powers in that analysis are the
+VSS (8.8 mV) in the base (run r6). The final revision gives 1.50% and 1.11%
+at 146.0 mW (run r6). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.5 mV would be 1.67% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -330,7 +330,7 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run r5)                Final revision (run r5)
+Chains                       Base revision (run r6)                Final revision (run r6)
 ===========================  ====================================  ====================================
 0 to 29 (``clk``)            519 flops, except chains 0, 3, 7,     536 flops, except chain 0 with 535
                              11, 15, 18, 22 and 26 with 518
@@ -353,7 +353,7 @@ The protocol is as follows.
 The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
 walking pattern through every chain of the routed netlist and checks every
 position at every shift against the chain table. It passed on both layouts,
-with 1,054 shifts in the base and 1,088 in the final revision (run r5).
+with 1,054 shifts in the base and 1,088 in the final revision (run r6).
 
 Spare cells
 -----------
@@ -377,10 +377,10 @@ how a metal-only change uses them (Spare cells).
 Timing margins
 --------------
 
-The base revision meets setup at SS with +64.1 ps and hold with +9.7 ps at
-FF and +17.2 ps at SS, as sign-off timed it on its own extraction in the
-release run r5. The final revision meets setup at SS with +63.0 ps and hold
-with +12.8 ps at FF and +29.2 ps at SS (run r5). Both hold figures hold in the func and the
+The base revision meets setup at SS with +64.1 ps and hold with +11.7 ps at
+FF and +16.9 ps at SS, as sign-off timed it on its own extraction in the
+release run r6. The final revision meets setup at SS with +63.0 ps and hold
+with +12.8 ps at FF and +29.2 ps at SS (run r6). Both hold figures hold in the func and the
 shift mode, with the specification's 8 ps of hold uncertainty already taken.
 The block keeps at least 48 ps of setup (5% of the period) for the chip's
 flat timing.
@@ -388,13 +388,12 @@ flat timing.
 An integrator who times the block flat, inside the chip's netlist and with
 the chip's extraction and clock tree, can expect hold inside the block to
 come out 4 to 6 ps worse than the block alone. The block keeps at least
-10 ps of hold at FF for that (plan, Hold margin), except in the base
-revision of release 1.3, which keeps 9.7 ps: thirteen host write data
-registers of entries 0 and 1 read under 10.5 ps at FF there, the worst
-behind ``host_wdata[136]`` (run r5). Our own flat read of the hand-off netlist
-and SPEF on the layout's extraction gave +13.0 ps at FF in both revisions
-(run v1), since it counts the port budgets from another register near the
-mean clock arrival than sign-off does.
+10 ps of hold at FF for that (plan, Hold margin). In the base its worst
+hold end at FF is the host write data register of entry 1 behind
+``host_wdata[489]`` (run r6). Our own flat read of the hand-off netlist and
+SPEF on the layout's extraction gave +13.0 ps at FF in both revisions (run
+v1), 1.3 ps above sign-off in the base and 0.2 ps in the final revision,
+since it uses the layout's own extraction.
 
 Hand-off views
 --------------
@@ -442,12 +441,12 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================
-Read                                       Base (r5 layout)   Final (r5 layout)
+Read                                       Base (r6 layout)   Final (r6 layout)
 =========================================  =================  =================
 ``req_valid`` clock-to-output, SS (ps)     325.4              306.4
 ``req_valid`` clock-to-output, TT (ps)     243.0              228.9
 ``req_valid`` clock-to-output, FF (ps)     197.4              187.2
-Instances linked (cells and macros)        57,709             62,958
+Instances linked (cells and macros)        57,932             62,958
 Flat read, setup at SS (ps)                +54.4              +55.9
 Flat read, hold at FF (ps)                 +13.0              +13.0
 =========================================  =================  =================
@@ -489,21 +488,21 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.3, whose release run r5 built both
+The figures come from release 1.3, whose release run r6 built both
 revisions from a clean clone and signed them off with the release bars.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (r5)      202.446 x 135.540 (r5)
-Pin match against the base         reference                   PIN MATCH PASS (r5)
-Pin table of release 1.2           PIN TABLE PASS (r5)         PIN TABLE PASS (r5)
-Cells without taps and fill        57,694 (r5)                 62,943 (r5)
-Utilization                        48.1% (r5)                  51.5% (r5)
-Longest scan chain                 519 flops (r5)              536 flops (r5)
+Die (um)                           202.446 x 135.540 (r6)      202.446 x 135.540 (r6)
+Pin match against the base         reference                   PIN MATCH PASS (r6)
+Pin table of release 1.2           PIN TABLE PASS (r6)         PIN TABLE PASS (r6)
+Cells without taps and fill        57,917 (r6)                 62,943 (r6)
+Utilization                        48.1% (r6)                  51.5% (r6)
+Longest scan chain                 519 flops (r6)              536 flops (r6)
 ``req_valid`` clock-to-output, SS  325.4 ps (v1)               306.4 ps (v1)
-Worst setup slack, func at SS      +64.1 ps (r5)               +63.0 ps (r5)
-Worst hold slack, FF               +9.7 ps (r5)                +12.8 ps (r5)
-Static drop, VDD and VSS           1.51% and 1.26% (r5)        1.50% and 1.11% (r5)
-Power at the sustained workload    143.5 mW (r5)               146.0 mW (r5)
+Worst setup slack, func at SS      +64.1 ps (r6)               +63.0 ps (r6)
+Worst hold slack, FF               +11.7 ps (r6)                +12.8 ps (r6)
+Static drop, VDD and VSS           1.51% and 1.26% (r6)        1.50% and 1.11% (r6)
+Power at the sustained workload    143.5 mW (r6)               146.0 mW (r6)
 =================================  ==========================  ==============================
