@@ -809,7 +809,9 @@ about 8.6 ps, which we round up to 10.
 Each stage repairs hold with a margin against the timing it can see. The
 clock tree stage repairs to 10 ps on placement estimates, the route stage to
 10 ps on extracted parasitics once the wires are in, and the ECO stage to
-13 ps on the final extraction. The route stage repairs setup on global routes
+13 ps on the final extraction, with the constraints read again on it so
+that the port budgets count from the same register as sign-off's (run h6).
+The route stage repairs setup on global routes
 but leaves hold to the extracted wires, since global routes put the clock
 later at some registers than extraction does and hold buffers added there
 for it stay in the layout (run h5). Setup is
