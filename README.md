@@ -70,7 +70,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check, and last seed 1 of each long workload in Verilator. It took 16.0 minutes from a clean clone of commit 3509aba.
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and mutant checks for both revisions side by side, the four-state reset check of both, the directed get payload test of the base revision with its failing case, then for the base revision synthesis, the layout flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift through every chain, the early sign-off run on the placed DEF, and the floorplan and scan check, and last seed 1 of each long workload in Verilator. It took 9.1 minutes from a clean clone of commit 105a08f, run on the build machine with an empty HOME.
 
 Other targets:
 
