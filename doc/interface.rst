@@ -594,15 +594,16 @@ registers ``cfg_axi_wstrb`` is honored per byte.
 =======  =================  ======  ==========  ================================================
 Address  Name               Access  Reset       Content
 =======  =================  ======  ==========  ================================================
-0x0000   ID                 RO      constant    0x464D4101 in the base revision, 0x464D4102 in
-                                                the final
+0x0000   ID                 RO      constant    [3:0] revision (1 base, 2 final), [7:4] metal
+                                                revision, [31:8] 0x464D41
 0x0004   CONTROL            RW      0x00000040  [15:0] idle close time T in cycles
 0x0008   STATUS             RO      none        [0] descriptor write busy, [1] core in reset or
                                                 counter sweep, [2] reset epoch
 0x000C   DROPPED            RO/WC   none        [15:0] dropped responses, saturating
 0x0010   OUTSTANDING        RO      none        [15:0] requests issued and not yet completed,
                                                 engine-wide
-0x0014   REMOTE_ERRORS      RO/WC   none        [15:0] responses with nonzero status, saturating
+0x0014   REMOTE_ERRORS      RO/WC   none        [15:0] responses with nonzero status, saturating,
+                                                [17:16] status of the last of them
 0x0020   DESC_WINDOW        RW      0           [7:0] window of the next descriptor write
 0x0024   DESC_CTRL_LO       RW      0           control word [31:0]
 0x0028   DESC_CTRL_HI       RW      0           control word [63:32]
@@ -619,6 +620,51 @@ RO/WC registers are cleared by any write, whatever
 its data and strobes, and a read accepted after that write's B response
 returns the cleared count plus any counts since. STATUS reads 0x2 or 0x6 while
 the core is in reset or sweeping, and 0x0 or 0x4 once it runs.
+
+The metal revision counts the changes made in metal alone after a release.
+It is 0 in releases 1.0 to 1.3 and 1 in release 1.4, so ID reads 0x464D4101
+and 0x464D4102 up to release 1.3, and 0x464D4111 and 0x464D4112 in release
+1.4. Releases before 1.4 read REMOTE_ERRORS[17:16] as 0.
+
+REMOTE_ERRORS[17:16] holds the status (1, 2 or 3) of the last error response,
+so software can tell which error it was. An error response is one with a
+nonzero status that is not dropped, which is what bits 15:0 count. In each
+``clk`` cycle the field is set as follows, the first rule that applies
+deciding.
+
+#. If the core is in reset, or the clear of a write to REMOTE_ERRORS takes
+   effect in that cycle, the field becomes 0, as the count does.
+#. If an error response is taken in that cycle, the field takes its status.
+   In the final revision two put acknowledgements can be taken in one cycle,
+   and if both are error responses the field takes the status of the second,
+   the later one on ``rsp_flit``.
+#. Otherwise the field keeps its value. A response with status 0 and a
+   dropped response leave it as it is, and it keeps following the error
+   responses after the count has saturated at 0xFFFF.
+
+So an error response that is taken in the cycle in which a clear takes
+effect is neither counted nor kept in the field. The clear of a write
+travels to the core as a toggle that only a reset of both domains clears,
+so ``cfg_rst_n`` alone changes neither the field nor the count, and a read
+accepted in the first cycle after the configuration port comes out of reset
+returns both as they were, with any error responses taken since. After
+``rst_n``, a read returns 0 in bits 17:0 until the first error response is
+taken, which can come only after the sweep, because the fabric gets no
+credit before. A stale response from before the reset is dropped and leaves
+the field at 0. After ``cfg_rst_n`` alone, an error response taken in the
+first ``clk`` cycle after its release sets the field as in any other cycle.
+
+The two halves of the register are sampled at different times. The read
+data is loaded at a ``cfg_clk`` edge. Bits 17:16 show the field as it was
+after the ``clk`` edge before that one, and bits 15:0 show the count as it
+was two ``clk`` cycles earlier still, because the count reaches the read
+data through a copy on ``cfg_clk``. A read whose data is loaded within two
+``clk`` cycles of a change can therefore show the field's new value beside
+the count's old one. For example, a read that meets a clearing write can
+return the old count with field 0, a read that meets an error response the
+old count with the new status, and in the final revision the count can lag
+the field by up to four error responses. A read whose data is loaded three
+``clk`` cycles or more after the last change shows the two in step.
 
 Responses:
 
