@@ -927,6 +927,95 @@ and two header fields at P1. The probe lane, which the final revision had
 before release 1.3, met the clock there with about 80 ps to spare after
 routing (runs s8 and s9).
 
+Metal revision 1 (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the status of the last remote error as REMOTE_ERRORS[17:16]
+and the metal revision as ID[7:4], in both revisions, in metal alone. The
+RTL change is a further patch for each revision, ``eco/metal/base_rtl.patch``
+on ``rtl/`` and ``eco/metal/final_rtl.patch`` on the final revision's patched
+copy, and its bench cases are ``eco/metal/base_tb.patch`` and
+``eco/metal/final_tb.patch``. The variants ``base-metal`` and ``final-metal``
+build and sign off the result. Release 1.3's RTL, scripts and layouts stay
+as they are, so make rebuilds the start.
+
+The RTL is written for what the spare cells offer, and the gates are chosen so
+that the block's longest paths keep their timing.
+
+* The field is two flops in the response unit, on ``clk``, where the count
+  lives. A spare flop has no reset pin, so the field is cleared
+  synchronously, in the same branch as the count: by the core's synchronized
+  reset and by the clearing toggle from the configuration domain. Each bit
+  takes ``update ? status : q & !clear`` in one AO22, with ``q & !clear``
+  from a NOR2 on the flop's QN. In the base revision ``update`` is the
+  count's own increment enable, a taken error response and no clear, and
+  ``clear`` the count's clear, both nets of release 1.3's layout, so the
+  field changes in exactly the cycle in which the count does.
+* In the final revision the count adds the head's error and the paired second
+  acknowledgement's error in one cycle and has no single enable net. An AOI21
+  gives ``!(head_accept & head status != 0 | second_error)``, from the
+  count's own nets for the head's acceptance, the head's nonzero status and
+  the second's counted error, and an inverter gives the update. The new value
+  is the second's status when ``second_error`` is high and the head's status
+  otherwise (an AOI22), and a NOR2 clears it with the count.
+* The head's status has no net in release 1.3, because only ``status != 0``
+  was needed. The read pointer's decode starts the block's longest path (the
+  pointer, the head mux, the response checks and the count's enable), so it
+  is not loaded. Each pointer bit is taken once, through a spare buffer
+  beside its register, and each status bit is selected again from the eight
+  entries' QN by a tree of seven inverting 2:1 muxes (OAI22 or AOI22, four by
+  bit 0, two by bit 1 and one by bit 2). In the final revision the second's
+  status comes from a second tree whose entries are turned by one, and each
+  status bit's two trees sit beside the field's gates with their own copies
+  of the pointer bits, so that no spare drives more than five pins.
+* The field reaches the read data of ``cfg_clk`` without a flop of that
+  domain, because every spare flop is on ``clk``. An AO22 per bit ORs
+  ``field & (read_word == REMOTE_ERRORS)`` into the read value that release
+  1.3 gives ``rdata_reg[17:16]``. The path starts at a ``clk`` edge and ends
+  at the next ``cfg_clk`` edge, one ``clk`` period later in the worst case.
+  The SDC times it like every other ``clk`` to ``cfg_clk`` path, since the
+  two clocks are related with aligned rising edges, and no exception is
+  needed. Its hold is checked at the same edge.
+* ID[4] is ORed into ``rdata_reg[4]``'s read value with the existing decode of
+  ``read_word == ID``, in one more AO22.
+
+The change is made by ``flow/metal.tcl`` on release 1.3's routed database.
+
+#. The flow checks that the start layout's DEF is byte for byte release
+   1.3's (SHA-256 kept in ``eco/metal/start_layouts.txt``).
+#. The change table of the revision (``eco/metal/base_change.tcl``,
+   ``eco/metal/final_change.tcl``) lists each new gate with its kind, its
+   input nets and its output net. Nets of release 1.3 are named with the
+   function they carry, and a net that a register gives is found through that
+   register. The names were found by simulating release 1.3's netlist beside
+   the changed RTL's netlist from the same random register values, and the
+   equivalence checks prove the result.
+#. For each gate the stage takes the free spare of that kind nearest to the
+   pins it joins, or to the drivers of the late signals that the table names
+   for it, moves its inputs from the tie net to the new nets and connects its
+   output. The spare flops keep their clock, scan input and scan enable, so
+   they stay in their chains.
+#. The read values of ``rdata_reg[17:16]`` and ``rdata_reg[4]`` are moved to
+   the new gates' outputs.
+#. Every net whose pins changed loses its wires and is routed again, by an
+   incremental global route and a detailed route of those nets alone. No cell
+   is added, removed, moved or resized, and the fill stays in place. The
+   stage stops if any cell was. A hold miss would be mended with a spare
+   buffer in series, never with a new cell, but none arose.
+#. The stage writes which spares it used and how far each sits from the pins
+   it joins, the timing before and after on extracted wires, and the router's
+   check.
+
+Sign-off of each metal layout has its own configuration with a ``[frozen]``
+table whose start is release 1.3's DEF of the same revision and whose
+``keep`` holds ports, pins, pin order, outline, ``base_layers`` and
+``placement``. Its ``equiv`` check compares the layout with the resynthesized
+new RTL and its ``rtl`` check with the RTL, and eqcheck proves the routed
+netlist equal to the new RTL as well. ``scripts/gds_layers.py`` lists the GDS
+layers that differ from release 1.3's GDS and fails on any layer beyond the
+routing's M1 to M7 and V1 to V6. M1 changes only by the landing pads of the
+router's V1 vias.
+
 Verification
 ------------
 
