@@ -2,6 +2,10 @@
 
 VARIANT ?= base
 BUILD := build/$(VARIANT)
+# A metal revision (base-metal, final-metal) changes only the wires of its revision's routed
+# layout, so it starts from that layout.
+REVISION := $(patsubst %-metal,%,$(VARIANT))
+METAL := $(filter %-metal,$(VARIANT))
 TOP := contagem_fma
 THREADS ?= 4
 
@@ -53,7 +57,8 @@ all: synth
 # patched sources of a later revision
 # The copy is made again only when a frozen source or a patch changes. It is an included file,
 # so make restarts on a fresh copy and every list of RTL files is read from it.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(if $(filter final,$(REVISION)),$(sort $(wildcard eco/*.patch))) \
+    $(if $(METAL),$(sort $(wildcard eco/metal/$(REVISION)_*.patch)))
 ECO_SOURCE := $(BUILD)/src
 
 $(STAMPS)/source: FORCE
@@ -78,8 +83,12 @@ include $(ECO_SOURCE)/patches.mk
 endif
 
 include tools/synth.mk tools/equiv.mk
--include tools/pnr.mk tools/bench.mk flow/stages.mk
--include flow/late_stages.mk
+-include tools/pnr.mk tools/bench.mk
+ifeq ($(METAL),)
+-include flow/stages.mk flow/late_stages.mk
+else
+include flow/metal.mk
+endif
 -include flow/views.mk
 -include tools/checks.mk
 
@@ -118,12 +127,15 @@ model:
 # Whole sign-off of each revision from a clean checkout, outside CI: the layout to GDS, the
 # sign-off command and the project's own checks. Every part runs even after one has failed,
 # and the target fails if any did. The final revision is laid out on the base's floorplan.
-REVISIONS := base final
+# Release 1.4 is the metal revision of both revisions, each built from release 1.3's layout.
+REVISIONS := base-metal final-metal
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
 # Both revisions keep release 1.2's outline and pins, and the final revision also matches the
 # base's routed layout.
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan pin-table pin-table-bad $(if $(filter final,$(VARIANT)),pin-match pin-match-bad)
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan pin-table pin-table-bad \
+    $(if $(filter final,$(REVISION)),pin-match pin-match-bad) \
+    $(if $(METAL),metal-equiv gds-layers gds-layers-bad views read-views)
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 # SIGNOFF_FLAGS=--release judges each revision with the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=
@@ -137,11 +149,12 @@ signoff:
 
 # The final revision's frozen table and pin match compare with the base's routed layout, so
 # that layout is built first where it is missing or out of date.
-ifneq ($(VARIANT),base)
-BASE_LAYOUT := build/base/final/$(TOP).def
+ifneq ($(REVISION),base)
+BASE_VARIANT := $(if $(METAL),base-metal,base)
+BASE_LAYOUT := build/$(BASE_VARIANT)/final/$(TOP).def
 .PHONY: base-layout
 base-layout:
-	$(MAKE) VARIANT=base $(BASE_LAYOUT)
+	$(MAKE) VARIANT=$(BASE_VARIANT) $(BASE_LAYOUT)
 pin-match pin-match-bad: base-layout $(FINAL_DEF)
 endif
 
