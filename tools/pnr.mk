@@ -7,6 +7,8 @@ PNR_VERSION := laypnr --version
 
 # Procedures that wrap laypnr's own options, sourced by every timed stage
 export TOOL_COMMANDS := tools/commands.tcl
+# laypnr's wiring check, sourced by the finishing and metal stages
+export WIRING_COMMANDS := tools/wiring.tcl
 
 # OpenROAD reads the DEF that laypnr writes, since it cannot read laypnr's database.
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2
