@@ -3,6 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
+source $::env(WIRING_COMMANDS)
 source [file dirname [info script]]/../scripts/clock_report.tcl
 
 set stage_dir $::env(STAGE_DIR)
@@ -42,7 +43,7 @@ if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
 # Final checks
 set violations [router_violations $stage_dir/drc.rpt]
 puts "router violations after fill: $violations"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 write_db $stage_dir/$design.odb

@@ -41,7 +41,7 @@ $(ROUTED_SCAN_CHAINS): $(BUILD)/cts/$(TOP).odb
 # fill, final checks and the final views
 $(STAMPS)/layout_final: FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME) $$($(call stage_settings,final))" \
-	    flow/finish.tcl $(FLOW_COMMON) $(LATE_COMMON) $(FUNC_SDC) $(call stage_hook,final)
+	    flow/finish.tcl $(FLOW_COMMON) $(WIRING_COMMANDS) $(LATE_COMMON) $(FUNC_SDC) $(call stage_hook,final)
 
 $(FINAL_DB): export STAGE_HOOK = $(call stage_hook,final)
 $(FINAL_DB): $(STAMPS)/layout_final $(BUILD)/eco/$(TOP).odb

@@ -23,7 +23,7 @@ start-layout:
 
 $(STAMPS)/metal: start-layout FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME)" \
-	    flow/metal.tcl flow/settings.tcl flow/corners.tcl flow/libraries.tcl flow/checks.tcl $(TOOL_COMMANDS) \
+	    flow/metal.tcl flow/settings.tcl flow/corners.tcl flow/libraries.tcl flow/checks.tcl $(TOOL_COMMANDS) $(WIRING_COMMANDS) \
 	    $(METAL_CHANGE) $(START_HASHES) $(START_DEF) $(FUNC_SDC)
 
 $(FINAL_DB): $(STAMPS)/metal

@@ -4,6 +4,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
+source $::env(WIRING_COMMANDS)
 
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
@@ -367,7 +368,7 @@ close $counts
 
 set violations [router_violations $stage_dir/drc_check.rpt]
 puts "router violations: $violations"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 if {$violations > 0 || $faults > 0} {
   error "$violations router violations and $faults wiring faults after the change"
