@@ -9,6 +9,7 @@ module reset_x_tb;
   localparam bit [15:0] REG_CONTROL = 16'h0004;
   localparam bit [15:0] REG_STATUS = 16'h0008;
   localparam bit [15:0] REG_OUTSTANDING = 16'h0010;
+  localparam bit [15:0] REG_REMOTE_ERRORS = 16'h0014;
   localparam bit [15:0] REG_DESC_WINDOW = 16'h0020;
   localparam bit [15:0] REG_DESC_CTRL_LO = 16'h0024;
   localparam bit [15:0] REG_DESC_ADDR_0 = 16'h0030;
@@ -95,6 +96,9 @@ module reset_x_tb;
   int write_responses = 0;
   int cfg_reads = 0;
   int timeouts = 0;
+  bit reading_remote_errors = 1'b0;
+  int remote_error_samples = 0;
+  int remote_error_reads = 0;
 
   // Both clocks come from one process, so cfg_clk rises on every other rising edge of clk.
   initial begin
@@ -154,6 +158,10 @@ module reset_x_tb;
       end
       if (cfg_axi_rvalid === 1'b1) begin
         expect_known("cfg_axi_rdata", cfg_axi_rdata);
+      end
+      if (cfg_axi_rvalid === 1'b1 && reading_remote_errors) begin
+        expect_known("REMOTE_ERRORS[17:0]", cfg_axi_rdata[17:0]);
+        remote_error_samples++;
       end
       checked_cycles++;
     end
@@ -312,6 +320,19 @@ module reset_x_tb;
     timeouts += int'(!answered);
   endtask
 
+  // The flag stays up for two more clk cycles, so that the monitor has seen the R beat whichever
+  // side of the edge this process wakes on.
+  task automatic read_remote_errors();
+    int samples;
+
+    samples = remote_error_samples;
+    reading_remote_errors = 1'b1;
+    cfg_read(REG_REMOTE_ERRORS);
+    repeat (2) @(negedge clk);
+    reading_remote_errors = 1'b0;
+    remote_error_reads += int'(remote_error_samples > samples);
+  endtask
+
   task automatic describe(int window, bit [31:0] control);
     cfg_write(REG_DESC_WINDOW, 32'(window));
     cfg_write(REG_DESC_CTRL_LO, control);
@@ -320,6 +341,7 @@ module reset_x_tb;
   endtask
 
   task automatic set_up();
+    read_remote_errors();
     cfg_read(REG_ID);
     cfg_write(REG_CONTROL, 32'd16);
     describe(5, RELAXED_PUT);
@@ -448,13 +470,17 @@ module reset_x_tb;
       end
       $display("RESET X FAIL case=%s: %0d unknown output samples in %0d outputs", scenario, unknowns, unknown_first.num());
       $error("unknown control output");
+    end else if (remote_error_reads < 2) begin
+      $display("RESET X FAIL case=%s: REMOTE_ERRORS was read %0d times, once after each of the two resets expected", scenario,
+               remote_error_reads);
+      $error("REMOTE_ERRORS not read");
     end else if (flits == flits_before || read_beats == read_beats_before || cfg_reads == cfg_reads_before) begin
       $display("RESET X FAIL case=%s: no traffic after the reset (%0d flits, %0d syncs, %0d register reads)",
                scenario, flits - flits_before, read_beats - read_beats_before, cfg_reads - cfg_reads_before);
       $error("no traffic");
     end else begin
-      $display("RESET X PASS case=%s: %0d cycles checked, %0d flits, %0d syncs, %0d write responses, %0d register reads, %0d waits cut short",
-               scenario, checked_cycles, flits, read_beats, write_responses, cfg_reads, timeouts);
+      $display("RESET X PASS case=%s: %0d cycles checked, %0d flits, %0d syncs, %0d write responses, %0d register reads, %0d of REMOTE_ERRORS, %0d waits cut short",
+               scenario, checked_cycles, flits, read_beats, write_responses, cfg_reads, remote_error_reads, timeouts);
     end
     $finish;
   end
