@@ -135,7 +135,7 @@ FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
 # base's routed layout.
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan pin-table pin-table-bad \
     $(if $(filter final,$(REVISION)),pin-match pin-match-bad) \
-    $(if $(METAL),metal-equiv gds-layers gds-layers-bad views read-views)
+    $(if $(METAL),gds-layers gds-layers-bad views read-views)
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 # SIGNOFF_FLAGS=--release judges each revision with the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=

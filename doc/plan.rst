@@ -1010,8 +1010,13 @@ Sign-off of each metal layout has its own configuration with a ``[frozen]``
 table whose start is release 1.3's DEF of the same revision and whose
 ``keep`` holds ports, pins, pin order, outline, ``base_layers`` and
 ``placement``. Its ``equiv`` check compares the layout with the resynthesized
-new RTL and its ``rtl`` check with the RTL, and eqcheck proves the routed
-netlist equal to the new RTL as well. ``scripts/gds_layers.py`` lists the GDS
+new RTL and its ``rtl`` check with the RTL. Both pair registers by name, so
+the two spare flops that hold the field take the RTL's register names
+(``u_response.stat_remote_status[1:0]``) in the metal stage, and the chain
+table of the metal layout follows. A renamed flop keeps its master, place,
+pins and chain. eqcheck, which proves the placed netlist in CI, gave no
+answer on the routed netlist of release 1.3 itself in 900 s (run l1), so
+the metal layouts rest on sign-off's two checks. ``scripts/gds_layers.py`` lists the GDS
 layers that differ from release 1.3's GDS and fails on any layer beyond the
 routing's M1 to M7 and V1 to V6. M1 changes only by the landing pads of the
 router's V1 vias.

@@ -12,10 +12,12 @@ FINAL_DB := $(BUILD)/final/$(TOP).odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
-ROUTED_SCAN_CHAINS := $(START_BUILD)/cts/scan_chains.tsv
+# The spare flops that become registers take their RTL names, in the chain table too.
+START_SCAN_CHAINS := $(START_BUILD)/cts/scan_chains.tsv
+ROUTED_SCAN_CHAINS := $(BUILD)/final/scan_chains.tsv
 SCAN_CHAIN_FILE ?= $(ROUTED_SCAN_CHAINS)
 
-.PHONY: start-layout final gds metal-equiv check-floorplan check-floorplan-bad picture-final
+.PHONY: start-layout final gds check-floorplan check-floorplan-bad picture-final
 
 # The revision's own flow builds the start, and redoes nothing where it is up to date.
 start-layout:
@@ -24,7 +26,7 @@ start-layout:
 $(STAMPS)/metal: start-layout FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME)" \
 	    flow/metal.tcl flow/settings.tcl flow/corners.tcl flow/libraries.tcl flow/checks.tcl $(TOOL_COMMANDS) $(WIRING_COMMANDS) \
-	    $(METAL_CHANGE) $(START_HASHES) $(START_DEF) $(FUNC_SDC)
+	    $(METAL_CHANGE) $(START_HASHES) $(START_DEF) $(START_SCAN_CHAINS) $(FUNC_SDC)
 
 $(FINAL_DB): $(STAMPS)/metal
 	rm -rf $(@D)
@@ -33,10 +35,10 @@ $(FINAL_DB): $(STAMPS)/metal
 	  expected=$$(awk '$$1 == "$(REVISION)" { print $$2 }' $(START_HASHES)); \
 	  echo "start layout $(START_DEF): $$hash, release 1.3: $$expected"; \
 	  [ -n "$$expected" ] && [ "$$hash" = "$$expected" ] || { echo "the start layout is not release 1.3's"; exit 1; }
-	STAGE_DIR=$(@D) SDC=$(FUNC_SDC) INPUT_DB=$(START_DB) CHANGE=$(METAL_CHANGE) \
+	STAGE_DIR=$(@D) SDC=$(FUNC_SDC) INPUT_DB=$(START_DB) CHANGE=$(METAL_CHANGE) CHAINS=$(START_SCAN_CHAINS) \
 	    $(PNR) flow/metal.tcl > $(@D)/metal.log 2>&1 || { tail -n 30 $(@D)/metal.log; exit 1; }
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB) ;
+$(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_SCAN_CHAINS): $(FINAL_DB) ;
 
 final: $(FINAL_DB)
 
@@ -62,10 +64,6 @@ $(BUILD)/final/$(TOP).png: $(FINAL_DEF) flow/picture.tcl scripts/shrink_picture.
 # The placement is the start's, so its floorplan and scan check is the revision's.
 check-floorplan check-floorplan-bad:
 	$(MAKE) VARIANT=$(REVISION) $@
-
-# equivalence of the changed netlist with the changed RTL
-metal-equiv:
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 
 # changed masks
 REFERENCE_GDS := $(START_GDS)

@@ -124,6 +124,13 @@ proc gate {name kind pins {near {}}} {
   lappend ::gates [list $name $kind $pins $near]
 }
 
+# register_name GATE REGISTER: a spare flop that becomes a register of the RTL takes its name,
+# so that equivalence pairs the two by name.
+set register_names {}
+proc register_name {gate register} {
+  lappend ::register_names $gate $register
+}
+
 # rewire REGISTER PIN {INPUTS} KEY: inputs of the gate that drives the register's pin move to
 # the net KEY.
 set rewires {}
@@ -176,6 +183,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $spares] spare cells in the start layout"
+proc spare_kind {inst} {
+  dict for {kind master} $::spare_masters {
+    if {[string match $master [[$inst getMaster] getName]]} {
+      return $kind
+    }
+  }
+  return other
+}
+set free_before {}
+foreach inst $spares {
+  if {[spare_free $inst]} {
+    dict incr free_before [spare_kind $inst]
+  }
+}
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -278,6 +299,15 @@ foreach entry $gates {
     [expr {double($best_distance) / $dbu}]]
   set total_distance [expr {$total_distance + $best_distance}]
 }
+puts $used "\nkind free_before used left"
+set used_kinds {}
+foreach entry $gates {
+  dict incr used_kinds [lindex $entry 1]
+}
+dict for {kind count} $free_before {
+  set taken [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+  puts $used "$kind $count $taken [expr {$count - $taken}]"
+}
 close $used
 
 # Connections
@@ -324,10 +354,41 @@ foreach entry $rewires {
   }
 }
 
-# Nothing but connections may have changed.
+# Names of the spare flops that became registers, in the database and in the chain table
+set chain_names {}
+array set chosen_name {}
+foreach {gate register} $register_names {
+  set inst $chosen($gate)
+  set chosen_name($gate) [$inst getName]
+  dict set chain_names [$inst getName] $register
+  if {![$inst rename [string map {[ \\[ ] \\]} $register]]} {
+    error "[$inst getName] cannot take the name $register"
+  }
+}
+set chains_in [open $::env(CHAINS)]
+set chains_out [open $stage_dir/scan_chains.tsv w]
+while {[gets $chains_in line] >= 0} {
+  set fields [split $line "\t"]
+  set name [lindex $fields 3]
+  if {[dict exists $chain_names $name]} {
+    set line [join [lreplace $fields 3 3 [dict get $chain_names $name]] "\t"]
+  }
+  puts $chains_out $line
+}
+close $chains_in
+close $chains_out
+
+# Nothing but connections and the names of those flops may have changed.
 set moved 0
+set start_name {}
+foreach {gate register} $register_names {
+  dict set start_name [$chosen($gate) getName] $chosen_name($gate)
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $start_name $name]} {
+    set name [dict get $start_name $name]
+  }
   if {![info exists old_master($name)] || [[$inst getMaster] getName] ne $old_master($name) \
       || [$inst getLocation] ne $old_place($name)} {
     incr moved

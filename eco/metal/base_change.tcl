@@ -51,6 +51,7 @@ foreach bit {0 1} {
   gate status${bit}_next AO22 [list A1 update A2 head_status$bit B1 status_update_n \
     B2 status${bit}_hold Y status${bit}_next] {update}
   gate status${bit}_flop flop [list D status${bit}_next QN status${bit}_n]
+  register_name status${bit}_flop "u_response.stat_remote_status\[$bit\]"
   gate status${bit}_hold NOR2 [list A clear B status${bit}_n Y status${bit}_hold]
   gate status$bit INV [list A status${bit}_n Y status$bit]
 }

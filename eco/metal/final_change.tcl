@@ -35,6 +35,7 @@ foreach bit {0 1} {
   gate status${bit}_next AO22 [list A1 status_taken A2 status${bit}_new B1 status_kept \
     B2 status${bit}_hold Y status${bit}_next] {status_kept}
   gate status${bit}_flop flop [list D status${bit}_next QN status${bit}_n] [list status${bit}_next]
+  register_name status${bit}_flop "u_response.stat_remote_status\[$bit\]"
   gate status${bit}_hold NOR2 [list A clear B status${bit}_n Y status${bit}_hold] [list status${bit}_next]
   gate status$bit INV [list A status${bit}_n Y status$bit] [list status${bit}_n]
   gate status${bit}_new NOR2 [list A status${bit}_new_n B clear Y status${bit}_new] [list status${bit}_next]
