@@ -26,6 +26,12 @@ change had the same independent review, given the requirements, the plan with
 the change and the interface specification. Its findings are the R4 rows, and
 the plan and the specification were changed for each.
 
+Release 1.4 adds REMOTE_ERRORS[17:16] and the metal revision in ID[7:4] to
+both revisions in metal alone. Before any netlist edit, the change and the
+plan's metal procedure had the same kind of independent review, given only
+the requirements, the plan and the interface specification. Its findings are
+the MR rows.
+
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
 
@@ -478,3 +484,103 @@ are the message model and the pipeline model, run by ``make model``.
        t2 and t3), because the eight sync slots keep sync reads below one
        cycle in two, and the fault moved the 16 forced reads' puts by at
        most 12 cycles over all phases of the read timer.
+   * - MR-1
+     - The field loads the status selected by the read pointer when the count's
+       update is high. If the update came a cycle after the pop, the pointer
+       would already name the next entry, and an error followed by a dropped
+       error, or a lone error with old statuses left in the other entries,
+       would store the wrong status.
+     - high
+     - The field and the count change in the pop cycle, in which the pointer
+       names the head. The plan says that the update is the count's own
+       enable in the base revision and the count's own terms in the final
+       one, and sign-off proves the metal layouts equal to the RTL.
+     - ``test=remote_status`` (each error followed by a status 0
+       acknowledgement and a dropped response of another status), sign-off
+       ``equiv`` and ``rtl`` of both metal layouts
+   * - MR-2
+     - In the final revision, picking the second entry's status on that
+       entry's raw error bit would take a stale or unpaired entry's status
+       when the head alone is counted.
+     - high
+     - The pick is the count's own ``second_error`` term, a counted pair with
+       a nonzero second status. The plan names it.
+     - ``test=remote_pairs`` (pairs with statuses 1 and 2, 3 and 1, 2 and 0,
+       0 and 3), ``test=remote_status``
+   * - MR-3
+     - The update and the clear were described two ways. A saturating count's
+       enable would stop the field at 0xFFFF, and a clear net without the core
+       reset would leave the field set after ``rst_n``.
+     - medium
+     - The change tables name each net with its function. The nets were found
+       by simulating release 1.3's netlist beside the changed RTL's, and
+       sign-off's equivalence proves the result. The base revision's update is
+       the enable without saturation, and the clear holds the core reset.
+     - ``test=remote_saturation``, ``test=remote_resets``,
+       ``test=remote_clear``, sign-off ``equiv`` and ``rtl``
+   * - MR-4
+     - A read that meets a clearing write or ``rst_n`` can return the old
+       count with field 0, which broke "the count and the field read 0
+       together", and the specification gave no sampling rule.
+     - medium
+     - The specification gives when each half is sampled (the field one
+       ``clk`` edge before the load, the count two cycles earlier), the
+       outcomes in examples, and the delay after which the two agree.
+     - ``test=remote_clear`` (a clear moved over the error cycle by cycle,
+       read after the write's B response), ``test=remote_resets``. A read
+       that meets the clear itself is not tested.
+   * - MR-5
+     - The rules contradicted each other for a pair of status 0, for
+       saturation and for what counts as counted.
+     - medium
+     - One rule for each ``clk`` cycle, the first that applies deciding, on
+       "error responses" (nonzero status and not dropped).
+     - ``test=remote_status``, ``test=remote_pairs``,
+       ``test=remote_saturation``
+   * - MR-6
+     - If ``cfg_rst_n`` cleared the clearing toggle, the core would see a
+       change and clear the count and the field.
+     - medium
+     - The toggle is cleared only in a reset of both domains, and the
+       specification says so beside the field's rules.
+     - ``test=remote_resets`` (a configuration reset in mid-traffic with an
+       error counted during it, and a read in the first cycle after)
+   * - MR-7
+     - Sixteen far spare inputs on the read pointer's decode and the count's
+       enable could cost setup on the block's longest path, and the procedure
+       had no answer to a setup miss.
+     - medium
+     - The decode is not loaded. Each pointer bit is taken once through a
+       buffer beside its register, each tree has its own copies, and late
+       nets end in the field's last gate. The stage reports timing before and
+       after on its extraction.
+     - run l1 (seven tables, setup at SS back to +53.1 and +55.4 ps), sign-off
+       ``slack``
+   * - MR-8
+     - Equivalence compares the layout with an RTL written for the chosen
+       nets, and the spare flops' names differ from the RTL's, so register
+       pairing by name would fail at ``rdata_reg[17:16]``.
+     - medium
+     - The spare flops take the RTL's register names in the metal stage and
+       keep master, place and chain. The bench cases, written from the
+       specification alone, check the function.
+     - sign-off ``equiv`` and ``rtl`` of both metal layouts, the MR bench
+       cases above, ``make scan-shift``
+   * - MR-9
+     - The layer comparison allows M1 to M7, where the power rails, straps and
+       pins also lie, the M1 claim was not checked, and a start layout that
+       rebuilds differently had no stated outcome.
+     - medium
+     - Only signal nets are rerouted, and the stage lists them. The power grid
+       is checked by sign-off's grid, IR drop and LVS checks, and M8, M9, V7
+       and V8 must not change at all. M1 changed exactly as often as V1. A
+       start DEF whose hash differs stops the flow.
+     - ``make gds-layers``, sign-off ``grid``, ``ir`` and ``lvs``, the hash
+       check of ``flow/metal.mk``
+   * - MR-10
+     - Documents cited each other by file name, and the metal variants'
+       targets were not stated.
+     - low
+     - Citations by title and section, and the plan gives the metal layouts'
+       targets and own checks.
+     - no test, a change of the documents

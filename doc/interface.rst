@@ -10,7 +10,7 @@ sync that returns once its window has drained. Software sets up each window
 through an AXI4-Lite port.
 
 This document gives what is seen at the ports and registers, fully enough
-to verify from. The internal design is in the plan (``doc/plan.rst``). Where
+to verify from. The internal design is in the design plan. Where
 the two differ, this document decides for anything visible at a port.
 
 Ports

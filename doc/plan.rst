@@ -12,7 +12,7 @@ read on the host port is a sync that returns once its window has drained.
 The engine takes one host write beat and sends one request each cycle at
 1.05 GHz on ASAP7. It is one flat block of about 54,000 placed instances
 in the base revision, with fifteen SRAM macros. What the ports and
-registers do is specified in ``doc/interface.rst``. This document covers how
+registers do is specified in the interface specification. This document covers how
 the engine is built and laid out, and why its sizes are what they are.
 
 Names
@@ -1021,6 +1021,15 @@ layers that differ from release 1.3's GDS and fails on any layer beyond the
 routing's M1 to M7 and V1 to V6. M1 changes only by the landing pads of the
 router's V1 vias.
 
+The metal layouts have the targets of their revisions: the locked limits,
+the power goal of each revision, setup at SS of at least +48 ps in ``func``,
+hold at FF of at least +10 ps in both modes, SLVT at most 32% of the cells
+and a static drop of at most 2% per rail. The own checks are those of the
+revisions (scan shift through every chain with the used spare flops in
+their chains, the four-state reset check, the floorplan check, the pin table
+and, for the final revision, the pin match against the base revision of the
+same release), with the GDS layer comparison and the hand-off views.
+
 Verification
 ------------
 
@@ -1028,13 +1037,13 @@ The interface specification and a Python reference model come first. Two
 Murphi models check the window protocol before its RTL is written, one of
 the messages and one of the I2 to P2 pipeline with its tables, forwarding and
 parking. Their findings are folded into this plan, the interface
-specification and the review table, and ``model/README.rst`` gives their
+specification and the review table, and the models' own notes give their
 sizes and what they leave out (no ``cfg_rst_n``, a few host
 events per run, and in the pipeline model no gets, tags or multi-line
 flushes). The self-checking testbench is written from the interface
 specification, apart from the RTL. Its runs and the
-flow checks that cover each review finding are listed in
-``doc/design_review.rst``.
+flow checks that cover each review finding are listed in the design
+review.
 
 Apart from the first placement figures in Area and size, every count, area
 and delay in this document is an estimate.
