@@ -4,7 +4,8 @@
 [frozen]
 start = "build/base/final/contagem_fma.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement"]
-reason = "the change is made in metal alone on release 1.3's routed base layout, by spare cells that are already placed"
+except = ["spare_17_flop", "spare_18_flop"]
+reason = "the change is made in metal alone on release 1.3's routed base layout, by spare cells that are already placed. The two spare flops that hold REMOTE_ERRORS[17:16] (spare_17_flop and spare_18_flop) take the RTL register names u_response.stat_remote_status[1:0] so that equivalence pairs them, and keep their master and place, which base_layers holds"
 
 # Release 1.2 aims 5% below release 1.1's 157.4 mW at the workload.
 [[goal]]
