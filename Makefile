@@ -212,14 +212,14 @@ mutant-equiv-bad:
 	grep -q '^MUTANT DIFFERS' $(MUTANT_WORK)/$(MUTANT_BAD).txt
 
 # every landing
-# The design checks of both revisions run side by side, each on half of the twelve cores that
-# CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
+# The design checks of both revisions and of their metal revisions run two at a time, each on
+# half of the twelve cores that CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
 # until eco/rtl.patch is there, and CI says so. The get payload test and its failing case run
 # for the base revision only, because the failing case is a patch to the base's packet builder.
 # Seed 1 of each long workload runs last, in one simulator, so that a rate below one write a
 # cycle fails CI only after every other check has run.
 CI_DESIGN_THREADS := 6
-CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final)
+CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final) base-metal final-metal
 
 ci:
 	$(MAKE) -C model test
@@ -230,6 +230,8 @@ ci:
 	$(MAKE) get-payload
 	$(MAKE) get-payload-bad
 	$(MAKE) VARIANT=final reset-x
+	$(MAKE) VARIANT=base-metal reset-x
+	$(MAKE) VARIANT=final-metal reset-x
 	$(MAKE) ci-flow
 	$(MAKE) -j3 long-workloads LONG_SEEDS=1 LONG_SIMULATORS=$(LONG_CI_SIMULATORS)
 
