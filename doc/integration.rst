@@ -335,7 +335,7 @@ Chains                       Base revision (run r6)                Final revisio
 0 to 29 (``clk``)            519 flops, except chains 0, 3, 7,     536 flops, except chain 0 with 535
                              11, 15, 18, 22 and 26 with 518
 30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
-All chains                   15,942 flops, 47 of them spare        16,459 flops, 51 of them spare
+All chains                   15,942 flops, 39 of them spare        16,459 flops, 43 of them spare
 ===========================  ====================================  ====================================
 
 The protocol is as follows.
@@ -358,12 +358,15 @@ with 1,054 shifts in the base and 1,088 in the final revision (run r6).
 Spare cells
 -----------
 
-Both revisions carry spare cells for a metal-only change after tapeout: 38
-groups in the base revision and 42 in the final one, each of two NAND2, two
+Both revisions carry spare cells for a metal-only change after tapeout: 39
+groups in the base revision and 43 in the final one, each of two NAND2, two
 NOR2, two inverters, a buffer, AOI21, OAI21, AOI22, OAI22, an AO22 that makes
 a 2:1 mux with one of the inverters, and a scan flop, all tied low by the
-group's own tie cell. That is 494 spare cells and 38 tie cells in the base
-and 546 and 42 in the final revision, about one cell in a hundred. The groups
+group's own tie cell. That is 507 spare cells and 39 tie cells in the base
+and 559 and 43 in the final revision, about one cell in a hundred, counted in
+release 1.3's layouts. Earlier notes gave 38 and 42 groups, which were
+release 1.1's, and 47 and 51 spare flops in the chains, which also counted
+the line tracker's ``spare_line`` registers. The groups
 follow the density of the logic, so the south band holds about two in five of
 them, and every part of the core that holds logic has some. Their instance
 names begin with ``spare_``, and the tie nets are named ``spare_N_low``.
@@ -373,6 +376,37 @@ are clocked by ``clk`` and sit in the scan chains like every other flop, with
 their D input tied low, so they shift but never capture anything useful. A
 chip-level tool must not remove them as unloaded logic. The plan describes
 how a metal-only change uses them (Spare cells).
+
+Release 1.4 used 32 spare cells of the base revision and 65 of the final
+revision for its metal change (plan, Metal revision 1). The final revision
+needs twice as many, because it selects the status of two buffer entries and
+gives each of its four mux trees its own copies of the read pointer. The two
+spare flops that became registers took the RTL's names
+(``u_response.stat_remote_status[1:0]``): ``spare_17_flop`` and
+``spare_18_flop`` in the base revision, ``spare_20_flop`` and
+``spare_30_flop`` in the final one. They stay in their chains. The metal
+stage writes every used spare with its place and its distance from the pins
+it joins (``spares_used.txt`` of the stage).
+
+======  ==================  ==================
+Kind    Base: used, left    Final: used, left
+======  ==================  ==================
+NAND2   0, 78               0, 86
+NOR2    2, 76               4, 82
+INV     6, 72               12, 74
+BUF     3, 36               11, 32
+AOI21   0, 39               1, 42
+OAI21   0, 39               0, 43
+AOI22   6, 33               16, 27
+OAI22   8, 31               14, 29
+AO22    5, 34               5, 38
+SDFH    2, 37               2, 41
+All     32, 475             65, 494
+======  ==================  ==================
+
+A second metal change of the same size would still find every kind, but the
+final revision's AOI22 and OAI22 are the first to run short near the
+response unit.
 
 Timing margins
 --------------
@@ -463,9 +497,30 @@ signal line leaves with opcode 9 and carries a remote counter index in header
 bits 59:52 and an increment in bits 63:60, which the base revision keeps
 reserved at 0. The descriptor gains the fields that set this up (control word
 bit 7 and bits 21:8, address word bits 45:38 and 49:46), which the base
-revision ignores. The ID register reads 0x464D4101 in the base revision and
-0x464D4102 in the final one, so software can tell them apart. The interface
-specification gives the whole behaviour (Signal lines).
+revision ignores. The interface specification gives the whole behaviour
+(Signal lines).
+
+Release 1.4 is the first metal revision of both revisions. It adds the
+status of the last error response as REMOTE_ERRORS[17:16] and the metal
+revision as ID[7:4], and changes only wires and vias of release 1.3's
+layouts: every cell keeps its master and its place, and spare cells carry the
+new logic. The ID register tells software which layout it runs on.
+
+==========  ===============  ===============
+Release     Base revision    Final revision
+==========  ===============  ===============
+1.0 to 1.3  0x464D4101       0x464D4102
+1.4         0x464D4111       0x464D4112
+==========  ===============  ===============
+
+ID[3:0] is the revision and ID[7:4] the metal revision. REMOTE_ERRORS[17:16]
+reads 0 in releases before 1.4. Software that reads it must therefore check
+ID[7:4] first, or take 0 as "no status known". The field is cleared with the
+count, by a write to REMOTE_ERRORS and by ``rst_n``, and ``cfg_rst_n`` alone
+keeps it. It is sampled one ``clk`` edge before the read data is loaded and
+the count two ``clk`` cycles earlier, so the two halves of one read can be
+out of step for a moment (interface specification, Configuration
+registers).
 
 The revised header awaits the lead customer's approval. The fabric and the
 targets must accept opcode 9 and act on the counter fields before the final

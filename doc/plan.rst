@@ -553,9 +553,10 @@ Cell            Per group  Use
 ==============  =========  ========================================================
 
 The count is one spare for every hundred logic cells at global placement,
-rounded to whole groups: 38 groups (494 spares and 38 tie cells) in the base
-revision and 42 (546 and 42) in the final one. The base
-revision's 38 groups give one group per 700 um2 of core, about 26 um apart,
+rounded to whole groups. Release 1.3's layouts have 39 groups (507 spares
+and 39 tie cells) in the base revision and 43 (559 and 43) in the final one,
+one more each than release 1.1's. The base
+revision's 39 groups give one group per 690 um2 of core, about 26 um apart,
 so a change anywhere in the core finds every kind of cell within a short
 wire.
 
@@ -563,7 +564,7 @@ The groups follow the logic. The stage walks the core in bands of 13.5 um,
 west to east and back, through the placed cells in order, and puts a group
 at every Nth cell of that walk. A group therefore lands wherever cells are
 dense, and none is left out of a part of the core that holds logic. In the
-base revision 16 of the 38 groups lie in the south band, where the port
+base revision 16 of the 39 groups lie in the south band, where the port
 registers, the ingress and the packet builder sit, and most of the rest
 around the buffer row and the line tracker. Legalization then spreads each
 group's cells over the nearest free sites.
