@@ -492,9 +492,10 @@ are the message model and the pipeline model, run by ``make model``.
        would store the wrong status.
      - high
      - The field and the count change in the pop cycle, in which the pointer
-       names the head. The plan says that the update is the count's own
-       enable in the base revision and the count's own terms in the final
-       one, and sign-off proves the metal layouts equal to the RTL.
+       names the head. The plan says that the update is built from the
+       count's own terms for the head's acceptance and nonzero status (and
+       the second's counted error in the final revision), and sign-off
+       proves the metal layouts equal to the RTL.
      - ``test=remote_status`` (each error followed by a status 0
        acknowledgement and a dropped response of another status), sign-off
        ``equiv`` and ``rtl`` of both metal layouts
@@ -514,8 +515,12 @@ are the message model and the pipeline model, run by ``make model``.
      - medium
      - The change tables name each net with its function. The nets were found
        by simulating release 1.3's netlist beside the changed RTL's, and
-       sign-off's equivalence proves the result. The base revision's update is
-       the enable without saturation, and the clear holds the core reset.
+       sign-off's equivalence proves the result. The fault was real: the
+       first base layout took the count's enable, which the simulation had
+       never driven to saturation, and sign-off's ``rtl`` check and the
+       netlist run of ``test=remote_saturation`` failed on it (run l1). The
+       update is now built from the head's acceptance and nonzero status,
+       and the clear holds the core reset.
      - ``test=remote_saturation``, ``test=remote_resets``,
        ``test=remote_clear``, sign-off ``equiv`` and ``rtl``
    * - MR-4

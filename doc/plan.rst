@@ -948,10 +948,15 @@ that the block's longest paths keep their timing.
   synchronously, in the same branch as the count: by the core's synchronized
   reset and by the clearing toggle from the configuration domain. Each bit
   takes ``update ? status : q & !clear`` in one AO22, with ``q & !clear``
-  from a NOR2 on the flop's QN. In the base revision ``update`` is the
-  count's own increment enable, a taken error response and no clear, and
-  ``clear`` the count's clear, both nets of release 1.3's layout, so the
-  field changes in exactly the cycle in which the count does.
+  from a NOR2 on the flop's QN. ``update`` is a taken error response
+  without a clear, and ``clear`` is the count's own clear, a net of release
+  1.3's layout, so the field changes in the cycle in which the count does.
+  In the base revision the count's increment enable would serve as the
+  update but stops at saturation, which the field must not. The update is
+  therefore built in three gates from release 1.3's nets for the head's
+  acceptance (two nets, the head being accepted when neither is high), the
+  head's zero status and the count's clear, with the latest of them, the
+  head's refusal, entering last.
 * In the final revision the count adds the head's error and the paired second
   acknowledgement's error in one cycle and has no single enable net. An AOI21
   gives ``!(head_accept & head status != 0 | second_error)``, from the

@@ -23,10 +23,10 @@ SCAN_CHAIN_FILE ?= $(ROUTED_SCAN_CHAINS)
 start-layout:
 	$(MAKE) VARIANT=$(REVISION) $(START_DB) $(START_GDS)
 
-$(STAMPS)/metal: start-layout FORCE
+$(STAMPS)/metal: start-layout $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ --words "$$($(PNR_VERSION)) $(PNR) $(FLOW_HOME)" \
 	    flow/metal.tcl flow/settings.tcl flow/corners.tcl flow/libraries.tcl flow/checks.tcl $(TOOL_COMMANDS) $(WIRING_COMMANDS) \
-	    $(METAL_CHANGE) $(START_HASHES) $(START_DEF) $(START_SCAN_CHAINS) $(FUNC_SDC)
+	    $(METAL_CHANGE) $(START_HASHES) $(START_DEF) $(START_SCAN_CHAINS) $(SYNTH_NETLIST) $(FUNC_SDC)
 
 $(FINAL_DB): $(STAMPS)/metal
 	rm -rf $(@D)
@@ -36,6 +36,7 @@ $(FINAL_DB): $(STAMPS)/metal
 	  echo "start layout $(START_DEF): $$hash, release 1.3: $$expected"; \
 	  [ -n "$$expected" ] && [ "$$hash" = "$$expected" ] || { echo "the start layout is not release 1.3's"; exit 1; }
 	STAGE_DIR=$(@D) SDC=$(FUNC_SDC) INPUT_DB=$(START_DB) CHANGE=$(METAL_CHANGE) CHAINS=$(START_SCAN_CHAINS) \
+	    SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	    $(PNR) flow/metal.tcl > $(@D)/metal.log 2>&1 || { tail -n 30 $(@D)/metal.log; exit 1; }
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(ROUTED_SCAN_CHAINS): $(FINAL_DB) ;

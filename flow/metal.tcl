@@ -355,14 +355,27 @@ foreach entry $rewires {
 }
 
 # Names of the spare flops that became registers, in the database and in the chain table
+# Each takes the name that synthesis gives the RTL's register, cell type included, so that
+# equivalence pairs it with the synthesized netlist as well as with the RTL.
+set synthesized [open $::env(SYNTH_NETLIST)]
+set synthesized_text [read $synthesized]
+close $synthesized
 set chain_names {}
 array set chosen_name {}
 foreach {gate register} $register_names {
+  set start [string first "\\$register" $synthesized_text]
+  if {$start < 0 || ![regexp -start $start {\S+} $synthesized_text token]} {
+    error "synthesis has no register $register"
+  }
+  set name [string range $token 1 end]
+  if {$name ne $register && [string range $name 0 [string length $register]] ne "$register\$"} {
+    error "synthesis names $register as $name"
+  }
   set inst $chosen($gate)
   set chosen_name($gate) [$inst getName]
-  dict set chain_names [$inst getName] $register
-  if {![$inst rename [string map {[ \\[ ] \\]} $register]]} {
-    error "[$inst getName] cannot take the name $register"
+  dict set chain_names [$inst getName] $name
+  if {![$inst rename [string map {[ \\[ ] \\]} $name]]} {
+    error "[$inst getName] cannot take the name $name"
   }
 }
 set chains_in [open $::env(CHAINS)]

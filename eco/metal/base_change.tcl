@@ -2,8 +2,14 @@
 # The nets named here are those of release 1.3's routed base layout, whose DEF the flow checks
 # first.
 
-# count of remote errors
-release_net update _025528_
+# responses taken and the count's clear
+# The count's own increment enable also stops at saturation, which the field must not, so the
+# update is built from the head's acceptance, which is low when either of two nets is high,
+# and its nonzero status.
+release_net head_refused _025438_
+release_net head_held _021319_
+release_net head_status_zero _025520_
+release_net no_clear _025500_
 release_net clear _025499_
 
 # read pointer of the response buffer
@@ -44,12 +50,14 @@ foreach bit {0 1} {
 }
 
 # the field: updated on a counted error, cleared with the count, held otherwise
-# The count's increment enable comes late in the cycle, so it selects the new value in the
-# field's last gate.
-gate status_update_n INV {A update Y status_update_n} {update}
+# Whether the head is refused is known late in the cycle, so it enters the update last.
+gate status_error_early NOR2 {A head_status_zero B head_held Y status_error_early} {head_refused}
+gate status_update_early_n NAND2 {A status_error_early B no_clear Y status_update_early_n} {head_refused}
+gate status_update NOR2 {A status_update_early_n B head_refused Y status_update} {head_refused}
+gate status_update_n INV {A status_update Y status_update_n} {status_update}
 foreach bit {0 1} {
-  gate status${bit}_next AO22 [list A1 update A2 head_status$bit B1 status_update_n \
-    B2 status${bit}_hold Y status${bit}_next] {update}
+  gate status${bit}_next AO22 [list A1 status_update A2 head_status$bit B1 status_update_n \
+    B2 status${bit}_hold Y status${bit}_next] {status_update}
   gate status${bit}_flop flop [list D status${bit}_next QN status${bit}_n]
   register_name status${bit}_flop "u_response.stat_remote_status\[$bit\]"
   gate status${bit}_hold NOR2 [list A clear B status${bit}_n Y status${bit}_hold]
