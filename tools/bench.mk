@@ -93,7 +93,7 @@ endef
 
 long-build: $(if $(filter verilator,$(LONG_SIMULATORS)),$(BENCH_DIR)/verilator/bench)
 
-long-runs: $(call LONG_RESULTS,$(LONG_WORKLOADS_$(if $(filter base,$(VARIANT)),base,final)))
+long-runs: $(call LONG_RESULTS,$(LONG_WORKLOADS_$(REVISION)))
 
 $(LONG_DIR)/verilator/%.txt: $(BENCH_DIR)/verilator/bench
 	$(call long_run,verilator)
