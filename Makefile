@@ -50,7 +50,7 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv early check-design model ci ci-flow ci-design-base ci-design-final signoff revision-signoff FORCE
-.PHONY: long-workloads long-workloads-base long-workloads-final
+.PHONY: long-workloads
 
 all: synth
 
@@ -240,14 +240,17 @@ ci-design-base ci-design-final: ci-design-%:
 
 # Long workloads of both revisions, run side by side with make -j. The benches are built first,
 # one after the other, and a failing run does not stop the others.
+# They run on the RTL of the latest release, the metal revisions since release 1.4.
+LONG_VARIANTS := base-metal final-metal
+
 long-workloads:
 	rm -rf $(LONG_DIR)
-	$(MAKE) VARIANT=base long-build
-	$(MAKE) VARIANT=final long-build
-	-$(MAKE) long-workloads-base long-workloads-final
+	$(MAKE) VARIANT=$(word 1,$(LONG_VARIANTS)) long-build
+	$(MAKE) VARIANT=$(word 2,$(LONG_VARIANTS)) long-build
+	-$(MAKE) $(addprefix long-workloads-,$(LONG_VARIANTS))
 	$(long_summary)
 
-long-workloads-base long-workloads-final: long-workloads-%:
+$(addprefix long-workloads-,$(LONG_VARIANTS)): long-workloads-%:
 	$(MAKE) VARIANT=$* long-runs
 
 # Each step is its own make call so that the checks see the files of the step before.
