@@ -16,6 +16,23 @@ contagem_fma-base,setup_slack_ns,0.064096
 contagem_fma-base,synth_cells,48638
 contagem_fma-base,timed_endpoints,69694
 contagem_fma-base,wire_length_um,497622
+contagem_fma-base-metal,bench_cycles,22330
+contagem_fma-base-metal,bench_full_line_latency_cycles,8
+contagem_fma-base-metal,bench_requests_per_cycle,1
+contagem_fma-base-metal,bench_writes_per_cycle,1
+contagem_fma-base-metal,cell_area_um2,10004.3
+contagem_fma-base-metal,core_area_um2,26714.1
+contagem_fma-base-metal,die_area_um2,27439.5
+contagem_fma-base-metal,excepted_endpoints,4908
+contagem_fma-base-metal,exceptions,6
+contagem_fma-base-metal,hold_slack_ns,0.012299
+contagem_fma-base-metal,max_delays_ns,3.452
+contagem_fma-base-metal,period_ns,0.952
+contagem_fma-base-metal,power_mw,143.54
+contagem_fma-base-metal,setup_slack_ns,0.064096
+contagem_fma-base-metal,synth_cells,48660
+contagem_fma-base-metal,timed_endpoints,69698
+contagem_fma-base-metal,wire_length_um,499314
 contagem_fma-final,bench_cycles,22100
 contagem_fma-final,bench_full_line_latency_cycles,8
 contagem_fma-final,bench_requests_per_cycle,1
