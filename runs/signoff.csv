@@ -50,3 +50,20 @@ contagem_fma-final,setup_slack_ns,0.063039
 contagem_fma-final,synth_cells,53370
 contagem_fma-final,timed_endpoints,71910
 contagem_fma-final,wire_length_um,554542
+contagem_fma-final-metal,bench_cycles,22100
+contagem_fma-final-metal,bench_full_line_latency_cycles,8
+contagem_fma-final-metal,bench_requests_per_cycle,1
+contagem_fma-final-metal,bench_writes_per_cycle,1
+contagem_fma-final-metal,cell_area_um2,10716.5
+contagem_fma-final-metal,core_area_um2,26714.1
+contagem_fma-final-metal,die_area_um2,27439.5
+contagem_fma-final-metal,excepted_endpoints,5116
+contagem_fma-final-metal,exceptions,6
+contagem_fma-final-metal,hold_slack_ns,0.012761
+contagem_fma-final-metal,max_delays_ns,3.452
+contagem_fma-final-metal,period_ns,0.952
+contagem_fma-final-metal,power_mw,146.069
+contagem_fma-final-metal,setup_slack_ns,0.062856
+contagem_fma-final-metal,synth_cells,53229
+contagem_fma-final-metal,timed_endpoints,71914
+contagem_fma-final-metal,wire_length_um,559325
