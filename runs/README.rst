@@ -611,6 +611,26 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,004 and 10,717
      - 48.1% and 51.5%
+   * - `u2 <u2_mutant_29.rst>`_
+     - base mutant 29 against the RTL again: why no test can see it, a monitor over 44 runs and a directed case, and the equivalence flow at 24 cycles and 2,400 s proofs, which stay undecided
+     - 200.3 x 133.5
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `l1 <l1_metal_change.rst>`_
+     - metal change on release 1.3's routed layouts of both revisions in spare cells, seven change tables judged by the metal stage's own timing, the field's registers renamed for equivalence and a saturation fault found by sign-off
+     - 200.3 x 133.5
+     - 0 (+53.1 base, +55.4 final, stage's own timing)
+     - 0
+     - +13.0 at FF in both, stage's own timing; no cell added
+     - not run
+     - 0 router violations
+     - 10,004 and 10,717
+     - 48.1% and 51.5%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
