@@ -377,31 +377,32 @@ their D input tied low, so they shift but never capture anything useful. A
 chip-level tool must not remove them as unloaded logic. The plan describes
 how a metal-only change uses them (Spare cells).
 
-Release 1.4 used 32 spare cells of the base revision and 65 of the final
+Release 1.4 used 32 spare cells of the base revision and 81 of the final
 revision for its metal change (plan, Metal revision 1). The final revision
-needs twice as many, because it selects the status of two buffer entries and
-gives each of its four mux trees its own copies of the read pointer. The two
-spare flops that became registers took the RTL's names
+needs more, because it selects the status of two buffer entries, gives each
+of its four mux trees its own copies of the read pointer, and takes each
+entry's status through an inverter beside the buffer first. The two spare
+flops that became registers took the RTL's names
 (``u_response.stat_remote_status[1:0]``): ``spare_17_flop`` and
 ``spare_18_flop`` in the base revision, ``spare_20_flop`` and
-``spare_30_flop`` in the final one. They stay in their chains. The metal
+``spare_29_flop`` in the final one. They stay in their chains. The metal
 stage writes every used spare with its place and its distance from the pins
 it joins (``spares_used.txt`` of the stage).
 
 ======  ==================  ==================
 Kind    Base: used, left    Final: used, left
 ======  ==================  ==================
-NAND2   0, 78               0, 86
-NOR2    2, 76               4, 82
-INV     6, 72               12, 74
+NAND2   0, 78               6, 80
+NOR2    2, 76               9, 77
+INV     6, 72               17, 69
 BUF     3, 36               11, 32
 AOI21   0, 39               1, 42
 OAI21   0, 39               0, 43
-AOI22   6, 33               16, 27
+AOI22   6, 33               14, 29
 OAI22   8, 31               14, 29
-AO22    5, 34               5, 38
+AO22    5, 34               7, 36
 SDFH    2, 37               2, 41
-All     32, 475             65, 494
+All     32, 475             81, 478
 ======  ==================  ==================
 
 A second metal change of the same size would still find every kind, but the
