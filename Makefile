@@ -49,7 +49,7 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early check-design model ci ci-flow ci-design-base ci-design-final signoff revision-signoff FORCE
+.PHONY: all synth equiv early check-design model ci ci-flow signoff revision-signoff FORCE
 .PHONY: long-workloads
 
 all: synth
@@ -235,7 +235,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) -j3 long-workloads LONG_SEEDS=1 LONG_SIMULATORS=$(LONG_CI_SIMULATORS)
 
-ci-design-base ci-design-final: ci-design-%:
+$(addprefix ci-design-,$(CI_DESIGN_VARIANTS)): ci-design-%:
 	$(MAKE) VARIANT=$* THREADS=$(CI_DESIGN_THREADS) check-design
 
 # Long workloads of both revisions, run side by side with make -j. The benches are built first,
