@@ -631,6 +631,26 @@ parentheses.
      - 0 router violations
      - 10,004 and 10,717
      - 48.1% and 51.5%
+   * - `s14 <s14_metal_signoff.rst>`_
+     - whole sign-off of both metal layouts in the working tree: base s14 (every check, record rows written from its figures) and final s15 SIGNOFF PASS with --record, own checks pass
+     - 200.3 x 133.5
+     - 0 (+64.1 base, +62.9 final)
+     - 0
+     - +12.3 at FF in the base, +12.8 in the final; no cell added
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,004 and 10,717
+     - 48.1% and 51.5%
+   * - `r7 <r7_release.rst>`_
+     - release run of release 1.4 from a clean clone of e8e28e8: release 1.3's layouts rebuilt with run r6's DEF hashes, the metal change applied, both metal layouts SIGNOFF PASS with the release bars and the lock, own checks and views pass, 48 long workloads pass
+     - 200.3 x 133.5
+     - 0 (+64.1 base, +62.9 final)
+     - 0
+     - +12.3 at FF in the base, +12.8 in the final; no cell added
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,004 and 10,717
+     - 48.1% and 51.5%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

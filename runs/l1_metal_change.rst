@@ -71,18 +71,18 @@ inverter or a NAND2 or NOR2 with its inputs joined, and the trees read those.
 It keeps +55.4 ps at SS and +13.0 ps of hold at FF with no slew, load or
 fanout above its limit, for 81 spare cells in all.
 
-================================  =================  =================  =================  ==================
-Table                             Base setup SS (ps)  Base hold FF (ps)  Final setup SS (ps)  Final hold FF (ps)
-================================  =================  =================  =================  ==================
-start layout (release 1.3)        +53.1              +13.0              +55.6              +13.0
-one-hot pairs, update into NOR2   +21.3              +13.0
-update from the AND's inputs      +26.1              +13.0
-update into an AO22               +31.8              +13.0              -200.5             +13.0
-pointer trees, shared copies      +53.1              +13.0              -433.4             +13.0
-copies for each status bit                                              +42.4              +13.0
-copies for each tree                                                    +55.4              +13.0
-entries through inverters                                               +55.4              +13.0
-================================  =================  =================  =================  ==================
+===============================  ==================  =================  ===================  ==================
+Table                            Base setup SS (ps)  Base hold FF (ps)  Final setup SS (ps)  Final hold FF (ps)
+===============================  ==================  =================  ===================  ==================
+start layout (release 1.3)       +53.1               +13.0              +55.6                +13.0
+one-hot pairs, update into NOR2  +21.3               +13.0
+update from the AND's inputs     +26.1               +13.0
+update into an AO22              +31.8               +13.0              -200.5               +13.0
+pointer trees, shared copies     +53.1               +13.0              -433.4               +13.0
+copies for each status bit                                              +42.4                +13.0
+copies for each tree                                                    +55.4                +13.0
+entries through inverters                                               +55.4                +13.0
+===============================  ==================  =================  ===================  ==================
 
 The spares chosen are listed in ``spares_used.txt`` of each metal stage,
 with the distance of each from the pins it joins. The base revision uses 32
