@@ -11,9 +11,13 @@ plan (``doc/plan.rst``).
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
-from the base's floorplan. The figures below are those of release 1.3: the
-base and final layouts of the release run r6, which built both from a clean
-clone and signed them off with the release bars.
+from the base's floorplan. Release 1.4 changes the wires of release 1.3's
+layouts of both revisions and no cell (Revisions). The figures below are
+those of release 1.4: the metal layouts of the release run r7, which rebuilt
+release 1.3's layouts from a clean clone, applied the metal change and
+signed them off with the release bars. Where release 1.4 keeps a figure of
+release 1.3 unchanged, because the clock tree, the cells and the port paths
+are untouched, the figure names run r6.
 
 Outline and pins
 ----------------
@@ -230,6 +234,11 @@ cfg_clk   TT      151 to 167       149 to 170
 cfg_clk   FF      120 to 133       121 to 137
 ========  ======  ===============  ===============
 
+The metal change of release 1.4 left the clock tree as it was, and the
+timing models of its layouts give the same clock tree paths at SS to within
+0.1 ps (run r7), so a chip balanced against release 1.3's models stays
+balanced. Their port arcs move by at most a picosecond (Hand-off views).
+
 A chip that times the models with ideal clocks and no balancing will see
 large hold times at the inputs. For example, ``host_wvalid`` needs 130 ps of
 hold after the clock edge at the pin at SS and 94 ps at FF in the base, and
@@ -412,10 +421,12 @@ response unit.
 Timing margins
 --------------
 
-The base revision meets setup at SS with +64.1 ps and hold with +11.7 ps at
-FF and +16.9 ps at SS, as sign-off timed it on its own extraction in the
-release run r6. The final revision meets setup at SS with +63.0 ps and hold
-with +12.8 ps at FF and +29.2 ps at SS (run r6). Both hold figures hold in the func and the
+The base revision of release 1.4 meets setup at SS with +64.1 ps and hold
+with +12.3 ps at FF and +17.7 ps at SS, as sign-off timed it on its own
+extraction in the release run r7. The final revision meets setup at SS with
++62.9 ps and hold with +12.8 ps at FF and +29.5 ps at SS (run r7). Release
+1.3's layouts had +64.1 and +63.0 ps of setup and +11.7 and +12.8 ps of hold
+at FF (run r6), so the metal change moved no margin by more than 0.6 ps. Both hold figures hold in the func and the
 shift mode, with the specification's 8 ps of hold uncertainty already taken.
 The block keeps at least 48 ps of setup (5% of the period) for the chip's
 flat timing.
@@ -434,7 +445,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of a revision into ``build/<revision>/views``
-from its signed-off layout (``VARIANT=base`` or ``VARIANT=final``). It never
+from its signed-off layout (``VARIANT=base-metal`` or ``VARIANT=final-metal``
+for release 1.4, ``VARIANT=base`` or ``VARIANT=final`` for release 1.3). It never
 rebuilds the layout. ``make read-views`` then reads each view once as the
 chip would, and fails if a view does not match the layout.
 
@@ -460,7 +472,9 @@ The SDC files source the sign-off command's helper for the port budgets
 registers. A chip that reads them without that helper must replace those
 lines with its own budgets.
 
-Run v1 read the views of both revisions as follows. Nothing else was checked.
+The release run r7 built and read the views of both metal layouts in the
+same way as run v1 had read release 1.3's, as follows. Nothing else was
+checked.
 
 * The LEF was read with the kit's technology LEF into a fresh database. The
   macro ``contagem_fma`` is a BLOCK of 202.446 by 135.540 um with 2,176
@@ -475,16 +489,16 @@ Run v1 read the views of both revisions as follows. Nothing else was checked.
 * The netlist was linked with the kit's libraries and read with its SPEF and
   the func constraints, with nothing unmatched.
 
-=========================================  =================  =================
-Read                                       Base (r6 layout)   Final (r6 layout)
-=========================================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     325.4              306.4
-``req_valid`` clock-to-output, TT (ps)     243.0              228.9
-``req_valid`` clock-to-output, FF (ps)     197.4              187.2
-Instances linked (cells and macros)        57,932             62,958
-Flat read, setup at SS (ps)                +54.4              +55.9
-Flat read, hold at FF (ps)                 +13.0              +13.0
-=========================================  =================  =================
+=========================================  =================  =================  =================  =================
+Read                                       Base, r7 (1.4)     Final, r7 (1.4)    Base, v1 (1.3)     Final, v1 (1.3)
+=========================================  =================  =================  =================  =================
+``req_valid`` clock-to-output, SS (ps)     325.4              307.3              325.4              306.4
+``req_valid`` clock-to-output, TT (ps)     243.0              229.5              243.0              228.9
+``req_valid`` clock-to-output, FF (ps)     197.4              187.7              197.4              187.2
+Instances linked (cells and macros)        57,932             62,958             57,932             62,958
+Flat read, setup at SS (ps)                +54.4              +55.7              +54.4              +55.9
+Flat read, hold at FF (ps)                 +13.0              +13.0              +13.0              +13.0
+=========================================  =================  =================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
 chip that contains the GDS, and timing of the models against flat timing of
@@ -534,7 +548,9 @@ next. The clock-to-output of ``req_valid`` at SS is 325.4 ps in the base of
 release 1.3 (329.2 ps in its layout before run h5, 319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
 release 1.0), and it has been 417.3, 343.6, 360.9, 339.4, 308.5, 308.1
 and 306.4 ps in the seven layouts of the final revision read so far, the
-last of which is that of release 1.3 (run v1). The chip must therefore be timed
+last of which is that of release 1.3 (run v1). The metal layouts of release
+1.4 give 325.4 ps in the base, as in release 1.3, and 307.3 ps in the final
+revision, whose change rerouted 141 nets (run r7). The chip must therefore be timed
 with the models of the very layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
@@ -544,21 +560,24 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.3, whose release run r6 built both
-revisions from a clean clone and signed them off with the release bars.
+The figures come from release 1.4, whose release run r7 rebuilt release
+1.3's layouts from a clean clone, applied the metal change and signed off
+both metal layouts with the release bars.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (r6)      202.446 x 135.540 (r6)
-Pin match against the base         reference                   PIN MATCH PASS (r6)
-Pin table of release 1.2           PIN TABLE PASS (r6)         PIN TABLE PASS (r6)
-Cells without taps and fill        57,917 (r6)                 62,943 (r6)
-Utilization                        48.1% (r6)                  51.5% (r6)
-Longest scan chain                 519 flops (r6)              536 flops (r6)
-``req_valid`` clock-to-output, SS  325.4 ps (v1)               306.4 ps (v1)
-Worst setup slack, func at SS      +64.1 ps (r6)               +63.0 ps (r6)
-Worst hold slack, FF               +11.7 ps (r6)                +12.8 ps (r6)
-Static drop, VDD and VSS           1.51% and 1.26% (r6)        1.50% and 1.11% (r6)
-Power at the sustained workload    143.5 mW (r6)               146.0 mW (r6)
+Die (um)                           202.446 x 135.540 (r7)      202.446 x 135.540 (r7)
+Pin match against the base         reference                   PIN MATCH PASS (r7)
+Pin table of release 1.2           PIN TABLE PASS (r7)         PIN TABLE PASS (r7)
+Cells without taps and fill        57,917 (r7)                 62,943 (r7)
+Spare cells used by release 1.4    32 (r7)                     81 (r7)
+Utilization                        48.1% (r7)                  51.5% (r7)
+Longest scan chain                 519 flops (r7)              536 flops (r7)
+``req_valid`` clock-to-output, SS  325.4 ps (r7)               307.3 ps (r7)
+Worst setup slack, func at SS      +64.1 ps (r7)               +62.9 ps (r7)
+Worst hold slack, FF               +12.3 ps (r7)               +12.8 ps (r7)
+Static drop, VDD and VSS           1.51% and 1.26% (r7)        1.50% and 1.11% (r7)
+Power at the sustained workload    143.5 mW (r7)               146.1 mW (r7)
+Masks changed from release 1.3     M1 to M7, V1 to V6 (r7)     M1 to M7, V1 to V6 (r7)
 =================================  ==========================  ==============================

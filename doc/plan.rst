@@ -971,9 +971,12 @@ that the block's longest paths keep their timing.
   beside its register, and each status bit is selected again from the eight
   entries' QN by a tree of seven inverting 2:1 muxes (OAI22 or AOI22, four by
   bit 0, two by bit 1 and one by bit 2). In the final revision the second's
-  status comes from a second tree whose entries are turned by one, and each
-  status bit's two trees sit beside the field's gates with their own copies
-  of the pointer bits, so that no spare drives more than five pins.
+  status comes from a second tree whose entries are turned by one. Each
+  tree has its own copies of the pointer bits, so that no spare drives more
+  than five pins, and each entry's status goes through an inverting spare
+  beside the buffer first (an inverter, or a NAND2 or NOR2 with its inputs
+  joined), because the nearest mux spares lie up to 100 um from the entries
+  and their flops' QN would break the slew limit.
 * The field reaches the read data of ``cfg_clk`` without a flop of that
   domain, because every spare flop is on ``clk``. An AO22 per bit ORs
   ``field & (read_word == REMOTE_ERRORS)`` into the read value that release
