@@ -1023,7 +1023,7 @@ new RTL and its ``rtl`` check with the RTL. Both pair registers by name, so
 the two spare flops that hold the field take the RTL's register names
 (``u_response.stat_remote_status[1:0]``) in the metal stage, and the chain
 table of the metal layout follows. A renamed flop keeps its master, place,
-pins and chain. eqcheck, which proves the placed netlist in CI, gave no
+pins and chain. The equivalence tool, which proves the placed netlist in CI, gave no
 answer on the routed netlist of release 1.3 itself in 900 s (run l1), so
 the metal layouts rest on sign-off's two checks. ``scripts/gds_layers.py`` lists the GDS
 layers that differ from release 1.3's GDS and fails on any layer beyond the

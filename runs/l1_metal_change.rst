@@ -127,14 +127,11 @@ update is now built from those two, the head's zero status and the count's
 clear in three gates. The final revision's nets were checked the same way
 and hold at saturation. Setup at SS stayed at +53.1 ps.
 
-eqcheck was tried on the metal netlist as an own check and gave no answer in
-900 s, with 5,674 registers without a partner. It gave the same on release
-1.3's own routed base netlist against release 1.3's RTL, so it cannot serve
-the routed netlists, and the metal layouts rest on sign-off's two checks::
-
-    eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
-    relation used up its share at 735 s; no-proof no relation between the
-    registers was found
+The equivalence tool was tried on the metal netlist as an own check and
+gave no answer in 900 s, with 5,674 registers without a partner. It gave the
+same on release 1.3's own routed base netlist against release 1.3's RTL, so
+it cannot serve the routed netlists, and the metal layouts rest on
+sign-off's two checks (``tools/README.rst`` keeps the tool's verdict).
 
 What failed or went unchecked
 -----------------------------

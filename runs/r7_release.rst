@@ -120,5 +120,5 @@ Nothing that this run judges. Still open, as before: base mutant 29 neither
 caught nor proved (run u2), the final revision's control mutant 104, which
 is equivalent at the ports but was proved only on release 1.2's RTL, and the
 three project aims of ``signoff/pending``, whose figures the metal change
-leaves as they were. eqcheck is not among the own checks, since it gives no
+leaves as they were. The equivalence tool is not among the own checks, since it gives no
 answer on routed netlists (run l1).
