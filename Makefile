@@ -2,10 +2,12 @@
 
 VARIANT ?= base
 BUILD := build/$(VARIANT)
-# A metal revision (base-metal, final-metal) changes only the wires of its revision's routed
-# layout, so it starts from that layout.
-REVISION := $(patsubst %-metal,%,$(VARIANT))
-METAL := $(filter %-metal,$(VARIANT))
+REVISION := $(VARIANT)
+# Release 1.4's metal change is part of rtl/ and eco/ since release 1.5, so its metal revisions
+# (base-metal, final-metal) build and sign off at commit e8e28e8 alone.
+ifneq ($(filter %-metal,$(VARIANT)),)
+$(error $(VARIANT) is a metal revision of release 1.4, which builds at commit e8e28e8)
+endif
 TOP := contagem_fma
 THREADS ?= 4
 
@@ -57,8 +59,7 @@ all: synth
 # patched sources of a later revision
 # The copy is made again only when a frozen source or a patch changes. It is an included file,
 # so make restarts on a fresh copy and every list of RTL files is read from it.
-ECO_PATCHES := $(if $(filter final,$(REVISION)),$(sort $(wildcard eco/*.patch))) \
-    $(if $(METAL),$(sort $(wildcard eco/metal/$(REVISION)_*.patch)))
+ECO_PATCHES := $(if $(filter final,$(REVISION)),$(sort $(wildcard eco/*.patch)))
 ECO_SOURCE := $(BUILD)/src
 
 $(STAMPS)/source: FORCE
@@ -84,11 +85,7 @@ endif
 
 include tools/synth.mk tools/equiv.mk
 -include tools/pnr.mk tools/bench.mk
-ifeq ($(METAL),)
 -include flow/stages.mk flow/late_stages.mk
-else
-include flow/metal.mk
-endif
 -include flow/views.mk
 -include tools/checks.mk
 
@@ -127,15 +124,14 @@ model:
 # Whole sign-off of each revision from a clean checkout, outside CI: the layout to GDS, the
 # sign-off command and the project's own checks. Every part runs even after one has failed,
 # and the target fails if any did. The final revision is laid out on the base's floorplan.
-# Release 1.4 is the metal revision of both revisions, each built from release 1.3's layout.
-REVISIONS := base-metal final-metal
+REVISIONS := base final
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
 # Both revisions keep release 1.2's outline and pins, and the final revision also matches the
 # base's routed layout.
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad check-floorplan pin-table pin-table-bad \
     $(if $(filter final,$(REVISION)),pin-match pin-match-bad) \
-    $(if $(METAL),gds-layers gds-layers-bad views read-views)
+    views read-views
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 # SIGNOFF_FLAGS=--release judges each revision with the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=
@@ -150,7 +146,7 @@ signoff:
 # The final revision's frozen table and pin match compare with the base's routed layout, so
 # that layout is built first where it is missing or out of date.
 ifneq ($(REVISION),base)
-BASE_VARIANT := $(if $(METAL),base-metal,base)
+BASE_VARIANT := base
 BASE_LAYOUT := build/$(BASE_VARIANT)/final/$(TOP).def
 .PHONY: base-layout
 base-layout:
@@ -212,14 +208,14 @@ mutant-equiv-bad:
 	grep -q '^MUTANT DIFFERS' $(MUTANT_WORK)/$(MUTANT_BAD).txt
 
 # every landing
-# The design checks of both revisions and of their metal revisions run two at a time, each on
-# half of the twelve cores that CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
+# The design checks of both revisions run side by side, each on half of the twelve cores that
+# CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
 # until eco/rtl.patch is there, and CI says so. The get payload test and its failing case run
 # for the base revision only, because the failing case is a patch to the base's packet builder.
 # Seed 1 of each long workload runs last, in one simulator, so that a rate below one write a
 # cycle fails CI only after every other check has run.
 CI_DESIGN_THREADS := 6
-CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final) base-metal final-metal
+CI_DESIGN_VARIANTS := base $(if $(wildcard eco/rtl.patch),final)
 
 ci:
 	$(MAKE) -C model test
@@ -230,8 +226,6 @@ ci:
 	$(MAKE) get-payload
 	$(MAKE) get-payload-bad
 	$(MAKE) VARIANT=final reset-x
-	$(MAKE) VARIANT=base-metal reset-x
-	$(MAKE) VARIANT=final-metal reset-x
 	$(MAKE) ci-flow
 	$(MAKE) -j3 long-workloads LONG_SEEDS=1 LONG_SIMULATORS=$(LONG_CI_SIMULATORS)
 
@@ -240,8 +234,7 @@ $(addprefix ci-design-,$(CI_DESIGN_VARIANTS)): ci-design-%:
 
 # Long workloads of both revisions, run side by side with make -j. The benches are built first,
 # one after the other, and a failing run does not stop the others.
-# They run on the RTL of the latest release, the metal revisions since release 1.4.
-LONG_VARIANTS := base-metal final-metal
+LONG_VARIANTS := base final
 
 long-workloads:
 	rm -rf $(LONG_DIR)

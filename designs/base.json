@@ -59,15 +59,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=fence_tracking",
-      "+test=reset_core +then=stalled_wake",
+      "+test=latency +then=fence_tracking,remote_saturation",
+      "+test=reset_core +then=stalled_wake,remote_resets",
       "+test=reset_cfg +then=count_lanes",
       "+test=sync +then=idle_read",
       "+test=fence",
-      "+test=ordered +then=join_in_flight",
+      "+test=ordered +then=join_in_flight,remote_pairs",
       "+test=credits +then=credit_pairs",
-      "+test=descriptor +then=busy_head",
-      "+test=getatomic +then=tag_port",
+      "+test=descriptor +then=busy_head,remote_status",
+      "+test=getatomic +then=tag_port,remote_clear",
       "+test=combining +then=single_tag",
       "+test=random +seed=1 +then=forced_reads"
     ]

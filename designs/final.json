@@ -59,14 +59,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=fence_tracking",
-      "+test=reset_core +then=turn_cap,stalled_wake",
+      "+test=latency +then=fence_tracking,remote_clear",
+      "+test=reset_core +then=turn_cap,stalled_wake,remote_resets",
       "+test=reset_cfg +then=count_lanes",
       "+test=sync +then=idle_read",
       "+test=fence +then=wake_turns",
-      "+test=ordered +then=combining,join_in_flight",
-      "+test=credits +then=credit_pairs",
-      "+test=descriptor +then=busy_head",
+      "+test=ordered +then=combining,join_in_flight,remote_pairs",
+      "+test=credits +then=credit_pairs,remote_saturation",
+      "+test=descriptor +then=busy_head,remote_status",
       "+test=getatomic +then=tag_port,single_tag",
       "+test=signal +then=signal_traffic",
       "+test=random +seed=1 +then=forced_reads"

@@ -224,6 +224,7 @@ module contagem_fma #(
   logic         stat_epoch;
   logic [15:0]  stat_dropped;
   logic [15:0]  stat_remote_errors;
+  logic [1:0]   stat_remote_status;
   logic         tag_free_valid;
   logic [7:0]   tag_free;
   logic [20:0]  attr_read_data;
@@ -277,6 +278,7 @@ module contagem_fma #(
     .stat_epoch                (stat_epoch),
     .stat_dropped              (stat_dropped),
     .stat_remote_errors        (stat_remote_errors),
+    .stat_remote_status        (stat_remote_status),
     .stat_outstanding          (stat_outstanding)
   );
 
@@ -534,6 +536,7 @@ module contagem_fma #(
     .stat_epoch                (stat_epoch),
     .stat_dropped              (stat_dropped),
     .stat_remote_errors        (stat_remote_errors),
+    .stat_remote_status        (stat_remote_status),
     .stat_dropped_clear_toggle (stat_dropped_clear_toggle),
     .stat_errors_clear_toggle  (stat_errors_clear_toggle),
     .tag_alloc_valid           (tag_alloc_valid),

@@ -44,10 +44,11 @@ module fma_cfg (
   input  logic         stat_epoch,
   input  logic [15:0]  stat_dropped,
   input  logic [15:0]  stat_remote_errors,
+  input  logic [1:0]   stat_remote_status,
   input  logic [15:0]  stat_outstanding
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h464D_4101;
+  localparam logic [31:0] ID_VALUE = 32'h464D_4111;
   localparam logic [15:0] IDLE_CYCLES_RESET = 16'd64;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -352,6 +353,8 @@ module fma_cfg (
   end
 
   // read decode
+  // The status of the last remote error is read straight from its clk register, one clk
+  // cycle before the cfg_clk edge that loads rdata_reg, since no cfg_clk flop was free for it.
 
   logic [31:0] read_value;
   logic        read_error;
@@ -365,7 +368,7 @@ module fma_cfg (
       WORD_STATUS: read_value = {29'd0, epoch_captured, core_busy_captured, desc_busy};
       WORD_DROPPED: read_value = {16'd0, dropped_captured};
       WORD_OUTSTANDING: read_value = {16'd0, outstanding_captured};
-      WORD_REMOTE_ERRORS: read_value = {16'd0, remote_errors_captured};
+      WORD_REMOTE_ERRORS: read_value = {14'd0, stat_remote_status, remote_errors_captured};
       WORD_DESC_WINDOW: read_value = {24'd0, desc_window};
       WORD_DESC_CTRL_LO: read_value = desc_ctrl[31:0];
       WORD_DESC_CTRL_HI: read_value = desc_ctrl[63:32];

@@ -22,6 +22,7 @@ module fma_response
   output logic         stat_epoch,
   output logic [15:0]  stat_dropped,
   output logic [15:0]  stat_remote_errors,
+  output logic [1:0]   stat_remote_status,
   input  logic         stat_dropped_clear_toggle,
   input  logic         stat_errors_clear_toggle,
 
@@ -388,6 +389,19 @@ module fma_response
       end else if (remote_error && !(&stat_remote_errors)) begin
         stat_remote_errors <= stat_remote_errors + 16'd1;
       end
+    end
+  end
+
+  // status of the last remote error
+  // The register is a spare flop without a reset pin, so the core reset clears it like the
+  // clearing write does.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_remote_status <= 2'd0;
+    end else if (errors_clear_seen != stat_errors_clear_toggle) begin
+      stat_remote_status <= 2'd0;
+    end else if (remote_error) begin
+      stat_remote_status <= head_status;
     end
   end
 
