@@ -3,6 +3,7 @@
   "files": [
     "build/final/src/rtl/fma_pkg.sv",
     "build/final/src/rtl/fma_reset_sync.sv",
+    "build/final/src/rtl/fma_reset_join.sv",
     "build/final/src/rtl/fma_clock_gate.sv",
     "build/final/src/rtl/fma_sram_sp.sv",
     "build/final/src/rtl/fma_sram_tp.sv",

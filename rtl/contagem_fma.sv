@@ -113,6 +113,20 @@ module contagem_fma #(
     .reset_n_out (cfg_reset_n)
   );
 
+  logic core_both_clear;
+  logic core_reset_end;
+  logic cfg_both_clear;
+
+  fma_reset_join u_reset_join (
+    .clk             (clk),
+    .cfg_clk         (cfg_clk),
+    .core_reset_n    (core_reset_n),
+    .cfg_reset_n     (cfg_reset_n),
+    .core_both_clear (core_both_clear),
+    .core_reset_end  (core_reset_end),
+    .cfg_both_clear  (cfg_both_clear)
+  );
+
   // configuration to core
   logic [15:0]  cfg_idle_cycles;
   logic [7:0]   desc_window;
@@ -247,7 +261,7 @@ module contagem_fma #(
   fma_cfg u_cfg (
     .cfg_clk                   (cfg_clk),
     .cfg_reset_n               (cfg_reset_n),
-    .core_reset_n              (core_reset_n),
+    .cfg_both_clear            (cfg_both_clear),
     .cfg_axi_awvalid           (cfg_axi_awvalid),
     .cfg_axi_awready           (cfg_axi_awready),
     .cfg_axi_awaddr            (cfg_axi_awaddr[15:2]),
@@ -290,6 +304,7 @@ module contagem_fma #(
     .scan_en           (scan_en),
     .core_busy         (core_busy),
     .cfg_in_reset      (cfg_in_reset),
+    .core_both_clear   (core_both_clear),
     .desc_start_toggle (desc_start_toggle),
     .desc_done_toggle  (desc_done_toggle),
     .desc_window       (desc_window),
@@ -459,7 +474,7 @@ module contagem_fma #(
     .rst_n                     (core_reset_n),
     .scan_en                   (scan_en),
     .core_busy                 (core_busy),
-    .cfg_in_reset              (cfg_in_reset),
+    .core_both_clear           (core_both_clear),
     .q_head_valid              (q_head_valid),
     .q_head_kind               (q_head_kind),
     .q_head_window             (q_head_window),
@@ -528,8 +543,9 @@ module contagem_fma #(
     .clk                       (clk),
     .rst_n                     (core_reset_n),
     .scan_en                   (scan_en),
-    .cfg_in_reset              (cfg_in_reset),
     .core_busy                 (core_busy),
+    .core_both_clear           (core_both_clear),
+    .core_reset_end            (core_reset_end),
     .rsp_valid                 (rsp_valid),
     .rsp_flit                  (rsp_flit),
     .rsp_credit                (rsp_credit),

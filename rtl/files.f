@@ -1,5 +1,6 @@
 rtl/fma_pkg.sv
 rtl/fma_reset_sync.sv
+rtl/fma_reset_join.sv
 rtl/fma_clock_gate.sv
 rtl/fma_sram_sp.sv
 rtl/fma_sram_tp.sv

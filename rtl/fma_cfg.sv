@@ -7,7 +7,7 @@
 module fma_cfg (
   input  logic         cfg_clk,
   input  logic         cfg_reset_n,
-  input  logic         core_reset_n,
+  input  logic         cfg_both_clear,
 
   // AXI4-Lite slave
   input  logic         cfg_axi_awvalid,
@@ -104,14 +104,6 @@ module fma_cfg (
   logic desc_busy;
 
   assign desc_busy = desc_start_toggle != done_captured;
-
-  // The toggles to the core are cleared only while both domains are in reset, which is
-  // also when the core clears its own copies. A cfg reset alone keeps them, so that the
-  // core never sees a change that no commit made. core_reset_n comes from the clk-domain
-  // synchronizer and is timed as a clk to cfg_clk path.
-  logic both_in_reset;
-
-  assign both_in_reset = !cfg_reset_n && !core_reset_n;
 
   // write address and data channels
 
@@ -290,9 +282,11 @@ module fma_cfg (
   end
 
   // toggles to the core
+  // They are cleared only by a reset of both domains, which the core's copies follow. A cfg
+  // reset alone keeps them, so that the core never sees a change that no commit made.
 
   always_ff @(posedge cfg_clk) begin
-    if (both_in_reset) begin
+    if (cfg_both_clear) begin
       desc_start_toggle <= 1'b0;
       stat_dropped_clear_toggle <= 1'b0;
       stat_errors_clear_toggle <= 1'b0;

@@ -12,6 +12,7 @@ module fma_host_ingress
   input  logic         scan_en,
   input  logic         core_busy,
   input  logic         cfg_in_reset,
+  input  logic         core_both_clear,
 
   // descriptor write handshake with the cfg domain
   input  logic         desc_start_toggle,
@@ -175,10 +176,10 @@ module fma_host_ingress
 
   // Descriptor start copy. It has no plain core reset, so a commit is never lost or
   // taken twice. A core reset rewinds it to the done toggle, so a descriptor write cut
-  // by the reset is taken again, and with both domains in reset it clears as the
-  // cfg side does.
+  // by the reset is taken again, and a reset of both domains clears it as the cfg side
+  // clears the start toggle.
   always_ff @(posedge clk) begin
-    if (!rst_n && cfg_reset_seen) begin
+    if (core_both_clear) begin
       desc_copy <= 1'b0;
     end else if (!rst_n) begin
       desc_copy <= desc_done_toggle;

@@ -10,7 +10,7 @@ module fma_packet_builder
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         core_busy,
-  input  logic         cfg_in_reset,
+  input  logic         core_both_clear,
 
   // drain queue head
   input  logic         q_head_valid,
@@ -124,6 +124,9 @@ module fma_packet_builder
   logic [PARK_ENTRIES-1:0] entry_tracking;
   logic [PARK_ENTRIES-1:0] entry_unknown;
   logic [1:0]              entry_age [PARK_ENTRIES];
+  logic [PARK_ENTRIES-1:0] entry_strict;
+  logic [7:0]              entry_strict_node [PARK_ENTRIES];
+  logic [PARK_ENTRIES-1:0] entry_open;
 
   // list links and attribute halves
   logic [7:0]              line_next [BUFFER_LINES];
@@ -296,8 +299,26 @@ module fma_packet_builder
     end
   end
 
+  // A window whose wait has ended drains its list before it takes new items. A request that
+  // need not wait then holds at the queue head instead of joining, so the list empties, the
+  // entry ends and the window goes back to one request a cycle. Without this the list keeps
+  // taking one request a cycle and never drains faster than its wakes. Items that must wait,
+  // and syncs and descriptor writes, still join.
+  logic q_hold;
+
+  always_comb begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      entry_open[entry] = entry_state[entry] == ENTRY_PARKED
+                       && !entry_empty[entry]
+                       && !entry_strict[entry]
+                       && (entry_ready[entry]
+                           || !(entry_head_wait[entry] || (entry_flag[entry] && slot_waiting[entry_flag_slot[entry]])));
+    end
+  end
+
+  assign q_hold = is_request(q_head_kind) && !q_may_park && |(q_entry_match & entry_open);
   assign wake_launch = wake_valid && !p1_hold;
-  assign q_join = q_head_valid && !core_busy && q_hit && !q_direct && !q_track_leave;
+  assign q_join = q_head_valid && !core_busy && q_hit && !q_direct && !q_track_leave && !q_hold;
   // A direct launch needs no check for room, because its own entry counts as reusable.
   assign q_launch = q_head_valid && !core_busy && !wake_launch && !p1_hold && !q_blocked && (!q_may_park || free_entry_valid);
   assign q_reserve = q_launch && !q_hit && q_may_park;
@@ -527,10 +548,12 @@ module fma_packet_builder
   );
 
   // The done toggle has no core reset, so a write finished before rst_n is never reported
-  // twice. It follows the start toggle only while both domains are in reset, because a write
-  // taken before a configuration reset alone still finishes afterwards.
+  // twice. Only a reset of both domains clears it, because a write taken before a reset of
+  // one domain alone still finishes afterwards.
   always_ff @(posedge clk) begin
-    if ((cfg_in_reset && !rst_n) || d1_desc_write) begin
+    if (core_both_clear) begin
+      desc_done_toggle <= 1'b0;
+    end else if (d1_desc_write) begin
       desc_done_toggle <= desc_start_toggle;
     end
   end
@@ -768,6 +791,38 @@ module fma_packet_builder
     end else if (link_valid) begin
       line_next[link_node[6:0]] <= link_next;
       line_next_wait[link_node[6:0]] <= link_wait;
+    end
+  end
+
+  // last node of each list that waits again
+  // A sync, or a request that waits for its own reason, can stop its list once more after it
+  // leaves. The entry keeps the last such node that joined, and forgets it when that node
+  // leaves P1, since the list behind it then holds nothing that waits.
+  logic join_strict;
+
+  assign join_strict = join_wait || (!q_pop_next && q_head_kind == QK_SYNC);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_strict <= '0;
+    end else begin
+      for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+        if (q_reserve && free_entry == ENTRY_BITS'(entry)) begin
+          entry_strict[entry] <= 1'b0;
+        end else if (entry_append[entry] && join_strict) begin
+          entry_strict[entry] <= 1'b1;
+        end else if (entry_pop[entry] && pop_head == entry_strict_node[entry]) begin
+          entry_strict[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (entry_append[entry] && join_strict) begin
+        entry_strict_node[entry] <= join_node;
+      end
     end
   end
 

@@ -8,8 +8,9 @@ module fma_response
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         cfg_in_reset,
   input  logic         core_busy,
+  input  logic         core_both_clear,
+  input  logic         core_reset_end,
 
   // response channel
   input  logic         rsp_valid,
@@ -57,15 +58,13 @@ module fma_response
   localparam int POINTER_BITS = $clog2(RSP_DEPTH);
 
   // reset epoch
-  // These two flops have no core reset, because the epoch must survive rst_n alone. It is
-  // cleared only while both resets are asserted and flips once per assertion of the core reset.
-  logic core_reset_seen;
-
+  // It has no core reset, because it must survive rst_n alone. A reset of both domains clears
+  // it, and any other core reset flips it once as the reset ends, inside the sweep, before any
+  // response is taken.
   always_ff @(posedge clk) begin
-    core_reset_seen <= !rst_n;
-    if (!rst_n && cfg_in_reset) begin
+    if (core_both_clear) begin
       stat_epoch <= 1'b0;
-    end else if (!rst_n && !core_reset_seen) begin
+    end else if (core_reset_end) begin
       stat_epoch <= !stat_epoch;
     end
   end

@@ -2500,7 +2500,8 @@ module contagem_fma_tb;
     status_error_percent = 0;
     assert_core_reset();
     wait_cycles(4);
-    cfg_expect(REG_STATUS, {29'd0, epoch, 2'b10}, "STATUS during the core reset");
+    // The epoch changes as the reset ends, so STATUS still shows the old one here.
+    cfg_expect(REG_STATUS, {29'd0, ~epoch, 2'b10}, "STATUS during the core reset");
 
     // a descriptor write made during the reset is carried out after the sweep
     start_descriptor(7, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h707, 8'h07, 18'h00700));
