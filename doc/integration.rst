@@ -157,8 +157,9 @@ AxLOCK       normal accesses only. The engine has no exclusive monitor and
              answers OKAY, which an exclusive access would take as a failure.
 AWCACHE      0b0001 (device, bufferable). The engine answers B once the beat is
              looked up, before the request leaves, and the bridge must pass that
-             B on and not answer earlier itself, because a sync covers only
-             beats whose B the engine has sent.
+             B on and not answer earlier itself, because a sync is certain to
+             cover a beat only if the B handshake of its burst at the engine
+             came at an earlier ``clk`` edge than the sync's AR handshake.
 ARCACHE      0b0000 (device, non-bufferable). A sync must reach the engine and
              must not be answered by the interconnect.
 AxPROT       not checked. The bridge must keep unprivileged or non-secure
@@ -263,7 +264,9 @@ domain. Both are active low, are asserted asynchronously and are released
 inside the block through two-flop synchronizers. Logic behind them resets on
 clock edges, so the clocks must run while a reset is held. Hold each reset
 for at least four cycles of its own clock. No port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. The AXI4-Lite master must be reset with
+``cfg_rst_n``, as the host bridge is with ``rst_n``, and keep AWVALID, WVALID
+and ARVALID low while it is asserted.
 
 At power-up, assert both resets together with the clocks running, and keep
 them overlapping for at least four ``cfg_clk`` cycles. That clears the reset

@@ -180,8 +180,10 @@ Each beat is one store. INCR beat i goes to the line of
 aligned down to the transfer size. FIXED beats all go to the line of
 ``awaddr``. ``host_awsize`` may be 0 to 6. WRAP and reserved bursts are taken
 beat by beat and dropped. A beat whose strobes are all zero is looked up but
-stores nothing. It neither opens nor merges nor closes a line, because an
-empty put carries nothing and an unstrobed get or atomic has no return address.
+stores nothing. An empty put carries nothing and an unstrobed get or atomic
+has no return address, so such a beat reaches no line. It neither opens nor
+merges nor closes one, and it does not count as touching a line for the idle
+close or for the least recently written order.
 
 A beat is dropped when its window is disabled (enable bit 0, or operation 3).
 A window is disabled after ``rst_n`` until its descriptor is written again.
@@ -218,14 +220,14 @@ this hold an acknowledgement of a later put could be counted in place of an
 earlier put's, and the sync could return with that earlier put still in
 flight.
 
-Up to 8 syncs can be outstanding. ``host_arready`` is 0 while all 8 are in
-use. R beats return in the order their ARs were accepted, for all IDs together
-(which meets the AXI4 rule for one ID), so a sync that has finished waits
-behind all older ones.
+Up to 8 syncs can be outstanding, each from its AR handshake to its R
+handshake. ``host_arready`` is 0 while all 8 are in use. R beats return in the
+order their ARs were accepted, for all IDs together (which meets the AXI4 rule
+for one ID), so a sync that has finished waits behind all older ones.
 
 A sync covers at least every beat of its window whose burst had its B
-response sent before the sync's AR handshake. Whether a beat still inside the
-engine at that handshake is covered is free.
+handshake at an earlier ``clk`` edge than the sync's AR handshake. Whether a
+beat still inside the engine at that handshake is covered is free.
 
 A testbench can check a sync on window w that returns N as follows, where a
 counted response is one that was not dropped:
@@ -373,17 +375,20 @@ Write combining
 
 A put store hits an open line when its window and line index match, and its
 strobed bytes are merged in. Where two stores to one line overlap, the later
-store's bytes win. A store that misses takes a free buffer line. When all
-``OPEN_LINES`` open lines are in use, the least recently written one closes
-first. ``OPEN_LINES`` is a parameter of the RTL (16 in the base revision),
-and the testbench reads it from there.
+store's bytes win. A store that misses takes a free buffer line. When a store
+that opens a line finds all ``OPEN_LINES`` open lines in use, the least
+recently written one closes first. A full-line store that misses, a get and an
+atomic open no line, so they close none to make room. ``OPEN_LINES`` is a
+parameter of the RTL (16 in the base revision), and the testbench reads it
+from there.
 
 An open line closes when:
 
 * a store fills all 64 of its bytes,
 * no store has touched it for between T and 2T cycles, where T is
   CONTROL[15:0] (T = 0 turns idle closing off),
-* it is the least recently written line and another store needs room,
+* it is the least recently written line and a store that opens a line finds
+  all open lines in use,
 * a sync, a get, an atomic or a descriptor write of its window arrives,
 * in an ordered or fenced window, a store to any other line of the window
   arrives (see below),
@@ -411,9 +416,9 @@ Relaxed
 
 Ordered
   A put merges only into the youngest open line of its window. Any other
-  store closes the open lines of the window, oldest first, and then allocates. So
-  an ordered window has at most one open line and its puts leave in store
-  order. The header asks for minimal in-order routing.
+  store closes the open lines of the window, least recently written first, and
+  then allocates. So an ordered window has at most one open line and its puts
+  leave in store order. The header asks for minimal in-order routing.
 
 Fenced
   As ordered, and a request issues only once every earlier request of its
@@ -458,9 +463,9 @@ to ``0x0120_0F80`` (line 0x3E) is an ordinary put.
 While a window's signal line is open, it is the only open line of that window,
 in every ordering mode:
 
-* A signal store closes every other open line of its window first, oldest
-  first and one a cycle, and then allocates the signal line. If the signal line
-  is already open it merges, like any store.
+* A signal store closes every other open line of its window first, least
+  recently written first and one a cycle, and then allocates the signal line.
+  If the signal line is already open it merges, like any store.
 * A store of the window to any other line closes the open signal line first
   and then allocates.
 
@@ -565,8 +570,8 @@ windows, whether or not they share completion counter words (for example
 windows 1 to 16, or windows 0, 4, 8 and so on to 60). The base revision is
 measured with its own mix of windows 1 to 16, of which 1 to 12 are relaxed,
 13 to 15 ordered and 16 fenced. Each INCR burst goes to a random window, 80%
-of them to the relaxed windows and 19.2% to the ordered ones with 1 to 4 full
-lines, and 0.8% to the fenced window with one line, so the fenced window
+of them to the relaxed windows and 19.2% to the ordered ones, each of 1 to 4
+full lines, and 0.8% to the fenced window with one line, so the fenced window
 stores about once in 300 cycles at random. Each request is acknowledged 16 to
 64 cycles after it leaves, with 32 request credits in the fabric. A fenced
 window keeps up only while it stores less often than once per round trip,
@@ -616,10 +621,11 @@ Address  Name               Access  Reset       Content
 
 STATUS, DROPPED, OUTSTANDING and REMOTE_ERRORS show core state, so
 ``cfg_rst_n`` does not change them (see Resets). Unused register bits read 0.
-RO/WC registers are cleared by any write, whatever
-its data and strobes, and a read accepted after that write's B response
-returns the cleared count plus any counts since. STATUS reads 0x2 or 0x6 while
-the core is in reset or sweeping, and 0x0 or 0x4 once it runs.
+DESC_CTRL_* and DESC_ADDR_* read back all 32 bits as written, including
+reserved bits and the bits that a revision ignores. RO/WC registers are
+cleared by any write, whatever its data and strobes, and a read accepted after
+that write's B response returns the cleared count plus any counts since.
+STATUS[1] reads 1 while the core is in reset or sweeping, and 0 once it runs.
 
 The metal revision counts the changes made in metal alone after a release.
 It is 0 in releases 1.0 to 1.3 and 1 in release 1.4, so ID reads 0x464D4101
@@ -731,13 +737,17 @@ before their first transfer.
 * After release, a 64-cycle sweep clears all issue and completion counts.
   While the core is in reset or sweeping, ``host_awready``, ``host_wready``
   and ``host_arready`` are 0, ``host_bvalid``, ``host_rvalid`` and
-  ``req_valid`` are 0, ``rsp_credit`` is not raised, and STATUS[1] reads 1.
+  ``req_valid`` are 0, and ``rsp_credit`` is not raised.
   The host ready signals rise at most 80 ``clk`` cycles after ``rst_n``
   rises, and the 8 response credits follow.
 * The configuration port keeps working. A DESC_COMMIT written during the
   reset or sweep is carried out after the sweep, and its B response waits for
   it. A descriptor write that the core had started when ``rst_n`` came is
-  redone from the start after the sweep.
+  redone from the start after the sweep. The ports cannot show whether the
+  core had finished a commit before the reset, so a DESC_COMMIT whose B
+  response comes after ``rst_n`` falls leaves its window either disabled or
+  set up with the new descriptor, and software must write that descriptor
+  again.
 
 ``cfg_rst_n`` alone resets the configuration domain:
 
@@ -780,9 +790,11 @@ Where requests meet
    * - A descriptor write and traffic to its window
      - Each request uses the old descriptor or the new one, never a mix. Once
        a request of the window uses the new one, every later one does. Beats
-       whose B came before the DESC_COMMIT handshake use the old one, and
-       beats accepted after its B response use the new one. Requests on the
-       old descriptor may still be waiting for credit when that B is sent.
+       whose B response was valid at or before the ``clk`` edge of the later
+       of the DESC_COMMIT AW and W handshakes use the old one, and beats whose
+       AW and W handshakes both come after ``cfg_axi_bvalid`` rises for the
+       commit use the new one. Requests on the old descriptor may still be
+       waiting for credit when ``cfg_axi_bvalid`` rises.
    * - A descriptor write and a parked request of its window
      - The write joins the parked list and writes the address word only after
        the parked requests have issued.
@@ -799,8 +811,9 @@ Where requests meet
        window's open line first, so store order holds.
    * - A signal store while other lines of its window are open (final
        revision)
-     - The other lines close first, oldest first and one a cycle, then the
-       signal line is allocated. Each of them leaves before the signal put.
+     - The other lines close first, least recently written first and one a
+       cycle, then the signal line is allocated. Each of them leaves before
+       the signal put.
    * - A store to another line while the signal line of its window is open
        (final revision)
      - The signal line closes first, then the store allocates. The store's
@@ -858,7 +871,8 @@ Where requests meet
    * - A configuration access during a core reset
      - Accepted. A DESC_COMMIT is carried out after the sweep.
    * - A configuration access during a configuration reset
-     - Not accepted, the ready signals are low.
+     - Not accepted. The ready signals are low from the first ``cfg_clk``
+       edge of the reset.
    * - A response with a stale epoch or a free tag
      - Dropped, counted in DROPPED, and its credit is returned.
    * - A get or atomic while all tags are in use

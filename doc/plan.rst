@@ -154,9 +154,10 @@ Write combining
 The tracker holds ``OPEN_LINES`` open lines, each with its window, line
 index, buffer line, valid mask, ordering mode and idle age. At I2 a put store
 is compared with all open lines. A hit merges, and a miss takes a buffer
-line from the free map of 128 and, when all open lines are in use, closes the
-least recently written one to make room. A get or atomic takes a buffer line
-of its own and closes at once.
+line from the free map of 128. A miss that opens a line closes the least
+recently written one to make room when all open lines are in use. A full-line
+miss, a get or an atomic opens no line. It takes a buffer line of its own and
+closes at once.
 
 In ordered and fenced windows a put merges only into the window's youngest
 open line, and any other store closes the window's open line before it
