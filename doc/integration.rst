@@ -296,13 +296,15 @@ Each reset may be asserted alone, in the middle of traffic:
 Responses still in the fabric when ``rst_n`` comes are not reset with it.
 They come back with the old epoch and are dropped and counted. The epoch is
 one bit, so a response from before a core reset must be delivered or lost
-before the next core reset begins, since the epoch changes back in its first
-cycle. In practice the fabric must deliver such responses after the first
-reset's counter sweep and before the next ``rst_n``, or discard them in its
-own reset. Reset both domains together only when the fabric holds no response
-for the engine, as at power-up, because that clears the epoch instead of
-changing it. Core and configuration resets that overlap for any time count as
-a reset of both.
+before the next core reset begins, since no response is taken during that
+reset and the epoch changes back as it ends. In practice the fabric must deliver such responses after the first reset's
+counter sweep and before the next ``rst_n``, or discard them in its own reset.
+Reset both domains together only when the fabric holds no response for the
+engine, as at power-up, because that clears the epoch instead of changing it.
+Resets whose low times at the pins overlap by at least 2 ``clk`` cycles count
+as a reset of both. To reset one domain alone, keep the other reset high from
+3 ``clk`` cycles before it falls until 3 ``clk`` cycles after it rises.
+Between these the block treats the pair as either, consistently.
 
 Power
 -----

@@ -522,10 +522,21 @@ relaxed one would (12 in the base revision and 11 in the final, run t2).
 
 In the base revision a woken request goes ahead of the queue head. A turn
 wakes one item, and an entry is picked again only once its last item has
-left P1, so a window's list drains at one item in 6 cycles. In the final
-revision a woken request waits for a cycle in which the queue head does not
-need the read ports, or at most 64 cycles, and the rest of its window's turn
-then follows at one request a cycle.
+left P1, so a window's list drains at one item in 6 cycles. Once the window's
+wait has ended and nothing left in its list must wait again (no sync and no
+request with a wait of its own), a request of the window that need not wait
+stays at the head of the drain queue instead of joining the list, and the
+items behind it wait with it, until the list has drained and the entry has
+ended. The window then takes one request a cycle. For example, after a sync
+on a window that takes a full-line store every cycle, the stores that arrived
+during the sync's wait leave at one in 6 cycles, and from then on the window
+runs at one a cycle.
+
+In the final revision a woken request waits for a cycle in which the queue
+head does not need the read ports, or at most 64 cycles, and the rest of its
+window's turn then follows at one request a cycle. A turn ends after 16 items
+only while another parked window can go on, so a window whose stores keep
+joining its list after its wait has ended still takes one request a cycle.
 
 After a fenced request of a window issues as the last item of its entry, the
 entry stays and follows the window's acknowledgements. The window's next
@@ -538,15 +549,16 @@ the fenced request that the entry launched has issued.
 When several parked windows can go on at once, they take turns, starting
 from the window after the one that went last. In the base revision a turn
 wakes one item. In the final revision a turn takes at most 16 items of its
-window, which wait for a free cycle as above, or go one a cycle after the
-first has waited 64 cycles, or one in two cycles while get or atomic
-responses arrive every cycle, so a turn takes at most 100 cycles. A request
-that can leave waits for at most one turn of each other parked window. With
-all 16 entries in use, the first request of a window's list leaves at most
-264 cycles after it parked in the base revision and at most 1,794 cycles in
-the final revision, whatever the traffic, provided that the window's earlier
-requests are acknowledged and credits come. Later items of the list follow
-at the rates above.
+window while another window can go on, which wait for a free cycle as above,
+or go one a cycle after the first has waited 64 cycles, or one in two cycles
+while get or atomic responses arrive every cycle, so a turn takes at most 100
+cycles. A request that can leave waits for at most one turn of each other
+parked window. With all 16 entries in use, the first request of a window's
+list leaves at most 264 cycles after it parked in the base revision and at
+most 1,794 cycles in the final revision, whatever the traffic, provided that
+the window's earlier requests are acknowledged and credits come. Later items
+of the list follow at the rates above, and a request that the base revision
+holds at the queue head leaves right after the last of them.
 
 Full-line latency and rate
 --------------------------
@@ -599,8 +611,8 @@ registers ``cfg_axi_wstrb`` is honored per byte.
 =======  =================  ======  ==========  ================================================
 Address  Name               Access  Reset       Content
 =======  =================  ======  ==========  ================================================
-0x0000   ID                 RO      constant    [3:0] revision (1 base, 2 final), [7:4] metal
-                                                revision, [31:8] 0x464D41
+0x0000   ID                 RO      constant    [3:0] revision (1 base, 2 final), [7:4] register
+                                                set, [31:8] 0x464D41
 0x0004   CONTROL            RW      0x00000040  [15:0] idle close time T in cycles
 0x0008   STATUS             RO      none        [0] descriptor write busy, [1] core in reset or
                                                 counter sweep, [2] reset epoch
@@ -627,10 +639,11 @@ cleared by any write, whatever its data and strobes, and a read accepted after
 that write's B response returns the cleared count plus any counts since.
 STATUS[1] reads 1 while the core is in reset or sweeping, and 0 once it runs.
 
-The metal revision counts the changes made in metal alone after a release.
-It is 0 in releases 1.0 to 1.3 and 1 in release 1.4, so ID reads 0x464D4101
-and 0x464D4102 up to release 1.3, and 0x464D4111 and 0x464D4112 in release
-1.4. Releases before 1.4 read REMOTE_ERRORS[17:16] as 0.
+ID[7:4] counts the changes to the register set after the first release. It
+is 0 in releases 1.0 to 1.3 and 1 from release 1.4, which added
+REMOTE_ERRORS[17:16] in metal alone, so ID reads 0x464D4101 and 0x464D4102 up
+to release 1.3, and 0x464D4111 and 0x464D4112 from release 1.4. Releases
+before 1.4 read REMOTE_ERRORS[17:16] as 0.
 
 REMOTE_ERRORS[17:16] holds the status (1, 2 or 3) of the last error response,
 so software can tell which error it was. An error response is one with a
@@ -695,18 +708,28 @@ Reset epoch
 -----------
 
 The engine keeps a one-bit epoch, sends it in each header and compares it
-with each response. The epoch changes on the first ``clk`` cycle of each
-core reset, so responses to requests sent before an ``rst_n`` alone are
-recognized and dropped. In any cycle in which both the core and the
-configuration domain are in reset, the epoch is cleared to 0. STATUS[2] reads
-the current epoch.
+with each response. After an ``rst_n`` alone the epoch changes once, at the
+sixth ``clk`` edge after ``rst_n`` rises (the fourth after the synchronizer
+releases the core), inside the counter sweep and before any response is
+taken, so responses to requests sent before the reset are recognized and
+dropped. A reset of both domains clears the epoch to 0 instead, within a few
+cycles of the start of the overlap. STATUS[2] reads the current epoch. It
+shows the old epoch while ``rst_n`` is low, and the new one in every read
+accepted 8 or more ``clk`` cycles after the sweep begins.
+
+The synchronizers see each reset a few cycles late, so the block cannot
+follow the pins exactly. Two resets whose low times at the pins overlap by
+at least 2 ``clk`` cycles always count as a reset of both domains. Two
+resets in which the later one falls at least 3 ``clk`` cycles after the
+earlier one has risen always count as two separate resets. Between these,
+either can happen, and the whole block then acts on the same outcome: the
+toggles of the descriptor handshake and of the register clears and the epoch
+are all set by one decision inside the block.
 
 One bit cannot tell an epoch from the one two resets back. Responses from
 before a reset must therefore be delivered or lost before the next core reset
 begins, and a reset of both domains is allowed only with no response of the
-engine in the fabric (as at power-up). Core and configuration resets that
-overlap for any time count as a reset of both domains, because the epoch is
-cleared in the overlap.
+engine in the fabric (as at power-up).
 
 Resets
 ------
@@ -767,7 +790,8 @@ before their first transfer.
 
 Both resets together reset the whole block, and the epoch becomes 0. A
 descriptor write in progress is lost with its B response. This is the
-power-up reset.
+power-up reset. Reset epoch above says when two resets count as one reset of
+both.
 
 Where requests meet
 -------------------

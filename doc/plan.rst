@@ -57,6 +57,8 @@ Module                   Instance                Job
 ``fma_cfg``              ``u_cfg``               AXI4-Lite slave and registers on ``cfg_clk``
 ``fma_reset_sync``       ``u_reset_sync_core``,  reset synchronizers
                          ``u_reset_sync_cfg``
+``fma_reset_join``       ``u_reset_join``        the one decision that two resets were a reset
+                                                 of both domains
 =======================  ======================  ===============================================
 
 Macros, clock gates and synchronizers sit behind the wrappers
@@ -299,6 +301,16 @@ Base revision
   reservation, which needs the cycle's one attribute write. The base has no
   probe lane, no issue-count lane buffer and no pairing.
 
+  A list drains at one item in 6 cycles, while its window's stores can
+  arrive one a cycle, so a window whose wait has ended must stop feeding its
+  list. Once the entry is parked, its head need not wait and no later item of
+  its list can stop it again (a sync or an item with a wait of its own), a
+  request of that window that need not wait stays at the queue head instead of
+  joining. The list drains, the entry ends and the window goes on at one
+  request a cycle. The queue behind the held request waits too, which costs up
+  to 6 cycles an item of the list once. Each entry keeps the last list node
+  that could stop it, and forgets it when that node leaves P1.
+
 Final revision
   A request that must always wait (a fenced request or a signal put) reserves
   its entry at the queue head and goes down D1 to P1 as a probe that reads
@@ -323,9 +335,12 @@ Final revision
   While the item being read for a list is a request and the next item need
   not wait (no fence, no signal, no sync holding the entry), the next item
   follows it into the wake pipeline with the count plus one, so a list drains
-  at one item a cycle. A turn takes at most 16 items, and the entry then waits
-  for its next turn behind the other ready entries, so a window whose list
-  keeps growing cannot hold the others off.
+  at one item a cycle. A turn takes at most 16 items while another entry is
+  ready, and the entry then waits for its next turn behind the other ready
+  entries, so a window whose list keeps growing cannot hold the others off.
+  With no other entry ready the turn goes on, so a window whose stores keep
+  joining its list after its wait has ended still leaves at one request a
+  cycle.
 
   A word of the issue counter holds four windows, and a request that takes
   its count from its entry has not read its word, so every issue writes only
@@ -439,9 +454,24 @@ so all other flops can be scan flops. ``test_mode`` bypasses the
 synchronizers, so scan controls the resets directly. ``rst_n`` is shared with
 the host bridge and the fabric ports, so both ends of each credit channel
 reset together. Responses still in the network do not, which is why the
-headers carry the reset epoch. The epoch changes on the first cycle of each
-core reset, and is cleared only while both domains are in reset. What each
-reset alone does at the ports is given in the interface specification.
+headers carry the reset epoch. What each reset alone does at the ports is
+given in the interface specification.
+
+A few registers survive a reset of one domain: the descriptor and clear
+toggles on ``cfg_clk``, their copies in the core, and the epoch. They must
+all agree on whether two resets were one reset of both domains, and the
+synchronized resets fall asynchronously, so no flop of them may compare a
+reset with a delayed copy of itself. ``fma_reset_join`` takes each
+synchronized reset through two flops of its own clock and sets one
+``cfg_clk`` flop when the configuration logic is still in reset at an edge
+where the core is in reset or has just left it. The configuration side clears
+its toggles while it is in reset, or at the first edge after its release,
+when no commit can yet have been taken. The core side reads the decision up
+to the fourth ``clk`` edge after its release, the last one that the flop can
+still be set by, and there its copies and the epoch take their final values:
+0 after a reset of both, and otherwise the copy rewound to the done toggle
+and the epoch flipped once. All of this happens inside the counter sweep, so
+no response or descriptor write meets a value that is still changing.
 
 Clock tree
 ----------
