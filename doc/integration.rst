@@ -450,8 +450,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of a revision into ``build/<revision>/views``
-from its signed-off layout (``VARIANT=base-metal`` or ``VARIANT=final-metal``
-for release 1.4, ``VARIANT=base`` or ``VARIANT=final`` for release 1.3). It never
+from its signed-off layout (``VARIANT=base`` or ``VARIANT=final``). It never
 rebuilds the layout. ``make read-views`` then reads each view once as the
 chip would, and fails if a view does not match the layout.
 

@@ -530,7 +530,9 @@ items behind it wait with it, until the list has drained and the entry has
 ended. The window then takes one request a cycle. For example, after a sync
 on a window that takes a full-line store every cycle, the stores that arrived
 during the sync's wait leave at one in 6 cycles, and from then on the window
-runs at one a cycle.
+runs at one a cycle. A window whose list still holds a later sync keeps
+joining it, so in the base revision a window that syncs more often than its
+list can drain keeps the list, and its requests leave at one in 6 cycles.
 
 In the final revision a woken request waits for a cycle in which the queue
 head does not need the read ports, or at most 64 cycles, and the rest of its

@@ -212,7 +212,8 @@ entry stays with them.
 The reservation at the queue head is what keeps parking free of deadlock.
 Without it, a seventeenth window could reach P1 with no entry left, stop the
 pipeline, and keep the parked windows from ever being woken through D1. Parking
-stalls the queue only while no entry is free.
+stalls the queue while no entry is free, and in the base revision while a
+request waits for its window's list to drain (see Base revision below).
 
 A sync enters the drain queue as a marker behind its window's lines. At P1,
 after any parked requests of the window, it records the issue count of the
@@ -309,7 +310,12 @@ Base revision
   joining. The list drains, the entry ends and the window goes on at one
   request a cycle. The queue behind the held request waits too, which costs up
   to 6 cycles an item of the list once. Each entry keeps the last list node
-  that could stop it, and forgets it when that node leaves P1.
+  that could stop it, and forgets it when that node leaves P1. A tracking
+  entry has no list and never holds a request; every request of a fenced
+  window must wait, so it joins or launches from the entry as before. A
+  window whose list always holds a sync, because it syncs more often than its
+  list drains, never gets the hold, and its list drains at one item in 6
+  cycles; a faster wake path costs the base about 8% of its logic (run t1).
 
 Final revision
   A request that must always wait (a fenced request or a signal put) reserves
@@ -463,10 +469,15 @@ all agree on whether two resets were one reset of both domains, and the
 synchronized resets fall asynchronously, so no flop of them may compare a
 reset with a delayed copy of itself. ``fma_reset_join`` takes each
 synchronized reset through two flops of its own clock and sets one
-``cfg_clk`` flop when the configuration logic is still in reset at an edge
-where the core is in reset or has just left it. The configuration side clears
-its toggles while it is in reset, or at the first edge after its release,
-when no commit can yet have been taken. The core side reads the decision up
+``cfg_clk`` flop at an edge where the configuration logic's own reset and its
+two-flop copy both show it in reset and the core's two-flop copy shows the
+core in reset or within two edges of its release. The flop is therefore never
+set after the configuration logic has left reset. The configuration side
+clears its toggles while it is in reset, or at the first edge after its
+release when the flop was set at the last edge of the reset; no commit can
+yet have been taken there. The flop clears at the first ``cfg_clk`` edge at
+which the core's copies show no reset for three edges and the flop has been
+set for at least one edge, so both sides have read it. The core side reads the decision up
 to the fourth ``clk`` edge after its release, the last one that the flop can
 still be set by, and there its copies and the epoch take their final values:
 0 after a reset of both, and otherwise the copy rewound to the done toggle
@@ -1069,6 +1080,14 @@ revisions (scan shift through every chain with the used spare flops in
 their chains, the four-state reset check, the floorplan check, the pin table
 and, for the final revision, the pin match against the base revision of the
 same release), with the GDS layer comparison and the hand-off views.
+
+Release 1.5 changes the reset logic and the parking of both revisions (see
+Clocks and resets and the parking sections), which no spare cell can carry,
+so both revisions are synthesized and laid out again from the RTL, in the
+same outline and with every pin kept. Its ``rtl/`` and ``eco/rtl.patch``
+carry release 1.4's field and ID, so the metal patches no longer apply to
+them. ``eco/metal/`` and ``flow/metal.tcl`` stay as the record of release
+1.4 and build only at its commit, e8e28e8.
 
 Verification
 ------------
