@@ -61,9 +61,9 @@
       "+test=workload",
       "+test=latency +then=fence_tracking,remote_saturation",
       "+test=reset_core +then=stalled_wake,remote_resets",
-      "+test=reset_cfg +then=count_lanes",
-      "+test=sync +then=idle_read",
-      "+test=fence",
+      "+test=reset_cfg +then=count_lanes,reset_overlap",
+      "+test=sync +then=idle_read,sync_stream",
+      "+test=fence +then=epoch_race",
       "+test=ordered +then=join_in_flight,remote_pairs",
       "+test=credits +then=credit_pairs",
       "+test=descriptor +then=busy_head,remote_status",

@@ -61,9 +61,9 @@
       "+test=workload",
       "+test=latency +then=fence_tracking,remote_clear",
       "+test=reset_core +then=turn_cap,stalled_wake,remote_resets",
-      "+test=reset_cfg +then=count_lanes",
-      "+test=sync +then=idle_read",
-      "+test=fence +then=wake_turns",
+      "+test=reset_cfg +then=count_lanes,reset_overlap",
+      "+test=sync +then=idle_read,sync_stream",
+      "+test=fence +then=wake_turns,epoch_race",
       "+test=ordered +then=combining,join_in_flight,remote_pairs",
       "+test=credits +then=credit_pairs,remote_saturation",
       "+test=descriptor +then=busy_head,remote_status",

@@ -447,6 +447,8 @@ module contagem_fma_tb;
   int fabric_depth = 16;
   int credits_to_return = 0;
   int credits_withheld = 0;
+  int credit_delay_max = 0;
+  int credits_delayed[$];
   int engine_credits = 0;
   int fabric_drain_percent = 100;
   int fabric_start_edge = 0;
@@ -569,6 +571,7 @@ module contagem_fma_tb;
     engine_credits = 0;
     credits_to_return = fabric_depth;
     credits_withheld = 0;
+    credits_delayed.delete();
     rsp_credits = 0;
     rsp_credit_pulses = 0;
     responses_sent = 0;
@@ -1553,7 +1556,15 @@ module contagem_fma_tb;
       make_response(request, edge_now);
       if (credits_withheld > 0) begin
         credits_withheld = credits_withheld - 1;
+      end else if (credit_delay_max > 0) begin
+        credits_delayed.push_back(edge_now + random_range(1, credit_delay_max));
       end else begin
+        credits_to_return = credits_to_return + 1;
+      end
+    end
+    for (int i = credits_delayed.size() - 1; i >= 0; i--) begin
+      if (credits_delayed[i] <= edge_now) begin
+        credits_delayed.delete(i);
         credits_to_return = credits_to_return + 1;
       end
     end
@@ -2193,6 +2204,7 @@ module contagem_fma_tb;
   function automatic void restore_agents();
     fabric_depth = 16;
     fabric_drain_percent = 100;
+    credit_delay_max = 0;
     delay_min = 8;
     delay_max = 60;
     status_error_percent = 0;
@@ -5254,6 +5266,417 @@ module contagem_fma_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // A sync in a stream, resets close together and the epoch's race
+  // ---------------------------------------------------------------------------
+
+  // The host stores a full line a cycle, and after STREAM_LEAD cycles syncs window 16 while the
+  // stores go on. Credits and acknowledgements are ample, so once the sync has returned the
+  // engine must take one write a cycle again.
+  localparam int STREAM_LEAD = 2000;
+  localparam int STREAM_SETTLE = 500;
+  localparam int STREAM_MEASURE = 2000;
+  localparam int STREAM_SYNC_LIMIT = 2000;
+
+  task automatic stream_sync_round(string what, bit [1:0] order, int last_window);
+    int lead_handshakes;
+    int returned_before;
+    int ar_cycle;
+    int r_edge;
+    int accepted;
+    for (int w = 16; w <= last_window; w++) begin
+      write_descriptor(w, make_ctrl(OP_PUT, order, 2'd0), make_address(12'(12'h600 + w), 8'(w), 18'(w * 4096)));
+    end
+    wait_cycles(10);
+
+    stream_start(16, last_window, 0);
+    lead_handshakes = w_handshakes;
+    stream_cycles(STREAM_LEAD);
+    note($sformatf("%s: %0d writes taken in the %0d cycles before the sync", what, w_handshakes - lead_handshakes, STREAM_LEAD));
+
+    // the sync, with the stores going on
+    returned_before = syncs_returned;
+    sync_window(16, 8'h16);
+    ar_cycle = cycle;
+    while (syncs_returned == returned_before) begin
+      if (cycle - ar_cycle > STREAM_SYNC_LIMIT) begin
+        fail($sformatf("%s: the sync of window 16 has not returned %0d cycles after it was offered", what, cycle - ar_cycle));
+      end
+      stream_cycles(1);
+    end
+    r_edge = cycle + 1;
+    note($sformatf("%s: the sync returned %0d, R handshake %0d cycles after the AR was offered", what, last_sync_count, r_edge - ar_cycle));
+
+    // the rate, from STREAM_SETTLE cycles after the R handshake
+    stream_cycles(STREAM_SETTLE - 1);
+    accepted = w_handshakes;
+    stream_cycles(STREAM_MEASURE);
+    accepted = w_handshakes - accepted;
+    $display("sync_stream %s: writes_per_cycle %0.3f over %0d cycles from %0d cycles after the sync returned", what,
+             real'(accepted) / real'(STREAM_MEASURE), STREAM_MEASURE, STREAM_SETTLE);
+    if (accepted < STREAM_MEASURE) begin
+      fail($sformatf("%s: %0d writes taken in %0d cycles from %0d cycles after the sync returned, below one a cycle", what, accepted,
+                     STREAM_MEASURE, STREAM_SETTLE));
+    end
+    stream_stop();
+    wait_engine_idle();
+  endtask
+
+  task automatic test_sync_stream();
+    cycle_limit = 20000;
+    fabric_set_depth(63);
+    credit_delay_max = 2;
+    delay_min = 19;
+    delay_max = 39;
+    power_on();
+    stream_sync_round("relaxed window 16", RELAXED, 16);
+    stream_sync_round("ordered window 16", ORDERED, 16);
+    stream_sync_round("relaxed windows 16 and 17", RELAXED, 17);
+    finish_test();
+  endtask
+
+  // Reset pins change a quarter period after a rising edge of clk, away from both clocks' edges.
+  task automatic quarter_past_edge();
+    @(posedge clk);
+    #(period_ns * 0.25);
+  endtask
+
+  // both resets for five cycles of cfg_clk, released together, as at power-up
+  localparam int BOTH_RESET_CYCLES = 10;
+
+  task automatic reset_both();
+    wait_network_empty();
+    quarter_past_edge();
+    assert_core_reset();
+    assert_cfg_reset();
+    epoch = 1'b0;
+    repeat (BOTH_RESET_CYCLES) begin
+      @(posedge clk);
+    end
+    #(period_ns * 0.25);
+    release_core_reset();
+    release_cfg_reset();
+    wait_core_ready();
+  endtask
+
+  // every staging register of a descriptor, without DESC_COMMIT
+  task automatic stage_descriptor(int window, bit [63:0] ctrl, bit [127:0] address);
+    cfg_write(REG_DESC_WINDOW, window);
+    cfg_write(REG_DESC_CTRL_LO, ctrl[31:0]);
+    cfg_write(REG_DESC_CTRL_HI, ctrl[63:32]);
+    for (int i = 0; i < 4; i++) begin
+      cfg_write(REG_DESC_ADDR_0 + 16'(4 * i), address[32 * i +: 32]);
+    end
+  endtask
+
+  // rst_n low for RESET_PAIR_CYCLES clk cycles and cfg_rst_n low for as many, with cfg_rst_n
+  // falling offset cycles after rst_n rises. rst_n falls after a clk edge at which cfg_clk
+  // rises when phase is 1, and after one at which it falls when phase is 0.
+  localparam int RESET_PAIR_CYCLES = 8;
+
+  task automatic reset_pair(int offset, bit phase);
+    int core_fall;
+    int core_rise;
+    int cfg_fall;
+    int cfg_rise;
+    int first;
+    int last;
+    core_fall = 0;
+    core_rise = RESET_PAIR_CYCLES;
+    cfg_fall = core_rise + offset;
+    cfg_rise = cfg_fall + RESET_PAIR_CYCLES;
+    first = cfg_fall < core_fall ? cfg_fall : core_fall;
+    last = cfg_rise > core_rise ? cfg_rise : core_rise;
+
+    // cfg_clk toggles at every edge of clk, so the phase at the first change sets it at rst_n
+    quarter_past_edge();
+    if (cfg_clk != (phase ^ 1'((core_fall - first) % 2))) begin
+      quarter_past_edge();
+    end
+    for (int at = first; at <= last; at++) begin
+      if (at > first) begin
+        quarter_past_edge();
+      end
+      if (at == core_fall) begin
+        assert_core_reset();
+      end
+      if (at == cfg_fall) begin
+        assert_cfg_reset();
+      end
+      if (at == core_rise) begin
+        release_core_reset();
+      end
+      if (at == cfg_rise) begin
+        release_cfg_reset();
+      end
+    end
+  endtask
+
+  // One pair of resets after a power-up and one descriptor write, with or without a put's
+  // acknowledgement waiting in the fabric. Every check is made at the ports, and the epoch that
+  // STATUS[2] shows is returned.
+  localparam int OVERLAP_FIRST = -12;
+  localparam int OVERLAP_LAST = 12;
+  localparam int OVERLAP_OFFSETS = OVERLAP_LAST - OVERLAP_FIRST + 1;
+  localparam int COMMIT_LIMIT = 1000;
+
+  task automatic overlap_round(int offset, bit phase, bit stale, output bit epoch_after, output int dropped);
+    int store;
+    int offered;
+    int tag;
+    int request;
+    bit [31:0] value;
+    bit [63:0] ctrl;
+    bit [127:0] address;
+    string what;
+    what = $sformatf("cfg_rst_n falling %0d cycles after rst_n rises, rst_n falling as cfg_clk %s", offset, phase ? "rises" : "falls");
+    if (stale) begin
+      what = {what, ", an acknowledgement in the fabric"};
+    end
+
+    // setup, as at power-up
+    reset_both();
+    ctrl = make_ctrl(OP_PUT, RELAXED, 2'd0);
+    stage_descriptor(2, ctrl, make_address(12'h222, 8'h22, 18'h02200));
+    write_descriptor(2, ctrl, make_address(12'h222, 8'h22, 18'h02200));
+    if (stale) begin
+      hold_window[2] = 1'b1;
+      put_full(2, 0);
+      wait_store_sent(last_store);
+    end
+
+    note($sformatf("reset pair: %s", what));
+    reset_pair(offset, phase);
+
+    // DESC_WINDOW four cfg_clk cycles after cfg_rst_n rises, which is inside the sweep
+    while (cycle + 1 < cfg_release_cycle + 8) begin
+      tick();
+    end
+    cfg_write(REG_DESC_WINDOW, 32'd1);
+    cfg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b10) begin
+      fail($sformatf("%s: STATUS reads 0x%08h in the sweep, expected bit 1 set and bit 0, busy, clear with no descriptor write made",
+                     what, value));
+    end
+
+    // after the sweep
+    wait_core_ready();
+    cfg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS reads 0x%08h after the sweep, expected bits 1:0 clear", what, value));
+    end
+    epoch_after = value[2];
+    epoch = value[2];
+
+    // A staged descriptor of window 1 must not act before its commit, so the put before the
+    // commit is dropped with SLVERR. The commit must be answered and act.
+    ctrl = make_ctrl(OP_PUT, RELAXED, 2'd0);
+    address = make_address(12'(12'h300 + offset - OVERLAP_FIRST + (stale ? 32 : 0)), 8'h31, 18'h03100);
+    stage_descriptor(1, ctrl, address);
+    put_full(1, 0);
+    wait_host_idle();
+    start_descriptor(1, ctrl, address);
+    tag = last_tag;
+    offered = cycle;
+    while (!cfg_result_resp.exists(tag)) begin
+      if (cycle - offered > COMMIT_LIMIT) begin
+        fail($sformatf("%s: DESC_COMMIT of window 1 has no B response %0d cycles after it was offered", what, cycle - offered));
+      end
+      tick();
+    end
+    put_full(1, 1);
+    store = last_store;
+    wait_store_sent(store);
+    request = stores[store].request;
+    if (requests[request].version != window_version[1]) begin
+      fail($sformatf("%s: the put of window 1 left with an older descriptor", what));
+    end
+    wait_acked(request);
+
+    // the acknowledgement from before the pair is dropped only if the epoch changed
+    dropped = -1;
+    if (stale) begin
+      foreach (network[i]) begin
+        if (network[i].session < session) begin
+          network[i].held = 1'b0;
+        end
+      end
+      while (stale_left() > 0) begin
+        tick();
+      end
+      wait_cycles(COUNT_MARGIN);
+      cfg_read(REG_DROPPED, value);
+      dropped = int'(value);
+      if (value != {31'd0, epoch_after}) begin
+        fail($sformatf("%s: DROPPED reads %0d after the stale acknowledgement, with STATUS[2] %0d", what, value, epoch_after));
+      end
+
+      // A counted stale acknowledgement leaves the counts off, which the next power-up clears.
+      expected_dropped = int'(value);
+    end
+  endtask
+
+  task automatic test_reset_overlap();
+    bit epoch_plain[2][OVERLAP_OFFSETS];
+    bit epoch_stale[2][OVERLAP_OFFSETS];
+    int dropped[2][OVERLAP_OFFSETS];
+    int unused;
+    cycle_limit = 80000;
+    delay_min = 20;
+    delay_max = 40;
+    power_on();
+    for (int stale = 0; stale < 2; stale++) begin
+      for (int phase = 1; phase >= 0; phase--) begin
+        for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST; offset++) begin
+          if (stale) begin
+            overlap_round(offset, 1'(phase), 1'b1, epoch_stale[phase][offset - OVERLAP_FIRST], dropped[phase][offset - OVERLAP_FIRST]);
+          end else begin
+            overlap_round(offset, 1'(phase), 1'b0, epoch_plain[phase][offset - OVERLAP_FIRST], unused);
+          end
+        end
+      end
+    end
+
+    // table of outcomes
+    $display("reset_overlap: STATUS[2] after a pair of resets that follows a power-up (0 cleared, 1 changed)");
+    $display("  rst_n falls as cfg_clk       rises                                      falls");
+    $display("  offset  overlap   epoch  epoch, stale ack  stale ack      epoch  epoch, stale ack  stale ack");
+    for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST; offset++) begin
+      int index;
+      int cfg_fall;
+      int overlap;
+      index = offset - OVERLAP_FIRST;
+      cfg_fall = RESET_PAIR_CYCLES + offset;
+      overlap = (cfg_fall + RESET_PAIR_CYCLES < RESET_PAIR_CYCLES ? cfg_fall + RESET_PAIR_CYCLES : RESET_PAIR_CYCLES)
+                - (cfg_fall > 0 ? cfg_fall : 0);
+      $display("  %6d  %7d   %5d  %16d  %s        %5d  %16d  %s", offset, overlap > 0 ? overlap : 0,
+               int'(epoch_plain[1][index]), int'(epoch_stale[1][index]), dropped[1][index] == 1 ? "dropped" : "counted",
+               int'(epoch_plain[0][index]), int'(epoch_stale[0][index]), dropped[0][index] == 1 ? "dropped" : "counted");
+    end
+    note("offset: cycles from the rise of rst_n to the fall of cfg_rst_n; overlap: cycles with both pins low");
+    reset_both();
+    finish_test();
+  endtask
+
+  // rst_n alone while puts of window 3 wait for their acknowledgements in the fabric. The
+  // epoch must change, so the stale acknowledgements are dropped and a sync of window 3 waits
+  // for the acknowledgements of its own puts.
+  localparam int RACE_PUTS = 8;
+  localparam int RACE_ROUNDS = 2;
+
+`ifdef EPOCH_RACE
+  // For an RTL build with +define+EPOCH_RACE. The reset pin falls asynchronously, so a flop
+  // that samples it may take it one edge late or early. We set such an outcome by force around
+  // the first edge. EPOCH_RACE_RESPONSE names the two epoch flops of the response unit, the
+  // default the reset join's flop. Sign-off builds without it, because netlists have no such
+  // flops.
+`ifdef EPOCH_RACE_RESPONSE
+  task automatic race_before_fall(int round);
+  endtask
+
+  // Round 0 leaves the race's outcome core_reset_seen set and the epoch unchanged, and round 1
+  // leaves core_reset_seen clear, so that the epoch flips back at the next edge.
+  task automatic race_after_fall(int round);
+    bit held_epoch;
+    held_epoch = dut.u_response.stat_epoch;
+    if (round == 0) begin
+      force dut.u_response.core_reset_seen = 1'b1;
+      force dut.u_response.stat_epoch = held_epoch;
+    end else begin
+      force dut.u_response.core_reset_seen = 1'b0;
+    end
+    quarter_past_edge();
+    release dut.u_response.core_reset_seen;
+    release dut.u_response.stat_epoch;
+    note($sformatf("race: round %0d set the epoch flops through the first edge, epoch %0d", round, dut.u_response.stat_epoch));
+  endtask
+`else
+  // Round 0 holds core_in_reset at 0 through the first edge, and round 1 sets it one edge early.
+  task automatic race_before_fall(int round);
+    if (round == 1) begin
+      force dut.u_reset_join.core_in_reset = 1'b1;
+    end
+  endtask
+
+  task automatic race_after_fall(int round);
+    if (round == 0) begin
+      force dut.u_reset_join.core_in_reset = 1'b0;
+      quarter_past_edge();
+    end
+    release dut.u_reset_join.core_in_reset;
+    note($sformatf("race: round %0d set core_in_reset around the first edge", round));
+  endtask
+`endif
+`else
+  task automatic race_before_fall(int round);
+  endtask
+
+  task automatic race_after_fall(int round);
+  endtask
+`endif
+
+  task automatic test_epoch_race();
+    int returned_before;
+    cycle_limit = 8000;
+    delay_min = 20;
+    delay_max = 60;
+    power_on();
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      write_descriptor(3, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h330 + round), 8'h33, 18'h03300));
+      hold_window[3] = 1'b1;
+      for (int i = 0; i < RACE_PUTS; i++) begin
+        put_full(3, 100 * round + i);
+      end
+      wait_engine_idle_but_held();
+
+      // rst_n alone
+      quarter_past_edge();
+      race_before_fall(round);
+      quarter_past_edge();
+      assert_core_reset();
+      race_after_fall(round);
+      wait_cycles(8);
+      release_core_reset();
+      wait_core_ready();
+      cfg_expect(REG_STATUS, {29'd0, epoch, 2'b00}, $sformatf("STATUS after rst_n alone (round %0d)", round));
+
+      // new puts of window 3 and a sync behind them, then the stale acknowledgements
+      write_descriptor(3, make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'(12'h340 + round), 8'h34, 18'h03400));
+      hold_window[3] = 1'b1;
+      for (int i = 0; i < RACE_PUTS; i++) begin
+        put_full(3, 100 * round + 50 + i);
+      end
+      wait_engine_idle_but_held();
+      returned_before = syncs_returned;
+      sync_window(3, 8'(8'h30 + round));
+      while (syncs.size() == 0) begin
+        tick();
+      end
+      foreach (network[i]) begin
+        if (network[i].session < session) begin
+          network[i].held = 1'b0;
+        end
+      end
+      while (stale_left() > 0) begin
+        tick();
+      end
+      wait_cycles(COUNT_MARGIN);
+      if (syncs_returned != returned_before) begin
+        fail($sformatf("round %0d: the sync of window 3 returned before its own puts were acknowledged", round));
+      end
+      cfg_expect(REG_DROPPED, 32'(expected_dropped), $sformatf("DROPPED after %0d stale acknowledgements (round %0d)", RACE_PUTS, round));
+
+      // the window's own acknowledgements
+      release_window(3);
+      wait_syncs();
+      if (last_sync_count != RACE_PUTS) begin
+        fail($sformatf("round %0d: the sync of window 3 returned %0d, expected %0d", round, last_sync_count, RACE_PUTS));
+      end
+      wait_engine_idle();
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start
   // ---------------------------------------------------------------------------
 
@@ -5338,7 +5761,8 @@ module contagem_fma_tb;
       "combining", "random",
       "fence_tracking", "idle_read", "credit_pairs", "tag_port", "busy_head", "count_lanes",
       "single_tag", "join_in_flight", "forced_reads", "stalled_wake",
-      "remote_status", "remote_clear", "remote_pairs", "remote_saturation", "remote_resets": return 1'b1;
+      "remote_status", "remote_clear", "remote_pairs", "remote_saturation", "remote_resets",
+      "sync_stream", "reset_overlap", "epoch_race": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -5558,6 +5982,30 @@ module contagem_fma_tb;
     if (runs_test("remote_resets")) begin
       wait_turn("remote_resets");
       test_remote_resets();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("sync_stream")) begin
+      wait_turn("sync_stream");
+      test_sync_stream();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("reset_overlap")) begin
+      wait_turn("reset_overlap");
+      test_reset_overlap();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("epoch_race")) begin
+      wait_turn("epoch_race");
+      test_epoch_race();
     end
   end
 
