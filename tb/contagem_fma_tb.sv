@@ -5539,7 +5539,7 @@ module contagem_fma_tb;
 
     // table of outcomes
     $display("reset_overlap: STATUS[2] after a pair of resets that follows a power-up (0 cleared, 1 changed)");
-    $display("  rst_n falls as cfg_clk       rises                                      falls");
+    $display("                    rst_n falling as cfg_clk rises          rst_n falling as cfg_clk falls");
     $display("  offset  overlap   epoch  epoch, stale ack  stale ack      epoch  epoch, stale ack  stale ack");
     for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST; offset++) begin
       int index;
@@ -5566,17 +5566,14 @@ module contagem_fma_tb;
 
 `ifdef EPOCH_RACE
   // For an RTL build with +define+EPOCH_RACE. The reset pin falls asynchronously, so a flop
-  // that samples it may take it one edge late or early. We set such an outcome by force around
-  // the first edge. EPOCH_RACE_RESPONSE names the two epoch flops of the response unit, the
-  // default the reset join's flop. Sign-off builds without it, because netlists have no such
-  // flops.
+  // that samples it may take it an edge late or early. We set such an outcome by force around
+  // the first edge after rst_n falls. By default that is the reset join's first core_held flop,
+  // and with EPOCH_RACE_RESPONSE the two epoch flops of the response unit. Sign-off builds
+  // without it, because netlists have no such flops.
 `ifdef EPOCH_RACE_RESPONSE
-  task automatic race_before_fall(int round);
-  endtask
-
   // Round 0 leaves the race's outcome core_reset_seen set and the epoch unchanged, and round 1
   // leaves core_reset_seen clear, so that the epoch flips back at the next edge.
-  task automatic race_after_fall(int round);
+  task automatic race_at_fall(int round);
     bit held_epoch;
     held_epoch = dut.u_response.stat_epoch;
     if (round == 0) begin
@@ -5591,27 +5588,27 @@ module contagem_fma_tb;
     note($sformatf("race: round %0d set the epoch flops through the first edge, epoch %0d", round, dut.u_response.stat_epoch));
   endtask
 `else
-  // Round 0 holds core_in_reset at 0 through the first edge, and round 1 sets it one edge early.
-  task automatic race_before_fall(int round);
-    if (round == 1) begin
-      force dut.u_reset_join.core_in_reset = 1'b1;
+  // A bit of a variable cannot be forced, so the whole chain is. It has been idle since the
+  // last reset, so the force changes core_held[0] alone. Round 0 holds it at 0 through the
+  // first edge, and round 1 sets it as though it had taken the reset at the edge before.
+  task automatic race_at_fall(int round);
+    bit [3:0] held;
+    held = dut.u_reset_join.core_held;
+    if (held != 4'd0) begin
+      fail($sformatf("bench: core_held is %b before rst_n falls", held));
     end
-  endtask
-
-  task automatic race_after_fall(int round);
     if (round == 0) begin
-      force dut.u_reset_join.core_in_reset = 1'b0;
+      force dut.u_reset_join.core_held = 4'b0000;
       quarter_past_edge();
+    end else begin
+      force dut.u_reset_join.core_held = 4'b0001;
     end
-    release dut.u_reset_join.core_in_reset;
-    note($sformatf("race: round %0d set core_in_reset around the first edge", round));
+    release dut.u_reset_join.core_held;
+    note($sformatf("race: round %0d set core_held[0] around the first edge, core_held %b", round, dut.u_reset_join.core_held));
   endtask
 `endif
 `else
-  task automatic race_before_fall(int round);
-  endtask
-
-  task automatic race_after_fall(int round);
+  task automatic race_at_fall(int round);
   endtask
 `endif
 
@@ -5631,10 +5628,8 @@ module contagem_fma_tb;
 
       // rst_n alone
       quarter_past_edge();
-      race_before_fall(round);
-      quarter_past_edge();
       assert_core_reset();
-      race_after_fall(round);
+      race_at_fall(round);
       wait_cycles(8);
       release_core_reset();
       wait_core_ready();
