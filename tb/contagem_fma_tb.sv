@@ -5369,22 +5369,12 @@ module contagem_fma_tb;
     end
   endtask
 
-  // rst_n low for RESET_PAIR_CYCLES clk cycles and cfg_rst_n low for as many, with cfg_rst_n
-  // falling offset cycles after rst_n rises. rst_n falls after a clk edge at which cfg_clk
-  // rises when phase is 1, and after one at which it falls when phase is 0.
-  localparam int RESET_PAIR_CYCLES = 8;
-
-  task automatic reset_pair(int offset, bit phase);
-    int core_fall;
-    int core_rise;
-    int cfg_fall;
-    int cfg_rise;
+  // Both reset pins change at the given clk cycles, counted from the first change. rst_n falls
+  // after a clk edge at which cfg_clk rises when phase is 1, and after one at which it falls when
+  // phase is 0.
+  task automatic reset_pins(int core_fall, int core_rise, int cfg_fall, int cfg_rise, bit phase);
     int first;
     int last;
-    core_fall = 0;
-    core_rise = RESET_PAIR_CYCLES;
-    cfg_fall = core_rise + offset;
-    cfg_rise = cfg_fall + RESET_PAIR_CYCLES;
     first = cfg_fall < core_fall ? cfg_fall : core_fall;
     last = cfg_rise > core_rise ? cfg_rise : core_rise;
 
@@ -5410,6 +5400,81 @@ module contagem_fma_tb;
         release_cfg_reset();
       end
     end
+  endtask
+
+  // clk cycles from the earlier rise of the two pins to the later fall, negative while both are low
+  function automatic int pin_gap(int core_fall, int core_rise, int cfg_fall, int cfg_rise);
+    return (core_fall > cfg_fall ? core_fall : cfg_fall) - (core_rise < cfg_rise ? core_rise : cfg_rise);
+  endfunction
+
+  // Pins that are low together for PAIR_BOTH_OVERLAP clk cycles or more are a reset of both, and
+  // pins of which the later falls PAIR_SEPARATE_GAP cycles or more after the earlier rose are two
+  // resets. Between the two either outcome is allowed.
+  localparam int PAIR_BOTH_OVERLAP = 2;
+  localparam int PAIR_SEPARATE_GAP = 3;
+
+  function automatic string pair_bound(int gap);
+    if (gap <= -PAIR_BOTH_OVERLAP) begin
+      return "both";
+    end
+    if (gap >= PAIR_SEPARATE_GAP) begin
+      return "separate";
+    end
+    return "either";
+  endfunction
+
+  // The pair follows a power-up, so STATUS[2] reads 0 after a reset of both and 1 after two
+  // resets. dropped is 1 for a stale acknowledgement dropped, 0 for one counted and -1 for none.
+  function automatic void check_pair_bound(string what, int gap, bit epoch_after, int dropped);
+    string pins;
+    string outcome;
+    pins = gap < 0 ? $sformatf("the pins are low together for %0d cycles", -gap)
+                   : $sformatf("the later pin falls %0d cycles after the earlier one rose", gap);
+    outcome = $sformatf("STATUS[2] reads %0d", epoch_after);
+    if (dropped >= 0) begin
+      outcome = {outcome, dropped == 1 ? " and the stale acknowledgement was dropped" : " and the stale acknowledgement was counted"};
+    end
+    if (pair_bound(gap) == "both" && epoch_after) begin
+      fail($sformatf("%s: %s, a reset of both, but %s", what, pins, outcome));
+    end
+    if (pair_bound(gap) == "separate" && !epoch_after) begin
+      fail($sformatf("%s: %s, two resets, but %s", what, pins, outcome));
+    end
+  endfunction
+
+  // rst_n low for RESET_PAIR_CYCLES clk cycles and cfg_rst_n low for as many, with cfg_rst_n
+  // falling offset cycles after rst_n rises
+  localparam int RESET_PAIR_CYCLES = 8;
+
+  task automatic reset_pair(int offset, bit phase);
+    reset_pins(0, RESET_PAIR_CYCLES, RESET_PAIR_CYCLES + offset, 2 * RESET_PAIR_CYCLES + offset, phase);
+  endtask
+
+  function automatic int overlap_gap(int offset);
+    return pin_gap(0, RESET_PAIR_CYCLES, RESET_PAIR_CYCLES + offset, 2 * RESET_PAIR_CYCLES + offset);
+  endfunction
+
+  // The acknowledgement held in the fabric since before the pair is dropped only if the epoch
+  // changed. dropped returns what DROPPED reads, 1 or 0.
+  task automatic release_stale(string what, bit epoch_after, output int dropped);
+    bit [31:0] value;
+    foreach (network[i]) begin
+      if (network[i].session < session) begin
+        network[i].held = 1'b0;
+      end
+    end
+    while (stale_left() > 0) begin
+      tick();
+    end
+    wait_cycles(COUNT_MARGIN);
+    cfg_read(REG_DROPPED, value);
+    dropped = int'(value);
+    if (value != {31'd0, epoch_after}) begin
+      fail($sformatf("%s: DROPPED reads %0d after the stale acknowledgement, with STATUS[2] %0d", what, value, epoch_after));
+    end
+
+    // A counted stale acknowledgement leaves the counts off, which the next power-up clears.
+    expected_dropped = int'(value);
   endtask
 
   // One pair of resets after a power-up and one descriptor write, with or without a put's
@@ -5493,27 +5558,11 @@ module contagem_fma_tb;
     end
     wait_acked(request);
 
-    // the acknowledgement from before the pair is dropped only if the epoch changed
     dropped = -1;
     if (stale) begin
-      foreach (network[i]) begin
-        if (network[i].session < session) begin
-          network[i].held = 1'b0;
-        end
-      end
-      while (stale_left() > 0) begin
-        tick();
-      end
-      wait_cycles(COUNT_MARGIN);
-      cfg_read(REG_DROPPED, value);
-      dropped = int'(value);
-      if (value != {31'd0, epoch_after}) begin
-        fail($sformatf("%s: DROPPED reads %0d after the stale acknowledgement, with STATUS[2] %0d", what, value, epoch_after));
-      end
-
-      // A counted stale acknowledgement leaves the counts off, which the next power-up clears.
-      expected_dropped = int'(value);
+      release_stale(what, epoch_after, dropped);
     end
+    check_pair_bound(what, overlap_gap(offset), epoch_after, dropped);
   endtask
 
   task automatic test_reset_overlap();
@@ -5539,21 +5588,18 @@ module contagem_fma_tb;
 
     // table of outcomes
     $display("reset_overlap: STATUS[2] after a pair of resets that follows a power-up (0 cleared, 1 changed)");
-    $display("                    rst_n falling as cfg_clk rises          rst_n falling as cfg_clk falls");
-    $display("  offset  overlap   epoch  epoch, stale ack  stale ack      epoch  epoch, stale ack  stale ack");
+    $display("                              rst_n falling as cfg_clk rises          rst_n falling as cfg_clk falls");
+    $display("  offset  overlap     bound   epoch  epoch, stale ack  stale ack      epoch  epoch, stale ack  stale ack");
     for (int offset = OVERLAP_FIRST; offset <= OVERLAP_LAST; offset++) begin
       int index;
-      int cfg_fall;
-      int overlap;
+      int gap;
       index = offset - OVERLAP_FIRST;
-      cfg_fall = RESET_PAIR_CYCLES + offset;
-      overlap = (cfg_fall + RESET_PAIR_CYCLES < RESET_PAIR_CYCLES ? cfg_fall + RESET_PAIR_CYCLES : RESET_PAIR_CYCLES)
-                - (cfg_fall > 0 ? cfg_fall : 0);
-      $display("  %6d  %7d   %5d  %16d  %s        %5d  %16d  %s", offset, overlap > 0 ? overlap : 0,
+      gap = overlap_gap(offset);
+      $display("  %6d  %7d  %8s   %5d  %16d  %s        %5d  %16d  %s", offset, gap < 0 ? -gap : 0, pair_bound(gap),
                int'(epoch_plain[1][index]), int'(epoch_stale[1][index]), dropped[1][index] == 1 ? "dropped" : "counted",
                int'(epoch_plain[0][index]), int'(epoch_stale[0][index]), dropped[0][index] == 1 ? "dropped" : "counted");
     end
-    note("offset: cycles from the rise of rst_n to the fall of cfg_rst_n; overlap: cycles with both pins low");
+    note("offset: cycles from the rise of rst_n to the fall of cfg_rst_n; overlap: cycles with both pins low; bound: the outcome required");
     reset_both();
     finish_test();
   endtask
