@@ -67,7 +67,7 @@
       "+test=fence +then=epoch_race",
       "+test=ordered +then=join_in_flight,remote_pairs",
       "+test=credits +then=credit_pairs",
-      "+test=descriptor +then=busy_head,remote_status",
+      "+test=descriptor +then=busy_head,remote_status,reset_order",
       "+test=getatomic +then=tag_port,remote_clear",
       "+test=combining +then=single_tag",
       "+test=random +seed=1 +then=forced_reads"

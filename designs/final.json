@@ -67,7 +67,7 @@
       "+test=fence +then=wake_turns,epoch_race",
       "+test=ordered +then=combining,join_in_flight,remote_pairs",
       "+test=credits +then=credit_pairs,remote_saturation",
-      "+test=descriptor +then=busy_head,remote_status",
+      "+test=descriptor +then=busy_head,remote_status,reset_order",
       "+test=getatomic +then=tag_port,single_tag",
       "+test=signal +then=signal_traffic",
       "+test=random +seed=1 +then=forced_reads"

@@ -5604,6 +5604,146 @@ module contagem_fma_tb;
     finish_test();
   endtask
 
+  // cfg_rst_n low for four cfg_clk cycles, then rst_n low for ORDER_SHORT_CYCLES or
+  // ORDER_LONG_CYCLES clk cycles, falling offset cycles after cfg_rst_n rises. Each pair follows a
+  // power-up, one commit and a put whose acknowledgement waits in the fabric.
+  localparam int ORDER_CFG_CYCLES = 8;
+  localparam int ORDER_SHORT_CYCLES = 2;
+  localparam int ORDER_LONG_CYCLES = 8;
+  localparam int ORDER_FIRST = -6;
+  localparam int ORDER_LAST = 6;
+  localparam int ORDER_OFFSETS = ORDER_LAST - ORDER_FIRST + 1;
+
+  function automatic int order_gap(int offset, int core_cycles);
+    return pin_gap(ORDER_CFG_CYCLES + offset, ORDER_CFG_CYCLES + offset + core_cycles, 0, ORDER_CFG_CYCLES);
+  endfunction
+
+  task automatic order_round(int offset, int core_cycles, bit phase, output bit epoch_after, output int dropped);
+    int first_tag;
+    int staged_tag;
+    int tag;
+    int offered;
+    int store;
+    int request;
+    bit [31:0] value;
+    bit [63:0] ctrl;
+    bit [127:0] address;
+    string what;
+    what = $sformatf("rst_n low for %0d cycles and falling %0d cycles after cfg_rst_n rises, as cfg_clk %s", core_cycles, offset,
+                     phase ? "rises" : "falls");
+
+    // setup, with one commit since the reset of both, so the start toggle is 1
+    reset_both();
+    ctrl = make_ctrl(OP_PUT, RELAXED, 2'd0);
+    stage_descriptor(2, ctrl, make_address(12'h222, 8'h22, 18'h02200));
+    write_descriptor(2, ctrl, make_address(12'h222, 8'h22, 18'h02200));
+    hold_window[2] = 1'b1;
+    put_full(2, 0);
+    wait_store_sent(last_store);
+
+    // The staging writes of window 1 are queued once cfg_rst_n has fallen, so the first of them
+    // is offered in the first cycle in which the port is ready.
+    note($sformatf("reset pair: %s", what));
+    address = make_address(12'(12'h500 + offset - ORDER_FIRST + (core_cycles == ORDER_SHORT_CYCLES ? 0 : 16) + (phase ? 32 : 0)),
+                           8'h51, 18'h05100);
+    fork
+      reset_pins(ORDER_CFG_CYCLES + offset, ORDER_CFG_CYCLES + offset + core_cycles, 0, ORDER_CFG_CYCLES, phase);
+      begin
+        wait (cfg_in_reset);
+        first_tag = cfg_post(1'b1, REG_DESC_WINDOW, 32'd1, 4'hF);
+        void'(cfg_post(1'b1, REG_DESC_CTRL_LO, ctrl[31:0], 4'hF));
+        void'(cfg_post(1'b1, REG_DESC_CTRL_HI, ctrl[63:32], 4'hF));
+        for (int i = 0; i < 4; i++) begin
+          staged_tag = cfg_post(1'b1, REG_DESC_ADDR_0 + 16'(4 * i), address[32 * i +: 32], 4'hF);
+        end
+      end
+    join
+    cfg_wait(staged_tag);
+    if (cfg_write_edge[first_tag] != cfg_ready_edge) begin
+      fail($sformatf("bench: the first write after cfg_rst_n was taken at edge %0d, the port took transfers from edge %0d",
+                     cfg_write_edge[first_tag], cfg_ready_edge));
+    end
+
+    // no descriptor write that software did not make
+    cfg_read(REG_STATUS, value);
+    if (value[0]) begin
+      fail($sformatf("%s: STATUS reads 0x%08h before the commit of window 1, busy with no descriptor write made", what, value));
+    end
+
+    // the commit, which the core carries out after its sweep
+    start_descriptor(1, ctrl, address);
+    tag = last_tag;
+    offered = cycle;
+    while (!cfg_result_resp.exists(tag)) begin
+      if (cycle - offered > COMMIT_LIMIT) begin
+        fail($sformatf("%s: DESC_COMMIT of window 1 has no B response %0d cycles after it was offered", what, cycle - offered));
+      end
+      tick();
+    end
+    cfg_read(REG_STATUS, value);
+    if (value[0]) begin
+      fail($sformatf("%s: STATUS reads 0x%08h after the B response of the commit, still busy", what, value));
+    end
+
+    // after the sweep
+    wait_core_ready();
+    cfg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS reads 0x%08h after the sweep, expected bits 1:0 clear", what, value));
+    end
+    epoch_after = value[2];
+    epoch = value[2];
+    put_full(1, 1);
+    store = last_store;
+    wait_store_sent(store);
+    request = stores[store].request;
+    if (requests[request].version != window_version[1]) begin
+      fail($sformatf("%s: the put of window 1 left with an older descriptor", what));
+    end
+    wait_acked(request);
+
+    release_stale(what, epoch_after, dropped);
+    check_pair_bound(what, order_gap(offset, core_cycles), epoch_after, dropped);
+  endtask
+
+  task automatic test_reset_order();
+    bit epoch_after[2][2][ORDER_OFFSETS];
+    int dropped[2][2][ORDER_OFFSETS];
+    cycle_limit = 40000;
+    delay_min = 20;
+    delay_max = 40;
+    power_on();
+    for (int length = 0; length < 2; length++) begin
+      for (int phase = 1; phase >= 0; phase--) begin
+        for (int offset = ORDER_FIRST; offset <= ORDER_LAST; offset++) begin
+          order_round(offset, length ? ORDER_LONG_CYCLES : ORDER_SHORT_CYCLES, 1'(phase), epoch_after[length][phase][offset - ORDER_FIRST],
+                      dropped[length][phase][offset - ORDER_FIRST]);
+        end
+      end
+    end
+
+    // table of outcomes
+    $display("reset_order: STATUS[2] and the stale acknowledgement after cfg_rst_n and then rst_n, following a power-up");
+    $display("                                         rst_n falling as cfg_clk rises    rst_n falling as cfg_clk falls");
+    $display("  offset  rst_n low  overlap     bound   epoch  stale ack                  epoch  stale ack");
+    for (int length = 0; length < 2; length++) begin
+      for (int offset = ORDER_FIRST; offset <= ORDER_LAST; offset++) begin
+        int index;
+        int core_cycles;
+        int gap;
+        index = offset - ORDER_FIRST;
+        core_cycles = length ? ORDER_LONG_CYCLES : ORDER_SHORT_CYCLES;
+        gap = order_gap(offset, core_cycles);
+        $display("  %6d  %9d  %7d  %8s   %5d  %s                    %5d  %s", offset, core_cycles, gap < 0 ? -gap : 0, pair_bound(gap),
+                 int'(epoch_after[length][1][index]), dropped[length][1][index] == 1 ? "dropped" : "counted",
+                 int'(epoch_after[length][0][index]), dropped[length][0][index] == 1 ? "dropped" : "counted");
+      end
+    end
+    note("offset: cycles from the rise of cfg_rst_n to the fall of rst_n; epoch: STATUS[2], 0 cleared and 1 changed; bound: the outcome required");
+    reset_both();
+    finish_test();
+  endtask
+
   // rst_n alone while puts of window 3 wait for their acknowledgements in the fabric. The
   // epoch must change, so the stale acknowledgements are dropped and a sync of window 3 waits
   // for the acknowledgements of its own puts.
@@ -5804,7 +5944,7 @@ module contagem_fma_tb;
       "fence_tracking", "idle_read", "credit_pairs", "tag_port", "busy_head", "count_lanes",
       "single_tag", "join_in_flight", "forced_reads", "stalled_wake",
       "remote_status", "remote_clear", "remote_pairs", "remote_saturation", "remote_resets",
-      "sync_stream", "reset_overlap", "epoch_race": return 1'b1;
+      "sync_stream", "reset_overlap", "reset_order", "epoch_race": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -6040,6 +6180,14 @@ module contagem_fma_tb;
     if (runs_test("reset_overlap")) begin
       wait_turn("reset_overlap");
       test_reset_overlap();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("reset_order")) begin
+      wait_turn("reset_order");
+      test_reset_order();
     end
   end
 
