@@ -1,10 +1,11 @@
-# Scan shift, reset and get payload checks in poppy, four-state
+# Scan shift, reset, get payload and epoch race checks in poppy, four-state
 
 CHECK_SIM ?= poppy
 CHECK_THREADS := 3
 CHECKS_DIR := build/checks/$(VARIANT)
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad get-payload get-payload-bad
+.PHONY: epoch-race epoch-race-revision epoch-race-bad
 
 # scan shift
 # The stitched netlist runs with the kit's cell models and without their specify blocks. The
@@ -86,3 +87,43 @@ get-payload-bad:
 	cat $(GET_PAYLOAD_BAD_DIR)/check.txt
 	grep -q '^GET PAYLOAD FAIL with credits: get payload ' $(GET_PAYLOAD_BAD_DIR)/check.txt
 	grep -q '^GET PAYLOAD FAIL with credits: get return address ' $(GET_PAYLOAD_BAD_DIR)/check.txt
+
+# epoch race
+# The bench's epoch_race, built with EPOCH_RACE, forces the flop that samples the core reset's
+# assertion. Sign-off cannot build it, because its design check keeps the bench out of the design,
+# so it runs here on both revisions, the final one from its patched copy. A run passes when poppy
+# exits with 0 and the bench printed BENCH PASS and no BENCH FAIL. The third argument adds defines.
+EPOCH_RACE_REVISIONS := base final
+EPOCH_RACE_SIMULATOR = $(CHECK_SIM) sim --top $(BENCH_TOP) --threads 1 --build-threads $(CHECK_THREADS) +define+EPOCH_RACE
+epoch_race = mkdir -p $(2) \
+    && printf '%s\n' $(abspath $(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES)) > $(2)/files.f \
+    && $(EPOCH_RACE_SIMULATOR) $(3) -f $(2)/files.f +test=epoch_race +period_ns=$(BENCH_PERIOD_NS) > $(2)/sim.log 2>&1; \
+    status=$$?; \
+    grep -e '^BENCH' -e ': race: ' $(2)/sim.log || tail -n 20 $(2)/sim.log; \
+    [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(2)/sim.log && grep -q '^BENCH PASS' $(2)/sim.log
+
+epoch-race:
+	@failed=""; \
+	for revision in $(EPOCH_RACE_REVISIONS); do \
+	  $(MAKE) --no-print-directory VARIANT=$$revision epoch-race-revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "epoch race failed for:$$failed"; exit 1; fi
+
+epoch-race-revision:
+	$(call epoch_race,.,$(CHECKS_DIR)/epoch_race)
+
+# The same run, with the response unit's epoch flops forced, must fail on a copy of the RTL with
+# release 1.4's epoch logic, and report that STATUS[2] kept its value through rst_n alone.
+EPOCH_RACE_BAD_DIR := $(CHECKS_DIR)/epoch_race_bad
+EPOCH_RACE_BAD_RTL := $(EPOCH_RACE_BAD_DIR)/$(dir $(RTL_LIST))
+
+epoch-race-bad:
+	rm -rf $(EPOCH_RACE_BAD_DIR)
+	mkdir -p $(EPOCH_RACE_BAD_RTL)
+	cp -r $(dir $(RTL_LIST)). $(EPOCH_RACE_BAD_RTL)
+	patch -p1 -d $(EPOCH_RACE_BAD_RTL).. < tests/cases/epoch_race_bad.patch
+	! { $(call epoch_race,$(EPOCH_RACE_BAD_DIR),$(EPOCH_RACE_BAD_DIR)/run,+define+EPOCH_RACE_RESPONSE); } \
+	    > $(EPOCH_RACE_BAD_DIR)/check.txt 2>&1
+	cat $(EPOCH_RACE_BAD_DIR)/check.txt
+	grep -q '^BENCH FAIL .* test epoch_race: STATUS after rst_n alone (round 0) reads 0x00000000, expected 0x00000004' \
+	    $(EPOCH_RACE_BAD_DIR)/check.txt
