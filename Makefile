@@ -212,6 +212,7 @@ mutant-equiv-bad:
 # CI may take. The final revision's testbench fails on the base RTL, so its design checks wait
 # until eco/rtl.patch is there, and CI says so. The get payload test and its failing case run
 # for the base revision only, because the failing case is a patch to the base's packet builder.
+# The epoch race test forces the race on rst_n in both revisions, and must fail on 1.4's epoch flops.
 # Seed 1 of each long workload runs last, in one simulator, so that a rate below one write a
 # cycle fails CI only after every other check has run.
 CI_DESIGN_THREADS := 6
@@ -225,6 +226,8 @@ ci:
 	$(MAKE) reset-x-bad
 	$(MAKE) get-payload
 	$(MAKE) get-payload-bad
+	$(MAKE) epoch-race
+	$(MAKE) epoch-race-bad
 	$(MAKE) VARIANT=final reset-x
 	$(MAKE) ci-flow
 	$(MAKE) -j3 long-workloads LONG_SEEDS=1 LONG_SIMULATORS=$(LONG_CI_SIMULATORS)
