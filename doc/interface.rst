@@ -520,19 +520,16 @@ waiting, or at most 224 cycles after the park. A fenced request of an idle
 window with no responses arriving leaves at most 12 cycles later than a
 relaxed one would (12 in the base revision and 11 in the final, run t2).
 
-In the base revision a woken request goes ahead of the queue head. A turn
-wakes one item, and an entry is picked again only once its last item has
-left P1, so a window's list drains at one item in 6 cycles. Once the window's
-wait has ended and nothing left in its list must wait again (no sync and no
-request with a wait of its own), a request of the window that need not wait
-stays at the head of the drain queue instead of joining the list, and the
-items behind it wait with it, until the list has drained and the entry has
-ended. The window then takes one request a cycle. For example, after a sync
-on a window that takes a full-line store every cycle, the stores that arrived
-during the sync's wait leave at one in 6 cycles, and from then on the window
-runs at one a cycle. A window whose list still holds a later sync keeps
-joining it, so in the base revision a window that syncs more often than its
-list can drain keeps the list, and its requests leave at one in 6 cycles.
+In the base revision a woken request goes ahead of the queue head, and the
+rest of its list follows at one request a cycle while no other parked window
+can go on. Once the window's wait has ended and nothing left in its list must
+wait again (no sync and no request with a wait of its own), a request of the
+window that need not wait stays at the head of the drain queue instead of
+joining the list, and the items behind it wait with it, until the list has
+drained and the entry has ended. For example, after a sync on a window that
+takes a full-line store every cycle, the stores that arrived during the
+sync's wait leave one a cycle, and the window's later stores follow them
+at the same rate.
 
 In the final revision a woken request waits for a cycle in which the queue
 head does not need the read ports, or at most 64 cycles, and the rest of its
@@ -550,7 +547,7 @@ the fenced request that the entry launched has issued.
 
 When several parked windows can go on at once, they take turns, starting
 from the window after the one that went last. In the base revision a turn
-wakes one item. In the final revision a turn takes at most 16 items of its
+wakes one item while another window can go on. In the final revision a turn takes at most 16 items of its
 window while another window can go on, which wait for a free cycle as above,
 or go one a cycle after the first has waited 64 cycles, or one in two cycles
 while get or atomic responses arrive every cycle, so a turn takes at most 100

@@ -291,7 +291,7 @@ Rules of both revisions
 Base revision
   A woken request passes D1 to P1 again, reads its buffer line, address word
   and issue count like a request from the queue, and takes D1 ahead of the
-  queue head. Each turn wakes one item. A fenced request whose tracking entry
+  queue head. A fenced request whose tracking entry
   is not yet ready must join its list and later take a D1 slot of its own,
   which costs the queue head a cycle. In the base workload about a quarter of
   the fenced requests come that soon after the one before (run t1), so the
@@ -302,20 +302,28 @@ Base revision
   reservation, which needs the cycle's one attribute write. The base has no
   probe lane, no issue-count lane buffer and no pairing.
 
-  A list drains at one item in 6 cycles, while its window's stores can
-  arrive one a cycle, so a window whose wait has ended must stop feeding its
-  list. Once the entry is parked, its head need not wait and no later item of
+  The wake path is the final revision's without the count and the forced
+  launch: a queue of three woken items, an attribute read every cycle, and
+  the next item of a list following the one being read while it need not
+  wait, so a list drains at one item a cycle. A turn takes one item while
+  another entry is ready, as before items could follow, so each other ready
+  entry still wakes at most one item ahead of a parked request, and goes on
+  while none is. An entry counts its items between the select register and
+  P1 (at most seven) and is picked again only when none is left.
+
+  A window's stores can arrive one a cycle, as fast as its list drains, so a
+  window whose wait has ended must stop feeding its list for the entry to
+  end. Once the entry is parked, its head need not wait and no later item of
   its list can stop it again (a sync or an item with a wait of its own), a
   request of that window that need not wait stays at the queue head instead of
-  joining. The list drains, the entry ends and the window goes on at one
-  request a cycle. The queue behind the held request waits too, which costs up
-  to 6 cycles an item of the list once. Each entry keeps the last list node
-  that could stop it, and forgets it when that node leaves P1. A tracking
-  entry has no list and never holds a request; every request of a fenced
-  window must wait, so it joins or launches from the entry as before. A
-  window whose list always holds a sync, because it syncs more often than its
-  list drains, never gets the hold, and its list drains at one item in 6
-  cycles; a faster wake path costs the base about 8% of its logic (run t1).
+  joining. The list drains at one item a cycle, the entry ends and the window's
+  requests launch from the queue again, without a join and a wake each, which
+  would share the tag table's read port with get and atomic responses. The
+  queue behind the held request waits too, while D1 is busy with the list.
+  Each entry keeps the last list node that could stop it, and forgets it when
+  that node leaves P1. A tracking entry has no list and never holds a
+  request; every request of a fenced window must wait, so it joins or
+  launches from the entry as before.
 
 Final revision
   A request that must always wait (a fenced request or a signal put) reserves
@@ -375,8 +383,10 @@ behind the fifteen other entries' reads with a sync read before each and
 before its own, since a forced read goes right after a sync read but the
 next sync read goes first again, which the pipeline model found, row M-5). From then on the turns bound
 its wait. In the base revision each other ready entry wakes at most one item
-ahead of it, and woken items go ahead of the queue head, so it leaves within
-about 2 x 15 + 10 = 40 cycles, and at most 264 cycles after it parked. In the
+ahead of it, and woken items go ahead of the queue head. Picks go one a
+cycle and at most five items of a list that ran alone are still ahead, so it
+leaves within about 15 + 5 + 10 = 30 cycles, well inside the 40 cycles that
+the earlier wake path took, and at most 264 cycles after it parked. In the
 final revision each other ready window takes at most one turn of 16 items
 ahead of it. Under full traffic of other windows a turn's first item waits up
 to 64 cycles for D1 and the rest follow at one a cycle, or one in two cycles

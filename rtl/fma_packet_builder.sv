@@ -121,6 +121,7 @@ module fma_packet_builder
   logic [PARK_ENTRIES-1:0] entry_flag;
   logic [PARK_ENTRIES-1:0] entry_ready;
   logic [PARK_ENTRIES-1:0] entry_in_flight;
+  logic [2:0]              entry_flight_count [PARK_ENTRIES];
   logic [PARK_ENTRIES-1:0] entry_tracking;
   logic [PARK_ENTRIES-1:0] entry_unknown;
   logic [1:0]              entry_age [PARK_ENTRIES];
@@ -136,6 +137,10 @@ module fma_packet_builder
   logic [7:0]              desc_next;
   logic                    desc_next_wait;
   logic [BUFFER_LINES-1:0] line_half;
+  logic                    link_valid;
+  logic [7:0]              link_node;
+  logic [7:0]              link_next;
+  logic                    link_wait;
 
   // sync slots
   logic [1:0]  slot_state [SYNC_SLOTS];
@@ -152,6 +157,22 @@ module fma_packet_builder
   logic [ENTRY_BITS-1:0] wake_read_entry;
   logic [7:0]            wake_read_node;
   logic [7:0]            wake_read_window;
+
+  typedef struct packed {
+    logic [ENTRY_BITS-1:0] entry;
+    logic [6:0]            node;
+    logic [7:0]            window;
+    logic [2:0]            kind;
+    logic [13:0]           index;
+    logic [1:0]            order;
+    logic [1:0]            atomic;
+    logic                  signal;
+  } woken_t;
+
+  localparam int WAKE_DEPTH = 3;
+
+  woken_t                wake_queue [WAKE_DEPTH];
+  logic [1:0]            wake_fill;
   logic                  wake_valid;
   logic [ENTRY_BITS-1:0] wake_entry;
   logic [6:0]            wake_node;
@@ -300,10 +321,10 @@ module fma_packet_builder
   end
 
   // A window whose wait has ended drains its list before it takes new items. A request that
-  // need not wait then holds at the queue head instead of joining, so the list empties, the
-  // entry ends and the window goes back to one request a cycle. Without this the list keeps
-  // taking one request a cycle and never drains faster than its wakes. Items that must wait,
-  // and syncs and descriptor writes, still join.
+  // need not wait then holds at the queue head instead of joining, so the list empties and the
+  // entry ends, and the window's requests stop paying a join and a wake each, which share the
+  // tag table's read port with get and atomic responses. Items that must wait, and syncs and
+  // descriptor writes, still join.
   logic q_hold;
 
   always_comb begin
@@ -385,12 +406,18 @@ module fma_packet_builder
 
   // wake
   // The head's attributes come from the tag table, so a woken head takes a cycle to be picked,
-  // one to be read and one to be loaded. The read waits until the wake register is sure to be
-  // free, and while the table word it reads is being written, because that read returns
-  // unknown data. It also gives way for a cycle to a get or atomic response that the last
-  // attribute read held back in the response path.
+  // one to be read and one to be loaded into a queue of three woken items. A pick and a read
+  // can start every cycle. The read waits until the queue is sure to have room, while the
+  // table word it reads is being written, because that read returns unknown data, and for a
+  // cycle after a get or atomic response that the last attribute read held back in the
+  // response path.
+  // An entry is picked only with nothing of it in flight. After that, while the item being
+  // read is a request and the next one in its list need not wait, the next one follows it
+  // into the select register, so a list drains at one item a cycle.
   // Entries are picked in turn from the one after the last pick. A fixed order lets low entries
-  // whose lists keep growing hold off a ready higher entry without bound.
+  // whose lists keep growing hold off a ready higher entry without bound. A turn takes one item
+  // while another entry can go on, as it did before items could follow, so that the bound on a
+  // parked request's wait stays, and goes on while none can.
   logic [PARK_ENTRIES-1:0] entry_eligible;
   logic                    wake_pick_valid;
   logic [ENTRY_BITS-1:0]   wake_pick;
@@ -426,12 +453,34 @@ module fma_packet_builder
     end
   end
 
-  assign wake_pick_valid = !wake_select_valid && |entry_eligible;
+  // The next node after the one being read, with a link still waiting to be written.
+  logic [7:0] follow_node;
+  logic       follow_wait;
+  logic       follow_start;
+
+  always_comb begin
+    if (link_valid && link_node == wake_select_node) begin
+      follow_node = link_next;
+      follow_wait = link_wait;
+    end else begin
+      follow_node = line_next[wake_select_node[6:0]];
+      follow_wait = line_next_wait[wake_select_node[6:0]];
+    end
+  end
+
+  assign follow_start = wake_read_start
+                     && !wake_select_node[7]
+                     && entry_tail[wake_select_entry] != wake_select_node
+                     && !follow_wait
+                     && !entry_flag[wake_select_entry]
+                     && !(|entry_eligible);
+  assign wake_pick_valid = (!wake_select_valid || wake_read_start) && |entry_eligible && !follow_start;
   assign wake_pick_node = entry_head[wake_pick];
+  assign wake_select_half = line_half[wake_select_node[6:0]];
   assign wake_clash = !wake_select_node[7]
                    && ((attr_write_valid && attr_write_line == wake_select_node[6:0])
                        || (alloc_valid_q && alloc_tag_q == {wake_select_half, wake_select_node[6:0]}));
-  assign wake_read_start = wake_select_valid && !wake_read_valid && (!wake_valid || wake_launch) && !wake_clash
+  assign wake_read_start = wake_select_valid && 3'(wake_fill) + 3'(wake_read_valid) <= 3'd2 && !wake_clash
                         && !(attr_read_wait && !wake_select_node[7]);
   assign attr_read_valid = wake_read_start && !wake_select_node[7];
   assign attr_read_line = wake_select_node[6:0];
@@ -441,27 +490,24 @@ module fma_packet_builder
     if (!rst_n) begin
       wake_select_valid <= 1'b0;
       wake_read_valid <= 1'b0;
-      wake_valid <= 1'b0;
+      wake_fill <= '0;
     end else begin
-      if (wake_pick_valid) begin
+      if (wake_pick_valid || follow_start) begin
         wake_select_valid <= 1'b1;
       end else if (wake_read_start) begin
         wake_select_valid <= 1'b0;
       end
       wake_read_valid <= wake_read_start;
-      if (wake_read_valid) begin
-        wake_valid <= 1'b1;
-      end else if (wake_launch) begin
-        wake_valid <= 1'b0;
-      end
+      wake_fill <= wake_fill + 2'(wake_read_valid) - 2'(wake_launch);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wake_pick_valid) begin
+    if (follow_start) begin
+      wake_select_node <= follow_node;
+    end else if (wake_pick_valid) begin
       wake_select_entry <= wake_pick;
       wake_select_node <= wake_pick_node;
-      wake_select_half <= line_half[wake_pick_node[6:0]];
     end
   end
 
@@ -473,24 +519,47 @@ module fma_packet_builder
     end
   end
 
+  woken_t     wake_loaded;
+  logic [1:0] wake_slot;
+
+  always_comb begin
+    wake_loaded.entry = wake_read_entry;
+    wake_loaded.node = wake_read_node[6:0];
+    wake_loaded.window = wake_read_window;
+    wake_loaded.index = attr_read_data[15:2];
+    wake_loaded.order = attr_read_data[17:16];
+    wake_loaded.atomic = attr_read_data[19:18];
+    wake_loaded.signal = attr_read_data[20];
+    if (wake_read_node == NODE_DESC) begin
+      wake_loaded.kind = QK_DESC;
+    end else if (wake_read_node[7]) begin
+      wake_loaded.kind = QK_SYNC;
+    end else begin
+      wake_loaded.kind = {1'b0, attr_read_data[1:0]};
+    end
+  end
+
+  assign wake_slot = wake_fill - 2'(wake_launch);
+
   always_ff @(posedge clk) begin
-    if (wake_read_valid) begin
-      wake_entry <= wake_read_entry;
-      wake_node <= wake_read_node[6:0];
-      wake_window <= wake_read_window;
-      wake_index <= attr_read_data[15:2];
-      wake_order <= attr_read_data[17:16];
-      wake_atomic <= attr_read_data[19:18];
-      wake_signal <= attr_read_data[20];
-      if (wake_read_node == NODE_DESC) begin
-        wake_kind <= QK_DESC;
-      end else if (wake_read_node[7]) begin
-        wake_kind <= QK_SYNC;
-      end else begin
-        wake_kind <= {1'b0, attr_read_data[1:0]};
+    for (int slot = 0; slot < WAKE_DEPTH; slot++) begin
+      if (wake_read_valid && wake_slot == 2'(slot)) begin
+        wake_queue[slot] <= wake_loaded;
+      end else if (wake_launch && slot < WAKE_DEPTH - 1) begin
+        wake_queue[slot] <= wake_queue[slot + 1];
       end
     end
   end
+
+  assign wake_valid = wake_fill != 2'd0;
+  assign wake_entry = wake_queue[0].entry;
+  assign wake_node = wake_queue[0].node;
+  assign wake_window = wake_queue[0].window;
+  assign wake_kind = wake_queue[0].kind;
+  assign wake_index = wake_queue[0].index;
+  assign wake_order = wake_queue[0].order;
+  assign wake_atomic = wake_queue[0].atomic;
+  assign wake_signal = wake_queue[0].signal;
 
   // D1
   logic                  d1_valid;
@@ -710,10 +779,6 @@ module fma_packet_builder
   logic                    pop_next_wait;
   logic [7:0]              insert_node;
   logic                    insert_on_append;
-  logic                    link_valid;
-  logic [7:0]              link_node;
-  logic [7:0]              link_next;
-  logic                    link_wait;
 
   always_comb begin
     for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
@@ -826,6 +891,39 @@ module fma_packet_builder
     end
   end
 
+  // items in flight
+  // An entry has at most seven items between the select register and P1. The in-flight bit
+  // is a flop of its own because it feeds the wake pick.
+  logic [2:0] flight_count_next [PARK_ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (q_reserve && free_entry == ENTRY_BITS'(entry)) begin
+        flight_count_next[entry] = 3'd1;
+      end else if (entry_insert[entry] || entry_release[entry]) begin
+        flight_count_next[entry] = '0;
+      end else begin
+        flight_count_next[entry] = entry_flight_count[entry]
+                                 + 3'(wake_pick_valid && wake_pick == ENTRY_BITS'(entry))
+                                 + 3'(follow_start && wake_select_entry == ENTRY_BITS'(entry))
+                                 + 3'(q_launch && q_hit && q_entry_match[entry])
+                                 - 3'(entry_pop[entry]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (!rst_n) begin
+        entry_flight_count[entry] <= '0;
+        entry_in_flight[entry] <= 1'b0;
+      end else begin
+        entry_flight_count[entry] <= flight_count_next[entry];
+        entry_in_flight[entry] <= flight_count_next[entry] != 3'd0;
+      end
+    end
+  end
+
   // entry state
   logic [PARK_ENTRIES-1:0] entry_update;
 
@@ -840,7 +938,6 @@ module fma_packet_builder
       for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
         entry_state[entry] <= ENTRY_FREE;
       end
-      entry_in_flight <= '0;
       entry_flag <= '0;
     end else begin
       for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
@@ -860,23 +957,14 @@ module fma_packet_builder
           entry_state[entry] <= ENTRY_RESERVED;
           entry_window[entry] <= q_head_window;
           entry_empty[entry] <= 1'b1;
-          entry_in_flight[entry] <= 1'b1;
           entry_flag[entry] <= 1'b0;
           entry_head_wait[entry] <= 1'b0;
-        end
-
-        if (wake_pick_valid && wake_pick == ENTRY_BITS'(entry)) begin
-          entry_in_flight[entry] <= 1'b1;
-        end
-        if (q_launch && q_hit && q_entry_match[entry]) begin
-          entry_in_flight[entry] <= 1'b1;
         end
 
         if (entry_insert[entry]) begin
           entry_state[entry] <= ENTRY_PARKED;
           entry_target[entry] <= issue_count;
           entry_ready[entry] <= 1'b0;
-          entry_in_flight[entry] <= 1'b0;
           entry_head[entry] <= insert_node;
           entry_head_wait[entry] <= 1'b1;
           entry_empty[entry] <= 1'b0;
@@ -893,7 +981,6 @@ module fma_packet_builder
           end
           entry_target[entry] <= issue_count + 16'd1;
           entry_ready[entry] <= 1'b0;
-          entry_in_flight[entry] <= 1'b0;
           if (entry_append[entry]) begin
             entry_tail[entry] <= join_node;
             if (entry_empty[entry]) begin
@@ -903,7 +990,6 @@ module fma_packet_builder
             end
           end
         end else if (entry_pop[entry]) begin
-          entry_in_flight[entry] <= 1'b0;
           if (p1_issue) begin
             entry_target[entry] <= issue_count + 16'd1;
             entry_ready[entry] <= 1'b0;
