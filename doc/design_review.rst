@@ -32,6 +32,14 @@ plan's metal procedure had the same kind of independent review, given only
 the requirements, the plan and the interface specification. Its findings are
 the MR rows.
 
+Release 1.5 decides a reset of both domains in one place, changes the epoch
+at the end of a core reset, and lets a window whose wait has ended go back to
+one request a cycle. The change had the same independent review, given only
+the requirements and the plan with the change, and its findings are the RR
+rows. The base revision's wake path then took the final revision's following
+wake, as row RR-4 proposed, and that had a second review of its own, whose
+findings are the RS rows.
+
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
 
@@ -589,3 +597,56 @@ are the message model and the pipeline model, run by ``make model``.
      - Citations by title and section, and the plan gives the metal layouts'
        targets and own checks.
      - no test, a change of the documents
+   * - RR-1
+     - A configuration reset is released while a core reset of two cycles
+       falls near that release. The decision flop is set after the
+       configuration side's last look at it, so that side keeps its toggles
+       while the core clears its copies, and the first commit after the
+       reset is lost.
+     - high
+     - None needed in the RTL. The flop is set only at an edge at which the
+       configuration logic's own reset still holds it, and that side acts at
+       that edge or at the first after its release, before a commit can be
+       taken. The plan now says so and says when the flop clears.
+     - ``test=descriptor,then=busy_head,remote_status,reset_order`` (a core
+       reset of 2 and of 8 cycles at every offset from 6 cycles before to 6
+       after the configuration release, a commit in the first cycle after
+       it)
+   * - RR-2
+     - A configuration reset alone between a DESC_COMMIT and the core's use
+       of the staging registers. The write is carried out with cleared
+       staging values.
+     - high
+     - None in this release. The interface specification (Resets) states
+       that such a write is carried out from staging registers that the reset
+       may have cleared and that software writes both descriptors again.
+       Keeping the staging registers through the reset would change the
+       block's behavior.
+     - ``test=reset_cfg`` (a configuration reset during a descriptor write)
+   * - RR-3
+     - Two core resets with no traffic between them, or a reset of both in
+       mid-traffic, bring the one-bit epoch back to the value of responses
+       still in the network.
+     - high
+     - None in this release. The interface specification (Reset epoch) and
+       the integration notes require responses from before a reset to be
+       delivered or lost before the next core reset begins, allow a reset of
+       both only with no response in the fabric, and now say that resets
+       closer than 3 cycles may count as a reset of both. Rows M-4 and R2-6
+       stay open.
+     - no test
+   * - RR-4
+     - Base revision. A relaxed window takes every second write and is synced
+       after every 32 of its lines. Its list always holds a later sync, so
+       the hold never applies, and the list drains at one item in 6 cycles.
+     - medium
+     - The base revision takes the final revision's following wake (a queue
+       of three woken items, an attribute read every cycle), so a list
+       drains at one item a cycle, and a turn still takes one item while
+       another entry is ready. The window is then held only by each sync's
+       own round trip, as a sync holds its window's next request. The plan
+       says that the hold ignores tracking entries.
+     - ``test=sync,then=idle_read,sync_stream`` (rate after a sync), the
+       base bench's parking runs; no run syncs a window every few dozen
+       lines
+
