@@ -6,8 +6,7 @@ fabric. The bridge drives its AXI4 slave port and the fabric takes its
 request flits and returns responses, both along the block's south edge.
 Software reaches its registers over AXI4-Lite on the north edge. These notes
 give what the chip must provide around the block. The port behaviour is in
-the interface specification (``doc/interface.rst``) and the floorplan in the
-plan (``doc/plan.rst``).
+the interface specification and the floorplan in the plan.
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
