@@ -37,8 +37,8 @@ at the end of a core reset, and lets a window whose wait has ended go back to
 one request a cycle. The change had the same independent review, given only
 the requirements and the plan with the change, and its findings are the RR
 rows. The base revision's wake path then took the final revision's following
-wake, as row RR-4 proposed, and that had a second review of its own, whose
-findings are the RS rows.
+wake, as row RR-4 proposed, and that had a second review of its own, given
+the requirements and the plan, whose findings are the RS rows.
 
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
@@ -649,4 +649,55 @@ are the message model and the pipeline model, run by ``make model``.
      - ``test=sync,then=idle_read,sync_stream`` (rate after a sync), the
        base bench's parking runs; no run syncs a window every few dozen
        lines
+   * - RS-1
+     - A tag write, an attribute write and an attribute or response read of
+       one tag table word in one cycle: the read comes back unknown, and two
+       writes meet one write port.
+     - high
+     - None needed in the RTL, which the plan did not state. An attribute
+       write goes to the table half whose write port the cycle's tag write
+       leaves free, an attribute read waits while its word is written, and a
+       get or atomic response waits a cycle while an attribute write hits
+       its word. The plan (Tag table port) now says so.
+     - ``test=getatomic,then=tag_port,remote_clear`` (base),
+       ``test=getatomic,then=tag_port,single_tag`` (final)
+   * - RS-2
+     - A sync joins an ordered window's list in the cycle in which the wake
+       path takes the list's tail, or in which the last item leaves P1, and
+       is stranded, so its R beat and every later one hang.
+     - high
+     - None needed in the RTL. The list's head moves only as an item leaves
+       P1, and a join in the cycle of the last item's exit becomes the new
+       head, so the sync is woken later. The plan now says so.
+     - ``test=ordered,then=join_in_flight,remote_pairs``
+   * - RS-3
+     - Base revision. Two windows parked after syncs become ready together
+       while a request of one is held at the queue head. Turns of one item
+       alternate, each entry waits for its item to leave P1 before its next
+       pick, and D1 carries about two items in six cycles until both lists
+       have drained, while the queue waits.
+     - medium
+     - None in this release: letting an entry be picked again with items in
+       flight needs a pointer to its next item apart from the head, and a
+       longer turn would lengthen the bound on a parked request. The cost
+       comes once per drain. The plan states it and limits the rate claim to
+       a list running alone.
+     - no test
+   * - RS-4
+     - Syncs and descriptor writes in a list have no node in a next-line
+       array indexed by buffer line.
+     - medium
+     - None needed in the RTL. Nodes are the 128 lines, the 8 sync slots and
+       the descriptor write, with 8-bit pointers. The plan now says so.
+     - ``test=fence``, ``test=descriptor``
+   * - RS-5
+     - Whether a followed item need not wait was not said. Decided from the
+       entry's flops, a fenced item behind a descriptor write that makes the
+       window fenced would follow and issue early.
+     - low
+     - None needed in the RTL. Each node has a wait bit in flops, set at the
+       join from the item's own control word, and the follow reads it. The
+       plan now says so.
+     - ``test=descriptor,then=busy_head,remote_status,reset_order``,
+       ``test=fence``
 

@@ -184,9 +184,12 @@ read, which is its target.
 
 Such a request reserves a parking entry at the queue head, before D1. There
 are 16 entries, one per waiting window, each with its target and a list of
-the window's later buffer lines (head and tail pointers into a 128-entry
-next-line array in flops, with the lines' attributes kept in spare bits of
-the tag table macros). A window counts as held for the reservation from the
+the window's later items (head and tail pointers of 8 bits over 137 nodes:
+the 128 buffer lines, the 8 sync slots and the descriptor write, with a next
+pointer and a wait bit for each node in flops, and the lines' attributes kept
+in spare bits of the tag table macros). The wait bit is set at the join when
+the item must wait for a reason of its own, so a list's next item is known to
+need no wait before its attributes are read. A window counts as held for the reservation from the
 cycle its sync leaves the queue, because a request one cycle behind the sync
 reaches the queue head before the sync has set the hold at P1.
 
@@ -286,7 +289,12 @@ Rules of both revisions
   Tag table port. The tag table's read port serves get and atomic responses
   and the attribute reads of woken items. Put acknowledgements read no table
   and always go on. A get or atomic response that an attribute read held back
-  gets the port before the next attribute read.
+  gets the port before the next attribute read. An attribute write goes a
+  cycle after its join into the table half whose write port that cycle's tag
+  write leaves free, and an attribute read waits while the word it reads is
+  being written, by an attribute write or a tag write, because that read
+  would come back unknown. A get or atomic response whose tag word takes an
+  attribute write in that cycle waits a cycle for the same reason.
 
 Base revision
   A woken request passes D1 to P1 again, reads its buffer line, address word
@@ -305,20 +313,27 @@ Base revision
   The wake path is the final revision's without the count and the forced
   launch: a queue of three woken items, an attribute read every cycle, and
   the next item of a list following the one being read while it need not
-  wait, so a list drains at one item a cycle. A turn takes one item while
-  another entry is ready, as before items could follow, so each other ready
-  entry still wakes at most one item ahead of a parked request, and goes on
-  while none is. An entry counts its items between the select register and
-  P1 (at most seven) and is picked again only when none is left.
+  wait, so a list running alone drains at one item a cycle. A turn takes one
+  item while another entry is ready, as before items could follow, so each
+  other ready entry still wakes at most one item ahead of a parked request,
+  and goes on while none is. An entry counts its items between the select
+  register and P1 (at most seven) and is picked again only when none is
+  left. The list's head moves only as an item leaves P1, so a join that meets
+  the wake of the tail, or the last item's exit, still links behind it and
+  is woken later. Two ready entries that take turns each wait for their item
+  to leave P1 before their next pick, so while a request is held at the queue
+  head behind such lists, D1 carries about two items in six cycles until they
+  have drained (row RS-3).
 
   A window's stores can arrive one a cycle, as fast as its list drains, so a
   window whose wait has ended must stop feeding its list for the entry to
   end. Once the entry is parked, its head need not wait and no later item of
   its list can stop it again (a sync or an item with a wait of its own), a
   request of that window that need not wait stays at the queue head instead of
-  joining. The list drains at one item a cycle, the entry ends and the window's
-  requests launch from the queue again, without a join and a wake each, which
-  would share the tag table's read port with get and atomic responses. The
+  joining. The list drains, the entry ends once its last item has left P1,
+  and the window's requests launch from the queue again, without a join and
+  a wake each, which would share the tag table's read port with get and
+  atomic responses. The
   queue behind the held request waits too, while D1 is busy with the list.
   Each entry keeps the last list node that could stop it, and forgets it when
   that node leaves P1. A tracking entry has no list and never holds a
