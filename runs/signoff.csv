@@ -3,19 +3,19 @@ contagem_fma-base,bench_cycles,22330
 contagem_fma-base,bench_full_line_latency_cycles,8
 contagem_fma-base,bench_requests_per_cycle,1
 contagem_fma-base,bench_writes_per_cycle,1
-contagem_fma-base,cell_area_um2,10004.3
+contagem_fma-base,cell_area_um2,10383.5
 contagem_fma-base,core_area_um2,26714.1
 contagem_fma-base,die_area_um2,27439.5
-contagem_fma-base,excepted_endpoints,4904
+contagem_fma-base,excepted_endpoints,5038
 contagem_fma-base,exceptions,6
-contagem_fma-base,hold_slack_ns,0.011689
+contagem_fma-base,hold_slack_ns,0.012425
 contagem_fma-base,max_delays_ns,3.452
 contagem_fma-base,period_ns,0.952
-contagem_fma-base,power_mw,143.52
-contagem_fma-base,setup_slack_ns,0.064096
-contagem_fma-base,synth_cells,48638
-contagem_fma-base,timed_endpoints,69694
-contagem_fma-base,wire_length_um,497622
+contagem_fma-base,power_mw,144.408
+contagem_fma-base,setup_slack_ns,0.066682
+contagem_fma-base,synth_cells,50714
+contagem_fma-base,timed_endpoints,70830
+contagem_fma-base,wire_length_um,527069
 contagem_fma-base-metal,bench_cycles,22330
 contagem_fma-base-metal,bench_full_line_latency_cycles,8
 contagem_fma-base-metal,bench_requests_per_cycle,1
