@@ -37,19 +37,19 @@ contagem_fma-final,bench_cycles,22100
 contagem_fma-final,bench_full_line_latency_cycles,8
 contagem_fma-final,bench_requests_per_cycle,1
 contagem_fma-final,bench_writes_per_cycle,1
-contagem_fma-final,cell_area_um2,10716.5
+contagem_fma-final,cell_area_um2,10682.8
 contagem_fma-final,core_area_um2,26714.1
 contagem_fma-final,die_area_um2,27439.5
-contagem_fma-final,excepted_endpoints,5112
+contagem_fma-final,excepted_endpoints,5116
 contagem_fma-final,exceptions,6
-contagem_fma-final,hold_slack_ns,0.012753
+contagem_fma-final,hold_slack_ns,0.01132
 contagem_fma-final,max_delays_ns,3.452
 contagem_fma-final,period_ns,0.952
-contagem_fma-final,power_mw,146.001
-contagem_fma-final,setup_slack_ns,0.063039
-contagem_fma-final,synth_cells,53370
-contagem_fma-final,timed_endpoints,71910
-contagem_fma-final,wire_length_um,554542
+contagem_fma-final,power_mw,145.87
+contagem_fma-final,setup_slack_ns,0.072768
+contagem_fma-final,synth_cells,53240
+contagem_fma-final,timed_endpoints,71946
+contagem_fma-final,wire_length_um,554758
 contagem_fma-final-metal,bench_cycles,22100
 contagem_fma-final-metal,bench_full_line_latency_cycles,8
 contagem_fma-final-metal,bench_requests_per_cycle,1
