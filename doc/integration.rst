@@ -10,13 +10,12 @@ the interface specification and the floorplan in the plan.
 
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
-from the base's floorplan. Release 1.4 changes the wires of release 1.3's
-layouts of both revisions and no cell (Revisions). The figures below are
-those of release 1.4: the metal layouts of the release run r7, which rebuilt
-release 1.3's layouts from a clean clone, applied the metal change and
-signed them off with the release bars. Where release 1.4 keeps a figure of
-release 1.3 unchanged, because the clock tree, the cells and the port paths
-are untouched, the figure names run r6.
+from the base's floorplan. Release 1.5 mends three faults of release 1.4 in
+the RTL of both revisions, and both were laid out again from that RTL in the
+same outline and with every pin kept (Revisions). The figures below are those
+of release 1.5, from the release run r8, which built both layouts from a
+clean clone, from synthesis to GDS, and signed them off with the release
+bars. A figure of an earlier release names its run and its release.
 
 Outline and pins
 ----------------
@@ -134,8 +133,9 @@ m1 the final layout of run q1 kept all of them against the base of run s4,
 and the own checks of runs s8 and s9 found the same for the layouts of
 release 1.2. Since release 1.3 ``make pin-table`` also holds each revision's
 routed layout to a table of release 1.2's routed base layout
-(``runs/pins_release_1_2.txt``), which both layouts of the release run r6
-passed.
+(``runs/pins_release_1_2.txt``). In the release run r8 both layouts of
+release 1.5 passed the pin table, and the final layout passed the pin match
+against the base.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
 The chip cannot route over the block.
@@ -195,55 +195,54 @@ itself or on a clock in phase with it at the block's pins.
 
 Inside the block the clock reaches the registers about a fifth of a
 nanosecond after the pin. The final stage reports these register latencies
-on its own extraction (release 1.3, run r6):
+on its own extraction (run r8):
 
 ========  ==========  ==================  ==================
 Clock     Corner      Base (ps)           Final (ps)
 ========  ==========  ==================  ==================
-clk       SS          198.5 to 225.5      197.0 to 225.5
-clk       FF          127.8 to 148.7      129.4 to 148.1
-cfg_clk   SS          215.7 to 221.0      211.7 to 215.5
-cfg_clk   FF          125.0 to 130.2      126.6 to 133.1
+clk       SS          204.6 to 228.4      201.3 to 227.2
+clk       FF          134.3 to 149.0      132.2 to 150.9
+cfg_clk   SS          223.3 to 229.6      213.6 to 220.6
+cfg_clk   FF          130.4 to 134.8      127.6 to 135.3
 ========  ==========  ==================  ==================
 
-These are within a few picoseconds of release 1.2's (192 to 222 ps for
-``clk`` at SS in the base) and about 40 ps shorter than release 1.1's (238 to
-258 ps), so a chip balanced against release 1.1's models must be balanced
-again, and one balanced against release 1.2's should be checked with the
-models of the layout that it takes.
+These lie up to 9 ps later than the latencies of releases 1.3 and 1.4,
+which share one clock tree (198.5 to 225.5 ps for ``clk`` at SS in the base,
+run r6), and about 30 ps shorter than release 1.1's (238 to 258 ps).
 
-Sign-off measured a clock skew of 27.5 ps and a spread of 15.2 ps at the port
-registers in the base, and 28.6 ps and 12.6 ps in the final revision (run
-r6).
+Sign-off measured a clock skew of 23.4 ps and a spread of 9.6 ps at the port
+registers in the base, and 25.5 ps and 13.8 ps in the final revision (run
+r8).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
 therefore see the clock at the same time as ours, which means that the chip's
 clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
-(run v1, on the layouts that run r6 signed off, at the smallest input slew):
+(run r8, at the smallest input slew, rise and fall together):
 
 ========  ======  ===============  ===============
 Clock     Corner  Base (ps)        Final (ps)
 ========  ======  ===============  ===============
-clk       SS      179 to 226       175 to 227
-clk       TT      139 to 179       136 to 178
-clk       FF      118 to 155       115 to 153
-cfg_clk   SS      204 to 232       200 to 230
-cfg_clk   TT      151 to 167       149 to 170
-cfg_clk   FF      120 to 133       121 to 137
+clk       SS      181 to 228       180 to 230
+clk       TT      142 to 179       140 to 182
+clk       FF      122 to 153       119 to 157
+cfg_clk   SS      212 to 243       202 to 235
+cfg_clk   TT      156 to 175       151 to 173
+cfg_clk   FF      125 to 137       122 to 139
 ========  ======  ===============  ===============
 
-The metal change of release 1.4 left the clock tree as it was, and the
-timing models of its layouts give the same clock tree paths at SS to within
-0.1 ps (run r7), so a chip balanced against release 1.3's models stays
-balanced. Their port arcs move by at most a picosecond (Hand-off views).
+Release 1.4 kept release 1.3's clock tree, and its models gave the paths at
+SS that run v1 had read (179 to 226 ps for ``clk`` in the base) to within
+0.1 ps (run r7). Release 1.5 has a new clock tree, whose paths at SS lie up to 5 ps
+later for ``clk`` and up to 11 ps later for ``cfg_clk``, so a chip balanced
+against the models of release 1.3 or 1.4 must be balanced again with these.
 
 A chip that times the models with ideal clocks and no balancing will see
-large hold times at the inputs. For example, ``host_wvalid`` needs 130 ps of
-hold after the clock edge at the pin at SS and 94 ps at FF in the base, and
-108 ps and 91 ps in the final revision, because the capturing register is
-clocked later than the pin.
+large hold times at the inputs. For example, ``host_wvalid`` needs 111 ps of
+hold after the clock edge at the pin at SS and 91 ps at FF in the base, and
+127 ps and 96 ps in the final revision (run r8), because the capturing
+register is clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
 clocks, its own extracted parasitics and the constraints of each mode, with
@@ -319,14 +318,14 @@ The limit is a static drop of 2% of the supply on each rail, from the chip's
 supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
-of the sustained workload (143.5 mW), is 1.51% on VDD (10.5 mV) and 1.26% on
-VSS (8.8 mV) in the base (run r6). The final revision gives 1.50% and 1.11%
-at 146.0 mW (run r6). The macro powers in that analysis are the
+of the sustained workload (144.4 mW), is 1.51% on VDD (10.55 mV) and 1.26% on
+VSS (8.79 mV) in the base (run r8). The final revision gives 1.50% and 1.11%
+at 145.9 mW (run r8). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
-supply as 0.70 V, and the same 10.5 mV would be 1.67% of the 0.63 V of the
+supply as 0.70 V, and the same 10.55 mV would be 1.67% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
-met but the sign-off figure does not. With the block at 1.50%, the chip's
-grid would have only 0.50% on VDD down to our pins. The block's own share must be agreed with the chip team
+met but the sign-off figure does not. With the block at 1.51%, the chip's
+grid would have only 0.49% on VDD down to our pins. The block's own share must be agreed with the chip team
 before the chip's grid is designed. A smaller share for the block would need
 a denser grid inside it.
 
@@ -343,12 +342,12 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run r6)                Final revision (run r6)
+Chains                       Base revision (run r8)                Final revision (run r8)
 ===========================  ====================================  ====================================
-0 to 29 (``clk``)            519 flops, except chains 0, 3, 7,     536 flops, except chain 0 with 535
-                             11, 15, 18, 22 and 26 with 518
-30 and 31 (``cfg_clk``)      190 flops each                        190 flops each
-All chains                   15,942 flops, 39 of them spare        16,459 flops, 43 of them spare
+0 to 29 (``clk``)            528 flops, except chains 9, 19 and    536 flops, except chains 7, 14, 22
+                             29 with 529                           and 29 with 537
+30 and 31 (``cfg_clk``)      192 flops each                        192 flops each
+All chains                   16,227 flops, 41 of them spare        16,468 flops, 43 of them spare
 ===========================  ====================================  ====================================
 
 The protocol is as follows.
@@ -357,8 +356,8 @@ The protocol is as follows.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (519 in the base revision, 5.19 us, and 536 in the final revision,
-  5.36 us).
+  (529 in the base revision, 5.29 us, and 537 in the final revision,
+  5.37 us).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
@@ -366,72 +365,48 @@ The protocol is as follows.
 The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
 walking pattern through every chain of the routed netlist and checks every
 position at every shift against the chain table. It passed on both layouts,
-with 1,054 shifts in the base and 1,088 in the final revision (run r6).
+with 1,074 shifts in the base and 1,090 in the final revision (run r8).
 
 Spare cells
 -----------
 
-Both revisions carry spare cells for a metal-only change after tapeout: 39
+Both revisions carry spare cells for a metal-only change after tapeout: 41
 groups in the base revision and 43 in the final one, each of two NAND2, two
 NOR2, two inverters, a buffer, AOI21, OAI21, AOI22, OAI22, an AO22 that makes
 a 2:1 mux with one of the inverters, and a scan flop, all tied low by the
-group's own tie cell. That is 507 spare cells and 39 tie cells in the base
+group's own tie cell. That is 533 spare cells and 41 tie cells in the base
 and 559 and 43 in the final revision, about one cell in a hundred, counted in
-release 1.3's layouts. Earlier notes gave 38 and 42 groups, which were
-release 1.1's, and 47 and 51 spare flops in the chains, which also counted
-the line tracker's ``spare_line`` registers. The groups
+the layouts of run r8. Every one of them is unused, with all inputs of a
+group on its tie net and no combinational spare driving a net. The groups
 follow the density of the logic, so the south band holds about two in five of
 them, and every part of the core that holds logic has some. Their instance
-names begin with ``spare_``, and the tie nets are named ``spare_N_low``.
+names begin with ``spare_``, and the tie nets are named ``spare_N_low``. The
+line tracker's ``spare_line`` and ``spare_valid`` registers are part of its
+logic and are not spare cells.
 
 The combinational spares and the tie cells are ``dont_touch``. The spare flops
 are clocked by ``clk`` and sit in the scan chains like every other flop, with
-their D input tied low, so they shift but never capture anything useful. A
-chip-level tool must not remove them as unloaded logic. The plan describes
-how a metal-only change uses them (Spare cells).
+their D input tied low, so they shift but never capture anything useful.
+Repair may resize them, and six of the base revision's are ``SDFHx2`` or
+``SDFHx3``. A chip-level tool must not remove them as unloaded logic. The
+plan describes how a metal-only change uses them (Spare cells).
 
-Release 1.4 used 32 spare cells of the base revision and 81 of the final
-revision for its metal change (plan, Metal revision 1). The final revision
-needs more, because it selects the status of two buffer entries, gives each
-of its four mux trees its own copies of the read pointer, and takes each
-entry's status through an inverter beside the buffer first. The two spare
-flops that became registers took the RTL's names
-(``u_response.stat_remote_status[1:0]``): ``spare_17_flop`` and
-``spare_18_flop`` in the base revision, ``spare_20_flop`` and
-``spare_29_flop`` in the final one. They stay in their chains. The metal
-stage writes every used spare with its place and its distance from the pins
-it joins (``spares_used.txt`` of the stage).
-
-======  ==================  ==================
-Kind    Base: used, left    Final: used, left
-======  ==================  ==================
-NAND2   0, 78               6, 80
-NOR2    2, 76               9, 77
-INV     6, 72               17, 69
-BUF     3, 36               11, 32
-AOI21   0, 39               1, 42
-OAI21   0, 39               0, 43
-AOI22   6, 33               14, 29
-OAI22   8, 31               14, 29
-AO22    5, 34               7, 36
-SDFH    2, 37               2, 41
-All     32, 475             81, 478
-======  ==================  ==================
-
-A second metal change of the same size would still find every kind, but the
-final revision's AOI22 and OAI22 are the first to run short near the
-response unit.
+Release 1.4 was such a change. It used 32 spare cells of release 1.3's base
+layout and 81 of its final layout, two spare flops of each becoming the
+registers of REMOTE_ERRORS[17:16] (plan, Metal revision 1). Release 1.5
+carries that logic in its RTL and was laid out anew, so those registers are
+ordinary flops and every spare cell is free again.
 
 Timing margins
 --------------
 
-The base revision of release 1.4 meets setup at SS with +64.1 ps and hold
-with +12.3 ps at FF and +17.7 ps at SS, as sign-off timed it on its own
-extraction in the release run r7. The final revision meets setup at SS with
-+62.9 ps and hold with +12.8 ps at FF and +29.5 ps at SS (run r7). Release
-1.3's layouts had +64.1 and +63.0 ps of setup and +11.7 and +12.8 ps of hold
-at FF (run r6), so the metal change moved no margin by more than 0.6 ps. Both hold figures hold in the func and the
-shift mode, with the specification's 8 ps of hold uncertainty already taken.
+The base revision of release 1.5 meets setup at SS with +66.7 ps and hold
+with +12.4 ps at FF and +36.3 ps at SS, as sign-off timed it on its own
+extraction in the release run r8. The final revision meets setup at SS with
++72.8 ps and hold with +11.3 ps at FF and +20.3 ps at SS (run r8). Release
+1.4's layouts had +64.1 and +62.9 ps of setup and +12.3 and +12.8 ps of hold
+at FF (run r7). Both hold figures hold in the func and the shift mode, with
+the specification's 8 ps of hold uncertainty already taken.
 The block keeps at least 48 ps of setup (5% of the period) for the chip's
 flat timing.
 
@@ -439,11 +414,14 @@ An integrator who times the block flat, inside the chip's netlist and with
 the chip's extraction and clock tree, can expect hold inside the block to
 come out 4 to 6 ps worse than the block alone. The block keeps at least
 10 ps of hold at FF for that (plan, Hold margin). In the base its worst
-hold end at FF is the host write data register of entry 1 behind
-``host_wdata[489]`` (run r6). Our own flat read of the hand-off netlist and
-SPEF on the layout's extraction gave +13.0 ps at FF in both revisions (run
-v1), 1.3 ps above sign-off in the base and 0.2 ps in the final revision,
-since it uses the layout's own extraction.
+hold end at FF is the write data of the ``u_desc_ctrl`` macro behind the
+configuration registers, which rests on the macro's typical timing view and
+is therefore an estimate. The worst end without a macro has +12.6 ps. In the
+final revision the worst end is the write strobe register of host write
+entry 1 behind ``host_wstrb[36]`` (run r8). Our own flat read of the
+hand-off netlist and SPEF, which uses the layout's own extraction, gave
++13.1 ps at FF in both revisions (run r8), 0.7 ps above sign-off in the base
+and 1.8 ps in the final revision.
 
 Hand-off views
 --------------
@@ -475,9 +453,8 @@ The SDC files source the sign-off command's helper for the port budgets
 registers. A chip that reads them without that helper must replace those
 lines with its own budgets.
 
-The release run r7 built and read the views of both metal layouts in the
-same way as run v1 had read release 1.3's, as follows. Nothing else was
-checked.
+The release run r8 built and read the views of both layouts in the same way
+as run v1 had read release 1.3's, as follows. Nothing else was checked.
 
 * The LEF was read with the kit's technology LEF into a fresh database. The
   macro ``contagem_fma`` is a BLOCK of 202.446 by 135.540 um with 2,176
@@ -493,14 +470,14 @@ checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================  =================  =================
-Read                                       Base, r7 (1.4)     Final, r7 (1.4)    Base, v1 (1.3)     Final, v1 (1.3)
+Read                                       Base, r8 (1.5)     Final, r8 (1.5)    Base, r7 (1.4)     Final, r7 (1.4)
 =========================================  =================  =================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     325.4              307.3              325.4              306.4
-``req_valid`` clock-to-output, TT (ps)     243.0              229.5              243.0              228.9
-``req_valid`` clock-to-output, FF (ps)     197.4              187.7              197.4              187.2
-Instances linked (cells and macros)        57,932             62,958             57,932             62,958
-Flat read, setup at SS (ps)                +54.4              +55.7              +54.4              +55.9
-Flat read, hold at FF (ps)                 +13.0              +13.0              +13.0              +13.0
+``req_valid`` clock-to-output, SS (ps)     318.0              362.4              325.4              307.3
+``req_valid`` clock-to-output, TT (ps)     238.4              267.6              243.0              229.5
+``req_valid`` clock-to-output, FF (ps)     194.7              215.1              197.4              187.7
+Instances linked (cells and macros)        60,687             61,906             57,932             62,958
+Flat read, setup at SS (ps)                +57.8              +63.4              +54.4              +55.7
+Flat read, hold at FF (ps)                 +13.1              +13.1              +13.0              +13.0
 =========================================  =================  =================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
@@ -518,20 +495,25 @@ bit 7 and bits 21:8, address word bits 45:38 and 49:46), which the base
 revision ignores. The interface specification gives the whole behaviour
 (Signal lines).
 
-Release 1.4 is the first metal revision of both revisions. It adds the
-status of the last error response as REMOTE_ERRORS[17:16] and the metal
-revision as ID[7:4], and changes only wires and vias of release 1.3's
-layouts: every cell keeps its master and its place, and spare cells carry the
-new logic. The ID register tells software which layout it runs on.
+Release 1.4 added the status of the last error response as
+REMOTE_ERRORS[17:16] and set ID[7:4] to 1. It changed only wires and vias of
+release 1.3's layouts, with spare cells carrying the new logic. Release 1.5
+keeps that register set, now written in the RTL, mends three faults of
+release 1.4 in the reset logic, the configuration registers, the ingress, the
+packet builder and the response unit, and lays out both revisions again. Its
+ID is that of release 1.4, so the ID register tells software which revision
+and register set it runs on, but not whether the layout is release 1.4's or
+1.5's.
 
-==========  ===============  ===============
-Release     Base revision    Final revision
-==========  ===============  ===============
-1.0 to 1.3  0x464D4101       0x464D4102
-1.4         0x464D4111       0x464D4112
-==========  ===============  ===============
+============  ===============  ===============
+Release       Base revision    Final revision
+============  ===============  ===============
+1.0 to 1.3    0x464D4101       0x464D4102
+1.4 and 1.5   0x464D4111       0x464D4112
+============  ===============  ===============
 
-ID[3:0] is the revision and ID[7:4] the metal revision. REMOTE_ERRORS[17:16]
+ID[3:0] is the revision and ID[7:4] counts the changes to the register set
+(interface specification, Configuration registers). REMOTE_ERRORS[17:16]
 reads 0 in releases before 1.4. Software that reads it must therefore check
 ID[7:4] first, or take 0 as "no status known". The field is cleared with the
 count, by a write to REMOTE_ERRORS and by ``rst_n``, and ``cfg_rst_n`` alone
@@ -547,14 +529,15 @@ revision can be used.
 Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
-next. The clock-to-output of ``req_valid`` at SS is 325.4 ps in the base of
-release 1.3 (329.2 ps in its layout before run h5, 319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
-release 1.0), and it has been 417.3, 343.6, 360.9, 339.4, 308.5, 308.1
-and 306.4 ps in the seven layouts of the final revision read so far, the
-last of which is that of release 1.3 (run v1). The metal layouts of release
-1.4 give 325.4 ps in the base, as in release 1.3, and 307.3 ps in the final
-revision, whose change rerouted 141 nets (run r7). The chip must therefore be timed
-with the models of the very layout that it takes.
+next. The clock-to-output of ``req_valid`` at SS is 318.0 ps in the base of
+release 1.5 and 362.4 ps in its final revision (run r8). The base gave
+325.4 ps in releases 1.3 and 1.4 (329.2 ps in release 1.3's layout before
+run h5), 319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
+release 1.0. The final revision gave 417.3, 343.6, 360.9, 339.4, 308.5,
+308.1 and 306.4 ps in the seven layouts read up to release 1.3 (run v1) and
+307.3 ps in release 1.4 (run r7), so release 1.5's is 55 ps later than
+release 1.4's. The chip must therefore be timed with the models of the very
+layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
 timing models and GDS belong to one layout. Take the final revision once the
@@ -563,24 +546,23 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.4, whose release run r7 rebuilt release
-1.3's layouts from a clean clone, applied the metal change and signed off
-both metal layouts with the release bars.
+The figures come from release 1.5, whose release run r8 built both layouts
+from a clean clone of commit 41aff61 and signed them off with the release
+bars.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (r7)      202.446 x 135.540 (r7)
-Pin match against the base         reference                   PIN MATCH PASS (r7)
-Pin table of release 1.2           PIN TABLE PASS (r7)         PIN TABLE PASS (r7)
-Cells without taps and fill        57,917 (r7)                 62,943 (r7)
-Spare cells used by release 1.4    32 (r7)                     81 (r7)
-Utilization                        48.1% (r7)                  51.5% (r7)
-Longest scan chain                 519 flops (r7)              536 flops (r7)
-``req_valid`` clock-to-output, SS  325.4 ps (r7)               307.3 ps (r7)
-Worst setup slack, func at SS      +64.1 ps (r7)               +62.9 ps (r7)
-Worst hold slack, FF               +12.3 ps (r7)               +12.8 ps (r7)
-Static drop, VDD and VSS           1.51% and 1.26% (r7)        1.50% and 1.11% (r7)
-Power at the sustained workload    143.5 mW (r7)               146.1 mW (r7)
-Masks changed from release 1.3     M1 to M7, V1 to V6 (r7)     M1 to M7, V1 to V6 (r7)
+Die (um)                           202.446 x 135.540 (r8)      202.446 x 135.540 (r8)
+Pin match against the base         reference                   PIN MATCH PASS (r8)
+Pin table of release 1.2           PIN TABLE PASS (r8)         PIN TABLE PASS (r8)
+Cells without taps and fill        60,672 (r8)                 61,891 (r8)
+Spare cells, all unused            533 (r8)                    559 (r8)
+Utilization, cells and taps        49.9% (r8)                  51.3% (r8)
+Longest scan chain                 529 flops (r8)              537 flops (r8)
+``req_valid`` clock-to-output, SS  318.0 ps (r8)               362.4 ps (r8)
+Worst setup slack, func at SS      +66.7 ps (r8)               +72.8 ps (r8)
+Worst hold slack, FF               +12.4 ps (r8)               +11.3 ps (r8)
+Static drop, VDD and VSS           1.51% and 1.26% (r8)        1.50% and 1.11% (r8)
+Power at the sustained workload    144.4 mW (r8)               145.9 mW (r8)
 =================================  ==========================  ==============================

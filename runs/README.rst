@@ -651,6 +651,36 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,004 and 10,717
      - 48.1% and 51.5%
+   * - `t4 <t4_release_1_5_rtl.rst>`_
+     - RTL of release 1.5: bench cases for the three faults fail on release 1.4 and pass on the mends in both revisions; the final revision's hold at the queue head dropped (workload 0.889 to 0.898)
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `s16 <s16_release_1_5_signoff.rst>`_
+     - both revisions laid out again and signed off in the working tree with --record, SIGNOFF PASS (28 and 29 passed), own checks and views pass
+     - 200.3 x 133.5
+     - 0 (+66.7 base, +72.8 final)
+     - 0
+     - +12.4 at FF in the base, +11.3 in the final
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,383 and 10,683
+     - 49.9% and 51.3%
+   * - `r8 <r8_release.rst>`_
+     - release run of release 1.5 from a clean clone of 41aff61: both revisions SIGNOFF PASS with the release bars, own checks and views pass; CI from a clean clone beside it in 9.7 minutes
+     - 200.3 x 133.5
+     - 0 (+66.7 base, +72.8 final)
+     - 0
+     - +12.4 at FF in the base, +11.3 in the final
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,383 and 10,683
+     - 49.9% and 51.3%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
