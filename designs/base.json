@@ -69,7 +69,7 @@
       "+test=credits +then=credit_pairs",
       "+test=descriptor +then=busy_head,remote_status,reset_order",
       "+test=getatomic +then=tag_port,remote_clear",
-      "+test=combining +then=single_tag",
+      "+test=combining +then=single_tag,stream_gets",
       "+test=random +seed=1 +then=forced_reads"
     ]
   },

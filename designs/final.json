@@ -69,7 +69,7 @@
       "+test=credits +then=credit_pairs,remote_saturation",
       "+test=descriptor +then=busy_head,remote_status,reset_order",
       "+test=getatomic +then=tag_port,single_tag",
-      "+test=signal +then=signal_traffic",
+      "+test=signal +then=signal_traffic,stream_gets",
       "+test=random +seed=1 +then=forced_reads"
     ]
   },

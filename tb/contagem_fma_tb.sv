@@ -5335,6 +5335,86 @@ module contagem_fma_tb;
     finish_test();
   endtask
 
+  // Gets of window 0x41 share the stream with puts of window 0x40, the first gets_in_eight of
+  // every eight writes. After one of the windows has waited once, get responses take the tag
+  // table's read port in most cycles, and the engine must still take one write a cycle.
+  localparam int GETS_PUT_WINDOW = 8'h40;
+  localparam int GETS_GET_WINDOW = 8'h41;
+  localparam int GETS_MEASURE = 4000;
+
+  function automatic void stream_gets_start(int gets_in_eight);
+    stream_windows.delete();
+    for (int i = 0; i < 8; i++) begin
+      stream_windows.push_back(i < gets_in_eight ? GETS_GET_WINDOW : GETS_PUT_WINDOW);
+    end
+    stream_line[GETS_PUT_WINDOW] = 0;
+    stream_line[GETS_GET_WINDOW] = 0;
+    stream_position = 0;
+    stream_queued = 0;
+    stream_handshakes = w_handshakes;
+  endfunction
+
+  task automatic stream_gets_descriptors(bit [63:0] put_ctrl, bit [127:0] put_address);
+    write_descriptor(GETS_PUT_WINDOW, put_ctrl, put_address);
+    write_descriptor(GETS_GET_WINDOW, make_ctrl(OP_GET, RELAXED, 2'd0), make_address(12'h641, 8'h41, 18'h01000));
+    wait_cycles(10);
+  endtask
+
+  // the rate from STREAM_SETTLE cycles after the wait ended, then the stream stops
+  task automatic stream_gets_measure(string what, string wait_end);
+    int accepted;
+    stream_cycles(STREAM_SETTLE - 1);
+    accepted = w_handshakes;
+    stream_cycles(GETS_MEASURE);
+    accepted = w_handshakes - accepted;
+    $display("stream_gets %s: writes_per_cycle %0.3f over %0d cycles from %0d cycles after %s", what,
+             real'(accepted) / real'(GETS_MEASURE), GETS_MEASURE, STREAM_SETTLE, wait_end);
+    if (accepted < GETS_MEASURE) begin
+      fail($sformatf("%s: %0d writes taken in %0d cycles from %0d cycles after %s, below one a cycle", what, accepted,
+                     GETS_MEASURE, STREAM_SETTLE, wait_end));
+    end
+    stream_stop();
+    wait_engine_idle();
+  endtask
+
+  task automatic stream_gets_sync_round(int gets_in_eight, int sync_window_number);
+    string what;
+    int lead_handshakes;
+    int returned_before;
+    int ar_cycle;
+    what = $sformatf("sync of window 0x%02h, %0d gets in 8 writes", sync_window_number, gets_in_eight);
+    stream_gets_descriptors(make_ctrl(OP_PUT, RELAXED, 2'd0), make_address(12'h640, 8'h40, 18'h00000));
+    stream_gets_start(gets_in_eight);
+    lead_handshakes = w_handshakes;
+    stream_cycles(STREAM_LEAD);
+    note($sformatf("%s: %0d writes taken in the %0d cycles before the sync", what, w_handshakes - lead_handshakes, STREAM_LEAD));
+    returned_before = syncs_returned;
+    sync_window(sync_window_number, 8'(sync_window_number));
+    ar_cycle = cycle;
+    while (syncs_returned == returned_before) begin
+      if (cycle - ar_cycle > STREAM_SYNC_LIMIT) begin
+        fail($sformatf("%s: the sync has not returned %0d cycles after it was offered", what, cycle - ar_cycle));
+      end
+      stream_cycles(1);
+    end
+    note($sformatf("%s: the sync returned %0d, %0d cycles after the AR was offered", what, last_sync_count, cycle - ar_cycle));
+    stream_gets_measure(what, "the sync returned");
+  endtask
+
+  task automatic test_stream_gets();
+    cycle_limit = 100000;
+    fabric_set_depth(63);
+    credit_delay_max = 2;
+    delay_min = 19;
+    delay_max = 39;
+    power_on();
+    for (int gets_in_eight = 2; gets_in_eight <= 6; gets_in_eight += 2) begin
+      stream_gets_sync_round(gets_in_eight, GETS_PUT_WINDOW);
+      stream_gets_sync_round(gets_in_eight, GETS_GET_WINDOW);
+    end
+    finish_test();
+  endtask
+
   // Reset pins change a quarter period after a rising edge of clk, away from both clocks' edges.
   task automatic quarter_past_edge();
     @(posedge clk);
@@ -5944,7 +6024,7 @@ module contagem_fma_tb;
       "fence_tracking", "idle_read", "credit_pairs", "tag_port", "busy_head", "count_lanes",
       "single_tag", "join_in_flight", "forced_reads", "stalled_wake",
       "remote_status", "remote_clear", "remote_pairs", "remote_saturation", "remote_resets",
-      "sync_stream", "reset_overlap", "reset_order", "epoch_race": return 1'b1;
+      "sync_stream", "stream_gets", "reset_overlap", "reset_order", "epoch_race": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -6172,6 +6252,14 @@ module contagem_fma_tb;
     if (runs_test("sync_stream")) begin
       wait_turn("sync_stream");
       test_sync_stream();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (runs_test("stream_gets")) begin
+      wait_turn("stream_gets");
+      test_stream_gets();
     end
   end
 
