@@ -534,8 +534,17 @@ at the same rate.
 In the final revision a woken request waits for a cycle in which the queue
 head does not need the read ports, or at most 64 cycles, and the rest of its
 window's turn then follows at one request a cycle. A turn ends after 16 items
-only while another parked window can go on, so a window whose stores keep
-joining its list after its wait has ended still takes one request a cycle.
+only while another parked window can go on. A window whose stores keep
+joining its list after its wait has ended keeps its entry while no get or
+atomic response competes with its wakes for the tag table, and takes one
+request a cycle. Once a wake of the window has waited for such a response,
+the window is held as in the base revision: a request of the window that
+need not wait stays at the head of the drain queue, with the items behind it,
+until the list has drained, and then leaves right behind the list's last
+item. For example, after a sync on a put window whose stores go on while two
+in every eight writes are gets to another window, the window's list drains
+once, and the engine then takes one write a cycle with the window's requests
+launching from the queue again.
 
 After a fenced request of a window issues as the last item of its entry, the
 entry stays and follows the window's acknowledgements. The window's next
@@ -556,8 +565,8 @@ parked window. With all 16 entries in use, the first request of a window's
 list leaves at most 264 cycles after it parked in the base revision and at
 most 1,794 cycles in the final revision, whatever the traffic, provided that
 the window's earlier requests are acknowledged and credits come. Later items
-of the list follow at the rates above, and a request that the base revision
-holds at the queue head leaves right after the last of them.
+of the list follow at the rates above, and a request held at the queue head
+leaves right after the last of them.
 
 Full-line latency and rate
 --------------------------

@@ -371,6 +371,33 @@ Final revision
   joining its list after its wait has ended still leaves at one request a
   cycle.
 
+  Each of those requests pays a join at the queue head and a wake, and the
+  wake's attribute read shares the tag table's read port with get and atomic
+  responses. With none arriving the pair costs nothing, since the join frees
+  the D1 slot that the wake takes, and such standing lists are what keeps the
+  signaling workload at one write a cycle: a signal put's probe and every
+  join leave D1 to a woken item of some list. Once get or atomic responses
+  claim the port, a free D1 slot can come while the woken item's read is held
+  back, and that slot is lost for good. So an entry whose attribute read has
+  given way to a get or atomic response is marked to drain, and the mark
+  stays until the entry ends. While a marked entry is parked, its head need
+  not wait and no later item of its list can stop it again, a request of its
+  window that need not wait holds at the queue head, as in the base
+  revision, and the queue waits behind it while D1 carries the list. Draining
+  costs the queue a cycle for each item of the list, once. Holding every
+  window's list in this way took the signaling workload to 0.919 writes a
+  cycle (run t5), because each signal put's list would then be drained at
+  that cost every round trip.
+
+  When the last item of an entry's list leaves D1 as a request that does not
+  fence (it frees the entry as it leaves P1), a request of the window that
+  need not wait launches from the queue right behind it, as an ordinary
+  request that reads its issue count, and finds the entry gone at P1. Any
+  other item of the window holds at the queue head until the entry has
+  ended, which is two cycles unless P1 is held, and a join resets the
+  condition. This applies whether or not the entry is marked, and it saves
+  the two cycles that a hold would otherwise cost at the end of every list.
+
   A word of the issue counter holds four windows, and a request that takes
   its count from its entry has not read its word, so every issue writes only
   its own 16-bit lane with the bit mask. The lane writes go through a buffer
