@@ -33,23 +33,23 @@ contagem_fma-base-metal,setup_slack_ns,0.064096
 contagem_fma-base-metal,synth_cells,48660
 contagem_fma-base-metal,timed_endpoints,69698
 contagem_fma-base-metal,wire_length_um,499314
-contagem_fma-final,bench_cycles,22100
+contagem_fma-final,bench_cycles,22128
 contagem_fma-final,bench_full_line_latency_cycles,8
-contagem_fma-final,bench_requests_per_cycle,1
+contagem_fma-final,bench_requests_per_cycle,0.999
 contagem_fma-final,bench_writes_per_cycle,1
-contagem_fma-final,cell_area_um2,10682.8
+contagem_fma-final,cell_area_um2,10883.4
 contagem_fma-final,core_area_um2,26714.1
 contagem_fma-final,die_area_um2,27439.5
-contagem_fma-final,excepted_endpoints,5116
+contagem_fma-final,excepted_endpoints,5212
 contagem_fma-final,exceptions,6
-contagem_fma-final,hold_slack_ns,0.01132
+contagem_fma-final,hold_slack_ns,0.012704
 contagem_fma-final,max_delays_ns,3.452
 contagem_fma-final,period_ns,0.952
-contagem_fma-final,power_mw,145.87
-contagem_fma-final,setup_slack_ns,0.072768
-contagem_fma-final,synth_cells,53240
-contagem_fma-final,timed_endpoints,71946
-contagem_fma-final,wire_length_um,554758
+contagem_fma-final,power_mw,146.353
+contagem_fma-final,setup_slack_ns,0.070882
+contagem_fma-final,synth_cells,54362
+contagem_fma-final,timed_endpoints,72652
+contagem_fma-final,wire_length_um,563851
 contagem_fma-final-metal,bench_cycles,22100
 contagem_fma-final-metal,bench_full_line_latency_cycles,8
 contagem_fma-final-metal,bench_requests_per_cycle,1
