@@ -40,6 +40,13 @@ rows. The base revision's wake path then took the final revision's following
 wake, as row RR-4 proposed, and that had a second review of its own, given
 the requirements and the plan, whose findings are the RS rows.
 
+Release 1.6 changes how the final revision ends a parked list: an entry whose
+wake read gave way to a get or atomic response drains before its window takes
+new items, and a request of the window launches right behind the list's last
+item. The change had the same independent review, given only the
+requirements, the plan with the change and the interface specification, and
+its findings are the RP rows.
+
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
 
@@ -700,4 +707,37 @@ are the message model and the pipeline model, run by ``make model``.
        plan now says so.
      - ``test=descriptor,then=busy_head,remote_status,reset_order``,
        ``test=fence``
-
+   * - RP-1
+     - Final revision. Six ready entries of 16 items each stand ahead of a
+       parked request while the host leaves three idle cycles in every 61.
+       Each woken item finds a free cycle just before its own limit of 64
+       cycles, so no item is forced, a turn takes about 330 cycles and the
+       request leaves after about 2,040 cycles, above the stated 1,794. The
+       fault is release 1.5's wake rule, not the change.
+     - medium
+     - None in this release. Sending the rest of every turn ahead of the
+       queue head after its first launch, as proposed, took the signaling
+       workload to 0.934 writes a cycle (run t5). The interface
+       specification (Parking) now states when the bound holds and how it
+       grows otherwise.
+     - no test; shown on paper by the review
+   * - RP-2
+     - The request kept at the queue head does not always leave right behind
+       the list's last item: not when that item is a descriptor write, and
+       not when a woken item of another window forced after 64 cycles takes
+       that cycle. The case of an item that reaches the head while the last
+       item is between D1 and P1 had no row in the table of meeting requests.
+     - low
+     - None needed in the RTL, where a forced wake already goes first. The
+       interface specification (Parking) states both exceptions, and the
+       table of meeting requests has the new row.
+     - ``test=signal,then=signal_traffic,stream_gets``, ``test=workload``
+   * - RP-3
+     - The specification called a window with a marked entry held, the word
+       it uses for a window whose next request waits behind a sync's N, so a
+       testbench could wrongly expect the window's requests to wait for
+       acknowledgements.
+     - low
+     - The specification now says that the request is kept at the queue head
+       and that the mark ends with the entry.
+     - no test, a change of the documents
