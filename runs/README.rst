@@ -681,6 +681,36 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,383 and 10,683
      - 49.9% and 51.3%
+   * - `t5 <t5_release_1_6_rtl.rst>`_
+     - RTL of release 1.6: ``stream_gets`` fails in eight of nine rounds on release 1.5's final revision and passes on the drain mark; holding every list (0.919) and the review's turn rule (0.934) dropped
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `s17 <s17_release_1_6_signoff.rst>`_
+     - final revision laid out again and signed off in the working tree, first failing ``record`` on release 1.5's rows, then with --record, SIGNOFF PASS (29 passed), own checks and views pass
+     - 200.3 x 133.5
+     - 0 (+70.9 final)
+     - 0
+     - +12.7 at FF in the final
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,883 (final)
+     - 52.3% (final)
+   * - `r9 <r9_release.rst>`_
+     - release run of release 1.6 from a clean clone of 1e5d97a: both revisions SIGNOFF PASS with the release bars, own checks and views pass; CI from a clean clone beside it in 14.3 minutes
+     - 200.3 x 133.5
+     - 0 (+66.7 base, +70.9 final)
+     - 0
+     - +12.4 at FF in the base, +12.7 in the final
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,383 and 10,883
+     - 49.9% and 52.3%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
