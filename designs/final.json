@@ -70,7 +70,8 @@
       "+test=descriptor +then=busy_head,remote_status,reset_order",
       "+test=getatomic +then=tag_port,single_tag",
       "+test=signal +then=signal_traffic,stream_gets",
-      "+test=random +seed=1 +then=forced_reads"
+      "+test=random +seed=1 +then=forced_reads",
+      "+test=signal_gets +then=turn_bound"
     ]
   },
   "spec": "doc/plan.rst",
