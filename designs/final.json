@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=fence_tracking,remote_clear",
+      "+test=latency +then=fence_tracking,remote_clear,signal_gets",
       "+test=reset_core +then=turn_cap,stalled_wake,remote_resets",
       "+test=reset_cfg +then=count_lanes,reset_overlap",
       "+test=sync +then=idle_read,sync_stream",
@@ -70,8 +70,7 @@
       "+test=descriptor +then=busy_head,remote_status,reset_order",
       "+test=getatomic +then=tag_port,single_tag",
       "+test=signal +then=signal_traffic,stream_gets",
-      "+test=random +seed=1 +then=forced_reads",
-      "+test=signal_gets +then=turn_bound"
+      "+test=random +seed=1 +then=forced_reads,turn_bound"
     ]
   },
   "spec": "doc/plan.rst",
