@@ -47,6 +47,14 @@ item. The change had the same independent review, given only the
 requirements, the plan with the change and the interface specification, and
 its findings are the RP rows.
 
+Release 1.7 changes the final revision's wake path again: the two tag table
+halves get their own read addresses and line attributes go into the upper
+half, so wake reads no longer wait for get and atomic responses, the drain
+mark of release 1.6 is gone, and a turn whose woken items have waited 64
+cycles in all while another entry is ready ends. The change had the same
+independent review, given only the requirements, the plan with the change
+and the interface specification, and its findings are the RT rows.
+
 Bench runs are named by their plusargs (``test=sync``). The protocol models
 are the message model and the pipeline model, run by ``make model``.
 
@@ -715,12 +723,14 @@ are the message model and the pipeline model, run by ``make model``.
        request leaves after about 2,040 cycles, above the stated 1,794. The
        fault is release 1.5's wake rule, not the change.
      - medium
-     - None in this release. Sending the rest of every turn ahead of the
-       queue head after its first launch, as proposed, took the signaling
-       workload to 0.934 writes a cycle (run t5). The interface
-       specification (Parking) now states when the bound holds and how it
-       grows otherwise.
-     - no test; shown on paper by the review
+     - Release 1.7: while another entry is ready, the cycles that a turn's
+       woken items wait are counted from its first item on, and at 64 the
+       rest of the turn goes ahead of the queue head, so a turn takes at
+       most 100 cycles. Sending the rest of every turn ahead after its first
+       launch, as proposed, took the signaling workload to 0.934 writes a
+       cycle (run t5); the budget leaves it at 1.000 (run t6).
+     - ``test=random,seed=1,then=forced_reads,turn_bound`` (turn_bound
+       fails on release 1.6 with a wait of 5,060 to 5,135 cycles)
    * - RP-2
      - The request kept at the queue head does not always leave right behind
        the list's last item: not when that item is a descriptor write, and
@@ -739,5 +749,61 @@ are the message model and the pipeline model, run by ``make model``.
        acknowledgements.
      - low
      - The specification now says that the request is kept at the queue head
-       and that the mark ends with the entry.
+       and that the mark ends with the entry. Release 1.7 removes the mark.
+     - no test, a change of the documents
+   * - RT-1
+     - Final revision. Entry A is ready with 16 listed requests and entry B
+       with one, and free D1 cycles come once in ten. A's first seven items
+       use up the turn's 64 waiting cycles, the other nine are forced ahead
+       of nine full requests, and three later free cycles find nothing woken,
+       so three writes are lost where the per-item limit lost none.
+     - medium
+     - A spent budget now ends the turn while another entry can be picked,
+       and only the items already in the wake pipeline (at most five) go
+       ahead of the queue head. Cycles in which P1 holds are not counted. The
+       plan no longer says that a forced launch costs no rate.
+     - ``test=random,seed=1,then=forced_reads,turn_bound``,
+       ``test=workload`` (no forced launch in the sustained workloads, run
+       t6)
+   * - RT-2
+     - "Whatever the traffic" fails when P1 is held: with a credit one cycle
+       in four, a turn takes about 132 cycles, and with all 256 tags held by
+       another window's gets a parked request waits for as long as the
+       fabric holds their responses.
+     - medium
+     - None needed in the RTL. The interface specification (Parking) now
+       says that cycles in which no request can issue for want of a credit,
+       a tag or room under OUTSTANDING are not counted.
+     - no test, a change of the documents
+   * - RT-3
+     - The bounds count from the park and name turns, which a testbench
+       cannot see at the ports.
+     - medium
+     - The interface specification now also gives the bound from the
+       acknowledgement on ``rsp_valid`` that the request waits for, which is
+       how the testbench checks it.
+     - ``test=random,seed=1,then=forced_reads,turn_bound``
+   * - RT-4
+     - After 129 gets and atomics were outstanding, tag 128 can stay in flight
+       while fewer than 129 are, so "responses read the lower half while at
+       most 128 are outstanding" is wrong.
+     - low
+     - The plan now says "while no tag of the upper half is in use".
+     - no test, a change of the documents
+   * - RT-5
+     - The specification leaves the choice of a free tag open, while the
+       rate of a standing list beside get and atomic responses rests on tags
+       below 128.
+     - low
+     - The specification states the rate for gets and atomics in flight with
+       tags below 128, which the ports show.
+     - ``test=latency,then=fence_tracking,remote_clear,signal_gets``,
+       ``test=signal,then=signal_traffic,stream_gets``
+   * - RT-6
+     - "Ready to be picked" was not defined for a tracking entry with an
+       empty list or an entry with items in flight, which would decide
+       whether a standing list's waits are counted.
+     - low
+     - None needed in the RTL, which counts only parked entries with a list,
+       nothing in flight and a head that may leave. The plan now says so.
      - no test, a change of the documents

@@ -533,24 +533,23 @@ at the same rate.
 
 In the final revision a woken request waits for a cycle in which the queue
 head does not need the read ports, or at most 64 cycles. Once an item has
-been launched at that limit, the rest of its window's turn follows at one
-request a cycle, and each item after one that found a free cycle waits in the
-same way. A turn ends after 16 items
-only while another parked window can go on. A window whose stores keep
-joining its list after its wait has ended keeps its entry while no get or
-atomic response competes with its wakes for the tag table, and takes one
-request a cycle. Once a wake of the window's entry has waited for such a
-response, the entry is marked until it ends, and while nothing left in its
-list must wait again, a request of the window that need not wait stays at the
-head of the drain queue with the items behind it, as in the base revision.
-Where the list's last item is a request that does not fence, it leaves in
-the first cycle after that item has taken D1 that no woken item of another
-window forced after 64 cycles takes. Where the last item is a descriptor
-write or a fenced request, it leaves once the entry has ended.
+been launched at that limit, the rest of its window's turn follows without
+waiting for free cycles. While another parked window can go on, the items of
+one turn wait at most 64 cycles in all. The turn then ends, and its items
+already woken (at most five) follow without waiting. A turn also ends after
+16 items while another parked window can go on. A window whose stores keep
+joining its list after its wait has ended keeps its entry and takes one
+request a cycle, also while get and atomic responses of other windows
+arrive, as long as every get and atomic in flight has a tag below 128. When
+the list's last item is a request that does not fence, a request of the
+window that need not wait, at the head of the drain queue, leaves in the
+first cycle after that item has taken D1 that no woken item of another
+window takes ahead of the queue head, and the entry ends. Any other item of the window, and every item
+when the last one is a descriptor write or a fenced request, stays at the
+head of the drain queue with the items behind it until the entry has ended.
 For example, after a sync on a put window whose stores go on while two
-in every eight writes are gets to another window, the window's list drains
-once, and the engine then takes one write a cycle with the window's requests
-launching from the queue again.
+in every eight writes are gets to another window, the engine takes one write
+a cycle once the sync has returned.
 
 After a fenced request of a window issues as the last item of its entry, the
 entry stays and follows the window's acknowledgements. The window's next
@@ -563,23 +562,24 @@ the fenced request that the entry launched has issued.
 When several parked windows can go on at once, they take turns, starting
 from the window after the one that went last. In the base revision a turn
 wakes one item while another window can go on. In the final revision a turn
-takes at most 16 items of its window while another window can go on, which
-wait for a free cycle as above, or go one a cycle after one has waited 64
-cycles, or one in two cycles while get or atomic responses arrive every
-cycle. A request that can leave waits for at most one turn of each other
-parked window. With all 16 entries in use, the first request of a window's
-list leaves at most 264 cycles after it parked in the base revision, whatever
-the traffic, provided that the window's earlier requests are acknowledged and
-credits come. In the final revision the bound is 1,794 cycles where each
-turn takes at most 100 cycles (64 for its first item, then one item a cycle,
-or one in two cycles while get or atomic responses arrive every cycle), as
-it does once its first item has been forced. A turn whose items each find a
-free cycle just before their own limit of 64 cycles takes longer, up to
-about 16 times 64 cycles (for example with three idle host cycles in every
-61), and the bound then grows by the excess of each turn ahead of the
-request (design review, row RP-1). Later items
-of the list follow at the rates above, and a request kept at the queue head
-leaves as stated above once the last of them has taken D1.
+takes at most 16 items of its window while another window can go on. They
+wait for free cycles as above, 64 cycles in all at most, and those that
+follow go one a cycle, or one in two cycles while get or atomic responses
+arrive every cycle, so a turn takes at most 100 cycles. A request that can
+leave waits for at most one turn of each other parked window. With all 16
+entries in use, the first request of a window's list leaves at most 264
+cycles after it parked in the base revision and at most 1,794 cycles in the
+final revision, whatever the traffic, provided that the window's earlier
+requests are acknowledged and credits come. Cycles in which no request can
+issue, for want of a credit, of a free tag for a get or atomic at the head of
+the packet builder, or of room under OUTSTANDING, are not counted. Measured
+at the ports, where the park is not seen, the first request leaves at most
+1,794 cycles after the acknowledgement of the window's last earlier request
+is sampled on ``rsp_valid``, when that acknowledgement comes after the park,
+because the entry then learns its count from the update that the
+acknowledgement makes. Later items of the list follow at the rates above,
+and a request kept at the queue head leaves as stated above once the last of
+them has taken D1.
 
 Full-line latency and rate
 --------------------------
@@ -896,7 +896,7 @@ Where requests meet
        returned in consecutive cycles, and OUTSTANDING falls by two. Base
        revision: one a cycle.
    * - A get or atomic response and a woken request's attribute read on one
-       tag table
+       tag table (base revision), or on one half of it (final revision)
      - The attribute read goes first. A response held back once goes before
        the next attribute read. Put acknowledgements are never held.
    * - An item of a parked window at the queue head while the window's last

@@ -356,10 +356,28 @@ Final revision
   full request (the queue is empty, or its head joins a list, probes or waits
   for an entry), or after it has waited 64 cycles. Once one woken item has
   been forced in that way, the rest of its turn launches ahead of the queue
-  head, one a cycle. Every such cycle still sends a request, so no rate is
-  lost, and a list cannot be held back by a busy queue head. Up to three
-  woken items wait in a small queue, and a pick and an attribute read can
-  start every cycle.
+  head, one a cycle, so a list cannot be held back by a busy queue head.
+  Every such cycle still sends a request, but it takes the queue head's
+  cycle, so while the drain queue is full each forced launch costs a host
+  write. Up to three woken items wait in a small queue, and a pick and an
+  attribute read can start every cycle.
+
+  A turn also has a budget of 64 waiting cycles in all. The count starts
+  when the first item of the turn reaches the head of the woken queue and
+  runs until the first item of the next turn gets there, and it takes the
+  cycles in which the item at the head waits while another entry can be
+  picked (a parked entry with a list, nothing of it in flight, and a head
+  that may leave) and P1 does not hold. Once the count reaches 64 the turn
+  takes no more items while another entry can be picked, and its items
+  already in the wake pipeline (at most five) launch ahead of the queue
+  head. Without the budget each item of a turn could find its free cycle
+  just before its own limit, and 16 such items took 305 to 366 cycles beside
+  a stream with one idle host cycle in 61 (run t6). Cutting the turn rather
+  than forcing the rest of it keeps the forced launches to those five, and
+  the entry's later items wait for free cycles in its next turn. Cycles in
+  which no other entry waits are not counted, so a window that runs alone
+  still uses only the free cycles, and none of the sustained workloads
+  forces a launch (run t6).
 
   While the item being read for a list is a request and the next item need
   not wait (no fence, no signal, no sync holding the entry), the next item
@@ -371,23 +389,28 @@ Final revision
   joining its list after its wait has ended still leaves at one request a
   cycle.
 
-  Each of those requests pays a join at the queue head and a wake, and the
-  wake's attribute read shares the tag table's read port with get and atomic
-  responses. With none arriving the pair costs nothing, since the join frees
-  the D1 slot that the wake takes, and such standing lists are what keeps the
-  signaling workload at one write a cycle: a signal put's probe and every
-  join leave D1 to a woken item of some list. Once get or atomic responses
-  claim the port, a free D1 slot can come while the woken item's read is held
-  back, and that slot is lost for good. So an entry whose attribute read has
-  given way to a get or atomic response is marked to drain, and the mark
-  stays until the entry ends. While a marked entry is parked, its head need
-  not wait and no later item of its list can stop it again, a request of its
-  window that need not wait holds at the queue head, as in the base
-  revision, and the queue waits behind it while D1 carries the list. Draining
-  costs the queue a cycle for each item of the list, once. Holding every
-  window's list in this way took the signaling workload to 0.919 writes a
-  cycle (run t5), because each signal put's list would then be drained at
-  that cost every round trip.
+  Each of those requests pays a join at the queue head and a wake. The join
+  frees the D1 slot that the wake takes, so the pair costs nothing, and such
+  standing lists are what keeps the signaling workload at one write a cycle:
+  a signal put's probe and every join leave D1 to a woken item of some list.
+  Draining a list instead, with the window's next request held at the queue
+  head as in the base revision, costs the queue a cycle for each item of the
+  list, and each signal put parks its window again, so draining every list
+  took the signaling workload to 0.919 writes a cycle (run t5).
+
+  The wake's attribute read needs the tag table, which get and atomic
+  responses read too, and a free D1 slot that comes while a woken item's
+  read is held back is lost for good. So the final revision keeps the two
+  reads apart. Each table half has its own read address, an attribute goes
+  into the upper half unless that cycle's tag write takes it, and tags are
+  handed out lowest first, so responses read the lower half while no tag of
+  the upper half (128 to 255) is in use. An attribute read and a response's
+  tag read of different halves go in the same cycle, and only reads of one
+  half take turns as described under Tag table port. With one read port for
+  both, the stream of a put window whose stores keep joining its list after
+  a sync, with two to six gets of another window in every eight writes, fell
+  to between 0.68 and 0.98 writes a cycle (run t5), and the signaling
+  workload with four gets in every 16 writes to 0.980 (run t6).
 
   When the last item of an entry's list leaves D1 as a request that does not
   fence (it frees the entry as it leaves P1), a request of the window that
@@ -395,8 +418,8 @@ Final revision
   request that reads its issue count, and finds the entry gone at P1. Any
   other item of the window holds at the queue head until the entry has
   ended, which is two cycles unless P1 is held, and a join resets the
-  condition. This applies whether or not the entry is marked, and it saves
-  the two cycles that a hold would otherwise cost at the end of every list.
+  condition. It saves the two cycles that a hold would otherwise cost at the
+  end of every list.
 
   A word of the issue counter holds four windows, and a request that takes
   its count from its entry has not read its word, so every issue writes only
@@ -430,9 +453,10 @@ cycle and at most five items of a list that ran alone are still ahead, so it
 leaves within about 15 + 5 + 10 = 30 cycles, well inside the 40 cycles that
 the earlier wake path took, and at most 264 cycles after it parked. In the
 final revision each other ready window takes at most one turn of 16 items
-ahead of it. Under full traffic of other windows a turn's first item waits up
-to 64 cycles for D1 and the rest follow at one a cycle, or one in two cycles
-while get responses arrive every cycle, so a turn takes at most
+ahead of it. Under full traffic of other windows the items of a turn wait at
+most 64 cycles in all for D1 while the request is ready, and then follow at
+one a cycle, or one in two cycles while responses that read the same tag
+table half arrive every cycle, so a turn takes at most
 64 + 2 x 16 + 4 = 100 cycles. The request then waits up to 64 cycles for its
 own D1 slot and leaves about 6 cycles after that. With all 15 other entries
 ready ahead of it, it leaves at most 224 + 15 x 100 + 70 = 1,794 cycles after

@@ -711,6 +711,26 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,383 and 10,883
      - 49.9% and 52.3%
+   * - `t6 <t6_release_1_7_rtl.rst>`_
+     - RTL of release 1.7: ``signal_gets`` and ``turn_bound`` fail on release 1.6's final revision and pass with separate tag table read addresses and the turn budget; forcing the rest of a spent turn changed after review row RT-1
+     - none
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `s18 <s18_release_1_7_signoff.rst>`_
+     - final revision laid out again and signed off in the working tree with --record, first failing the design check on a thirteenth bench line, then SIGNOFF PASS (29 passed), own checks and views pass
+     - 200.3 x 133.5
+     - 0 (+68.3 final)
+     - 0
+     - +12.1 at FF in the final
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,743 (final)
+     - 51.6% (final)
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11

@@ -37,19 +37,19 @@ contagem_fma-final,bench_cycles,22128
 contagem_fma-final,bench_full_line_latency_cycles,8
 contagem_fma-final,bench_requests_per_cycle,0.999
 contagem_fma-final,bench_writes_per_cycle,1
-contagem_fma-final,cell_area_um2,10883.4
+contagem_fma-final,cell_area_um2,10743.1
 contagem_fma-final,core_area_um2,26714.1
 contagem_fma-final,die_area_um2,27439.5
-contagem_fma-final,excepted_endpoints,5212
+contagem_fma-final,excepted_endpoints,5164
 contagem_fma-final,exceptions,6
-contagem_fma-final,hold_slack_ns,0.012704
+contagem_fma-final,hold_slack_ns,0.012088
 contagem_fma-final,max_delays_ns,3.452
 contagem_fma-final,period_ns,0.952
-contagem_fma-final,power_mw,146.353
-contagem_fma-final,setup_slack_ns,0.070882
-contagem_fma-final,synth_cells,54362
-contagem_fma-final,timed_endpoints,72652
-contagem_fma-final,wire_length_um,563851
+contagem_fma-final,power_mw,145.949
+contagem_fma-final,setup_slack_ns,0.068273
+contagem_fma-final,synth_cells,53604
+contagem_fma-final,timed_endpoints,72046
+contagem_fma-final,wire_length_um,555335
 contagem_fma-final-metal,bench_cycles,22100
 contagem_fma-final-metal,bench_full_line_latency_cycles,8
 contagem_fma-final-metal,bench_requests_per_cycle,1
