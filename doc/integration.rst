@@ -11,11 +11,11 @@ the interface specification and the floorplan in the plan.
 The block comes in two revisions with the same outline, pins, supplies and
 clocks. The final revision adds remote completion signaling and is laid out
 from the base's floorplan. Release 1.5 mended three faults of release 1.4 in
-the RTL of both revisions, and release 1.6 changes the final revision's
-packet builder, which was laid out again in the same outline and with every
-pin kept (Revisions). The figures below are those of release 1.6, from the
-release run r9, which built both layouts from a clean clone, from synthesis
-to GDS, and signed them off with the release bars. The base revision's
+the RTL of both revisions, and releases 1.6 and 1.7 change the final
+revision's packet builder, which was laid out again in the same outline and
+with every pin kept (Revisions). The figures below are those of release 1.7,
+from the release run r10, which built both layouts from a clean clone, from
+synthesis to GDS, and signed them off with the release bars. The base revision's
 layout is release 1.5's, rebuilt the same. A figure of an earlier release
 names its run and its release.
 
@@ -135,8 +135,8 @@ m1 the final layout of run q1 kept all of them against the base of run s4,
 and the own checks of runs s8 and s9 found the same for the layouts of
 release 1.2. Since release 1.3 ``make pin-table`` also holds each revision's
 routed layout to a table of release 1.2's routed base layout
-(``runs/pins_release_1_2.txt``). In the release run r9 both layouts of
-release 1.6 passed the pin table, and the final layout passed the pin match
+(``runs/pins_release_1_2.txt``). In the release run r10 both layouts of
+release 1.7 passed the pin table, and the final layout passed the pin match
 against the base.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh.
@@ -197,15 +197,15 @@ itself or on a clock in phase with it at the block's pins.
 
 Inside the block the clock reaches the registers about a fifth of a
 nanosecond after the pin. The final stage reports these register latencies
-on its own extraction (run r9):
+on its own extraction (run r10):
 
 ========  ==========  ==================  ==================
 Clock     Corner      Base (ps)           Final (ps)
 ========  ==========  ==================  ==================
-clk       SS          204.6 to 228.4      208.7 to 232.2
-clk       FF          134.3 to 149.0      135.1 to 152.7
-cfg_clk   SS          223.3 to 229.6      217.2 to 223.0
-cfg_clk   FF          130.4 to 134.8      131.1 to 135.6
+clk       SS          204.6 to 228.4      201.3 to 223.7
+clk       FF          134.3 to 149.0      127.4 to 147.3
+cfg_clk   SS          223.3 to 229.6      219.6 to 225.1
+cfg_clk   FF          130.4 to 134.8      129.7 to 133.1
 ========  ==========  ==================  ==================
 
 These lie up to 9 ps later than the latencies of releases 1.3 and 1.4,
@@ -213,39 +213,40 @@ which share one clock tree (198.5 to 225.5 ps for ``clk`` at SS in the base,
 run r6), and about 30 ps shorter than release 1.1's (238 to 258 ps).
 
 Sign-off measured a clock skew of 23.4 ps and a spread of 9.6 ps at the port
-registers in the base, and 24.2 ps and 9.8 ps in the final revision (run
-r9).
+registers in the base, and 22.9 ps and 10.3 ps in the final revision (run
+r10).
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The neighbours' registers must
 therefore see the clock at the same time as ours, which means that the chip's
 clock tree feeds the block's clock pins early by the block's insertion delay.
 The timing models carry that delay as the clock tree path of each clock pin
-(run r9, at the smallest input slew, rise and fall together):
+(run r10, at the smallest input slew, rise and fall together):
 
 ========  ======  ===============  ===============
 Clock     Corner  Base (ps)        Final (ps)
 ========  ======  ===============  ===============
-clk       SS      181 to 228       185 to 234
-clk       TT      142 to 179       144 to 184
-clk       FF      122 to 153       121 to 159
-cfg_clk   SS      212 to 243       206 to 234
+clk       SS      181 to 228       174 to 223
+clk       TT      142 to 179       136 to 176
+clk       FF      122 to 153       115 to 151
+cfg_clk   SS      212 to 243       208 to 239
 cfg_clk   TT      156 to 175       155 to 172
-cfg_clk   FF      125 to 137       126 to 139
+cfg_clk   FF      125 to 137       124 to 136
 ========  ======  ===============  ===============
 
 Release 1.4 kept release 1.3's clock tree, and its models gave the paths at
 SS that run v1 had read (179 to 226 ps for ``clk`` in the base) to within
 0.1 ps (run r7). Release 1.5 has a new clock tree, whose paths at SS lie up to 5 ps
-later for ``clk`` and up to 11 ps later for ``cfg_clk``, and release 1.6's
-final revision has another, up to 5 ps later again for ``clk``, so a chip
+later for ``clk`` and up to 11 ps later for ``cfg_clk``, and releases 1.6
+and 1.7 gave the final revision a new one each, release 1.7's up to 11 ps
+earlier for ``clk`` than release 1.6's, so a chip
 balanced against the models of an earlier release must be balanced again
 with these.
 
 A chip that times the models with ideal clocks and no balancing will see
 large hold times at the inputs. For example, ``host_wvalid`` needs 111 ps of
 hold after the clock edge at the pin at SS and 91 ps at FF in the base, and
-110 ps and 90 ps in the final revision (run r9), because the capturing
+109 ps and 87 ps in the final revision (run r10), because the capturing
 register is clocked later than the pin.
 
 The timing models were written from the routed layout with propagated
@@ -323,8 +324,8 @@ supply to any cell. In a hierarchy that limit is shared out between the
 levels, because the drop in the chip's grid down to our M9 pins adds to the
 drop inside the block. The block's own drop, fed on its M9 pins at the power
 of the sustained workload (144.4 mW), is 1.51% on VDD (10.55 mV) and 1.26% on
-VSS (8.79 mV) in the base (run r9). The final revision gives 1.50% and 1.11%
-at 146.4 mW (run r9). The macro powers in that analysis are the
+VSS (8.79 mV) in the base (run r10). The final revision gives 1.50% and 1.11%
+at 145.9 mW (run r10). The macro powers in that analysis are the
 specification's figures, so these are estimates. The analysis takes the
 supply as 0.70 V, and the same 10.55 mV would be 1.67% of the 0.63 V of the
 slow corner. The plan designed the grid for 1%, which the placement estimate
@@ -346,12 +347,12 @@ between the revisions and from one layout to the next. The clock tree stage
 writes the order of each layout into its chain table.
 
 ===========================  ====================================  ====================================
-Chains                       Base revision (run r9)                Final revision (run r9)
+Chains                       Base revision (run r10)               Final revision (run r10)
 ===========================  ====================================  ====================================
-0 to 29 (``clk``)            528 flops, except chains 9, 19 and    542 flops, except chain 29 with 543
+0 to 29 (``clk``)            528 flops, except chains 9, 19 and    537 flops, except chain 0 with 536
                              29 with 529
 30 and 31 (``cfg_clk``)      192 flops each                        192 flops each
-All chains                   16,227 flops, 41 of them spare        16,645 flops, 44 of them spare
+All chains                   16,227 flops, 41 of them spare        16,493 flops, 43 of them spare
 ===========================  ====================================  ====================================
 
 The protocol is as follows.
@@ -360,8 +361,8 @@ The protocol is as follows.
 * In shift, ``test_mode`` and ``scan_en`` are high and ``rst_n`` and
   ``cfg_rst_n`` are held high. The tester drives both clocks at 100 MHz with
   aligned rising edges. A full load takes as many cycles as the longest chain
-  (529 in the base revision, 5.29 us, and 543 in the final revision,
-  5.43 us).
+  (529 in the base revision, 5.29 us, and 537 in the final revision,
+  5.37 us).
 * In capture, ``scan_en`` is low and ``test_mode`` stays high. The reset
   synchronizers are then bypassed, so ``rst_n`` and ``cfg_rst_n`` reach the
   logic directly and are controlled by the pattern.
@@ -369,18 +370,18 @@ The protocol is as follows.
 The shift mode is constrained by its own SDC. ``make scan-shift`` shifts a
 walking pattern through every chain of the routed netlist and checks every
 position at every shift against the chain table. It passed on both layouts,
-with 1,074 shifts in the base and 1,102 in the final revision (run r9).
+with 1,074 shifts in the base and 1,090 in the final revision (run r10).
 
 Spare cells
 -----------
 
 Both revisions carry spare cells for a metal-only change after tapeout: 41
-groups in the base revision and 44 in the final one, each of two NAND2, two
+groups in the base revision and 43 in the final one, each of two NAND2, two
 NOR2, two inverters, a buffer, AOI21, OAI21, AOI22, OAI22, an AO22 that makes
 a 2:1 mux with one of the inverters, and a scan flop, all tied low by the
 group's own tie cell. That is 533 spare cells and 41 tie cells in the base
-and 572 and 44 in the final revision, about one cell in a hundred, counted in
-the layouts of run r9. Every one of them is unused, with all inputs of a
+and 559 and 43 in the final revision, about one cell in a hundred, counted in
+the layouts of run r10. Every one of them is unused, with all inputs of a
 group on its tie net and no combinational spare driving a net. The groups
 follow the density of the logic, so the south band holds about two in five of
 them, and every part of the core that holds logic has some. Their instance
@@ -404,11 +405,12 @@ ordinary flops and every spare cell is free again.
 Timing margins
 --------------
 
-The base revision of release 1.6 meets setup at SS with +66.7 ps and hold
+The base revision of release 1.7 meets setup at SS with +66.7 ps and hold
 with +12.4 ps at FF and +36.3 ps at SS, as sign-off timed it on its own
-extraction in the release run r9. The final revision meets setup at SS with
-+70.9 ps and hold with +12.7 ps at FF and +31.1 ps at SS (run r9). Release
-1.5's final layout had +72.8 ps and +11.3 ps (run r8), and release
+extraction in the release run r10. The final revision meets setup at SS with
++68.3 ps and hold with +12.1 ps at FF and +21.0 ps at SS (run r10). Release
+1.6's final layout had +70.9 ps and +12.7 ps (run r9), release 1.5's
++72.8 ps and +11.3 ps (run r8), and release
 1.4's layouts had +64.1 and +62.9 ps of setup and +12.3 and +12.8 ps of hold
 at FF (run r7). Both hold figures hold in the func and the shift mode, with
 the specification's 8 ps of hold uncertainty already taken.
@@ -422,11 +424,12 @@ come out 4 to 6 ps worse than the block alone. The block keeps at least
 hold end at FF is the write data of the ``u_desc_ctrl`` macro behind the
 configuration registers, which rests on the macro's typical timing view and
 is therefore an estimate. The worst end without a macro has +12.6 ps. In the
-final revision the worst end is a scan link, from a spare flop to the scan
-input of a packet builder register (run r9). Our own flat read of the
-hand-off netlist and SPEF, which uses the layout's own extraction, gave
-+13.1 ps at FF in both revisions (run r9), 0.7 ps above sign-off in the base
-and 0.4 ps in the final revision.
+final revision the worst end is the host write data input ``host_wdata[35]``
+into the ingress (run r10). Our own flat read of the hand-off netlist and
+SPEF, which uses the layout's own extraction, gave +13.1 ps at FF in the base
+and +11.6 ps in the final revision (run r10), 0.7 ps above sign-off in the
+base and 0.5 ps below it in the final revision, so the final revision keeps
+only 1.6 ps over the block's 10 ps in that read.
 
 Hand-off views
 --------------
@@ -458,7 +461,7 @@ The SDC files source the sign-off command's helper for the port budgets
 registers. A chip that reads them without that helper must replace those
 lines with its own budgets.
 
-The release run r9 built and read the views of both layouts in the same way
+The release run r10 built and read the views of both layouts in the same way
 as run v1 had read release 1.3's, as follows. Nothing else was checked.
 
 * The LEF was read with the kit's technology LEF into a fresh database. The
@@ -475,14 +478,14 @@ as run v1 had read release 1.3's, as follows. Nothing else was checked.
   the func constraints, with nothing unmatched.
 
 =========================================  =================  =================  =================  =================
-Read                                       Base, r9 (1.6)     Final, r9 (1.6)    Final, r8 (1.5)    Final, r7 (1.4)
+Read                                       Base, r10 (1.7)    Final, r10 (1.7)   Final, r9 (1.6)    Final, r8 (1.5)
 =========================================  =================  =================  =================  =================
-``req_valid`` clock-to-output, SS (ps)     318.0              336.8              362.4              307.3
-``req_valid`` clock-to-output, TT (ps)     238.4              251.5              267.6              229.5
-``req_valid`` clock-to-output, FF (ps)     194.7              204.7              215.1              187.7
-Instances linked (cells and macros)        60,687             64,550             61,906             62,958
-Flat read, setup at SS (ps)                +57.8              +59.5              +63.4              +55.7
-Flat read, hold at FF (ps)                 +13.1              +13.1              +13.1              +13.0
+``req_valid`` clock-to-output, SS (ps)     318.0              302.6              336.8              362.4
+``req_valid`` clock-to-output, TT (ps)     238.4              226.1              251.5              267.6
+``req_valid`` clock-to-output, FF (ps)     194.7              184.2              204.7              215.1
+Instances linked (cells and macros)        60,687             62,916             64,550             61,906
+Flat read, setup at SS (ps)                +57.8              +61.8              +59.5              +63.4
+Flat read, hold at FF (ps)                 +13.1              +11.6              +13.1              +13.1
 =========================================  =================  =================  =================  =================
 
 Not checked: a chip-level place and route with the LEF, a DRC or LVS of a
@@ -508,15 +511,15 @@ release 1.4 in the reset logic, the configuration registers, the ingress, the
 packet builder and the response unit, and lays out both revisions again. Its
 ID is that of release 1.4, so the ID register tells software which revision
 and register set it runs on, but not whether the layout is release 1.4's,
-1.5's or 1.6's. Release 1.6 changes only how the final revision drains a
-parked list (interface specification, Parking) and lays out the final
-revision again.
+1.5's, 1.6's or 1.7's. Releases 1.6 and 1.7 change only how the final
+revision handles parked lists (interface specification, Parking) and lay
+out the final revision again.
 
 ============  ===============  ===============
 Release       Base revision    Final revision
 ============  ===============  ===============
 1.0 to 1.3    0x464D4101       0x464D4102
-1.4 to 1.6    0x464D4111       0x464D4112
+1.4 to 1.7    0x464D4111       0x464D4112
 ============  ===============  ===============
 
 ID[3:0] is the revision and ID[7:4] counts the changes to the register set
@@ -537,13 +540,14 @@ Both revisions have the same die, pins, supply pins, clocks, resets and
 constraints, so the chip's floorplan, clock tree and power grid serve either.
 Their port timing differs, however, and it moves from one layout to the
 next. The clock-to-output of ``req_valid`` at SS is 318.0 ps in the base of
-release 1.6 and 336.8 ps in its final revision (run r9). The base gave
+release 1.7 and 302.6 ps in its final revision (run r10). The base gave
 325.4 ps in releases 1.3 and 1.4 (329.2 ps in release 1.3's layout before
 run h5), 319.0 ps in release 1.2, 345.7 ps in release 1.1 and 359.1 ps in
 release 1.0. The final revision gave 417.3, 343.6, 360.9, 339.4, 308.5,
 308.1 and 306.4 ps in the seven layouts read up to release 1.3 (run v1) and
-307.3 ps in release 1.4 (run r7) and 362.4 ps in release 1.5 (run r8), so
-release 1.6's is 26 ps earlier than release 1.5's. The chip must therefore be timed with the models of the very
+307.3 ps in release 1.4 (run r7), 362.4 ps in release 1.5 (run r8) and
+336.8 ps in release 1.6 (run r9), so release 1.7's is 34 ps earlier than
+release 1.6's. The chip must therefore be timed with the models of the very
 layout that it takes.
 To choose a revision, take every view from the same revision's
 ``build/<revision>/views`` and never mix them, because the netlist, SPEF,
@@ -553,23 +557,23 @@ header is approved. Until then, take the base revision.
 Figures
 -------
 
-The figures come from release 1.6, whose release run r9 built both layouts
-from a clean clone of commit 1e5d97a and signed them off with the release
+The figures come from release 1.7, whose release run r10 built both layouts
+from a clean clone of commit d73f1da and signed them off with the release
 bars.
 
 =================================  ==========================  ==============================
 Figure                             Base                        Final
 =================================  ==========================  ==============================
-Die (um)                           202.446 x 135.540 (r9)      202.446 x 135.540 (r9)
-Pin match against the base         reference                   PIN MATCH PASS (r9)
-Pin table of release 1.2           PIN TABLE PASS (r9)         PIN TABLE PASS (r9)
-Cells without taps and fill        60,672 (r9)                 64,535 (r9)
-Spare cells, all unused            533 (r9)                    572 (r9)
-Utilization, cells and taps        49.9% (r9)                  52.3% (r9)
-Longest scan chain                 529 flops (r9)              543 flops (r9)
-``req_valid`` clock-to-output, SS  318.0 ps (r9)               336.8 ps (r9)
-Worst setup slack, func at SS      +66.7 ps (r9)               +70.9 ps (r9)
-Worst hold slack, FF               +12.4 ps (r9)               +12.7 ps (r9)
-Static drop, VDD and VSS           1.51% and 1.26% (r9)        1.50% and 1.11% (r9)
-Power at the sustained workload    144.4 mW (r9)               146.4 mW (r9)
+Die (um)                           202.446 x 135.540 (r10)     202.446 x 135.540 (r10)
+Pin match against the base         reference                   PIN MATCH PASS (r10)
+Pin table of release 1.2           PIN TABLE PASS (r10)        PIN TABLE PASS (r10)
+Cells without taps and fill        60,672 (r10)                62,901 (r10)
+Spare cells, all unused            533 (r10)                   559 (r10)
+Utilization, cells and taps        49.9% (r10)                 51.6% (r10)
+Longest scan chain                 529 flops (r10)             537 flops (r10)
+``req_valid`` clock-to-output, SS  318.0 ps (r10)              302.6 ps (r10)
+Worst setup slack, func at SS      +66.7 ps (r10)              +68.3 ps (r10)
+Worst hold slack, FF               +12.4 ps (r10)              +12.1 ps (r10)
+Static drop, VDD and VSS           1.51% and 1.26% (r10)       1.50% and 1.11% (r10)
+Power at the sustained workload    144.4 mW (r10)              145.9 mW (r10)
 =================================  ==========================  ==============================

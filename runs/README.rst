@@ -731,6 +731,16 @@ parentheses.
      - 0 router violations, 0 beyond stock in the deck
      - 10,743 (final)
      - 51.6% (final)
+   * - `r10 <r10_release.rst>`_
+     - release run of release 1.7 from a clean clone of d73f1da: both revisions SIGNOFF PASS with the release bars, own checks and views pass; CI from a clean clone beside it in 15.8 minutes
+     - 200.3 x 133.5
+     - 0 (+66.7 base, +68.3 final)
+     - 0
+     - +12.4 at FF in the base, +12.1 in the final
+     - not run
+     - 0 router violations, 0 beyond stock in the deck
+     - 10,383 and 10,743
+     - 49.9% and 51.6%
 
 .. image:: placement.png
    :alt: placement of the base revision in run p11
